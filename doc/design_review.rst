@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan of the tool and the test chip was reviewed before design work by
+readers who had only the requirements and the plan. Each finding below was
+shown on a concrete case and the plan was changed. The last column names the
+test or run that covers the fix. A second reading of the plan and the
+requirements added the cases marked S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Store data from L0, L1 and L2 to the load-store unit. Counting hops
+       still ahead puts all three hops at L3 on slot 0 and forces three exits
+       onto the one track of the own store port, so 144 nets stay unplanned.
+     - serious
+     - Hops are numbered from the chain's own-port end. Fan-out buses count
+       hops still ahead, fan-in buses count hops already passed, and the other
+       numbering is tried before a dedicated slot.
+     - unit test of both directions on a row of four lanes; full-size plan
+       with three store slots per bit
+   * - R2
+     - The issue broadcast seq, L3, L2, L1, L0 gets slots 2, 1, 0, but every
+       lane reads one port, so L1, L2, L5 and L6 read a tied constant.
+     - serious
+     - A hop at a site that is also a sink is a tap, entered by the master's
+       own input port. One slot per bit serves every site.
+     - unit test of a broadcast over four lanes; flat equivalence at full size
+   * - R3
+     - The seq/lsu split rises 5 um. Pins anchored to each master's own edge
+       end move on seq but not on the lanes facing it.
+     - serious
+     - Each class is anchored once, on an interface it crosses, and both
+       masters derive from it. Replay stops on a class moved into a shadow or
+       away from its partner.
+     - unit tests of a reshape, a moved instance and a moved shadow
+   * - R4
+     - The fan-in slot entries on the die-facing W edges of L0 and L7 float,
+       and chip ports for them change the input count of the equivalence
+       check.
+     - serious
+     - Tie cells in a narrow top-level strip along those die edges, listed in
+       the report, and taken as constants by the equivalence check.
+     - unit test of tie-offs; structure check of the assembled chip; flat
+       equivalence
+   * - R5
+     - Equivalence was judged before hardening, so port buffering, repair and
+       hold fixing were never proved.
+     - serious
+     - The flattened chip of final netlists is judged against the original
+       netlist.
+     - flat equivalence at full size, seen to fail on a swapped slot
+       connection
+   * - R6
+     - Stock port buffering adds one or two buffers to every slot, which
+       takes a lane to 43 to 55 um2 of feedthrough cells against 39 um2 for
+       3%.
+     - serious
+     - The master flow keeps the tool's feedthrough cells and nets as written
+       (dont_touch). Hops are costed by the cells hardening leaves, and the
+       area figure counts every cell on a feedthrough path.
+     - feedthrough area per master from the final netlists
+   * - R7
+     - A marker between two of a lane's own pin stubs is counted eight times
+       as a boundary fault.
+     - serious
+     - Only markers that involve shapes of two partitions, or of a partition
+       and the top, are counted.
+     - boundary DRC run, with a planted misaligned pin
+   * - R8
+     - Two SRAMs with 10 um halos shadow 124 of 130 um on both lane edges,
+       which leaves about 6 um for about 330 pins.
+     - serious
+     - Small halos, lane SRAMs against a die-facing end and clear of the
+       seq-facing stretch, and legality as the union of shadows on every edge
+       a class touches. The test chip specification tabulates supply and
+       demand per edge.
+     - edge budget table; full-size plan with no pin in a shadow
+   * - R9
+     - OR_SEED reaches only detailed routing, so two baseline runs agree up
+       to global route and understate rerun noise.
+     - serious
+     - The noise band is the spread of at least three baseline hardenings
+       perturbed before placement.
+     - baseline run record
+   * - R10
+     - A lane-to-neighbor path leaves L0 on the master's E edge but L4 on its
+       W edge, so one pin set cannot serve both.
+     - serious
+     - The neighbor path is defined in the master's frame (out of W, into E),
+       and the tool stops naming the port when a repeated master's port meets
+       its peer across different master edges.
+     - unit test of the peer error on a mirrored row
+   * - R11
+     - Each partition synchronizes ``rst_n`` itself, so a release near a
+       clock edge frees seq one cycle before L0 and L0 drops the first
+       broadcast.
+     - serious
+     - ``rst_n`` is synchronized once in seq, and its release travels as a
+       registered signal with one stage in every partition.
+     - testbench access in the first cycle after reset, at several release
+       phases
+   * - R12
+     - ``mrst_n`` alone while seq issues every cycle. The FIFO overflows, and
+       after release the read side sees a live write pointer.
+     - serious
+     - A ready bit from lsu to seq, low while either reset is asserted, and
+       each FIFO reset whole on either reset, each reset synchronized into the
+       other domain.
+     - testbench runs with each reset alone in mid-traffic

@@ -1,0 +1,416 @@
+kahoolawe-ft
+============
+
+kahoolawe-ft plans the boundary of an abutted chip at floorplan. It reads the
+top-level netlist and DEF, each master's netlist and floorplan DEF, and the
+chip SDC. For every inter-partition net it decides which partitions the net
+passes through, which feedthrough of each master carries it, and where every
+pin sits. It then writes each master's pins, its netlist with the added
+feedthrough ports and buffers, its boundary budgets and a change list that
+replays on a fresh database. A report gives every inter-partition net its path
+or the reason it was left unplanned.
+
+The tool is a Tcl package (namespace ``kft``) that runs inside OpenROAD. The
+readers use OpenROAD's database, one database per master. The planner works on
+plain Tcl dictionaries, so its unit tests run in ``tclsh``.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``kahoolawe-ft plan CONFIG -out DIR [-previous PLAN]``
+     - plans the chip and writes every output into DIR. With a previous
+       ``plan.json`` it keeps every net whose driver and sinks are unchanged.
+   * - ``kahoolawe-ft replay CONFIG -changes DIR -out DIR``
+     - reads the change lists in ``-changes``, resolves every pin class against
+       the floorplans and top DEF named in CONFIG, checks both sides of every
+       class, and writes each master's pins DEF and netlist.
+   * - ``kahoolawe-ft audit CONFIG [-masters DIR]``
+     - reads hardened masters (DEF or ODB named in CONFIG or found in DIR) and
+       the top DEF, and lists every inter-partition net that is not joined by
+       touching pins. Exit status 1 when any net is listed.
+
+Every command checks all of its input before it writes anything. Bad or
+unsupported input stops the run with a message that names the object, exit
+status 2, and no output file is created or changed.
+
+Configuration
+-------------
+
+The configuration is a Tcl script of the commands below, read in a safe
+interpreter. Relative paths count from the configuration file's folder, and
+``$env(NAME)`` is substituted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - meaning
+   * - ``lef FILE...``
+     - technology LEF first, then cell and macro LEFs
+   * - ``liberty FILE...``
+     - Liberty used for cell areas and hop delays (slow corner first)
+   * - ``top -verilog FILE -def FILE -module NAME``
+     - the top structural netlist and the top DEF with instance origins,
+       orientations and the die area
+   * - ``sdc FILE``
+     - the chip SDC (clocks and chip-port budgets)
+   * - ``master NAME -verilog FILE -def FILE``
+     - one partition master, its netlist and its floorplan DEF
+   * - ``host PORT INSTANCE``
+     - the instance whose die-facing edge holds chip port PORT. Needed only
+       where the port's net reaches more than one partition.
+   * - ``option NAME VALUE``
+     - a setting from the table below
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - name
+     - default
+     - meaning
+   * - ``pin_layers``
+     - ``{W {M4 M6} E {M4 M6} S {M5 M7} N {M5 M7}}``
+     - layers allowed per edge, in order of preference
+   * - ``pin_pitch``
+     - 2
+     - minimum distance between two pins on one layer, in tracks
+   * - ``pin_length``
+     - 0.2
+     - pin depth into the partition, in um
+   * - ``shadow_depth``
+     - 2.0
+     - an obstruction nearer than this to an edge (um, halo included)
+       shadows that edge
+   * - ``edge_margin``
+     - 1.0
+     - no pin within this distance (um) of an interface end
+   * - ``buffer``
+     - ``BUFx2_ASAP7_75t_R``
+     - feedthrough buffer cell, with input ``A`` and output ``Y``
+   * - ``tie_high``, ``tie_low``
+     - ``TIEHIx1_ASAP7_75t_R H``, ``TIELOx1_ASAP7_75t_R L``
+     - tie cells and their output pins
+   * - ``hop_delay``
+     - ``{max 60 min 15}``
+     - delay of one feedthrough hop in ps, buffer and wire, at the slow
+       (max) and fast (min) corner
+   * - ``clock_margin``
+     - 0.10
+     - share of the period kept out of every boundary budget
+
+Frames and orientations
+-----------------------
+
+Every master has its own frame with the lower-left corner of its die at
+(0, 0). An instance is placed by its DEF location, which is the lower-left
+corner of its placed box, and its orientation. A point (x, y) of a master of
+width w and height h lands on the chip as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - chip point
+     - edges (master to chip)
+   * - N
+     - (X + x, Y + y)
+     - unchanged
+   * - FN
+     - (X + w - x, Y + y)
+     - W and E swap
+   * - FS
+     - (X + x, Y + h - y)
+     - S and N swap
+   * - S
+     - (X + w - x, Y + h - y)
+     - both pairs swap
+
+Other orientations (turned by 90 degrees) are refused.
+
+Pins go on the horizontal layers on W and E edges and on the vertical layers
+on S and N edges. A pin's position is its track's coordinate along the edge
+(y on W and E, x on S and N) in the master's frame.
+
+Model
+-----
+
+The readers turn the inputs into one dictionary, the model, which is the only
+input of the planner. All lengths are integer database units (``dbu`` per um).
+
+.. list-table:: model
+   :header-rows: 1
+
+   * - key
+     - value
+   * - ``dbu``
+     - database units per um
+   * - ``die``
+     - ``{x0 y0 x1 y1}``, the chip's die area
+   * - ``masters``
+     - name to master dictionary (below)
+   * - ``instances``
+     - name to ``{master M origin {X Y} orient O}``
+   * - ``nets``
+     - top net bit name (``ld_data_l0[3]``, ``clk``) to net dictionary
+   * - ``ports``
+     - chip port bit name to ``{direction D host INSTANCE}``; host is empty
+       until resolved
+   * - ``clocks``
+     - name to ``{period PS port P}``, from the SDC
+   * - ``settings``
+     - the settings table, with every default filled in
+   * - ``config``
+     - the configuration dictionary, for the writers that need its files
+
+.. list-table:: master
+   :header-rows: 1
+
+   * - key
+     - value
+   * - ``size``
+     - ``{w h}``
+   * - ``origin``
+     - the die's lower-left corner in the floorplan DEF, where the master
+       frame's (0, 0) lies
+   * - ``tracks``
+     - layer to ``{direction H|V start S step D count C}``. A horizontal
+       layer's tracks lie at y = S + k D, a vertical layer's at x = S + k D.
+   * - ``obstacles``
+     - list of ``{name N kind macro|blockage rect {x0 y0 x1 y1} halo {l b r t}}``
+   * - ``ports``
+     - port bit name to ``{direction input|output}``
+   * - ``area``
+     - standard-cell area in um2 (for the feedthrough area figure)
+
+.. list-table:: net
+   :header-rows: 1
+
+   * - key
+     - value
+   * - ``bus``, ``bit``
+     - the bus base name and bit index (``ld_data_l0`` and 3). A scalar net has
+       an empty bit.
+   * - ``driver``
+     - ``{INSTANCE PORT}``, or ``{{} CHIPPORT}`` for a chip input
+   * - ``sinks``
+     - list of the same form
+
+Plan file
+---------
+
+``plan.json`` holds the whole plan. An incremental run reads it, and
+``replay`` needs nothing else from the planning run.
+
+.. list-table:: plan.json
+   :header-rows: 1
+
+   * - key
+     - value
+   * - ``version``
+     - 1
+   * - ``settings``
+     - the settings used
+   * - ``interfaces``
+     - list of ``{id a b axis at lo hi}``. ``a`` and ``b`` are
+       ``{inst I edge E}`` in master-frame edge names (``b`` is ``{inst die}``
+       at the die). ``axis`` is ``x`` for a vertical interface (W/E edges) and
+       ``y`` for a horizontal one. ``at`` is its chip coordinate and ``lo``,
+       ``hi`` its extent along the other axis.
+   * - ``nets``
+     - net bit name to ``{status planned|unplanned reason R bus B bit K
+       path {INST...} hops {HOP...} driver D sinks {S...} route ROUTE}``,
+       with driver and sinks as in the model
+   * - ``slots``
+     - master to slot name to ``{kind tap|feed bus B index K width N entry
+       {port P edge E} exits {{port P edge E}...} buffer CELL users {{NET INST}...}}``
+   * - ``classes``
+     - class id to ``{layer L members {{master M port P}...} anchor {interface
+       ID ref REF offset N} chip POS}``
+   * - ``pins``
+     - master to port bit name to ``{edge E layer L class ID pos P}``
+   * - ``ties``
+     - ``{masters {{master M port P value 0|1}...} top {{inst I port Q cell C
+       x X y Y net N}...}}``
+   * - ``budgets``
+     - master to port bit name to ``{max PS min PS}``, and ``feed`` to slot
+       port pairs (``"IN OUT"``) with ``{max PS min PS}``
+   * - ``notes``
+     - ``{dedicated {{net N inst I}...} warnings {TEXT...} seconds S}``: the
+       hops with a slot of their own, budget warnings and planner runtime
+
+A hop is ``{inst I master M kind driver|tap|feed|sink slot S in PORT out
+{PORT...} from F}``, where F is the instance the net enters from (empty at
+the driver, ``die`` from a chip port). A chip port adds a hop with an empty
+inst: a driver whose out is the port, or a sink whose in is the port. A
+route is ``{root I edges {{I I ID}...} die_in ID die_out {{I ID PORT}...}}``
+over interface ids. A class's ``ref`` is ``lo`` or ``hi`` (an end of the interface)
+or ``shadow:NAME:lo``/``shadow:NAME:hi`` (an end of a named obstacle's shadow on
+that interface), and ``offset`` counts tracks of the class's layer from the
+first track at or beyond the reference, away from it. ``chip`` is the
+resolved chip coordinate along the interface.
+
+Names
+-----
+
+Port and slot names derive from the bus and the slot, never from a running
+count, so a replan keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+   * - feed slot K of a chain ending at master port bus P
+     - ports ``P_ftK_in[i]`` and ``P_ftK_out[i]``, buffer ``kft_P_ftK_i``
+   * - tap exit of master port bus P toward edge E (P an input, or a
+       driver's output with further exit edges)
+     - port ``P_thru_E[i]``, buffer ``kft_P_thru_E_i``; a second exit on
+       edge E is ``P_thru_E1``
+   * - further exit J of a feed slot
+     - port ``P_ftK_outJ[i]``, buffer ``kft_P_ftK_outJ_i``
+   * - feed slot K of chain bus P whose name is taken with other edges
+     - ``P_ftK_XY`` with entry edge X and exit edges Y
+   * - slot of its own for top bus B at instance I
+     - ``B_ft_I``, ports ``B_ft_I_in[i]`` and ``B_ft_I_out[i]``
+   * - tie output on a master for slot input Q
+     - port ``Q_tie`` and cell ``kft_tie_Q``; ``Q_tie_E`` and
+       ``kft_tie_Q_E`` for a second tie of Q on edge E
+   * - top die-edge tie for instance I port Q
+     - cell ``kft_tie_I_Q``, output net ``kft_tie_I_Q_out``
+
+A scalar port drops the ``[i]`` and ``_i`` parts. Every port, buffer, tie and
+net the tool adds carries the ``kft_`` or ``_ft``/``_thru``/``_tie`` mark so
+the hardening flow can keep them as written.
+
+Change list
+-----------
+
+``MASTER.changes.tcl`` holds one master's changes as commands relative to its
+floorplan, so it replays on a fresh database of a reshaped or moved partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``kft_master NAME``
+     - first line, names the master
+   * - ``kft_port NAME -direction input|output``
+     - adds a port
+   * - ``kft_buffer NAME -cell CELL -from PORT -to PORT``
+     - adds a buffer from an input port to an output port, dont_touch
+   * - ``kft_tap NAME -cell CELL -from PORT -to PORT``
+     - adds a buffer from the net of one of the master's own ports (an input,
+       or the output of a driver that sends a broadcast both ways) to a new
+       output port, dont_touch
+   * - ``kft_tie NAME -cell CELL -value 0|1 -to PORT``
+     - adds a tie cell driving an output port, dont_touch
+   * - ``kft_class ID -layer L -interface {I E I E} -ref REF -offset N``
+     - defines a class by its anchor
+   * - ``kft_pin PORT -edge E -class ID``
+     - places a port's pin at its class's position
+
+``replay`` resolves every class from the current floorplans and top DEF,
+checks that the position is a legal track on every member's edge and outside
+every shadow, and stops naming the class where it is not.
+
+Beside each change list, ``MASTER.dont_touch`` lists what the change list
+adds to the master, one ``inst NAME`` or ``net NAME`` a line, so the hardening
+flow can keep it as written.
+
+Report
+------
+
+``report.txt`` has one line per inter-partition net bit, sorted by name:
+
+::
+
+    NET  planned    PATH  u_lsu > u_lane3 [ld_data_i_ft2] > u_lane2 [ld_data_i_ft1] > u_lane1 [ld_data_i_ft0] > u_lane0
+    NET  unplanned  REASON  text
+
+followed by the dedicated slots, the tie-offs (master and top), the per-master
+slot and pin counts, and the runtime.
+
+Tcl interface
+-------------
+
+The package is ``src/kft/pkgIndex.tcl`` (``package require kft``). The planner
+procedures need only ``tclsh`` 8.6 and tcllib. The readers, writers of
+databases, ``replay`` and ``audit`` need OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - procedure
+     - result
+   * - ``kft::plan MODEL ?PREVIOUS?``
+     - the plan dictionary. PREVIOUS is an earlier plan dictionary.
+   * - ``kft::chip_pins MODEL PLAN``
+     - instance to port bit name to ``{layer L x X y Y}`` in chip coordinates,
+       for every pin the plan places, at the point where its track meets the
+       partition edge
+   * - ``kft::resolve MODEL PLAN``
+     - the plan with every class's position resolved again from its anchor
+       against MODEL, which may hold reshaped masters or moved instances
+   * - ``kft::plan_to_json PLAN`` and ``kft::plan_from_json TEXT``
+     - ``plan.json`` text and back
+   * - ``kft::report``, ``kft::top_netlist MODEL PLAN``
+     - the text of ``report.txt`` and ``top.v``
+   * - ``kft::pins_def``, ``kft::master_sdc``, ``kft::change_list MODEL PLAN
+       MASTER``
+     - the text of ``MASTER.pins.def``, ``MASTER.sdc`` and
+       ``MASTER.changes.tcl``
+   * - ``kft::write_report``, ``kft::write_top_verilog MODEL PLAN FILE``;
+       ``kft::write_pins_def``, ``kft::write_sdc``, ``kft::write_changes
+       MODEL PLAN MASTER FILE``; ``kft::write_plan_json PLAN FILE``
+     - the same texts written to FILE
+   * - ``kft::read_config FILE``
+     - the configuration as a dictionary
+   * - ``kft::read_model CONFIG`` (OpenROAD)
+     - the model
+   * - ``kft::write_outputs MODEL PLAN DIR`` (OpenROAD)
+     - every output file
+   * - ``kft::write_master_netlist MODEL DIR ?MASTERS?`` (OpenROAD)
+     - ``DIR/MASTER.v`` from ``DIR/MASTER.changes.tcl``, and master to
+       ``{instances {...} nets {...}}`` of what was added
+   * - ``kft::replay CONFIG -changes DIR -out DIR`` (OpenROAD)
+     - the ``replay`` command
+   * - ``kft::audit CONFIG ?-masters DIR?`` (OpenROAD)
+     - ``{nets N problems {{NET REASON}...}}``
+   * - ``kft::apply_changes CHANGES -config CONFIG -master NAME`` (OpenROAD)
+     - applies a change list to the loaded database, resolved chip-wide
+
+Input errors are raised with ``-errorcode {KFT INPUT KIND}`` and a message
+that names the object. KIND is one of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - case
+   * - ``orientation``
+     - an instance turned by 90 degrees
+   * - ``overlap``
+     - two instances overlap, or an instance leaves the die
+   * - ``gap``
+     - a net must cross between partitions that do not touch
+   * - ``port``
+     - a net names a port that its master lacks, or a master port has no net
+   * - ``tracks``
+     - an edge stretch has fewer legal tracks than its pins need
+   * - ``grid``
+     - tracks of two abutting partitions do not coincide on a pin layer
+   * - ``peer``
+     - a port of a repeated master meets its own peer across different master
+       edges at different sites, so no single pin set serves both
+   * - ``config``
+     - a malformed configuration, or a missing file
+
+``resolve`` raises ``-errorcode {KFT REPLAY shadow}`` for a class moved into
+a shadow and ``{KFT REPLAY partner}`` for a class whose members no longer
+meet, naming the class.

@@ -1,0 +1,469 @@
+Planning
+========
+
+The planner turns the model into a plan. It decides which partitions every
+inter-partition net passes, which feedthrough of each master carries it, where
+every pin sits on the master edges, which inputs are tied, and what each
+master may spend of a crossing path. It is plain Tcl (``src/kft/plan``) and
+needs no database, so ``kft::plan`` runs in ``tclsh``. The model, the plan
+dictionary, the names and the error kinds are those of ``kahoolawe_ft.rst``.
+This document gives the rules behind them, in the order the planner applies
+them, and every number that a test needs.
+
+All lengths are integer database units. A position is a coordinate along a
+master edge in the master's frame (y on W and E, x on S and N). At one site
+the chip coordinate of position ``p`` on master edge ``E`` is ``A + σ·p``,
+where ``A`` is the instance's lower edge coordinate and ``σ`` is +1, or the
+upper one and ``σ`` is -1 when the orientation flips that axis (FS and S for
+W and E edges, FN and S for S and N edges).
+
+Interfaces
+----------
+
+Each instance edge is mapped to its chip side through the orientation and
+cut into stretches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stretch
+     - where
+   * - abutment
+     - another instance's opposite side lies on the same line and overlaps it
+   * - die-facing
+     - no instance lies between the edge and the die boundary
+   * - void
+     - another instance lies beyond it without touching
+
+An abutment or a die-facing stretch is an interface, named
+``INST.EDGE-INST.EDGE`` (west or south instance first) or ``INST.EDGE-die``,
+with ``.1``, ``.2`` and so on for further die-facing stretches of one edge.
+The names use only instance and edge names, so a reshaped or moved
+partition keeps them. A die-facing stretch may stand back from the die
+boundary, which leaves the strip for the die-edge tie cells.
+
+The planner stops on bad geometry before it does anything else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - rule
+   * - ``orientation``
+     - an orientation other than N, FN, FS and S
+   * - ``overlap``
+     - two placed boxes share area, or a box leaves the die
+   * - ``grid``
+     - on an abutment and a pin layer that both masters have, the track
+       steps differ, the chip coordinates of the two track grids differ by
+       other than a whole step, or no track of one side meets one of the
+       other inside the abutment
+   * - ``gap``
+     - the terminals of a net do not lie in one connected set of abutting
+       partitions, or a chip port's host has no die-facing stretch
+   * - ``port``
+     - a net names a missing instance or port, a port of the wrong
+       direction, a port on two nets, or a master port has no net at some
+       site
+
+A layer counts on an edge when it is in ``pin_layers`` for that edge and the
+master has tracks for it in the right direction (horizontal on W and E).
+
+A shadow is the projection of an obstacle, grown by its halo, onto a master
+edge whose distance to the grown box is below ``shadow_depth``. A position
+is legal on an edge when it is a track of the layer, lies outside every
+shadow of that edge, and is at least ``edge_margin`` from both ends of the
+stretch it lies in.
+
+Routes
+------
+
+The partitions and their abutments form a graph. Net bits with the same bus
+name and the same terminals (driver, sinks and chip-port hosts) form a unit
+and are routed together. A unit with one sink takes a shortest path. A unit
+with more sinks takes a smallest tree: Steiner partitions are added in
+growing number until the terminals are connected, so the result is exact.
+Beyond 16 partitions that are not terminals, only those on a shortest path
+between two terminals are tried. A chip port enters or leaves at a
+die-facing stretch of its host, which is the ``host`` of the model or the
+only partition the net reaches. Every die-facing stretch of the host is a
+separate choice.
+
+Up to 256 candidate routes are kept per unit. The tree built from shortest
+paths out of the root is listed first whenever it is a smallest one, because
+it is the star that a broadcast over one large partition needs. Candidates
+are ranked by the least spare capacity they leave on any interface they use
+(most first), then by their sorted interface names. Spare capacity is the
+number of legal positions of the interface, counted over the layers both
+sides can use at ``pin_pitch``, less the bits already routed over it.
+
+Routes of all copies of a master are chosen together. Units that share a
+master port bit form a group, and a group takes the first combination in
+rank order, found by depth-first search (at most 20,000 steps), in which
+every master port bit of the group keeps one master edge at every site and
+the master-frame stretches of its interfaces at those sites overlap. The
+stretch test matters as much as the edge. In the first arrangement both the
+``seq``-facing and the ``lsu``-facing stretches lie on the lane's E edge,
+and a ``clk`` fed to L3 from ``seq`` and to L4 from ``lsu`` would need the
+lane's ``clk`` pin at two heights. The search only accepts routes that feed
+both from the same partition.
+
+When no combination exists and the offending port's nets join two copies of
+one master, the planner stops with ``peer`` (a neighbor path that leaves L0
+on master E and L4 on master W). Otherwise the unit is left unplanned with
+the reason ``no route gives MASTER port PORT one edge at every site``.
+Groups with a single candidate each are committed first, so that the spare
+capacity that breaks later ties includes them.
+
+Hops and slots
+--------------
+
+Every partition on a route is a hop. Its kind follows from the net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - in
+     - out
+   * - driver
+     - none
+     - the own output port on its edge, and a tap port ``P_thru_E`` for
+       every further exit edge
+   * - sink
+     - the own input port
+     - none
+   * - tap (a sink with exits)
+     - the own input port
+     - ``P_thru_E`` on every exit edge
+   * - feed (no own port)
+     - ``S_in`` of slot ``S``
+     - ``S_out``, and ``S_out1``, ``S_out2`` for further exits
+
+A tap carries a net on at the same slot at every site, so a broadcast,
+``clk`` and the reset release take one slot per bit whatever the number of
+copies. The own port of a driver sits on the edge of the first exit the
+first time that port is met (edges in the order W, E, S, N). A second exit
+on one edge takes an index after the edge letter (``P_thru_N1``).
+
+A feed slot is named after the chain's own-port end. A chain that ends at a
+sink of the feed's master (load data) counts the feed hops of that master
+still ahead, and its bus ``P`` is the sink's port. A chain that starts at a
+copy of the master (store data, status) counts the hops already passed, and
+``P`` is the driver's port. Slot ``K`` is then ``P_ftK`` and its ports carry
+the bit index of that own port. For a tree, the chain of a feed is the path
+to the nearest sink below it.
+
+The positions that must coincide are collected by a union-find over pin
+elements, one element for each master port bit. Each crossing of an
+abutment joins the exit pin of the parent and the entry pin of the child
+with ``pos(child) = σp·σc·pos(parent) + σc·(Ap - Ac)``. A contradiction is
+one of these:
+
+- an element already bound to another position of the same set,
+- two elements forced onto one position of one master edge,
+- a port asked for on two edges, or
+- one element carrying two nets at one site.
+
+A bus is first tried with its usual numbering, then with the other
+numbering, and the state of a failed try is undone. If both fail, its bits
+are placed one by one, and the feed hop at the contradiction gets a slot of
+its own, ``B_ft_INST`` (top bus ``B``, index -1 in ``slots``). Such hops are
+listed in the report. A bit that no slot serves is left unplanned with the
+reason. When two feed groups of one master would get the same ``P_ftK`` with
+different entry or exit edges, the later one is named ``P_ftK_`` followed by
+its entry and exit edge letters (``done_i_ft0_NE``).
+
+For the first arrangement this gives, per bit, the lane slots below. The
+own port ``ld_data_i`` sits at position ``p0`` on E and slot ``ftK`` enters
+at ``pK+1`` and leaves on W at ``pK``, so slot K's exit meets slot K-1's
+entry in the next lane. Store data runs the other way with the own port at
+``q0`` on E, entry ``qK`` on W and exit ``qK+1`` on E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - L3
+     - L2
+     - L1
+     - L0
+   * - ``ld_data_l0``
+     - ``ld_data_i_ft2``
+     - ``ld_data_i_ft1``
+     - ``ld_data_i_ft0``
+     - sink
+   * - ``ld_data_l1``
+     - ``ld_data_i_ft1``
+     - ``ld_data_i_ft0``
+     - sink
+     -
+   * - ``st_data_l0``
+     - ``st_data_o_ft2``
+     - ``st_data_o_ft1``
+     - ``st_data_o_ft0``
+     - driver
+
+These are three load and three store slots per bit, and L4 to L7 (FN) use
+the same ones because mirroring about the vertical axis keeps y.
+
+Classes
+-------
+
+A set of the union-find is a class. Its coordinate ``x`` is the position of
+its first member in sorted order, and every member sits at
+``pos = s·x + c``. A class claims a footprint (master, edge, s, c) for every
+member. Then, at every site of every footprint, it also claims the facing
+side:
+
+- Where a net crosses, the facing side is the partner pin.
+- Elsewhere the class is confined to the one stretch of that site's edge
+  that overlaps its range most, and the footprint of the facing master edge
+  is added, so its track stays free there too.
+
+This is repeated until no footprint is added. A class can hold several
+footprints on one master edge (a lane pin that faces ``lsu`` at four sites
+of the second arrangement). The range of ``x`` is cut to every used
+interface and every chosen stretch, less ``edge_margin``. An empty range
+stops the planner with ``tracks``, and so does an interface that more
+classes cross than it has legal positions at ``pin_pitch``.
+
+Positions
+---------
+
+A class may take a track only where it is legal on every footprint:
+
+- It is a track of the layer on each footprint's master.
+- It is outside that edge's shadows.
+- It lies inside the class range.
+
+Its layer is the first layer of ``pin_layers`` that every footprint can use
+and that still has room. On each master edge and layer, two claimed tracks
+of different classes must be at least ``pin_pitch`` tracks apart.
+Occupancy is held per master, edge, layer and track index, so one pin set
+serves every site.
+
+Classes are placed group by group. A group is one role across the bits of a
+bus (the same member ports without bit index), and the groups with the
+narrowest legal range go first, then the larger, then by name. Within a
+group the bits go in index order to the free legal track nearest their
+target, above the previous bit when there is room. The targets lie at the
+pin pitch around the middle of the group's legal range, or at the earlier
+plan's position. The search walks outward from the target track by track,
+so it costs the distance to the first free track rather than the number of
+tracks. A class that finds no track stops the planner with ``tracks``,
+naming the class and its edges.
+
+Anchors
+-------
+
+Following "Dynamic Floorplanning: A Practical Method Using Relative
+Dependencies for Incremental Floorplanning" (section 3), every class is
+stored once, relative to the object it depends on, and not as an absolute
+coordinate. As in its section 3.1, the reference is a point on a
+neighboring object with an offset. Here that point is an end of an
+interface the class crosses (``lo``, ``hi``), or an end of an obstacle's
+shadow on that interface (``shadow:NAME:lo``, ``shadow:NAME:hi``, looked up
+on side ``a`` first). The nearest such reference with the class on its far
+side is chosen, and the offset counts tracks of the class's layer on side
+``a``'s grid, from the first track at or beyond the reference. For ``lo``
+and a shadow's ``hi`` the offset counts upward, and for ``hi`` and a
+shadow's ``lo`` it counts downward.
+
+As in section 3.5 of the same paper, both masters of an abutment derive
+their pins from the one anchor. ``kft::resolve`` finds the anchor interface
+again by name in the current model and takes the chip coordinate from its
+reference and offset. It then spreads positions to every member across the
+pins that face known ones. Where a class holds several pins on one master
+edge, each takes the derived position nearest its planned one. It raises
+``{KFT REPLAY shadow}`` when a pin, or the side facing it at some site,
+falls into a shadow. It raises ``{KFT REPLAY partner}`` in these cases:
+
+- the anchor or its reference is gone,
+- a member cannot be reached,
+- a pin leaves its edge or its tracks, or
+- a net no longer enters a partition at the pin of its parent (or at the
+  die, for a chip port).
+
+Both messages name the class. A rise of the ``seq``/``lsu`` split thus
+moves the pins anchored on ``u_lane3.E-u_seq.W`` with it on both sides.
+
+Ties
+----
+
+Every master input is driven at every site. After placement, each claimed
+facing position is examined:
+
+.. list-table::
+   :header-rows: 1
+
+   * - this side
+     - facing side
+     - result
+   * - output
+     - input
+     - a top wire between the two pins
+   * - input
+     - nothing
+     - a tie output ``Q_tie`` on the facing master, value 0
+   * - input
+     - die or void
+     - a top tie cell ``kft_tie_INST_Q`` (``tie_low``)
+   * - input
+     - input, or output against output
+     - the planner stops with ``tracks`` (no pin set serves the class)
+
+A tie port serves every input of its class that faces it, and is named after
+the first of them in sorted order. A second tie for the same input on
+another edge of that master gets the edge letter (``Q_tie_E``). A top tie
+cell stands in the middle of the strip between the edge and the die
+boundary, level with its pin. Its output net is the cell name followed by
+``_out``.
+
+Budgets
+-------
+
+A crossing path runs from a register in the driver through ``n`` hops to a
+register in the sink. The clock ``clk`` reaches every site through clock
+taps, so a site at clock depth ``d`` (partitions passed from the clock's
+host) sees its clock ``d·h`` late. The hop delay ``h`` is ``hop_delay max``
+at the slow corner and ``hop_delay min`` at the fast one. With launch depth
+``dL``, capture depth ``dC``, period ``T`` and ``clock_margin`` ``m``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - time left for both ends
+     - ``A = T·(1-m) - max over corners of (n + dL - dC)·h``
+   * - maximum of the driver's output and of the sink's input
+     - ``floor(A / 2)`` each
+   * - minimum of the driver's output
+     - 0
+   * - minimum of the sink's input
+     - ``max(0, max over corners of (dC - dL - n)·h)``
+   * - feedthrough and tap, input to output
+     - maximum ``hop_delay max``, minimum ``hop_delay min``
+
+Each master port takes the tightest values over all its sites and paths
+(the smallest maximum, the largest minimum), so one SDC holds at every
+site. Every output of a driver hop, its tap ports included, takes the
+driver's values. A path with ``A < 0`` is listed under budget warnings.
+The clock used is the model clock whose net reaches both ends, and
+chip-port nets and clock nets take no budget.
+
+The SDC of a master states the budgets as boundary delays on the clock
+that reaches most instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - constraints
+   * - input with ``{max M min N}``
+     - ``set_input_delay -max T-M`` and ``-min -N``
+   * - output with ``{max M min N}``
+     - ``set_output_delay -max T-M`` and ``-min -N``
+   * - feedthrough slot ``in`` to ``out``
+     - zero input and output delay, ``set_max_delay`` and ``set_min_delay``
+   * - tap from own input ``I`` to ``out``
+     - ``set_output_delay -max T-(T-MI)-hmax`` and ``-min -(-NI+hmin)``
+   * - clock tap
+     - ``set_max_delay`` and ``set_min_delay`` from the clock port
+
+The tap rows keep the input's own delay out of the hop limit, which a
+``set_max_delay`` from that port would include. The sink's minimum budget is
+what makes hold visible to the master that must repair it. Its hold repair
+sees the data arrive ``N`` early and adds that much delay behind the port.
+
+A worked example uses ``T`` = 1000 ps, ``m`` = 0.10 and the default hop
+delays, with ``clk`` routed ``seq`` > ``lsu`` > L3 > L2 > L1 > L0 (depths
+0, 1, 2, 3, 4, 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - n
+     - dL
+     - dC
+     - A (ps)
+     - max each end (ps)
+     - sink min (ps)
+   * - ``ld_data_l0``: ``lsu`` to L0
+     - 3
+     - 1
+     - 5
+     - 900 - max(-1·60, -1·15) = 915
+     - 457
+     - max(0, 60, 15) = 60
+   * - ``st_data_l0``: L0 to ``lsu``
+     - 3
+     - 5
+     - 1
+     - 900 - 7·60 = 480
+     - 240
+     - 0
+   * - ``issue``: ``seq`` to L3
+     - 0
+     - 0
+     - 2
+     - 900 + 2·15 = 930
+     - 465
+     - 120
+   * - L1 to L0 neighbor path
+     - 0
+     - 4
+     - 5
+     - 900 + 15 = 915
+     - 457
+     - 60
+
+The lane's ``ld_data_i`` therefore gets ``{max 457 min 60}`` (L0 is its
+tightest site), ``st_data_o`` gets ``{max 240 min 0}`` and every lane slot
+``{max 60 min 15}``. The ``issue`` input must hold 120 ps, because L3's
+clock passes ``lsu`` before it arrives while the data comes straight from
+``seq``.
+
+Incremental plans
+-----------------
+
+With an earlier plan, a net whose driver and sinks are unchanged keeps its
+route when all its interfaces still exist. Kept nets take their slots
+first, so their numbering and names come out as before. A class whose pins
+of kept nets all stood in one earlier class takes that class's name. Its
+position is resolved from the earlier anchor in the current model and
+placed before anything else when it is still legal and free. Other classes
+take the earlier position of their pins as target. New nets take free
+tracks and slots. Nothing is numbered by a counter, so a replan of the
+same model repeats the plan exactly.
+
+Text outputs
+------------
+
+These outputs need no database:
+
+- ``kft::report`` writes the report. A chain prints as one path. A tree
+  prints each path from its root to a leaf, separated by ``|``. Chip ports
+  appear at the ends.
+- ``kft::pins_def`` writes one master's pins in the frame of its floorplan
+  DEF (the master's ``origin`` added). Each pin is a rectangle of
+  ``pin_length`` into the partition and half a track step wide, centred on
+  its track and fixed at the edge.
+- ``kft::top_netlist`` joins pins that meet at one chip point on one layer.
+  It names the wire ``BUS__INST`` where a net enters ``INST``,
+  ``kft_INST_PORT`` otherwise, and ``kft_open_INST_PORT`` for outputs that
+  face nothing. Chip ports connect to their host's pins, and die-edge ties
+  to theirs. An input without a driver, or two pins of one kind meeting,
+  is an error.
+
+Limits
+------
+
+The stretch that a class takes at a site where no net uses it is chosen
+before the other classes are placed, which can leave one stretch crowded
+while another has room. Branching feeds and several tap exits on one edge
+are numbered in the order of the partitions they face, which a change of
+neighbors can alter. The hop delay is a setting, not a measurement of the
+hardened feedthrough.

@@ -1,0 +1,261 @@
+# Positions of classes, ties and anchors
+
+namespace eval kft::planner {}
+
+# Legal stretches of every master edge: the edge less its shadows
+proc kft::planner::edge_allowed {model shadows master edge} {
+  set length [edge_length $model $master $edge]
+  set cuts [lmap shadow [dict get $shadows $master $edge] {lrange $shadow 1 2}]
+  return [intervals_minus [list [list 0 $length]] $cuts]
+}
+
+proc kft::planner::class_layers {model class} {
+  set layers {}
+  set first 1
+  dict for {key footprint} [dict get $class footprints] {
+    lassign [split $key |] master edge
+    set here [edge_layers $model $master $edge]
+    if {$first} {
+      set layers $here
+      set first 0
+    } else {
+      set layers [lmap layer $layers {expr {$layer in $here ? $layer : [continue]}}]
+    }
+  }
+  return $layers
+}
+
+# Feasible x of a class on one layer, as intervals
+proc kft::planner::class_feasible {model shadows class} {
+  set feasible [list [list [dict get $class lo] [dict get $class hi]]]
+  dict for {key footprint} [dict get $class footprints] {
+    lassign [split $key |] master edge
+    set allowed [edge_allowed $model $shadows $master $edge]
+    set feasible [intervals_and $feasible \
+      [intervals_map $allowed [dict get $footprint s] [dict get $footprint c]]]
+  }
+  return $feasible
+}
+
+# Track index of every footprint at x, or an empty list when one is off
+# its grid
+proc kft::planner::footprint_tracks {model class layer x} {
+  set result {}
+  dict for {key footprint} [dict get $class footprints] {
+    lassign [split $key |] master edge
+    set tracks [dict get $model masters $master tracks $layer]
+    set pos [expr {[dict get $footprint s] * $x + [dict get $footprint c]}]
+    set offset [expr {$pos - [dict get $tracks start]}]
+    set step [dict get $tracks step]
+    if {$offset % $step} {
+      return {}
+    }
+    set k [expr {$offset / $step}]
+    if {$k < 0 || $k >= [dict get $tracks count]} {
+      return {}
+    }
+    lappend result "$master|$edge|$layer" $k
+  }
+  return $result
+}
+
+proc kft::planner::tracks_free {occupied tracks pitch} {
+  upvar 1 $occupied occupancy
+  foreach {key k} $tracks {
+    for {set d [expr {1 - $pitch}]} {$d < $pitch} {incr d} {
+      if {[info exists occupancy($key|[expr {$k + $d}])]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Nearest free legal x to TARGET, above FLOOR when given. The walk costs
+# the distance to the first free track, and each try stops at the first
+# footprint that is off its grid or taken.
+proc kft::planner::nearest_free {model class layer feasible target floor occupied pitch} {
+  upvar 1 $occupied occupancy
+  if {[llength $feasible] == 0} {
+    return {}
+  }
+  set prints {}
+  dict for {key footprint} [dict get $class footprints] {
+    lassign [split $key |] master edge
+    set tracks [dict get $model masters $master tracks $layer]
+    lappend prints [list "$master|$edge|$layer" [dict get $footprint s] [dict get $footprint c] \
+      [dict get $tracks start] [dict get $tracks step] [dict get $tracks count]]
+  }
+  set frame [dict get $class frame]
+  set master [dict get $class members $frame master]
+  set tracks [dict get $model masters $master tracks $layer]
+  set start [dict get $tracks start]
+  set step [dict get $tracks step]
+  set low [lindex $feasible 0 0]
+  set high [lindex $feasible end 1]
+  if {$floor ne ""} {
+    set low [expr {max($low, $floor + 1)}]
+  }
+  if {$low > $high} {
+    return {}
+  }
+  set k_low [expr {-((-($low - $start)) / $step)}]
+  set k_high [expr {($high - $start) / $step}]
+  set k_target [expr {round(double($target - $start) / $step)}]
+  set k_target [expr {max($k_low, min($k_high, $k_target))}]
+  set reach [expr {$pitch - 1}]
+  for {set d 0} {$k_target - $d >= $k_low || $k_target + $d <= $k_high} {incr d} {
+    foreach k [expr {$d ? [list [expr {$k_target + $d}] [expr {$k_target - $d}]] : [list $k_target]}] {
+      if {$k < $k_low || $k > $k_high} {
+        continue
+      }
+      set x [expr {$start + $k * $step}]
+      if {![intervals_contain $feasible $x]} {
+        continue
+      }
+      set list {}
+      foreach print $prints {
+        lassign $print key s c first pace count
+        set offset [expr {$s * $x + $c - $first}]
+        if {$offset % $pace} {
+          set list {}
+          break
+        }
+        set index [expr {$offset / $pace}]
+        if {$index < 0 || $index >= $count} {
+          set list {}
+          break
+        }
+        set taken 0
+        for {set j [expr {$index - $reach}]} {$j <= $index + $reach} {incr j} {
+          if {[info exists occupancy($key|$j)]} {
+            set taken 1
+            break
+          }
+        }
+        if {$taken} {
+          set list {}
+          break
+        }
+        lappend list $key $index
+      }
+      if {[llength $list]} {
+        return [list $x $list]
+      }
+    }
+  }
+  return {}
+}
+
+# Classes are placed group by group (one group is the same role across the
+# bits of a bus), most constrained first, each group in bit order near its
+# preferred position.
+proc kft::planner::place_classes {model geometry classes preferred fixed} {
+  set shadows [dict get $geometry shadows]
+  set pitch [dict get [settings $model] pin_pitch]
+  array set occupancy {}
+
+  set groups [dict create]
+  dict for {id class} $classes {
+    set pattern {}
+    dict for {e member} [dict get $class members] {
+      lappend pattern "[dict get $member master]|[dict get $member edge]|[lindex [split_bit [dict get $member port]] 0]"
+    }
+    dict for {key footprint} [dict get $class footprints] {
+      if {[dict get $footprint element] eq ""} {
+        lappend pattern [join [lrange [split $key |] 0 1] |]
+      }
+    }
+    set frame [dict get $class frame]
+    set bit [lindex [split_bit [dict get $class members $frame port]] 1]
+    dict lappend groups [lsort $pattern] [list [expr {$bit eq "" ? -1 : $bit}] $id]
+  }
+
+  set placed [dict create]
+  # classes kept from an earlier plan hold their positions
+  dict for {id position} $fixed {
+    if {![dict exists $classes $id]} {
+      continue
+    }
+    lassign $position layer x
+    set class [dict get $classes $id]
+    if {$x eq "" || $layer ni [class_layers $model $class]
+        || ![intervals_contain [class_feasible $model $shadows $class] $x]} {
+      continue
+    }
+    set list [footprint_tracks $model $class $layer $x]
+    if {[llength $list] && [tracks_free occupancy $list $pitch]} {
+      foreach {key k} $list {
+        set occupancy($key|$k) $id
+      }
+      dict set placed $id [list $layer $x]
+    }
+  }
+
+  set order {}
+  dict for {pattern members} $groups {
+    set members [lsort -integer -index 0 $members]
+    set first [dict get $classes [lindex $members 0 1]]
+    set feasible [class_feasible $model $shadows $first]
+    set span [expr {[llength $feasible] ? [lindex $feasible end 1] - [lindex $feasible 0 0] : 0}]
+    lappend order [list $span [llength $members] $pattern $members $feasible]
+  }
+  set order [lsort -index 2 $order]
+  set order [lsort -integer -decreasing -index 1 $order]
+  set order [lsort -integer -index 0 $order]
+
+  set failed {}
+  foreach entry $order {
+    lassign $entry span count pattern members feasible
+    set ids [lmap member $members {lindex $member 1}]
+    set ids [lmap id $ids {expr {[dict exists $placed $id] ? [continue] : $id}}]
+    if {[llength $ids] == 0} {
+      continue
+    }
+    set first [dict get $classes [lindex $ids 0]]
+    set layers [class_layers $model $first]
+    set middle [expr {[llength $feasible] ? ([lindex $feasible 0 0] + [lindex $feasible end 1]) / 2 : 0}]
+    set frame_master [dict get $first members [dict get $first frame] master]
+    set step [dict get $model masters $frame_master tracks [lindex $layers 0] step]
+    set centre $middle
+    set n [llength $ids]
+    set floor ""
+    set i 0
+    foreach id $ids {
+      set class [dict get $classes $id]
+      set target [expr {$centre + round(($i - ($n - 1) / 2.0) * $pitch * $step)}]
+      if {[dict exists $preferred $id]} {
+        set target [dict get $preferred $id]
+      }
+      set result {}
+      foreach layer [class_layers $model $class] {
+        set feasible_here [class_feasible $model $shadows $class]
+        set result [nearest_free $model $class $layer $feasible_here $target $floor occupancy $pitch]
+        if {[llength $result] == 0 && $floor ne ""} {
+          set result [nearest_free $model $class $layer $feasible_here $target "" occupancy $pitch]
+        }
+        if {[llength $result]} {
+          break
+        }
+      }
+      if {[llength $result] == 0} {
+        lappend failed $id
+        incr i
+        continue
+      }
+      lassign $result x list
+      foreach {key k} $list {
+        set occupancy($key|$k) $id
+      }
+      dict set placed $id [list $layer $x]
+      set floor $x
+      incr i
+    }
+  }
+  if {[llength $failed]} {
+    set id [lindex $failed 0]
+    set edges [lsort -unique [lmap key [dict keys [dict get $classes $id footprints]] {join [lrange [split $key |] 0 1] " edge "}]]
+    input_error tracks "class $id finds no free legal track on [join $edges {, }] ([llength $failed] classes unplaced)"
+  }
+  return $placed
+}

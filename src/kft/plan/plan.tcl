@@ -1,0 +1,385 @@
+# The planner
+
+namespace eval kft::planner {}
+
+proc kft::planner::geometry {model} {
+  check_instances $model
+  set geometry [build_interfaces $model]
+  dict set geometry shadows [build_shadows $model]
+  check_grid $model [dict get $geometry interfaces]
+  return $geometry
+}
+
+# Routes of an earlier plan that still hold: same driver and sinks, and
+# every interface of the route still there
+proc kft::planner::kept_routes {model geometry nets previous} {
+  set kept [dict create]
+  if {$previous eq ""} {
+    return $kept
+  }
+  set interfaces [dict get $geometry interfaces]
+  dict for {name net} $nets {
+    if {![dict exists $previous nets $name route]} {
+      continue
+    }
+    set old [dict get $previous nets $name]
+    if {[dict get $old status] ne "planned"
+        || [dict get $old driver] ne [dict get $net driver]
+        || [lsort [dict get $old sinks]] ne [lsort [dict get $net sinks]]} {
+      continue
+    }
+    set route [dict get $old route]
+    set ok 1
+    foreach edge [dict get $route edges] {
+      if {![dict exists $interfaces [lindex $edge 2]]} {
+        set ok 0
+      }
+    }
+    foreach id [concat [list [dict get $route die_in]] [lmap out [dict get $route die_out] {lindex $out 1}]] {
+      if {$id ne "" && ![dict exists $interfaces $id]} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      dict set kept $name $route
+    }
+  }
+  return $kept
+}
+
+proc kft::plan {model {previous {}}} {
+  set started [clock milliseconds]
+  set model [dict replace $model settings [kft::planner::settings $model]]
+  set settings [dict get $model settings]
+  set geometry [kft::planner::geometry $model]
+  set interfaces [dict get $geometry interfaces]
+  set nets [kft::planner::check_nets $model]
+
+  # routes
+  set kept [kft::planner::kept_routes $model $geometry $nets $previous]
+  set routing [kft::planner::route_nets $model $geometry $nets $kept]
+  set nets [dict get $routing nets]
+  set routes [dict get $routing routes]
+
+  # slots
+  set slotting [kft::planner::assign_slots $model $geometry $nets $routes [lsort -dictionary [dict keys $kept]]]
+  set nets [dict get $slotting nets]
+  set plans [dict get $slotting plans]
+  dict for {name net} $nets {
+    if {[dict get $net status] ne "planned"} {
+      dict unset routes $name
+    }
+  }
+
+  kft::planner::free_ports $model $geometry
+
+  # classes and their positions
+  set classes [kft::planner::build_classes $model $geometry $plans]
+  kft::planner::check_capacity $model $classes [dict get $routing capacity]
+  set kept_ports [dict create]
+  foreach name [dict keys $kept] {
+    foreach hop [dict get $previous nets $name hops] {
+      foreach port [concat [dict get $hop in] [dict get $hop out]] {
+        if {[dict get $hop inst] ne "" && $port ne ""} {
+          dict set kept_ports "[dict get $hop master]/$port" 1
+        }
+      }
+    }
+  }
+  lassign [kft::planner::previous_positions $model $geometry $classes $previous $kept_ports] classes fixed preferred
+  set placed [kft::planner::place_classes $model $geometry $classes $preferred $fixed]
+  set tied [kft::planner::add_ties $model $classes $placed]
+  set classes [dict get $tied classes]
+  lassign [kft::planner::connections $model $classes] links problems
+  if {[llength $problems]} {
+    kft::planner::input_error tracks [lindex $problems 0]
+  }
+
+  # pins and anchors
+  set pins [dict create]
+  foreach master [dict keys [dict get $model masters]] {
+    dict set pins $master [dict create]
+  }
+  set class_table [dict create]
+  foreach id [lsort [dict keys $classes]] {
+    set class [dict get $classes $id]
+    lassign [dict get $placed $id] layer x
+    set members {}
+    foreach e [lsort [dict keys [dict get $class members]]] {
+      set member [dict get $class members $e]
+      set master [dict get $member master]
+      set port [dict get $member port]
+      set pos [expr {[dict get $member s] * $x + [dict get $member c]}]
+      dict set pins $master $port [dict create edge [dict get $member edge] layer $layer class $id pos $pos]
+      lappend members [dict create master $master port $port]
+    }
+    set anchor [kft::planner::choose_anchor $model $geometry $class $layer $x]
+    if {$anchor eq ""} {
+      kft::planner::input_error tracks "class $id crosses no interface to anchor on"
+    }
+    dict set class_table $id [dict create layer $layer members $members \
+      anchor [dict create interface [dict get $anchor interface] ref [dict get $anchor ref] \
+        offset [dict get $anchor offset]] chip [dict get $anchor chip]]
+  }
+
+  # slots, hops and net records
+  set slots [kft::planner::collect_slots $model $nets $plans $pins]
+  set net_table [dict create]
+  foreach name [lsort -dictionary [dict keys $nets]] {
+    set net [dict get $nets $name]
+    set entry [dict create status [dict get $net status] reason [dict get $net reason] \
+      bus [dict get $net bus] bit [dict get $net bit] path {} hops {} \
+      driver [dict get $net driver] sinks [dict get $net sinks] route {}]
+    if {[dict get $net status] eq "planned"} {
+      set hops [dict get $plans $name hops]
+      dict set entry hops $hops
+      dict set entry path [lmap hop $hops {expr {[dict get $hop inst] eq "" ? [continue] : [dict get $hop inst]}}]
+      dict set entry route [dict get $routes $name]
+    }
+    dict set net_table $name $entry
+  }
+
+  # ties
+  set master_ties [lmap tie [dict get $tied master_ties] {
+    dict create master [dict get $tie master] port [dict get $tie port] value [dict get $tie value]
+  }]
+  set top_ties [kft::planner::top_ties $model $geometry $interfaces $pins [dict get $tied top_ties]]
+
+  lassign [kft::planner::budgets $model $nets $routes $slots $plans] budgets warnings
+  dict for {master list} $slots {
+    dict for {slot info} $list {
+      dict set slots $master $slot [dict remove $info pairs bits]
+    }
+  }
+  set interface_list [lmap id [lsort [dict keys $interfaces]] {dict get $interfaces $id}]
+  set dedicated [lmap entry [dict get $slotting dedicated] {
+    lassign $entry name inst
+    dict create net $name inst $inst
+  }]
+  return [dict create version 1 settings $settings interfaces $interface_list \
+    nets $net_table slots $slots classes $class_table pins $pins \
+    ties [dict create masters $master_ties top $top_ties] budgets $budgets \
+    notes [dict create dedicated $dedicated warnings $warnings \
+      seconds [expr {([clock milliseconds] - $started) / 1000.0}]]]
+}
+
+# Every interface must hold the classes that cross it
+proc kft::planner::check_capacity {model classes capacity} {
+  set demand [dict create]
+  dict for {id class} $classes {
+    set seen {}
+    foreach record [dict get $class facing] {
+      set iface [lindex $record 5]
+      if {$iface ne "" && $iface ni $seen} {
+        lappend seen $iface
+        dict incr demand $iface
+      }
+    }
+  }
+  dict for {iface count} $demand {
+    if {$count > [dict get $capacity $iface]} {
+      input_error tracks "interface $iface has [dict get $capacity $iface] legal pin positions but $count classes cross it"
+    }
+  }
+}
+
+# Positions of an earlier plan: a class whose pins all stood in one earlier
+# class keeps that name and, where its anchor still resolves to a legal
+# track, its position.
+proc kft::planner::previous_positions {model geometry classes previous kept_ports} {
+  set fixed [dict create]
+  set preferred [dict create]
+  if {$previous eq ""} {
+    return [list $classes $fixed $preferred]
+  }
+  set renamed [dict create]
+  set taken [dict create]
+  # Pins of kept nets decide; other earlier pins only where no kept pin is
+  # in the class.
+  dict for {id class} $classes {
+    set old {}
+    set same 1
+    set members [dict keys [dict get $class members]]
+    set pinned [lmap e $members {expr {[dict exists $kept_ports $e] ? $e : [continue]}}]
+    if {[llength $pinned] == 0} {
+      set pinned $members
+    }
+    foreach e $pinned {
+      set master [dict get $class members $e master]
+      set port [dict get $class members $e port]
+      if {[dict exists $previous pins $master $port class]} {
+        set class_id [dict get $previous pins $master $port class]
+        if {$old eq ""} {
+          set old $class_id
+        } elseif {$old ne $class_id} {
+          set same 0
+        }
+      }
+    }
+    if {$old eq "" || !$same || [dict exists $taken $old] || ![dict exists $previous classes $old]} {
+      continue
+    }
+    dict set taken $old $id
+    set record [dict get $previous classes $old]
+    set layer [dict get $record layer]
+    set x {}
+    if {![catch {anchor_position $model $geometry [dict get $record anchor] $layer $old} chip]} {
+      set iface [dict get $record anchor interface]
+      foreach entry [dict get $class facing] {
+        lassign $entry key inst kind other other_edge id
+        if {$id ne $iface} {
+          continue
+        }
+        lassign [along $model $inst [lindex [split $key |] 1]] a sigma
+        set footprint [dict get $class footprints $key]
+        set x [expr {[dict get $footprint s] * ($sigma * ($chip - $a) - [dict get $footprint c])}]
+        break
+      }
+    }
+    if {$x eq ""} {
+      foreach e $pinned {
+        set member [dict get $class members $e]
+        set master [dict get $member master]
+        set port [dict get $member port]
+        if {[dict exists $previous pins $master $port pos]} {
+          set pos [dict get $previous pins $master $port pos]
+          set x [expr {[dict get $member s] * ($pos - [dict get $member c])}]
+          break
+        }
+      }
+    }
+    dict set renamed $id $old
+    dict set fixed $old [list $layer $x]
+    dict set preferred $old $x
+  }
+
+  # rename kept classes after their earlier names
+  set result [dict create]
+  dict for {id class} $classes {
+    if {[dict exists $renamed $id]} {
+      set name [dict get $renamed $id]
+    } else {
+      set name $id
+      while {[dict exists $taken $name] && [dict get $taken $name] ne $id} {
+        set name "$name+"
+      }
+    }
+    dict set class id $name
+    dict set result $name $class
+  }
+  return [list $result $fixed $preferred]
+}
+
+# Feedthrough slots of every master, from the hops that use them
+proc kft::planner::collect_slots {model nets plans pins} {
+  set settings [settings $model]
+  set buffer [dict get $settings buffer]
+  set slots [dict create]
+  foreach master [dict keys [dict get $model masters]] {
+    dict set slots $master [dict create]
+  }
+  foreach name [lsort -dictionary [dict keys $plans]] {
+    foreach hop [dict get $plans $name hops] {
+      set slot [dict get $hop slot]
+      if {$slot eq ""} {
+        continue
+      }
+      set inst [dict get $hop inst]
+      set master [dict get $hop master]
+      set kind [expr {[dict get $hop kind] eq "feed" ? "feed" : "tap"}]
+      if {$kind eq "tap"} {
+        set own [expr {[dict get $hop kind] eq "driver" ? [lindex [dict get $nets $name driver] 1] : [dict get $hop in]}]
+        lassign [split_bit $own] bus bit
+        set in $own
+        set outs [lmap out [dict get $hop out] {expr {[string match "${bus}_thru_*" $out] ? $out : [continue]}}]
+        set index 0
+      } else {
+        set in [dict get $hop in]
+        set outs [dict get $hop out]
+        lassign [split_bit $in] base bit
+        regexp {^(.*)_ft(\d+)(_[A-Z]+)?_in$} $base -> bus index
+        if {![info exists index] || [regexp {_ft_} $slot]} {
+          set bus [dict get $nets $name bus]
+          set index -1
+        }
+      }
+      if {![dict exists $slots $master $slot]} {
+        dict set slots $master $slot [dict create kind $kind bus $bus index $index width 0 \
+          entry [dict create port [lindex [split_bit $in] 0] edge [dict get $pins $master $in edge]] \
+          exits {} buffer $buffer users {} pairs {} bits {}]
+      }
+      dict with slots $master $slot {
+        foreach out $outs {
+          set exit [dict create port [lindex [split_bit $out] 0] edge [dict get $pins $master $out edge]]
+          if {$exit ni $exits} {
+            lappend exits $exit
+          }
+          set pair [list $in $out]
+          if {$pair ni $pairs} {
+            lappend pairs $pair
+          }
+        }
+        lappend users [list $name $inst]
+        if {$bit ni $bits} {
+          lappend bits $bit
+        }
+        set width [llength $bits]
+      }
+      unset -nocomplain index
+    }
+  }
+  # the pair and bit lists only serve the writers and budgets
+  return $slots
+}
+
+# Top-level tie cells in the strip between a partition and the die edge
+proc kft::planner::top_ties {model geometry interfaces pins list} {
+  set cell [lindex [dict get [settings $model] tie_low] 0]
+  lassign [dict get $model die] dx0 dy0 dx1 dy1
+  set result {}
+  foreach entry [lsort -unique $list] {
+    lassign $entry inst port iface class key
+    set master [dict get $model instances $inst master]
+    set pin [dict get $pins $master $port]
+    set edge [dict get $pin edge]
+    lassign [along $model $inst $edge] a sigma
+    set along [expr {$a + $sigma * [dict get $pin pos]}]
+    lassign [box $model $inst] x0 y0 x1 y1
+    switch -- [chip_side $edge [dict get $model instances $inst orient]] {
+      W { set x [expr {($dx0 + $x0) / 2}]; set y $along }
+      E { set x [expr {($x1 + $dx1) / 2}]; set y $along }
+      S { set x $along; set y [expr {($dy0 + $y0) / 2}] }
+      N { set x $along; set y [expr {($y1 + $dy1) / 2}] }
+    }
+    lassign [split_bit $port] bus bit
+    set name [cell_name "kft_tie_${inst}_$bus" $bit]
+    lappend result [dict create inst $inst port $port cell $name x $x y $y net "${name}_out"]
+  }
+  return $result
+}
+
+# Ports of unplanned nets still get a pin, on the master edge with the
+# longest legal stretch, so every pin set stays complete.
+proc kft::planner::free_ports {model geometry} {
+  variable element
+  variable edges
+  dict for {master info} [dict get $model masters] {
+    set best {}
+    set best_length -1
+    foreach edge $edges {
+      set length 0
+      foreach run [edge_allowed $model [dict get $geometry shadows] $master $edge] {
+        incr length [expr {[lindex $run 1] - [lindex $run 0]}]
+      }
+      if {$length > $best_length && [llength [edge_layers $model $master $edge]]} {
+        set best $edge
+        set best_length $length
+      }
+    }
+    foreach port [lsort -dictionary [dict keys [dict get $info ports]]] {
+      if {![info exists element($master/$port)]} {
+        uf_make $master/$port $master $port $best [dict get $info ports $port direction]
+      }
+    }
+  }
+}

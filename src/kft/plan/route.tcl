@@ -1,0 +1,810 @@
+# Nets and routes over the partition graph
+
+namespace eval kft::planner {}
+
+# Checked endpoints of every net bit. Returns net to {driver {I P} sinks
+# {{I P}...} bus B bit K status S reason R}, where a chip port is {{} PORT}.
+proc kft::planner::check_nets {model} {
+  set nets [dict create]
+  set seen [dict create]
+  set ports [get $model {} ports]
+  foreach name [lsort -dictionary [dict keys [dict get $model nets]]] {
+    set net [dict get $model nets $name]
+    set driver [dict get $net driver]
+    set sinks [get $net {} sinks]
+    set bus [get $net $name bus]
+    set bit [get $net {} bit]
+    foreach terminal [linsert $sinks 0 $driver] role [linsert [lrepeat [llength $sinks] sink] 0 driver] {
+      lassign $terminal inst port
+      if {$inst eq ""} {
+        if {![dict exists $ports $port]} {
+          input_error port "net $name names chip port $port, which the chip lacks"
+        }
+        set want [expr {$role eq "driver" ? "input" : "output"}]
+        if {[dict get $ports $port direction] ne $want} {
+          input_error port "net $name: chip port $port is no chip $want"
+        }
+        continue
+      }
+      if {![dict exists $model instances $inst]} {
+        input_error port "net $name names instance $inst, which the top lacks"
+      }
+      set master [dict get $model instances $inst master]
+      if {![dict exists $model masters $master ports $port]} {
+        input_error port "net $name names port $port of $inst, which master $master lacks"
+      }
+      set want [expr {$role eq "driver" ? "output" : "input"}]
+      if {[dict get $model masters $master ports $port direction] ne $want} {
+        input_error port "net $name: port $port of $inst ($master) is no $want"
+      }
+      if {[dict exists $seen $inst $port]} {
+        input_error port "port $port of $inst is on nets [dict get $seen $inst $port] and $name"
+      }
+      dict set seen $inst $port $name
+    }
+    dict set nets $name [dict create driver $driver sinks $sinks bus $bus bit $bit status planned reason {}]
+  }
+  foreach inst [lsort -dictionary [dict keys [dict get $model instances]]] {
+    set master [dict get $model instances $inst master]
+    foreach port [lsort -dictionary [dict keys [dict get $model masters $master ports]]] {
+      if {![dict exists $seen $inst $port]} {
+        input_error port "port $port of $inst ($master) has no net"
+      }
+    }
+  }
+  return $nets
+}
+
+# Instances a net must reach, its root and its chip ports
+proc kft::planner::net_terminals {model name net} {
+  set ports [get $model {} ports]
+  set instances {}
+  foreach terminal [linsert [dict get $net sinks] 0 [dict get $net driver]] {
+    if {[lindex $terminal 0] ne ""} {
+      lappend instances [lindex $terminal 0]
+    }
+  }
+  set reached [lsort -unique $instances]
+  set chip {}
+  foreach terminal [linsert [dict get $net sinks] 0 [dict get $net driver]] {
+    lassign $terminal inst port
+    if {$inst ne ""} {
+      continue
+    }
+    set host [get $ports {} $port host]
+    if {$host eq ""} {
+      if {[llength $reached] == 1} {
+        set host [lindex $reached 0]
+      } elseif {[llength $reached] == 0} {
+        return [dict create unplanned "joins chip ports only"]
+      } else {
+        input_error config "chip port $port reaches [llength $reached] partitions and has no host"
+      }
+    } elseif {![dict exists $model instances $host]} {
+      input_error config "chip port $port has host $host, which the top lacks"
+    }
+    lappend chip [list $port $host [expr {$terminal eq [dict get $net driver] ? "in" : "out"}]]
+    lappend instances $host
+  }
+  set instances [lsort -unique $instances]
+  set driver [dict get $net driver]
+  if {[lindex $driver 0] ne ""} {
+    set root [lindex $driver 0]
+  } else {
+    set root [lindex [lsearch -inline -exact -index 0 $chip [lindex $driver 1]] 1]
+  }
+
+  # Two ports of one instance on one net would need a top wire between them
+  set counts [dict create]
+  foreach terminal [linsert [dict get $net sinks] 0 $driver] {
+    if {[lindex $terminal 0] ne ""} {
+      dict incr counts [lindex $terminal 0]
+    }
+  }
+  dict for {inst count} $counts {
+    if {$count > 1} {
+      return [dict create unplanned "joins two ports of $inst"]
+    }
+  }
+  if {[llength $reached] == 0} {
+    return [dict create unplanned "joins chip ports only"]
+  }
+  return [dict create root $root instances $instances chip $chip unplanned {}]
+}
+
+proc kft::planner::graph {interfaces} {
+  set adjacent [dict create]
+  dict for {id interface} $interfaces {
+    set b [dict get $interface b inst]
+    if {$b eq "die"} {
+      continue
+    }
+    set a [dict get $interface a inst]
+    dict lappend adjacent $a [list $b $id]
+    dict lappend adjacent $b [list $a $id]
+  }
+  return $adjacent
+}
+
+proc kft::planner::distances {adjacent source} {
+  set distance [dict create $source 0]
+  set queue [list $source]
+  while {[llength $queue]} {
+    set next {}
+    foreach node $queue {
+      foreach link [get $adjacent {} $node] {
+        set other [lindex $link 0]
+        if {![dict exists $distance $other]} {
+          dict set distance $other [expr {[dict get $distance $node] + 1}]
+          lappend next $other
+        }
+      }
+    }
+    set queue $next
+  }
+  return $distance
+}
+
+# Every shortest path between two instances, as lists of interface links
+proc kft::planner::shortest_paths {adjacent source target limit} {
+  set distance [distances $adjacent $target]
+  if {![dict exists $distance $source]} {
+    return {}
+  }
+  set paths [list [list $source {}]]
+  set done {}
+  while {[llength $paths]} {
+    set next {}
+    foreach path $paths {
+      lassign $path node edges
+      if {$node eq $target} {
+        lappend done $edges
+        continue
+      }
+      set d [dict get $distance $node]
+      foreach link [lsort -index 1 [get $adjacent {} $node]] {
+        lassign $link other id
+        if {[get $distance -1 $other] == $d - 1 && [llength $next] < $limit} {
+          lappend next [list $other [linsert $edges end [list $node $other $id]]]
+        }
+      }
+    }
+    set paths $next
+  }
+  return $done
+}
+
+proc kft::planner::connected {adjacent nodes} {
+  set inside [dict create]
+  foreach node $nodes {
+    dict set inside $node 1
+  }
+  set start [lindex $nodes 0]
+  set reached [dict create $start 1]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set node [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach link [get $adjacent {} $node] {
+      set other [lindex $link 0]
+      if {[dict exists $inside $other] && ![dict exists $reached $other]} {
+        dict set reached $other 1
+        lappend queue $other
+      }
+    }
+  }
+  return [expr {[dict size $reached] == [llength $nodes]}]
+}
+
+# Spanning trees of the subgraph on NODES, at most LIMIT of them
+proc kft::planner::spanning_trees {adjacent nodes limit} {
+  set inside [dict create]
+  foreach node $nodes {
+    dict set inside $node 1
+  }
+  set edges {}
+  foreach node $nodes {
+    foreach link [get $adjacent {} $node] {
+      lassign $link other id
+      if {[dict exists $inside $other] && [string compare $node $other] < 0} {
+        lappend edges [list $node $other $id]
+      }
+    }
+  }
+  set edges [lsort -index 2 $edges]
+  set trees {}
+  spanning_step $nodes $edges 0 {} $limit trees
+  return $trees
+}
+
+proc kft::planner::spanning_step {nodes edges index chosen limit trees_var} {
+  upvar 1 $trees_var trees
+  if {[llength $trees] >= $limit} {
+    return
+  }
+  if {[llength $chosen] == [llength $nodes] - 1} {
+    lappend trees $chosen
+    return
+  }
+  if {$index >= [llength $edges]} {
+    return
+  }
+  set edge [lindex $edges $index]
+  lassign $edge u v
+  # take the edge when it joins two parts
+  set parts [dict create]
+  foreach node $nodes {
+    dict set parts $node $node
+  }
+  foreach e $chosen {
+    set parts [merge_parts $parts [lindex $e 0] [lindex $e 1]]
+  }
+  if {[find_part $parts $u] ne [find_part $parts $v]} {
+    spanning_step $nodes $edges [expr {$index + 1}] [linsert $chosen end $edge] $limit trees
+  }
+  # leave it out when the rest can still span
+  set rest [concat $chosen [lrange $edges [expr {$index + 1}] end]]
+  foreach e $rest {
+    set parts [merge_parts $parts [lindex $e 0] [lindex $e 1]]
+  }
+  set root [find_part $parts [lindex $nodes 0]]
+  foreach node $nodes {
+    if {[find_part $parts $node] ne $root} {
+      return
+    }
+  }
+  spanning_step $nodes $edges [expr {$index + 1}] $chosen $limit trees
+}
+
+proc kft::planner::find_part {parts node} {
+  while {[dict get $parts $node] ne $node} {
+    set node [dict get $parts $node]
+  }
+  return $node
+}
+
+proc kft::planner::merge_parts {parts u v} {
+  set a [find_part $parts $u]
+  set b [find_part $parts $v]
+  if {$a ne $b} {
+    dict set parts $b $a
+  }
+  return $parts
+}
+
+proc kft::planner::combinations {list k} {
+  if {$k == 0} {
+    return [list {}]
+  }
+  set result {}
+  for {set i 0} {$i <= [llength $list] - $k} {incr i} {
+    foreach rest [combinations [lrange $list [expr {$i + 1}] end] [expr {$k - 1}]] {
+      lappend result [linsert $rest 0 [lindex $list $i]]
+    }
+  }
+  return $result
+}
+
+# Every smallest tree over the terminals (capped), each a list of {u v id}
+proc kft::planner::smallest_trees {adjacent terminals limit {root ""}} {
+  if {$root ne ""} {
+    set terminals [linsert [lsearch -all -inline -exact -not $terminals $root] 0 $root]
+  }
+  if {[llength $terminals] <= 1} {
+    return [list {}]
+  }
+  if {[llength $terminals] == 2} {
+    return [shortest_paths $adjacent {*}$terminals $limit]
+  }
+  set others {}
+  foreach node [lsort [dict keys $adjacent]] {
+    if {$node ni $terminals} {
+      lappend others $node
+    }
+  }
+  # Beyond 16 spare partitions only those on a shortest path between two
+  # terminals are tried, to keep the search small.
+  if {[llength $others] > 16} {
+    set keep {}
+    set table [dict create]
+    foreach t $terminals {
+      dict set table $t [distances $adjacent $t]
+    }
+    foreach node $others {
+      foreach t1 $terminals {
+        foreach t2 $terminals {
+          if {$t1 ne $t2 && [dict exists $table $t1 $node] && [dict exists $table $t2 $node]
+              && [dict get $table $t1 $node] + [dict get $table $t2 $node] == [dict get $table $t1 $t2]} {
+            lappend keep $node
+            break
+          }
+        }
+        if {[lindex $keep end] eq $node} {
+          break
+        }
+      }
+    }
+    set others $keep
+  }
+  for {set k 0} {$k <= [llength $others]} {incr k} {
+    set trees {}
+    set star [path_tree $adjacent $terminals]
+    if {[llength $star] == [llength $terminals] + $k - 1} {
+      lappend trees $star
+    }
+    foreach extra [combinations $others $k] {
+      set nodes [concat $terminals $extra]
+      if {[connected $adjacent $nodes]} {
+        lappend trees {*}[spanning_trees $adjacent $nodes [expr {$limit - [llength $trees]}]]
+        if {[llength $trees] >= $limit} {
+          break
+        }
+      }
+    }
+    if {[llength $trees]} {
+      return $trees
+    }
+  }
+  return {}
+}
+
+# Union of shortest paths from the first terminal to the others, each
+# path taken through the nearest partition already in the tree
+proc kft::planner::path_tree {adjacent terminals} {
+  set root [lindex $terminals 0]
+  set distance [distances $adjacent $root]
+  set inside [dict create $root 1]
+  set edges {}
+  foreach target [lsort -command [list kft::planner::by_distance $distance] [lrange $terminals 1 end]] {
+    set node $target
+    while {![dict exists $inside $node]} {
+      dict set inside $node 1
+      set step {}
+      foreach link [lsort -index 0 [get $adjacent {} $node]] {
+        lassign $link other id
+        if {[get $distance -1 $other] == [dict get $distance $node] - 1} {
+          if {$step eq "" || [dict exists $inside $other]} {
+            set step [list $other $id]
+            if {[dict exists $inside $other]} {
+              break
+            }
+          }
+        }
+      }
+      lassign $step other id
+      lappend edges [list $node $other $id]
+      set node $other
+    }
+  }
+  return $edges
+}
+
+proc kft::planner::by_distance {distance a b} {
+  set d [expr {[dict get $distance $a] - [dict get $distance $b]}]
+  if {$d} {
+    return $d
+  }
+  return [string compare $a $b]
+}
+
+# Children of every node of a tree rooted at ROOT: node to {{child id}...}
+proc kft::planner::root_tree {root edges} {
+  set links [dict create]
+  foreach edge $edges {
+    lassign $edge u v id
+    dict lappend links $u [list $v $id]
+    dict lappend links $v [list $u $id]
+  }
+  set parent [dict create $root {}]
+  set children [dict create]
+  set order [list $root]
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set node [lindex $order $i]
+    dict set children $node {}
+    foreach link [lsort -dictionary -index 0 [get $links {} $node]] {
+      lassign $link other id
+      if {![dict exists $parent $other]} {
+        dict set parent $other [list $node $id]
+        dict lappend children $node [list $other $id]
+        lappend order $other
+      }
+    }
+  }
+  return [dict create parent $parent children $children order $order]
+}
+
+# The master edge of an instance on an interface
+proc kft::planner::iface_edge {interfaces id inst} {
+  set interface [dict get $interfaces $id]
+  if {[dict get $interface a inst] eq $inst} {
+    return [dict get $interface a edge]
+  }
+  return [dict get $interface b edge]
+}
+
+# Master-frame stretch of an interface on one instance, less the margin
+proc kft::planner::iface_span {model interfaces id inst} {
+  set interface [dict get $interfaces $id]
+  set margin [um $model [dict get [settings $model] edge_margin]]
+  set edge [iface_edge $interfaces $id $inst]
+  lassign [along $model $inst $edge] a sigma
+  set lo [expr {[dict get $interface lo] + $margin - $a}]
+  set hi [expr {[dict get $interface hi] - $margin - $a}]
+  if {$sigma < 0} {
+    return [list [expr {-$hi}] [expr {-$lo}]]
+  }
+  return [list $lo $hi]
+}
+
+# Edges and stretches that one route asks of master ports: key
+# MASTER|PORTBUS|in or |out to {edge E lo L hi H}
+proc kft::planner::route_demands {model interfaces unit route} {
+  set demands {}
+  set tree [root_tree [dict get $route root] [dict get $route edges]]
+  foreach net [dict get $unit nets] {
+    set info [dict get $unit info $net]
+    set ports [dict create]
+    foreach sink [dict get $info sinks] {
+      lassign $sink inst port
+      if {$inst ne ""} {
+        dict set ports $inst [list in $port]
+      }
+    }
+    lassign [dict get $info driver] inst port
+    if {$inst ne ""} {
+      dict set ports $inst [list out $port]
+    }
+    dict for {inst role} $ports {
+      lassign $role direction port
+      set master [dict get $model instances $inst master]
+      if {$direction eq "in"} {
+        set via [lindex [dict get $tree parent $inst] 1]
+        if {$via eq ""} {
+          set via [get $route {} die_in]
+        }
+        set ids [list $via]
+      } else {
+        set ids [lmap child [dict get $tree children $inst] {lindex $child 1}]
+        foreach out [get $route {} die_out] {
+          if {[lindex $out 0] eq $inst} {
+            lappend ids [lindex $out 1]
+          }
+        }
+        if {[llength $ids] != 1} {
+          continue
+        }
+      }
+      set id [lindex $ids 0]
+      if {$id eq ""} {
+        continue
+      }
+      lassign [iface_span $model $interfaces $id $inst] lo hi
+      lappend demands [list "$master|$port|$direction" [iface_edge $interfaces $id $inst] $lo $hi $inst]
+    }
+  }
+  return $demands
+}
+
+proc kft::planner::demands_fit {state demands} {
+  foreach demand $demands {
+    lassign $demand key edge lo hi
+    if {$lo > $hi} {
+      return [list 0 $key]
+    }
+    if {[dict exists $state $key]} {
+      lassign [dict get $state $key] e0 l0 h0
+      if {$e0 ne $edge || max($lo, $l0) > min($hi, $h0)} {
+        return [list 0 $key]
+      }
+      dict set state $key [list $edge [expr {max($lo, $l0)}] [expr {min($hi, $h0)}]]
+    } else {
+      dict set state $key [list $edge $lo $hi]
+    }
+  }
+  return [list 1 {}]
+}
+
+proc kft::planner::demands_add {state demands} {
+  foreach demand $demands {
+    lassign $demand key edge lo hi
+    if {[dict exists $state $key]} {
+      lassign [dict get $state $key] e0 l0 h0
+      dict set state $key [list $edge [expr {max($lo, $l0)}] [expr {min($hi, $h0)}]]
+    } else {
+      dict set state $key [list $edge $lo $hi]
+    }
+  }
+  return $state
+}
+
+# Routes for every net bit. Buses are routed as units, and units that share
+# a master port are chosen together so that every master port keeps one
+# edge and one stretch at every site.
+proc kft::planner::route_nets {model geometry nets previous} {
+  set interfaces [dict get $geometry interfaces]
+  set shadows [dict get $geometry shadows]
+  set adjacent [graph $interfaces]
+  set limit 256
+
+  set capacity [dict create]
+  dict for {id interface} $interfaces {
+    dict set capacity $id [interface_capacity $model $interface $shadows]
+  }
+  set load [dict create]
+
+  # units of bits with the same bus and terminals
+  set units [dict create]
+  set routes [dict create]
+  dict for {name net} $nets {
+    set terminals [net_terminals $model $name $net]
+    if {[dict get $terminals unplanned] ne ""} {
+      dict set nets $name status unplanned
+      dict set nets $name reason [dict get $terminals unplanned]
+      continue
+    }
+    set kept [get $previous {} $name]
+    set key [list [dict get $net bus] [dict get $terminals root] [dict get $terminals instances] \
+      [dict get $terminals chip] $kept]
+    if {![dict exists $units $key]} {
+      dict set units $key [dict create nets {} info {} terminals $terminals kept $kept \
+        width 0 bus [dict get $net bus]]
+    }
+    dict update units $key unit {
+      dict lappend unit nets $name
+      dict set unit info $name $net
+      dict incr unit width
+    }
+  }
+
+  # candidates of every unit
+  set candidates [dict create]
+  dict for {key unit} $units {
+    set terminals [dict get $unit terminals]
+    set instances [dict get $terminals instances]
+    set root [dict get $terminals root]
+    set reach [distances $adjacent $root]
+    foreach inst $instances {
+      if {![dict exists $reach $inst]} {
+        input_error gap "net [lindex [dict get $unit nets] 0] must cross from $root to $inst, which do not touch any chain of partitions"
+      }
+    }
+    if {[dict get $unit kept] ne ""} {
+      set trees [list [dict get $unit kept edges]]
+    } else {
+      set trees [smallest_trees $adjacent $instances $limit $root]
+    }
+    # every choice of die-facing stretch for the chip ports
+    set choices [list [dict create die_in {} die_out {}]]
+    if {[dict get $unit kept] ne ""} {
+      set choices [list [dict create die_in [dict get $unit kept die_in] die_out [dict get $unit kept die_out]]]
+    } else {
+      foreach chip [dict get $terminals chip] {
+        lassign $chip port host direction
+        set options [lsort [dict keys [dict filter $interfaces script {id interface} {
+          expr {[dict get $interface a inst] eq $host && [dict get $interface b inst] eq "die"}
+        }]]]
+        if {[llength $options] == 0} {
+          input_error gap "chip port $port is on $host, which does not face the die"
+        }
+        set next {}
+        foreach choice $choices {
+          foreach id $options {
+            if {$direction eq "in"} {
+              lappend next [dict replace $choice die_in $id]
+            } else {
+              lappend next [dict replace $choice die_out [linsert [dict get $choice die_out] end [list $host $id $port]]]
+            }
+          }
+        }
+        set choices [lrange $next 0 [expr {$limit - 1}]]
+      }
+    }
+    set list {}
+    foreach edges $trees {
+      foreach choice $choices {
+        lappend list [dict merge [dict create root $root edges $edges] $choice]
+      }
+    }
+    dict set candidates $key $list
+  }
+
+  # units that share a master port bus are chosen together
+  set owner [dict create]
+  set group_of [dict create]
+  dict for {key unit} $units {
+    dict set group_of $key $key
+  }
+  dict for {key unit} $units {
+    dict for {name net} [dict get $unit info] {
+      foreach terminal [linsert [dict get $net sinks] 0 [dict get $net driver]] {
+        lassign $terminal inst port
+        if {$inst eq ""} {
+          continue
+        }
+        set tag "[dict get $model instances $inst master]|[lindex [split_bit $port] 0]"
+        if {[dict exists $owner $tag]} {
+          set a [find_part $group_of [dict get $owner $tag]]
+          set b [find_part $group_of $key]
+          if {$a ne $b} {
+            dict set group_of $b $a
+          }
+        } else {
+          dict set owner $tag $key
+        }
+      }
+    }
+  }
+  set groups [dict create]
+  foreach key [lsort -dictionary [dict keys $units]] {
+    dict lappend groups [find_part $group_of $key] $key
+  }
+
+  # Groups without a choice go first, so the spare capacity that breaks
+  # ties later already counts them.
+  set fixed {}
+  set free {}
+  dict for {head members} $groups {
+    set choice 0
+    foreach key $members {
+      if {[llength [dict get $candidates $key]] > 1} {
+        set choice 1
+      }
+    }
+    if {$choice} {
+      lappend free $members
+    } else {
+      lappend fixed $members
+    }
+  }
+
+  foreach members [concat $fixed $free] {
+    set chosen [choose_group $model $interfaces $units $candidates $members capacity load]
+    dict for {key route} $chosen {
+      set unit [dict get $units $key]
+      if {[dict exists $route conflict]} {
+        set conflict [dict get $route conflict]
+        lassign [split [lindex $conflict 0] |] master bus
+        if {[peer_conflict $model $unit $master]} {
+          input_error peer "port $bus of master $master meets its own peer across different master edges at different sites ([lindex $conflict 1])"
+        }
+        foreach name [dict get $unit nets] {
+          dict set nets $name status unplanned
+          dict set nets $name reason "no route gives $master port $bus one edge at every site"
+        }
+        continue
+      }
+      foreach name [dict get $unit nets] {
+        dict set routes $name $route
+      }
+    }
+  }
+  return [dict create nets $nets routes $routes capacity $capacity load $load]
+}
+
+proc kft::planner::peer_conflict {model unit master} {
+  dict for {name net} [dict get $unit info] {
+    set masters {}
+    foreach terminal [linsert [dict get $net sinks] 0 [dict get $net driver]] {
+      if {[lindex $terminal 0] ne ""} {
+        lappend masters [dict get $model instances [lindex $terminal 0] master]
+      }
+    }
+    if {[llength [lsearch -all -exact $masters $master]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Order of the candidates of one unit: most spare capacity on the fullest
+# interface first, then by interface names
+proc kft::planner::rank_candidates {list width capacity load} {
+  set ranked {}
+  foreach route $list {
+    set spare 1000000000
+    set ids {}
+    set used [lmap edge [dict get $route edges] {lindex $edge 2}]
+    if {[dict get $route die_in] ne ""} {
+      lappend used [dict get $route die_in]
+    }
+    foreach out [dict get $route die_out] {
+      lappend used [lindex $out 1]
+    }
+    foreach id $used {
+      lappend ids $id
+      set spare [expr {min($spare, [dict get $capacity $id] - [get $load 0 $id] - $width)}]
+    }
+    lappend ranked [list $spare [join [lsort $ids] " "] $route]
+  }
+  set ranked [lsort -index 1 $ranked]
+  set ranked [lsort -integer -decreasing -index 0 $ranked]
+  return [lmap entry $ranked {lindex $entry 2}]
+}
+
+proc kft::planner::choose_group {model interfaces units candidates members capacity_var load_var} {
+  upvar 1 $capacity_var capacity $load_var load
+  set ordered {}
+  set demands [dict create]
+  foreach key $members {
+    set unit [dict get $units $key]
+    set list [rank_candidates [dict get $candidates $key] [dict get $unit width] $capacity $load]
+    dict set ordered $key $list
+    set index 0
+    foreach route $list {
+      dict set demands $key $index [route_demands $model $interfaces $unit $route]
+      incr index
+    }
+  }
+
+  # depth-first search over the candidates, with a bound on the work
+  set budget 20000
+  set result [choose_step $members 0 {} $ordered $demands budget]
+  set chosen [dict create]
+  if {$result ne "none"} {
+    foreach key $members index $result {
+      dict set chosen $key [lindex [dict get $ordered $key] $index]
+    }
+  } else {
+    # keep what fits and name the port that does not
+    set state {}
+    foreach key $members {
+      set found 0
+      set first_conflict {}
+      set index 0
+      foreach route [dict get $ordered $key] {
+        set need [dict get $demands $key $index]
+        lassign [demands_fit $state $need] ok bad
+        if {$ok} {
+          set state [demands_add $state $need]
+          dict set chosen $key $route
+          set found 1
+          break
+        }
+        if {$first_conflict eq ""} {
+          set first_conflict $bad
+        }
+        incr index
+      }
+      if {!$found} {
+        set where ""
+        if {[dict exists $state $first_conflict]} {
+          set where "edge [lindex [dict get $state $first_conflict] 0] at other sites"
+        }
+        dict set chosen $key [dict create conflict [list $first_conflict $where]]
+      }
+    }
+  }
+  dict for {key route} $chosen {
+    if {[dict exists $route conflict]} {
+      continue
+    }
+    set width [dict get $units $key width]
+    foreach edge [dict get $route edges] {
+      dict incr load [lindex $edge 2] $width
+    }
+  }
+  return $chosen
+}
+
+proc kft::planner::choose_step {members position state ordered demands budget_var} {
+  upvar 1 $budget_var budget
+  if {$position >= [llength $members]} {
+    return {}
+  }
+  set key [lindex $members $position]
+  set count [llength [dict get $ordered $key]]
+  for {set index 0} {$index < $count} {incr index} {
+    if {[incr budget -1] < 0} {
+      return none
+    }
+    set need [dict get $demands $key $index]
+    if {![lindex [demands_fit $state $need] 0]} {
+      continue
+    }
+    set rest [choose_step $members [expr {$position + 1}] [demands_add $state $need] $ordered $demands budget]
+    if {$rest ne "none"} {
+      return [linsert $rest 0 $index]
+    }
+  }
+  return none
+}

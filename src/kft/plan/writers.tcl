@@ -1,0 +1,606 @@
+# Text outputs that need no database
+
+namespace eval kft::planner {}
+
+# Feedthrough and tap buffers of one master: {KIND NAME FROM TO}...
+proc kft::planner::master_buffers {plan master} {
+  set result {}
+  set seen [dict create]
+  dict for {name net} [dict get $plan nets] {
+    if {[dict get $net status] ne "planned"} {
+      continue
+    }
+    foreach hop [dict get $net hops] {
+      if {[dict get $hop master] ne $master || [dict get $hop slot] eq ""} {
+        continue
+      }
+      set slot [dict get $hop slot]
+      if {[dict get $hop kind] eq "feed"} {
+        set from [dict get $hop in]
+        set count 0
+        foreach out [dict get $hop out] {
+          lassign [split_bit $out] base bit
+          set cell [cell_name [expr {$count ? "kft_$base" : "kft_$slot"}] $bit]
+          incr count
+          if {![dict exists $seen $cell]} {
+            dict set seen $cell 1
+            lappend result [list buffer $cell $from $out]
+          }
+        }
+        continue
+      }
+      if {[dict get $hop kind] eq "driver"} {
+        set from [lindex [dict get $net driver] 1]
+      } else {
+        set from [dict get $hop in]
+      }
+      set bus [lindex [split_bit $from] 0]
+      foreach out [dict get $hop out] {
+        lassign [split_bit $out] base bit
+        if {![string match "${bus}_thru_*" $base]} {
+          continue
+        }
+        set cell [cell_name "kft_$base" $bit]
+        if {![dict exists $seen $cell]} {
+          dict set seen $cell 1
+          lappend result [list tap $cell $from $out]
+        }
+      }
+    }
+  }
+  return [lsort -dictionary -index 1 $result]
+}
+
+# Ports the plan adds to one master: port to direction
+proc kft::planner::added_ports {model plan master} {
+  set result [dict create]
+  foreach entry [master_buffers $plan $master] {
+    lassign $entry kind cell from to
+    if {![dict exists $model masters $master ports $from]} {
+      dict set result $from input
+    }
+    dict set result $to output
+  }
+  foreach tie [dict get $plan ties masters] {
+    if {[dict get $tie master] eq $master} {
+      dict set result [dict get $tie port] output
+    }
+  }
+  return $result
+}
+
+proc kft::planner::tie_cell_name {port} {
+  lassign [split_bit $port] base bit
+  if {[regexp {^(.*)_tie$} $base -> q]} {
+    return [cell_name "kft_tie_$q" $bit]
+  }
+  if {[regexp {^(.*)_tie_([WESN])$} $base -> q edge]} {
+    return [cell_name "kft_tie_${q}_$edge" $bit]
+  }
+  return [cell_name "kft_tie_$base" $bit]
+}
+
+# Pins DEF of one master, in the frame of its floorplan DEF
+proc kft::pins_def {model plan master} {
+  set settings [kft::planner::settings $model]
+  set dbu [dict get $model dbu]
+  set length [kft::planner::um $model [dict get $settings pin_length]]
+  lassign [dict get $model masters $master size] w h
+  lassign [kft::planner::get [dict get $model masters $master] {0 0} origin] ox oy
+  set added [kft::planner::added_ports $model $plan $master]
+  set pins [kft::planner::get $plan {} pins $master]
+
+  set lines {}
+  foreach port [lsort -dictionary [dict keys $pins]] {
+    set pin [dict get $pins $port]
+    if {[dict exists $model masters $master ports $port]} {
+      set direction [dict get $model masters $master ports $port direction]
+    } else {
+      set direction [dict get $added $port]
+    }
+    set layer [dict get $pin layer]
+    set half [expr {[dict get $model masters $master tracks $layer step] / 4}]
+    set pos [dict get $pin pos]
+    switch -- [dict get $pin edge] {
+      W { set at [list 0 $pos]; set shape [list 0 -$half $length $half] }
+      E { set at [list $w $pos]; set shape [list -$length -$half 0 $half] }
+      S { set at [list $pos 0]; set shape [list -$half 0 $half $length] }
+      N { set at [list $pos $h]; set shape [list -$half -$length $half 0] }
+    }
+    lassign $at x y
+    lassign $shape x0 y0 x1 y1
+    lappend lines "- $port + NET $port + DIRECTION [string toupper $direction] + USE SIGNAL"
+    lappend lines "  + PORT"
+    lappend lines "    + LAYER $layer ( $x0 $y0 ) ( $x1 $y1 )"
+    lappend lines "    + FIXED ( [expr {$ox + $x}] [expr {$oy + $y}] ) N ;"
+  }
+  set text "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $master ;\n"
+  append text "UNITS DISTANCE MICRONS $dbu ;\n"
+  append text "DIEAREA ( $ox $oy ) ( [expr {$ox + $w}] [expr {$oy + $h}] ) ;\n\n"
+  append text "PINS [dict size $pins] ;\n[join $lines \n]\nEND PINS\n\nEND DESIGN\n"
+  return $text
+}
+
+# The clock of boundary budgets is the one that reaches most instances.
+proc kft::planner::clock_ports {model plan master} {
+  set result {}
+  dict for {clock info} [get $model {} clocks] {
+    set port [dict get $info port]
+    set reach 0
+    set master_port ""
+    dict for {name net} [dict get $plan nets] {
+      if {[dict get $net driver] ne [list {} $port]} {
+        continue
+      }
+      foreach sink [dict get $net sinks] {
+        lassign $sink inst sink_port
+        if {$inst eq ""} {
+          continue
+        }
+        incr reach
+        if {[dict get $model instances $inst master] eq $master} {
+          set master_port $sink_port
+        }
+      }
+    }
+    if {$master_port ne ""} {
+      lappend result [list $clock [dict get $info period] $master_port $reach]
+    }
+  }
+  return [lsort -integer -decreasing -index 3 [lsort -index 0 $result]]
+}
+
+proc kft::master_sdc {model plan master} {
+  set clocks [kft::planner::clock_ports $model $plan $master]
+  set text "# $master boundary constraints from kahoolawe-ft, times in ps\n\n"
+  foreach clock $clocks {
+    lassign $clock name period port
+    append text "create_clock -name $name -period $period \[get_ports [list $port]\]\n"
+  }
+  set budgets [kft::planner::get $plan {} budgets $master]
+  if {[llength $clocks] && [dict size $budgets]} {
+    lassign [lindex $clocks 0] clock period
+    append text "\n# ports, at every site\n"
+    foreach port [lsort -dictionary [dict keys $budgets]] {
+      if {$port eq "feed"} {
+        continue
+      }
+      set max [dict get $budgets $port max]
+      set min [dict get $budgets $port min]
+      set kind output
+      if {[dict exists $model masters $master ports $port]
+          && [dict get $model masters $master ports $port direction] eq "input"} {
+        set kind input
+      }
+      set ports "\[get_ports [list $port]\]"
+      append text "set_${kind}_delay -clock $clock -max [expr {$period - $max}] $ports\n"
+      append text "set_${kind}_delay -clock $clock -min [expr {-$min}] $ports\n"
+    }
+  }
+  if {[dict exists $budgets feed]} {
+    append text "\n# feedthroughs and taps\n"
+    set clock_port [lindex $clocks 0 2]
+    dict for {pair limits} [dict get $budgets feed] {
+      lassign $pair from to
+      set max [dict get $limits max]
+      set min [dict get $limits min]
+      set from_ports "\[get_ports [list $from]\]"
+      set to_ports "\[get_ports [list $to]\]"
+      if {[llength $clocks] == 0 || $from eq $clock_port} {
+        append text "set_max_delay $max -from $from_ports -to $to_ports\n"
+        append text "set_min_delay $min -from $from_ports -to $to_ports\n"
+      } elseif {[dict exists $model masters $master ports $from]} {
+        # A tap starts at a port with its own input delay, so its limits
+        # are set as output delays on the tap output.
+        lassign [lindex $clocks 0] clock period
+        set in_max [expr {$period - [dict get $budgets $from max]}]
+        set in_min [expr {-[dict get $budgets $from min]}]
+        append text "set_output_delay -clock $clock -max [expr {$period - $in_max - $max}] $to_ports\n"
+        append text "set_output_delay -clock $clock -min [expr {-($in_min + $min)}] $to_ports\n"
+      } else {
+        # Slot ports get zero external delays, so the timer has a start and
+        # an end for the feedthrough limits.
+        lassign [lindex $clocks 0] clock
+        append text "set_input_delay -clock $clock 0 $from_ports\n"
+        append text "set_output_delay -clock $clock 0 $to_ports\n"
+        append text "set_max_delay $max -from $from_ports -to $to_ports\n"
+        append text "set_min_delay $min -from $from_ports -to $to_ports\n"
+      }
+    }
+  }
+  return $text
+}
+
+proc kft::change_list {model plan master} {
+  set settings [kft::planner::settings $model]
+  set buffer [dict get $settings buffer]
+  set text "[list kft_master $master]\n"
+  set added [kft::planner::added_ports $model $plan $master]
+  if {[dict size $added]} {
+    append text "\n# ports\n"
+    foreach port [lsort -dictionary [dict keys $added]] {
+      append text "[list kft_port $port -direction [dict get $added $port]]\n"
+    }
+  }
+  set buffers [kft::planner::master_buffers $plan $master]
+  if {[llength $buffers]} {
+    append text "\n# feedthroughs\n"
+    foreach entry $buffers {
+      lassign $entry kind cell from to
+      append text "[list kft_$kind $cell -cell $buffer -from $from -to $to]\n"
+    }
+  }
+  set ties [lmap tie [dict get $plan ties masters] {
+    expr {[dict get $tie master] eq $master ? $tie : [continue]}
+  }]
+  if {[llength $ties]} {
+    append text "\n# ties\n"
+    foreach tie [lsort -dictionary -index 3 $ties] {
+      set value [dict get $tie value]
+      set cell [lindex [dict get $settings [expr {$value ? "tie_high" : "tie_low"}]] 0]
+      append text "[list kft_tie [kft::planner::tie_cell_name [dict get $tie port]] -cell $cell \
+        -value $value -to [dict get $tie port]]\n"
+    }
+  }
+  set pins [kft::planner::get $plan {} pins $master]
+  set used [lsort -unique [lmap pin [dict values $pins] {dict get $pin class}]]
+  set interfaces [dict create]
+  foreach interface [dict get $plan interfaces] {
+    dict set interfaces [dict get $interface id] $interface
+  }
+  if {[llength $used]} {
+    append text "\n# classes\n"
+    foreach id $used {
+      set class [dict get $plan classes $id]
+      set anchor [dict get $class anchor]
+      set interface [dict get $interfaces [dict get $anchor interface]]
+      set sides [list [dict get $interface a inst] [dict get $interface a edge]]
+      if {[dict get $interface b inst] eq "die"} {
+        lappend sides die
+      } else {
+        lappend sides [dict get $interface b inst] [dict get $interface b edge]
+      }
+      append text "[list kft_class $id -layer [dict get $class layer] -interface $sides \
+        -ref [dict get $anchor ref] -offset [dict get $anchor offset]]\n"
+    }
+    append text "\n# pins\n"
+    foreach port [lsort -dictionary [dict keys $pins]] {
+      append text "[list kft_pin $port -edge [dict get $pins $port edge] -class [dict get $pins $port class]]\n"
+    }
+  }
+  return $text
+}
+
+# Top netlist: every wire joins two touching partition pins, a partition
+# pin and a chip port, or a die-edge tie and its pin.
+proc kft::top_netlist {model plan} {
+  set module [kft::planner::get $model chip config top module]
+  set settings [kft::planner::settings $model]
+  lassign [dict get $settings tie_low] tie_cell tie_pin
+  set points [kft::chip_pins $model $plan]
+
+  # master port lists with what the plan adds
+  set ports [dict create]
+  dict for {master info} [dict get $model masters] {
+    dict for {port entry} [dict get $info ports] {
+      dict set ports $master $port [dict get $entry direction]
+    }
+    dict for {port direction} [kft::planner::added_ports $model $plan $master] {
+      dict set ports $master $port $direction
+    }
+  }
+
+  # wire names of route crossings, by the pin they enter
+  set route_wire [dict create]
+  set chip_wire [dict create]
+  dict for {name net} [dict get $plan nets] {
+    if {[dict get $net status] ne "planned"} {
+      continue
+    }
+    set bus [dict get $net bus]
+    set bit [dict get $net bit]
+    foreach hop [dict get $net hops] {
+      set inst [dict get $hop inst]
+      set from [dict get $hop from]
+      if {$inst eq ""} {
+        continue
+      }
+      if {$from eq "die"} {
+        set port [lindex [lsearch -inline -index 0 -exact [lmap h [dict get $net hops] {
+          list [dict get $h inst] [dict get $h out]}] {}] 1 0]
+        dict set chip_wire "$inst|[dict get $hop in]" $port
+      } elseif {$from ne ""} {
+        dict set route_wire "$inst|[dict get $hop in]" [list "${bus}__$inst" $bit]
+      }
+    }
+    set route [dict get $net route]
+    foreach out [dict get $route die_out] {
+      lassign $out host id port
+      foreach hop [dict get $net hops] {
+        if {[dict get $hop inst] eq $host} {
+          dict set chip_wire "die|$host|$id|$port" [dict get $hop out]
+        }
+      }
+    }
+  }
+
+  # pins that touch, by layer and point
+  set at [dict create]
+  dict for {inst list} $points {
+    set master [dict get $model instances $inst master]
+    dict for {port point} $list {
+      dict lappend at "[dict get $point layer] [dict get $point x] [dict get $point y]" \
+        [list $inst $port [dict get $ports $master $port]]
+    }
+  }
+  set net_of [dict create]
+  set wires [dict create]
+  dict for {key list} $at {
+    if {[llength $list] < 2} {
+      continue
+    }
+    set drivers [lmap p $list {expr {[lindex $p 2] eq "output" ? $p : [continue]}}]
+    set loads [lmap p $list {expr {[lindex $p 2] eq "input" ? $p : [continue]}}]
+    if {[llength $drivers] != 1 || [llength $list] != 2} {
+      error "pins [join [lmap p $list {join [lrange $p 0 1] .}] {, }] meet at $key"
+    }
+    lassign [lindex $drivers 0] di dp
+    lassign [lindex $loads 0] li lp
+    if {[dict exists $route_wire "$li|$lp"]} {
+      set wire [dict get $route_wire "$li|$lp"]
+    } else {
+      lassign [kft::planner::split_bit $dp] base bit
+      set wire [list "kft_${di}_$base" $bit]
+    }
+    dict set net_of "$di|$dp" $wire
+    dict set net_of "$li|$lp" $wire
+    dict set wires [lindex $wire 0] [lindex $wire 1] 1
+  }
+
+  # chip ports
+  set chip_ports [dict create]
+  dict for {port info} [kft::planner::get $model {} ports] {
+    lassign [kft::planner::split_bit $port] base bit
+    dict set chip_ports $base $bit [dict get $info direction]
+  }
+  dict for {key port} $chip_wire {
+    if {[string match die|* $key]} {
+      continue
+    }
+    dict set net_of $key [kft::planner::split_bit $port]
+  }
+  set interfaces [dict create]
+  foreach interface [dict get $plan interfaces] {
+    dict set interfaces [dict get $interface id] $interface
+  }
+  dict for {key outs} $chip_wire {
+    if {![string match die|* $key]} {
+      continue
+    }
+    lassign [split $key |] - host id port
+    set interface [dict get $interfaces $id]
+    set master [dict get $model instances $host master]
+    foreach out $outs {
+      set point [dict get $points $host $out]
+      set across [expr {[dict get $interface axis] eq "x" ? [dict get $point x] : [dict get $point y]}]
+      set along [expr {[dict get $interface axis] eq "x" ? [dict get $point y] : [dict get $point x]}]
+      if {$across == [dict get $interface at] && $along >= [dict get $interface lo]
+          && $along <= [dict get $interface hi]} {
+        dict set net_of "$host|$out" [kft::planner::split_bit $port]
+        break
+      }
+    }
+  }
+
+  # die-edge ties
+  set tie_lines {}
+  foreach tie [dict get $plan ties top] {
+    set net [dict get $tie net]
+    dict set net_of "[dict get $tie inst]|[dict get $tie port]" [list $net {}]
+    dict set wires $net {} 1
+    lappend tie_lines "  $tie_cell [dict get $tie cell] (.$tie_pin\($net\));"
+  }
+
+  # outputs that touch nothing get open wires
+  set buses_of [dict create]
+  foreach inst [lsort -dictionary [dict keys [dict get $model instances]]] {
+    set master [dict get $model instances $inst master]
+    set buses [dict create]
+    dict for {port direction} [dict get $ports $master] {
+      lassign [kft::planner::split_bit $port] base bit
+      dict set buses $base $bit $direction
+      if {[dict exists $net_of "$inst|$port"]} {
+        continue
+      }
+      if {$direction eq "input"} {
+        error "input $port of $inst has no driver in the top netlist"
+      }
+      dict set net_of "$inst|$port" [list "kft_open_${inst}_$base" $bit]
+      dict set wires "kft_open_${inst}_$base" $bit 1
+    }
+    dict set buses_of $inst $buses
+  }
+
+  # header and declarations
+  set lines {}
+  set names [lsort -dictionary [dict keys $chip_ports]]
+  lappend lines "// top netlist from kahoolawe-ft" "module $module ([join $names {, }]);"
+  foreach base $names {
+    set bits [dict get $chip_ports $base]
+    set direction [lindex [dict values $bits] 0]
+    lappend lines "  $direction[kft::planner::range_text [dict keys $bits]] $base;"
+  }
+  foreach wire [lsort -dictionary [dict keys $wires]] {
+    lappend lines "  wire[kft::planner::range_text [dict keys [dict get $wires $wire]]] $wire;"
+  }
+
+  # instances
+  foreach inst [lsort -dictionary [dict keys [dict get $model instances]]] {
+    set master [dict get $model instances $inst master]
+    set buses [dict get $buses_of $inst]
+    set connections {}
+    foreach base [lsort -dictionary [dict keys $buses]] {
+      set bits [dict keys [dict get $buses $base]]
+      if {[lindex $bits 0] ne ""} {
+        set bits [lsort -integer -decreasing $bits]
+      }
+      set parts [lmap bit $bits {
+        lassign [dict get $net_of "$inst|[kft::planner::bit_name $base $bit]"] wire wire_bit
+        kft::planner::bit_name $wire $wire_bit
+      }]
+      if {[llength $parts] == 1} {
+        lappend connections ".$base\([lindex $parts 0]\)"
+      } else {
+        lappend connections ".$base\({[join $parts {, }]}\)"
+      }
+    }
+    lappend lines "  $master $inst (" "    [join $connections ",\n    "]" "  );"
+  }
+  lappend lines {*}$tie_lines "endmodule"
+  return "[join $lines \n]\n"
+}
+
+proc kft::planner::range_text {bits} {
+  set bits [lmap b $bits {expr {$b eq "" ? [continue] : $b}}]
+  if {[llength $bits] == 0} {
+    return ""
+  }
+  set bits [lsort -integer $bits]
+  return " \[[lindex $bits end]:[lindex $bits 0]\]"
+}
+
+# Report: every net with its path or its reason, then the dedicated slots,
+# tie-offs, counts and runtime
+proc kft::report {model plan} {
+  set lines {}
+  foreach name [lsort -dictionary [dict keys [dict get $plan nets]]] {
+    set net [dict get $plan nets $name]
+    if {[dict get $net status] eq "planned"} {
+      lappend lines "$name  planned    PATH  [kft::planner::path_text $net]"
+    } else {
+      lappend lines "$name  unplanned  REASON  [dict get $net reason]"
+    }
+  }
+
+  lappend lines "" "DEDICATED SLOTS"
+  set dedicated [kft::planner::get $plan {} notes dedicated]
+  foreach entry $dedicated {
+    lappend lines "  [dict get $entry net] at [dict get $entry inst]"
+  }
+  if {[llength $dedicated] == 0} {
+    lappend lines "  none"
+  }
+
+  lappend lines "" "TIES"
+  foreach tie [dict get $plan ties masters] {
+    lappend lines "  master [dict get $tie master] port [dict get $tie port] value [dict get $tie value]"
+  }
+  foreach tie [dict get $plan ties top] {
+    lappend lines "  top [dict get $tie cell] drives [dict get $tie inst].[dict get $tie port] at [dict get $tie x] [dict get $tie y]"
+  }
+
+  lappend lines "" "MASTERS"
+  lappend lines [format "  %-12s %6s %6s %6s %6s %6s" master sites pins feeds taps ties]
+  set sites [kft::planner::sites $model]
+  foreach master [lsort [dict keys [dict get $model masters]]] {
+    set feeds 0
+    set taps 0
+    foreach entry [kft::planner::master_buffers $plan $master] {
+      if {[lindex $entry 0] eq "buffer"} {
+        incr feeds
+      } else {
+        incr taps
+      }
+    }
+    set ties [llength [lmap tie [dict get $plan ties masters] {
+      expr {[dict get $tie master] eq $master ? 1 : [continue]}
+    }]]
+    lappend lines [format "  %-12s %6d %6d %6d %6d %6d" $master [llength [kft::planner::get $sites {} $master]] \
+      [dict size [kft::planner::get $plan {} pins $master]] $feeds $taps $ties]
+  }
+
+  set warnings [kft::planner::get $plan {} notes warnings]
+  if {[llength $warnings]} {
+    lappend lines "" "BUDGET WARNINGS"
+    foreach warning $warnings {
+      lappend lines "  $warning"
+    }
+  }
+  lappend lines "" [format "RUNTIME  %.2f s" [kft::planner::get $plan 0 notes seconds]]
+  return "[join $lines \n]\n"
+}
+
+# A chain prints as one path; a tree prints every path from its root to a
+# leaf, separated by bars.
+proc kft::planner::path_text {net} {
+  set hops [dict get $net hops]
+  set children [dict create]
+  set label [dict create]
+  set root ""
+  foreach hop $hops {
+    set inst [dict get $hop inst]
+    if {$inst eq ""} {
+      continue
+    }
+    set text $inst
+    if {[dict get $hop kind] eq "feed"} {
+      append text " \[[dict get $hop slot]\]"
+    }
+    dict set label $inst $text
+    set from [dict get $hop from]
+    if {$from eq "" || $from eq "die"} {
+      set root $inst
+    } else {
+      dict lappend children $from $inst
+    }
+  }
+  if {$root eq ""} {
+    return ""
+  }
+  set paths {}
+  set stack [list [list $root [list [dict get $label $root]]]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] node path
+    set stack [lrange $stack 0 end-1]
+    set kids [get $children {} $node]
+    if {[llength $kids] == 0} {
+      lappend paths [join $path " > "]
+      continue
+    }
+    foreach kid [lreverse $kids] {
+      lappend stack [list $kid [linsert $path end [dict get $label $kid]]]
+    }
+  }
+  set text [join $paths " | "]
+  set first [lindex $hops 0]
+  if {[dict get $first inst] eq ""} {
+    set text "[lindex [dict get $first out] 0] > $text"
+  }
+  foreach hop $hops {
+    if {[dict get $hop inst] eq "" && [dict get $hop kind] eq "sink"} {
+      append text " > [dict get $hop in]"
+    }
+  }
+  return $text
+}
+
+# File writers
+proc kft::write_report {model plan file} {
+  kft::planner::write_file $file [kft::report $model $plan]
+}
+
+proc kft::write_pins_def {model plan master file} {
+  kft::planner::write_file $file [kft::pins_def $model $plan $master]
+}
+
+proc kft::write_sdc {model plan master file} {
+  kft::planner::write_file $file [kft::master_sdc $model $plan $master]
+}
+
+proc kft::write_changes {model plan master file} {
+  kft::planner::write_file $file [kft::change_list $model $plan $master]
+}
+
+proc kft::write_top_verilog {model plan file} {
+  kft::planner::write_file $file [kft::top_netlist $model $plan]
+}
