@@ -1,0 +1,86 @@
+# plan.json round trip
+
+package require tcltest 2.5
+package require json
+namespace import ::tcltest::*
+configure {*}$argv
+set ::kftcheck_library_only 1
+source [file join [file dirname [file normalize [info script]]] checks.test]
+
+set model [kftcheck::mini_chip]
+
+proc chip_plan {} {
+    kftcheck::cached chip {kftcheck::plan $::model}
+}
+
+proc text_of {plan} {
+    kftcheck::need plan_to_json
+    kft::plan_to_json $plan
+}
+
+test json-1 {plan.json is JSON with every key of the specification} -body {
+    set parsed [json::json2dict [text_of [chip_plan]]]
+    set missing [lmap key {version settings interfaces nets slots classes pins ties budgets notes} {
+        if {[dict exists $parsed $key]} continue
+        set key
+    }]
+    list $missing [dict get $parsed version]
+} -result {{} 1}
+
+test json-2 {plan.json holds no key that the specification does not define} -body {
+    set parsed [json::json2dict [text_of [chip_plan]]]
+    lmap key [dict keys $parsed] {
+        if {$key in {version settings interfaces nets slots classes pins ties budgets notes}} continue
+        set key
+    }
+} -result {}
+
+test json-3 {reading plan.json back gives the same plan} -body {
+    kftcheck::need plan_from_json
+    set plan [chip_plan]
+    kftcheck::plan_differences [kft::plan_from_json [text_of $plan]] $plan
+} -result {}
+
+test json-4 {reading plan.json back keeps everything the specification defines} -body {
+    kftcheck::need plan_from_json
+    set plan [chip_plan]
+    kftcheck::plan_differences [kftcheck::spec_view [kft::plan_from_json [text_of $plan]]] \
+        [kftcheck::spec_view $plan]
+} -result {}
+
+test json-5 {writing the plan read back gives the same text} -body {
+    kftcheck::need plan_from_json
+    set text [text_of [chip_plan]]
+    expr {[text_of [kft::plan_from_json $text]] eq $text}
+} -result 1
+
+test json-6 {a plan read back still places every pin where the original does} -body {
+    kftcheck::need chip_pins
+    set plan [chip_plan]
+    set back [kft::plan_from_json [text_of $plan]]
+    list [expr {[kftcheck::pin_table $back] eq [kftcheck::pin_table $plan]}] \
+        [kftcheck::check_hops $model $back] [kftcheck::check_classes $model $back]
+} -result {1 {} {}}
+
+test json-7 {the hand-made plan survives the round trip} -body {
+    kftcheck::need plan_from_json
+    set hand [kftcheck::hand_plan]
+    kftcheck::deep_equal [kft::plan_from_json [kft::plan_to_json $hand]] $hand
+} -result 1
+
+test json-8 {scalar nets keep an empty bit and one-element lists stay lists} -body {
+    kftcheck::need plan_from_json
+    set back [kft::plan_from_json [text_of [chip_plan]]]
+    set driver [kftcheck::hop_at $back {memop[0]} u_seq]
+    list [dict get $back nets clk bit] [llength [dict get $back nets {memop[0]} path]] \
+        [dict get $driver out] [llength [dict get $driver out]]
+} -result {{} 2 {{memop_o[0]}} 1}
+
+test json-checker-1 {the comparison sees a value lost in the round trip} -body {
+    set plan [chip_plan]
+    set lost [kftcheck::removed $plan nets clk hops]
+    list [kftcheck::deep_equal $lost $plan] [kftcheck::plan_differences $lost $plan] \
+        [kftcheck::plan_differences [kftcheck::spec_view $lost] [kftcheck::spec_view $plan]]
+} -result {0 {{nets clk}} {{nets clk}}}
+
+cleanupTests
