@@ -1,0 +1,1024 @@
+Test chip
+=========
+
+The test chip is a small vector machine that we wrote to exercise the floorplan
+tool. A sequencer (``seq``) fetches a program from its instruction buffer and
+broadcasts vector instructions to eight identical lanes (``lane``). Each lane
+holds one 32-bit element of every vector register and executes every
+instruction on it. Vector loads and stores go through the load-store unit
+(``lsu``), which generates one memory address per lane, talks to an external
+memory on its own clock, and moves data to and from the lanes. The host loads
+the program, starts it and reads status through a port on ``seq``.
+
+.. list-table:: Masters
+   :header-rows: 1
+
+   * - master
+     - instances
+     - contents
+     - SRAMs
+   * - ``lane``
+     - ``u_lane0`` to ``u_lane7``
+     - instruction queue, ALU, pipelined multiplier, register-file slice,
+       load data queue
+     - 2 x ``fakeram7_256x32``
+   * - ``lsu``
+     - ``u_lsu``
+     - operation queue, per-lane address generation, load and store pipelines,
+       store data buffer, memory port on ``mclk``, asynchronous FIFOs
+     - 4 x ``fakeram7_128x64``
+   * - ``seq``
+     - ``u_seq``
+     - host port, instruction buffer, fetch and decode, scalar unit, issue and
+       completion tracking, reset synchronizer
+     - 1 x ``fakeram7_128x64``
+
+The top module ``chip`` is structural. It contains the ten instances and the
+wires between them and no logic at all.
+
+Parameters
+----------
+
+The masters take the parameters below, each the ones it needs. The release-1
+chip uses the first column. The reduced configuration for CI is the module ``chip_small``, a second
+structural top with two lanes (``u_lane0`` and ``u_lane1``) built from the same
+master RTL with the parameter values of the second column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - ``chip``
+     - ``chip_small``
+     - meaning
+   * - ``NLANES``
+     - 8
+     - 2
+     - lanes
+   * - ``DATA_W``
+     - 32
+     - 16
+     - element, load and store data, memory data
+   * - ``ISSUE_W``
+     - 48
+     - 48
+     - issue broadcast
+   * - ``MEMOP_W``
+     - 48
+     - 48
+     - memory operation
+   * - ``STATUS_W``
+     - 4
+     - 4
+     - ``lsu`` status
+   * - ``ADDR_W``
+     - 24
+     - 16
+     - memory word address
+   * - ``NREGS``
+     - 256
+     - 64
+     - vector registers (register-file depth per lane)
+   * - ``QDEPTH``
+     - 8
+     - 8
+     - lane instruction queue and load data queue, and the credit ``seq``
+       counts against them
+
+Other sizes are fixed inside one master: the ``lsu`` operation queue (16
+entries), the request and response FIFOs (8 entries each), the instruction
+buffer (128 instructions) and the 16 scalar registers.
+
+Programming model
+-----------------
+
+A program is a list of 64-bit instructions in the instruction buffer. There are
+16 scalar registers ``s0`` to ``s15`` of 32 bits in ``seq`` (``s0`` reads as
+zero) and ``NREGS`` vector registers ``v0`` upwards, each holding one
+``DATA_W``-bit element in every lane. Scalar instructions run in ``seq``.
+Vector instructions are broadcast to every lane, and vector loads and stores
+also go to ``lsu``. Lane ``i`` of a vector memory operation with base ``b`` and
+stride ``t`` accesses memory word ``(b + i*t) mod 2**ADDR_W``.
+
+Instruction format
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:58
+     - ``op``
+   * - 57:50
+     - ``vd``
+   * - 49:42
+     - ``va``
+   * - 41:34
+     - ``vb``
+   * - 33:30
+     - ``sd``
+   * - 29:26
+     - ``sa``
+   * - 25:22
+     - ``sb``
+   * - 21:0
+     - ``imm``, sign-extended where used as a number
+
+Vector register fields are taken modulo ``NREGS``. ``sext(x)`` is sign
+extension and every vector result is truncated to ``DATA_W`` bits. Shifts use
+the low ``log2(DATA_W)`` bits of the shift amount.
+
+.. list-table:: Vector instructions (the lane op is the low 5 bits of ``op``)
+   :header-rows: 1
+
+   * - ``op``
+     - name
+     - lane result
+   * - 0x01
+     - ``VADD``
+     - ``vd = va + vb``
+   * - 0x02
+     - ``VSUB``
+     - ``vd = va - vb``
+   * - 0x03
+     - ``VAND``
+     - ``vd = va & vb``
+   * - 0x04
+     - ``VOR``
+     - ``vd = va | vb``
+   * - 0x05
+     - ``VXOR``
+     - ``vd = va ^ vb``
+   * - 0x06
+     - ``VSLL``
+     - ``vd = va << vb``
+   * - 0x07
+     - ``VSRL``
+     - ``vd = va >> vb`` (logical)
+   * - 0x08
+     - ``VSRA``
+     - ``vd = va >> vb`` (arithmetic)
+   * - 0x09
+     - ``VSLT``
+     - ``vd = (va < vb) ? 1 : 0`` (signed)
+   * - 0x0A
+     - ``VSLTU``
+     - ``vd = (va < vb) ? 1 : 0`` (unsigned)
+   * - 0x0B
+     - ``VMIN``
+     - signed minimum of ``va`` and ``vb``
+   * - 0x0C
+     - ``VMAX``
+     - signed maximum of ``va`` and ``vb``
+   * - 0x0D
+     - ``VADDI``
+     - ``vd = va + sext(imm[17:0])``
+   * - 0x0E
+     - ``VLI``
+     - ``vd = sext(imm[17:0])``
+   * - 0x0F
+     - ``VLIH``
+     - upper half of ``vd`` from ``imm``, lower half from ``va``:
+       ``vd = {imm[DATA_W/2-1:0], va[DATA_W/2-1:0]}``
+   * - 0x10
+     - ``VMUL``
+     - low ``DATA_W`` bits of ``va * vb``
+   * - 0x11
+     - ``VMULH``
+     - high ``DATA_W`` bits of ``va * vb`` (signed)
+   * - 0x12
+     - ``VMULHU``
+     - high ``DATA_W`` bits of ``va * vb`` (unsigned)
+   * - 0x14
+     - ``VLD``
+     - ``vd`` = memory word of this lane, base ``s[sa] + sext(imm)``,
+       stride ``s[sb][15:0]`` (signed)
+   * - 0x15
+     - ``VST``
+     - writes ``va`` to this lane's memory word (same addressing)
+   * - 0x16
+     - ``VSTM``
+     - as ``VST``, but only in lanes where ``vb`` is not zero
+
+.. list-table:: Scalar, broadcast and control instructions
+   :header-rows: 1
+
+   * - ``op``
+     - name
+     - effect
+   * - 0x00
+     - ``NOP``
+     - nothing
+   * - 0x20
+     - ``SADD``
+     - ``s[sd] = s[sa] + s[sb]``
+   * - 0x21
+     - ``SSUB``
+     - ``s[sd] = s[sa] - s[sb]``
+   * - 0x22
+     - ``SAND``
+     - ``s[sd] = s[sa] & s[sb]``
+   * - 0x23
+     - ``SOR``
+     - ``s[sd] = s[sa] | s[sb]``
+   * - 0x24
+     - ``SXOR``
+     - ``s[sd] = s[sa] ^ s[sb]``
+   * - 0x25
+     - ``SSLL``
+     - ``s[sd] = s[sa] << s[sb][4:0]``
+   * - 0x26
+     - ``SSRL``
+     - ``s[sd] = s[sa] >> s[sb][4:0]`` (logical)
+   * - 0x27
+     - ``SMUL``
+     - ``s[sd]`` = low 32 bits of ``s[sa] * s[sb]``
+   * - 0x28
+     - ``SADDI``
+     - ``s[sd] = s[sa] + sext(imm)``
+   * - 0x29
+     - ``SLI``
+     - ``s[sd] = sext(imm)``
+   * - 0x2A
+     - ``SLIH``
+     - ``s[sd] = {imm[15:0], s[sa][15:0]}``
+   * - 0x2B
+     - ``VMOVS``
+     - every lane's ``vd`` = low ``DATA_W`` bits of ``s[sa]``. ``seq`` issues
+       ``VLI vd`` with ``imm = s[sa][17:0]`` and, when ``DATA_W`` is more than
+       16, ``VLIH vd, vd`` with ``imm = s[sa][31:16]``
+   * - 0x30
+     - ``BEQ``
+     - if ``s[sa] == s[sb]``, continue at ``imm[6:0]``
+   * - 0x31
+     - ``BNE``
+     - if ``s[sa] != s[sb]``, continue at ``imm[6:0]``
+   * - 0x32
+     - ``BLT``
+     - if ``s[sa] < s[sb]`` (signed), continue at ``imm[6:0]``
+   * - 0x33
+     - ``J``
+     - continue at ``imm[6:0]``
+   * - 0x34
+     - ``SYNC``
+     - wait until every lane has completed every vector instruction and
+       ``lsu`` is idle
+   * - 0x35
+     - ``HALT``
+     - ``SYNC``, then stop and set the halted status bit
+
+Any other ``op`` stops the program with the illegal-instruction status bit set
+and ``PC`` pointing at it. Branch targets are absolute instruction numbers. The
+program counter wraps at 128.
+
+Results do not depend on timing. Vector instructions take effect in program
+order in every lane, and memory sees vector memory operations in program order,
+lanes in increasing order within one operation. Scalar instructions and
+branches see the scalar results of every earlier instruction. A vector
+register must be written before it is read after a reset, because the
+register file is an SRAM that no reset clears.
+
+Buses
+-----
+
+Every bus between masters is driven from a register and captured in a register,
+so a transfer takes exactly one cycle from the driver's register to the
+receiver's. A valid bit marks a transfer. No bus between masters has a ready
+signal: the receiver always accepts, and the sender keeps within a credit that
+it counts itself.
+
+.. list-table:: Issue word (``issue_o`` of ``seq`` to ``issue_i`` of every lane)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47
+     - valid
+   * - 46:42
+     - lane op (table above, low 5 bits of the program ``op``)
+   * - 41:34
+     - ``vd``
+   * - 33:26
+     - ``va``
+   * - 25:18
+     - ``vb``
+   * - 17:0
+     - ``imm[17:0]``
+
+For arithmetic instructions the fields are copied from the program
+instruction. For ``VLD`` only ``vd`` is sent, for ``VST`` only ``va``, and for
+``VSTM`` ``va`` and ``vb``, with the other fields zero. A lane that receives a
+valid issue word with a lane op outside the table completes it with an error
+and writes nothing.
+
+.. list-table:: Memory operation word (``memop_o`` of ``seq`` to ``memop_i`` of ``lsu``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47
+     - valid
+   * - 46:45
+     - kind: 01 load, 10 store (others are ignored by ``lsu``)
+   * - 44:16+ADDR_W
+     - zero
+   * - 16+ADDR_W-1:16
+     - base word address, ``(s[sa] + sext(imm)) mod 2**ADDR_W``
+   * - 15:0
+     - stride in words, signed, ``s[sb][15:0]``
+
+``seq`` sends the issue word and the memory operation of a ``VLD``, ``VST`` or
+``VSTM`` in the same cycle, and only when ``lsu_status_i[0]`` (ready) was high
+in the cycle before.
+
+.. list-table:: Other buses
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - meaning
+   * - ``ld_data_lN`` / ``ld_ctl_lN``
+     - ``DATA_W`` / 2
+     - load element for lane N. ``ld_ctl[0]`` is valid, ``ld_ctl[1]`` is set
+       when the memory answered that element with an error. All lanes receive
+       the elements of one load in the same cycle, for one cycle.
+   * - ``st_data_lN`` / ``st_ctl_lN``
+     - ``DATA_W`` / 2
+     - store element from lane N. ``st_ctl[0]`` is valid, ``st_ctl[1]`` is set
+       when the element is to be written (always for ``VST``, ``vb`` not zero
+       for ``VSTM``). All lanes send the elements of one store in the same
+       cycle, in program order.
+   * - ``done_lN``
+     - 2
+     - completion from lane N. ``done[0]`` is high for one cycle for every
+       vector instruction the lane completes, in program order, at most one
+       a cycle. ``done[1]`` (only with ``done[0]``) marks a completion with
+       error: a ``VLD`` whose element came with ``ld_ctl[1]`` set (the data is
+       still written) or an unknown lane op.
+   * - ``lsu_status``
+     - 4
+     - bit 0 ready, bit 1 idle, bit 2 replayed, bit 3 memory error (see ``lsu``)
+   * - ``reset_q``
+     - 1
+     - registered reset, high while the chip is in reset (see Resets)
+
+The lanes run in lockstep. They receive the same issue words and load cycles,
+and their timing does not depend on data, so their ``st_*`` and ``done_*``
+outputs rise in the same cycles. ``lsu`` and ``seq`` rely on this and set an
+error bit if it is ever broken (``lsu_status[3]`` and the host status bit
+``LOCKSTEP``).
+
+Credits
+~~~~~~~
+
+``seq`` counts, per lane, the vector instructions issued and not yet completed
+(``done[0]``). It issues a vector instruction only while every count is below
+``QDEPTH`` (8). A lane therefore never holds more than 8 instructions, and never
+more than 8 load elements that arrived before their ``VLD`` reached the head of
+its queue, so its queues need no back-pressure.
+
+``lsu`` keeps every accepted memory operation in its 16-entry operation queue
+until the operation completes. Status bit 0 (ready) is computed from the free
+entries in the cycle before it appears and is high only when at least 4 entries
+are free. Because ``seq`` decides on the ready bit it registered in the previous
+cycle, ``memop_i`` can still carry an operation in the cycle ready falls and in
+the cycle after it, and the four entries cover those two plus the two that
+the ready computation has not counted yet.
+
+Masters
+-------
+
+lane
+~~~~
+
+A lane queues issue words in its instruction queue and executes them in order.
+The register-file slice is held twice, once in each ``fakeram7_256x32``, so an
+instruction reads ``va`` from one copy and ``vb`` from the other in the same
+cycle, and every write goes to both. Each SRAM has one port, so a cycle that
+writes cannot read. The lane reserves the write cycle of each instruction when
+it starts it and stalls the next one on a port conflict or while it reads a
+register that an instruction in flight has yet to write. ALU results are
+written two cycles after the read and multiplier results four cycles after it
+(three multiplier stages). A ``VLD`` waits at the head of the queue for its
+element in the load data queue and writes it. A ``VST`` reads ``va`` (and
+``vb`` for ``VSTM``) and sends the element on ``st_*``.
+
+.. list-table:: lane ports
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - chip clock
+   * - ``reset_i``
+     - 1
+     - in
+     - clk
+     - registered reset from ``seq``
+   * - ``issue_i``
+     - ``ISSUE_W``
+     - in
+     - clk
+     - issue broadcast
+   * - ``ld_data_i``
+     - ``DATA_W``
+     - in
+     - clk
+     - load element
+   * - ``ld_ctl_i``
+     - 2
+     - in
+     - clk
+     - load valid and error
+   * - ``st_data_o``
+     - ``DATA_W``
+     - out
+     - clk
+     - store element
+   * - ``st_ctl_o``
+     - 2
+     - out
+     - clk
+     - store valid and write enable
+   * - ``done_o``
+     - 2
+     - out
+     - clk
+     - completion and error
+
+lsu
+~~~
+
+``lsu`` puts each memory operation into its operation queue (16 entries). A store
+also owns the store data buffer row of its queue entry. The store data buffer is
+four ``fakeram7_128x64``, each holding the elements of two lanes, so one row
+takes the elements of all eight lanes in the cycle they arrive. Only the first
+16 rows are used.
+
+The request generator walks the queue in order. For a load it pushes one read
+request per lane into the request FIFO, for lane 0 upwards, with the addresses
+from the base and stride. For a store it waits until the store's data row has
+arrived and every older load has received all its responses, reads the whole row
+from the buffer into a register, then pushes one write request per lane whose
+``st_ctl[1]`` was set. The load fence keeps replay after a memory-side reset exact (see
+Resets). A store with no lane enabled sends nothing.
+
+The ``mclk`` side takes requests from the request FIFO and drives them on the
+memory port. Responses return in request order through the response FIFO. The
+elements of a load are gathered straight into the ``ld_data_o`` registers, and
+in the cycle after the last one arrives ``ld_ctl_o`` marks the whole row valid
+and the operation leaves the queue. ``ld_data_o`` is therefore meaningful only
+in a cycle in which ``ld_ctl_o`` is valid. A store leaves the queue when its last write is acknowledged.
+
+The request FIFO (``clk`` to ``mclk``) and the response FIFO (``mclk`` to ``clk``)
+are asynchronous FIFOs of 8 entries with Gray-coded pointers and two-flop
+synchronizers. ``lsu`` keeps at most 8 requests outstanding on the memory port,
+counting the responses waiting in the FIFO, so a response always finds room.
+
+.. list-table:: lsu status (``status_o``)
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ready
+     - ``seq`` may send a memory operation. Low while either reset is
+       asserted, until the memory side has drained and rejoined, and while
+       fewer than 4 queue entries are free.
+   * - 1
+     - idle
+     - the operation queue and input register are empty
+   * - 2
+     - replayed
+     - set when a memory-side reset took the link down while the operation
+       queue held an operation (which was then reissued), cleared by reset
+   * - 3
+     - error
+     - set when the memory answered a request with ``mem_rerr``, the lanes'
+       store elements arrived in different cycles, a store row arrived with
+       no store waiting for it, or an operation arrived at a full queue,
+       cleared by reset
+
+.. list-table:: lsu ports
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - chip clock
+   * - ``reset_i``
+     - 1
+     - in
+     - clk
+     - registered reset from ``seq``
+   * - ``memop_i``
+     - ``MEMOP_W``
+     - in
+     - clk
+     - memory operation
+   * - ``status_o``
+     - ``STATUS_W``
+     - out
+     - clk
+     - ready, idle, replayed, error
+   * - ``ld_data_o``
+     - ``NLANES*DATA_W``
+     - out
+     - clk
+     - load elements, lane N at ``[N*DATA_W +: DATA_W]``
+   * - ``ld_ctl_o``
+     - ``NLANES*2``
+     - out
+     - clk
+     - load valid and error, lane N at ``[N*2 +: 2]``
+   * - ``st_data_i``
+     - ``NLANES*DATA_W``
+     - in
+     - clk
+     - store elements
+   * - ``st_ctl_i``
+     - ``NLANES*2``
+     - in
+     - clk
+     - store valid and write enable
+   * - ``mclk``
+     - 1
+     - in
+     - 
+     - memory clock
+   * - ``mrst_n``
+     - 1
+     - in
+     - async
+     - memory-side reset, active low
+   * - ``mem_req_o``
+     - 1
+     - out
+     - mclk
+     - request
+   * - ``mem_we_o``
+     - 1
+     - out
+     - mclk
+     - write (1) or read (0)
+   * - ``mem_addr_o``
+     - ``ADDR_W``
+     - out
+     - mclk
+     - word address
+   * - ``mem_wdata_o``
+     - ``DATA_W``
+     - out
+     - mclk
+     - write data
+   * - ``mem_full_i``
+     - 1
+     - in
+     - mclk
+     - memory cannot take more requests
+   * - ``mem_rvalid_i``
+     - 1
+     - in
+     - mclk
+     - response
+   * - ``mem_rdata_i``
+     - ``DATA_W``
+     - in
+     - mclk
+     - read data (ignored for a write)
+   * - ``mem_rerr_i``
+     - 1
+     - in
+     - mclk
+     - the request failed
+
+Memory port
+^^^^^^^^^^^
+
+A request is transferred in every ``mclk`` cycle in which ``mem_req_o`` is
+high. There is no ready signal, because both ends are registered. If
+``mem_full_i`` is high in cycle ``t``, ``mem_req_o`` is low from cycle ``t+2``
+until ``mem_full_i`` has been seen low again, so the memory must take two more
+requests after raising it. The memory answers every request, read or write,
+with exactly one response (``mem_rvalid_i`` high for one cycle) in request
+order, no earlier than the cycle after the request. ``lsu`` accepts a response
+in every cycle.
+
+While ``mrst_n`` is low the memory takes no requests and gives no responses,
+and requests that it has not answered when ``mrst_n`` falls get no response.
+Whether such a write was performed is not defined. It must take requests again
+from the first cycle after ``mrst_n`` rises.
+
+seq
+~~~
+
+``seq`` fetches instructions through a two-entry prefetch queue and executes
+them one at a time. A taken branch empties the queue. Scalar instructions take
+one cycle, except ``SMUL``, which takes four. A vector instruction waits for
+the lane credits and, for a memory instruction, for ready. ``SYNC`` and
+``HALT`` wait until every lane count is zero and ``lsu`` reports idle. Idle
+lags the operations, so ``seq`` trusts it only from the third cycle after the
+last one it put on ``memop_o``. ``seq`` also
+synchronizes ``rst_n`` and sends the registered reset on ``reset_o``.
+
+.. list-table:: seq ports
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - chip clock
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - chip reset, active low
+   * - ``reset_o``
+     - 1
+     - out
+     - clk
+     - registered reset to every lane and ``lsu``
+   * - ``issue_o``
+     - ``ISSUE_W``
+     - out
+     - clk
+     - issue broadcast
+   * - ``memop_o``
+     - ``MEMOP_W``
+     - out
+     - clk
+     - memory operation
+   * - ``lsu_status_i``
+     - ``STATUS_W``
+     - in
+     - clk
+     - ``lsu`` status
+   * - ``done_i``
+     - ``NLANES*2``
+     - in
+     - clk
+     - completions, lane N at ``[N*2 +: 2]``
+   * - ``host_req_i``
+     - 1
+     - in
+     - clk
+     - host request
+   * - ``host_we_i``
+     - 1
+     - in
+     - clk
+     - write (1) or read (0)
+   * - ``host_addr_i``
+     - 9
+     - in
+     - clk
+     - register address (table below)
+   * - ``host_wdata_i``
+     - 32
+     - in
+     - clk
+     - write data
+   * - ``host_ready_o``
+     - 1
+     - out
+     - clk
+     - ``seq`` takes a request in this cycle
+   * - ``host_rvalid_o``
+     - 1
+     - out
+     - clk
+     - read data valid
+   * - ``host_rdata_o``
+     - 32
+     - out
+     - clk
+     - read data
+
+Host port
+^^^^^^^^^
+
+The host port runs on ``clk``. A request is taken in a cycle in which
+``host_req_i`` and ``host_ready_o`` are both high. ``host_ready_o`` is high in
+every cycle outside reset, so the host can send one request a cycle. A read
+taken in cycle ``c`` returns its data with ``host_rvalid_o`` high in cycle
+``c+3``. A write has no response.
+
+.. list-table:: Host registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - meaning
+   * - 0x000 to 0x0FF
+     - ``IB``
+     - read, write
+     - instruction ``k`` is at ``2k`` (bits 31:0) and ``2k+1`` (bits 63:32).
+       Writing ``2k`` only holds the low half, and writing ``2k+1`` writes the
+       whole instruction with the last low half written.
+   * - 0x100
+     - ``CONTROL``
+     - write
+     - bit 0 starts the program at instruction ``bits[14:8]``, and bit 1
+       clears the sticky bits of ``STATUS``
+   * - 0x101
+     - ``STATUS``
+     - read
+     - bit 0 running, 1 halted, 2 lane error, 3 lockstep (lanes' ``done``
+       differ), 4 ``lsu`` replayed, 5 ``lsu`` error, 6 ``lsu`` ready, 7
+       ``lsu`` idle, 8 illegal instruction. Bits 1, 2, 3 and 8 are sticky
+       until cleared through ``CONTROL``. Bits 4 to 7 show ``lsu_status``,
+       whose bits 2 and 3 only a reset clears.
+   * - 0x102
+     - ``PC``
+     - read
+     - address of the instruction being executed (or last executed)
+   * - 0x110 to 0x11F
+     - ``S0`` to ``S15``
+     - read, write
+     - scalar registers
+
+While the program runs, host writes are ignored and reads are served (an
+instruction buffer read delays fetch by a cycle). Unmapped addresses read as
+zero. A start while running is ignored. Starting clears bits 1 and 8 of
+``STATUS``.
+
+Clocks
+------
+
+``clk`` runs the whole chip. Its period ``T_CLK`` is set near the limit of the
+lane and is derived from a first synthesis and placement of the lane in the
+flow documentation. ``mclk`` enters only ``lsu`` and is asynchronous to
+``clk``. The design works for any ratio of the two, and its period ``T_MCLK``
+is set in the chip SDC. Neither clock is divided or gated.
+
+Crossings
+~~~~~~~~~
+
+Every output of a master comes straight from a register and every input goes
+straight to a register, except the ports below.
+
+.. list-table:: Crossing exceptions
+   :header-rows: 1
+
+   * - port
+     - why
+     - budget
+   * - ``clk`` (every master), ``mclk`` (``lsu``)
+     - clock
+     - clock tree, no data budget
+   * - ``rst_n`` (``seq``)
+     - asynchronous, goes to a two-flop synchronizer
+     - none (false path to the first flop)
+   * - ``mrst_n`` (``lsu``)
+     - asynchronous, goes to a two-flop synchronizer in each clock domain
+     - none (false path to the first flops)
+
+Inside ``lsu`` the two clock domains meet only in the asynchronous FIFOs and the
+link handshake (below). Each crossing bit leaves a register of its own domain
+and enters a two-flop synchronizer, except the FIFO storage, which is read only
+after its Gray-coded pointer has crossed. These paths need a maximum delay of
+one period of the faster clock and no hold check across the domains.
+
+Resets
+------
+
+There are two resets. ``rst_n`` resets the ``clk`` domain of the whole chip.
+``mrst_n`` resets the ``mclk`` domain, which is the memory side of ``lsu`` and,
+by this specification, the external memory. Both must be low at power-up. Each
+must stay low for at least three cycles of its clock, and both clocks must run
+while either reset is low and until the chip is ready again.
+
+Chip reset
+~~~~~~~~~~
+
+``seq`` synchronizes ``rst_n`` with two flops (both edges are synchronized) and
+registers the result on ``reset_o``. Every lane and ``lsu`` register
+``reset_i`` once and reset from that register, and ``seq`` delays its own copy
+by one register to match. So every master is in reset in exactly the same
+cycles. We call the first cycle in which that register is low the first cycle
+after reset, ``R``. ``reset_o`` falls on the third ``clk`` edge after ``rst_n``
+rises (the fourth if the first flop misses it), so it is low from cycle
+``R-1``. It rises
+in the same way after ``rst_n`` falls. All ``clk``-domain resets are
+synchronous.
+
+The memory side of ``lsu`` must also forget the old requests. ``lsu`` takes the
+link between its two domains down (below), and its ``mclk`` side stops sending
+requests and keeps taking responses. It counts the requests outstanding on the
+memory port in a counter that only ``mrst_n`` clears, drops every response that
+arrives while the link is down, and rejoins only when the count is zero. Ready
+stays low until then. An old response is therefore never taken as the answer
+to a new load.
+
+Memory-side reset
+~~~~~~~~~~~~~~~~~
+
+``mrst_n`` is synchronized into ``mclk`` and, separately, into ``clk``. The
+``mclk`` side stops at once and clears its outstanding count. In ``clk`` the
+synchronized reset takes the link down, so ready falls within five ``clk``
+cycles of ``mrst_n`` falling. ``seq`` keeps issuing for up to two cycles after
+it sees ready fall, and those operations enter the operation queue, which
+``mrst_n`` does not clear. Store elements keep arriving from the lanes into the
+store data buffer, which ``mrst_n`` does not clear either. ``seq`` then stalls
+at its next memory instruction and goes on with the others.
+
+Every operation that had not completed when the link went down is reissued, in
+order and from its first element, once the link is up again. A load completes
+when its row is sent to the lanes, and a store when its last write is
+acknowledged. Elements of a load gathered before the reset are discarded. The
+replayed requests are exactly the ones the memory would have seen, so the
+results do not depend on when ``mrst_n`` came. Two rules make this hold. The
+memory performs requests in order, and ``lsu`` sends no store before every
+older load has all its responses, so no write that the memory may have
+performed before the reset is younger than a load that is read again. Writing
+a store again writes the same data.
+
+Link handshake
+~~~~~~~~~~~~~~
+
+The asynchronous FIFOs are reset whole, both halves, and only while neither
+half is moving, so neither side ever sees a pointer of the other side jump.
+The ``clk`` side is the master of the handshake.
+
+#. A cause takes the link down. In ``clk`` it is the chip reset, the
+   synchronized ``mrst_n``, or a fault flag raised by the ``mclk`` side
+   when it was reset, which stays up until the ``clk`` side answers it.
+   The ``clk`` side stops pushing and popping, rewinds its request generator
+   and gather count to the oldest operation in the queue, and raises its
+   request.
+#. The ``mclk`` side sees the request, stops, clears its FIFO pointers and
+   synchronizers, drops responses and waits until its outstanding count is
+   zero. Then it raises its acknowledge.
+#. The ``clk`` side sees the acknowledge and clears its own FIFO pointers and
+   synchronizers. When no cause remains it lowers its request.
+#. The ``mclk`` side lowers its acknowledge and resumes. The ``clk`` side
+   resumes when it sees the acknowledge low, and ready may rise in the next
+   cycle.
+
+Ports during and after each reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+"During" is the time the reset holds its domain, and "after" is the first cycle
+in which the port could be used again.
+
+.. list-table:: ``rst_n`` alone (``mrst_n`` high, memory not reset)
+   :header-rows: 1
+
+   * - port
+     - during
+     - first access after
+   * - ``host_*``
+     - ``host_ready_o`` falls with ``reset_o`` rising, so no request is taken.
+       A read taken in the last cycles before gives no response.
+     - ``host_ready_o`` rises in cycle ``R-1`` and a request taken then is
+       served. ``STATUS``, ``PC`` and the scalar registers read zero, and the
+       instruction buffer keeps its contents.
+   * - ``issue``
+     - valid low from the first reset cycle, and the lanes drop their queues
+     - ``seq`` issues no earlier than ``R+1`` (after a start), and the lanes
+       take it
+   * - ``memop``
+     - valid low, and ``lsu`` clears its queue and store buffer state
+     - ready is low until the memory side has drained, and the first
+       operation sent after ready rises is taken
+   * - ``ld_*``, ``st_*``, ``done_*``
+     - valid low
+     - no transfer is pending, and the first ones follow the first
+       instructions
+   * - ``lsu_status``
+     - ready low, idle high, sticky bits cleared
+     - ready rises once the link is up
+   * - ``reset_q``
+     - high
+     - low from ``R-1``
+   * - ``mem_*``
+     - no new request once the ``mclk`` side sees the link request. Requests
+       already sent are performed by the memory, and their responses are
+       dropped.
+     - the memory sees no request until ``seq`` sends a new memory operation
+   * - vector registers
+     - writes in flight are lost
+     - contents undefined, so write before reading
+
+.. list-table:: ``mrst_n`` alone (``rst_n`` high)
+   :header-rows: 1
+
+   * - port
+     - during
+     - first access after
+   * - ``host_*``, ``issue``, ``done_*``
+     - unaffected, and the program keeps running until it needs a memory
+       operation or a ``VLD`` result
+     - unaffected
+   * - ``memop``
+     - taken into the operation queue for up to two cycles after ready falls,
+       and never more than the queue holds. ``seq`` sends no more while
+       ready is low.
+     - ready rises one cycle after the link is up. The first operation sent
+       after that is taken and is queued behind the replayed ones.
+   * - ``st_*``
+     - taken into the store data buffer
+     - unaffected
+   * - ``ld_*``
+     - no load row is sent, and gathered elements are discarded
+     - rows follow the replayed loads in order
+   * - ``lsu_status``
+     - ready falls within five ``clk`` cycles, and replayed is set if the
+       queue held an operation
+     - ready rises once the link is up and 4 entries are free
+   * - ``mem_*``
+     - ``mem_req_o`` low from the third ``mclk`` edge after ``mrst_n`` falls
+       (the fourth if the first flop misses it), and responses are ignored
+     - ``mem_req_o`` stays low until the link is up, a few cycles of each
+       clock after ``mrst_n`` rises. Then the incomplete operations are sent
+       again from their first element
+
+When both resets are asserted together the chip behaves as after ``rst_n``
+alone, except that nothing is outstanding on the memory port.
+
+SRAM macros
+-----------
+
+Every SRAM is an ASAP7 fakeram7 macro whose LEF and Liberty ship with the
+platform. Their pins (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``,
+``rd_out``) all sit on one edge on M4. A read returns the word one cycle after
+the address, and a write has no mask. The RTL reaches them only through
+``sram_sp``, which picks the smallest macro that fits the requested depth and
+width and ties off unused bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - use
+     - ``chip``
+     - ``chip_small``
+   * - ``lane``
+     - register file, two copies
+     - ``fakeram7_256x32``
+     - ``fakeram7_64x21``
+   * - ``lsu``
+     - store data buffer, one per two lanes
+     - ``fakeram7_128x64``
+     - ``fakeram7_256x32``
+   * - ``seq``
+     - instruction buffer
+     - ``fakeram7_128x64``
+     - ``fakeram7_128x64``
+
+We simulate them with our own behavioural models in
+``tests/cases/chip/rtl/sram/``. The platform ships only an empty black box for
+``fakeram7_128x64``, ``fakeram7_64x25`` and ``fakeram7_64x28``, and its
+behavioural models of ``fakeram7_256x32``, ``fakeram7_256x34`` and
+``fakeram7_64x21`` OR the write data into the old word instead of replacing it.
+Their ports do match the LEF. Our models have the same ports, replace the word
+on a write, return the old word on the read of a write cycle, and return
+unknown data in a cycle without ``ce_in``, so nothing may rely on a macro
+holding its output. Synthesis never reads the models and takes the macros from
+their Liberty.
+
+RTL files
+---------
+
+The RTL is in ``tests/cases/chip/rtl/``. ``files.mk`` lists the files of each
+master (``LANE_FILES``, ``LSU_FILES``, ``SEQ_FILES``), of the tops
+(``CHIP_FILES``, ``CHIP_SMALL_FILES``) and the SRAM models for simulation
+(``SRAM_MODEL_FILES``). Each master is synthesized alone from its own list. For
+the reduced configuration a master takes the parameter overrides in
+``LANE_SMALL_PARAMS``, ``LSU_SMALL_PARAMS`` and ``SEQ_SMALL_PARAMS``, which are
+the values ``chip_small`` passes to its instances. ``chip.sv`` and
+``chip_small.sv`` are written by ``gen_top.tcl``.
+
+``tests/cases/chip/lint.sh`` checks the RTL. It fails if a top differs from
+what ``gen_top.tcl`` writes, if a Verilator waiver has no comment line giving
+its reason, if ``verilator --lint-only -Wall`` reports anything for a master or
+a top in either configuration, or if Yosys cannot elaborate one. It also checks
+the crossing rule on each master after ``proc`` and ``flatten``: every input
+other than ``clk`` and ``mclk`` may drive only flops, and every output must be
+driven by a flop.
+
+Floorplan and edge budget
+-------------------------
+
+To be filled in from the floorplans.
