@@ -162,6 +162,9 @@ input of the planner. All lengths are integer database units (``dbu`` per um).
        until resolved
    * - ``clocks``
      - name to ``{period PS port P}``, from the SDC
+   * - ``constraints``
+     - optional, what the masters' SDC takes over from the chip SDC (below).
+       Without it the writers read the chip SDC that ``config`` names.
    * - ``settings``
      - the settings table, with every default filled in
    * - ``config``
@@ -186,6 +189,10 @@ input of the planner. All lengths are integer database units (``dbu`` per um).
      - port bit name to ``{direction input|output}``
    * - ``area``
      - standard-cell area in um2 (for the feedthrough area figure)
+   * - ``preferred``
+     - optional, port bit or bus name to ``{x y}``, the point in the master
+       frame where the logic behind the port sits (an SRAM's pins, for
+       example). Pins of that port are placed as near it as the edge allows.
 
 .. list-table:: net
    :header-rows: 1
@@ -199,6 +206,29 @@ input of the planner. All lengths are integer database units (``dbu`` per um).
      - ``{INSTANCE PORT}``, or ``{{} CHIPPORT}`` for a chip input
    * - ``sinks``
      - list of the same form
+
+.. list-table:: constraints
+   :header-rows: 1
+
+   * - key
+     - value
+   * - ``clocks``
+     - name to ``{period PS waveform {RISE FALL} port P}``
+   * - ``uncertainty``
+     - list of ``{corner setup|hold|both value PS clocks {C...}}``
+   * - ``groups``
+     - list of ``{kind asynchronous|logically_exclusive|physically_exclusive
+       groups {{C...}...}}``
+   * - ``delays``
+     - chip port bit name to a list of ``{kind input|output clock C corner
+       max|min|both value PS flags {...}}``
+   * - ``exceptions``
+     - list of ``{command C flags {...} value V from {ports|clocks {NAME...}}
+       to {...}}`` for ``set_false_path``, ``set_max_delay``,
+       ``set_min_delay`` and ``set_multicycle_path``
+   * - ``drives``, ``loads``
+     - chip port bit name to the options of ``set_driving_cell`` or
+       ``set_load``
 
 Plan file
 ---------
@@ -226,8 +256,9 @@ Plan file
        path {INST...} hops {HOP...} driver D sinks {S...} route ROUTE}``,
        with driver and sinks as in the model
    * - ``slots``
-     - master to slot name to ``{kind tap|feed bus B index K width N entry
-       {port P edge E} exits {{port P edge E}...} buffer CELL users {{NET INST}...}}``
+     - master to slot name to ``{kind tap|feed bus B index K width N bits
+       {I...} entry {port P edge E} exits {{port P edge E}...} buffer CELL
+       users {{NET INST}...}}``
    * - ``classes``
      - class id to ``{layer L members {{master M port P}...} anchor {interface
        ID ref REF offset N} chip POS}``
@@ -240,8 +271,14 @@ Plan file
      - master to port bit name to ``{max PS min PS}``, and ``feed`` to slot
        port pairs (``"IN OUT"``) with ``{max PS min PS}``
    * - ``notes``
-     - ``{dedicated {{net N inst I}...} warnings {TEXT...} seconds S}``: the
-       hops with a slot of their own, budget warnings and planner runtime
+     - ``{dedicated {{net N inst I}...} warnings {TEXT...}}``: the hops with
+       a slot of their own and the budget warnings
+
+``plan.json`` holds nothing that changes from run to run, so identical
+inputs give identical text. A slot's ``bits`` are the bit indices of its
+ports that some net uses, in increasing order (``""`` for a scalar port),
+and ``width`` is their number. A slot whose ``bits`` are 0, 1 and 5 has
+the ports ``P_ftK_in[0]``, ``[1]`` and ``[5]`` with their buffers and exits.
 
 A hop is ``{inst I master M kind driver|tap|feed|sink slot S in PORT out
 {PORT...} from F}``, where F is the instance the net enters from (empty at
@@ -277,9 +314,9 @@ count, so a replan keeps them.
      - ``P_ftK_XY`` with entry edge X and exit edges Y
    * - slot of its own for top bus B at instance I
      - ``B_ft_I``, ports ``B_ft_I_in[i]`` and ``B_ft_I_out[i]``
-   * - tie output on a master for slot input Q
-     - port ``Q_tie`` and cell ``kft_tie_Q``; ``Q_tie_E`` and
-       ``kft_tie_Q_E`` for a second tie of Q on edge E
+   * - tie output on a master for bit i of slot input bus Q
+     - port ``Q_tie[i]`` and cell ``kft_tie_Q_i``; ``Q_tie_E[i]`` and
+       ``kft_tie_Q_E_i`` for a second tie of Q on edge E
    * - top die-edge tie for instance I port Q
      - cell ``kft_tie_I_Q``, output net ``kft_tie_I_Q_out``
 
@@ -334,7 +371,8 @@ Report
     NET  unplanned  REASON  text
 
 followed by the dedicated slots, the tie-offs (master and top), the per-master
-slot and pin counts, and the runtime.
+slot and pin counts, and the planner's runtime when the caller passes it.
+The runtime stays out of ``plan.json``.
 
 Tcl interface
 -------------
@@ -359,13 +397,18 @@ databases, ``replay`` and ``audit`` need OpenROAD.
        against MODEL, which may hold reshaped masters or moved instances
    * - ``kft::plan_to_json PLAN`` and ``kft::plan_from_json TEXT``
      - ``plan.json`` text and back
-   * - ``kft::report``, ``kft::top_netlist MODEL PLAN``
-     - the text of ``report.txt`` and ``top.v``
+   * - ``kft::report MODEL PLAN ?SECONDS?``, ``kft::top_netlist MODEL PLAN``
+     - the text of ``report.txt`` (with the planner's runtime when SECONDS
+       is given) and ``top.v``
+   * - ``kft::chip_constraints TEXT PORTS``
+     - the ``constraints`` of a model from chip SDC text, PORTS being the
+       model's ``ports``
    * - ``kft::pins_def``, ``kft::master_sdc``, ``kft::change_list MODEL PLAN
        MASTER``
      - the text of ``MASTER.pins.def``, ``MASTER.sdc`` and
        ``MASTER.changes.tcl``
-   * - ``kft::write_report``, ``kft::write_top_verilog MODEL PLAN FILE``;
+   * - ``kft::write_report MODEL PLAN FILE ?SECONDS?``,
+       ``kft::write_top_verilog MODEL PLAN FILE``;
        ``kft::write_pins_def``, ``kft::write_sdc``, ``kft::write_changes
        MODEL PLAN MASTER FILE``; ``kft::write_plan_json PLAN FILE``
      - the same texts written to FILE
@@ -373,8 +416,8 @@ databases, ``replay`` and ``audit`` need OpenROAD.
      - the configuration as a dictionary
    * - ``kft::read_model CONFIG`` (OpenROAD)
      - the model
-   * - ``kft::write_outputs MODEL PLAN DIR`` (OpenROAD)
-     - every output file
+   * - ``kft::write_outputs MODEL PLAN DIR ?SECONDS?`` (OpenROAD)
+     - every output file, with SECONDS as the runtime in the report
    * - ``kft::write_master_netlist MODEL DIR ?MASTERS?`` (OpenROAD)
      - ``DIR/MASTER.v`` from ``DIR/MASTER.changes.tcl``, and master to
        ``{instances {...} nets {...}}`` of what was added

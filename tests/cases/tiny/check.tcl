@@ -1,0 +1,336 @@
+# End-to-end check of kahoolawe-ft on the tiny chip: openroad -exit check.tcl
+# Work files go to $KFT_CHECK_DIR, by default build/io/tiny of the checkout.
+
+set case [file dirname [file normalize [info script]]]
+set root [file dirname [file dirname [file dirname $case]]]
+set tool [file join $root bin kahoolawe-ft]
+set work [file join $root build io tiny]
+if {[info exists env(KFT_CHECK_DIR)]} {
+  set work [file normalize $env(KFT_CHECK_DIR)]
+}
+file delete -force $work
+file mkdir $work
+
+set passed 0
+set failed 0
+proc check {name condition {detail ""}} {
+  global passed failed
+  if {[uplevel 1 [list expr $condition]]} {
+    incr passed
+    puts "PASS  $name"
+  } else {
+    incr failed
+    puts "FAIL  $name $detail"
+  }
+}
+
+proc run {args} {
+  set status [catch {exec $::tool {*}$args 2>@1} output options]
+  set code 0
+  if {$status} {
+    set code [lindex [dict get $options -errorcode] 2]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS"} {
+      set code -1
+    }
+  }
+  return [list $code $output]
+}
+
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {file text} {
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Pins of a DEF as port to {layer x0 y0 x1 y1} in absolute coordinates
+proc def_pins {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set db [odb::dbDatabase_create]
+  foreach lef [dict get [kft::read_config $::case/tiny.cfg] lef] {
+    odb::read_lef $db $lef
+  }
+  set block [[odb::read_def [$db getTech] $file] getBlock]
+  set die [$block getDieArea]
+  set pins [dict create die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pins [$bterm getName] [list [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  odb::dbDatabase_destroy $db
+  return $pins
+}
+
+proc same_pins {a b} {
+  if {[dict size $a] == 0 || [dict size $a] != [dict size $b]} {
+    return 0
+  }
+  dict for {name shapes} $a {
+    if {![dict exists $b $name] || [lsort $shapes] ne [lsort [dict get $b $name]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+lappend auto_path [file join $root src kft]
+package require kft
+set masters {ctl hub tile}
+
+# plan
+lassign [run plan $case/tiny.cfg -out $work/plan] code output
+puts $output
+check "plan exits 0" {$code == 0} $code
+foreach master $masters {
+  foreach suffix {pins.def v sdc changes.tcl} {
+    check "plan writes $master.$suffix" {[file size $work/plan/$master.$suffix] > 0}
+  }
+}
+foreach name {top.v plan.json report.txt} {
+  check "plan writes $name" {[file size $work/plan/$name] > 0}
+}
+check "every net is planned" {![regexp -line {^\S+\s+unplanned} [read_text $work/plan/report.txt]]}
+set plan [kft::plan_from_json [read_text $work/plan/plan.json]]
+set feeds 0
+dict for {master slots} [dict get $plan slots] {
+  incr feeds [dict size $slots]
+}
+check "plan has feedthroughs" {$feeds > 0}
+
+# the planned top elaborates against the master netlists, every wire driven
+proc cell_stubs {file} {
+  set db [odb::dbDatabase_create]
+  foreach lef [dict get [kft::read_config $::case/tiny.cfg] lef] {
+    odb::read_lef $db $lef
+  }
+  set handle [open $file w]
+  foreach lib [$db getLibs] {
+    foreach cell [$lib getMasters] {
+      set ports {}
+      set decls {}
+      set buses [dict create]
+      foreach mterm [$cell getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set direction [string tolower [$mterm getIoType]]
+        if {[regexp {^(\w+)\[(\d+)\]$} [$mterm getName] -> base index]} {
+          dict lappend buses $base $index
+          dict set directions $base $direction
+        } else {
+          lappend ports [$mterm getName]
+          lappend decls "$direction [$mterm getName];"
+        }
+      }
+      dict for {base indices} $buses {
+        lappend ports $base
+        lappend decls "[dict get $directions $base] \[[tcl::mathfunc::max {*}$indices]:0\] $base;"
+      }
+      puts $handle "(* blackbox *) module [$cell getName] ([join $ports {, }]); [join $decls { }] endmodule"
+    }
+  }
+  close $handle
+  odb::dbDatabase_destroy $db
+}
+cell_stubs $work/cells.v
+set netlists [lmap master $masters {file join $work plan $master.v}]
+set status [catch {exec yosys -q -p "read_verilog $work/cells.v; read_verilog $netlists $work/plan/top.v;\
+  hierarchy -check -top tiny; check -assert" 2>@1} output]
+check "planned top elaborates with every wire driven" {$status == 0} $output
+
+# audit of the plan's own pins
+lassign [run audit $case/tiny.cfg -masters $work/plan] code output
+puts $output
+check "audit of the plan exits 0" {$code == 0} $code
+
+# replay on the unchanged floorplans gives the plan's outputs
+lassign [run replay $case/tiny.cfg -changes $work/plan -out $work/replay] code output
+puts $output
+check "replay exits 0" {$code == 0} $code
+foreach master $masters {
+  check "replayed $master.pins.def equals the plan's" \
+    {[same_pins [def_pins $work/plan/$master.pins.def] [def_pins $work/replay/$master.pins.def]]}
+  check "replayed $master.v equals the plan's" \
+    {[file exists $work/replay/$master.v] && [read_text $work/plan/$master.v] eq [read_text $work/replay/$master.v]}
+}
+
+# the replay's own check of both sides catches a pin off its partner
+set model [kft::read_model $case/tiny.cfg]
+if {[catch {kft::resolve $model $plan} resolved]} {
+  check "resolve of the unchanged plan" 0 $resolved
+  set resolved $plan
+}
+set changes [dict create]
+foreach master $masters {
+  dict set changes $master [kft::io::read_changes $work/plan/$master.changes.tcl]
+}
+set pins [dict create]
+dict for {master list} [dict get $resolved pins] {
+  dict for {port pin} $list {
+    dict set pins $master $port [dict filter $pin key edge layer pos]
+  }
+}
+set status [catch {kft::io::check_alignment $model $resolved $changes $pins $work/plan/top.v} message]
+check "alignment check passes on the plan" {$status == 0} $message
+set port [lindex [dict keys [dict get $pins hub]] 0]
+dict set pins hub $port pos [expr {[dict get $pins hub $port pos] + 96}]
+set status [catch {kft::io::check_alignment $model $resolved $changes $pins $work/plan/top.v} message options]
+check "alignment check stops on a moved pin" \
+  {$status == 1 && [dict get $options -errorcode] eq {KFT REPLAY partner}} $message
+
+# applying a change list to a loaded master, as a flow hook does
+foreach lef [dict get $model config lef] {
+  read_lef $lef
+}
+read_verilog $case/tile.v
+link_design tile
+read_def -floorplan_initialize $case/tile.def
+if {[catch {kft::apply_changes $work/plan/tile.changes.tcl -config $case/tiny.cfg -master tile} added]} {
+  check "hook applies the change list" 0 $added
+  set added {instances {} nets {}}
+}
+write_def $work/tile.hook.def
+set hooked [def_pins $work/tile.hook.def]
+set planned [def_pins $work/plan/tile.pins.def]
+set same 1
+dict for {name shapes} $planned {
+  if {![dict exists $hooked $name] || [lsort [dict get $hooked $name]] ne [lsort $shapes]} {
+    set same 0
+  }
+}
+check "hook places the plan's pins" {$same}
+set block [ord::get_db_block]
+set kept 1
+foreach name [dict get $added instances] {
+  if {![[$block findInst $name] isDoNotTouch]} {
+    set kept 0
+  }
+}
+check "hook adds dont_touch cells" {[llength [dict get $added instances]] > 0 && $kept}
+
+# the audit reads a master from its database
+file mkdir $work/hooked
+write_db $work/hooked/tile.odb
+foreach name {hub.pins.def ctl.pins.def top.v} {
+  file copy $work/plan/$name $work/hooked/$name
+}
+lassign [run audit $case/tiny.cfg -masters $work/hooked] code output
+puts $output
+check "audit with a master database exits 0" {$code == 0 && [string match "*0 of*" $output]} $code
+
+# a change list naming an unknown cell stops the replay
+file copy $work/plan $work/badcell
+set text [read_text $work/badcell/tile.changes.tcl]
+write_text $work/badcell/tile.changes.tcl [regsub -all {BUFx2_ASAP7_75t_R} $text NOSUCH_CELL]
+lassign [run replay $case/tiny.cfg -changes $work/badcell -out $work/badcell/out] code output
+puts $output
+check "replay of an unknown cell exits 2" {$code == 2 && [string match *NOSUCH_CELL* $output]} $code
+check "replay of an unknown cell writes nothing" {![file exists $work/badcell/out]}
+
+# a moved pin fails the audit
+file copy $work/plan $work/moved
+set text [read_text $work/moved/tile.pins.def]
+set port ""
+if {[regexp -indices {\n- (\w+_ft\d+_in\[0\]) [^;]*FIXED \( \d+ (\d+) \)} $text -> name y]} {
+  set port [string range $text {*}$name]
+  set moved [expr {[string range $text {*}$y] + 48}]
+  write_text $work/moved/tile.pins.def [string replace $text {*}$y $moved]
+}
+check "a feedthrough pin to move" {$port ne ""}
+lassign [run audit $case/tiny.cfg -masters $work/moved] code output
+puts $output
+check "audit of a moved pin exits 1" {$code == 1} $code
+check "audit names the moved pin" {$port ne "" && [string first $port $output] >= 0}
+
+# reshaped column: the hub/ctl split rises and the pins facing it follow
+lassign [run replay $case/reshape/tiny.cfg -changes $work/plan -out $work/reshape] code output
+puts $output
+check "replay of the reshaped column exits 0" {$code == 0} $code
+lassign [run audit $case/reshape/tiny.cfg -masters $work/reshape] code output
+puts $output
+check "audit of the reshaped column exits 0" {$code == 0} $code
+set moved_pins 0
+dict for {name shapes} [def_pins $work/plan/ctl.pins.def] {
+  if {$name ne "die" && [dict exists [def_pins $work/reshape/ctl.pins.def] $name]
+      && $shapes ne [dict get [def_pins $work/reshape/ctl.pins.def] $name]} {
+    incr moved_pins
+  }
+}
+check "ctl pins moved with the split" {$moved_pins > 0}
+
+# a macro moved over the tile's pins stops the replay
+file mkdir $work/shadow
+foreach name {tiny.cfg top.def hub.def ctl.def} {
+  file copy $case/reshape/$name $work/shadow/$name
+}
+foreach name {top.v chip.sdc tile.v hub.v ctl.v} {
+  file copy $case/$name $work/shadow/$name
+}
+write_text $work/shadow/tiny.cfg [string map {../ ""} [read_text $case/reshape/tiny.cfg]]
+set tile [read_text $case/tile.def]
+write_text $work/shadow/tile.def [string map {"FIXED ( 1728 540 ) N" "FIXED ( 4858 22000 ) N"} $tile]
+lassign [run replay $work/shadow/tiny.cfg -changes $work/plan -out $work/shadow/out] code output
+puts $output
+check "replay into a shadow exits 2" {$code == 2} $code
+check "replay into a shadow names the class" {[string match "*class*" $output]}
+check "replay into a shadow writes nothing" {![file exists $work/shadow/out]}
+
+# bad input stops the plan and writes nothing
+file mkdir $work/turned
+foreach name {tiny.cfg top.v chip.sdc tile.v hub.v ctl.v tile.def hub.def ctl.def} {
+  file copy $case/$name $work/turned/$name
+}
+write_text $work/turned/top.def [string map {"( 0 0 ) N" "( 0 0 ) E"} [read_text $case/top.def]]
+lassign [run plan $work/turned/tiny.cfg -out $work/turned/out] code output
+puts $output
+check "plan of a turned instance exits 2" {$code == 2} $code
+check "plan of a turned instance names it" {[string match "*u_t0*" $output]}
+check "plan of a turned instance writes nothing" {![file exists $work/turned/out]}
+
+# every reader error names its object and kind
+proc variant {name file from to} {
+  global case work
+  set dir $work/bad/$name
+  file mkdir $dir
+  foreach path [glob -directory $case *.v *.def *.cfg *.sdc] {
+    file copy $path $dir
+  }
+  set text [read_text $dir/$file]
+  check "bad input $name applies" {[string first $from $text] >= 0}
+  write_text $dir/$file [string map [list $from $to] $text]
+  return $dir/tiny.cfg
+}
+foreach {name file from to kind object} {
+  turned top.def "( 0 0 ) N" "( 0 0 ) E" orientation u_t0
+  no_port top.v ".done_o(done_t0)" ".done_o(done_t0), .bogus(rdy)" port bogus
+  open_port top.v ", .done_o(done_t3)" "" port done_o
+  width top.v ".ld_i(ld_t2)" ".ld_i(ld_t2[0])" port ld_i
+  two_drivers top.v ".st_o(st_t1)" ".st_o(st_t0)" port st_t0
+  constant top.v ".ld_i(ld_t2)" ".ld_i(2'b01)" port ld_i
+  missing_file tiny.cfg "hub.v" "hub_missing.v" config hub_missing.v
+  unplaced_macro tile.def "+ FIXED ( 1728 540 ) N" "" config rf
+  unknown_cell tile.v "AND2x2_ASAP7_75t_R" "AND2x9_NOSUCH" config AND2x9_NOSUCH
+  clock_port chip.sdc "get_ports clk" "get_ports clock" config clock
+  unknown_host tiny.cfg "host clk u_ctl" "host clk u_nobody" config u_nobody
+} {
+  set config [variant $name $file $from $to]
+  set status [catch {kft::read_model $config} message options]
+  check "bad input $name stops the reader as $kind" \
+    {$status == 1 && [dict get $options -errorcode] eq [list KFT INPUT $kind]} $message
+  check "bad input $name is named" {[string first $object $message] >= 0} $message
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
