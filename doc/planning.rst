@@ -224,9 +224,33 @@ side:
 This is repeated until no footprint is added. A class can hold several
 footprints on one master edge (a lane pin that faces ``lsu`` at four sites
 of the second arrangement). The range of ``x`` is cut to every used
-interface and every chosen stretch, less ``edge_margin``. An empty range
-stops the planner with ``tracks``, and so does an interface that more
-classes cross than it has legal positions at ``pin_pitch``.
+interface and every chosen stretch, less ``edge_margin``. An interface
+that more classes cross than it has legal positions at ``pin_pitch`` stops
+the planner with ``tracks``.
+
+Some contradictions only show once the classes are built: a class whose
+range is empty, or two inputs or two outputs of a class that face each
+other at some site once the tie-offs (below) are added. Each such class
+sends one bus back to slot assignment, and the planner repeats from there.
+The bus is that of the latest net, in the order of slot assignment, among
+the nets that cause the conflict. For an empty range these are the nets
+without whose pins and crossings the rest of the class would still share a
+range. For facing pins every net with a pin in the class counts. The bus
+first takes the other numbering. If it already has it, the net's feed hops
+in the class get slots of their own (``B_ft_INST``), which the report
+lists. When no net of a conflict can move, the planner stops with
+``tracks`` and names the class. Every repetition moves a bus on or adds an
+own slot, so the loop ends.
+
+An example is a master ``m`` placed twice, once between ``a`` and ``b`` and
+once between ``c`` and ``d``, where ``b`` faces only the lower half of the
+first copy's E edge and ``d`` only the upper half of the second copy's.
+Bit 0 of bus ``x`` runs from ``a`` to ``b`` and bit 1 from ``c`` to ``d``.
+Both hops at ``m`` name their slot after the sinks' common port
+(``d_i_ft0``) when counting ahead, and after the drivers' common port
+(``q_o_ft0``) when counting passed, so either way one pin of ``m`` would
+have to sit in both halves. Bit 1 then gets the slot ``x_ft_u_m2`` of its
+own at the second copy.
 
 Positions
 ---------
@@ -247,12 +271,30 @@ Classes are placed group by group. A group is one role across the bits of a
 bus (the same member ports without bit index), and the groups with the
 narrowest legal range go first, then the larger, then by name. Within a
 group the bits go in index order to the free legal track nearest their
-target, above the previous bit when there is room. The targets lie at the
-pin pitch around the middle of the group's legal range, or at the earlier
-plan's position. The search walks outward from the target track by track,
-so it costs the distance to the first free track rather than the number of
-tracks. A class that finds no track stops the planner with ``tracks``,
-naming the class and its edges.
+target, above the previous bit when there is room. The search walks
+outward from the target track by track, so it costs the distance to the
+first free track rather than the number of tracks. A class that finds no
+track stops the planner with ``tracks``, naming the class and its edges.
+
+A bit's target is the first of these that exists:
+
+#. the class's position in the earlier plan;
+#. the preferred point of a port bit in the class;
+#. a place at the pin pitch around the preferred point of a bus in the
+   class;
+#. a place at the pin pitch around the middle of the group's legal range.
+
+Preferred points come from the model (``preferred`` of a master, by port
+bit or bus name). They say where the logic behind a port sits, for example
+the pins of the SRAM that a load bus feeds, so that the pins of the bus
+gather opposite it. A point is ``{x y}`` in the master's frame, and its
+coordinate along the member's edge counts (y on W and E). Where several
+ports of a class give points, they are averaged in the class frame. In the
+small first arrangement of the unit tests, the point ``{0 3000}`` on the
+lane's ``ld_data_i`` puts its four load pins at 2.856 to 3.144 um instead of
+8.52 to 8.81 um, the middle of the ``lsu``-facing stretch. A target is only
+a wish, so a point in a shadow or off every usable stretch just pulls the
+bits to the nearest legal tracks.
 
 Anchors
 -------
@@ -311,11 +353,14 @@ facing position is examined:
      - a top tie cell ``kft_tie_INST_Q`` (``tie_low``)
    * - input
      - input, or output against output
-     - the planner stops with ``tracks`` (no pin set serves the class)
+     - a contradiction of the class (see Classes)
 
 A tie port serves every input of its class that faces it, and is named after
-the first of them in sorted order. A second tie for the same input on
-another edge of that master gets the edge letter (``Q_tie_E``). A top tie
+the first of them in sorted order. The tie of bit ``i`` of slot input bus
+``Q`` is the port ``Q_tie[i]``, driven by the cell ``kft_tie_Q_i``
+(``ld_data_i_ft0_in_tie[0]`` and ``kft_tie_ld_data_i_ft0_in_0``). A second
+tie for the same input on another edge of that master gets the edge letter
+(``Q_tie_E[i]`` and ``kft_tie_Q_E_i``). A top tie
 cell stands in the middle of the strip between the edge and the die
 boundary, level with its pin. Its output net is the cell name followed by
 ``_out``.
@@ -370,10 +415,15 @@ that reaches most instances:
    * - tap from own input ``I`` to ``out``
      - ``set_output_delay -max T-(T-MI)-hmax`` and ``-min -(-NI+hmin)``
    * - clock tap
-     - ``set_max_delay`` and ``set_min_delay`` from the clock port
+     - zero output delay, ``set_max_delay`` and ``set_min_delay`` from the
+       clock port
+   * - tie output
+     - zero output delay
 
 The tap rows keep the input's own delay out of the hop limit, which a
-``set_max_delay`` from that port would include. The sink's minimum budget is
+``set_max_delay`` from that port would include. The zero delays on clock
+taps and ties only make the timer count those ports as constrained, and
+the hop limits override them. The sink's minimum budget is
 what makes hold visible to the master that must repair it. Its hold repair
 sees the data arrive ``N`` early and adds that much delay behind the port.
 
@@ -426,6 +476,58 @@ tightest site), ``st_data_o`` gets ``{max 240 min 0}`` and every lane slot
 clock passes ``lsu`` before it arrives while the data comes straight from
 ``seq``.
 
+Clocks and chip ports
+---------------------
+
+The SDC of a master also carries what the chip SDC says about the clocks
+and chip ports that reach it. These come from the model's ``constraints``,
+or, without them, from the chip SDC that the configuration names, read by
+``kft::chip_constraints``. All times are in ps.
+
+Every model clock whose net reaches the master is created on the master's
+own clock port, with its waveform. The chip SDC's clock uncertainty and
+clock groups follow, cut down to those clocks, and a group statement is
+kept while it still has two groups. ``lsu`` thus gets ``clk`` and ``mclk``
+with ``set_clock_groups -asynchronous``, and a lane gets ``clk`` alone.
+
+A chip port reaches the master ports that its net enters or leaves, after
+``k`` partitions between the die and the port (0 for a port on a
+die-facing edge). Its constraints move to those ports as follows, with
+``d`` the clock depth of the site for the delay's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip SDC
+     - master port
+   * - input delay ``-max D`` and ``-min E``
+     - ``-max D + max over corners of (k - d)·h``, ``-min E + min over
+       corners of (k - d)·h``
+   * - output delay ``-max D`` and ``-min E``
+     - ``-max D + max over corners of (k + d)·h``, ``-min E + min over
+       corners of (k + d)·h``
+   * - ``set_max_delay V`` or ``set_min_delay V`` from or to the port
+     - ``V - k·hop_delay max`` or ``V - k·hop_delay min``
+   * - ``set_false_path`` and ``set_multicycle_path`` with the port
+     - unchanged
+   * - ``set_driving_cell`` and ``set_load``
+     - unchanged, where ``k`` is 0
+
+A delay without ``-max`` or ``-min`` counts for both. Over the sites of a
+repeated master the largest maximum and the smallest minimum are kept.
+Exceptions are taken over only when their ``-from`` and ``-to`` name chip
+ports or clocks and they have no ``-through``, because nothing else maps onto
+a master. A port that the chip SDC bounds only by exceptions (``rst_n`` and
+``mrst_n`` into their synchronizers) gets a zero input delay on the clock
+that reaches most instances, so that its paths have a start clock and the
+exceptions apply. A delay on a clock that does not reach the master makes
+it a virtual clock there.
+
+Each master's SDC must load in OpenSTA with the slow ASAP7 Liberty files
+and pass ``check_setup -verbose`` without a warning, on a netlist of the
+master's ports with its feedthroughs and ties and a register behind every
+other port.
+
 Incremental plans
 -----------------
 
@@ -467,3 +569,13 @@ while another has room. Branching feeds and several tap exits on one edge
 are numbered in the order of the partitions they face, which a change of
 neighbors can alter. The hop delay is a setting, not a measurement of the
 hardened feedthrough.
+
+A slot of its own cannot help a hop next to a copy of the same master that
+uses the shared slot, because its entry would meet the neighbor's shared
+exit on the same track. A store chain that leaves the lanes toward ``lsu``
+at one site and toward ``seq`` at another therefore stays unplanned, with
+the reason in the report. Only one bus moves per conflict and repetition,
+so a plan with many late contradictions repeats slot assignment as often.
+The boundary budgets of a master with two clocks all use the clock that
+reaches most instances, which holds while every crossing net is on that
+clock.

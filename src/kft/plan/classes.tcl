@@ -35,8 +35,31 @@ proc kft::planner::x_range {model inst edge s c c0 c1} {
   return [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
 }
 
+# Nets that alone keep a class out of every common stretch. RANGES holds
+# {NETS LO HI} for every member and used crossing, and without the ranges
+# that only one culprit needs, the others still share a range.
+proc kft::planner::range_culprits {ranges} {
+  set result {}
+  foreach name [lsort -unique [concat {*}[lmap range $ranges {lindex $range 0}]]] {
+    set lo -1000000000
+    set hi 1000000000
+    foreach range $ranges {
+      lassign $range names x0 x1
+      if {$names ne [list $name]} {
+        set lo [expr {max($lo, $x0)}]
+        set hi [expr {min($hi, $x1)}]
+      }
+    }
+    if {$lo <= $hi} {
+      lappend result $name
+    }
+  }
+  return $result
+}
+
 # Classes from the union-find, each with the footprints it claims on every
-# master edge it touches or faces, at every site
+# master edge it touches or faces, at every site. Classes that no stretch
+# holds come back as conflicts {MESSAGE MEMBERS CULPRITS}.
 proc kft::planner::build_classes {model geometry plans} {
   variable element
   set interfaces [dict get $geometry interfaces]
@@ -51,13 +74,17 @@ proc kft::planner::build_classes {model geometry plans} {
 
   # crossings that nets use, by class
   set used [dict create]
+  set nets_of [dict create]
   dict for {name plan} $plans {
+    foreach entry [dict get $plan elements] {
+      dict lappend nets_of [lindex $entry 0] $name
+    }
     foreach crossing [dict get $plan crossings] {
       lassign $crossing id node out target in
       set root [lindex [uf_find $out] 0]
-      dict set used $root "$node|[lindex $element($out) 2]" [list $id $out]
+      dict set used $root "$node|[lindex $element($out) 2]" [list $id $out $name]
       if {$target ne "die"} {
-        dict set used $root "$target|[lindex $element($in) 2]" [list $id $in]
+        dict set used $root "$target|[lindex $element($in) 2]" [list $id $in $name]
       }
     }
   }
@@ -74,6 +101,7 @@ proc kft::planner::build_classes {model geometry plans} {
     set key_of [dict create]
     set lo -1000000000
     set hi 1000000000
+    set ranges {}
     foreach e $members {
       lassign $element($e) master port edge direction
       lassign [frame_relation $e $frame] s c
@@ -85,14 +113,16 @@ proc kft::planner::build_classes {model geometry plans} {
       lassign [intervals_map [list [list 0 $length]] $s $c] span
       set lo [expr {max($lo, [lindex $span 0])}]
       set hi [expr {min($hi, [lindex $span 1])}]
+      lappend ranges [list [lsort -unique [get $nets_of {} $e]] {*}$span]
     }
     set class_used [get $used {} $root]
     dict for {site entry} $class_used {
       lassign [split $site |] inst edge
-      lassign $entry iface e
+      lassign $entry iface e name
       set interface [dict get $interfaces $iface]
       lassign [x_range $model $inst $edge [dict get $info $e s] [dict get $info $e c] \
         [expr {[dict get $interface lo] + $margin}] [expr {[dict get $interface hi] - $margin}]] x0 x1
+      lappend ranges [list [list $name] $x0 $x1]
       set lo [expr {max($lo, $x0)}]
       set hi [expr {min($hi, $x1)}]
     }
@@ -178,14 +208,12 @@ proc kft::planner::build_classes {model geometry plans} {
       set problem "no stretch is common to all its sites"
     }
     if {$problem ne ""} {
-      lappend conflicts "class $id ([join [lmap e $members {string map {/ .} $e}] ", "]): $problem"
+      lappend conflicts [list "class $id ([join [lmap e $members {string map {/ .} $e}] ", "]): $problem" \
+        $members [range_culprits $ranges]]
       continue
     }
     dict set classes $id [dict create id $id frame $frame members $info footprints $footprints \
       facing $facing used $class_used lo $lo hi $hi]
   }
-  if {[llength $conflicts]} {
-    input_error tracks [lindex $conflicts 0]
-  }
-  return $classes
+  return [list $classes $conflicts]
 }

@@ -16,15 +16,16 @@ namespace eval kft::planner {
     nets [list map [list obj status str reason str bus str bit numstr path {list str} \
       hops [list list $hop_type] driver {list str} sinks {list {list str}} \
       route {obj root str edges {list {list str}} die_in str die_out {list {list str}}}]] \
-    slots {map {map {obj kind str bus str index num width num entry {obj port str edge str}
-      exits {list {obj port str edge str}} buffer str users {list {list str}}}}} \
+    slots {map {map {obj kind str bus str index num width num bits {list numstr}
+      entry {obj port str edge str} exits {list {obj port str edge str}} buffer str
+      users {list {list str}}}}} \
     classes {map {obj layer str members {list {obj master str port str}}
       anchor {obj interface str ref str offset num} chip num}} \
     pins {map {map {obj edge str layer str class str pos num}}} \
     ties {obj masters {list {obj master str port str value num}}
       top {list {obj inst str port str cell str x num y num net str}}} \
     budgets {map budget} \
-    notes {obj dedicated {list {obj net str inst str}} warnings {list str} seconds num}]
+    notes {obj dedicated {list {obj net str inst str}} warnings {list str}}]
 }
 
 proc kft::planner::json_value {type value indent} {

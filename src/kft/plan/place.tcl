@@ -147,9 +147,47 @@ proc kft::planner::nearest_free {model class layer feasible target floor occupie
   return {}
 }
 
+# Position a class would like from the preferred points of its master
+# ports: {bit X} when a port bit names one, {bus X} when only its bus does,
+# or empty. Points are {x y} in the master frame, and the coordinate along
+# the member's edge is taken, averaged over the members that have one.
+proc kft::planner::class_hint {model class} {
+  set kind bus
+  set values {}
+  dict for {e member} [dict get $class members] {
+    set master [dict get $member master]
+    set port [dict get $member port]
+    set points [get $model {} masters $master preferred]
+    if {[dict exists $points $port]} {
+      set point [dict get $points $port]
+      set level bit
+    } elseif {[dict exists $points [lindex [split_bit $port] 0]]} {
+      set point [dict get $points [lindex [split_bit $port] 0]]
+      set level bus
+    } else {
+      continue
+    }
+    set pos [lindex $point [expr {[dict get $member edge] in {W E} ? 1 : 0}]]
+    set x [expr {[dict get $member s] * ($pos - [dict get $member c])}]
+    if {$level eq "bit" && $kind eq "bus"} {
+      set kind bit
+      set values {}
+    }
+    if {$level eq $kind} {
+      lappend values $x
+    }
+  }
+  if {[llength $values] == 0} {
+    return {}
+  }
+  return [list $kind [expr {round([tcl::mathop::+ {*}$values] / double([llength $values]))}]]
+}
+
 # Classes are placed group by group (one group is the same role across the
 # bits of a bus), most constrained first, each group in bit order near its
-# preferred position.
+# target. A target is the earlier plan's position, else the preferred point
+# of the bit, else the bus's preferred point or the middle of the group's
+# legal range, with the bits at the pin pitch around it.
 proc kft::planner::place_classes {model geometry classes preferred fixed} {
   set shadows [dict get $geometry shadows]
   set pitch [dict get [settings $model] pin_pitch]
@@ -214,18 +252,24 @@ proc kft::planner::place_classes {model geometry classes preferred fixed} {
     }
     set first [dict get $classes [lindex $ids 0]]
     set layers [class_layers $model $first]
-    set middle [expr {[llength $feasible] ? ([lindex $feasible 0 0] + [lindex $feasible end 1]) / 2 : 0}]
+    set centre [expr {[llength $feasible] ? ([lindex $feasible 0 0] + [lindex $feasible end 1]) / 2 : 0}]
+    lassign [class_hint $model $first] kind hint
+    if {$kind eq "bus"} {
+      set centre $hint
+    }
     set frame_master [dict get $first members [dict get $first frame] master]
     set step [dict get $model masters $frame_master tracks [lindex $layers 0] step]
-    set centre $middle
     set n [llength $ids]
     set floor ""
     set i 0
     foreach id $ids {
       set class [dict get $classes $id]
       set target [expr {$centre + round(($i - ($n - 1) / 2.0) * $pitch * $step)}]
-      if {[dict exists $preferred $id]} {
+      lassign [class_hint $model $class] kind hint
+      if {[dict exists $preferred $id] && [dict get $preferred $id] ne ""} {
         set target [dict get $preferred $id]
+      } elseif {$kind eq "bit"} {
+        set target $hint
       }
       set result {}
       foreach layer [class_layers $model $class] {

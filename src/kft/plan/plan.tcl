@@ -48,7 +48,6 @@ proc kft::planner::kept_routes {model geometry nets previous} {
 }
 
 proc kft::plan {model {previous {}}} {
-  set started [clock milliseconds]
   set model [dict replace $model settings [kft::planner::settings $model]]
   set settings [dict get $model settings]
   set geometry [kft::planner::geometry $model]
@@ -61,20 +60,35 @@ proc kft::plan {model {previous {}}} {
   set nets [dict get $routing nets]
   set routes [dict get $routing routes]
 
-  # slots
-  set slotting [kft::planner::assign_slots $model $geometry $nets $routes [lsort -dictionary [dict keys $kept]]]
-  set nets [dict get $slotting nets]
-  set plans [dict get $slotting plans]
+  # Slots and classes. A contradiction that only shows in the classes
+  # (two inputs or two outputs facing at some site, or no stretch that every
+  # site holds) sends one of its buses back to slot assignment, with the
+  # other numbering first and then with own slots for its hops there.
+  set routed_nets $nets
+  set forced [dict create]
+  while 1 {
+    set slotting [kft::planner::assign_slots $model $geometry $routed_nets $routes \
+      [lsort -dictionary [dict keys $kept]] $forced]
+    set nets [dict get $slotting nets]
+    set plans [dict get $slotting plans]
+    kft::planner::free_ports $model $geometry
+    lassign [kft::planner::build_classes $model $geometry $plans] classes conflicts
+    if {[llength $conflicts] == 0} {
+      set tied [kft::planner::add_ties $model $classes]
+      lassign [kft::planner::connections $model [dict get $tied classes]] links conflicts
+    }
+    if {[llength $conflicts] == 0} {
+      break
+    }
+    set forced [kft::planner::escalate $model $plans [dict get $slotting order] $forced $conflicts]
+  }
   dict for {name net} $nets {
     if {[dict get $net status] ne "planned"} {
       dict unset routes $name
     }
   }
 
-  kft::planner::free_ports $model $geometry
-
-  # classes and their positions
-  set classes [kft::planner::build_classes $model $geometry $plans]
+  # positions
   kft::planner::check_capacity $model $classes [dict get $routing capacity]
   set kept_ports [dict create]
   foreach name [dict keys $kept] {
@@ -88,12 +102,8 @@ proc kft::plan {model {previous {}}} {
   }
   lassign [kft::planner::previous_positions $model $geometry $classes $previous $kept_ports] classes fixed preferred
   set placed [kft::planner::place_classes $model $geometry $classes $preferred $fixed]
-  set tied [kft::planner::add_ties $model $classes $placed]
+  set tied [kft::planner::add_ties $model $classes]
   set classes [dict get $tied classes]
-  lassign [kft::planner::connections $model $classes] links problems
-  if {[llength $problems]} {
-    kft::planner::input_error tracks [lindex $problems 0]
-  }
 
   # pins and anchors
   set pins [dict create]
@@ -148,7 +158,11 @@ proc kft::plan {model {previous {}}} {
   lassign [kft::planner::budgets $model $nets $routes $slots $plans] budgets warnings
   dict for {master list} $slots {
     dict for {slot info} $list {
-      dict set slots $master $slot [dict remove $info pairs bits]
+      set bits [dict get $info bits]
+      if {[lsearch -not -regexp $bits {^-?\d+$}] < 0} {
+        set bits [lsort -integer $bits]
+      }
+      dict set slots $master $slot [dict replace [dict remove $info pairs] bits $bits]
     }
   }
   set interface_list [lmap id [lsort [dict keys $interfaces]] {dict get $interfaces $id}]
@@ -159,8 +173,72 @@ proc kft::plan {model {previous {}}} {
   return [dict create version 1 settings $settings interfaces $interface_list \
     nets $net_table slots $slots classes $class_table pins $pins \
     ties [dict create masters $master_ties top $top_ties] budgets $budgets \
-    notes [dict create dedicated $dedicated warnings $warnings \
-      seconds [expr {([clock milliseconds] - $started) / 1000.0}]]]
+    notes [dict create dedicated $dedicated warnings $warnings]]
+}
+
+# The next try after contradictions in the classes. For each conflict the
+# bus of the latest net that causes it (or, when that is not known, of the
+# latest net in the class) moves on: to the other numbering, then
+# to own slots for that net's feed hops in the class. When no bus of a
+# conflict can move, the planner stops with its message.
+proc kft::planner::escalate {model plans order forced conflicts} {
+  set nets_of [dict create]
+  dict for {name plan} $plans {
+    foreach entry [dict get $plan elements] {
+      dict lappend nets_of [lindex $entry 0] $name
+    }
+  }
+  set rank [dict create]
+  set index 0
+  foreach name $order {
+    dict set rank $name [incr index]
+  }
+  set start $forced
+  foreach conflict $conflicts {
+    lassign $conflict message members names
+    if {[llength $names] == 0} {
+      foreach e $members {
+        lappend names {*}[get $nets_of {} $e]
+      }
+    }
+    set names [lsort -unique $names]
+    set names [lsort -integer -decreasing -command [list apply {{rank a b} {
+      expr {[dict get $rank $a] - [dict get $rank $b]}}} $rank] $names]
+    set done 0
+    foreach name $names {
+      set bus [dict get $model nets $name bus]
+      if {[get $start 0 $bus level] == 0} {
+        dict set forced $bus level 1
+        set done 1
+        break
+      }
+      set dedicated [get $forced {} $bus dedicated]
+      set before [llength $dedicated]
+      foreach hop [dict get $plans $name hops] {
+        set inst [dict get $hop inst]
+        if {[dict get $hop kind] ne "feed" || [list $name $inst] in $dedicated} {
+          continue
+        }
+        set master [dict get $hop master]
+        foreach port [concat [list [dict get $hop in]] [dict get $hop out]] {
+          if {"$master/$port" in $members} {
+            lappend dedicated [list $name $inst]
+            break
+          }
+        }
+      }
+      if {[llength $dedicated] > $before} {
+        dict set forced $bus level 2
+        dict set forced $bus dedicated $dedicated
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      input_error tracks $message
+    }
+  }
+  return $forced
 }
 
 # Every interface must hold the classes that cross it
@@ -328,7 +406,7 @@ proc kft::planner::collect_slots {model nets plans pins} {
       unset -nocomplain index
     }
   }
-  # the pair and bit lists only serve the writers and budgets
+  # the pair lists only serve the budgets
   return $slots
 }
 

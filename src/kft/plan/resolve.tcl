@@ -90,7 +90,7 @@ proc kft::resolve {model plan} {
       set added 0
       foreach member $members {
         lassign $member master edge port old
-        if {[dict exists $known $port] || ![dict exists $derived "$master|$edge"]} {
+        if {[dict exists $known $master|$port] || ![dict exists $derived "$master|$edge"]} {
           continue
         }
         set best {}
@@ -99,7 +99,7 @@ proc kft::resolve {model plan} {
             set best $pos
           }
         }
-        dict set known $port $best
+        dict set known $master|$port $best
         incr added
         foreach inst [dict get $sites $master] {
           lassign [kft::planner::along $model $inst $edge] a sigma
@@ -121,10 +121,10 @@ proc kft::resolve {model plan} {
 
     foreach member $members {
       lassign $member master edge port old
-      if {![dict exists $known $port]} {
+      if {![dict exists $known $master|$port]} {
         kft::planner::replay_error partner "class $id: $port of $master no longer meets its partner"
       }
-      set pos [dict get $known $port]
+      set pos [dict get $known $master|$port]
       set length [kft::planner::edge_length $model $master $edge]
       if {$pos < 0 || $pos > $length} {
         kft::planner::replay_error partner "class $id: $port of $master falls off its edge $edge"

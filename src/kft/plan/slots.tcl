@@ -428,8 +428,10 @@ proc kft::planner::apply_hops {model interfaces name plan} {
 }
 
 # Slots of every net bit, bus by bus: the usual numbering first, then the
-# other, and a slot of its own for a hop that neither serves
-proc kft::planner::assign_slots {model geometry nets routes keep_order} {
+# other, and a slot of its own for a hop that neither serves. FORCED holds
+# what later contradictions asked of a bus: {level L dedicated {{NET INST}...}},
+# level 1 being the other numbering and level 2 own slots for the listed hops.
+proc kft::planner::assign_slots {model geometry nets routes keep_order {forced {}}} {
   variable journal
   set interfaces [dict get $geometry interfaces]
   reset_state
@@ -448,10 +450,20 @@ proc kft::planner::assign_slots {model geometry nets routes keep_order} {
 
   set plans [dict create]
   set dedicated_list {}
+  set order {}
   foreach key [lsort -dictionary [dict keys $buses]] {
     set names [dict get $buses $key]
+    lappend order {*}$names
+    set bus [lindex $key 1]
+    set level [get $forced 0 $bus level]
+    set preset [dict create]
+    foreach entry [get $forced {} $bus dedicated] {
+      lassign $entry name node
+      dict lappend preset $name $node
+    }
+    set modes [lrange {primary alternate} $level end]
     set done 0
-    foreach mode {primary alternate} {
+    foreach mode $modes {
       set mark [llength $journal]
       set trial [dict create]
       set ok 1
@@ -481,7 +493,7 @@ proc kft::planner::assign_slots {model geometry nets routes keep_order} {
       set net [dict get $nets $name]
       set route [dict get $routes $name]
       set mode [numbering $model $net $route primary]
-      set dedicated {}
+      set dedicated [get $preset {} $name]
       while 1 {
         set mark [llength $journal]
         set plan [net_hops $model $interfaces $name $net $route $mode $dedicated]
@@ -515,7 +527,7 @@ proc kft::planner::assign_slots {model geometry nets routes keep_order} {
       }
     }
   }
-  return [dict create nets $nets plans $plans dedicated $dedicated_list]
+  return [dict create nets $nets plans $plans dedicated $dedicated_list order $order]
 }
 
 # Fan-out chains count hops still ahead and fan-in chains hops already

@@ -12,7 +12,7 @@ proc kft::planner::footprint_direction {class key} {
 
 # Every unused input is driven: by a tie output added to the facing master,
 # or by a top-level tie cell where it faces the die or a void.
-proc kft::planner::add_ties {model classes placed} {
+proc kft::planner::add_ties {model classes} {
   set taken [dict create]
   dict for {master info} [dict get $model masters] {
     foreach port [dict keys [dict get $info ports]] {
@@ -87,7 +87,8 @@ proc kft::planner::connections {model classes} {
       set d1 [footprint_direction $class $key]
       set d2 [footprint_direction $class $key2]
       if {$d1 eq $d2 && $d1 ne "none"} {
-        lappend problems "class $id: two ${d1}s meet between $inst and $other"
+        lappend problems [list "class $id: two ${d1}s meet between $inst and $other" \
+          [dict keys [dict get $class members]]]
         continue
       }
       if {$d1 eq "output" && $d2 eq "input"} {

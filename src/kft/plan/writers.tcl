@@ -121,96 +121,6 @@ proc kft::pins_def {model plan master} {
   return $text
 }
 
-# The clock of boundary budgets is the one that reaches most instances.
-proc kft::planner::clock_ports {model plan master} {
-  set result {}
-  dict for {clock info} [get $model {} clocks] {
-    set port [dict get $info port]
-    set reach 0
-    set master_port ""
-    dict for {name net} [dict get $plan nets] {
-      if {[dict get $net driver] ne [list {} $port]} {
-        continue
-      }
-      foreach sink [dict get $net sinks] {
-        lassign $sink inst sink_port
-        if {$inst eq ""} {
-          continue
-        }
-        incr reach
-        if {[dict get $model instances $inst master] eq $master} {
-          set master_port $sink_port
-        }
-      }
-    }
-    if {$master_port ne ""} {
-      lappend result [list $clock [dict get $info period] $master_port $reach]
-    }
-  }
-  return [lsort -integer -decreasing -index 3 [lsort -index 0 $result]]
-}
-
-proc kft::master_sdc {model plan master} {
-  set clocks [kft::planner::clock_ports $model $plan $master]
-  set text "# $master boundary constraints from kahoolawe-ft, times in ps\n\n"
-  foreach clock $clocks {
-    lassign $clock name period port
-    append text "create_clock -name $name -period $period \[get_ports [list $port]\]\n"
-  }
-  set budgets [kft::planner::get $plan {} budgets $master]
-  if {[llength $clocks] && [dict size $budgets]} {
-    lassign [lindex $clocks 0] clock period
-    append text "\n# ports, at every site\n"
-    foreach port [lsort -dictionary [dict keys $budgets]] {
-      if {$port eq "feed"} {
-        continue
-      }
-      set max [dict get $budgets $port max]
-      set min [dict get $budgets $port min]
-      set kind output
-      if {[dict exists $model masters $master ports $port]
-          && [dict get $model masters $master ports $port direction] eq "input"} {
-        set kind input
-      }
-      set ports "\[get_ports [list $port]\]"
-      append text "set_${kind}_delay -clock $clock -max [expr {$period - $max}] $ports\n"
-      append text "set_${kind}_delay -clock $clock -min [expr {-$min}] $ports\n"
-    }
-  }
-  if {[dict exists $budgets feed]} {
-    append text "\n# feedthroughs and taps\n"
-    set clock_port [lindex $clocks 0 2]
-    dict for {pair limits} [dict get $budgets feed] {
-      lassign $pair from to
-      set max [dict get $limits max]
-      set min [dict get $limits min]
-      set from_ports "\[get_ports [list $from]\]"
-      set to_ports "\[get_ports [list $to]\]"
-      if {[llength $clocks] == 0 || $from eq $clock_port} {
-        append text "set_max_delay $max -from $from_ports -to $to_ports\n"
-        append text "set_min_delay $min -from $from_ports -to $to_ports\n"
-      } elseif {[dict exists $model masters $master ports $from]} {
-        # A tap starts at a port with its own input delay, so its limits
-        # are set as output delays on the tap output.
-        lassign [lindex $clocks 0] clock period
-        set in_max [expr {$period - [dict get $budgets $from max]}]
-        set in_min [expr {-[dict get $budgets $from min]}]
-        append text "set_output_delay -clock $clock -max [expr {$period - $in_max - $max}] $to_ports\n"
-        append text "set_output_delay -clock $clock -min [expr {-($in_min + $min)}] $to_ports\n"
-      } else {
-        # Slot ports get zero external delays, so the timer has a start and
-        # an end for the feedthrough limits.
-        lassign [lindex $clocks 0] clock
-        append text "set_input_delay -clock $clock 0 $from_ports\n"
-        append text "set_output_delay -clock $clock 0 $to_ports\n"
-        append text "set_max_delay $max -from $from_ports -to $to_ports\n"
-        append text "set_min_delay $min -from $from_ports -to $to_ports\n"
-      }
-    }
-  }
-  return $text
-}
-
 proc kft::change_list {model plan master} {
   set settings [kft::planner::settings $model]
   set buffer [dict get $settings buffer]
@@ -470,8 +380,9 @@ proc kft::planner::range_text {bits} {
 }
 
 # Report: every net with its path or its reason, then the dedicated slots,
-# tie-offs, counts and runtime
-proc kft::report {model plan} {
+# tie-offs, counts and, when the caller timed the planner, its runtime.
+# The runtime is kept out of the plan, so plan.json repeats exactly.
+proc kft::report {model plan {seconds {}}} {
   set lines {}
   foreach name [lsort -dictionary [dict keys [dict get $plan nets]]] {
     set net [dict get $plan nets $name]
@@ -526,7 +437,9 @@ proc kft::report {model plan} {
       lappend lines "  $warning"
     }
   }
-  lappend lines "" [format "RUNTIME  %.2f s" [kft::planner::get $plan 0 notes seconds]]
+  if {$seconds ne ""} {
+    lappend lines "" [format "RUNTIME  %.2f s" $seconds]
+  }
   return "[join $lines \n]\n"
 }
 
@@ -585,16 +498,12 @@ proc kft::planner::path_text {net} {
 }
 
 # File writers
-proc kft::write_report {model plan file} {
-  kft::planner::write_file $file [kft::report $model $plan]
+proc kft::write_report {model plan file {seconds {}}} {
+  kft::planner::write_file $file [kft::report $model $plan $seconds]
 }
 
 proc kft::write_pins_def {model plan master file} {
   kft::planner::write_file $file [kft::pins_def $model $plan $master]
-}
-
-proc kft::write_sdc {model plan master file} {
-  kft::planner::write_file $file [kft::master_sdc $model $plan $master]
 }
 
 proc kft::write_changes {model plan master file} {
