@@ -744,8 +744,8 @@ taken in cycle ``c`` returns its data with ``host_rvalid_o`` high in cycle
    * - 0x101
      - ``STATUS``
      - read
-     - bit 0 running, 1 halted, 2 lane error, 3 lockstep (lanes' ``done``
-       differ), 4 ``lsu`` replayed, 5 ``lsu`` error, 6 ``lsu`` ready, 7
+     - bit 0 running, 1 halted, 2 lane error, 3 lockstep (the lanes' ``done[0]``
+       differ in some cycle, while ``done[1]`` is per lane), 4 ``lsu`` replayed, 5 ``lsu`` error, 6 ``lsu`` ready, 7
        ``lsu`` idle, 8 illegal instruction. Bits 1, 2, 3 and 8 are sticky
        until cleared through ``CONTROL``. Bits 4 to 7 show ``lsu_status``,
        whose bits 2 and 3 only a reset clears.

@@ -386,7 +386,7 @@ module seq #(
   always_comb begin
     differ = 1'b0;
     for (int l = 1; l < NLANES; l++)
-      if (done_q[2*l +: 2] != done_q[1:0])
+      if (done_q[2*l] != done_q[0])
         differ = 1'b1;
   end
 
