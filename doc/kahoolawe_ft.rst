@@ -102,6 +102,12 @@ interpreter. Relative paths count from the configuration file's folder, and
    * - ``clock_margin``
      - 0.10
      - share of the period kept out of every boundary budget
+   * - ``clock_reference``
+     - empty
+     - a Tcl file that defines ``at_mean_arrival CLOCK``. When it is given,
+       every port delay of a master SDC counts from that master's own mean
+       clock arrival, so budgets follow the built tree. Without it they count
+       from the clock port.
 
 Frames and orientations
 -----------------------

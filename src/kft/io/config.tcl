@@ -173,6 +173,11 @@ proc kft::io::check_setting {name value} {
         error "option hop_delay needs max and min"
       }
     }
+    clock_reference {
+      if {$value ne "" && ![file readable $value]} {
+        error "option clock_reference: cannot read $value"
+      }
+    }
   }
 }
 

@@ -13,6 +13,7 @@ namespace eval kft::planner {
     tie_low {TIELOx1_ASAP7_75t_R L}
     hop_delay {max 60 min 15}
     clock_margin 0.10
+    clock_reference {}
   }
   variable edges {W E S N}
 }

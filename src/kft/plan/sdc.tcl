@@ -670,7 +670,41 @@ proc kft::master_sdc {model plan master} {
       append text "set_output_delay -clock $main_clock 0 \[get_ports [list $port]\]\n"
     }
   }
-  return $text
+  return [kft::planner::referenced_delays $model $text $clock_ports $clocks]
+}
+
+# Port delays against the master's own clock arrival
+#
+# With a clock_reference file, every port delay on a clock that enters the
+# master counts from [at_mean_arrival CLOCK], which that file defines. Before the
+# tree is built this is the plain clock; after it, the delays follow the tree,
+# so a minimum budget does not turn into a hold miss of the whole insertion
+# delay at every registered input.
+proc kft::planner::referenced_delays {model text clock_ports clocks} {
+  set reference [kft::planner::get $model {} settings clock_reference]
+  if {$reference eq "" || ![llength $clocks]} {
+    return $text
+  }
+  set header "source [list $reference]\n"
+  set map {}
+  foreach clock $clocks {
+    set name [lindex $clock 0]
+    append header "set kft_clock($name) \[at_mean_arrival [list $name]\]\n"
+    lappend map "_delay -clock $name " "_delay {*}\$kft_clock($name) "
+  }
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      set line [string map $map $line]
+    }
+    lappend lines $line
+  }
+  set text [join $lines \n]
+  set at [string first "\n# ports" $text]
+  if {$at < 0} {
+    set at [string length $text]
+  }
+  return "[string range $text 0 $at]$header[string range $text [expr {$at + 1}] end]"
 }
 
 proc kft::write_sdc {model plan master file} {
