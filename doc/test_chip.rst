@@ -957,6 +957,33 @@ in which the port could be used again.
 When both resets are asserted together the chip behaves as after ``rst_n``
 alone, except that nothing is outstanding on the memory port.
 
+Power
+-----
+
+Every partition has its own rails and straps, and the top joins their grids on
+the layers above their routing. A cell in a lane therefore sees the drop of
+the top grid plus the drop of the lane's own grid, so the chip's IR-drop limit
+is shared out between the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of VDD
+     - measured from
+   * - partition grid
+     - 2%
+     - the partition's top straps to every cell
+   * - top grid
+     - 3%
+     - the bumps to every partition's top straps
+   * - chip
+     - 5%
+     - the bumps to every cell, on the assembled chip
+
+Each master is checked against its own share, and the assembled chip against
+the total.
+
 SRAM macros
 -----------
 
@@ -1018,7 +1045,268 @@ the crossing rule on each master after ``proc`` and ``flatten``: every input
 other than ``clk`` and ``mclk`` may drive only flops, and every output must be
 driven by a flop.
 
+Clock period
+------------
+
+We derived ``T_CLK`` from the lane alone, before any tuning, and it is never
+eased afterwards. The lane was synthesized with the hardening flow's settings
+(slow corner, no adder map, LVT, RVT and SLVT cells), floorplanned at the size
+given below, placed with the stock repair steps of ORFS and timed at the slow
+corner with placement parasitics, ideal clocks, the 5% derate, 20 ps of setup
+uncertainty and the 10% derate of the SRAMs' typical view.
+``make -C flow clock TRIAL=ps`` repeats a step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial period (ps)
+     - register-to-register slack after placement (ps)
+     - reachable period (ps)
+   * - 900
+     - -224.7
+     - 1125
+   * - 1100
+     - -11.7
+     - 1112
+
+The critical path starts at a register-file SRAM (240 ps from clock to output
+with its derate) and runs through the ALU's carry chain into ``alu_result``.
+Mapping for 900 ps did not shorten it much, and at 1100 ps the placed lane came
+within 12 ps. We fix ``T_CLK`` = 1100 ps, one percent under the reachable
+period, so the repair steps after the clock tree must recover the last 12 ps.
+
+``T_MCLK`` is 1430 ps. The two periods stand in a ratio of 13 to 10, so the
+edges of the two clocks drift past each other, and every crossing in ``lsu`` is
+bounded by the faster period (1100 ps).
+
+Chip constraints
+~~~~~~~~~~~~~~~~
+
+The chip SDC (``tests/cases/chip/sdc/chip.sdc``) holds the figures below, in ps
+and fF. ``tests/sdc_check.sh`` reads it in OpenSTA on the synthesized reduced
+chip and compares what the timer holds with this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - ports or clocks
+     - value
+   * - clock period
+     - ``clk``, ``mclk``
+     - ``T_CLK``, ``T_MCLK``
+   * - clock uncertainty
+     - ``clk``, ``mclk``
+     - 20 setup, 10 hold
+   * - derate
+     - every path
+     - 0.95 early, 1.05 late
+   * - clock groups
+     - ``clk`` against ``mclk``
+     - asynchronous
+   * - input delay on ``clk``
+     - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``
+     - max 0.5 ``T_CLK``, min 0
+   * - output delay on ``clk``
+     - ``host_ready``, ``host_rvalid``, ``host_rdata``
+     - max 0.5 ``T_CLK``, min 0
+   * - input delay on ``mclk``
+     - ``mem_full``, ``mem_rvalid``, ``mem_rdata``, ``mem_rerr``
+     - max 0.5 ``T_MCLK``, min 0
+   * - output delay on ``mclk``
+     - ``mem_req``, ``mem_we``, ``mem_addr``, ``mem_wdata``
+     - max 0.5 ``T_MCLK``, min 0
+   * - driving cell
+     - every input
+     - ``BUFx2_ASAP7_75t_R``
+   * - load
+     - every output
+     - 2
+   * - maximum delay, no hold check
+     - from ``rst_n`` and ``mrst_n``
+     - ``T_CLK`` (the faster period)
+
 Floorplan and edge budget
 -------------------------
 
-To be filled in from the floorplans.
+The chip is one row of partitions 146.88 um high: four lanes, the column with
+``seq`` above ``lsu``, and four more lanes. A tie strip 1.728 um wide stands at
+each end, left of ``u_lane0`` and right of ``u_lane7``, with cell rows for the
+tie cells that drive die-facing feedthrough inputs. The die is 267.840 um by
+146.880 um. ``tests/cases/chip/floorplan/first.tcl`` holds every size, origin
+and macro place. It is written by ``flow/scripts/size_floorplan.tcl`` from the
+synthesized netlists and the rules in ``first.in.tcl``.
+
+.. list-table:: Instances (DEF locations, the lower-left corner of the placed box)
+   :header-rows: 1
+
+   * - instance
+     - master
+     - origin (um)
+     - orientation
+   * - ``u_lane0`` to ``u_lane3``
+     - ``lane``
+     - (1.728 + 25.92 i, 0)
+     - N
+   * - ``u_lsu``
+     - ``lsu``
+     - (105.408, 0)
+     - N
+   * - ``u_seq``
+     - ``seq``
+     - (105.408, 95.040)
+     - N
+   * - ``u_lane4`` to ``u_lane7``
+     - ``lane``
+     - (162.432 + 25.92 (i - 4), 0)
+     - FN
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+Each master's core is its die inset by 0.54 um (two cell rows), so cells,
+rails and straps stay inside the partition. Utilization is the synthesized
+standard-cell area over the core area left free by the macros and their 1 um
+halos, with a target of 65%. The lanes set the height: at a lane width near
+26 um, the lane's area needs 146.88 um. The column's width then holds ``seq``
+and ``lsu`` together, and ``seq`` takes the smallest height on the grid that
+holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - die (um)
+     - cell area after synthesis (um2)
+     - macros
+     - utilization
+   * - ``lane``
+     - 25.920 x 146.880
+     - 1674
+     - 2 ``fakeram7_256x32``
+     - 0.62
+   * - ``lsu``
+     - 57.024 x 95.040
+     - 2196
+     - 4 ``fakeram7_128x64``
+     - 0.63
+   * - ``seq``
+     - 57.024 x 51.840
+     - 1372
+     - 1 ``fakeram7_128x64``
+     - 0.57
+
+Every outline and origin is a multiple of 1.728 um in x and 8.64 um in y.
+8.64 um is the least common multiple of the M4 pitch (48 nm), the M6 pitch
+(64 nm) and the row height (270 nm), and 1.728 um that of the M5 and M7 pitches
+and the site width (54 nm). With every origin on this grid, the horizontal
+tracks (M4, M6) and the cell rows of all partitions coincide in both N and FN,
+since a mirror about the vertical axis leaves y alone. Vertical tracks (M5, M7)
+coincide between partitions of one orientation. In an FN copy they sit half a
+pitch off the chip grid, because the platform's track offsets (12 nm and
+16 nm) are not symmetric. No abutment of this arrangement crosses an FN edge on
+a vertical layer, since the lanes face only the die on their S and N edges.
+
+The lane SRAMs stand side by side against the lane's S edge, which faces the
+die. The left one is mirrored, so both pin edges face a shared channel 3.98 um
+wide. Each is 0.65 um from the W or E edge, so with its halo it shadows the
+lowest 44.6 um of both edges and leaves the seq-facing stretch of the E edge
+(above 95.04 um) clear. The four ``lsu`` SRAMs stand in two facing pairs
+against its S edge, 5 um clear of its W and E edges, so the edges that carry
+the load and store data have no shadow. The ``seq`` SRAM stands against the N
+edge, away from the W, E and S edges. Every macro origin puts the macro's pins
+on M4 and M5 tracks. There are no other blockages.
+
+Edge budget
+~~~~~~~~~~~
+
+The table gives, for every abutment and die-facing edge, the tracks that are
+legal on both sides after the shadows. A macro or blockage shadows an edge
+where its box, halo included, comes nearer than 2 um. A further 1 um is kept
+free at each end of an interface, and the planner keeps two tracks between
+pins on one layer, which gives the positions column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface (master edges)
+     - stretch (um)
+     - M4 or M5 tracks
+     - M6 or M7 tracks
+     - positions
+     - pins needed
+   * - lane E / lane W
+     - 0 to 146.88
+     - 2110
+     - 1583
+     - 1846
+     - 330
+   * - lane E / ``lsu`` W or E
+     - 0 to 95.04
+     - 1030
+     - 773
+     - 901
+     - 272
+   * - lane E / ``seq`` W or E
+     - 95.04 to 146.88
+     - 1038
+     - 779
+     - 908
+     - 58
+   * - ``seq`` S / ``lsu`` N
+     - 57.02 wide
+     - 1146
+     - 860
+     - 1003
+     - 54
+   * - ``seq`` N / die
+     - 57.02 wide
+     - 756
+     - 568
+     - 662
+     - 79
+   * - ``lsu`` S / die
+     - 57.02 wide
+     - 366
+     - 275
+     - 320
+     - 95
+   * - lane W / die (``u_lane0``, ``u_lane7``)
+     - 0 to 146.88
+     - 2110
+     - 1583
+     - 1846
+     - 260
+   * - lane S / die
+     - 25.92 wide
+     - 82
+     - 62
+     - 72
+     - 0
+
+The pins needed follow from the buses with three feedthrough slots per bit in
+each direction through the lanes. The lane's E edge carries, for load and store
+data each, its own port and three slots of 34 bits, so 2 x 4 x 34 = 272 pins
+face ``lsu``. Issue (48), done with its slots (8), the reset release and the
+clock make the 58 that face ``seq``. The W edge carries the slot exits and
+entries (3 x 34 each way and 6 for done) and one tap exit each for issue, the
+reset release and the clock, 260 in all. A load or store class that crosses a
+lane-to-lane interface also meets ``lsu`` at ``u_lane3`` and ``u_lane4``, so
+those 272 pins must fit in the lsu-facing stretch below the seq split and above
+the SRAM shadow, where 901 positions are free. Between ``seq`` and ``lsu`` run
+the memory operation (48), the status (4), the reset release and the clock.
+The die-facing edges hold the host port with ``clk`` and ``rst_n`` on ``seq``,
+and the memory port with ``mclk`` and ``mrst_n`` on ``lsu``. The lanes' S and
+N edges carry no pins.
+
+Reduced configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+CI plans the chip ``chip_small`` (``reduced.tcl``, from ``reduced.in.tcl``):
+``u_lane0``, the column and ``u_lane1`` (FN) on the same grid. The lane is
+15.552 um by 103.68 um with its two ``fakeram7_64x21`` stacked against the S
+edge, 4 um clear of both side edges with their halos. ``seq`` is 51.840 um square as above, and
+``lsu`` 51.840 um square with one ``fakeram7_256x32``. The height is raised to
+103.68 um so that the ``lsu`` SRAM fits below ``seq``, which leaves ``lsu`` at
+50% utilization. Synthesis and the floorplan DEFs take a few minutes
+(``make -C flow floorplan ARRANGEMENT=reduced``).

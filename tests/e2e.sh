@@ -35,7 +35,12 @@ step all-planned test "$(cat "$out/unplanned.count")" -eq 0
 
 # Replay on the unchanged floorplans equals the direct outputs
 step replay "$kft" replay "$config" -changes "$out/plan" -out "$out/replay"
-for file in "$out"/plan/*.pins.def "$out"/plan/*.v; do
+for file in "$out"/plan/*.pins.def; do
+    name=$(basename "$file")
+    step "replay-equal-$name" env SAME_PINS="$config $file $out/replay/$name" \
+        openroad -no_init -no_splash -exit "$root/tests/same_pins.tcl"
+done
+for file in "$out"/plan/*.v; do
     name=$(basename "$file")
     [ "$name" = top.v ] && continue
     step "replay-equal-$name" cmp "$file" "$out/replay/$name"

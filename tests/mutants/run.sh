@@ -20,9 +20,9 @@ build_command() {
 
 check_command() {
     case $1 in
-      tool) echo "tclsh tests/unit/all.tcl" ;;
+      tool) echo "tests/mutants/tool_check.sh" ;;
       rtl) echo "tests/mutants/rtl_check.sh" ;;
-      constraints) echo "tests/sdc_check.sh $root/build/flow/reduced" ;;
+      constraints) echo "tests/sdc_check.sh $root/build/flow/reduced/floorplan" ;;
       *) return 1 ;;
     esac
 }
@@ -40,11 +40,17 @@ while IFS=$'\t' read -r id category file line operator original mutated status; 
     mkdir -p "$copy"
     (cd "$root" && git ls-files -z | xargs -0 cp --parents -t "$copy")
 
+    # A drawn line may have moved since; it is found again only where its text
+    # is unique in the file.
     current=$(sed -n "${line}p" "$copy/$file")
     if [ "$current" != "$original" ]; then
-        echo "FAIL  $id $file:$line no longer reads as drawn"
-        missed=$((missed + 1))
-        continue
+        matches=$(ORIGINAL="$original" awk '$0 == ENVIRON["ORIGINAL"] { print NR }' "$copy/$file")
+        if [ "$(echo "$matches" | grep -c .)" -ne 1 ]; then
+            echo "GONE  $id $file:$line no longer in the file (mark it gone and draw another)"
+            missed=$((missed + 1))
+            continue
+        fi
+        line=$matches
     fi
     MUTATED="$mutated" awk -v n="$line" 'NR == n { print ENVIRON["MUTATED"]; next } { print }' \
         "$root/$file" > "$copy/$file"
