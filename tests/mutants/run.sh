@@ -29,8 +29,12 @@ check_command() {
 
 caught=0
 missed=0
-while IFS=$'\t' read -r id category file line operator original mutated status; do
-    [[ -z "$id" || "$id" == \#* ]] && continue
+while IFS= read -r row; do
+    [[ -z "$row" || "$row" == \#* ]] && continue
+    # cut keeps empty fields, which read with a tab IFS would merge
+    field() { printf '%s\n' "$row" | cut -f "$1"; }
+    id=$(field 1); category=$(field 2); file=$(field 3); line=$(field 4)
+    operator=$(field 5); original=$(field 6); mutated=$(field 7); status=$(field 8)
     [ $# -gt 0 ] && [[ " $* " != *" $id "* ]] && continue
     case $status in gone|nobuild|equivalent) echo "----  $id $status"; continue ;; esac
     command=$(check_command "$category") || { echo "FAIL  $id unknown category $category"; missed=$((missed + 1)); continue; }
