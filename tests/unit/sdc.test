@@ -1,0 +1,715 @@
+# Master SDC: clocks, chip-port delays, every port constrained, and OpenSTA
+
+package require tcltest 2.5
+namespace import ::tcltest::*
+configure {*}$argv
+set ::kftcheck_library_only 1
+source [file join [file dirname [file normalize [info script]]] checks.test]
+
+# The small first arrangement with the memory side of the chip added: mclk,
+# the memory data ports and mrst_n enter lsu only, the host request and
+# rst_n enter seq, and every lane drives a chip output of its own.
+proc two_clock_chip {} {
+    set m [kftcheck::mini_chip -data 2 -cmd 2]
+    kftcheck::add_ports m lsu input mclk
+    dict set m ports mclk {direction input host u_lsu}
+    kftcheck::add_scalar_net m mclk {{} mclk} {{u_lsu mclk}}
+    dict set m clocks mclk {period 1500 port mclk}
+    kftcheck::add_ports m lsu input [kftcheck::bits mem_rdata_i 2]
+    kftcheck::add_ports m lsu output [kftcheck::bits mem_wdata_o 2]
+    for {set b 0} {$b < 2} {incr b} {
+        dict set m ports "mem_rdata\[$b\]" {direction input host u_lsu}
+        dict set m ports "mem_wdata\[$b\]" {direction output host u_lsu}
+        dict set m nets "mem_rdata\[$b\]" [dict create bus mem_rdata bit $b \
+            driver [list {} "mem_rdata\[$b\]"] sinks [list [list u_lsu "mem_rdata_i\[$b\]"]]]
+        dict set m nets "mem_wdata\[$b\]" [dict create bus mem_wdata bit $b \
+            driver [list u_lsu "mem_wdata_o\[$b\]"] sinks [list [list {} "mem_wdata\[$b\]"]]]
+    }
+    kftcheck::add_ports m lsu input mrst_n
+    dict set m ports mrst_n {direction input host u_lsu}
+    kftcheck::add_scalar_net m mrst_n {{} mrst_n} {{u_lsu mrst_n}}
+    kftcheck::add_ports m seq input {host_req rst_n}
+    foreach port {host_req rst_n} {
+        dict set m ports $port {direction input host u_seq}
+        kftcheck::add_scalar_net m $port [list {} $port] [list [list u_seq $port]]
+    }
+    kftcheck::add_ports m lane output dbg_o
+    foreach inst {u_l0 u_l1 u_l2 u_l3} {
+        set port dbg_[string range $inst 2 end]
+        dict set m ports $port [dict create direction output host $inst]
+        kftcheck::add_scalar_net m $port [list $inst dbg_o] [list [list {} $port]]
+    }
+    return $m
+}
+
+set chip_sdc {
+create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+create_clock -name mclk -period 1500 -waveform {0 750} [get_ports mclk]
+set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks mclk]
+set_input_delay -clock mclk -max 300 [get_ports {mem_rdata*}]
+set_input_delay -clock mclk -min 50 [get_ports {mem_rdata*}]
+set_output_delay -clock mclk -max 400 [get_ports {mem_wdata*}]
+set_output_delay -clock mclk -min 20 [get_ports {mem_wdata*}]
+set_input_delay -clock clk -max 250 [get_ports host_req]
+set_input_delay -clock clk -min 30 [get_ports host_req]
+set_output_delay -clock clk -max 200 [get_ports {dbg_*}]
+set_output_delay -clock clk -min 10 [get_ports {dbg_*}]
+set_false_path -from [get_ports rst_n]
+set_false_path -from [get_ports mrst_n]
+}
+
+# Work files of the OpenSTA runs, removed at the end.
+set work [file join [expr {[info exists env(TMPDIR)] ? $env(TMPDIR) : "/tmp"}] kft_sdc_[pid]]
+file delete -force $work
+file mkdir $work
+set reference [file join $work mean_arrival.tcl]
+set handle [open $reference w]
+puts $handle {proc at_mean_arrival {clock} {
+    return [list -clock $clock]
+}}
+close $handle
+
+proc model_of {variant} {
+    kftcheck::cached model.$variant {
+        kftcheck::need chip_constraints
+        set m [two_clock_chip]
+        dict set m constraints [kft::chip_constraints $::chip_sdc [dict get $m ports]]
+        if {$variant eq "mean"} {
+            dict set m settings clock_reference $::reference
+        }
+        set m
+    }
+}
+
+proc plan_of {variant} {
+    kftcheck::cached plan.$variant {kftcheck::plan [model_of $variant]}
+}
+
+proc sdc_of {variant master} {
+    kftcheck::cached sdc.$variant.$master {
+        kftcheck::need master_sdc
+        kft::master_sdc [model_of $variant] [plan_of $variant] $master
+    }
+}
+
+# SDC reading
+
+proc unbrace {text} {
+    string trim $text "{} "
+}
+
+# The SDC text as a dictionary: clocks (name to {period P waveform W port
+# P}), groups ({KIND {GROUP...}}), delays (port to kind to corner to
+# {clock C how plain|mean value V}), limits ({IN OUT} to corner to value),
+# sources, exceptions and the lines not understood.
+proc sdc_parse {text} {
+    set result [dict create clocks {} groups {} delays {} limits {} sources {} exceptions {} unread {}]
+    set refs [dict create]
+    foreach raw [split $text \n] {
+        set line [string trim $raw]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^source\s+(\S+)$} $line -> file]} {
+            dict lappend result sources $file
+        } elseif {[regexp {^set\s+(\S+)\s+\[at_mean_arrival\s+(\S+)\]$} $line -> var clock]} {
+            dict set refs $var $clock
+        } elseif {[regexp {^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)(?:\s+-waveform\s+\{([^\}]*)\})?\s+\[get_ports\s+(\S+?)\]$} \
+                $line -> name period waveform port]} {
+            dict set result clocks $name [dict create period $period waveform $waveform port [unbrace $port]]
+        } elseif {[regexp {^set_clock_groups\s+-(\S+)\s+(.*)$} $line -> kind rest]} {
+            set groups [lmap {all group} [regexp -all -inline -- {-group\s+\[get_clocks\s+(\{[^\}]*\}|[^\]\s]+)\]} $rest] {
+                lsort [unbrace $group]
+            }]
+            dict lappend result groups [list $kind [lsort $groups]]
+        } elseif {[regexp {^set_(input|output)_delay\s+(.*?)\s*\[get_ports\s+(\{[^\}]*\}|[^\]\s]+)\]$} $line -> kind options port]} {
+            set words [regexp -all -inline {\S+} $options]
+            set corner both
+            set clock {}
+            set how {}
+            for {set k 0} {$k < [llength $words]} {incr k} {
+                set word [lindex $words $k]
+                if {$word in {-max -min}} {
+                    set corner [string range $word 1 end]
+                } elseif {$word eq "-clock"} {
+                    set clock [lindex $words [incr k]]
+                    set how plain
+                } elseif {[regexp {^\{\*\}\[at_mean_arrival$} $word]} {
+                    set clock [string trimright [lindex $words [incr k]] \]]
+                    set how mean
+                } elseif {[regexp {^\{\*\}\$(.+)$} $word -> var] && [dict exists $refs $var]} {
+                    set clock [dict get $refs $var]
+                    set how mean
+                }
+            }
+            dict set result delays [unbrace $port] $kind $corner [dict create clock $clock how $how value [lindex $words end]]
+        } elseif {[regexp {^set_(max|min)_delay\s+(\S+)\s+-from\s+\[get_ports\s+(\{[^\}]*\}|[^\]\s]+)\]\s+-to\s+\[get_ports\s+(\{[^\}]*\}|[^\]\s]+)\]$} \
+                $line -> corner value from to]} {
+            dict set result limits [list [unbrace $from] [unbrace $to]] $corner $value
+        } elseif {[regexp {^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay)\s} $line]} {
+            dict lappend result exceptions $line
+        } else {
+            dict lappend result unread $line
+        }
+    }
+    return $result
+}
+
+# A master's clocks: clock name to the master port its net enters by.
+proc master_clocks {m master} {
+    set result [dict create]
+    dict for {name clock} [dict get $m clocks] {
+        dict for {net info} [dict get $m nets] {
+            if {[dict get $info driver] ne [list {} [dict get $clock port]]} continue
+            foreach sink [dict get $info sinks] {
+                lassign $sink inst port
+                if {$inst ne "" && [dict get $m instances $inst master] eq $master} {
+                    dict set result $name $port
+                }
+            }
+        }
+    }
+    return $result
+}
+
+# Every port of the master with its direction, the added ones included.
+proc all_ports {m plan master} {
+    set result [kftcheck::port_directions $m $plan $master]
+    if {[dict exists $plan pins $master]} {
+        foreach port [dict keys [dict get $plan pins $master]] {
+            if {![dict exists $result $port]} {
+                dict set result $port unknown
+            }
+        }
+    }
+    return $result
+}
+
+# Feed slot and clock tap pairs of a master, as {IN OUT}.
+proc limit_pairs {m plan master} {
+    set clocks [dict values [master_clocks $m $master]]
+    set result {}
+    dict for {name slot} [kftcheck::dget [dict get $plan slots] $master {}] {
+        set entry [dict get $slot entry port]
+        if {[dict get $slot kind] ne "feed" && $entry ni $clocks} continue
+        foreach bit [dict get $slot bits] {
+            set in [expr {$bit eq "" ? [kftcheck::port_base $entry] : "[kftcheck::port_base $entry]\[$bit\]"}]
+            foreach exit [dict get $slot exits] {
+                set base [kftcheck::port_base [dict get $exit port]]
+                lappend result [list $in [expr {$bit eq "" ? $base : "$base\[$bit\]"}]]
+            }
+        }
+    }
+    return $result
+}
+
+# checkers
+
+# Every clock whose net reaches the master is created on the master's port
+# with the model's period, and no other. The chip's clock groups follow, cut
+# to those clocks, while two groups are left.
+proc check_sdc_clocks {m master text} {
+    set faults {}
+    set parsed [sdc_parse $text]
+    set mine [master_clocks $m $master]
+    dict for {name port} $mine {
+        if {![dict exists $parsed clocks $name]} {
+            lappend faults "$master: no create_clock for $name"
+            continue
+        }
+        set got [dict get $parsed clocks $name]
+        if {[dict get $got port] ne $port || [dict get $got period] != [dict get $m clocks $name period]} {
+            lappend faults "$master: clock $name is '$got', expected port $port period [dict get $m clocks $name period]"
+        }
+    }
+    foreach name [dict keys [dict get $parsed clocks]] {
+        if {![dict exists $mine $name]} {
+            lappend faults "$master: clock $name does not reach the master"
+        }
+    }
+    set want {}
+    foreach group [kftcheck::dget [kftcheck::dget $m constraints {}] groups {}] {
+        set kept {}
+        foreach clocks [dict get $group groups] {
+            set clocks [lmap clock $clocks {
+                if {![dict exists $mine $clock]} continue
+                set clock
+            }]
+            if {$clocks ne ""} {
+                lappend kept [lsort $clocks]
+            }
+        }
+        if {[llength $kept] >= 2} {
+            lappend want [list [dict get $group kind] [lsort $kept]]
+        }
+    }
+    if {[lsort [dict get $parsed groups]] ne [lsort $want]} {
+        lappend faults "$master: clock groups '[dict get $parsed groups]', expected '$want'"
+    }
+    return $faults
+}
+
+# Every input but a clock has input delays and every output output delays,
+# at both corners, on a clock of the master. Every feed and clock tap has
+# set_max_delay and set_min_delay. Nothing names a port the master lacks.
+proc check_sdc_ports {m plan master text} {
+    set faults {}
+    set parsed [sdc_parse $text]
+    set ports [all_ports $m $plan $master]
+    set clocks [master_clocks $m $master]
+    dict for {port direction} $ports {
+        if {$port in [dict values $clocks]} continue
+        if {$direction ni {input output}} {
+            lappend faults "$master $port: direction unknown"
+            continue
+        }
+        set delays [kftcheck::dget [dict get $parsed delays] $port {}]
+        set mine [kftcheck::dget $delays $direction {}]
+        if {[dict exists $mine both]} {
+            set corners [list [dict get $mine both]]
+        } else {
+            set corners {}
+            foreach corner {max min} {
+                if {![dict exists $mine $corner]} {
+                    lappend faults "$master $port: no set_${direction}_delay -$corner"
+                } else {
+                    lappend corners [dict get $mine $corner]
+                }
+            }
+        }
+        foreach delay $corners {
+            if {![dict exists $clocks [dict get $delay clock]]} {
+                lappend faults "$master $port: delay on clock '[dict get $delay clock]'"
+            }
+        }
+        set other [expr {$direction eq "input" ? "output" : "input"}]
+        if {[dict exists $delays $other]} {
+            lappend faults "$master $port: an $direction with set_${other}_delay"
+        }
+    }
+    foreach port [dict keys [dict get $parsed delays]] {
+        if {![dict exists $ports $port]} {
+            lappend faults "$master: delay on '$port', which is no port"
+        }
+    }
+    foreach pair [limit_pairs $m $plan $master] {
+        foreach corner {max min} {
+            if {![dict exists $parsed limits $pair $corner]} {
+                lappend faults "$master: no set_${corner}_delay from [lindex $pair 0] to [lindex $pair 1]"
+            }
+        }
+    }
+    return $faults
+}
+
+# With a clock reference, the SDC sources it before anything uses it and
+# every port delay takes the clock words of at_mean_arrival. Without one,
+# every port delay names its clock with -clock.
+proc check_sdc_clock_words {text reference} {
+    set faults {}
+    set parsed [sdc_parse $text]
+    set want [expr {$reference eq "" ? "plain" : "mean"}]
+    dict for {port kinds} [dict get $parsed delays] {
+        dict for {kind corners} $kinds {
+            dict for {corner delay} $corners {
+                if {[dict get $delay how] ne $want} {
+                    lappend faults "$port: set_${kind}_delay -$corner takes its clock as '[dict get $delay how]'"
+                }
+            }
+        }
+    }
+    set lines [split $text \n]
+    set first [lsearch -regexp $lines {at_mean_arrival}]
+    set source [lsearch -regexp $lines {^\s*source\s}]
+    if {$reference eq ""} {
+        if {$first >= 0 || $source >= 0} {
+            lappend faults "sources or calls at_mean_arrival without a clock reference"
+        }
+    } elseif {[dict get $parsed sources] ne [list $reference]} {
+        lappend faults "sources '[dict get $parsed sources]', not $reference"
+    } elseif {$first >= 0 && $source > $first} {
+        lappend faults "uses at_mean_arrival before it sources $reference"
+    }
+    foreach line [dict get $parsed unread] {
+        lappend faults "line not understood: $line"
+    }
+    return $faults
+}
+
+# Chip-port delays moved onto the master port that faces the die, with the
+# clock depth d of each site: an input's maximum gains the larger and its
+# minimum the smaller of (k - d)h over the corners, an output's (k + d)h, and
+# a repeated master keeps the largest maximum and the smallest minimum.
+proc expected_chip_delays {m plan master} {
+    set hop [kftcheck::setting $m hop_delay]
+    set corners [list [dict get $hop max] [dict get $hop min]]
+    set depths [dict create]
+    dict for {name clock} [dict get $m clocks] {
+        foreach net [kftcheck::clock_nets $m] {
+            if {[dict get $m nets $net driver] eq [list {} [dict get $clock port]]} {
+                dict set depths $name [kftcheck::clock_depths $m $plan $net]
+            }
+        }
+    }
+    set delays [dict get $m constraints delays]
+    set result [dict create]
+    dict for {net info} [dict get $m nets] {
+        if {$net in [kftcheck::clock_nets $m]} continue
+        lassign [dict get $info driver] dinst dport
+        set terminals {}
+        if {$dinst eq ""} {
+            foreach sink [dict get $info sinks] {
+                lappend terminals [list $dport {*}$sink input]
+            }
+        }
+        foreach sink [dict get $info sinks] {
+            if {[lindex $sink 0] eq ""} {
+                lappend terminals [list [lindex $sink 1] $dinst $dport output]
+            }
+        }
+        foreach terminal $terminals {
+            lassign $terminal chipport inst port kind
+            if {$inst eq "" || [dict get $m instances $inst master] ne $master || ![dict exists $delays $chipport]} continue
+            if {[llength [dict get $plan nets $net path]] != 1} {
+                error "$net: reaches $inst through other partitions"
+            }
+            foreach delay [dict get $delays $chipport] {
+                set clock [dict get $delay clock]
+                set d [dict get $depths $clock $inst]
+                set sign [expr {$kind eq "input" ? -1 : 1}]
+                set shifts [lmap h $corners {expr {$sign * $d * $h}}]
+                set corner [dict get $delay corner]
+                if {$corner eq "max"} {
+                    set value [expr {[dict get $delay value] + [tcl::mathfunc::max {*}$shifts]}]
+                    if {[dict exists $result $port $kind max]} {
+                        set value [expr {max($value, [lindex [dict get $result $port $kind max] 1])}]
+                    }
+                } else {
+                    set value [expr {[dict get $delay value] + [tcl::mathfunc::min {*}$shifts]}]
+                    if {[dict exists $result $port $kind min]} {
+                        set value [expr {min($value, [lindex [dict get $result $port $kind min] 1])}]
+                    }
+                }
+                dict set result $port $kind $corner [list $clock $value]
+            }
+        }
+    }
+    return $result
+}
+
+proc check_chip_delays {m plan master text} {
+    set faults {}
+    set parsed [sdc_parse $text]
+    dict for {port kinds} [expected_chip_delays $m $plan $master] {
+        dict for {kind corners} $kinds {
+            dict for {corner want} $corners {
+                lassign $want clock value
+                set got [kftcheck::dget [kftcheck::dget [kftcheck::dget [dict get $parsed delays] $port {}] $kind {}] $corner {}]
+                if {$got eq "" || [dict get $got clock] ne $clock || [dict get $got value] != $value} {
+                    lappend faults "$master $port: set_${kind}_delay -$corner '$got', expected $clock $value"
+                }
+            }
+        }
+    }
+    return $faults
+}
+
+# OpenSTA
+
+proc verilog_name {name} {
+    return "\\$name "
+}
+
+# A netlist of the master's ports: a buffer on every feed and tap, a tie
+# cell on every tie output and a register behind every other port, clocked
+# by the clock of the port's delays in TEXT. An output's register feeds
+# itself, so its D pin has a timed path. A port that the SDC sets false from
+# is a reset into a synchronizer, so it drives the asynchronous reset of a
+# register whose data input is tied high.
+proc stub_netlist {m plan master text} {
+    set parsed [sdc_parse $text]
+    set ports [all_ports $m $plan $master]
+    set clocks [master_clocks $m $master]
+    set default [lindex [dict keys [dict get $parsed clocks]] 0]
+    set resets {}
+    foreach line [dict get $parsed exceptions] {
+        if {[regexp {^set_false_path\s+-from\s+\[get_ports\s+(\{[^\}]*\}|[^\]\s]+)\]$} $line -> port]} {
+            lappend resets [unbrace $port]
+        }
+    }
+    lassign [kftcheck::setting $m tie_high] high high_pin
+    set buffer [lindex [kftcheck::setting $m buffer] 0]
+    lassign [kftcheck::setting $m tie_low] tie tie_pin
+    set driven {}
+    set fed {}
+    set cells {}
+    set wires {}
+    set count 0
+    dict for {name slot} [kftcheck::dget [dict get $plan slots] $master {}] {
+        set entry [kftcheck::port_base [dict get $slot entry port]]
+        foreach bit [dict get $slot bits] {
+            set in [expr {$bit eq "" ? $entry : "$entry\[$bit\]"}]
+            if {[dict get $slot kind] eq "feed"} {
+                lappend fed $in
+            }
+            foreach exit [dict get $slot exits] {
+                set base [kftcheck::port_base [dict get $exit port]]
+                set out [expr {$bit eq "" ? $base : "$base\[$bit\]"}]
+                lappend cells "  $buffer b[incr count] (.A([verilog_name $in]), .Y([verilog_name $out]));"
+                lappend driven $out
+            }
+        }
+    }
+    dict for {port direction} $ports {
+        if {$port in [dict values $clocks] || $port in $driven || $port in $fed} continue
+        if {[regexp {_tie(_[WESN])?(\[\d+\])?$} $port]} {
+            lappend cells "  $tie t[incr count] (.$tie_pin\([verilog_name $port]));"
+            continue
+        }
+        set clock $default
+        foreach kind {input output} {
+            foreach corner {max min both} {
+                set delay [kftcheck::dget [kftcheck::dget [kftcheck::dget [dict get $parsed delays] $port {}] $kind {}] $corner {}]
+                if {$delay ne "" && [dict exists $clocks [dict get $delay clock]]} {
+                    set clock [dict get $delay clock]
+                }
+            }
+        }
+        set clockport [verilog_name [dict get $clocks $clock]]
+        if {$direction eq "input" && $port in $resets} {
+            lappend cells "  $high h[incr count] (.$high_pin\(one$count));"
+            lappend cells "  DFFASRHQNx1_ASAP7_75t_R r$count (.D(one$count), .CLK($clockport), .RESETN([verilog_name $port]), .SETN(one$count), .QN(q$count));"
+            lappend wires "  wire one$count;" "  wire q$count;"
+        } elseif {$direction eq "input"} {
+            lappend cells "  DFFHQNx1_ASAP7_75t_R r[incr count] (.D([verilog_name $port]), .CLK($clockport), .QN(q$count));"
+            lappend wires "  wire q$count;"
+        } else {
+            lappend cells "  DFFHQNx1_ASAP7_75t_R r[incr count] (.D([verilog_name $port]), .CLK($clockport), .QN([verilog_name $port]));"
+        }
+    }
+    set lines [list "module $master ([join [lmap port [dict keys $ports] {verilog_name $port}] {, }]);"]
+    dict for {port direction} $ports {
+        lappend lines "  $direction [verilog_name $port];"
+    }
+    lappend lines {*}$wires {*}$cells endmodule
+    join $lines \n
+}
+
+proc liberty_files {} {
+    if {![info exists ::env(FLOW_HOME)]} {
+        error "FLOW_HOME is not set, so the ASAP7 Liberty files cannot be found"
+    }
+    set dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
+    set files {}
+    foreach group {INVBUF SEQ SIMPLE} {
+        set found [glob -nocomplain -directory $dir "asap7sc7p5t_${group}_RVT_SS_nldm_*.lib*"]
+        if {[llength $found] != 1} {
+            error "expected one slow $group Liberty file in $dir, found [llength $found]"
+        }
+        lappend files {*}$found
+    }
+    return $files
+}
+
+# Loads the SDC on the stub netlist in OpenSTA and returns whatever it says
+# from reading the netlist to the end of check_setup -verbose.
+proc sta_check {m plan master text {tool sta}} {
+    if {[auto_execok $tool] eq ""} {
+        error "$tool is not on PATH, so the SDC cannot be loaded in OpenSTA"
+    }
+    set base [file join $::work $master.[incr ::sta_runs]]
+    foreach {suffix content} [list .v [stub_netlist $m $plan $master $text] .sdc $text] {
+        set handle [open $base$suffix w]
+        puts $handle $content
+        close $handle
+    }
+    set handle [open $base.tcl w]
+    foreach file [liberty_files] {
+        puts $handle [list read_liberty $file]
+    }
+    puts $handle "puts {KFT BEGIN}"
+    puts $handle [list read_verilog $base.v]
+    puts $handle [list link_design $master]
+    puts $handle [list read_sdc $base.sdc]
+    puts $handle "check_setup -verbose"
+    puts $handle "puts {KFT END}"
+    close $handle
+    catch {exec $tool -no_init -no_splash -exit $base.tcl 2>@1} output
+    set begin [string first "KFT BEGIN" $output]
+    set end [string first "KFT END" $output]
+    if {$begin < 0 || $end < $begin} {
+        return [list "OpenSTA did not finish: [string range $output end-400 end]"]
+    }
+    set said [string trim [string range $output [expr {$begin + 9}] [expr {$end - 1}]]]
+    if {$said eq ""} {
+        return {}
+    }
+    split $said \n
+}
+
+set sta_runs 0
+
+test sdc-1 {the chip SDC gives two clocks and their asynchronous groups} -body {
+    set c [dict get [model_of plain] constraints]
+    list [lsort [dict keys [dict get $c clocks]]] [lmap group [dict get $c groups] {
+        list [dict get $group kind] [lsort [lmap g [dict get $group groups] {lsort $g}]]
+    }]
+} -result {{clk mclk} {{asynchronous {clk mclk}}}}
+
+test sdc-2 {the chip plans with every net planned} -body {
+    set m [model_of plain]
+    set plan [plan_of plain]
+    concat [kftcheck::check_status $m $plan] [kftcheck::check_hops $m $plan] [kftcheck::check_legal $m $plan]
+} -result {}
+
+test sdc-3 {lsu carries both clocks and their asynchronous groups, the lanes and seq clk alone} -body {
+    set m [model_of plain]
+    set result {}
+    foreach master {lsu lane seq} {
+        set parsed [sdc_parse [sdc_of plain $master]]
+        lappend result $master [lsort [dict keys [dict get $parsed clocks]]] [dict get $parsed groups] \
+            {*}[check_sdc_clocks $m $master [sdc_of plain $master]]
+    }
+    set result
+} -result {lsu {clk mclk} {{asynchronous {clk mclk}}} lane clk {} seq clk {}}
+
+test sdc-4 {the clocks keep their periods and waveforms} -body {
+    set parsed [sdc_parse [sdc_of plain lsu]]
+    lmap name {clk mclk} {
+        set clock [dict get $parsed clocks $name]
+        list [expr {double([dict get $clock period])}] [lmap t [dict get $clock waveform] {expr {double($t)}}]
+    }
+} -result {{1000.0 {0.0 500.0}} {1500.0 {0.0 750.0}}}
+
+test sdc-5 {every port of every master has its delays, and every feed its max and min delay} -body {
+    set faults {}
+    foreach variant {plain mean} {
+        foreach master {lane lsu seq} {
+            lappend faults {*}[check_sdc_ports [model_of $variant] [plan_of $variant] $master [sdc_of $variant $master]]
+        }
+    }
+    set faults
+} -result {}
+
+test sdc-6 {chip-port delays move to the die-facing master ports with the site's clock depth} -body {
+    set faults {}
+    foreach variant {plain mean} {
+        foreach master {lane lsu seq} {
+            lappend faults {*}[check_chip_delays [model_of $variant] [plan_of $variant] $master [sdc_of $variant $master]]
+        }
+    }
+    set faults
+} -result {}
+
+test sdc-7 {the worked values: memory ports unchanged on mclk, the lane output 2 hops late at most} -body {
+    set result {}
+    foreach {master port kind} {lsu mem_rdata_i[1] input lsu mem_wdata_o[0] output seq host_req input lane dbg_o output} {
+        set delays [dict get [sdc_parse [sdc_of plain $master]] delays $port $kind]
+        lappend result $port [dict get $delays max clock] [expr {double([dict get $delays max value])}] \
+            [expr {double([dict get $delays min value])}]
+    }
+    set result
+} -result {{mem_rdata_i[1]} mclk 300.0 50.0 {mem_wdata_o[0]} mclk 400.0 20.0 host_req clk 250.0 30.0 dbg_o clk 320.0 25.0}
+
+test sdc-8 {resets bounded only by exceptions keep them and get a zero input delay} -body {
+    set result {}
+    foreach {master port} {seq rst_n lsu mrst_n} {
+        set parsed [sdc_parse [sdc_of plain $master]]
+        set delay [kftcheck::dget [dict get $parsed delays $port input] both {}]
+        lappend result [llength [lsearch -all -regexp [dict get $parsed exceptions] "set_false_path -from \\\[get_ports \\\{?$port\\\}?\\\]"]] \
+            [kftcheck::dget $delay clock {}] [kftcheck::dget $delay value {}]
+    }
+    set result
+} -result {1 clk 0 1 clk 0}
+
+test sdc-9 {without a clock reference every port delay names its clock with -clock} -body {
+    set faults {}
+    foreach master {lane lsu seq} {
+        lappend faults {*}[check_sdc_clock_words [sdc_of plain $master] {}]
+    }
+    set faults
+} -result {}
+
+test sdc-10 {with a clock reference the SDC sources it and every port delay counts from at_mean_arrival} -body {
+    set faults {}
+    foreach master {lane lsu seq} {
+        lappend faults {*}[check_sdc_clock_words [sdc_of mean $master] $reference]
+    }
+    set faults
+} -result {}
+
+test sdc-11 {the port budgets of the two-clock chip are stated as before} -body {
+    set m [model_of plain]
+    set plan [plan_of plain]
+    set faults {}
+    foreach master {lane lsu seq} {
+        lappend faults {*}[kftcheck::check_sdc $m $plan $master [sdc_of plain $master]]
+    }
+    set faults
+} -result {}
+
+test sdc-12 {every master SDC loads in OpenSTA and check_setup reports nothing} -body {
+    set result {}
+    foreach master {lane lsu seq} {
+        lappend result $master [sta_check [model_of plain] [plan_of plain] $master [sdc_of plain $master]]
+    }
+    set result
+} -result {lane {} lsu {} seq {}}
+
+test sdc-13 {the same with the clock reference} -body {
+    set result {}
+    foreach master {lane lsu seq} {
+        lappend result $master [sta_check [model_of mean] [plan_of mean] $master [sdc_of mean $master]]
+    }
+    set result
+} -result {lane {} lsu {} seq {}}
+
+# checkers against corrupted copies of these SDCs
+
+proc without {text pattern} {
+    join [lsearch -all -inline -not -regexp [split $text \n] $pattern] \n
+}
+
+test sdc-checker-1 {a missing clock and a missing clock group are caught} -body {
+    set m [model_of plain]
+    list [check_sdc_clocks $m lsu [without [sdc_of plain lsu] {^create_clock -name mclk}]] \
+        [check_sdc_clocks $m lsu [without [sdc_of plain lsu] {^set_clock_groups}]] \
+        [check_sdc_clocks $m lane "[sdc_of plain lane]\nset_clock_groups -asynchronous -group \[get_clocks clk\] -group \[get_clocks mclk\]"]
+} -result {{{lsu: no create_clock for mclk}} {{lsu: clock groups '', expected '{asynchronous {clk mclk}}'}} {{lane: clock groups '{asynchronous {clk mclk}}', expected ''}}}
+
+test sdc-checker-2 {a port without its delay and a feed without its minimum are caught} -body {
+    set m [model_of plain]
+    set plan [plan_of plain]
+    set text [without [sdc_of plain lane] {set_output_delay .*-min .*dbg_o}]
+    set text [without $text {^set_min_delay .*ld_data_i_ft0_in\[1\]}]
+    set text [without $text {^set_input_delay .*st_data_o_ft0_in\[0\]}]
+    check_sdc_ports $m $plan lane $text
+} -result {{lane dbg_o: no set_output_delay -min} {lane st_data_o_ft0_in[0]: no set_input_delay -max} {lane st_data_o_ft0_in[0]: no set_input_delay -min} {lane: no set_min_delay from ld_data_i_ft0_in[1] to ld_data_i_ft0_out[1]}}
+
+test sdc-checker-3 {a chip-port delay that ignores the clock depth is caught} -body {
+    set m [model_of plain]
+    set text [string map {{-max 320 [get_ports dbg_o]} {-max 200 [get_ports dbg_o]}} [sdc_of plain lane]]
+    check_chip_delays $m [plan_of plain] lane $text
+} -result {{lane dbg_o: set_output_delay -max 'clock clk how plain value 200', expected clk 320.0}}
+
+test sdc-checker-4 {mean arrival mixed with -clock, a missing source, or mean arrival where none is asked, is caught} -body {
+    set text [sdc_of mean lsu]
+    set index [string first "\{*\}\$kft_clock(clk)" $text]
+    set mixed [string replace $text $index [expr {$index + [string length "\{*\}\$kft_clock(clk)"] - 1}] "-clock clk"]
+    list [check_sdc_clock_words $mixed $reference] \
+        [check_sdc_clock_words [without $text {^source }] $reference] \
+        [expr {[llength [check_sdc_clock_words $text {}]] > 0}]
+} -match glob -result {{{*: set_output_delay -max takes its clock as 'plain'}} {{sources '', not *}} 1}
+
+test sdc-checker-5 {OpenSTA reports a port whose delays are taken out} -body {
+    set m [model_of plain]
+    set plan [plan_of plain]
+    set text [without [sdc_of plain lane] {^set_input_delay .*ld_data_i\[0\]}]
+    set said [sta_check $m $plan lane $text]
+    list [expr {[llength $said] > 0}] [regexp {ld_data_i\[0\]} [join $said]]
+} -result {1 1}
+
+test sdc-checker-6 {a missing OpenSTA is a failure, not a pass} -body {
+    sta_check [model_of plain] [plan_of plain] lane [sdc_of plain lane] kft_no_such_sta
+} -returnCodes error -result {kft_no_such_sta is not on PATH, so the SDC cannot be loaded in OpenSTA}
+
+cleanupTests
+file delete -force $work
