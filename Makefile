@@ -5,10 +5,10 @@ BUILD := $(ROOT)/build
 KFT := $(ROOT)/bin/kahoolawe-ft
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: test unit tiny lint tb tb-small small freeze mutants full baseline plan-first harden-first judge-first
+.PHONY: test unit tiny lint tb tb-small small sdc freeze mutants full baseline plan-first harden-first judge-first
 
 # CI
-test: unit tiny lint tb-small small freeze mutants
+test: unit tiny lint tb-small small sdc freeze mutants
 
 unit:
 	tclsh tests/unit/all.tcl
@@ -33,8 +33,34 @@ small:
 	$(MAKE) -C flow floorplan ARRANGEMENT=reduced
 	tests/e2e.sh $(SMALL_FLOOR) $(SMALL)
 
+sdc: small
+	tests/sdc_check.sh $(SMALL_FLOOR)
+
 freeze:
 	tests/freeze.sh check
 
-mutants:
+mutants: small
 	tests/mutants/run.sh
+
+# Full size, first arrangement (outside CI)
+FIRST_FLOOR := $(BUILD)/flow/first/floorplan
+FIRST_PLAN := $(BUILD)/kft/first
+FIRST_HARDEN := $(BUILD)/flow/first/harden
+
+full: plan-first harden-first judge-first baseline
+
+plan-first:
+	$(MAKE) -C flow synth floorplan
+	$(KFT) plan $(FIRST_FLOOR)/chip.cfg -out $(FIRST_PLAN)
+	$(KFT) audit $(FIRST_FLOOR)/chip.cfg -masters $(FIRST_PLAN)
+
+harden-first: plan-first
+	$(MAKE) -C flow harden SOURCE=$(FIRST_PLAN) VARIANT=kft-1
+
+judge-first:
+	$(MAKE) -f judge/judge.mk judge-all JUDGE_NAME=first-kft-1 HARDENED=$(FIRST_HARDEN)/kft-1 \
+	    TOP_V=$(FIRST_PLAN)/top.v TOP_DEF=$(FIRST_FLOOR)/top.def TOP_MODULE=chip \
+	    CHIP_SDC=$(FIRST_FLOOR)/chip.sdc REF_V="$(FIRST_FLOOR)/chip.v $(FIRST_FLOOR)/lane.v $(FIRST_FLOOR)/lsu.v $(FIRST_FLOOR)/seq.v"
+
+baseline:
+	$(MAKE) -C flow baseline

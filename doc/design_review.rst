@@ -115,3 +115,57 @@ requirements added the cases marked S.
        each FIFO reset whole on either reset, each reset synchronized into the
        other domain.
      - testbench runs with each reset alone in mid-traffic
+   * - S1
+     - lsu is made 8.64 um taller and seq as much shorter, so the seq/lane
+       split rises. A replay of one master from its own change list cannot see
+       the partner's floorplan, so seq's pins rise and the lanes' stay.
+     - serious
+     - ``replay`` takes the configuration, resolves every class against every
+       current floorplan and the top DEF, checks both sides, and only then
+       writes any master's pins.
+     - the tiny chip's reshape replay and audit; unit tests of reshapes
+   * - S2
+     - Routes were chosen before checking that one master pin serves every
+       site. A broadcast through lsu to eight lanes ties a direct star with a
+       chain, and a chain enters one lane port from N at one site and from E
+       at another.
+     - serious
+     - Routes are chosen for all instances of a master together, keeping only
+       sets in which every master port has one common edge and stretch. Size,
+       spare capacity and name break ties among those.
+     - full-size plan of the first arrangement (``clk`` reaches L3 and L4
+       from seq); planner checks of the second arrangement
+   * - S3
+     - A load is outstanding on the memory port when ``rst_n`` alone is
+       pulsed. After release the memory returns the old data, which is taken
+       as the answer to the next load.
+     - serious
+     - The ``mclk`` side counts outstanding requests through ``rst_n``,
+       drops their responses, and holds ready low until the count is zero.
+     - testbench case ``rst_n_with_load_outstanding``
+   * - S4
+     - With seq issuing every cycle, ``mrst_n`` alone is asserted. The
+       registered ready bit falls too late, and two or three operations reach
+       a FIFO that is in reset and are lost.
+     - serious
+     - lsu keeps accepted operations in a ``clk``-side queue that ``mrst_n``
+       does not clear, with four entries kept free for ready's round trip,
+       and reissues unfinished operations once the memory side is back.
+     - testbench case ``mrst_n_while_issuing_every_cycle``
+   * - S5
+     - Boundary budgets had only maximum delays. A lane-to-lane path whose
+       capture clock arrives one clock hop later fails hold at the top while
+       each master signs off clean.
+     - serious
+     - Separate minimum and maximum budgets per port and per feedthrough,
+       each from its own worst site and corner, with the clock hops of every
+       site included.
+     - unit tests of budgets; flat hold at both corners on the assembled chip
+   * - S6
+     - The IR-drop limit was not shared between the masters and the top, so
+       a lane at 4% under a top grid at 2% looks clean at each level but
+       loses 6%.
+     - moderate
+     - The specification gives the masters and the top fixed shares that add
+       up to the limit (see the test chip specification, Power).
+     - not built: the top grid and the drop checks are open

@@ -1,0 +1,307 @@
+Judges of the assembled chip
+============================
+
+The bars of kahoolawe-ft are measured on the assembled chip, after every master
+has been hardened and extracted. The judges read only what the hardening flow
+and the top level leave behind, and each runs in a process of its own with a
+tool other than the planner: KLayout for the layout, OpenSTA for timing, Yosys
+and ABC for logic. The same judges serve the tool's run and the baseline, since
+neither run is named anywhere in them.
+
+Every judge writes a report whose last line is its verdict (``PASS`` or
+``FAIL``) and exits with status 0 or 1 to match. A judge that cannot run stops
+with status 2 and a line starting with ``ERROR``: a missing or unreadable file,
+a crash, a report it cannot parse, a time-out or an undecided proof. None of
+these is ever read as a pass.
+
+Running the judges
+------------------
+
+``judge/judge.mk`` holds the targets. It is used from the repository root.
+
+::
+
+    make -f judge/judge.mk judge-all JUDGE_NAME=kft \
+        HARDENED=build/flow/reduced/harden/kft MASTERS="lane lsu seq" \
+        TOP_V=... TOP_DEF=... TOP_MODULE=chip_small CHIP_SDC=... REF_V="..."
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - target
+     - result in ``build/judge/JUDGE_NAME/``
+   * - ``judge-assemble``
+     - ``assembly/chip.gds`` and ``assembly/chip.json``
+   * - ``judge-connect``
+     - ``connectivity.txt``
+   * - ``judge-drc``
+     - ``boundary_drc.txt``, with the deck's markers in ``boundary_drc/``
+   * - ``judge-timing-slow``, ``judge-timing-fast``
+     - ``timing_slow.txt``, ``timing_fast.txt``, and the failing paths in full
+       in ``timing_*.paths``
+   * - ``judge-equiv``
+     - ``equivalence.txt``, with the AIGER files and ABC's log in
+       ``equivalence/``
+   * - ``judge-area``
+     - ``area_MASTER.txt`` for every master
+   * - ``judge-all``
+     - every judge, then one verdict line each (``judge-summary``)
+   * - ``judge-plants``
+     - ``plants/summary.txt``, the planted faults (run after ``judge-all``)
+
+.. list-table:: Variables
+   :header-rows: 1
+
+   * - variable
+     - meaning
+   * - ``HARDENED``
+     - the flow's work folder of one hardening. Each master's results are
+       taken from ``HARDENED/results/asap7/MASTER/base``.
+   * - ``MASTER_DIRS``
+     - in place of ``HARDENED``, ``NAME=DIR`` for every master. DIR holds
+       ``6_final.gds``, ``6_final.def``, ``6_final.v`` and ``6_final.spef``.
+   * - ``MASTERS``
+     - the master names (default ``lane lsu seq``)
+   * - ``TOP_V``, ``TOP_MODULE``
+     - the top netlist (the tool's ``top.v`` or the baseline's) and its module
+   * - ``TOP_DEF``
+     - the top DEF: instance origins and orientations, the die, and any top
+       cells and wires
+   * - ``CHIP_SDC``
+     - the chip SDC
+   * - ``REF_V``
+     - the chip netlist synthesized from RTL: the original top and every
+       master's synthesized netlist
+   * - ``JUDGE_NAME``
+     - the folder under ``build/judge`` (default ``kft``)
+   * - ``JUDGE_TIMEOUT``
+     - seconds allowed to each tool run (default 3600)
+   * - ``AREA_LIMIT``
+     - the feedthrough area bar in percent (default 3.0)
+
+Assembly
+--------
+
+``judge/assemble.py`` builds one GDS of the chip. Each master's
+``6_final.gds`` is copied once and placed at every instance of the top DEF.
+A DEF location is the lower-left corner of the placed box, so a master whose
+die spans ``(x0, y0)`` to ``(x0 + w, y0 + h)`` in its own frame is placed at
+``(X, Y)`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - transformation of a master point (x, y)
+   * - N
+     - (X + x - x0, Y + y - y0)
+   * - FN
+     - (X + w + x0 - x, Y + y - y0), mirrored about the vertical axis
+   * - FS
+     - (X + x - x0, Y + h + y0 - y)
+   * - S
+     - (X + w + x0 - x, Y + h + y0 - y)
+
+An instance turned by 90 degrees, an instance outside the die, and two
+instances that overlap stop the assembly. Every pair of partitions whose
+outlines share a stretch of edge is recorded as an abutment in ``chip.json``,
+which the other layout judges read.
+
+The top's own cells (the die-edge ties) and any wires and pins of the top DEF
+are drawn by KLayout's DEF reader with the platform's layer map, from a copy
+of the top DEF without the partitions, and each cell is then filled from the
+platform GDS.
+
+Note that the flow's GDS carries a pin as a shape on datatype 251 of its metal
+layer, with the pin's name as a text on datatype 2. The routed metal on
+datatype 0 stops short of the partition edge, so only the pin shape reaches
+the neighbor's pin. Both layout judges therefore treat pin shapes as metal. The
+fakeram7 macros have no layout in the platform and stay empty in the GDS.
+
+Connectivity
+------------
+
+The bar is zero inter-partition signal nets that are unconnected, misaligned
+at an abutment, or need top-level wire.
+
+We first tried sign-off's LVS at the top, on the tiny test chip, with abstracts
+of the hardened masters and a top database placed from the top DEF. It traces
+the metal of the GDS across abutted pins and reports open nets, so a pin moved
+by 96 nm along its edge was reported. A pin moved by 12 nm still touches its
+partner and passed, and a net joined by top-level wire passes as well. It also
+needs a top-level database and abstracts that the flow does not produce, and
+the chip ports' pins on the partitions. Sign-off is therefore not used for
+this figure.
+
+``judge/connect.py`` extracts the GDS with KLayout's ``LayoutToNetlist``
+instead. Every metal and via shape within 1 um of an abutment, or within 1 um
+of the top's own area, is taken whole, with pin shapes merged into the drawn
+layer. M1 to M9 and V1 to V8 are connected in their stacking order. The top
+netlist is read by Yosys with the masters as black boxes, which gives every
+net bit with its instance pins. Each pin is found by its label in the master's
+GDS (or, for a top cell, in the platform's cell layout) and transformed to the
+chip.
+
+A net is checked when it joins pins of two or more partitions, or a top cell
+and a partition pin (a die-edge tie). It passes when all its pins fall in one
+extracted net, unless that net holds top-level metal (ties aside), or two
+partner pins on one abutment differ in layer or in position along the edge,
+however little. A net that is not joined is listed with a reason for every
+pin that the driver does not reach, taken from the pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - no pin label
+     - the master's GDS has no label for the port
+   * - do not abut
+     - the two partitions share no edge, so the net needs top-level wire
+   * - not on the abutment
+     - a pin sits on another edge of its partition
+   * - layer mismatch
+     - partner pins on different layers, with their offset in nm
+   * - no touching shape, misaligned by N nm
+     - partner pins on one layer that do not touch
+   * - top cell not placed
+     - a tie of the top netlist is missing from the top DEF
+
+Two different nets in one extracted net are listed as shorts, and a partition
+input with no driver in the top netlist is listed as undriven.
+
+Boundary DRC
+------------
+
+The bar is zero DRC violations across partition boundaries. A marker between
+shapes of one master is that master's own, and is judged with the master, so
+it is not counted here even though it shows up at every copy.
+
+``judge/boundary_drc.py`` writes a flat layout of every shape within 2 um of an
+abutment or of the top's area, whole shapes so that no cut edge reads as a
+fault, with pin shapes moved onto the drawn datatype that the deck reads. It
+runs the flow's deck (``platforms/asap7/drc/asap7.lydrc``) on it in KLayout.
+The run-time copy of the deck drops only its tiling, thread and hierarchy
+settings, and prints a line at its end, without which the run fails.
+
+Each marker is then given owners. An owner is a partition instance, or the
+top for its own cells and wires. A marker's edge belongs to an owner when the
+part of the edge inside that owner's outline lies on the owner's own shapes
+of the rule's layers. The deck writes most spacing rules as loose edges, so
+those are first paired again with the facing edge of the same rule within
+1 um. A marker is counted when its two edges have no owner in common, or when
+its single shape belongs to more than one owner. The report lists every
+counted marker with its rule, place and owners, and the count of own markers
+by owner.
+
+Crossing timing
+---------------
+
+``judge/crossing_timing.tcl`` times the flat chip in OpenSTA, one corner a
+process: the ASAP7 libraries of all three threshold flavors at SS (slow) or FF
+(fast) with the fakeram7 views, every master's ``6_final.v``, the top netlist,
+each instance's ``6_final.spef`` read with ``-path INSTANCE``, and the chip SDC.
+Clocks are propagated, and the derate is 5% early and late
+(``set_timing_derate -early 0.95 -late 1.05``). The SRAM views are typical
+only, so their cells take 10%, as in the masters' SDC.
+
+The crossing endpoints are found in the fanout of every partition input that
+is not on a clock network. An endpoint counts when its worst path visits two
+or more partitions, which covers a path that starts in another partition and
+any path through a feedthrough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+   * - crossing endpoints with negative setup slack
+     - at most 1% of the crossing endpoints, rounded down
+   * - crossing endpoints with negative hold slack
+     - none
+
+Every failing endpoint is listed with its slack, its startpoint, the data
+delay spent in each partition in order, and the clock arrival at the launching
+and the capturing register, and its full path report is written beside the
+summary. The report ends with each instance's internal register-to-register
+setup WNS on the flat chip, and the worst for each master, for reference.
+
+Equivalence
+-----------
+
+``judge/equivalence.tcl`` proves the chip of final netlists (the hardened
+masters and the top netlist) equal to the chip synthesized from RTL with its
+original top. Yosys reads both with the cell functions from the ASAP7 Liberty
+files, deletes fill, tap and decap cells, and flattens. Each SRAM is cut out:
+its inputs become outputs and its outputs become free inputs, named by the
+instance path, so the SRAM pins are compared like chip ports. Asynchronous
+resets are made synchronous, every flip-flop starts at 0, and both chips are
+written as AIGER. ABC's ``dsec`` then compares the two, with inputs and outputs
+matched by name. The die-edge ties are TIELO cells, so they are constants.
+
+When ``dsec`` neither proves nor refutes equality in two thirds of the time
+allowed, ABC's ``bmc3`` searches the miter from the all-zero state for up to
+100 cycles in the rest of the time. A difference found there is reported with
+its cycle. ``NOT EQUIVALENT``, ``UNDECIDED`` and a time-out all fail.
+
+Note that AIGER has one clock, so ``clk`` and ``mclk`` act as one. That is
+sound for comparing two netlists of the same registers, and says nothing about
+behavior between the clock domains. The check is sequential because the
+registers are not matched by name: the flow renames nets freely, and ABC
+finds the correspondence itself. A difference deep in the sequence (a swapped
+status bit that reaches a chip port only after a program has run) can
+therefore leave the proof undecided rather than refuted, which still fails.
+
+Feedthrough area
+----------------
+
+The bar is at most 3% of each master's standard-cell area in cells on
+feedthrough paths. ``judge/feedthrough_area.tcl`` reads a master's
+``6_final.v`` in OpenSTA. The exits are the output ports that carry the
+planner's marks (``_ft``, ``_thru``, ``_tie``), and any other output port whose
+fan-in cone reaches back to input ports alone, as a baseline feedthrough does.
+A cell is counted when it lies in the cone of an exit and everything it drives
+ends at output ports. The planned buffers and ties are counted, and so is
+every buffer the flow put on those paths. A shared input buffer or the clock
+tree root that also feeds the master's own logic is not. The standard-cell
+area leaves out macros and fill, tap and decap cells.
+
+Planted faults
+--------------
+
+``judge-plants`` (``judge/plants.sh``) plants one fault for each judge in a
+copy of its input and runs the judge on it. A fault is caught only when the
+judge fails and its report holds more lines of the fault's kind than the
+clean run's report, so a judge that fails anyway shows nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - judge
+     - planted fault
+   * - connectivity
+     - one pin on an abutment moved two M4 tracks (96 nm) along its edge in a
+       copy of its master's GDS
+   * - boundary DRC
+     - the same pin moved by 12 nm, half its width, so that it still
+       touches its partner and the joined metal bends at the boundary
+   * - boundary DRC
+     - a top-level M4 wire drawn across an abutment, 10 nm from a
+       neighbor's pin
+   * - crossing timing
+     - 300 ps of setup and hold uncertainty added to the chip SDC
+   * - equivalence
+     - two bits of one hop wire swapped where it enters a slot port
+   * - feedthrough area
+     - a chain of buffers, one more than the bar allows, before one exit
+   * - every judge
+     - a missing input file, which must stop it with status 2
+
+Limits
+------
+
+* The fakeram7 macros have no layout, so nothing inside them is checked.
+* Chip ports are not checked for a pin at the die edge.
+* The boundary DRC sees only rules whose reach fits in its 2 um window. The
+  latch-up rule reaches 30 um, and its markers belong to one owner.
+* The equivalence proof treats both clocks as one.

@@ -1,0 +1,178 @@
+# Partition floorplans, hardening and the stock baseline of the test chip
+#
+#   make -C flow synth floorplan              first arrangement, synthesis and floorplan DEFs
+#   make -C flow floorplan ARRANGEMENT=reduced    the reduced configuration for CI
+#   make -C flow harden SOURCE=DIR VARIANT=NAME   the three masters side by side
+#   make -C flow baseline                     stock pins, shortest-path feedthroughs, three perturbed hardenings
+#   make -C flow signoff VARIANT=NAME         signoff's routing, DRC and timing checks of one hardening
+#   make -C flow figures VARIANT=NAME         DRC, WNS and area of one hardening
+#   make -C flow assembly VARIANT=NAME TOPNET=FILE    unjoined nets of the assembled chip
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT := $(abspath $(FLOW_DIR)/..)
+ARRANGEMENT ?= first
+include $(FLOW_DIR)/$(ARRANGEMENT).mk
+include $(ROOT)/tests/cases/chip/rtl/files.mk
+
+BUILD ?= $(ROOT)/build/flow/$(ARRANGEMENT)
+CASE := $(ROOT)/tests/cases/chip
+SDC_DIR ?= $(CASE)/sdc
+FLOORPLAN ?= $(CASE)/floorplan/$(ARRANGEMENT).tcl
+MASTERS := lane lsu seq
+SYNTH := $(BUILD)/synth/results/asap7
+FLOOR := $(BUILD)/floorplan
+
+RTL_lane := $(LANE_FILES)
+RTL_lsu := $(LSU_FILES)
+RTL_seq := $(SEQ_FILES)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/orfs.mk ARRANGEMENT=$(ARRANGEMENT) FLOORPLAN=$(FLOORPLAN)
+OPENROAD = openroad -no_init -no_splash -exit
+
+.PHONY: clock synth size floorplan top harden baseline baseline-source signoff figures assembly clean
+.SECONDARY:
+.SECONDEXPANSION:
+
+# Synthesis
+
+synth: $(foreach master,$(MASTERS),$(SYNTH)/$(master)/base/1_2_yosys.v)
+
+$(SYNTH)/%/base/1_2_yosys.v: $(SDC_DIR)/%.sdc $(FLOW_DIR)/orfs.mk $$(RTL_$$*)
+	$(ORFS) WORK_HOME=$(BUILD)/synth MASTER=$* SDC=$(SDC_DIR)/$*.sdc \
+	    VERILOG_FILES="$(RTL_$*)" synth
+
+# Clock derivation: every master synthesized at a trial period, then the lane
+# floorplanned and placed alone with the stock repair, and timed at the slow corner
+CLOCK := $(ROOT)/build/flow/clock
+TRIAL ?= 300
+
+clock:
+	mkdir -p $(CLOCK)/sdc
+	for master in $(MASTERS); do \
+	    sed 's/^set clk_period .*/set clk_period $(TRIAL)/' $(CASE)/sdc/$$master.sdc > $(CLOCK)/sdc/$$master.new; \
+	    cmp -s $(CLOCK)/sdc/$$master.new $(CLOCK)/sdc/$$master.sdc || mv $(CLOCK)/sdc/$$master.new $(CLOCK)/sdc/$$master.sdc; done
+	$(MAKE) -j3 size BUILD=$(CLOCK) SDC_DIR=$(CLOCK)/sdc FLOORPLAN=$(CLOCK)/floorplan.tcl
+	$(ORFS) WORK_HOME=$(CLOCK)/synth MASTER=lane SDC=$(CLOCK)/sdc/lane.sdc VERILOG_FILES="$(RTL_lane)" \
+	    FLOORPLAN=$(CLOCK)/floorplan.tcl place
+	ODB=$(CLOCK)/synth/results/asap7/lane/base/3_place.odb SDC=$(CLOCK)/sdc/lane.sdc \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl | tee $(CLOCK)/report.txt
+
+# Sizes and macro places, written into the committed parameter file
+size: synth
+	tclsh $(FLOW_DIR)/scripts/size_floorplan.tcl $(CASE)/floorplan/$(ARRANGEMENT).in.tcl $(SYNTH) $(FLOORPLAN)
+
+# Floorplan DEFs and netlists of the masters, the top DEF, netlist and SDC
+
+floorplan: $(foreach master,$(MASTERS),$(FLOOR)/$(master).def $(FLOOR)/$(master).v) top
+
+$(FLOOR)/%.def: $(SYNTH)/%/base/1_2_yosys.v $(FLOORPLAN) $(FLOW_DIR)/scripts/macros.tcl
+	rm -f $(SYNTH)/$*/base/2_*
+	$(ORFS) WORK_HOME=$(BUILD)/synth MASTER=$* SDC=$(SDC_DIR)/$*.sdc \
+	    VERILOG_FILES="$(RTL_$*)" $(SYNTH)/$*/base/2_2_floorplan_macro.odb
+	mkdir -p $(FLOOR)
+	FLOORPLAN_ODB=$(SYNTH)/$*/base/2_2_floorplan_macro.odb FLOORPLAN_DEF=$@ \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/write_floorplan.tcl > $(FLOOR)/$*.def.log
+
+$(FLOOR)/%.v: $(SYNTH)/%/base/1_2_yosys.v
+	mkdir -p $(FLOOR)
+	cp $< $@
+
+top: $(FLOOR)/chip.v $(FLOOR)/top.def $(FLOOR)/chip.sdc $(FLOOR)/chip.cfg
+
+$(FLOOR)/chip.v: $(TOP_FILES) $(FLOW_DIR)/scripts/top_netlist.tcl
+	mkdir -p $(FLOOR)
+	TOP=$(TOP) TOP_FILES="$(TOP_FILES)" OUT=$@ \
+	    yosys -q -c $(FLOW_DIR)/scripts/top_netlist.tcl > $@.log
+
+$(FLOOR)/top.def: $(FLOOR)/chip.v $(FLOORPLAN) $(FLOW_DIR)/scripts/top_def.tcl
+	tclsh $(FLOW_DIR)/scripts/top_def.tcl $(FLOORPLAN) $(FLOOR)/chip.v $(TOP) $@
+
+$(FLOOR)/chip.sdc: $(SDC_DIR)/chip.sdc
+	mkdir -p $(FLOOR)
+	cp $< $@
+
+$(FLOOR)/chip.cfg: $(FLOORPLAN) $(FLOW_DIR)/scripts/tool_config.tcl
+	tclsh $(FLOW_DIR)/scripts/tool_config.tcl $(FLOORPLAN) $(TOP) "$(foreach master,$(MASTERS),$(SRAMS_$(master)))" $@
+
+# Hardening of one source folder: MASTER.v and MASTER.sdc, optionally MASTER.pins.def,
+# MASTER.changes.tcl and MASTER.dont_touch. PERTURB=N (2, 3, ...) renames the
+# anonymous cells and nets in a seeded order before placement; 1 keeps the netlist.
+
+HARDEN := $(BUILD)/harden/$(VARIANT)
+
+harden:
+	@test -n "$(SOURCE)" -a -n "$(VARIANT)" || (echo "harden needs SOURCE=DIR and VARIANT=NAME"; exit 1)
+	$(MAKE) -j3 $(foreach master,$(MASTERS),$(HARDEN)/$(master).done)
+
+# The source folder is taken as it is: a hardening never remakes its inputs, so
+# an edit of the RTL or the flow cannot change the netlist between reruns.
+$(HARDEN)/%.done:
+	test -f $(SOURCE)/$*.v -a -f $(SOURCE)/$*.sdc
+	mkdir -p $(HARDEN)/input
+	cp $(SOURCE)/$*.sdc $(HARDEN)/input/$*.sdc
+	$(if $(PERTURB),tclsh $(FLOW_DIR)/scripts/permute.tcl $(PERTURB) $(SOURCE)/$*.v $(HARDEN)/input/$*.v,cp $(SOURCE)/$*.v $(HARDEN)/input/$*.v)
+	date +%s > $(HARDEN)/$*.start
+	# One make per stage, because this ORFS names some stage outputs only as
+	# prerequisites. Synthesis copies the netlist with its old date, so the
+	# results are touched in order to keep later stages from redoing it.
+	for stage in synth touch 2_1_floorplan floorplan place cts grt route finish drc; do \
+	    if [ $$stage = touch ]; then \
+	        cd $(HARDEN)/results/asap7/$*/base && touch 1_1_yosys_canonicalize.rtlil && touch 1_2_yosys.v && \
+	        touch 1_2_yosys.sdc && touch 1_synth.odb && touch 1_synth.sdc && cd - > /dev/null || exit 1; \
+	        continue; fi; \
+	    $(ORFS) WORK_HOME=$(HARDEN) MASTER=$* NETLIST=$(HARDEN)/input/$*.v \
+	    SDC=$(HARDEN)/input/$*.sdc PINS=$(wildcard $(SOURCE)/$*.pins.def) CHANGES=$(wildcard $(SOURCE)/$*.changes.tcl) \
+	    DONT_TOUCH=$(wildcard $(SOURCE)/$*.dont_touch) $$stage >> $(HARDEN)/$*.log 2>&1 || exit 1; done
+	echo $$(( $$(date +%s) - $$(cat $(HARDEN)/$*.start) )) > $(HARDEN)/$*.seconds
+	touch $@
+
+# Baseline: the stock pin placer on each master alone, and a dedicated feedthrough
+# for every net at every partition its shortest path crosses
+
+BASELINE := $(BUILD)/baseline
+
+baseline-source: $(BASELINE)/source/lane.v
+
+$(BASELINE)/source/lane.v: $(foreach master,$(MASTERS),$(FLOOR)/$(master).def $(FLOOR)/$(master).v) \
+    $(FLOOR)/chip.v $(FLOOR)/top.def $(FLOW_DIR)/baseline/feedthrough.tcl
+	tclsh $(FLOW_DIR)/baseline/feedthrough.tcl -top $(FLOOR)/chip.v -module $(TOP) -def $(FLOOR)/top.def \
+	    -masters "$(MASTERS)" -netlists $(FLOOR) -sdc $(CASE)/sdc -out $(BASELINE)/source
+
+baseline: baseline-source
+	$(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-1 PERTURB=1
+	$(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-2 PERTURB=2
+	$(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-3 PERTURB=3
+
+# signoff's routing, DRC and timing checks of one hardening, a master at a time
+signoff:
+	@test -n "$(VARIANT)" || (echo "signoff needs VARIANT=NAME"; exit 1)
+	mkdir -p $(ROOT)/build/signoff
+	for master in $(MASTERS); do \
+	    (cd $(ROOT) && signoff run signoff/$$master.toml -D variant=$(VARIANT) -D arrangement=$(ARRANGEMENT) \
+	        --only routing,drc,timing --out build/signoff/$$master-$(VARIANT) -j 4 > build/signoff/$$master-$(VARIANT).log 2>&1); \
+	    tail -1 $(ROOT)/build/signoff/$$master-$(VARIANT).log; done
+
+# Figures of one hardening, each from a fresh process
+figures:
+	@test -n "$(VARIANT)" || (echo "figures needs VARIANT=NAME"; exit 1)
+	tclsh $(FLOW_DIR)/scripts/figures.tcl $(HARDEN) $(VARIANT) "$(foreach master,$(MASTERS),$(master) {$(SRAMS_$(master))})" > $(HARDEN)/figures.txt
+	cat $(HARDEN)/figures.txt
+
+# Assembled chip of one hardening: inter-partition nets that abutted pins do not
+# join, and a picture of the placement. TOPNET is the top netlist the masters
+# were hardened for.
+assembly:
+	@test -n "$(VARIANT)" -a -n "$(TOPNET)" || (echo "assembly needs VARIANT=NAME and TOPNET=FILE"; exit 1)
+	mkdir -p $(HARDEN)/assembly
+	for master in $(MASTERS); do \
+	    odb=$(HARDEN)/results/asap7/$$master/base/6_final.odb; \
+	    ODB=$$odb OUT=$(HARDEN)/assembly/$$master.pins.txt $(OPENROAD) $(FLOW_DIR)/scripts/dump_pins.tcl > /dev/null || exit 1; \
+	    ODB=$$odb OUT=$(HARDEN)/assembly/$$master.cells.txt $(OPENROAD) $(FLOW_DIR)/scripts/dump_cells.tcl > /dev/null || exit 1; \
+	    cp $(HARDEN)/results/asap7/$$master/base/6_final.v $(HARDEN)/assembly/$$master.v; done
+	tclsh $(FLOW_DIR)/scripts/assembly.tcl $(TOPNET) $(TOP) $(FLOOR)/top.def $(HARDEN)/assembly "$(MASTERS)" \
+	    $(HARDEN)/assembly/report.txt | tee $(HARDEN)/assembly/figures.txt
+	klayout -zz -rd source_folder=$(HARDEN)/assembly -rd source_def=$(FLOOR)/top.def \
+	    -rd target_image=$(HARDEN)/assembly/placement.png -r $(FLOW_DIR)/scripts/render.py
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,86 @@
+# Figures of one hardening, each measured in a fresh process
+#
+# tclsh figures.tcl HARDEN VARIANT {MASTER SRAMS ...}
+#
+# The router's DRC count comes from signoff's routing check, where that run
+# exists (build/signoff/MASTER-VARIANT): a bare check_drc also flags false
+# markers at the edges of its tiles.
+
+package require json
+lassign $argv harden variant srams
+set here [file dirname [file normalize [info script]]]
+
+proc run {args} {
+    if {[catch {exec {*}$args 2>@1} output]} {
+        error "[lindex $args 0] failed:\n[string range $output end-2000 end]"
+    }
+    set figures [dict create]
+    foreach {-> name value} [regexp -all -inline -line {^FIGURE (\S+) (\S+)$} $output] {
+        dict set figures $name $value
+    }
+    return $figures
+}
+
+set rows {}
+dict for {master ram} $srams {
+    set results $harden/results/asap7/$master/base
+    foreach file [list $results/6_final.odb $results/6_final.v $results/6_final.spef $harden/input/$master.sdc] {
+        if {![file exists $file]} {
+            error "$master has no [file tail $file]: the hardening did not finish"
+        }
+    }
+    set figures [dict create master $master]
+    set env(ODB) $results/6_final.odb
+    set figures [dict merge $figures [run openroad -no_init -no_splash -exit $here/measure_area.tcl]]
+    set env(NETLIST) $results/6_final.v
+    set env(SPEF) $results/6_final.spef
+    set env(SDC) $harden/input/$master.sdc
+    set env(MASTER) $master
+    set env(SRAMS) $ram
+    foreach corner {slow fast} {
+        set env(CORNER) $corner
+        set figures [dict merge $figures [run sta -no_init -no_splash -exit $here/measure_timing.tcl]]
+    }
+
+    # The flow's KLayout deck ran in its own process at the end of the hardening.
+    set lyrdb $harden/reports/asap7/$master/base/6_drc.lyrdb
+    if {![file exists $lyrdb]} {
+        error "$master has no KLayout DRC report"
+    }
+    set file [open $lyrdb]
+    set text [read $file]
+    close $file
+    dict set figures klayout_drc [regexp -all {<item>} $text]
+    set report [file normalize $here/../../build/signoff/$master-$variant/report.json]
+    if {[file exists $report]} {
+        set file [open $report]
+        set signoff [json::json2dict [read $file]]
+        close $file
+        set checks [dict get $signoff checks]
+        foreach {check key} {routing router_violations drc drc_rules timing setup_slack_ns} {
+            if {[dict exists $signoff figures $key]} {
+                dict set figures signoff_$key [dict get $signoff figures $key]
+            }
+        }
+        foreach check {routing drc slack} {
+            if {[dict exists $checks $check]} {
+                dict set figures signoff_$check [dict get $checks $check status]
+            }
+        }
+    }
+    if {[file exists $harden/$master.seconds]} {
+        set file [open $harden/$master.seconds]
+        dict set figures runtime_min [format %.0f [expr {[string trim [read $file]] / 60.0}]]
+        close $file
+    }
+    lappend rows $figures
+}
+
+set columns {master cells cell_area_um2 feedthrough_cells feedthrough_area_um2 feedthrough_area_pct
+    klayout_drc signoff_router_violations signoff_routing signoff_drc signoff_slack
+    slow_setup_worst_slack_ps slow_setup_failing_endpoints fast_setup_worst_slack_ps
+    slow_hold_worst_slack_ps fast_hold_worst_slack_ps runtime_min}
+puts [join $columns "\t"]
+foreach row $rows {
+    puts [join [lmap column $columns {expr {[dict exists $row $column] ? [dict get $row $column] : "-"}}] "\t"]
+}

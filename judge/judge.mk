@@ -1,0 +1,94 @@
+# Judges of the assembled chip (doc/judges.rst)
+
+JUDGE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+JUDGE_ROOT := $(abspath $(JUDGE_DIR)/..)
+
+JUDGE_NAME ?= kft
+JUDGE_OUT ?= $(JUDGE_ROOT)/build/judge/$(JUDGE_NAME)
+MASTERS ?= lane lsu seq
+HARDENED ?=
+# NAME=DIR of every master's results (6_final.gds, .def, .v, .spef), by default in the ORFS layout
+MASTER_DIRS ?= $(foreach master,$(MASTERS),$(master)=$(HARDENED)/results/asap7/$(master)/base)
+TOP_V ?=
+TOP_DEF ?=
+TOP_MODULE ?= chip
+CHIP_SDC ?=
+REF_V ?=
+JUDGE_TIMEOUT ?= 3600
+AREA_LIMIT ?= 3.0
+
+PYTHON_EXE ?= python3
+JUDGE_PY = env PYTHONPATH=$(JUDGE_DIR) $(PYTHON_EXE)
+STA = timeout $(JUDGE_TIMEOUT) sta -no_splash -exit
+MASTER_FLAGS = $(foreach entry,$(MASTER_DIRS),--master $(entry))
+MASTER_NETLISTS = $(foreach entry,$(MASTER_DIRS),$(lastword $(subst =, ,$(entry)))/6_final.v)
+
+.PHONY: judge-all judge-assemble judge-connect judge-drc judge-timing judge-timing-slow \
+        judge-timing-fast judge-equiv judge-area judge-summary judge-plants judge-check-inputs
+
+judge-check-inputs:
+	@test -n "$(TOP_V)" -a -n "$(TOP_DEF)" -a -n "$(CHIP_SDC)" || \
+	    (echo "ERROR: judges need TOP_V, TOP_DEF and CHIP_SDC"; exit 2)
+	@for entry in $(MASTER_DIRS); do dir=$${entry#*=}; for file in 6_final.gds 6_final.def 6_final.v 6_final.spef; do \
+	    test -f $$dir/$$file || { echo "ERROR: $$dir/$$file does not exist"; exit 2; }; done; done
+
+# Assembly: the merged GDS and its description
+judge-assemble: judge-check-inputs
+	mkdir -p $(JUDGE_OUT)
+	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/assemble.py --top-def $(TOP_DEF) $(MASTER_FLAGS) \
+	    --out $(JUDGE_OUT)/assembly > $(JUDGE_OUT)/assembly.log 2>&1; \
+	    status=$$?; cat $(JUDGE_OUT)/assembly.log; exit $$status
+
+judge-connect: judge-assemble
+	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/connect.py --chip $(JUDGE_OUT)/assembly \
+	    --top-v $(TOP_V) --module $(TOP_MODULE) --out $(JUDGE_OUT)/connectivity.txt
+
+judge-drc: judge-assemble
+	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/boundary_drc.py --chip $(JUDGE_OUT)/assembly \
+	    --timeout $(JUDGE_TIMEOUT) --out $(JUDGE_OUT)/boundary_drc.txt
+
+judge-timing: judge-timing-slow judge-timing-fast
+
+# one corner a process
+timing = JUDGE_CORNER=$(1) JUDGE_MASTERS="$(MASTER_DIRS)" JUDGE_TOP_V=$(TOP_V) JUDGE_TOP=$(TOP_MODULE) \
+    JUDGE_SDC=$(CHIP_SDC) JUDGE_OUT=$(JUDGE_OUT)/timing_$(1).txt \
+    $(STA) $(JUDGE_DIR)/crossing_timing.tcl > $(JUDGE_OUT)/timing_$(1).log 2>&1; \
+    status=$$?; tail -n 5 $(JUDGE_OUT)/timing_$(1).log; exit $$status
+
+judge-timing-slow: judge-check-inputs
+	mkdir -p $(JUDGE_OUT)
+	$(call timing,slow)
+
+judge-timing-fast: judge-check-inputs
+	mkdir -p $(JUDGE_OUT)
+	$(call timing,fast)
+
+judge-equiv: judge-check-inputs
+	@test -n "$(REF_V)" || (echo "ERROR: equivalence needs REF_V, the RTL's chip netlist"; exit 2)
+	tclsh $(JUDGE_DIR)/equivalence.tcl -top $(TOP_MODULE) -impl "$(TOP_V) $(MASTER_NETLISTS)" \
+	    -ref "$(REF_V)" -work $(JUDGE_OUT)/equivalence -out $(JUDGE_OUT)/equivalence.txt -timeout $(JUDGE_TIMEOUT)
+
+judge-area: judge-check-inputs
+	mkdir -p $(JUDGE_OUT)
+	@status=0; for entry in $(MASTER_DIRS); do master=$${entry%%=*}; dir=$${entry#*=}; \
+	    JUDGE_MASTER=$$master JUDGE_NETLIST=$$dir/6_final.v JUDGE_LIMIT=$(AREA_LIMIT) \
+	    JUDGE_OUT=$(JUDGE_OUT)/area_$$master.txt $(STA) $(JUDGE_DIR)/feedthrough_area.tcl \
+	    > $(JUDGE_OUT)/area_$$master.log 2>&1; code=$$?; tail -n 1 $(JUDGE_OUT)/area_$$master.log; \
+	    if [ $$code -gt $$status ]; then status=$$code; fi; done; exit $$status
+
+# Every judge, then one line each
+judge-all:
+	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-connect
+	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-drc
+	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-timing-slow
+	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-timing-fast
+	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-equiv
+	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-area
+	$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-summary
+
+judge-summary:
+	@sh $(JUDGE_DIR)/summary.sh $(JUDGE_OUT)
+
+# Planted faults: each judge must fail on its own bad input
+judge-plants:
+	sh $(JUDGE_DIR)/plants.sh $(JUDGE_OUT) "$(MASTER_DIRS)" $(TOP_V) $(TOP_DEF) $(TOP_MODULE) $(CHIP_SDC) "$(REF_V)"
