@@ -1,0 +1,110 @@
+First arrangement, hardened with the tool's outputs (kft-1)
+===========================================================
+
+We ran ``kahoolawe-ft plan`` on the full-size floorplans of the first
+arrangement and hardened the three masters once from its outputs
+(``make -C flow harden SOURCE=build/kft/first VARIANT=kft-1``). The tool was at
+commit 3482256 with the configuration option ``clock_reference`` that commit
+c40527d adds to ``flow/scripts/tool_config.tcl``. The hardening ran from the
+working tree just before c40527d, so its flow equals that commit except for
+``flow/scripts/permute.tcl``, which the tool's run does not use. The freeze list
+(f8eaeb9) was written after this run started.
+
+Plan
+----
+
+The plan took 6.8 s (read 2.4 s, plan 1.8 s, write 2.6 s). Every one of the 835
+inter-partition net bits was planned and no slot had to be dedicated. The
+audit of the planned pins found none of the 2,478 top nets open::
+
+    kahoolawe-ft: 835 nets, 0 unplanned, outputs in build/kft/first
+    master        sites   pins  feeds   taps   ties
+    lane              8    624    210     50     34
+    lsu               1    693      0      0      0
+    seq               1    249      0     53      0
+    kahoolawe-ft: 0 of 2478 inter-partition nets not joined by touching pins
+
+The lane carries three shared slots per bit of load data and three of store
+data, as the plan predicts. The 216 slot inputs that face the die at L0 and L7
+are tied by top-level tie cells.
+
+Three runs decided something
+----------------------------
+
+The first hardening stopped in the clock tree step of the lane with
+``ODB-0370``, because the builder tried to move the input of the dont_touch
+clock feedthrough onto a leaf. ``flow/scripts/pre_cts.tcl`` now lifts clock
+feedthroughs off the clock net while the tree is built, and ``post_cts.tcl``
+hangs them back on the root net, so the next lane's clock passes one buffer.
+
+The second stopped in the clock tree step of lsu after 3,372 hold buffers
+(``RSZ-0060``). The tool's port budgets counted from the ideal clock port, so
+every registered input missed hold by the whole insertion delay. The master
+SDC now takes its clock arguments from ``at_mean_arrival`` when the option
+``clock_reference`` names a file that defines it, so budgets follow the built
+tree as the team's own block SDCs do.
+
+The stage loop of the flow first re-ran synthesis at every stage, because the
+synthesis step copies the netlist with its old date. The results are now
+touched in order after synthesis.
+
+Results
+-------
+
+Measured in fresh processes (``flow/scripts/measure_timing.tcl`` and
+``measure_area.tcl``, ``judge/feedthrough_area.tcl``, and the connectivity of
+``flow/scripts/assembly.tcl`` on the final DEFs). The baseline column is the
+second baseline hardening (see ``runs/first_baseline.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - kft-1
+     - baseline-2
+   * - inter-partition nets joined by abutted pins
+     - 2,478 of 2,478
+     - 0 of 1,802
+   * - misaligned / needing top-level wire
+     - 0 / 0
+     - 330 / 1,472
+   * - router DRC (lane, lsu, seq)
+     - 0, 0, 0
+     - 0, 0, 0
+   * - lane register-to-register worst slack, slow / fast hold (ps)
+     - +17.5 / +13.1
+     - -39.0 (26 endpoints) / +3.3
+   * - lsu, same (ps)
+     - +201.2 / +2.4
+     - +656.4 / +9.1
+   * - seq, same (ps)
+     - +44.9 / +2.6
+     - +8.4 / +5.6
+   * - lane feedthrough cells and share of cell area
+     - 294, 20.4 um2, 1.19%
+     - 1,140, 83.1 um2, 4.65%
+   * - seq feedthrough share
+     - 0.29%
+     - 0.00%
+   * - standard cells (lane, lsu, seq)
+     - 14,652, 18,354, 11,444
+     - 15,470, 19,097, 11,612
+
+The chip holds 147,014 standard cells with the tool's masters.
+
+The flow's own final report shows the lane at -152 ps and seq at -87 ps of
+setup slack on port paths, against the tool's budgets, which are tighter than
+the baseline's half-period defaults. Those budgets are judged by the flat
+crossing timing below, not by each master alone.
+
+.. image:: first_kft1_placement.png
+
+Open
+----
+
+The 216 tie nets of the die-edge strips are open on the assembled chip: the top
+DEF has no placed tie cells and the top has no routing yet, so the KLayout
+connectivity judge lists them (2,694 nets checked, 216 open, all of them tie
+nets). The boundary DRC, the flat crossing timing and the equivalence of the
+final netlists were started on this run; their results are recorded below
+only where they finished.

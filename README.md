@@ -1,0 +1,90 @@
+# kahoolawe-ft
+
+kahoolawe-ft assigns partition pins and plans feedthroughs at floorplan for an
+abutted ASAP7 chip, so every inter-partition net connects by aligned abutted
+pins. It runs in OpenROAD. From the top netlist and DEF, each master's netlist
+and floorplan DEF and the chip SDC, it decides for every inter-partition net
+which partitions it crosses, which feedthrough slot of each master carries it
+and where every pin sits. It writes each master's pins DEF, its netlist with
+the feedthrough ports, buffers and ties, its boundary budgets as SDC, a change
+list that replays on a fresh database, the top netlist split into hops, the
+whole plan as JSON and a report with each net's path.
+
+The tool is judged on a test chip that we wrote for it: eight copies of a lane
+master, a load-store unit and a sequencer, about 140,000 cells in all.
+
+## Using it
+
+    bin/kahoolawe-ft plan CONFIG -out DIR [-previous DIR/plan.json]
+    bin/kahoolawe-ft replay CONFIG -changes DIR -out DIR2
+    bin/kahoolawe-ft audit CONFIG [-masters DIR]
+
+The configuration format, the plan file, the change list and the report are
+specified in `doc/kahoolawe_ft.rst`. The planning rules and the budget model are
+in `doc/planning.rst`, the readers, replay and audit in `doc/io.rst`, the test
+chip in `doc/test_chip.rst`, the judges of the assembled chip in
+`doc/judges.rst`, and the design review in `doc/design_review.rst`.
+
+## Tests
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs the planner's unit tests in tclsh, the tool end to end on a small
+hand-made chip, the lint of the test chip RTL, the chip testbench on the
+reduced configuration, the tool end to end on the reduced test chip (plan,
+replay equal to the direct outputs, audit, and equivalence of the flattened
+netlists before and after the tool), the freeze list of the test chip, and the
+planted faults of `tests/mutants/table.tsv`.
+
+## Full-size runs
+
+These are make targets outside CI. They need about an hour each on this
+machine's 15 cores.
+
+    make -C flow synth floorplan            # test chip synthesis and floorplans
+    make plan-first                          # the tool on the first arrangement
+    make -C flow harden SOURCE=build/kft/first VARIANT=kft-1
+    make -C flow baseline                    # stock pins and feedthroughs, three hardenings
+    make judge-first                         # every bar on the assembled chip
+
+## Status
+
+Figures below come from commit 3482256 of the tool and the run recorded in
+`runs/first_kft1.rst`, against the second baseline hardening of
+`runs/first_baseline.rst`, on the first arrangement.
+
+| bar | status | figure |
+|---|---|---|
+| every inter-partition signal net joined by abutted pins, none misaligned or top-wired | met on the final DEFs | 2,478 of 2,478 joined (baseline: 0 of 1,802) |
+| die-edge tie nets connected | open | 216 tie nets open: the top tie strip is neither placed nor routed yet |
+| zero DRC across partition boundaries | open | KLayout run on the merged GDS not finished in this run |
+| zero hold misses and at most 1% setup misses on crossing paths | open | flat OpenSTA run not finished in this run |
+| each master's DRC and internal WNS no worse than the baseline | met where measured | router DRC 0 on all three; register-to-register WNS 0 on all three at both corners (baseline lane -39 ps); only one baseline hardening finished, so the noise band is not yet known |
+| feedthrough cells at most 3% of a master's area | met | lane 1.19%, seq 0.29%, lsu 0% (baseline lane 4.65%) |
+| no pin of an unchanged net moves after a netlist drop | met in unit tests | the release-2 drop is not built yet |
+| a full plan in a few minutes | met | 6.8 s for the full chip |
+| logic of the final netlists equal to the RTL's | open | ABC run not finished in this run; the reduced chip's pre-hardening netlists pass in CI |
+
+Release 2 (the second arrangement and its netlist drop) is not started.
+
+## Known issues
+
+Each is open, with its reason.
+
+1. The top-level tie strips at the die edges of L0 and L7 are not implemented: the tool writes the tie cells into `top.v` and gives their positions in the report, but no step places them in the top DEF or routes their short wires, so 216 tie nets are open on the assembled chip.
+2. Only one of the three baseline hardenings had finished when this was written, so the rerun noise band of DRC count and internal WNS is not measured yet.
+3. Boundary DRC, flat crossing timing at both corners and the equivalence of the final netlists have not finished on the full-size chip.
+4. The chip SDC cuts the `clk`/`mclk` crossings with asynchronous clock groups, while the test chip specification asks for a maximum delay of one faster period on them; the crossings are therefore not bounded in timing.
+5. The R11 test of the testbench catches a partition that leaves reset about four cycles late, not one, because the specification allows the first issue from cycle R+1 and the RTL issues at R+4.
+6. The IR-drop shares of the specification (2% partition, 3% top) are not checked: there is no top grid and no drop check yet.
+7. Cell counts after hardening are lane 14,652, lsu 18,354 and seq 11,444 (147,014 for the chip); after synthesis alone lsu and seq are 15% and 10% under their estimates.
+8. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
+9. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low.
+10. Unplanned nets still get pins placed and their inputs tied at the top, which would silently replace a real driver.
+11. Readers read only the first track pattern of a layer; a routing blockage on any pin layer shadows every pin layer; `audit` compares pin shapes only and does not check chip-port pins or top tie wiring.
+12. A replay stops when the shadow a class is anchored to disappears in a reshape; there is no fallback anchor.
+13. Verilator is two-state, so the chip testbench has no unknown-value check in CI.
+14. The freeze list was committed after the first full-size hardening with the tool's outputs had started.
+15. The lsu floorplan routes with about 3,900 markers in the first detailed-routing iteration in both runs; both converge to zero.
