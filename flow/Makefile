@@ -4,6 +4,7 @@
 #   make -C flow floorplan ARRANGEMENT=reduced    the reduced configuration for CI
 #   make -C flow harden SOURCE=DIR VARIANT=NAME   the three masters side by side
 #   make -C flow baseline                     stock pins, shortest-path feedthroughs, three perturbed hardenings
+#   make -C flow drc VARIANT=NAME             the flow's KLayout deck on each master, one at a time
 #   make -C flow signoff VARIANT=NAME         signoff's routing, DRC and timing checks of one hardening
 #   make -C flow figures VARIANT=NAME         DRC, WNS and area of one hardening
 #   make -C flow assembly VARIANT=NAME TOPNET=FILE    unjoined nets of the assembled chip
@@ -26,10 +27,12 @@ RTL_lane := $(LANE_FILES)
 RTL_lsu := $(LSU_FILES)
 RTL_seq := $(SEQ_FILES)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/orfs.mk ARRANGEMENT=$(ARRANGEMENT) FLOORPLAN=$(FLOORPLAN)
+# ORFS runs one job at a time: under -j it builds 1_2_yosys.v and 1_2_yosys.sdc
+# in two synthesis processes at once, which corrupt each other's mem.json.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/orfs.mk ARRANGEMENT=$(ARRANGEMENT) FLOORPLAN=$(FLOORPLAN)
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: clock synth size floorplan top harden baseline baseline-source signoff figures assembly clean
+.PHONY: clock synth size floorplan top harden baseline baseline-source drc signoff figures assembly clean
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -115,7 +118,7 @@ $(HARDEN)/%.done:
 	# One make per stage, because this ORFS names some stage outputs only as
 	# prerequisites. Synthesis copies the netlist with its old date, so the
 	# results are touched in order to keep later stages from redoing it.
-	for stage in synth touch 2_1_floorplan floorplan place cts grt route finish drc; do \
+	for stage in synth touch 2_1_floorplan floorplan place cts grt route finish; do \
 	    if [ $$stage = touch ]; then \
 	        cd $(HARDEN)/results/asap7/$*/base && touch 1_1_yosys_canonicalize.rtlil && touch 1_2_yosys.v && \
 	        touch 1_2_yosys.sdc && touch 1_synth.odb && touch 1_synth.sdc && cd - > /dev/null || exit 1; \
@@ -143,13 +146,28 @@ baseline: baseline-source
 	$(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-2 PERTURB=2
 	$(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-3 PERTURB=3
 
-# signoff's routing, DRC and timing checks of one hardening, a master at a time
+# The flow's KLayout deck on each master of one hardening, a master at a time:
+# one run takes half an hour and 8 GB, so three side by side with a hardening
+# ran the machine out of memory.
+drc:
+	@test -n "$(VARIANT)" || (echo "drc needs VARIANT=NAME"; exit 1)
+	for master in $(MASTERS); do \
+	    dir=$(HARDEN)/reports/asap7/$$master/base; \
+	    klayout -zz -rd in_gds=$(HARDEN)/results/asap7/$$master/base/6_final.gds -rd report_file=$$dir/6_drc.lyrdb \
+	        -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $(HARDEN)/logs/asap7/$$master/base/6_drc.log 2>&1 || exit 1; \
+	    echo "$$master $$(grep -c '<item>' $$dir/6_drc.lyrdb) markers"; done
+
+# signoff's routing, DRC and timing checks of one hardening, a master at a time.
+# The KLayout deck alone takes most of an hour a master: CHECKS=routing,timing
+# leaves it out.
+CHECKS ?= routing,drc,timing
+
 signoff:
 	@test -n "$(VARIANT)" || (echo "signoff needs VARIANT=NAME"; exit 1)
 	mkdir -p $(ROOT)/build/signoff
 	for master in $(MASTERS); do \
 	    (cd $(ROOT) && signoff run signoff/$$master.toml -D variant=$(VARIANT) -D arrangement=$(ARRANGEMENT) \
-	        --only routing,drc,timing --out build/signoff/$$master-$(VARIANT) -j 4 > build/signoff/$$master-$(VARIANT).log 2>&1); \
+	        --only $(CHECKS) --out build/signoff/$$master-$(VARIANT) -j 4 > build/signoff/$$master-$(VARIANT).log 2>&1); \
 	    tail -1 $(ROOT)/build/signoff/$$master-$(VARIANT).log; done
 
 # Figures of one hardening, each from a fresh process
