@@ -99,12 +99,35 @@ crossing timing below, not by each master alone.
 
 .. image:: first_kft1_placement.png
 
+Flat judges
+-----------
+
+``judge/crossing_timing.tcl`` read every master's final netlist and SPEF per
+instance with the tool's top netlist and the chip SDC, one corner a process,
+with a 5% derate. ``judge/equivalence.tcl`` compared the flattened chip of
+final netlists with the RTL's synthesis by ABC's ``dsec``::
+
+    setup at the slow corner: 0 of 1000 crossing endpoints fail, worst slack 453.2 ps
+    hold at the slow corner: 0 of 1000 crossing endpoints fail, worst slack 54.5 ps
+    setup at the fast corner: 0 of 1000 crossing endpoints fail, worst slack 772.4 ps
+    hold at the fast corner: 0 of 1000 crossing endpoints fail, worst slack 21.0 ps
+
+    ref           914 inputs   1150 outputs   12410 registers    236564 AND gates
+    impl          914 inputs   1150 outputs   12410 registers    236564 AND gates
+    Networks are equivalent.  Time =    13.88 sec
+
+The flat run also reports each partition's own register-to-register WNS at the
+slow corner: lane -65.6 ps, seq -13.7 ps, lsu +147.9 ps. Alone, with the
+masters' own SDCs, the same netlists meet (+17.5, +44.9 and +201.2 ps). The
+chip SDC has no extra SRAM derate and the flat run sees each lane's clock
+through the tap buffers, so the two figures are not the same measure. Both are
+recorded, and the difference is open.
+
 Open
 ----
 
 The 216 tie nets of the die-edge strips are open on the assembled chip: the top
 DEF has no placed tie cells and the top has no routing yet, so the KLayout
 connectivity judge lists them (2,694 nets checked, 216 open, all of them tie
-nets). The boundary DRC, the flat crossing timing and the equivalence of the
-final netlists were started on this run; their results are recorded below
-only where they finished.
+nets). The boundary DRC on the merged GDS had not finished when this was
+written.
