@@ -169,3 +169,14 @@ requirements added the cases marked S.
      - The specification gives the masters and the top fixed shares that add
        up to the limit (see the test chip specification, Power).
      - not built: the top grid and the drop checks are open
+   * - N1
+     - The first full-size lane, judged by signoff against the tool's own
+       SDC, missed 210 feedthrough limits by about 150 ps. The input delay of
+       a slot counted from the mean clock arrival (149 ps) while its 60 ps
+       limit did not, and the real buffer and wire took 42 ps. The SDC also
+       had no derate, driving cell or load.
+     - serious
+     - Hop limits are written with ``-ignore_clock_latency``, and every
+       master SDC copies the block environment (derates, SRAM derate,
+       driving cells, loads) named by the ``block_environment`` setting.
+     - unit tests of the SDC form; signoff timing of the next hardening

@@ -108,6 +108,10 @@ interpreter. Relative paths count from the configuration file's folder, and
        every port delay of a master SDC counts from that master's own mean
        clock arrival, so budgets follow the built tree. Without it they count
        from the clock port.
+   * - ``block_environment``
+     - empty
+     - an SDC file of derates, driving cells and loads that every master SDC
+       copies after its clocks
 
 Frames and orientations
 -----------------------

@@ -412,16 +412,22 @@ that reaches most instances:
      - ``set_output_delay -max T-M`` and ``-min -N``
    * - feedthrough slot ``in`` to ``out``
      - zero input and output delay, ``set_max_delay`` and ``set_min_delay``
+       with ``-ignore_clock_latency``
    * - tap from own input ``I`` to ``out``
      - ``set_output_delay -max T-(T-MI)-hmax`` and ``-min -(-NI+hmin)``
    * - clock tap
-     - zero output delay, ``set_max_delay`` and ``set_min_delay`` from the
-       clock port
+     - zero output delay, ``set_max_delay`` and ``set_min_delay`` with
+       ``-ignore_clock_latency`` from the clock port
    * - tie output
      - zero output delay
 
 The tap rows keep the input's own delay out of the hop limit, which a
-``set_max_delay`` from that port would include. The zero delays on clock
+``set_max_delay`` from that port would include. Hop limits ignore clock
+latency, so they bound the buffer and its wires alone. Counted from the mean
+clock arrival, as port delays are with ``clock_reference``, the limit of a
+42 ps feedthrough would be missed by the whole insertion delay of the master.
+A master SDC also copies the file of the ``block_environment`` setting after
+its clocks, which holds the team's derates, driving cells and loads. The zero delays on clock
 taps and ties only make the timer count those ports as constrained, and
 the hop limits override them. The sink's minimum budget is
 what makes hold visible to the master that must repair it. Its hold repair

@@ -35,4 +35,5 @@ foreach master [dict keys $masters] {
 }
 puts $out "host clk u_seq"
 puts $out "option clock_reference /opt/signoff/sdc.tcl"
+puts $out "option block_environment [file normalize [file dirname [info script]]/../../tests/cases/chip/sdc/block.sdc]"
 close $out

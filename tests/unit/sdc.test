@@ -141,7 +141,7 @@ proc sdc_parse {text} {
                 }
             }
             dict set result delays [unbrace $port] $kind $corner [dict create clock $clock how $how value [lindex $words end]]
-        } elseif {[regexp {^set_(max|min)_delay\s+(\S+)\s+-from\s+\[get_ports\s+(\{[^\}]*\}|[^\]\s]+)\]\s+-to\s+\[get_ports\s+(\{[^\}]*\}|[^\]\s]+)\]$} \
+        } elseif {[regexp {^set_(max|min)_delay\s+(\S+)\s+(?:-ignore_clock_latency\s+)-from\s+\[get_ports\s+(\{[^\}]*\}|[^\]\s]+)\]\s+-to\s+\[get_ports\s+(\{[^\}]*\}|[^\]\s]+)\]$} \
                 $line -> corner value from to]} {
             dict set result limits [list [unbrace $from] [unbrace $to]] $corner $value
         } elseif {[regexp {^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay)\s} $line]} {

@@ -173,9 +173,9 @@ proc kft::io::check_setting {name value} {
         error "option hop_delay needs max and min"
       }
     }
-    clock_reference {
+    clock_reference - block_environment {
       if {$value ne "" && ![file readable $value]} {
-        error "option clock_reference: cannot read $value"
+        error "option $name: cannot read $value"
       }
     }
   }

@@ -14,6 +14,7 @@ namespace eval kft::planner {
     hop_delay {max 60 min 15}
     clock_margin 0.10
     clock_reference {}
+    block_environment {}
   }
   variable edges {W E S N}
 }

@@ -592,6 +592,17 @@ proc kft::master_sdc {model plan master} {
     }
   }
 
+  # Block environment
+  #
+  # Derates, driving cells and loads are the team's, not the plan's, so they come
+  # verbatim from the block_environment file and hold for every master alike.
+  set environment [kft::planner::get $model {} settings block_environment]
+  if {$environment ne ""} {
+    set handle [open $environment]
+    append text "\n# environment, from [file tail $environment]\n[string trim [read $handle]]\n"
+    close $handle
+  }
+
   # boundary budgets
   set budgets [kft::planner::get $plan {} budgets $master]
   set input_delay [dict get $chip inputs]
@@ -630,16 +641,16 @@ proc kft::master_sdc {model plan master} {
       set to_ports "\[get_ports [list $to]\]"
       set own [kft::planner::get $input_delay {} $from]
       if {$main_clock eq ""} {
-        append text "set_max_delay $max -from $from_ports -to $to_ports\n"
-        append text "set_min_delay $min -from $from_ports -to $to_ports\n"
+        append text "set_max_delay $max -ignore_clock_latency -from $from_ports -to $to_ports\n"
+        append text "set_min_delay $min -ignore_clock_latency -from $from_ports -to $to_ports\n"
       } elseif {$from in $clock_ports
           || ([dict exists $model masters $master ports $from] && ![dict exists $own min])} {
         # A tap of a clock, or of an input without a delay of its own, gets
         # a zero output delay only so that it counts as constrained, and
         # the hop limits override it.
         append text "set_output_delay -clock $main_clock 0 $to_ports\n"
-        append text "set_max_delay $max -from $from_ports -to $to_ports\n"
-        append text "set_min_delay $min -from $from_ports -to $to_ports\n"
+        append text "set_max_delay $max -ignore_clock_latency -from $from_ports -to $to_ports\n"
+        append text "set_min_delay $min -ignore_clock_latency -from $from_ports -to $to_ports\n"
       } elseif {[dict exists $model masters $master ports $from]} {
         # A tap starts at a port with its own input delay, so its limits
         # are set as output delays on the tap output.
@@ -653,8 +664,8 @@ proc kft::master_sdc {model plan master} {
         # an end for the feedthrough limits.
         append text "set_input_delay -clock $main_clock 0 $from_ports\n"
         append text "set_output_delay -clock $main_clock 0 $to_ports\n"
-        append text "set_max_delay $max -from $from_ports -to $to_ports\n"
-        append text "set_min_delay $min -from $from_ports -to $to_ports\n"
+        append text "set_max_delay $max -ignore_clock_latency -from $from_ports -to $to_ports\n"
+        append text "set_min_delay $min -ignore_clock_latency -from $from_ports -to $to_ports\n"
       }
     }
   }
