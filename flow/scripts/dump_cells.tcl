@@ -15,6 +15,9 @@ foreach inst [$block getInsts] {
     puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"

@@ -67,6 +67,11 @@ dict for {master ram} $srams {
                 dict set figures signoff_$check [dict get $checks $check status]
             }
         }
+        # A clean routing check reports no marker count.
+        if {![dict exists $figures signoff_router_violations] && [dict exists $checks routing]
+                && [dict get $checks routing status] eq "pass"} {
+            dict set figures signoff_router_violations 0
+        }
     }
     if {[file exists $harden/$master.seconds]} {
         set file [open $harden/$master.seconds]
