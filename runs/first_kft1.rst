@@ -123,11 +123,28 @@ chip SDC has no extra SRAM derate and the flat run sees each lane's clock
 through the tap buffers, so the two figures are not the same measure. Both are
 recorded, and the difference is open.
 
+``judge/boundary_drc.py`` ran the flow's KLayout deck (258 rules) on windows of
+2 um either side of every abutment of the merged GDS and counted markers whose
+two edges belong to different partitions::
+
+    markers across boundaries, by rule:
+      none
+    markers among one owner's own shapes (not judged here):
+      u_lane0 1758 ... u_lsu 2589, u_seq 1291
+    boundary markers 0
+    BOUNDARY DRC PASS
+
 Open
 ----
 
 The 216 tie nets of the die-edge strips are open on the assembled chip: the top
 DEF has no placed tie cells and the top has no routing yet, so the KLayout
 connectivity judge lists them (2,694 nets checked, 216 open, all of them tie
-nets). The boundary DRC on the merged GDS had not finished when this was
-written.
+nets).
+
+The masters were hardened with the SDC of commit 3482256. Signoff's timing
+check of the lane against that SDC then failed 210 feedthrough limits by about
+150 ps, although the buffer and wire take 42 ps: the slot's input delay counted
+from the mean clock arrival and the limit did not. The SDC also lacked derates,
+driving cells and loads. Both are fixed in the tool (``doc/design_review.rst``,
+N1), and the masters have not been hardened again with the new SDC yet.

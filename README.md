@@ -59,7 +59,7 @@ Figures below come from commit 3482256 of the tool and the run recorded in
 |---|---|---|
 | every inter-partition signal net joined by abutted pins, none misaligned or top-wired | met on the final DEFs | 2,478 of 2,478 joined (baseline: 0 of 1,802) |
 | die-edge tie nets connected | open | 216 tie nets open: the top tie strip is neither placed nor routed yet |
-| zero DRC across partition boundaries | open | KLayout run on the merged GDS not finished in this run |
+| zero DRC across partition boundaries | met | the flow's KLayout deck on windows of 2 um either side of every abutment of the merged GDS: 0 markers involve two partitions |
 | zero hold misses and at most 1% setup misses on crossing paths | met | flat OpenSTA with SPEF per instance and 5% derate: 0 of 1,000 crossing endpoints fail setup (worst +453 ps slow) or hold (worst +21 ps fast) |
 | each master's DRC and internal WNS no worse than the baseline | met where measured | router DRC 0 on all three; register-to-register WNS 0 on all three at both corners (baseline lane -39 ps); only one baseline hardening finished, so the noise band is not yet known |
 | feedthrough cells at most 3% of a master's area | met | lane 1.19%, seq 0.29%, lsu 0% (baseline lane 4.65%) |
@@ -75,7 +75,7 @@ Each is open, with its reason.
 
 1. The top-level tie strips at the die edges of L0 and L7 are not implemented: the tool writes the tie cells into `top.v` and gives their positions in the report, but no step places them in the top DEF or routes their short wires, so 216 tie nets are open on the assembled chip.
 2. Only one of the three baseline hardenings had finished when this was written, so the rerun noise band of DRC count and internal WNS is not measured yet.
-3. Boundary DRC on the merged GDS of the full-size chip had not finished when this was written.
+3. The flow's KLayout deck flags each master's own shapes (lane 1,758 markers, lsu 2,589, seq 1,291, mostly via and cut enclosure rules such as V4.M5.AUX.2) in the windows along the boundaries; these are the masters' own DRC counts, not boundary faults, and the baseline's counts from the same deck were still running.
 16. Flat timing of the assembled chip reads the lane's register-to-register WNS as -65.6 ps and seq's as -13.7 ps at the slow corner with the chip SDC, where each master alone with its own SDC meets timing (+17.5 ps and +44.9 ps). The chip SDC lacks the masters' SRAM derate and sees the clock through the tap buffers, so the two judges differ; the baseline's flat figure cannot be had (its chip is not connected).
 4. The chip SDC cuts the `clk`/`mclk` crossings with asynchronous clock groups, while the test chip specification asks for a maximum delay of one faster period on them; the crossings are therefore not bounded in timing.
 5. The R11 test of the testbench catches a partition that leaves reset about four cycles late, not one, because the specification allows the first issue from cycle R+1 and the RTL issues at R+4.
