@@ -54,7 +54,7 @@ Results
 Measured in fresh processes (``flow/scripts/measure_timing.tcl`` and
 ``measure_area.tcl``, ``judge/feedthrough_area.tcl``, and the connectivity of
 ``flow/scripts/assembly.tcl`` on the final DEFs). The baseline column is the
-second baseline hardening (see ``runs/first_baseline.rst``).
+second baseline hardening (see ``runs/baseline.rst``). Its cell counts here are from the flow's final report, which counts tap and fill cells too, so they exceed that record's.
 
 .. list-table::
    :header-rows: 1

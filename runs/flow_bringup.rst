@@ -36,7 +36,9 @@ every gap, and that rule's keepout reaches the pin::
 At 50 nm the band counts as wide metal, whose 72 nm spacing sets the gaps. The
 first routing iteration then showed no marker between a pin and the band on
 M4 to M7, and four between M2 wires and the band, which later iterations can
-route away. Each gap leaves one free track beside its pin inside the band.
+route away. Where pins stand every two or three tracks, as the stock pin placer
+puts them, neighbouring gaps merge and the pin layer stays open along that
+stretch of the band, while the other layers stay closed. Each gap leaves one free track beside its pin inside the band.
 
 .. list-table::
    :header-rows: 1
@@ -80,5 +82,6 @@ Each check the flow adds was given a bad input once:
   (``ld_data_i[5]``) moved one track up it lists 8 misaligned nets, one per
   lane site.
 
-Not yet checked: the keepout on a full-size master through final detailed
-routing, and whether DRC markers between two abutting masters remain.
+The full-size masters of the second baseline hardening routed with no router
+marker after the band went in (signoff's routing check passes on all three).
+Not checked here: DRC markers between two abutting masters in the merged chip.

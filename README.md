@@ -53,7 +53,7 @@ machine's 15 cores.
 
 Figures below come from commit 3482256 of the tool and the run recorded in
 `runs/first_kft1.rst`, against the second baseline hardening of
-`runs/first_baseline.rst`, on the first arrangement.
+`runs/baseline.rst`, on the first arrangement.
 
 | bar | status | figure |
 |---|---|---|
