@@ -54,7 +54,7 @@ Results
 Measured in fresh processes (``flow/scripts/measure_timing.tcl`` and
 ``measure_area.tcl``, ``judge/feedthrough_area.tcl``, and the connectivity of
 ``flow/scripts/assembly.tcl`` on the final DEFs). The baseline column is the
-second baseline hardening (see ``runs/baseline.rst``). Its cell counts here are from the flow's final report, which counts tap and fill cells too, so they exceed that record's.
+second baseline hardening (see ``runs/baseline.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +86,15 @@ second baseline hardening (see ``runs/baseline.rst``). Its cell counts here are 
    * - seq feedthrough share
      - 0.29%
      - 0.00%
-   * - standard cells (lane, lsu, seq)
-     - 14,652, 18,354, 11,444
-     - 15,470, 19,097, 11,612
+   * - standard cells without taps, fill and decaps (lane, lsu, seq)
+     - 13,572, 16,780, 10,790
+     - 14,390, 17,523, 10,958
 
-The chip holds 147,014 standard cells with the tool's masters.
+The chip holds 136,146 standard cells with the tool's masters (147,014 with
+tap cells, as the flow's final report counts them). ``measure_area.tcl``
+counts only cells between an input and an output port as feedthrough (260 in
+the lane, 1.10%), and ``judge/feedthrough_area.tcl`` also counts the tie
+outputs and the taps of seq's own outputs (294 in the lane, 1.19%).
 
 The flow's own final report shows the lane at -152 ps and seq at -87 ps of
 setup slack on port paths, against the tool's budgets, which are tighter than

@@ -80,7 +80,7 @@ Each is open, with its reason.
 4. The chip SDC cuts the `clk`/`mclk` crossings with asynchronous clock groups, while the test chip specification asks for a maximum delay of one faster period on them; the crossings are therefore not bounded in timing.
 5. The R11 test of the testbench catches a partition that leaves reset about four cycles late, not one, because the specification allows the first issue from cycle R+1 and the RTL issues at R+4.
 6. The IR-drop shares of the specification (2% partition, 3% top) are not checked: there is no top grid and no drop check yet.
-7. Cell counts after hardening are lane 14,652, lsu 18,354 and seq 11,444 (147,014 for the chip); after synthesis alone lsu and seq are 15% and 10% under their estimates.
+7. Standard cells after hardening, without taps, fill and decaps, are lane 13,572, lsu 16,780 and seq 10,790 (136,146 for the chip, against about 142,000 planned); after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
 8. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
 9. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low.
 10. Unplanned nets still get pins placed and their inputs tied at the top, which would silently replace a real driver.
