@@ -67,7 +67,9 @@ Figures below come from commit 3482256 of the tool and the run recorded in
 | a full plan in a few minutes | met | 6.8 s for the full chip |
 | logic of the final netlists equal to the RTL's | met | ABC dsec: the flattened chip of final netlists equals the RTL's synthesis (12,410 registers), die-edge ties as constants |
 
-Release 2 (the second arrangement and its netlist drop) is not started.
+Release 2 (the second arrangement and its netlist drop) is not started. A second
+hardening with the tool's corrected SDC (design review N1) was started from
+commit 315c64a and had not finished when this was written.
 
 ## Known issues
 
