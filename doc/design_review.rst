@@ -180,3 +180,18 @@ requirements added the cases marked S.
        master SDC copies the block environment (derates, SRAM derate,
        driving cells, loads) named by the ``block_environment`` setting.
      - unit tests of the SDC form; signoff timing of the next hardening
+   * - N2
+     - The second full-size lane (kft-2), judged by signoff against the
+       corrected SDC, still misses 260 feedthrough limits by up to 243 ps.
+       OpenSTA's ``-ignore_clock_latency`` drops the clock latency but not the
+       arrival of the reference pin that ``at_mean_arrival`` gives the slot's
+       zero input delay, so the 42 ps buffer is charged the 228 ps insertion
+       delay too. seq's clock taps, which cross 52 um, miss their fixed 60 ps
+       hop limit by 78 ps, and its copied reset exceptions carried no reason.
+     - serious
+     - Open. Zero delays that only mark a slot, tap or tie port as
+       constrained must stay on the ideal clock, and a hop must be costed from
+       its length, as the plan says. The specification and its unit tests
+       still ask that every port delay count from the mean arrival. Copied
+       chip exceptions now carry a reason comment.
+     - signoff timing of the next hardening

@@ -503,7 +503,7 @@ proc kft::planner::chip_port_lines {model plan master constraints main_clock pre
     if {$value ne ""} {
       set words [linsert $words 1 $value]
     }
-    lappend lines [join $words " "]
+    lappend lines "# exception of the chip SDC on a port that faces the die" [join $words " "]
   }
 
   # A port bound only by exceptions gets a zero delay on the main clock, so
