@@ -51,7 +51,8 @@ touched in order after synthesis.
 Results
 -------
 
-Measured in fresh processes (``flow/scripts/measure_timing.tcl`` and
+Measured in fresh processes, each master against the SDC it was hardened
+with (``flow/scripts/measure_timing.tcl`` and
 ``measure_area.tcl``, ``judge/feedthrough_area.tcl``, and the connectivity of
 ``flow/scripts/assembly.tcl`` on the final DEFs). The baseline column is the
 second baseline hardening (see ``runs/baseline.rst``).
@@ -89,6 +90,14 @@ second baseline hardening (see ``runs/baseline.rst``).
    * - standard cells without taps, fill and decaps (lane, lsu, seq)
      - 13,572, 16,780, 10,790
      - 14,390, 17,523, 10,958
+
+The tool's SDC of this run had no derates, while the baseline's block SDCs
+derate by 5% and the SRAMs by 10%, so the masters' slacks above are not
+comparable with the baseline's. The second hardening (kft-2), whose SDC copies
+the same block environment, gave the lane -20.8 ps at the slow corner (16
+endpoints) and seq +1.0 ps, with router DRC 0 on both, against the baseline's
+-30.1 and -39.0 ps on the lane. Its lsu was still routing when this was
+written.
 
 The chip holds 136,146 standard cells with the tool's masters (147,014 with
 tap cells, as the flow's final report counts them). ``measure_area.tcl``

@@ -61,7 +61,7 @@ Figures below come from commit 3482256 of the tool and the run recorded in
 | die-edge tie nets connected | open | 216 tie nets open: the top tie strip is neither placed nor routed yet |
 | zero DRC across partition boundaries | met | the flow's KLayout deck on windows of 2 um either side of every abutment of the merged GDS: 0 markers involve two partitions |
 | zero hold misses and at most 1% setup misses on crossing paths | met | flat OpenSTA with SPEF per instance and 5% derate: 0 of 1,000 crossing endpoints fail setup (worst +453 ps slow) or hold (worst +21 ps fast) |
-| each master's DRC and internal WNS no worse than the baseline | met where measured | router DRC 0 on all three; register-to-register WNS 0 on all three at both corners (baseline lane -39 ps); only one baseline hardening finished, so the noise band is not yet known |
+| each master's DRC and internal WNS no worse than the baseline | met where measured, open in part | router DRC 0 on every master of both tool runs and both baseline runs; register-to-register slack at the slow corner, each master with its own SDC: lane -20.8 ps in kft-2 (baseline -30.1 and -39.0), seq +1.0 ps (baseline +27.6 and +8.4, WNS 0 in all), kft-2's lsu still routing. kft-1 read +17.5 ps on the lane, but its SDC lacked the SRAM derate the baseline carries, so it is not comparable. The KLayout deck's counts per master and the third baseline run are open |
 | feedthrough cells at most 3% of a master's area | met | lane 1.19%, seq 0.29%, lsu 0% (baseline lane 4.65%) |
 | no pin of an unchanged net moves after a netlist drop | met in unit tests | the release-2 drop is not built yet |
 | a full plan in a few minutes | met | 6.8 s for the full chip |
