@@ -51,25 +51,24 @@ machine's 15 cores.
 
 ## Status
 
-Figures below come from commit 3482256 of the tool and the run recorded in
-`runs/first_kft1.rst`, against the second baseline hardening of
-`runs/baseline.rst`, on the first arrangement.
+Figures below come from the first arrangement: the tool at commit 315c64a and
+its second hardening (`runs/first_kft2.rst`), the first hardening at commit
+3482256 where a figure was measured only there (`runs/first_kft1.rst`), and the
+two baseline hardenings of `runs/baseline.rst`.
 
 | bar | status | figure |
 |---|---|---|
 | every inter-partition signal net joined by abutted pins, none misaligned or top-wired | met on the final DEFs | 2,478 of 2,478 joined (baseline: 0 of 1,802) |
 | die-edge tie nets connected | open | 216 tie nets open: the top tie strip is neither placed nor routed yet |
-| zero DRC across partition boundaries | met | the flow's KLayout deck on windows of 2 um either side of every abutment of the merged GDS: 0 markers involve two partitions |
-| zero hold misses and at most 1% setup misses on crossing paths | met | flat OpenSTA with SPEF per instance and 5% derate: 0 of 1,000 crossing endpoints fail setup (worst +453 ps slow) or hold (worst +21 ps fast) |
-| each master's DRC and internal WNS no worse than the baseline | met where measured, open in part | router DRC 0 on every master of both tool runs and both baseline runs; register-to-register slack at the slow corner, each master with its own SDC: lane -20.8 ps in kft-2 (baseline -30.1 and -39.0), seq +1.0 ps (baseline +27.6 and +8.4, WNS 0 in all), kft-2's lsu still routing. kft-1 read +17.5 ps on the lane, but its SDC lacked the SRAM derate the baseline carries, so it is not comparable. The KLayout deck's counts per master and the third baseline run are open |
-| feedthrough cells at most 3% of a master's area | met | lane 1.19%, seq 0.29%, lsu 0% (baseline lane 4.65%) |
+| zero DRC across partition boundaries | met in kft-1 | the flow's KLayout deck on windows of 2 um either side of every abutment of the merged GDS: 0 markers involve two partitions; not yet run on kft-2 |
+| zero hold misses and at most 1% setup misses on crossing paths | met | flat OpenSTA with SPEF per instance and 5% derate: 0 of 1,000 crossing endpoints fail setup (worst +430 ps slow) or hold (worst +35 ps fast) in kft-2, and likewise in kft-1 |
+| each master's DRC and internal WNS no worse than the baseline | met where measured, open in part | router DRC 0 on every master of both tool runs and both baseline runs; register-to-register slack at the slow corner, each master with its own SDC: lane -20.8 ps in kft-2 (baseline -30.1 and -39.0), seq +1.0 ps (baseline +27.6 and +8.4, WNS 0 in all), lsu +150.5 ps (WNS 0 in all). kft-1 read +17.5 ps on the lane, but its SDC lacked the SRAM derate the baseline carries, so it is not comparable. The KLayout deck's counts per master and the third baseline run are open |
+| feedthrough cells at most 3% of a master's area | met | lane 1.09% in kft-2 by `measure_area.tcl` (1.19% in kft-1 by `judge/feedthrough_area.tcl`, which also counts ties), seq 0.29% at most, lsu 0% (baseline lane 4.65%) |
 | no pin of an unchanged net moves after a netlist drop | met in unit tests | the release-2 drop is not built yet |
 | a full plan in a few minutes | met | 6.8 s for the full chip |
-| logic of the final netlists equal to the RTL's | met | ABC dsec: the flattened chip of final netlists equals the RTL's synthesis (12,410 registers), die-edge ties as constants |
+| logic of the final netlists equal to the RTL's | met | ABC dsec: the flattened chip of final netlists equals the RTL's synthesis (12,410 registers), die-edge ties as constants, in kft-1 and kft-2 |
 
-Release 2 (the second arrangement and its netlist drop) is not started. A second
-hardening with the tool's corrected SDC (design review N1) was started from
-commit 315c64a and had not finished when this was written.
+Release 2 (the second arrangement and its netlist drop) is not started. 
 
 ## Known issues
 
