@@ -77,18 +77,18 @@ Each is open, with its reason.
 1. The top-level tie strips at the die edges of L0 and L7 are not implemented: the tool writes the tie cells into `top.v` and gives their positions in the report, but no step places them in the top DEF or routes their short wires, so 216 tie nets are open on the assembled chip.
 2. Only one of the three baseline hardenings had finished when this was written, so the rerun noise band of DRC count and internal WNS is not measured yet.
 3. The flow's KLayout deck flags each master's own shapes (lane 1,758 markers, lsu 2,589, seq 1,291, mostly via and cut enclosure rules such as V4.M5.AUX.2) in the windows along the boundaries; these are the masters' own DRC counts, not boundary faults, and the baseline's counts from the same deck were still running.
-17. Signoff's own timing check of the kft-2 lane still fails 260 feedthrough limits (design review N2): the zero input delay of a slot counts from the reference pin of the mean clock arrival, which `-ignore_clock_latency` does not remove, and seq's clock taps cross 52 um against a fixed 60 ps hop limit. The real feedthrough delay is about 42 ps, and the flat crossing timing of kft-1 passes.
-18. The crossing-timing judge counts as crossing endpoints the endpoints in the fan-out of partition inputs whose worst path visits two partitions (1,000 on the first arrangement); a count over every endpoint of the chip, chip ports included, is not done yet.
-16. Flat timing of the assembled chip reads the lane's register-to-register WNS as -65.6 ps and seq's as -13.7 ps at the slow corner with the chip SDC, where each master alone with its own SDC meets timing (+17.5 ps and +44.9 ps). The chip SDC lacks the masters' SRAM derate and sees the clock through the tap buffers, so the two judges differ; the baseline's flat figure cannot be had (its chip is not connected).
-4. The chip SDC cuts the `clk`/`mclk` crossings with asynchronous clock groups, while the test chip specification asks for a maximum delay of one faster period on them; the crossings are therefore not bounded in timing.
-5. The R11 test of the testbench catches a partition that leaves reset about four cycles late, not one, because the specification allows the first issue from cycle R+1 and the RTL issues at R+4.
-6. The IR-drop shares of the specification (2% partition, 3% top) are not checked: there is no top grid and no drop check yet.
-7. Standard cells after hardening, without taps, fill and decaps, are lane 13,572, lsu 16,780 and seq 10,790 (136,146 for the chip, against about 142,000 planned); after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
-8. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
-9. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low.
-10. Unplanned nets still get pins placed and their inputs tied at the top, which would silently replace a real driver.
-11. Readers read only the first track pattern of a layer; a routing blockage on any pin layer shadows every pin layer; `audit` compares pin shapes only and does not check chip-port pins or top tie wiring.
-12. A replay stops when the shadow a class is anchored to disappears in a reshape; there is no fallback anchor.
-13. Verilator is two-state, so the chip testbench has no unknown-value check in CI.
-14. The freeze list was committed after the first full-size hardening with the tool's outputs had started.
-15. The lsu floorplan routes with about 3,900 markers in the first detailed-routing iteration in both runs; both converge to zero.
+4. Signoff's own timing check of the kft-2 lane still fails 260 feedthrough limits (design review N2): the zero input delay of a slot counts from the reference pin of the mean clock arrival, which `-ignore_clock_latency` does not remove, and seq's clock taps cross 52 um against a fixed 60 ps hop limit. The real feedthrough delay is about 42 ps, and the flat crossing timing of kft-1 passes.
+5. The crossing-timing judge counts as crossing endpoints the endpoints in the fan-out of partition inputs whose worst path visits two partitions (1,000 on the first arrangement); a count over every endpoint of the chip, chip ports included, is not done yet.
+6. Flat timing of the assembled chip reads the lane's register-to-register WNS as -65.6 ps and seq's as -13.7 ps at the slow corner with the chip SDC, where each master alone with its own SDC meets timing (+17.5 ps and +44.9 ps). The chip SDC lacks the masters' SRAM derate and sees the clock through the tap buffers, so the two judges differ; the baseline's flat figure cannot be had (its chip is not connected).
+7. The chip SDC cuts the `clk`/`mclk` crossings with asynchronous clock groups, while the test chip specification asks for a maximum delay of one faster period on them; the crossings are therefore not bounded in timing.
+8. The R11 test of the testbench catches a partition that leaves reset about four cycles late, not one, because the specification allows the first issue from cycle R+1 and the RTL issues at R+4.
+9. The IR-drop shares of the specification (2% partition, 3% top) are not checked: there is no top grid and no drop check yet.
+10. Standard cells after hardening, without taps, fill and decaps, are lane 13,572, lsu 16,780 and seq 10,790 (136,146 for the chip, against about 142,000 planned); after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
+11. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
+12. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low.
+13. Unplanned nets still get pins placed and their inputs tied at the top, which would silently replace a real driver.
+14. Readers read only the first track pattern of a layer; a routing blockage on any pin layer shadows every pin layer; `audit` compares pin shapes only and does not check chip-port pins or top tie wiring.
+15. A replay stops when the shadow a class is anchored to disappears in a reshape; there is no fallback anchor.
+16. Verilator is two-state, so the chip testbench has no unknown-value check in CI.
+17. The freeze list was committed after the first full-size hardening with the tool's outputs had started.
+18. The lsu floorplan routes with about 3,900 markers in the first detailed-routing iteration in both runs; both converge to zero.
