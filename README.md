@@ -75,7 +75,7 @@ Release 2 (the second arrangement and its netlist drop) is not started.
 Each is open, with its reason.
 
 1. The top-level tie strips at the die edges of L0 and L7 are not implemented: the tool writes the tie cells into `top.v` and gives their positions in the report, but no step places them in the top DEF or routes their short wires, so 216 tie nets are open on the assembled chip.
-2. Only one of the three baseline hardenings had finished when this was written, so the rerun noise band of DRC count and internal WNS is not measured yet.
+2. Two of the three baseline hardenings finished and the third has not run, so the rerun noise band of DRC count and internal WNS rests on two runs (lane slack -30.1 and -39.0 ps, router DRC 0 in both).
 3. The flow's KLayout deck flags each master's own shapes (lane 1,758 markers, lsu 2,589, seq 1,291, mostly via and cut enclosure rules such as V4.M5.AUX.2) in the windows along the boundaries; these are the masters' own DRC counts, not boundary faults, and the baseline's counts from the same deck were still running.
 4. Signoff's own timing check of the kft-2 lane still fails 260 feedthrough limits (design review N2): the zero input delay of a slot counts from the reference pin of the mean clock arrival, which `-ignore_clock_latency` does not remove, and seq's clock taps cross 52 um against a fixed 60 ps hop limit. The real feedthrough delay is about 42 ps, and the flat crossing timing of kft-1 passes.
 5. The crossing-timing judge counts as crossing endpoints the endpoints in the fan-out of partition inputs whose worst path visits two partitions (1,000 on the first arrangement); a count over every endpoint of the chip, chip ports included, is not done yet.
