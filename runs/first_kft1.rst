@@ -132,8 +132,9 @@ final netlists with the RTL's synthesis by ABC's ``dsec``::
 The flat run also reports each partition's own register-to-register WNS at the
 slow corner: lane -65.6 ps, seq -13.7 ps, lsu +147.9 ps. Alone, with the
 masters' own SDCs, the same netlists meet (+17.5, +44.9 and +201.2 ps). The
-chip SDC has no extra SRAM derate and the flat run sees each lane's clock
-through the tap buffers, so the two figures are not the same measure. Both are
+flat judge applies the same SRAM derate, but sees each lane's clock through the
+tap buffers and times the master's ports against the chip SDC, so the two
+figures are not the same measure, and the gap has not been traced. Both are
 recorded, and the difference is open.
 
 ``judge/boundary_drc.py`` ran the flow's KLayout deck (258 rules) on windows of

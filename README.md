@@ -79,7 +79,7 @@ Each is open, with its reason.
 3. The flow's KLayout deck flags each master's own shapes (lane 1,758 markers, lsu 2,589, seq 1,291, mostly via and cut enclosure rules such as V4.M5.AUX.2) in the windows along the boundaries; these are the masters' own DRC counts, not boundary faults, and the baseline's counts from the same deck were still running.
 4. Signoff's own timing check of the kft-2 lane still fails 260 feedthrough limits (design review N2): the zero input delay of a slot counts from the reference pin of the mean clock arrival, which `-ignore_clock_latency` does not remove, and seq's clock taps cross 52 um against a fixed 60 ps hop limit. The real feedthrough delay is about 42 ps, and the flat crossing timing of kft-1 passes.
 5. The crossing-timing judge counts as crossing endpoints the endpoints in the fan-out of partition inputs whose worst path visits two partitions (1,000 on the first arrangement); a count over every endpoint of the chip, chip ports included, is not done yet.
-6. Flat timing of the assembled chip reads the lane's register-to-register WNS as -65.6 ps and seq's as -13.7 ps at the slow corner with the chip SDC, where each master alone with its own SDC meets timing (+17.5 ps and +44.9 ps). The chip SDC lacks the masters' SRAM derate and sees the clock through the tap buffers, so the two judges differ; the baseline's flat figure cannot be had (its chip is not connected).
+6. Flat timing of the assembled chip reads the lane's register-to-register WNS as -65.6 ps and seq's as -13.7 ps at the slow corner with the chip SDC, where each master alone with its own SDC meets timing (+17.5 ps and +44.9 ps). Both judges apply the same 5% and 10% SRAM derates; the flat run sees each lane's clock through the tap buffers and reads the chip SDC's budgets, so the two figures differ, and the cause of the gap has not been traced; the baseline's flat figure cannot be had (its chip is not connected).
 7. The chip SDC cuts the `clk`/`mclk` crossings with asynchronous clock groups, while the test chip specification asks for a maximum delay of one faster period on them; the crossings are therefore not bounded in timing.
 8. The R11 test of the testbench catches a partition that leaves reset about four cycles late, not one, because the specification allows the first issue from cycle R+1 and the RTL issues at R+4.
 9. The IR-drop shares of the specification (2% partition, 3% top) are not checked: there is no top grid and no drop check yet.
