@@ -681,7 +681,7 @@ proc kft::master_sdc {model plan master} {
       append text "set_output_delay -clock $main_clock 0 \[get_ports [list $port]\]\n"
     }
   }
-  return [kft::planner::referenced_delays $model $text $clock_ports $clocks]
+  return [kft::planner::referenced_delays $model $text $clocks]
 }
 
 # Port delays against the master's own clock arrival
@@ -691,7 +691,7 @@ proc kft::master_sdc {model plan master} {
 # tree is built this is the plain clock; after it, the delays follow the tree,
 # so a minimum budget does not turn into a hold miss of the whole insertion
 # delay at every registered input.
-proc kft::planner::referenced_delays {model text clock_ports clocks} {
+proc kft::planner::referenced_delays {model text clocks} {
   set reference [kft::planner::get $model {} settings clock_reference]
   if {$reference eq "" || ![llength $clocks]} {
     return $text
