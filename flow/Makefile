@@ -174,16 +174,21 @@ baseline: baseline-source
 	    $(MAKE) drc figures VARIANT=baseline-$$run && \
 	    $(MAKE) assembly VARIANT=baseline-$$run TOPNET=$(BASELINE)/source/chip.v || exit 1; done
 
-# The flow's KLayout deck on each master of one hardening, a master at a time:
-# a lane takes two hours or more and up to 10 GB while other runs share the
-# machine, and three side by side with a hardening ran it out of memory.
+# The flow's KLayout deck on each master of one hardening, a master at a time.
+# Run as shipped, its two ACTIVE.LUP.1 rules took an hour each and 16 GB on
+# lsu in deep mode, so they run flat in a second process beside the rest of
+# the deck (scripts/split_deck.sh). The count is the sum of both reports.
 drc:
 	@test -n "$(VARIANT)" || (echo "drc needs VARIANT=NAME"; exit 1)
+	$(FLOW_DIR)/scripts/split_deck.sh $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(HARDEN)/deck
 	for master in $(MASTERS); do \
-	    dir=$(HARDEN)/reports/asap7/$$master/base; \
-	    klayout -zz -rd in_gds=$(HARDEN)/results/asap7/$$master/base/6_final.gds -rd report_file=$$dir/6_drc.lyrdb \
-	        -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $(HARDEN)/logs/asap7/$$master/base/6_drc.log 2>&1 || exit 1; \
-	    echo "$$master $$(grep -c '<item>' $$dir/6_drc.lyrdb) markers"; done
+	    dir=$(HARDEN)/reports/asap7/$$master/base; logs=$(HARDEN)/logs/asap7/$$master/base; \
+	    gds=$(HARDEN)/results/asap7/$$master/base/6_final.gds; \
+	    rm -f $$dir/6_drc.lyrdb $$dir/6_drc_main.lyrdb $$dir/6_drc_lup.lyrdb; \
+	    klayout -zz -rd in_gds=$$gds -rd report_file=$$dir/6_drc_main.lyrdb -r $(HARDEN)/deck/main.lydrc > $$logs/6_drc.log 2>&1 & main=$$!; \
+	    klayout -zz -rd in_gds=$$gds -rd report_file=$$dir/6_drc_lup.lyrdb -r $(HARDEN)/deck/lup.lydrc > $$logs/6_drc_lup.log 2>&1 || exit 1; \
+	    wait $$main || exit 1; \
+	    echo "$$master $$(grep -c '<item>' $$dir/6_drc_main.lyrdb) + $$(grep -c '<item>' $$dir/6_drc_lup.lyrdb) markers"; done
 
 # signoff's routing, DRC and timing checks of one hardening, a master at a time.
 # The KLayout deck alone takes most of an hour a master: CHECKS=routing,timing

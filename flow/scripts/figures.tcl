@@ -21,6 +21,20 @@ proc run {args} {
     return $figures
 }
 
+# Markers in one complete KLayout report
+proc deck_markers {path} {
+    if {![file exists $path]} {
+        error "$path is missing"
+    }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp {</report-database>} $text]} {
+        error "$path is incomplete"
+    }
+    return [regexp -all {<item>} $text]
+}
+
 set rows {}
 dict for {master ram} $srams {
     set results $harden/results/asap7/$master/base
@@ -42,18 +56,15 @@ dict for {master ram} $srams {
         set figures [dict merge $figures [run sta -no_init -no_splash -exit $here/measure_timing.tcl]]
     }
 
-    # The flow's KLayout deck runs in its own process (make drc). Until it has
-    # finished, the table says "not run" for it.
-    set lyrdb $harden/reports/asap7/$master/base/6_drc.lyrdb
+    # The flow's KLayout deck runs in its own processes (make drc), the
+    # ACTIVE.LUP.1 rules apart from the rest. Runs made before that split
+    # left one report of the whole deck.
+    set reports [file join $harden reports asap7 $master base]
     dict set figures klayout_drc "not run"
-    if {[file exists $lyrdb]} {
-        set file [open $lyrdb]
-        set text [read $file]
-        close $file
-        if {![regexp {</report-database>} $text]} {
-            error "$master: $lyrdb is incomplete"
-        }
-        dict set figures klayout_drc [regexp -all {<item>} $text]
+    if {[file exists $reports/6_drc.lyrdb]} {
+        dict set figures klayout_drc [deck_markers $reports/6_drc.lyrdb]
+    } elseif {[file exists $reports/6_drc_main.lyrdb] || [file exists $reports/6_drc_lup.lyrdb]} {
+        dict set figures klayout_drc [expr {[deck_markers $reports/6_drc_main.lyrdb] + [deck_markers $reports/6_drc_lup.lyrdb]}]
     }
     set report [file normalize $here/../../build/signoff/$master-$variant/report.json]
     if {[file exists $report]} {
