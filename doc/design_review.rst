@@ -6,8 +6,9 @@ readers who had only the requirements and the plan. Each finding below was
 shown on a concrete case and the plan was changed. The last column names the
 test or run that covers the fix. A second reading of the plan and the
 requirements added the cases marked S. Cases marked N came from full-size
-runs, and N3 to N9 from a review of the length-costed budgets and the route
-lengthening by a reader who had no part in them.
+runs, N3 to N9 from a review of the length-costed budgets and the route
+lengthening, and N10 to N13 from a review of the per-corner budgets, each by
+a reader who had no part in the change.
 
 .. list-table::
    :header-rows: 1
@@ -222,11 +223,14 @@ lengthening by a reader who had no part in them.
        18.7 ps. Checked at the fast corner, that needs about 609 ps of slow
        delay behind a port whose maximum leaves 453 ps, with no warning.
      - serious
-     - Open: the hold minimum should come from the fast corner with the
-       latest capture clock, with a warning when it cannot fit under the
-       maximum, and clock trees should be ranked by estimated arrival, not
-       by link count.
-     - not built; the second arrangement is not hardened
+     - Hold minimums come from the fast corner alone, with the capture
+       clock at ``h+ / corner_ratio`` a clock hop (the flat chip's clock
+       took 25 ps a lane there, where ``h-`` gave 8.6 ps) and the data at
+       its ``h-`` lower bound. Setup maximums come from the slow corner
+       alone. A path whose minimum times ``corner_ratio`` exceeds its
+       maximum is listed under budget warnings. Open: clock trees are
+       still ranked by link count, not by estimated arrival.
+     - unit tests of budgets and warnings; the kft-5 hardening
    * - N5
      - When no combination of shortest routes exists, the first unit in name
        order keeps its top route and all others are lengthened. Renaming the
@@ -253,17 +257,20 @@ lengthening by a reader who had no part in them.
        up to 141 ps on the second arrangement and 179 ps on the first, with
        no warning. kft-3's taps used about 3 ps of it.
      - moderate
-     - Open: count ``h + tap_delay`` for taps in the data and clock sums at
-       the slow corner, and give clock hops a fast-corner bound for hold.
-     - not built
+     - A data path through a tap counts ``tap_delay`` at each corner. Clock
+       sums leave it out, because the flat chip's clock taps took 52 ps over
+       26 um against 49.5 ps for ``h+`` alone. Clock hops get a fast-corner
+       cost of their own (N4).
+     - unit tests of budgets; the kft-5 hardening
    * - N8
      - Clock arrivals cost a hop at its longest exit, so every branch gets
        the same offset. seq's exits of 42, 59 and 61 um all give 76.0 ps,
        and load data from ``lsu`` to L0 to L3 starts 12.8 ps later than the
        budget assumes.
      - moderate
-     - Open: cost arrivals and data exit by exit.
-     - not built
+     - Hops are costed exit by exit, for data, clock and chip-port paths.
+       Each hop in ``plan.json`` records where each output leads (``to``).
+     - unit tests of exit costs; the kft-5 hardening
    * - N9
      - A chip port several hops from the die can leave a master a negative
        budget (an output delay of 1105 ps on a 1000 ps period) with no
@@ -272,3 +279,49 @@ lengthening by a reader who had no part in them.
      - A chip port whose maximum delay on a master exceeds its clock's
        period is listed under budget warnings with the master and port.
      - unit tests of the warning on the failing case (sdc-16 to sdc-18)
+   * - N10
+     - The clock arrivals that the budgets assume are not bounded by any
+       master's limits. A lane clock tap is costed 49.4 ps slow, but its
+       limit of 139.4 ps timed alone lets it take up to about 109 ps in the
+       chip. Three such taps before lane 7 would cost ``st_data_l7`` about
+       180 ps against the 110 ps margin, and ``ld_data_l7`` about 90 ps of
+       hold at the fast corner.
+     - serious
+     - Open. A clock tap timed alone carries the stage before it into its
+       own clock tree's load, which the chip does not see (108 to 138 ps
+       alone against 52 ps a lane in the flat chip), so no limit on the
+       master bounds the hop as the chip sees it. The crossing judge times
+       every crossing path of the assembled chip and fails what this lets
+       through.
+     - the crossing judge on each hardening (kft-5)
+   * - N11
+     - The hold warning compared each path's minimum with that path's own
+       maximum, while a port takes the tightest of each over all its sites.
+       Lanes on both sides of a column clocked from its east end give
+       ``x_i`` ``{max 113 min 64.8}`` from two different sites with no
+       warning.
+     - moderate
+     - The warning is checked on each master port's final budget and names
+       the net and site that set the minimum and the maximum.
+     - unit test of the failing case
+   * - N12
+     - A chip exception moved to a port that also carries a moved input
+       delay was cut by the hops alone, but the timer counts that input
+       delay into the path. ``lsu``'s ``mrst_n`` has an input delay of
+       -74.3 ps, so ``set_max_delay 1100 -ignore_clock_latency`` allowed
+       1174.3 ps inside ``lsu``. A moved ``set_min_delay`` took the largest
+       hop sum, the loose choice.
+     - moderate
+     - Exception values follow the port's own delays: ``V - a`` from and
+       ``V + a`` to a port with moved delays under
+       ``-ignore_clock_latency``, ``V`` without it, and ``V - D`` (with the
+       clock offset when latency counts) for a port that only exceptions
+       bind, the tightest over sites and clocks.
+     - unit tests of each case (sdc)
+   * - N13
+     - The worked example gave the lanes' ``issue`` input a 45 ps minimum,
+       taken from L3 alone, while L0's path through three taps needs
+       88.5 ps and sets the port.
+     - minor
+     - The example has the L0 row and gives ``issue_i`` ``{max 405 min 88.5}``.
+     - the worked-example unit tests

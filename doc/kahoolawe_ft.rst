@@ -106,6 +106,10 @@ interpreter. Relative paths count from the configuration file's folder, and
      - ``{max 60 min 0}``
      - added to the limit of a tap, whose input also drives logic of the
        master (for a clock tap, its clock tree)
+   * - ``corner_ratio``
+     - 2.0
+     - slow-corner delay per ps of fast-corner delay, for the fast clock
+       arrivals and the hold warnings of the budgets
    * - ``clock_margin``
      - 0.10
      - share of the period kept out of every boundary budget
@@ -298,9 +302,12 @@ and ``width`` is their number. A slot whose ``bits`` are 0, 1 and 5 has
 the ports ``P_ftK_in[0]``, ``[1]`` and ``[5]`` with their buffers and exits.
 
 A hop is ``{inst I master M kind driver|tap|feed|sink slot S in PORT out
-{PORT...} from F}``, where F is the instance the net enters from (empty at
-the driver, ``die`` from a chip port). A chip port adds a hop with an empty
-inst: a driver whose out is the port, or a sink whose in is the port. A
+{PORT...} to {T...} from F}``, where F is the instance the net enters from
+(empty at the driver, ``die`` from a chip port) and each ``to`` entry names
+where the output at the same place in ``out`` leads: the next instance, or
+``die:PORT`` for a chip port. A chip port adds a hop with an empty
+inst: a driver whose out is the port and whose ``to`` is the first
+instance, or a sink whose in is the port. A
 route is ``{root I edges {{I I ID}...} die_in ID die_out {{I ID PORT}...}}``
 over interface ids. A class's ``ref`` is ``lo`` or ``hi`` (an end of the interface)
 or ``shadow:NAME:lo``/``shadow:NAME:hi`` (an end of a named obstacle's shadow on

@@ -422,13 +422,24 @@ between the pin positions of the plan), the hop takes
    * - fast
      - ``h- = hop_delay min + hop_wire min·L``
 
-Costs are rounded to 0.1 ps. A hop with several outputs costs its longest
-pair at the slow corner and its shortest at the fast one. The clock ``clk``
-reaches every site through clock taps, so a site's clock arrives late by
-the sum ``a`` of the costs of the clock hops between the clock's host and
-the site, at each corner. For a path with launch site ``L`` and capture
-site ``C``, ``D`` the sum of the costs of its data hops, period ``T`` and
-``clock_margin`` ``m``:
+Costs are rounded to 0.1 ps. A hop with several outputs is costed exit by
+exit, so a path pays the pair from the hop's input to the output it leaves
+by. On a data path a tap costs its pair plus ``tap_delay`` of the corner,
+because its input also drives logic of the master and may use that much of
+its limit.
+
+The clock ``clk`` reaches every site through clock taps, so a site's clock
+arrives late by the sum of the costs of the clock hops between the clock's
+host and the site. At the slow corner that sum ``a+`` counts ``h+`` for each
+clock hop, without a clock tap's ``tap_delay``, and at the fast corner the
+sum ``a-`` counts ``h+ / r`` rounded to 0.1 ps, with ``r`` the
+``corner_ratio`` setting. Both
+follow the flat chip's measured clock (below), where ``h-`` is only a lower
+bound of a hop. For a path with launch site
+``L`` and capture site ``C``, period ``T`` and ``clock_margin`` ``m``, the
+data hops between them sum to ``D+`` at the slow corner and ``D-`` at the
+fast corner. Setup is budgeted at the slow corner and hold at the fast
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +447,13 @@ site ``C``, ``D`` the sum of the costs of its data hops, period ``T`` and
    * - quantity
      - value
    * - time left for both ends
-     - ``A = T·(1-m) - max over corners of (D + a(L) - a(C))``
+     - ``A = T·(1-m) - (D+ + a+(L) - a+(C))``
    * - maximum of the driver's output and of the sink's input
      - ``floor(A / 2)`` each
    * - minimum of the driver's output
      - 0
    * - minimum of the sink's input
-     - ``max(0, max over corners of (a(C) - a(L) - D))``, rounded to 0.1 ps
+     - ``max(0, a-(C) - a-(L) - D-)``, rounded to 0.1 ps
    * - slot pair, input to output
      - maximum ``h+ + hop_delay max``, minimum ``h- + hop_delay min``
    * - tap pair
@@ -453,7 +464,13 @@ Each master port takes the tightest values over all its sites and paths
 site. Every output of a driver hop, its tap ports included, takes the
 driver's values. A path with ``A < 0`` is listed under budget warnings, and
 so is a chip port whose maximum delay moved onto a master (below) exceeds
-the period of its clock, which leaves that master less than nothing.
+the period of its clock, which leaves that master less than nothing. The
+sink's hold repair meets its minimum ``N`` at the fast corner with delay
+that takes about ``r·N`` at the slow corner, so a master port with a
+minimum ``N`` above zero whose ``r·N`` exceeds its maximum, both taken over
+all its sites, is listed under budget warnings too, with the net and site
+that set each. A port left with no minimum and a negative maximum is already
+named by its path's warning.
 The clock used is the model clock whose net reaches both ends, and
 chip-port nets and clock nets take no budget.
 
@@ -465,7 +482,10 @@ logic of the master, and a clock tap's input drives its whole clock tree,
 which slows that first stage, so tap limits get ``tap_delay`` on top. On
 the first arrangement's ``kft-2`` layout, the flat chip's clock reached
 each lane 52 ps (slow) and 25 ps (fast) after the one before, over taps
-26 um long. Timed alone by signoff's extraction, the lane's data slots
+26 um long, where ``h+`` gives 49.5 ps and ``h+ / r`` 24.8 ps. On ``kft-4``
+the hold buffer chains behind ``seq``'s host inputs took 381 to 524 ps slow
+and 200 to 258 ps fast, 1.9 to 2.0 times as long, which sets ``r`` = 2.
+Timed alone by signoff's extraction, the lane's data slots
 (26 to 29 um) took 48 to 75 ps slow and at least 20.5 ps fast, its taps
 from own inputs 88 ps slow and 24 ps fast, and the clock taps of the lane
 and ``seq`` (26 to 61 um) 108 to 138 ps slow and at least 40 ps fast. The
@@ -520,9 +540,9 @@ hold repair sees the data arrive ``N`` early and adds that much delay
 behind the port.
 
 A worked example uses ``T`` = 1000 ps, ``m`` = 0.10 and the default hop
-settings, with every hop 20 um long (``h+`` = 45 ps, ``h-`` = 8 ps) and
-``clk`` routed ``seq`` > ``lsu`` > L3 > L2 > L1 > L0, so the sites' clocks
-arrive 0, 1, 2, 3, 4 and 5 hops late.
+settings, with every hop 20 um long (``h+`` = 45 ps, ``h-`` = 8 ps,
+``h+ / r`` = 22.5 ps) and ``clk`` routed ``seq`` > ``lsu`` > L3 > L2 > L1 > L0,
+so the sites' clocks arrive 0, 1, 2, 3, 4 and 5 hops late.
 
 .. list-table::
    :header-rows: 1
@@ -538,36 +558,46 @@ arrive 0, 1, 2, 3, 4 and 5 hops late.
      - 3
      - 1
      - 5
-     - 900 - max(-45, -8) = 908
-     - 454
-     - max(0, 45, 8) = 45
+     - 900 - (135 - 180) = 945
+     - 472
+     - 4·22.5 - 3·8 = 66
    * - ``st_data_l0``: L0 to ``lsu``
      - 3
      - 5
      - 1
-     - 900 - 7·45 = 585
+     - 900 - (135 + 180) = 585
      - 292
      - 0
    * - ``issue``: ``seq`` to L3
      - 0
      - 0
      - 2
-     - 900 + 2·8 = 916
-     - 458
-     - 90
+     - 900 + 90 = 990
+     - 495
+     - 45
+   * - ``issue``: ``seq`` to L0
+     - 3 taps
+     - 0
+     - 5
+     - 900 - (315 - 225) = 810
+     - 405
+     - 112.5 - 3·8 = 88.5
    * - L1 to L0 neighbor path
      - 0
      - 4
      - 5
-     - 900 + 8 = 908
-     - 454
-     - 45
+     - 900 + 45 = 945
+     - 472
+     - 22.5
 
-The lane's ``ld_data_i`` therefore gets ``{max 454 min 45}`` (L0 is its
-tightest site), ``st_data_o`` gets ``{max 292 min 0}`` and every lane slot
-pair ``{max 75 min 14}``. The ``issue`` input must hold 90 ps, because L3's
+The ``issue`` taps of L3, L2 and L1 cost 45 + 60 = 105 ps each at the slow
+corner. The lane's ``ld_data_i`` therefore gets ``{max 472 min 66}`` (L0 is
+its tightest site), ``st_data_o`` gets ``{max 292 min 0}``, ``issue_i`` gets
+``{max 405 min 88.5}`` (both from L0) and every lane slot pair
+``{max 75 min 14}``. Even L3's ``issue`` input must hold 45 ps, because its
 clock passes ``lsu`` before it arrives while the data comes straight from
-``seq``.
+``seq``. None of these warns, since twice each minimum stays under its
+maximum.
 
 Clocks and chip ports
 ---------------------
@@ -586,8 +616,9 @@ with ``set_clock_groups -asynchronous``, and a lane gets ``clk`` alone.
 A chip port reaches the master ports that its net enters or leaves, after
 ``k`` partitions between the die and the port (0 for a port on a
 die-facing edge). Its constraints move to those ports as follows, with
-``D`` the sum of the costs of those ``k`` hops and ``a`` the clock arrival
-offset of the site for the delay's clock, both per corner as in Budgets:
+``D+`` and ``D-`` the sums of the costs of those ``k`` hops and ``a+`` and
+``a-`` the clock arrival offsets of the site for the delay's clock, as in
+Budgets. A maximum counts at the slow corner and a minimum at the fast one:
 
 .. list-table::
    :header-rows: 1
@@ -595,19 +626,31 @@ offset of the site for the delay's clock, both per corner as in Budgets:
    * - chip SDC
      - master port
    * - input delay ``-max X`` and ``-min E``
-     - ``-max X + max over corners of (D - a)``, ``-min E + min over
-       corners of (D - a)``
+     - ``-max X + D+ - a+``, ``-min E + D- - a-``
    * - output delay ``-max X`` and ``-min E``
-     - ``-max X + max over corners of (D + a)``, ``-min E + min over
-       corners of (D + a)``
-   * - ``set_max_delay V`` or ``set_min_delay V`` from or to the port
-     - ``V - D`` at the slow or the fast corner, the largest ``D`` over the
-       ports named
+     - ``-max X + D+ + a+``, ``-min E + D- + a-``
+   * - ``set_max_delay V`` or ``set_min_delay V`` with
+       ``-ignore_clock_latency``, from or to the port
+     - ``V - a`` from and ``V + a`` to a port with moved delays, ``V - D``
+       for a port that only exceptions bind
+   * - the same without ``-ignore_clock_latency``
+     - ``V`` for a port with moved delays, ``V - D + a`` from and
+       ``V - D - a`` to a port that only exceptions bind
    * - ``set_false_path`` and ``set_multicycle_path`` with the port
      - unchanged
    * - ``set_driving_cell`` and ``set_load``
      - unchanged, where ``k`` is 0
 
+The timer counts a port's input delay into a path that a delay exception
+bounds, and its output delay too, which is why the exception values differ
+for ports with and without moved delays. There ``a`` and ``D`` are taken at
+the slow corner (``a+``, ``D+``) for ``set_max_delay`` and at the fast corner
+for ``set_min_delay``, for every clock whose delay the port carries (the
+clock that reaches most instances for a port that only exceptions bind),
+and the tightest value over sites and clocks is kept. An exception with
+ports at both ends takes the shift of each end, so one from an input to an
+output of the same master with moved delays, under
+``-ignore_clock_latency``, keeps ``V - a + a = V``.
 A delay without ``-max`` or ``-min`` counts for both. Over the sites of a
 repeated master the largest maximum and the smallest minimum are kept.
 Exceptions are taken over only when their ``-from`` and ``-to`` name chip

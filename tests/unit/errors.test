@@ -244,8 +244,22 @@ test error-config-2 {a hop setting without its max or min is an input error that
     set result
 } -result {hop_wire {KFT INPUT config} 1 hop_wire {KFT INPUT config} 1 hop_wire {KFT INPUT config} 1 tap_delay {KFT INPUT config} 1 tap_delay {KFT INPUT config} 1 hop_delay {KFT INPUT config} 1}
 
+test error-config-4 {corner_ratio is read from the configuration} -body {
+    kftcheck::need read_config
+    set config [kft::read_config [config_with ratio {corner_ratio 1.5}]]
+    dict get $config options corner_ratio
+} -result 1.5
+
+test error-config-5 {a corner_ratio that is not a positive number is an input error that names it} -body {
+    set result {}
+    foreach value {0 -2 0.0 two {} {2 3}} {
+        lappend result [list $value {*}[config_error bad [list corner_ratio $value] corner_ratio]]
+    }
+    set result
+} -result {{0 {KFT INPUT config} 1} {-2 {KFT INPUT config} 1} {0.0 {KFT INPUT config} 1} {two {KFT INPUT config} 1} {{} {KFT INPUT config} 1} {{2 3} {KFT INPUT config} 1}}
+
 test error-config-checker-1 {a good configuration raises no error, so the kind test would fail on it} -body {
-    config_error fine {hop_wire {max 0 min 0} tap_delay {max 0 min 0}} {hop_wire tap_delay}
+    config_error fine {hop_wire {max 0 min 0} tap_delay {max 0 min 0} corner_ratio 0.5} {hop_wire tap_delay corner_ratio}
 } -result {NONE 0}
 
 # checker of the error tests

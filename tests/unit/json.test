@@ -107,6 +107,43 @@ test json-10 {a plan records the default hop settings it used} -body {
     }
 } -result {{hop_delay {max 30 min 6} {max 30 min 6}} {hop_wire {max 0.75 min 0.1} {max 0.75 min 0.1}} {tap_delay {max 60 min 0} {max 60 min 0}}}
 
+test json-11 {every hop's to list survives the round trip, one-element lists and chip ports included} -body {
+    kftcheck::need plan_from_json
+    set m [kftcheck::worked_model]
+    set plan [kftcheck::cached worked {kftcheck::plan $m}]
+    set back [kft::plan_from_json [text_of $plan]]
+    set lost {}
+    dict for {net entry} [dict get $plan nets] {
+        foreach hop [dict get $entry hops] other [dict get $back nets $net hops] {
+            set want [kftcheck::dget $hop to {}]
+            set got [kftcheck::dget $other to {}]
+            if {![dict exists $other to] || [llength $got] != [llength $want] || $got ne $want} {
+                lappend lost "$net [kftcheck::dget $hop inst {}]: '$want' became '$got'"
+            }
+        }
+    }
+    set result [list $lost]
+    foreach {net inst} {nb_die0 u_l0 clk {} clk u_lsu {ld_data_l0[0]} u_l3} {
+        set to [dict get [kftcheck::hop_at $back $net $inst] to]
+        lappend result [llength $to] [lindex $to 0]
+    }
+    set result
+} -result {{} 1 die:nb_die0 1 u_seq 2 u_l3 1 u_l2}
+
+test json-12 {corner_ratio survives the round trip, and a plan records its default} -body {
+    kftcheck::need plan_from_json
+    set m [kftcheck::altered $model settings corner_ratio 3.0]
+    set plan [kftcheck::cached ratio {kftcheck::plan $m}]
+    set text [text_of $plan]
+    set bare [kftcheck::removed $model settings corner_ratio]
+    set default [kft::plan_from_json [text_of [kftcheck::cached bare_ratio {kftcheck::plan $bare}]]]
+    lmap value [list [dict get [kft::plan_from_json $text] settings corner_ratio] \
+                    [dict get [json::json2dict $text] settings corner_ratio] \
+                    [kftcheck::dget [dict get $default settings] corner_ratio {}]] {
+        expr {[string is double -strict $value] ? [kftcheck::ps $value] : "'$value'"}
+    }
+} -result {3 3 2}
+
 test json-checker-2 {the comparison sees a hop setting lost in the round trip} -body {
     set plan [chip_plan]
     list [kftcheck::plan_differences [kftcheck::removed $plan settings hop_wire] $plan] \
@@ -119,5 +156,12 @@ test json-checker-1 {the comparison sees a value lost in the round trip} -body {
     list [kftcheck::deep_equal $lost $plan] [kftcheck::plan_differences $lost $plan] \
         [kftcheck::plan_differences [kftcheck::spec_view $lost] [kftcheck::spec_view $plan]]
 } -result {0 {{nets clk}} {{nets clk}}}
+
+test json-checker-3 {the comparison of the specified keys sees a hop's to lost} -body {
+    set plan [chip_plan]
+    set hops [dict get $plan nets clk hops]
+    lset hops 1 [dict remove [lindex $hops 1] to]
+    kftcheck::plan_differences [kftcheck::spec_view [kftcheck::altered $plan nets clk hops $hops]] [kftcheck::spec_view $plan]
+} -result {{nets clk}}
 
 cleanupTests

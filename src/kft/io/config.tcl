@@ -153,6 +153,11 @@ proc kft::io::check_setting {name value} {
         error "option $name must be a number not below zero"
       }
     }
+    corner_ratio {
+      if {![string is double -strict $value] || $value <= 0} {
+        error "option corner_ratio must be a positive number"
+      }
+    }
     pin_layers {
       if {[catch {dict size $value}] || [dict size $value] == 0} {
         error "option pin_layers must map edges to layers"

@@ -32,42 +32,59 @@ proc kft::planner::pair_cost {settings length} {
   return $result
 }
 
-# Cost of one feed or tap hop: its longest pair at the slow corner and its
-# shortest at the fast one
-proc kft::planner::hop_cost {model pins hop} {
+# Costs of the exits of one feed or tap hop, by the instance or chip port
+# each leads to. On a data path a tap also pays tap_delay. A clock hop costs
+# h+ at the fast corner too, divided by corner_ratio, because h- is only a
+# lower bound and the built clock follows the slow cost.
+proc kft::planner::exit_costs {model pins hop kind} {
   set settings [settings $model]
   set master [dict get $hop master]
-  set lengths [lmap out [dict get $hop out] {
-    pair_length $model $pins $master [dict get $hop in] $out
-  }]
-  if {![llength $lengths]} {
-    return {max 0 min 0}
+  set result [dict create]
+  foreach out [dict get $hop out] target [dict get $hop to] {
+    set cost [pair_cost $settings [pair_length $model $pins $master [dict get $hop in] $out]]
+    if {$kind eq "clock"} {
+      set fast [expr {[dict get $cost max] / double([dict get $settings corner_ratio])}]
+      dict set cost min [expr {round($fast * 10) / 10.0}]
+    } elseif {[dict get $hop kind] eq "tap"} {
+      foreach corner {max min} {
+        set value [expr {[dict get $cost $corner] + [dict get $settings tap_delay $corner]}]
+        dict set cost $corner [expr {round($value * 10) / 10.0}]
+      }
+    }
+    dict set result $target $cost
   }
-  set long [pair_cost $settings [tcl::mathfunc::max {*}$lengths]]
-  set short [pair_cost $settings [tcl::mathfunc::min {*}$lengths]]
-  return [dict create max [dict get $long max] min [dict get $short min]]
+  return $result
 }
 
-# Costs of the hops of one net by instance, for feeds and taps
-proc kft::planner::net_hop_costs {model pins hops} {
+# Exit costs of the feed and tap hops of one net, by instance
+proc kft::planner::net_hop_costs {model pins hops {kind data}} {
   set result [dict create]
   foreach hop $hops {
-    if {[dict get $hop kind] in {feed tap}} {
-      dict set result [dict get $hop inst] [hop_cost $model $pins $hop]
+    if {[dict get $hop kind] ni {feed tap}} {
+      continue
     }
+    if {![dict exists $hop to] || [llength [dict get $hop to]] != [llength [dict get $hop out]]} {
+      input_error config "the hop at [dict get $hop inst] does not say where each output leads; plan again"
+    }
+    dict set result [dict get $hop inst] [exit_costs $model $pins $hop $kind]
   }
   return $result
 }
 
 # Sum of the hop costs strictly between an instance and the root of a tree
-# walked through PARENT, up to STOP
+# walked through PARENT, up to STOP, each hop at the exit the walk came by
 proc kft::planner::path_cost {parent costs inst stop} {
   set total {max 0 min 0}
+  set came $inst
   set walk [lindex [dict get $parent $inst] 0]
   while {$walk ne "" && $walk ne $stop} {
-    foreach corner {max min} {
-      dict set total $corner [expr {[dict get $total $corner] + [get $costs 0 $walk $corner]}]
+    if {[dict exists $costs $walk]} {
+      set cost [dict get $costs $walk $came]
+      foreach corner {max min} {
+        dict set total $corner [expr {[dict get $total $corner] + [dict get $cost $corner]}]
+      }
     }
+    set came $walk
     set walk [lindex [dict get $parent $walk] 0]
   }
   return $total
@@ -103,7 +120,7 @@ proc kft::planner::clock_arrivals {model nets routes hops pins clock} {
   set name [lindex $found 0]
   set route [dict get $routes $name]
   set tree [root_tree [dict get $route root] [dict get $route edges]]
-  set costs [net_hop_costs $model $pins [dict get $hops $name]]
+  set costs [net_hop_costs $model $pins [dict get $hops $name] clock]
   set result [dict create]
   foreach inst [dict keys [lindex $found 1]] {
     dict set result $inst [path_cost [dict get $tree parent] $costs $inst ""]
@@ -112,9 +129,8 @@ proc kft::planner::clock_arrivals {model nets routes hops pins clock} {
 }
 
 # A crossing path from a register in the driver to one in the sink is cut
-# into the driver's part, one part per hop and the sink's part. Each site's
-# clock is late by the costs of its clock hops, at the same corner as the
-# data hops.
+# into the driver's part, one part per hop and the sink's part. Setup is
+# budgeted at the slow corner and hold at the fast one.
 proc kft::planner::budgets {model nets routes slots plans pins} {
   set settings [settings $model]
   set margin [dict get $settings clock_margin]
@@ -131,6 +147,7 @@ proc kft::planner::budgets {model nets routes slots plans pins} {
   }
 
   set result [dict create]
+  set sources [dict create]
   set warnings {}
   dict for {name net} $nets {
     if {[dict get $net status] ne "planned" || $name in $clock_nets || ![dict exists $routes $name]} {
@@ -173,25 +190,40 @@ proc kft::planner::budgets {model nets routes slots plans pins} {
     foreach sink $sinks {
       lassign $sink inst sink_port
       set data [path_cost [dict get $tree parent] $costs $inst $driver]
-      set late {}
-      set early {}
-      foreach corner {max min} {
-        set launch [dict get $arrival $driver $corner]
-        set capture [dict get $arrival $inst $corner]
-        lappend late [expr {[dict get $data $corner] + $launch - $capture}]
-        lappend early [expr {$capture - $launch - [dict get $data $corner]}]
-      }
-      set available [expr {$period * (1.0 - $margin) - [tcl::mathfunc::max {*}$late]}]
+      set launch [dict get $arrival $driver]
+      set capture [dict get $arrival $inst]
+      set late [expr {[dict get $data max] + [dict get $launch max] - [dict get $capture max]}]
+      set early [expr {[dict get $capture min] - [dict get $launch min] - [dict get $data min]}]
+      set available [expr {$period * (1.0 - $margin) - $late}]
       set half [expr {int(floor($available / 2.0 + 1e-9))}]
-      set hold [expr {round(max(0, [tcl::mathfunc::max {*}$early]) * 10) / 10.0}]
+      set hold [expr {round(max(0, $early) * 10) / 10.0}]
       if {$half < 0} {
         lappend warnings "$name: $available ps left for the ends of $driver to $inst"
       }
       set sink_master [dict get $model instances $inst master]
       foreach out [dict get $outs $driver] {
         set result [tighten $result $driver_master $out $half 0]
+        set sources [tightest $sources $driver_master $out $half 0 "$name at $driver"]
       }
       set result [tighten $result $sink_master $sink_port $half $hold]
+      set sources [tightest $sources $sink_master $sink_port $half $hold "$name at $inst"]
+    }
+  }
+
+  # Hold repair at the fast corner costs about corner_ratio times as much
+  # at the slow one, where the same port must still meet its maximum, which
+  # may come from another site.
+  set ratio [dict get $settings corner_ratio]
+  foreach master [lsort [dict keys $result]] {
+    foreach port [lsort -dictionary [dict keys [dict get $result $master]]] {
+      set budget [dict get $result $master $port]
+      set slow_hold [expr {[dict get $budget min] * $ratio}]
+      if {[dict get $budget min] > 0 && $slow_hold > [dict get $budget max]} {
+        set from [dict get $sources $master $port]
+        lappend warnings "$master $port: holds [dict get $budget min] ps at the fast corner\
+          ([dict get $from min]), about [format %g $slow_hold] ps slow, over its maximum of\
+          [dict get $budget max] ps ([dict get $from max])"
+      }
     }
   }
 
@@ -218,6 +250,23 @@ proc kft::planner::budgets {model nets routes slots plans pins} {
     }
   }
   return [list $result $warnings]
+}
+
+# The paths that set a port's tightest maximum and minimum
+proc kft::planner::tightest {sources master port max min path} {
+  if {![dict exists $sources $master $port]} {
+    return [dict set sources $master $port [dict create max $path min $path max_value $max min_value $min]]
+  }
+  set old [dict get $sources $master $port]
+  if {$max < [dict get $old max_value]} {
+    dict set old max $path
+    dict set old max_value $max
+  }
+  if {$min > [dict get $old min_value]} {
+    dict set old min $path
+    dict set old min_value $min
+  }
+  return [dict set sources $master $port $old]
 }
 
 proc kft::planner::tighten {result master port max min} {

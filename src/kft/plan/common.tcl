@@ -14,6 +14,7 @@ namespace eval kft::planner {
     hop_delay {max 30 min 6}
     hop_wire {max 0.75 min 0.1}
     tap_delay {max 60 min 0}
+    corner_ratio 2.0
     clock_margin 0.10
     clock_reference {}
     block_environment {}

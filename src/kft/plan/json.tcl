@@ -5,12 +5,12 @@ package require json
 namespace eval kft::planner {
   # Types: str, num, numstr (a number or an empty string), tcl (any value
   # as a string), {list T}, {map T} (object with any keys), {obj F T ...}
-  variable hop_type {obj inst str master str kind str slot str in str out {list str} from str}
+  variable hop_type {obj inst str master str kind str slot str in str out {list str} to {list str} from str}
   variable plan_type [list obj \
     version num \
     settings {obj pin_layers {map {list str}} pin_pitch num pin_length num shadow_depth num
       edge_margin num buffer str tie_high {list str} tie_low {list str} hop_delay {map num} hop_wire {map num} tap_delay {map num}
-      clock_margin num clock_reference str block_environment str} \
+      corner_ratio num clock_margin num clock_reference str block_environment str} \
     interfaces {list {obj id str a {obj inst str edge str} b {obj inst str edge str}
       axis str at num lo num hi num}} \
     nets [list map [list obj status str reason str bus str bit numstr path {list str} \

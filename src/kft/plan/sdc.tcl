@@ -361,8 +361,9 @@ proc kft::planner::chip_port_reach {model plan} {
       lassign $out host id chip_port
       set cost [path_cost $parent $costs $host $inst]
       if {$host ne $inst} {
+        set exit [dict get $costs $host "die:$chip_port"]
         foreach corner {max min} {
-          dict set cost $corner [expr {[dict get $cost $corner] + [get $costs 0 $host $corner]}]
+          dict set cost $corner [expr {[dict get $cost $corner] + [dict get $exit $corner]}]
         }
       }
       dict lappend result $chip_port [list $inst $port [dict get $level $host] $cost]
@@ -423,8 +424,8 @@ proc kft::planner::sdc_ports {ports} {
 
 # Delays and exceptions of the chip ports that reach one master, moved to
 # its ports. A port HOPS partitions from the die sees the chip's external
-# delay plus the hops, less the clock's own hops to the site, at the corner
-# that is tightest for the check. Returns {lines L clocks C inputs I}, I
+# delay plus the hops, less the clock's own hops to the site, the maximum
+# at the slow corner and the minimum at the fast one. Returns {lines L clocks C inputs I}, I
 # giving the input delays {clock C max M min N} by port.
 proc kft::planner::chip_port_lines {model plan master constraints main_clock present arrivals} {
   set reach [chip_port_reach $model $plan]
@@ -455,14 +456,14 @@ proc kft::planner::chip_port_lines {model plan master constraints main_clock pre
       set corners [expr {[dict get $record corner] eq "both" ? {max min} : [dict get $record corner]}]
       foreach entry [dict get $mapped $chip_port] {
         lassign $entry inst port hops cost
-        set shifts {}
+        set shift [dict create]
         foreach corner {max min} {
           set arrival [get $arrivals 0 $clock $inst $corner]
           set data [dict get $cost $corner]
-          lappend shifts [expr {$kind eq "input" ? $data - $arrival : $data + $arrival}]
+          dict set shift $corner [expr {$kind eq "input" ? $data - $arrival : $data + $arrival}]
         }
-        set late [tcl::mathfunc::max {*}$shifts]
-        set early [tcl::mathfunc::min {*}$shifts]
+        set late [dict get $shift max]
+        set early [dict get $shift min]
         foreach corner $corners {
           set value [expr {[dict get $record value] + ($corner eq "max" ? $late : $early)}]
           set key [list $port $kind $clock [dict get $record flags] $corner]
@@ -494,8 +495,9 @@ proc kft::planner::chip_port_lines {model plan master constraints main_clock pre
   set bound [dict create]
   foreach exception [get $constraints {} exceptions] {
     set words [list [dict get $exception command] {*}[dict get $exception flags]]
+    set ignore [expr {"-ignore_clock_latency" in [dict get $exception flags]}]
     set keep 1
-    set shift {max 0 min 0}
+    set shifts [dict create]
     foreach side {from to} {
       lassign [dict get $exception $side] kind objects
       if {$kind eq ""} {
@@ -516,7 +518,8 @@ proc kft::planner::chip_port_lines {model plan master constraints main_clock pre
           lassign $entry inst port hops cost
           lappend ports $port
           foreach corner {max min} {
-            dict set shift $corner [expr {max([dict get $shift $corner], [dict get $cost $corner])}]
+            dict lappend shifts $side/$corner {*}[exception_shifts $side $ignore [dict exists $timed $port] \
+              [dict get $cost $corner] [port_clocks $delays $port $corner $main_clock] $arrivals $inst $corner]
           }
           if {$chip_port ni $clock_ports && ![dict exists $timed $port]} {
             dict set bound $port 1
@@ -533,10 +536,20 @@ proc kft::planner::chip_port_lines {model plan master constraints main_clock pre
     if {!$keep || ([dict get $exception from] eq "" && [dict get $exception to] eq "")} {
       continue
     }
+    # Each end at its tightest site and clock: the largest shift for a
+    # maximum, the smallest for a minimum
     set value [dict get $exception value]
-    switch -- [dict get $exception command] {
-      set_max_delay { set value [format %g [expr {$value - [dict get $shift max]}]] }
-      set_min_delay { set value [format %g [expr {$value - [dict get $shift min]}]] }
+    set command [dict get $exception command]
+    if {$command in {set_max_delay set_min_delay}} {
+      set corner [expr {$command eq "set_max_delay" ? "max" : "min"}]
+      set total 0
+      foreach side {from to} {
+        set list [get $shifts {} $side/$corner]
+        if {[llength $list]} {
+          set total [expr {$total + ($corner eq "max" ? [tcl::mathfunc::max {*}$list] : [tcl::mathfunc::min {*}$list])}]
+        }
+      }
+      set value [format %g [expr {$value - $total}]]
     }
     if {$value ne ""} {
       set words [linsert $words 1 $value]
@@ -584,6 +597,41 @@ proc kft::planner::chip_port_lines {model plan master constraints main_clock pre
   lappend lines {*}[lsort -unique $edge_lines]
   return [dict create lines $lines ideal $ideal clocks [lsort -unique $used_clocks] inputs $inputs \
     delays $delays]
+}
+
+# Clocks of the delays moved onto one port at one corner, or the main
+# clock for a port that only exceptions bind
+proc kft::planner::port_clocks {delays port corner main_clock} {
+  set clocks {}
+  foreach key [dict keys $delays] {
+    if {[lindex $key 0] eq $port && [lindex $key 4] eq $corner} {
+      lappend clocks [lindex $key 2]
+    }
+  }
+  if {![llength $clocks] && $main_clock ne ""} {
+    lappend clocks $main_clock
+  }
+  return [lsort -unique $clocks]
+}
+
+# What a chip exception's value loses on a master port, at one corner, for
+# each clock that launches or captures there. A moved delay already holds the
+# hops and the site's clock offset A, so with -ignore_clock_latency a path
+# from the port loses A and one to the port gains it, and with clock latency
+# counted nothing changes. A port that only exceptions bind starts or ends
+# at zero, so it loses the hops D, less A or plus A when latency counts.
+proc kft::planner::exception_shifts {side ignore moved hops clocks arrivals inst corner} {
+  set result {}
+  foreach clock $clocks {
+    set offset [get $arrivals 0 $clock $inst $corner]
+    if {$moved} {
+      set value [expr {$ignore ? ($side eq "from" ? $offset : -$offset) : 0}]
+    } else {
+      set value [expr {$ignore ? $hops : ($side eq "from" ? $hops - $offset : $hops + $offset)}]
+    }
+    lappend result $value
+  }
+  return $result
 }
 
 # Uncertainty of one clock at setup or hold in the chip SDC

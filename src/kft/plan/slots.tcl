@@ -191,7 +191,7 @@ proc kft::planner::net_hops {model interfaces name net route mode dedicated} {
   set out_of [dict create]
   set index 0
   if {$driver_inst eq ""} {
-    lappend hops [dict create inst {} master {} kind driver slot {} in {} out [list $driver_port] from {}]
+    lappend hops [dict create inst {} master {} kind driver slot {} in {} out [list $driver_port] to [list $root] from {}]
     incr index
   }
   foreach node $order {
@@ -231,6 +231,7 @@ proc kft::planner::net_hops {model interfaces name net route mode dedicated} {
     set slot {}
     set in {}
     set outs {}
+    set targets {}
     switch -- $kind {
       driver {
         set port $driver_port
@@ -249,6 +250,7 @@ proc kft::planner::net_hops {model interfaces name net route mode dedicated} {
             set taken 1
             dict set out_of $node $target "$master/$port"
             lappend outs $port
+            lappend targets $target
             continue
           }
           set count [get $thru 0 $edge]
@@ -258,6 +260,7 @@ proc kft::planner::net_hops {model interfaces name net route mode dedicated} {
           lappend elements [list "$master/$out" $master $out $edge output $node $index]
           dict set out_of $node $target "$master/$out"
           lappend outs $out
+          lappend targets $target
         }
         if {[dict size $thru]} {
           set slot "${bus}_thru"
@@ -279,6 +282,7 @@ proc kft::planner::net_hops {model interfaces name net route mode dedicated} {
           lappend elements [list "$master/$out" $master $out $edge output $node $index]
           dict set out_of $node $target "$master/$out"
           lappend outs $out
+          lappend targets $target
         }
         if {$kind eq "tap"} {
           set slot "${bus}_thru"
@@ -335,18 +339,19 @@ proc kft::planner::net_hops {model interfaces name net route mode dedicated} {
           lappend elements [list "$master/$out" $master $out $edge output $node $index]
           dict set out_of $node $target "$master/$out"
           lappend outs $out
+          lappend targets $target
         }
       }
     }
     if {$kind eq "driver"} {
       set from {}
     }
-    lappend hops [dict create inst $node master $master kind $kind slot $slot in $in out $outs from $from]
+    lappend hops [dict create inst $node master $master kind $kind slot $slot in $in out $outs to $targets from $from]
     incr index
   }
   foreach out [dict get $route die_out] {
     lassign $out host id port
-    lappend hops [dict create inst {} master {} kind sink slot {} in $port out {} from $host]
+    lappend hops [dict create inst {} master {} kind sink slot {} in $port out {} to {} from $host]
   }
 
   # crossings, each from the parent's exit to the child's entry
