@@ -37,10 +37,11 @@ ifneq ($(wildcard $(FLOORPLAN)),)
 export DIE_AREA := $(shell tclsh $(FLOW_DIR)/scripts/floorplan_query.tcl $(FLOORPLAN) $(MASTER) die)
 export CORE_AREA := $(shell tclsh $(FLOW_DIR)/scripts/floorplan_query.tcl $(FLOORPLAN) $(MASTER) core)
 export MACRO_HALO := $(shell tclsh $(FLOW_DIR)/scripts/floorplan_query.tcl $(FLOORPLAN) $(MASTER) halo)
+ROWS_HALO := $(shell tclsh $(FLOW_DIR)/scripts/floorplan_query.tcl $(FLOORPLAN) $(MASTER) rows_halo)
 endif
 export MACRO_PLACE_HALO = $(MACRO_HALO)
-export MACRO_ROWS_HALO_X = $(word 1,$(MACRO_HALO))
-export MACRO_ROWS_HALO_Y = $(word 2,$(MACRO_HALO))
+export MACRO_ROWS_HALO_X = $(word 1,$(ROWS_HALO))
+export MACRO_ROWS_HALO_Y = $(word 2,$(ROWS_HALO))
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_touch.tcl
 ifneq ($(wildcard $(PINS) $(CHANGES)),)

@@ -15,6 +15,11 @@ if {[info exists ::env(BLOCK_DONT_TOUCH)] && [file exists $::env(BLOCK_DONT_TOUC
             net {set object [$block findNet $name]}
             default {utl::error FLW 911 "$::env(BLOCK_DONT_TOUCH): unknown kind $kind"}
         }
+        # A port bit written as an escaped scalar name (a slot with
+        # scattered bits) is held with its brackets escaped
+        if {$object eq "NULL" && $kind eq "net"} {
+            set object [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
         if {$object eq "NULL"} {
             utl::error FLW 912 "$::env(BLOCK_DONT_TOUCH): no $kind named $name"
         }

@@ -15,6 +15,9 @@ switch $field {
     halo {
         puts [dict get $entry halo]
     }
+    rows_halo {
+        puts [expr {[dict exists $entry rows_halo] ? [dict get $entry rows_halo] : [dict get $entry halo]}]
+    }
     default {
         puts stderr "unknown field $field"
         exit 1

@@ -11,6 +11,10 @@ if {[info exists ::env(BLOCK_PINS)] && [file exists $::env(BLOCK_PINS)]} {
     set scale [expr {double($dbu) / $units}]
     foreach {name ports} $pins {
         set bterm [$block findBTerm $name]
+        # a port bit written as an escaped scalar name
+        if {$bterm eq "NULL"} {
+            set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+        }
         if {$bterm eq "NULL"} {
             utl::error FLW 923 "$::env(BLOCK_PINS) places pin $name, which the netlist lacks"
         }

@@ -221,6 +221,21 @@ foreach master {lane lsu seq} {
         size [list [fmt $width] [fmt $height_m]] margin [list [fmt $margin_x] [fmt $margin_y]] \
         halo [list [fmt $halo_x] [fmt $halo_y]] cell_area [fmt [dict get $info $master area]] \
         utilization [format %.3f [expr {[dict get $info $master area] / $usable}]] macros $placed]
+
+    # A macro that leaves a core strap no room on either side cuts the rows
+    # beside it to the core edge, and those within the grid's macro halo
+    # below it, since their rails would reach no strap.
+    if {[info exists strap_clear]} {
+        lassign $strap_clear reach grid_halo
+        foreach macro $placed {
+            set w [dict get [macro_view [dict get $macro cell]] width]
+            set left [expr {[dict get $macro x] - $margin_x - $halo_x}]
+            set right [expr {$width - $margin_x - [dict get $macro x] - $w - $halo_x}]
+            if {$left < $reach && $right < $reach} {
+                dict set masters $master rows_halo [list [fmt [expr {max($left, $right) + $halo_x}]] [fmt $grid_halo]]
+            }
+        }
+    }
 }
 
 if {[info exists columns]} {

@@ -18,6 +18,11 @@ set lane_width 43.2
 # no height can give for M4 and M6 together.
 set middle_grid {0.048 0.024}
 
+# The core grid's M5 straps keep 2 um from a macro and repeat every 5.4 um,
+# so rows beside a macro need 7.4 um past its halo to meet one. seq's SRAM
+# leaves less on both sides, and the rows there are cut (um).
+set strap_clear {7.4 2.0}
+
 # Macros that stand clear of pin-carrying edges keep this far (um, halo
 # included), the planner's shadow depth
 set edge_clear 2.0
