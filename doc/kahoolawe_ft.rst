@@ -79,6 +79,10 @@ interpreter. Relative paths count from the configuration file's folder, and
    * - ``pin_pitch``
      - 2
      - minimum distance between two pins on one layer, in tracks
+   * - ``pin_spread``
+     - 3
+     - the most pitches between the pins of a group where the edge has
+       room (1 packs every group at ``pin_pitch``)
    * - ``pin_length``
      - 0.2
      - pin depth into the partition, in um

@@ -302,9 +302,30 @@ A class may take a track only where it is legal on every footprint:
 
 Its layer is the first layer of ``pin_layers`` that every footprint can use
 and that still has room. On each master edge and layer, two claimed tracks
-of different classes must be at least ``pin_pitch`` tracks apart.
-Occupancy is held per master, edge, layer and track index, so one pin set
-serves every site.
+of different classes must be at least the wider of their two spacings
+apart. Occupancy is held per master, edge, layer and track index, so one pin
+set serves every site.
+
+A class's spacing is ``k·pin_pitch`` tracks, where ``k`` is the spread
+factor of its group (below). Packed at ``pin_pitch``, a wide bus puts all
+its pins, and the hold buffers and repeaters behind them, into one short
+stretch. In the first arrangement's ``lsu`` of ``kft-4``, 1,551 of its
+2,858 hold buffers and 388 of its 696 M4.S.5 deck markers stood in the top
+15 um beside the lanes' 272 pins a side, against 289 and 26 to 42 in the
+baseline runs. So a group spreads its pins when its legal range has room:
+
+.. code-block:: text
+
+   P = sum over the group's layers of  L / (pin_pitch · step)
+   B = classes with a footprint on the busiest master edge of the group
+   k = max(1, min(pin_spread, floor(P / B)))
+
+Here ``L`` is the total length of the group's legal range, ``step`` the
+track step of that layer on the master of the class frame, and the busiest
+edge is the one, among the master edges that the group's first class
+touches, with the most classes. A class kept from an earlier plan keeps
+spacing ``pin_pitch``, and a class that finds no track at its group's
+spacing takes the nearest one at ``pin_pitch``, with that spacing.
 
 Classes are placed group by group. A group is one role across the bits of a
 bus (the same member ports without bit index), and the groups with the
@@ -319,9 +340,10 @@ A bit's target is the first of these that exists:
 
 #. the class's position in the earlier plan;
 #. the preferred point of a port bit in the class;
-#. a place at the pin pitch around the preferred point of a bus in the
-   class;
-#. a place at the pin pitch around the middle of the group's legal range.
+#. a place at the group's spacing around the preferred point of a bus in
+   the class;
+#. a place at the group's spacing around the middle of the group's legal
+   range.
 
 Preferred points come from the model (``preferred`` of a master, by port
 bit or bus name). They say where the logic behind a port sits, for example
@@ -330,8 +352,9 @@ gather opposite it. A point is ``{x y}`` in the master's frame, and its
 coordinate along the member's edge counts (y on W and E). Where several
 ports of a class give points, they are averaged in the class frame. In the
 small first arrangement of the unit tests, the point ``{0 3000}`` on the
-lane's ``ld_data_i`` puts its four load pins at 2.856 to 3.144 um instead of
-8.52 to 8.81 um, the middle of the ``lsu``-facing stretch. A target is only
+lane's ``ld_data_i`` puts its four load pins at 2.568 to 3.432 um instead of
+8.28 to 9.144 um, the middle of the ``lsu``-facing stretch, three pitches
+apart because that stretch has room. A target is only
 a wish, so a point in a shadow or off every usable stretch just pulls the
 bits to the nearest legal tracks.
 

@@ -448,10 +448,14 @@ proc spine_plan {} {
 
 # In this plan the clock taps straight up from u_spine and reaches u_col
 # 264.3 ps late at the slow corner and 132.2 ps at the fast one, u_e2 70.7
-# and 35.4 ps, and u_w2 458 and 229 ps. x_e2 and x_w2 each pass two lane
-# slots of about 100 um, 105 and 16 ps each. With T(1-m) = 630:
-#   x_e2: A = 630 - (210 + 264.3 - 70.7) = 226.4, max 113, min 0
-#   x_w2: A = 630 - (210 + 264.3 - 458) = 613.7, max 306,
+# and 35.4 ps, and u_w2 458 and 229 ps. The three x classes of the lane's E
+# edge have a legal range of 32.56 um and spread 3 (floor(593.54 / 3)
+# capped), so they stand 6 M4 tracks apart around the middle: 17.304,
+# 17.592 and 17.016 um. x_e2 and x_w2 each pass the slot from 17.592 to
+# 17.304 um (100.128 um, 105.1 and 16 ps) and the slot from 17.016 to
+# 17.592 um (100.416 um, 105.3 and 16 ps). With T(1-m) = 630:
+#   x_e2: A = 630 - (210.4 + 264.3 - 70.7) = 226, max 113, min 0
+#   x_w2: A = 630 - (210.4 + 264.3 - 458) = 613.3, max 306,
 #         min 229 - 132.2 - 32 = 64.8
 # x_i takes 113 from x_e2 at u_e2 and 64.8 from x_w2 at u_w2, and
 # 2 x 64.8 = 129.6 exceeds 113. No path alone warns, since 2 x 64.8 stays
@@ -473,7 +477,23 @@ test budget-warn-2 {the hold warning compares a port's final minimum and maximum
         [lsort $paths] $alone [rounded [dict get $plan budgets lane x_i]] [kftcheck::hold_warnings $spine $plan] \
         [llength $warnings] [kftcheck::check_status $spine $plan] [kftcheck::check_budget_values $spine $plan] \
         [kftcheck::check_budget_warnings $spine $plan]
-} -result {{{264.3 132.2} {70.7 35.4} {458 229}} {{x_e2 226.4 113 0} {x_w2 613.7 306 64.8}} {} {max 113 min 64.8} {{lane x_i 113 64.8 {{x_e2 u_e2}} {{x_w2 u_w2}}}} 1 {} {} {}}
+} -result {{{264.3 132.2} {70.7 35.4} {458 229}} {{x_e2 226 113 0} {x_w2 613.3 306 64.8}} {} {max 113 min 64.8} {{lane x_i 113 64.8 {{x_e2 u_e2}} {{x_w2 u_w2}}}} 1 {} {} {}}
+
+# Packed at pin_pitch the x classes stand 2 tracks apart (17.304, 17.4 and
+# 17.208 um), so the slots are 99.936 and 100.032 um long, 105 ps each
+# after rounding, and the two paths get A = 226.4 and 613.7 ps again.
+test budget-warn-3 {with pin_spread 1 the hop lengths and budgets are those of pins packed at pin_pitch} -body {
+    set m [kftcheck::altered $spine settings pin_spread 1]
+    set plan [kftcheck::cached spine.packed {kftcheck::plan $m}]
+    set paths [lmap path [kftcheck::budget_paths $m $plan] {
+        if {[dict get $path net] ni {x_e2 x_w2}} continue
+        list [dict get $path net] [kftcheck::ps [dict get $path left]] [dict get $path max] [kftcheck::ps [dict get $path min]]
+    }]
+    list [lmap port {x_i x_i_ft0_in x_i_ft1_in} {dict get $plan pins lane $port pos}] \
+        [kftcheck::pair_length $m $plan lane x_i_ft0_in x_i_ft0_out] \
+        [kftcheck::pair_length $m $plan lane x_i_ft1_in x_i_ft1_out] [lsort $paths] \
+        [kftcheck::check_budget_values $m $plan] [kftcheck::check_legal $m $plan]
+} -result {{17304 17400 17208} 99.936 100.032 {{x_e2 226.4 113 0} {x_w2 613.7 306 64.8}} {} {}}
 
 # A clock hop of 30 ps arrives 10 ps late at the fast corner with
 # corner_ratio 3 and 20 ps with 1.5, so the load path to L0, four clock hops

@@ -40,7 +40,7 @@ proc unchanged {first second} {
 test drop-1 {every net of the widened netlist is planned and meets} -body {
     set plan [drop_plan]
     concat [kftcheck::check_hops $after $plan] [kftcheck::check_exclusive $after $plan] \
-        [kftcheck::check_classes $after $plan] [kftcheck::check_legal $after $plan] \
+        [kftcheck::check_classes $after $plan] [kftcheck::check_legal $after $plan [first_plan]] \
         [kftcheck::check_ties $after $plan]
 } -result {}
 

@@ -258,8 +258,24 @@ test error-config-5 {a corner_ratio that is not a positive number is an input er
     set result
 } -result {{0 {KFT INPUT config} 1} {-2 {KFT INPUT config} 1} {0.0 {KFT INPUT config} 1} {two {KFT INPUT config} 1} {{} {KFT INPUT config} 1} {{2 3} {KFT INPUT config} 1}}
 
+test error-config-6 {pin_spread is read from the configuration} -body {
+    kftcheck::need read_config
+    lmap value {1 4} {
+        dict get [kft::read_config [config_with spread$value [list pin_spread $value]]] options pin_spread
+    }
+} -result {1 4}
+
+test error-config-7 {a pin_spread that is not a whole number of at least 1 is an input error that names it} -body {
+    set result {}
+    foreach value {0 1.5 x -1 {} {2 3}} {
+        lappend result [list $value {*}[config_error bad [list pin_spread $value] pin_spread]]
+    }
+    set result
+} -result {{0 {KFT INPUT config} 1} {1.5 {KFT INPUT config} 1} {x {KFT INPUT config} 1} {-1 {KFT INPUT config} 1} {{} {KFT INPUT config} 1} {{2 3} {KFT INPUT config} 1}}
+
 test error-config-checker-1 {a good configuration raises no error, so the kind test would fail on it} -body {
-    config_error fine {hop_wire {max 0 min 0} tap_delay {max 0 min 0} corner_ratio 0.5} {hop_wire tap_delay corner_ratio}
+    config_error fine {hop_wire {max 0 min 0} tap_delay {max 0 min 0} corner_ratio 0.5 pin_spread 1} \
+        {hop_wire tap_delay corner_ratio pin_spread}
 } -result {NONE 0}
 
 # checker of the error tests

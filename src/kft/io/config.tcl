@@ -148,6 +148,11 @@ proc kft::io::check_setting {name value} {
         error "option pin_pitch must be a positive number of tracks"
       }
     }
+    pin_spread {
+      if {![string is integer -strict $value] || $value < 1} {
+        error "option pin_spread must be a whole number of pitches, at least 1"
+      }
+    }
     pin_length - shadow_depth - edge_margin - clock_margin {
       if {![string is double -strict $value] || $value < 0} {
         error "option $name must be a number not below zero"

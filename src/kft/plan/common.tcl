@@ -5,6 +5,7 @@ namespace eval kft::planner {
   variable defaults {
     pin_layers {W {M4 M6} E {M4 M6} S {M5 M7} N {M5 M7}}
     pin_pitch 2
+    pin_spread 3
     pin_length 0.2
     shadow_depth 2.0
     edge_margin 1.0

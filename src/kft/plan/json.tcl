@@ -8,7 +8,7 @@ namespace eval kft::planner {
   variable hop_type {obj inst str master str kind str slot str in str out {list str} to {list str} from str}
   variable plan_type [list obj \
     version num \
-    settings {obj pin_layers {map {list str}} pin_pitch num pin_length num shadow_depth num
+    settings {obj pin_layers {map {list str}} pin_pitch num pin_spread num pin_length num shadow_depth num
       edge_margin num buffer str tie_high {list str} tie_low {list str} hop_delay {map num} hop_wire {map num} tap_delay {map num}
       corner_ratio num clock_margin num clock_reference str block_environment str} \
     interfaces {list {obj id str a {obj inst str edge str} b {obj inst str edge str}

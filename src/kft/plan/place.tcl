@@ -59,11 +59,15 @@ proc kft::planner::footprint_tracks {model class layer x} {
   return $result
 }
 
-proc kft::planner::tracks_free {occupied tracks pitch} {
+# A claimed track holds the spacing of its class, and two classes stay as
+# far apart as the wider of their spacings. WIDEST bounds the search.
+proc kft::planner::tracks_free {occupied tracks pitch {widest 0}} {
   upvar 1 $occupied occupancy
+  set widest [expr {max($widest, $pitch)}]
   foreach {key k} $tracks {
-    for {set d [expr {1 - $pitch}]} {$d < $pitch} {incr d} {
-      if {[info exists occupancy($key|[expr {$k + $d}])]} {
+    for {set d [expr {1 - $widest}]} {$d < $widest} {incr d} {
+      set other $key|[expr {$k + $d}]
+      if {[info exists occupancy($other)] && abs($d) < max($pitch, $occupancy($other))} {
         return 0
       }
     }
@@ -74,8 +78,9 @@ proc kft::planner::tracks_free {occupied tracks pitch} {
 # Nearest free legal x to TARGET, above FLOOR when given. The walk costs
 # the distance to the first free track, and each try stops at the first
 # footprint that is off its grid or taken.
-proc kft::planner::nearest_free {model class layer feasible target floor occupied pitch} {
+proc kft::planner::nearest_free {model class layer feasible target floor occupied pitch {widest 0}} {
   upvar 1 $occupied occupancy
+  set widest [expr {max($widest, $pitch)}]
   if {[llength $feasible] == 0} {
     return {}
   }
@@ -103,7 +108,7 @@ proc kft::planner::nearest_free {model class layer feasible target floor occupie
   set k_high [expr {($high - $start) / $step}]
   set k_target [expr {round(double($target - $start) / $step)}]
   set k_target [expr {max($k_low, min($k_high, $k_target))}]
-  set reach [expr {$pitch - 1}]
+  set reach [expr {$widest - 1}]
   for {set d 0} {$k_target - $d >= $k_low || $k_target + $d <= $k_high} {incr d} {
     foreach k [expr {$d ? [list [expr {$k_target + $d}] [expr {$k_target - $d}]] : [list $k_target]}] {
       if {$k < $k_low || $k > $k_high} {
@@ -128,7 +133,7 @@ proc kft::planner::nearest_free {model class layer feasible target floor occupie
         }
         set taken 0
         for {set j [expr {$index - $reach}]} {$j <= $index + $reach} {incr j} {
-          if {[info exists occupancy($key|$j)]} {
+          if {[info exists occupancy($key|$j)] && abs($j - $index) < max($pitch, $occupancy($key|$j))} {
             set taken 1
             break
           }
@@ -224,11 +229,22 @@ proc kft::planner::place_classes {model geometry classes preferred fixed} {
     set list [footprint_tracks $model $class $layer $x]
     if {[llength $list] && [tracks_free occupancy $list $pitch]} {
       foreach {key k} $list {
-        set occupancy($key|$k) $id
+        set occupancy($key|$k) $pitch
       }
       dict set placed $id [list $layer $x]
     }
   }
+
+  # Classes on each master edge, for the spacing of the groups there
+  set load [dict create]
+  dict for {id class} $classes {
+    set edges [lmap key [dict keys [dict get $class footprints]] {join [lrange [split $key |] 0 1] |}]
+    foreach edge [lsort -unique $edges] {
+      dict incr load $edge
+    }
+  }
+  set spread [dict get [settings $model] pin_spread]
+  set widest [expr {$spread * $pitch}]
 
   set order {}
   dict for {pattern members} $groups {
@@ -260,11 +276,25 @@ proc kft::planner::place_classes {model geometry classes preferred fixed} {
     set frame_master [dict get $first members [dict get $first frame] master]
     set step [dict get $model masters $frame_master tracks [lindex $layers 0] step]
     set n [llength $ids]
+
+    # Bits go further apart, up to pin_spread pitches, when the group's legal
+    # range holds that many places for every class on its busiest edge, so
+    # that the logic behind the pins does not crowd one stretch.
+    set places 0.0
+    set length [tcl::mathop::+ 0 {*}[lmap interval $feasible {expr {[lindex $interval 1] - [lindex $interval 0]}}]]
+    foreach layer $layers {
+      set places [expr {$places + double($length) / ($pitch * [dict get $model masters $frame_master tracks $layer step])}]
+    }
+    set busiest [tcl::mathfunc::max 1 {*}[lmap key [dict keys [dict get $first footprints]] {
+      dict get $load [join [lrange [split $key |] 0 1] |]
+    }]]
+    set factor [expr {max(1, min($spread, int(floor($places / $busiest + 1e-9))))}]
+    set spacing [expr {$factor * $pitch}]
     set floor ""
     set i 0
     foreach id $ids {
       set class [dict get $classes $id]
-      set target [expr {$centre + round(($i - ($n - 1) / 2.0) * $pitch * $step)}]
+      set target [expr {$centre + round(($i - ($n - 1) / 2.0) * $factor * $pitch * $step)}]
       lassign [class_hint $model $class] kind hint
       if {[dict exists $preferred $id] && [dict get $preferred $id] ne ""} {
         set target [dict get $preferred $id]
@@ -272,11 +302,16 @@ proc kft::planner::place_classes {model geometry classes preferred fixed} {
         set target $hint
       }
       set result {}
-      foreach layer [class_layers $model $class] {
-        set feasible_here [class_feasible $model $shadows $class]
-        set result [nearest_free $model $class $layer $feasible_here $target $floor occupancy $pitch]
-        if {[llength $result] == 0 && $floor ne ""} {
-          set result [nearest_free $model $class $layer $feasible_here $target "" occupancy $pitch]
+      foreach gap [lsort -unique -integer -decreasing [list $spacing $pitch]] {
+        foreach layer [class_layers $model $class] {
+          set feasible_here [class_feasible $model $shadows $class]
+          set result [nearest_free $model $class $layer $feasible_here $target $floor occupancy $gap $widest]
+          if {[llength $result] == 0 && $floor ne ""} {
+            set result [nearest_free $model $class $layer $feasible_here $target "" occupancy $gap $widest]
+          }
+          if {[llength $result]} {
+            break
+          }
         }
         if {[llength $result]} {
           break
@@ -289,7 +324,7 @@ proc kft::planner::place_classes {model geometry classes preferred fixed} {
       }
       lassign $result x list
       foreach {key k} $list {
-        set occupancy($key|$k) $id
+        set occupancy($key|$k) $gap
       }
       dict set placed $id [list $layer $x]
       set floor $x
