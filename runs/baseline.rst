@@ -167,8 +167,8 @@ with. The router left no marker in any run.
    * - ``lsu``
      - 0 in all (worst slack +656.4 to +660.3)
      - 3.9
-     - not run
-     -
+     - 845, 789, 813
+     - 56
    * - ``seq``
      - 0 in all (worst slack +8.4 to +27.6)
      - 19.2
@@ -207,9 +207,14 @@ The flow's KLayout deck
 -----------------------
 
 The deck (``asap7.lydrc``, 258 rules, its own deep mode) ran on each master's
-final GDS in a process of its own (``make -C flow drc``). A lane takes two
-hours or more on this machine while other runs share it, most of it in the
-gate and active-area rules, so not every master of every run was counted.
+final GDS in a process of its own (``make -C flow drc``). Run whole, its two
+ACTIVE.LUP.1 rules took about an hour each in deep mode (16 GB on ``lsu``),
+so ``lsu`` never finished beside the other runs. Those two rules now run flat
+in a second process beside the rest of the deck, and the count is the sum.
+On ``baseline-1``'s lane the split gave the same 607 markers, item for item,
+in 27 minutes against more than two hours. The ``lsu`` counts below come
+from the split deck, the others from whole runs. ACTIVE.LUP.1 found nothing
+in any run.
 
 .. list-table:: Markers of the flow's KLayout deck
    :header-rows: 1
@@ -220,15 +225,15 @@ gate and active-area rules, so not every master of every run was counted.
      - seq
    * - ``baseline-1``
      - 607
-     - not run
+     - 845
      - 726
    * - ``baseline-2``
      - 673
-     - not run
+     - 789
      - 781
    * - ``baseline-3``
      - 702
-     - not run
+     - 813
      - 725
    * - ``kft-1`` (the tool's first hardening)
      - 601
@@ -236,13 +241,17 @@ gate and active-area rules, so not every master of every run was counted.
      - 737
    * - ``kft-3`` and ``kft-4`` (the tool's, see ``first_kft3.rst``)
      - 558
-     - not run
+     - 1,083 (kft-4)
      - 1,001 (kft-4)
 
 The same rules fire in the baseline and in the tool's runs. Most markers are
-M4.S.5 (310 to 450 in a lane, 378 to 430 in the baseline's ``seq`` and 572 in kft-4's), followed by markers
-without a rule name, M1.S.6 and V1.S.4. The boundary judge found none
-between two partitions.
+M4.S.5 (310 to 450 in a lane, 378 to 430 in the baseline's ``seq`` and 572 in
+kft-4's, 400 to 462 in the baseline's ``lsu`` and 696 in kft-4's), followed by
+markers without a rule name, M1.S.6 and V1.S.4. The boundary judge found
+none between two partitions. In the baseline's ``lsu`` the M4.S.5 markers
+lie mostly along the S edge and the lower W edge (26 to 42 in the top 15 um); in kft-4's, 388 of them
+lie in the top 15 um, where the lanes' and ``seq``'s buses reach ``lsu``
+on pins at the minimum pitch.
 
 Crossing timing without top-level wire
 --------------------------------------
@@ -274,6 +283,5 @@ What failed or is open
   second hardening it ran for the three masters at once beside six other runs,
   and the machine ran out of memory (lane and lsu killed, status 137). The deck
   now runs as its own target, one master at a time (``make -C flow drc``).
-* The KLayout counts missing from the table above had not finished.
 * Signoff's timing check was not run on the baseline masters, whose block
   SDCs give every port half the period and no hold budget.

@@ -42,7 +42,8 @@ planted faults of `tests/mutants/table.tsv`.
 
 These are make targets outside CI. A hardening of the three masters takes
 about 40 to 50 minutes on this machine's 15 cores, the flow's KLayout deck
-two hours or more for a lane, and the judges about 45 minutes.
+about half an hour a master (its two latch-up rules run flat beside the
+rest, `flow/scripts/split_deck.sh`), and the judges about 45 minutes.
 
     make -C flow synth floorplan            # test chip synthesis and floorplans
     make plan-first                          # the tool on the first arrangement
@@ -87,7 +88,7 @@ is not hardened, and the netlist drop is not built.
 
 Each is open, with its reason.
 
-1. The flow's KLayout deck takes two hours or more for a lane on this shared machine (its FEOL rules in deep mode), so not every master of every run has its count yet (see the DRC bar above and `runs/baseline.rst`). A tiled run is no substitute: rule GATE.AUX.2 sizes gates by 1 mm.
+1. The flow's KLayout deck runs its two ACTIVE.LUP.1 rules flat in a second process, because in deep mode they took an hour each and 16 GB on `lsu`. On `baseline-1`'s lane the split gave the same 607 markers item for item; a flat count would differ from a deep one only where ACTIVE.LUP.1 fires, which it has not in any run. The counts of kft-1's `lsu` and of kft-2 were never taken. A tiled run is no substitute: rule GATE.AUX.2 sizes gates by 1 mm.
 2. The tie strips' own shapes carry 2,272 deck markers on kft-3 (2,260 on kft-2: 1,080 inside the TIELO cells, which the deck also flags on the cell alone, 1,082 V3.M4.AUX.2 at the rail-to-strap via stacks and 98 V5.M6.AUX.2 at the stub vias). Their M6 stubs run 0.7 um into the outlines of `u_lane0` and `u_lane7`. signoff's routing and placement checks were not run on the top.
 3. The lane misses its clock inside the master: -25.1 ps in kft-3, -24.9 to -39.0 ps in the baseline runs, on the path from a register-file SRAM through the ALU into `alu_result`. On kft-3 the SRAM's clock pin is reached 246.6 ps after the edge and the capturing register's 186.8 ps, so the tree costs that path 59.8 ps; the flow builds the same tree for the baseline. The period was fixed before tuning and is not eased.
 4. Signoff finds five internal pins of kft-4's `lsu` (six in kft-3) up to 1.2 ps over the 0.32 ns slew limit. The baseline masters were checked by signoff for routing only, not timing.
