@@ -4,7 +4,13 @@ source $::env(BLOCK_FLOORPLAN)
 set floorplan_entry [dict get $masters $::env(DESIGN_NAME)]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-lassign [dict get $floorplan_entry halo] keep_x keep_y
+# A macro that leaves no core strap room beside it keeps the wider rows halo,
+# which also keeps the tap cells from rows that no strap reaches.
+if {[dict exists $floorplan_entry rows_halo]} {
+    lassign [dict get $floorplan_entry rows_halo] keep_x keep_y
+} else {
+    lassign [dict get $floorplan_entry halo] keep_x keep_y
+}
 set keep_x [expr {round($keep_x * $dbu)}]
 set keep_y [expr {round($keep_y * $dbu)}]
 

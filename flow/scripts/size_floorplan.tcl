@@ -224,7 +224,9 @@ foreach master {lane lsu seq} {
 
     # A macro that leaves a core strap no room on either side cuts the rows
     # beside it to the core edge, and those within the grid's macro halo
-    # below it, since their rails would reach no strap.
+    # below it, since their rails would reach no strap. The halo takes the
+    # narrower side, because the macro placer wants macro and halos inside
+    # the core, and the wider side is then left less than a site.
     if {[info exists strap_clear]} {
         lassign $strap_clear reach grid_halo
         foreach macro $placed {
@@ -232,7 +234,7 @@ foreach master {lane lsu seq} {
             set left [expr {[dict get $macro x] - $margin_x - $halo_x}]
             set right [expr {$width - $margin_x - [dict get $macro x] - $w - $halo_x}]
             if {$left < $reach && $right < $reach} {
-                dict set masters $master rows_halo [list [fmt [expr {max($left, $right) + $halo_x}]] [fmt $grid_halo]]
+                dict set masters $master rows_halo [list [fmt [expr {min($left, $right) + $halo_x}]] [fmt $grid_halo]]
             }
         }
     }

@@ -40,7 +40,7 @@ set masters {
         macros {
             {name u_ib.g_128x64.u_macro cell fakeram7_128x64 x 2.016 y 180.720 orient R0}
         }
-        rows_halo {1.476 2.000}
+        rows_halo {1.460 2.000}
     }
 }
 set instances {
