@@ -56,6 +56,7 @@ export BLOCK_DONT_TOUCH = $(DONT_TOUCH)
 
 # Placement
 export PLACE_DENSITY = 0.72
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/kept_loads.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
