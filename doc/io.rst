@@ -161,7 +161,10 @@ one signal output), so no pin name is assumed. Every added cell and every
 added port net is set dont_touch, and their names go into
 ``MASTER.dont_touch`` (``inst NAME`` or ``net NAME`` a line), which the
 hardening flow reads to keep them as written. The net of a tap's own port is
-left alone, because the master's own logic hangs on it too. An object that
+left alone, because the master's own logic hangs on it too. The resizer
+cannot buffer such a net either, since it would buffer ahead of the kept
+tap as well (RSZ-3006), so the test chip's flow keeps it as written from
+global placement on (``flow/scripts/kept_loads.tcl``). An object that
 already exists is kept if it is wired as the change list says, and refused
 otherwise, so a change list can be applied to a netlist that already has it.
 

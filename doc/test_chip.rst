@@ -1530,6 +1530,14 @@ the W and E edges. That stretch of the W edge faces the S end of
 ``u_lane6``, which the lane's E-edge pins avoid at every site. Every macro
 origin puts the macro's pins on M4 and M5 tracks.
 
+The ``seq`` SRAM leaves only 0.46 um of core beside its halo on either
+side. The core grid keeps its M5 straps 2 um from a macro and repeats them
+every 5.4 um, so the rows there, and those within 2 um below the SRAM,
+reached no strap and the grid stopped (PDN-0179). ``second.in.tcl`` therefore
+gives that macro a rows halo of 1.460 um by 2.000 um (``strap_clear``), which
+the hardening uses as the SRAM's own halo so that those rows are cut. The
+planner's shadows keep the 1 um halo.
+
 Tracks of the mirrored row
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
