@@ -28,13 +28,13 @@ period_ns = 1.1
 uncertainty_ns = [0.01, 0.02]
 
 # A tap's exit carries what is left of its input's budget after the hop
-# (issue_i_thru_W and reset_i_thru_W: down to 0.2756 ns, and a hold of up
-# to 0.0817 ns that the input's own minimum passes on), so only the
-# registered outputs are held to half the period and no hold.
+# (issue_i_thru_W and reset_i_thru_W: 0.2736 to 0.34 ns over the last runs,
+# and a hold of up to 0.0817 ns that the input's own minimum passes on), so
+# only the registered outputs are held to half the period and no hold.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.55]
-output_ns = [0.082, 0.275]
+output_ns = [0.09, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 

@@ -333,8 +333,9 @@ foreach strip $strips {
     }
 }
 
-# Tie wires
-set_routing_layers -signal M2-M5
+# Tie wires. A tied pin may sit on M6, since the planner uses both W and E
+# pin layers, so M6 routes too.
+set_routing_layers -signal M2-M6
 global_route -verbose
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 set handle [open $out/route_drc.rpt]
