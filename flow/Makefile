@@ -194,19 +194,20 @@ drc:
 # The KLayout deck alone takes most of an hour a master: CHECKS=routing,timing
 # leaves it out.
 CHECKS ?= routing,drc,timing
+SIGNOFF_NAME = $(VARIANT)$(if $(filter-out first,$(ARRANGEMENT)),-$(ARRANGEMENT))
 
 signoff:
 	@test -n "$(VARIANT)" || (echo "signoff needs VARIANT=NAME"; exit 1)
 	mkdir -p $(ROOT)/build/signoff
 	for master in $(MASTERS); do \
 	    (cd $(ROOT) && signoff run signoff/$$master.toml -D variant=$(VARIANT) -D arrangement=$(ARRANGEMENT) \
-	        --only $(CHECKS) --out build/signoff/$$master-$(VARIANT) -j 4 > build/signoff/$$master-$(VARIANT).log 2>&1); \
-	    tail -1 $(ROOT)/build/signoff/$$master-$(VARIANT).log; done
+	        --only $(CHECKS) --out build/signoff/$$master-$(SIGNOFF_NAME) -j 4 > build/signoff/$$master-$(SIGNOFF_NAME).log 2>&1); \
+	    tail -1 $(ROOT)/build/signoff/$$master-$(SIGNOFF_NAME).log; done
 
 # Figures of one hardening, each from a fresh process
 figures:
 	@test -n "$(VARIANT)" || (echo "figures needs VARIANT=NAME"; exit 1)
-	tclsh $(FLOW_DIR)/scripts/figures.tcl $(HARDEN) $(VARIANT) "$(foreach master,$(MASTERS),$(master) {$(SRAMS_$(master))})" > $(HARDEN)/figures.txt
+	tclsh $(FLOW_DIR)/scripts/figures.tcl $(HARDEN) $(SIGNOFF_NAME) "$(foreach master,$(MASTERS),$(master) {$(SRAMS_$(master))})" > $(HARDEN)/figures.txt
 	cat $(HARDEN)/figures.txt
 
 # Assembled chip of one hardening: inter-partition nets that abutted pins do not
