@@ -227,10 +227,12 @@ a reader who had no part in the change.
        clock at ``h+ / corner_ratio`` a clock hop (the flat chip's clock
        took 25 ps a lane there, where ``h-`` gave 8.6 ps) and the data at
        its ``h-`` lower bound. Setup maximums come from the slow corner
-       alone. A path whose minimum times ``corner_ratio`` exceeds its
+       alone. A port whose minimum times ``corner_ratio`` exceeds its
        maximum is listed under budget warnings. Open: clock trees are
-       still ranked by link count, not by estimated arrival.
-     - unit tests of budgets and warnings; the kft-5 hardening
+       still ranked by link count, not by estimated arrival, which leaves
+       the second arrangement's ``lsu`` with clock taps it cannot meet.
+     - unit tests of budgets and warnings; the crossing judge on kft-6 (0
+       setup and 0 hold failures)
    * - N5
      - When no combination of shortest routes exists, the first unit in name
        order keeps its top route and all others are lengthened. Renaming the
@@ -261,7 +263,7 @@ a reader who had no part in the change.
        sums leave it out, because the flat chip's clock taps took 52 ps over
        26 um against 49.5 ps for ``h+`` alone. Clock hops get a fast-corner
        cost of their own (N4).
-     - unit tests of budgets; the kft-5 hardening
+     - unit tests of budgets; the crossing judge on kft-6
    * - N8
      - Clock arrivals cost a hop at its longest exit, so every branch gets
        the same offset. seq's exits of 42, 59 and 61 um all give 76.0 ps,
@@ -270,7 +272,7 @@ a reader who had no part in the change.
      - moderate
      - Hops are costed exit by exit, for data, clock and chip-port paths.
        Each hop in ``plan.json`` records where each output leads (``to``).
-     - unit tests of exit costs; the kft-5 hardening
+     - unit tests of exit costs; the crossing judge on kft-6
    * - N9
      - A chip port several hops from the die can leave a master a negative
        budget (an output delay of 1105 ps on a 1000 ps period) with no
@@ -293,7 +295,8 @@ a reader who had no part in the change.
        master bounds the hop as the chip sees it. The crossing judge times
        every crossing path of the assembled chip and fails what this lets
        through.
-     - the crossing judge on each hardening (kft-5)
+     - the crossing judge on each hardening (kft-6: 0 of 1,173 setup and 0
+       of 1,170 hold failures)
    * - N11
      - The hold warning compared each path's minimum with that path's own
        maximum, while a port takes the tightest of each over all its sites.

@@ -55,50 +55,55 @@ rest, `flow/scripts/split_deck.sh`), and the judges about 45 minutes.
 ## Status
 
 Figures below come from the first arrangement with the tool at commit
-52dde34, whose plan outputs equal those hardened: the chip kft-4, which is
-the lane of the third hardening kft-3 with `seq` and `lsu` hardened again
-after the chip-port fix (`runs/first_kft3.rst`), its tie strips
-(`make -C flow tie-strip`, same record), and the three baseline hardenings
-of `runs/baseline.rst`.
+54f6d51, whose plan outputs equal those hardened: kft-6, with the
+per-corner budgets and spread pins (`runs/first_kft6.rst`), its tie strips,
+and the three baseline hardenings of `runs/baseline.rst`. kft-4 (commit
+52dde34, `runs/first_kft3.rst`) and kft-5 (the budgets alone) are compared
+there.
 
 | bar | status | figure |
 |---|---|---|
-| every inter-partition signal net joined by abutted pins, none misaligned or top-wired | met | 2,478 of 2,478 joined on the assembled final layouts (baseline: 0 of 1,802 in each of its three runs) |
-| die-edge tie nets connected | met | 216 of 216 tie nets joined in the extracted merged GDS with the tie strips, on kft-3 and on kft-4 (connectivity judge, 2,694 nets checked), router violations 0; a moved tie cell, a deleted wire and a wire onto a rail are each caught |
-| zero DRC across partition boundaries | met | the flow's KLayout deck on windows of 2 um either side of every abutment of the merged GDS: 0 markers involve two partitions on kft-3, with and without its tie strips, and on kft-4 with its tie strips |
-| zero hold misses and at most 1% setup misses on crossing paths | met | flat OpenSTA with SPEF per instance, 5% derate, one corner a session, counting every path between partitions or through a partition to a chip port: 0 of 1,173 crossing endpoints fail setup (worst +5.9 ps slow, a host input) and 0 of 1,170 fail hold (worst +36.4 ps fast) on kft-4. kft-3 failed hold on 78 host and memory inputs, which led to the fix. The baseline chip, timed with its missing top wires taken as ideal and counting only paths that visit two partitions, fails hold on 140 (slow) and 222 (fast) of 1,000 |
-| each master's DRC and internal WNS no worse than the baseline, beyond rerun noise | open | router DRC 0 on every master of kft-3, kft-4 and the three baseline runs. Slow-corner register-to-register WNS, each master with its own SDC: lane -25.1 ps in kft-3 against -24.9 to -39.0 ps over the baseline runs; lsu and seq 0 in every run. The flow's KLayout deck finds 558 markers in the tool's lane against 607, 673 and 702 in the baseline runs, but 1,001 in kft-4's `seq` against 726, 781 and 725 (737 in kft-1's): the excess lies along `seq`'s N edge, where the hold buffers that the chip-port fix adds behind the host inputs stand (known issue 23). `lsu` was not run (known issue 1) |
-| feedthrough cells at most 3% of a master's area | met | lane 1.08% (1.17% with its ties, by the area judge), seq 0.02%, lsu 0% (baseline lane 4.65% to 4.66%) |
+| every inter-partition signal net joined by abutted pins, none misaligned or top-wired | met | 2,478 of 2,478 joined on the assembled final layouts of kft-6 (baseline: 0 of 1,802 in each of its three runs) |
+| die-edge tie nets connected | met | 216 of 216 tie nets joined in the extracted merged GDS with the tie strips on kft-6 (connectivity judge, 2,694 nets checked, 0 shorts), router violations 0 in the strips; a moved tie cell, a deleted wire and a wire onto a rail are each caught (on kft-3) |
+| zero DRC across partition boundaries | met | the flow's KLayout deck on windows of 2 um either side of every abutment of the merged GDS of kft-6 with its tie strips: 0 markers involve two partitions |
+| zero hold misses and at most 1% setup misses on crossing paths | met | flat OpenSTA with SPEF per instance, 5% derate, one corner a session, counting every path between partitions or through a partition to a chip port: 0 of 1,173 crossing endpoints fail setup (worst +43.7 ps slow) and 0 of 1,170 fail hold (worst +38.6 ps fast) on kft-6. The baseline chip, timed with its missing top wires taken as ideal and counting only paths that visit two partitions, fails hold on 140 (slow) and 222 (fast) of 1,000 |
+| each master's DRC and internal WNS no worse than the baseline, beyond rerun noise | met | router DRC 0 on every master of kft-6 and the three baseline runs. Slow-corner register-to-register WNS, each master with its own SDC: lane -3.8 ps in kft-6 against -24.9 to -39.0 ps over the baseline runs; lsu and seq 0 in every run. The flow's KLayout deck finds 543 markers in kft-6's lane against 607, 673 and 702 in the baseline runs, 757 in `seq` against 726, 781 and 725, and 850 in `lsu` against 845, 789 and 813, which is 5 above the highest baseline run and inside the 56-marker spread of the three. kft-4 had 1,001 in `seq` and 1,083 in `lsu` before the pins were spread (known issue 23) |
+| feedthrough cells at most 3% of a master's area | met | lane 1.17% with its ties, seq 0.28%, lsu 0% by the area judge on kft-6 (baseline lane 4.65% to 4.66%) |
 | no pin of an unchanged net moves after a netlist drop | met in unit tests | the unit tests of drops, including a drop that only renames a net (design review N6); kept nets are still matched by name, so a renamed net's own pins may move; the release-2 netlist drop is not built |
-| a full plan in a few minutes | met | 5.9 s median wall time over 5 runs (4.5 to 6.4 s, 147 MiB) for the full chip at 52dde34 by `farm-bench`, on a machine busy with four KLayout runs; 7.0 s on the second arrangement (`runs/second_plan.rst`) |
-| logic of the final netlists equal to the RTL's | met | ABC dsec: the flattened chip of the final netlists equals the RTL's synthesis (12,410 registers), die-edge ties as constants, on kft-3 and kft-4 |
+| a full plan in a few minutes | met | 11.8 s median wall time over 5 runs (10.2 to 13.7 s, 147 MiB) for the full chip at 54f6d51 by `farm-bench`, on a machine busy with four detailed routes and several KLayout runs (5.9 s at 52dde34 on a less busy machine) |
+| logic of the final netlists equal to the RTL's | met | ABC dsec: the flattened chip of the final netlists equals the RTL's synthesis (12,410 registers), die-edge ties as constants, on kft-6 |
 
 Signoff's own checks of each master against the tool's SDC find no fault in
-any feedthrough, port budget or exception: `seq` (kft-4) passes routing and
-timing, the lane (kft-3) fails only its internal register-to-register setup
-(-25.1 ps), and `lsu` (kft-4) fails only the slew limit on five internal
-pins by 1.2 ps at most.
+any feedthrough, port budget or exception of kft-6: `lsu` and `seq` pass
+routing and timing, and the lane fails only its internal register-to-register
+setup (-3.8 ps on two endpoints, the SRAM-to-ALU path of known issue 3).
+Flat, the lanes' worst register-to-register slack is +3.1 ps.
 
 Release 2: the second arrangement (two rows of four lanes mirrored about
-`lsu`, `seq` at one end) is floorplanned and the tool plans all 835 net bits
-on it (`doc/test_chip.rst`, Second arrangement; `runs/second_plan.rst`); it
-is not hardened, and the netlist drop is not built.
+`lsu`, `seq` at one end) is planned (835 of 835 net bits) and its lane and
+`seq` were hardened with the tool's outputs, beside baseline hardenings
+(`runs/second_kft1.rst`). Router DRC is 0 in all of them; the tool's lane
+has 458 deck markers against 409 and 383 in the baseline. The tool's `lsu` does not close: the plan sends the
+clock through `lsu`'s long taps to every lane, whose limits the flow cannot
+meet, and hold repair there ran out of buffers (known issue 19). The second
+chip was therefore not assembled or judged, and the netlist drop is not
+built.
 
 ## Known issues
 
 Each is open, with its reason.
 
 1. The flow's KLayout deck runs its two ACTIVE.LUP.1 rules flat in a second process, because in deep mode they took an hour each and 16 GB on `lsu`. On `baseline-1`'s lane the split gave the same 607 markers item for item; a flat count would differ from a deep one only where ACTIVE.LUP.1 fires, which it has not in any run. The counts of kft-1's `lsu` and of kft-2 were never taken. A tiled run is no substitute: rule GATE.AUX.2 sizes gates by 1 mm.
-2. The tie strips' own shapes carry 2,272 deck markers on kft-3 (2,260 on kft-2: 1,080 inside the TIELO cells, which the deck also flags on the cell alone, 1,082 V3.M4.AUX.2 at the rail-to-strap via stacks and 98 V5.M6.AUX.2 at the stub vias). Their M6 stubs run 0.7 um into the outlines of `u_lane0` and `u_lane7`. signoff's routing and placement checks were not run on the top.
-3. The lane misses its clock inside the master: -25.1 ps in kft-3, -24.9 to -39.0 ps in the baseline runs, on the path from a register-file SRAM through the ALU into `alu_result`. On kft-3 the SRAM's clock pin is reached 246.6 ps after the edge and the capturing register's 186.8 ps, so the tree costs that path 59.8 ps; the flow builds the same tree for the baseline. The period was fixed before tuning and is not eased.
-4. Signoff finds five internal pins of kft-4's `lsu` (six in kft-3) up to 1.2 ps over the 0.32 ns slew limit. The baseline masters were checked by signoff for routing only, not timing.
-5. The hop cost model is calibrated on the first arrangement's kft-2 layout. One SDC holds one minimum delay for both corners, so the slow-corner clock offsets set the hold budgets (the lanes' `issue_i` must hold 76 ps at the fast corner too). Clock arrivals count each clock hop at its pair cost without `tap_delay`.
-6. The lane's signoff port rule lets every output keep a 0.08 ns hold and a 0.3 ns external delay, because tap exits carry what is left of their input's budget. Registered outputs are held to 0.55 ns by name.
-7. Flat timing reads the lane's register-to-register WNS as -19.0 ps at the slow corner on kft-4 against -25.1 ps alone (kft-2: -14.3 against -20.8). The gap was not traced.
+2. The tie strips' own shapes carry 2,282 deck markers on kft-6 (2,272 on kft-3, 2,260 on kft-2: 1,080 inside the TIELO cells, which the deck also flags on the cell alone, 1,082 V3.M4.AUX.2 at the rail-to-strap via stacks and 98 V5.M6.AUX.2 at the stub vias). Their M6 stubs run 0.7 um into the outlines of `u_lane0` and `u_lane7`. signoff's routing and placement checks were not run on the top.
+3. The lane misses its clock inside the master: -3.8 ps on two endpoints in kft-6 (-25.1 ps in kft-3, -24.1 ps in kft-5), -24.9 to -39.0 ps in the baseline runs, on the path from a register-file SRAM through the ALU into `alu_result`. On kft-3 the SRAM's clock pin is reached 246.6 ps after the edge and the capturing register's 186.8 ps, so the tree costs that path 59.8 ps; the flow builds the same tree for the baseline. The period was fixed before tuning and is not eased.
+4. The baseline masters were checked by signoff for routing only, not timing. (Signoff found five internal pins of kft-4's `lsu` up to 1.2 ps over the slew limit; kft-5's and kft-6's pass.)
+5. The hop cost model is calibrated on the first arrangement's kft-2 layout and the fast clock on `corner_ratio` (2.0, from that layout's clock and kft-4's hold chains). Clock hops are costed at their calibrated cost, which no master's limit bounds (design review N10): a clock tap may take up to 139.4 ps alone, about 109 ps in the chip, where the budgets assume 49.4 ps. Only the crossing judge of the assembled chip checks what this lets through. Data hops count their `h-` lower bound at the fast corner, so hold minimums are pessimistic (the lanes' `ld_data_i` holds 50 ps on the first arrangement, 0 before).
+6. The lane's signoff port rule lets every output keep a 0.09 ns hold and a 0.25 ns external delay, because tap exits carry what is left of their input's budget (0.2736 to 0.34 ns over the runs), so the window follows the tool's budgets rather than a fixed rule. Registered outputs are held to 0.55 ns by name.
+7. Flat timing reads the lane's register-to-register worst slack as +3.1 ps at the slow corner on kft-6 against -3.8 ps alone (kft-4: -19.0 against -25.1). The gap was not traced.
 8. The IR-drop shares of the specification (2% partition, 3% top) are not checked: there is no top grid beyond the tie strips' supply stubs and no drop check.
-9. Standard cells after hardening, without taps, fill and decaps, are lane 13,919 (kft-3), lsu 18,148 and seq 11,510 (kft-4), 141,010 for the chip against about 142,000 planned; after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
+9. Standard cells after hardening, without taps, fill and decaps, are lane 13,968, lsu 17,928 and seq 11,480 on kft-6, 141,152 for the chip against about 142,000 planned; after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
 10. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
-11. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened only for units left in conflict and by two partitions at most, and a unit that fits but blocks others keeps its shortest route; clock depth counts hops, not their lengths, so on the second arrangement the clock reaches the lanes through `lsu`'s long taps and the lanes' `issue_i` must hold 212 ps.
+11. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened only for units left in conflict and by two partitions at most, and a unit that fits but blocks others keeps its shortest route; clock depth counts hops, not their lengths (design review N4, open in that part), so on the second arrangement the clock reaches the lanes through `lsu`'s long taps and the lanes' `issue_i` must hold 78 ps; pins spread (`pin_spread`) over a group's legal range counted with the gaps between tracks, and a class that finds no room at its spacing falls back to `pin_pitch` while its neighbours keep theirs, so a crowded short stretch can stop with `tracks` where packed pins fit; a moved chip exception takes each end's tightest site even when the two ends never meet at one site.
 12. Known miss routes-15: a master's unplanned ports go to its longest edge, which can face only a void at every site, and the plan then stops with `tracks` instead of leaving the unit unplanned (`tests/unit/known_misses.txt`).
 13. Unplanned nets still get pins placed and their inputs tied at the top, which would silently replace a real driver. The audit reads the tool's own `top.v`, so it does not see such a tie; run on the original netlist it stops at the first feedthrough port.
 14. Readers read only the first track pattern of a layer; a routing blockage on any pin layer shadows every pin layer; `audit` compares pin shapes only and does not check chip-port pins or top tie wiring.
@@ -106,8 +111,10 @@ Each is open, with its reason.
 16. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
 17. The freeze list was committed after the first full-size hardening with the tool's outputs had started.
 18. The lsu floorplan routes with about 3,900 markers in the first detailed-routing iteration; every run converges to zero.
-19. The second arrangement is planned but not hardened, and its netlist drop (wider lane data bus, neighbour path) is not built. No master height makes M6 symmetric under FS, so its W and E pins use M4 only. `seq` there is 39% utilized.
-20. Unit tests do not cover the `V - D` rule for chip-port exceptions, and the tap uncertainty terms only through the worked example.
-21. Design review N4, N5, N7 and N8 are open, and N6 in part (`doc/design_review.rst`): hold minimums taken from the slow corner, the first-fit choice of which new unit keeps its shortest route, kept nets matched by name, `tap_delay` missing from path budgets, and clock arrivals costed at a hop's longest exit.
-22. The host inputs of `seq` carry chains of hold buffers for the chip SDC's zero minimum delay, and the slowest leaves 5.9 ps of setup at the slow corner on kft-4.
-23. The flow's KLayout deck finds 1,001 markers in kft-4's `seq` against 725 to 781 in the baseline runs and 737 in kft-1's. 315 of them lie in the 10 um along the N edge, where the host inputs arrive (135 in baseline-3), and M4.S.5 rises from 378-430 to 572. kft-4's `seq` carries 497 more cells than kft-3's, the hold buffers that the chip SDC's zero minimum at the host inputs calls for once chip-port delays count from the clock at the die; the baseline's block SDC asks no such hold there, and its chip fails hold at those inputs as kft-3's did. Router DRC is 0 in every run.
+19. The second arrangement's `lsu` does not close with the tool's outputs: the plan sends `clk` from `seq` through `lsu` and out to every lane by taps 38 to 178 um long, one buffer stage each, which miss their limits by up to 199 ps at the tree step, and hold repair then stopped at 3,274 buffers (RSZ-0060) with `row_write[32]` 96.5 ps short. This is design review N4's open part (clock trees ranked by link count, not arrival). The second chip was therefore not assembled or judged, and its netlist drop (wider lane data bus, neighbour path) is not built. Of the masters that closed, the tool's lane has 458 deck markers against 409 and 383 in the two baseline runs that finished, so it misses the DRC bar there, and signoff's lane port window (written for the first arrangement) rejects its tap exits at 0.2436 ns. No master height makes M6 symmetric under FS, so its W and E pins use M4 only. `seq` there is 39% utilized.
+20. Unit tests cover the tap uncertainty terms only through the worked example, and not a chip exception whose one end reaches a master while the other does not (the tool drops it there).
+21. Design review N5 and N10 are open, and N4 and N6 in part (`doc/design_review.rst`): the first-fit choice of which new unit keeps its shortest route, clock hops not bounded by any master's limit, clock trees ranked by link count rather than arrival, and kept nets matched by name.
+22. The host inputs of `seq` carry chains of hold buffers for the chip SDC's zero minimum delay. On kft-4 the slowest left 5.9 ps of setup at the slow corner; on kft-6 the worst crossing setup slack is 43.7 ps, and which endpoint sets it was not recorded.
+23. The KLayout deck counts of `lsu` and `seq` depend on how the planner spreads their pins. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers against 725 to 781 in the baseline runs and `lsu` 1,083 against 789 to 845, mostly M4.S.5 beside the packed pins, where the hold buffers behind them crowd. With `pin_spread` 3 (kft-6) they are 757 and 850; `lsu` still has 502 M4.S.5 markers against 400 to 462 in the baseline. Router DRC is 0 in every run.
+24. The flow keeps a port net that feeds a kept feedthrough cell and other logic as written from global placement on (`flow/scripts/kept_loads.tcl`), because the resizer stops when it tries to buffer ahead of the kept cell (RSZ-3006, seen on the second arrangement's `lsu`). Such a net, there `lsu`'s `reset_i` across 173 um to eight taps, gets no buffering. The hook came in during the runs: kft-6's lane and `seq` were placed without it (kft-6's `lsu` has no such net), and the second arrangement's lane with an earlier form that held its 48 `issue_i` nets during global placement only.
+25. Editing a flow script that ORFS lists as a stage prerequisite reruns that stage and every later one, and the hardening recipe copies its inputs afresh, so a rerun of one master places and routes it again. During the runs this redid kft-6's `lsu` and the second arrangement's kft-1 lane from the floorplan with unchanged inputs; remaining stages were then run directly in stage order.
