@@ -7,8 +7,9 @@ shown on a concrete case and the plan was changed. The last column names the
 test or run that covers the fix. A second reading of the plan and the
 requirements added the cases marked S. Cases marked N came from full-size
 runs, N3 to N9 from a review of the length-costed budgets and the route
-lengthening, and N10 to N13 from a review of the per-corner budgets, each by
-a reader who had no part in the change.
+lengthening, N10 to N13 from a review of the per-corner budgets, and N14
+and N15 from a review of the pin spread, each by a reader who had no part
+in the change.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +329,23 @@ a reader who had no part in the change.
      - minor
      - The example has the L0 row and gives ``issue_i`` ``{max 405 min 88.5}``.
      - the worked-example unit tests
+   * - N14
+     - The spread factor only just fits each group, and greedy placement of
+       several groups leaves gaps that a class falling back to
+       ``pin_pitch`` may not use beside spread neighbours. Two 9.6 um
+       partitions with buses of 31, 14 and 24 bits (P/B = 2.008) stop with
+       ``tracks`` at ``pin_spread`` 3 and 2, though 69 of about 138 packed
+       places suffice; 7 of 40 random splits of 69 bits stop.
+     - serious
+     - A placement that runs out of tracks is done again with
+       ``pin_spread`` one less, down to 1, which is the packed rule, and
+       the plan records the spread used.
+     - unit tests of the failing case and of the recorded spread
+   * - N15
+     - The text said a class takes the first layer with room and falls back
+       to ``pin_pitch``, while the code tries the group's spacing on every
+       layer first, so 7 bits of a 14-bit bus went to M6 at spread 3 and
+       stay on M4 at spread 1.
+     - minor
+     - The text now says spacings are tried before layers.
+     - the ``Positions`` section

@@ -296,8 +296,10 @@ Plan file
      - master to port bit name to ``{max PS min PS}``, and ``feed`` to slot
        port pairs (``"IN OUT"``) with ``{max PS min PS}``
    * - ``notes``
-     - ``{dedicated {{net N inst I}...} warnings {TEXT...}}``: the hops with
-       a slot of their own and the budget warnings
+     - ``{dedicated {{net N inst I}...} warnings {TEXT...} spread K}``: the
+       hops with a slot of their own, the budget warnings and the spread
+       factor limit that the positions were placed with (``pin_spread``, or
+       less where that ran out of tracks)
 
 ``plan.json`` holds nothing that changes from run to run, so identical
 inputs give identical text. A slot's ``bits`` are the bit indices of its

@@ -325,7 +325,13 @@ track step of that layer on the master of the class frame, and the busiest
 edge is the one, among the master edges that the group's first class
 touches, with the most classes. A class kept from an earlier plan keeps
 spacing ``pin_pitch``, and a class that finds no track at its group's
-spacing takes the nearest one at ``pin_pitch``, with that spacing.
+spacing takes the nearest one at ``pin_pitch``, with that spacing. Spread
+pins can still leave gaps that no later class may use, so a placement that
+finds no track for some class is done again with ``pin_spread`` one less,
+down to 1, which packs every group. The value used is recorded in the
+plan's notes (``spread``). Spacings are tried before layers, so a spread
+class may take the second layer where the first still has room at
+``pin_pitch``.
 
 Classes are placed group by group. A group is one role across the bits of a
 bus (the same member ports without bit index), and the groups with the

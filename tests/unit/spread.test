@@ -234,6 +234,45 @@ test spread-12 {a new class packed at pin_pitch stands pin_pitch from a kept cla
         [kftcheck::check_legal $wide $plan [plan_of narrow]]
 } -result {1 2 {} {}}
 
+# retry with a smaller spread
+
+# Two 9.6 um partitions, u_a driving buses of 31, 14 and 24 bits into u_b,
+# with the bus points on u_b at y = 4.421, 6.221 and 1.923 um. L = 7.6 um,
+# P = 138.54 and B = 69, so every group gets k = 2, yet at pin_spread 3
+# the spread pins leave no track for some class.
+proc three_buses {} {
+    set size 9600
+    set m [kftcheck::new_model]
+    kftcheck::add_master m src [kftcheck::new_master $size $size]
+    kftcheck::add_master m dst [kftcheck::new_master $size $size]
+    kftcheck::place m u_a src 0 0 N
+    kftcheck::place m u_b dst $size 0 N
+    kftcheck::fit_die m
+    foreach {bus width hint} {b0 31 4421 b1 14 6221 b2 24 1923} {
+        kftcheck::add_ports m src output [kftcheck::bits ${bus}_o $width]
+        kftcheck::add_ports m dst input [kftcheck::bits ${bus}_i $width]
+        kftcheck::add_bus_net m $bus $width [list u_a ${bus}_o 0] [list [list u_b ${bus}_i 0]]
+        dict set m masters dst preferred ${bus}_i [list 0 $hint]
+    }
+    return $m
+}
+set buses [three_buses]
+
+test spread-13 {a placement out of tracks is done again with a smaller pin_spread, which the notes record} -body {
+    set plan [plan_of buses]
+    set used [dict get $plan notes spread]
+    set again [kftcheck::altered $buses settings pin_spread $used]
+    set replan [kftcheck::plan $again]
+    list [kftcheck::setting $buses pin_spread] [expr {$used < 3}] \
+        [expr {[dict get $plan pins] eq [dict get $replan pins]}] [dict get $replan notes spread] \
+        [kftcheck::check_legal $buses $plan] [kftcheck::check_classes $buses $plan]
+} -match regexp -result {^3 1 1 ([12]) \{\} \{\}$}
+
+test spread-14 {a placement with room records pin_spread itself} -body {
+    list [dict get [plan_of roomy] notes spread] [dict get [plan_of packed] notes spread] \
+        [dict get [plan_of pair16] notes spread]
+} -result {3 1 3}
+
 # checkers against corrupted copies of these plans
 
 # Load bit 1 moved two tracks down stands 4 tracks above bit 0, which
@@ -251,10 +290,15 @@ test spread-checker-2 {a new class moved next to a kept one is caught with the n
     lsearch -all -inline -glob [kftcheck::check_legal $after $bad [plan_of before]] {lane E M4:*}
 } -result {{lane E M4: classes lane:st_data_o_ft0_out[3] at 9768 and lane:ld_data_i[4] at 9960 are 4.0 tracks apart, under 6}}
 
-test spread-checker-3 {a plan packed at pin_pitch is caught under the default pin_spread} -body {
-    set faults [kftcheck::check_legal $roomy [plan_of packed]]
-    expr {"lane E M4: classes lane:ld_data_i\[0\] at 8520 and lane:ld_data_i\[1\] at 8616 are 2.0 tracks apart, under 6" in $faults}
-} -result 1
+# The packed plan records spread 1, which the checker takes as its limit,
+# so only with the notes raised to the default 3 is it caught.
+test spread-checker-3 {a plan packed at pin_pitch is caught under a recorded spread of 3} -body {
+    set bad [plan_of packed]
+    dict set bad notes spread 3
+    set faults [kftcheck::check_legal $roomy $bad]
+    list [kftcheck::check_legal $roomy [plan_of packed]] \
+        [expr {"lane E M4: classes lane:ld_data_i\[0\] at 8520 and lane:ld_data_i\[1\] at 8616 are 2.0 tracks apart, under 6" in $faults}]
+} -result {{} 1}
 
 test spread-checker-4 {the hand-made plan two pitches apart is caught under a spread of 3} -body {
     set m [kftcheck::altered [kftcheck::hand_model] settings pin_spread 3]
@@ -262,5 +306,19 @@ test spread-checker-4 {the hand-made plan two pitches apart is caught under a sp
     list [kftcheck::check_legal [kftcheck::hand_model] $hand] \
         [lsearch -all -inline -glob [kftcheck::check_legal $m $hand] {lane E M4:*}]
 } -result {{} {{lane E M4: classes c_ld0 at 2904 and c_ld1 at 3096 are 4.0 tracks apart, under 6} {lane E M4: classes c_st0 at 3384 and c_st1 at 3576 are 4.0 tracks apart, under 6}}}
+
+# The three-bus plan was placed with a smaller spread than pin_spread. With
+# its notes raised back to 3, the k = 2 of every group asks for 4 tracks
+# between the bits that the plan packs 2 apart.
+test spread-checker-5 {spacing is judged against the notes spread, not pin_spread} -body {
+    set raised [plan_of buses]
+    dict set raised notes spread 3
+    set beyond [plan_of buses]
+    dict set beyond notes spread 4
+    set faults [kftcheck::check_legal $buses $raised]
+    list [kftcheck::check_legal $buses [plan_of buses]] \
+        [expr {"dst W M4: classes dst:b0_i\[0\] at 3000 and dst:b0_i\[1\] at 3096 are 2.0 tracks apart, under 4" in $faults}] \
+        [lsearch -all -inline -glob [kftcheck::check_legal $buses $beyond] {notes spread*}]
+} -result {{} 1 {{notes spread '4' is not between 1 and pin_spread}}}
 
 cleanupTests

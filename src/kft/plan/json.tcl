@@ -25,7 +25,7 @@ namespace eval kft::planner {
     ties {obj masters {list {obj master str port str value num}}
       top {list {obj inst str port str cell str x num y num net str}}} \
     budgets {map budget} \
-    notes {obj dedicated {list {obj net str inst str}} warnings {list str}}]
+    notes {obj dedicated {list {obj net str inst str}} warnings {list str} spread num}]
 }
 
 proc kft::planner::json_value {type value indent} {

@@ -192,8 +192,24 @@ proc kft::planner::class_hint {model class} {
 # bits of a bus), most constrained first, each group in bit order near its
 # target. A target is the earlier plan's position, else the preferred point
 # of the bit, else the bus's preferred point or the middle of the group's
-# legal range, with the bits at the pin pitch around it.
+# legal range, with the bits at the pin pitch around it. Returns the
+# positions and the spread used.
 proc kft::planner::place_classes {model geometry classes preferred fixed} {
+  # Spread pins can leave gaps that no later class may use, so a placement
+  # that runs out of tracks is tried again with one pitch less, down to
+  # packed pins.
+  for {set spread [dict get [settings $model] pin_spread]} {$spread > 1} {incr spread -1} {
+    if {![catch {place_spread $model $geometry $classes $preferred $fixed $spread} placed options]} {
+      return [list $placed $spread]
+    }
+    if {[dict get $options -errorcode] ne {KFT INPUT tracks}} {
+      return -options $options $placed
+    }
+  }
+  return [list [place_spread $model $geometry $classes $preferred $fixed 1] 1]
+}
+
+proc kft::planner::place_spread {model geometry classes preferred fixed spread} {
   set shadows [dict get $geometry shadows]
   set pitch [dict get [settings $model] pin_pitch]
   array set occupancy {}
@@ -243,7 +259,6 @@ proc kft::planner::place_classes {model geometry classes preferred fixed} {
       dict incr load $edge
     }
   }
-  set spread [dict get [settings $model] pin_spread]
   set widest [expr {$spread * $pitch}]
 
   set order {}

@@ -101,7 +101,7 @@ proc kft::plan {model {previous {}}} {
     }
   }
   lassign [kft::planner::previous_positions $model $geometry $classes $previous $kept_ports] classes fixed preferred
-  set placed [kft::planner::place_classes $model $geometry $classes $preferred $fixed]
+  lassign [kft::planner::place_classes $model $geometry $classes $preferred $fixed] placed spread
   set tied [kft::planner::add_ties $model $classes]
   set classes [dict get $tied classes]
 
@@ -173,7 +173,7 @@ proc kft::plan {model {previous {}}} {
   set plan [dict create version 1 settings $settings interfaces $interface_list \
     nets $net_table slots $slots classes $class_table pins $pins \
     ties [dict create masters $master_ties top $top_ties] budgets $budgets \
-    notes [dict create dedicated $dedicated warnings $warnings]]
+    notes [dict create dedicated $dedicated warnings $warnings spread $spread]]
   dict set plan notes warnings [concat $warnings [kft::planner::chip_port_warnings $model $plan]]
   return $plan
 }

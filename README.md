@@ -103,7 +103,7 @@ Each is open, with its reason.
 8. The IR-drop shares of the specification (2% partition, 3% top) are not checked: there is no top grid beyond the tie strips' supply stubs and no drop check.
 9. Standard cells after hardening, without taps, fill and decaps, are lane 13,968, lsu 17,928 and seq 11,480 on kft-6, 141,152 for the chip against about 142,000 planned; after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
 10. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
-11. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened only for units left in conflict and by two partitions at most, and a unit that fits but blocks others keeps its shortest route; clock depth counts hops, not their lengths (design review N4, open in that part), so on the second arrangement the clock reaches the lanes through `lsu`'s long taps and the lanes' `issue_i` must hold 78 ps; pins spread (`pin_spread`) over a group's legal range counted with the gaps between tracks, and a class that finds no room at its spacing falls back to `pin_pitch` while its neighbours keep theirs, so a crowded short stretch can stop with `tracks` where packed pins fit; a moved chip exception takes each end's tightest site even when the two ends never meet at one site.
+11. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened only for units left in conflict and by two partitions at most, and a unit that fits but blocks others keeps its shortest route; clock depth counts hops, not their lengths (design review N4, open in that part), so on the second arrangement the clock reaches the lanes through `lsu`'s long taps and the lanes' `issue_i` must hold 78 ps; pins spread (`pin_spread`) over a group's legal range counted with the gaps between tracks, and a placement that still runs out of tracks is redone with a smaller spread, which costs one more placement pass each time; a moved chip exception takes each end's tightest site even when the two ends never meet at one site.
 12. Known miss routes-15: a master's unplanned ports go to its longest edge, which can face only a void at every site, and the plan then stops with `tracks` instead of leaving the unit unplanned (`tests/unit/known_misses.txt`).
 13. Unplanned nets still get pins placed and their inputs tied at the top, which would silently replace a real driver. The audit reads the tool's own `top.v`, so it does not see such a tie; run on the original netlist it stops at the first feedthrough port.
 14. Readers read only the first track pattern of a layer; a routing blockage on any pin layer shadows every pin layer; `audit` compares pin shapes only and does not check chip-port pins or top tie wiring.
