@@ -128,5 +128,6 @@ What failed or is open
   the strip router's M5. The router now takes M6 too (commit ee6afa8), and
   the connectivity and boundary judges ran on the strips of that second
   run.
-* The spread rule was reviewed after these runs; what the review found is
-  in ``doc/design_review.rst``.
+* The spread rule was reviewed after these runs (design review N14 and
+  N15). Its fix, a placement redone with a smaller spread when it runs out
+  of tracks (commit 6d99e97), leaves both arrangements' plans unchanged.

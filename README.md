@@ -55,7 +55,7 @@ rest, `flow/scripts/split_deck.sh`), and the judges about 45 minutes.
 ## Status
 
 Figures below come from the first arrangement with the tool at commit
-54f6d51, whose plan outputs equal those hardened: kft-6, with the
+6d99e97, whose plan outputs equal those hardened: kft-6, with the
 per-corner budgets and spread pins (`runs/first_kft6.rst`), its tie strips,
 and the three baseline hardenings of `runs/baseline.rst`. kft-4 (commit
 52dde34, `runs/first_kft3.rst`) and kft-5 (the budgets alone) are compared
@@ -70,7 +70,7 @@ there.
 | each master's DRC and internal WNS no worse than the baseline, beyond rerun noise | met | router DRC 0 on every master of kft-6 and the three baseline runs. Slow-corner register-to-register WNS, each master with its own SDC: lane -3.8 ps in kft-6 against -24.9 to -39.0 ps over the baseline runs; lsu and seq 0 in every run. The flow's KLayout deck finds 543 markers in kft-6's lane against 607, 673 and 702 in the baseline runs, 757 in `seq` against 726, 781 and 725, and 850 in `lsu` against 845, 789 and 813, which is 5 above the highest baseline run and inside the 56-marker spread of the three. kft-4 had 1,001 in `seq` and 1,083 in `lsu` before the pins were spread (known issue 23) |
 | feedthrough cells at most 3% of a master's area | met | lane 1.17% with its ties, seq 0.28%, lsu 0% by the area judge on kft-6 (baseline lane 4.65% to 4.66%) |
 | no pin of an unchanged net moves after a netlist drop | met in unit tests | the unit tests of drops, including a drop that only renames a net (design review N6); kept nets are still matched by name, so a renamed net's own pins may move; the release-2 netlist drop is not built |
-| a full plan in a few minutes | met | 11.8 s median wall time over 5 runs (10.2 to 13.7 s, 147 MiB) for the full chip at 54f6d51 by `farm-bench`, on a machine busy with four detailed routes and several KLayout runs (5.9 s at 52dde34 on a less busy machine) |
+| a full plan in a few minutes | met | 11.8 s median wall time over 5 runs (10.2 to 13.7 s, 147 MiB) for the full chip at 54f6d51 (same placement as 6d99e97, which adds only a retry that this chip does not need) by `farm-bench`, on a machine busy with four detailed routes and several KLayout runs (5.9 s at 52dde34 on a less busy machine) |
 | logic of the final netlists equal to the RTL's | met | ABC dsec: the flattened chip of the final netlists equals the RTL's synthesis (12,410 registers), die-edge ties as constants, on kft-6 |
 
 Signoff's own checks of each master against the tool's SDC find no fault in
@@ -118,3 +118,4 @@ Each is open, with its reason.
 23. The KLayout deck counts of `lsu` and `seq` depend on how the planner spreads their pins. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers against 725 to 781 in the baseline runs and `lsu` 1,083 against 789 to 845, mostly M4.S.5 beside the packed pins, where the hold buffers behind them crowd. With `pin_spread` 3 (kft-6) they are 757 and 850; `lsu` still has 502 M4.S.5 markers against 400 to 462 in the baseline. Router DRC is 0 in every run.
 24. The flow keeps a port net that feeds a kept feedthrough cell and other logic as written from global placement on (`flow/scripts/kept_loads.tcl`), because the resizer stops when it tries to buffer ahead of the kept cell (RSZ-3006, seen on the second arrangement's `lsu`). Such a net, there `lsu`'s `reset_i` across 173 um to eight taps, gets no buffering. The hook came in during the runs: kft-6's lane and `seq` were placed without it (kft-6's `lsu` has no such net), and the second arrangement's lane with an earlier form that held its 48 `issue_i` nets during global placement only.
 25. Editing a flow script that ORFS lists as a stage prerequisite reruns that stage and every later one, and the hardening recipe copies its inputs afresh, so a rerun of one master places and routes it again. During the runs this redid kft-6's `lsu` and the second arrangement's kft-1 lane from the floorplan with unchanged inputs; remaining stages were then run directly in stage order.
+26. The legality checker of the unit tests trusts the spread that a plan records, so it cannot tell a placement that fell back to a smaller spread without need. The second arrangement's `baseline-3` and `baseline-2`'s `lsu` deck count had not finished when the figures were taken.
