@@ -202,11 +202,9 @@ proc kft::planner::budgets {model nets routes slots plans pins} {
       }
       set sink_master [dict get $model instances $inst master]
       foreach out [dict get $outs $driver] {
-        set result [tighten $result $driver_master $out $half 0]
-        set sources [tightest $sources $driver_master $out $half 0 "$name at $driver"]
+        tighten result sources $driver_master $out $half 0 "$name at $driver"
       }
-      set result [tighten $result $sink_master $sink_port $half $hold]
-      set sources [tightest $sources $sink_master $sink_port $half $hold "$name at $inst"]
+      tighten result sources $sink_master $sink_port $half $hold "$name at $inst"
     }
   }
 
@@ -252,29 +250,21 @@ proc kft::planner::budgets {model nets routes slots plans pins} {
   return [list $result $warnings]
 }
 
-# The paths that set a port's tightest maximum and minimum
-proc kft::planner::tightest {sources master port max min path} {
-  if {![dict exists $sources $master $port]} {
-    return [dict set sources $master $port [dict create max $path min $path max_value $max min_value $min]]
+# A port keeps the smallest maximum and the largest minimum over its paths,
+# and SOURCES the path that set each
+proc kft::planner::tighten {result_var sources_var master port max min path} {
+  upvar 1 $result_var result $sources_var sources
+  if {![dict exists $result $master $port]} {
+    dict set result $master $port [dict create max $max min $min]
+    dict set sources $master $port [dict create max $path min $path]
+    return
   }
-  set old [dict get $sources $master $port]
-  if {$max < [dict get $old max_value]} {
-    dict set old max $path
-    dict set old max_value $max
+  if {$max < [dict get $result $master $port max]} {
+    dict set result $master $port max $max
+    dict set sources $master $port max $path
   }
-  if {$min > [dict get $old min_value]} {
-    dict set old min $path
-    dict set old min_value $min
+  if {$min > [dict get $result $master $port min]} {
+    dict set result $master $port min $min
+    dict set sources $master $port min $path
   }
-  return [dict set sources $master $port $old]
-}
-
-proc kft::planner::tighten {result master port max min} {
-  if {[dict exists $result $master $port]} {
-    set old [dict get $result $master $port]
-    set max [expr {min($max, [dict get $old max])}]
-    set min [expr {max($min, [dict get $old min])}]
-  }
-  dict set result $master $port [dict create max $max min $min]
-  return $result
 }

@@ -59,15 +59,12 @@ proc kft::planner::footprint_tracks {model class layer x} {
   return $result
 }
 
-# A claimed track holds the spacing of its class, and two classes stay as
-# far apart as the wider of their spacings. WIDEST bounds the search.
-proc kft::planner::tracks_free {occupied tracks pitch {widest 0}} {
+# Kept classes are checked among themselves only, all at the pin pitch
+proc kft::planner::tracks_free {occupied tracks pitch} {
   upvar 1 $occupied occupancy
-  set widest [expr {max($widest, $pitch)}]
   foreach {key k} $tracks {
-    for {set d [expr {1 - $widest}]} {$d < $widest} {incr d} {
-      set other $key|[expr {$k + $d}]
-      if {[info exists occupancy($other)] && abs($d) < max($pitch, $occupancy($other))} {
+    for {set d [expr {1 - $pitch}]} {$d < $pitch} {incr d} {
+      if {[info exists occupancy($key|[expr {$k + $d}])]} {
         return 0
       }
     }
@@ -317,9 +314,9 @@ proc kft::planner::place_spread {model geometry classes preferred fixed spread} 
         set target $hint
       }
       set result {}
+      set feasible_here [class_feasible $model $shadows $class]
       foreach gap [lsort -unique -integer -decreasing [list $spacing $pitch]] {
         foreach layer [class_layers $model $class] {
-          set feasible_here [class_feasible $model $shadows $class]
           set result [nearest_free $model $class $layer $feasible_here $target $floor occupancy $gap $widest]
           if {[llength $result] == 0 && $floor ne ""} {
             set result [nearest_free $model $class $layer $feasible_here $target "" occupancy $gap $widest]
