@@ -83,9 +83,12 @@ judge-first:
 	    TOP_V=$(FIRST_PLAN)/top.v TOP_DEF=$(BUILD)/power/first/$(KFT_VARIANT)/top/top_grid.def TOP_MODULE=chip \
 	    CHIP_SDC=$(FIRST_FLOOR)/chip.sdc REF_V="$(FIRST_FLOOR)/chip.v $(FIRST_FLOOR)/lane.v $(FIRST_FLOOR)/lsu.v $(FIRST_FLOOR)/seq.v"
 
-# IR drop of each master and of the top grid against the specification's shares
+# IR drop of each master and of the top grid against the specification's shares.
+# The two goals run one after the other, because both build the masters'
+# reports, and side by side under a parent's -j they removed each other's.
 power-first:
-	$(MAKE) -C flow ir-drop top-grid VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow top-grid VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow ir-drop VARIANT=$(KFT_VARIANT)
 
 baseline:
 	$(MAKE) -C flow baseline
@@ -167,9 +170,11 @@ release-floorplans:
 
 release-branches: release-kft release-drop release-baseline-1 release-baseline-2 release-baseline-3 release-replay
 
+# A miss in the IR-drop check still lets the judges run, which need only the
+# top grid. release-figures reports the miss.
 release-kft:
 	$(MAKE) harden-kft $(RELEASE_SLOTS) > $(RELEASE)/kft.log 2>&1
-	$(MAKE) power-first >> $(RELEASE)/kft.log 2>&1
+	-$(MAKE) power-first >> $(RELEASE)/kft.log 2>&1
 	$(MAKE) judge-first $(RELEASE_JUDGES) >> $(RELEASE)/kft.log 2>&1
 
 release-drop:
