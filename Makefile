@@ -63,17 +63,29 @@ plan-first:
 harden-first: plan-first
 	$(MAKE) harden-kft
 
-# The hardening of a plan already made. HARDEN_SLOT and DECK_SLOT may name a
-# command that the hardening and the deck run under (flow/scripts/slot.sh).
+# The hardening of a plan already made, in three parts: the routed masters
+# with signoff's routing and timing checks, the KLayout deck with the figures
+# that count its markers, and the top with the tie strips. HARDEN_SLOT and
+# DECK_SLOT may name a command that the hardening and the deck run under
+# (flow/scripts/slot.sh).
 HARDEN_SLOT ?=
 DECK_SLOT ?=
 DRC_JOBS ?= 1
 
 harden-kft:
+	$(MAKE) route-kft
+	$(MAKE) deck-kft
+	$(MAKE) top-kft
+
+route-kft:
 	$(HARDEN_SLOT) $(MAKE) -C flow harden SOURCE=$(FIRST_PLAN) VARIANT=$(KFT_VARIANT)
 	$(MAKE) -C flow signoff VARIANT=$(KFT_VARIANT) CHECKS=routing,timing
+
+deck-kft:
 	$(DECK_SLOT) $(MAKE) -C flow drc VARIANT=$(KFT_VARIANT) DRC_JOBS=$(DRC_JOBS)
 	$(MAKE) -C flow figures VARIANT=$(KFT_VARIANT)
+
+top-kft:
 	$(MAKE) -C flow assembly VARIANT=$(KFT_VARIANT) TOPNET=$(FIRST_PLAN)/top.v
 	$(MAKE) -C flow tie-strip VARIANT=$(KFT_VARIANT) SOURCE=$(FIRST_PLAN)
 
@@ -102,13 +114,22 @@ DROP_HARDEN := $(BUILD)/flow/first-drop/harden
 drop-first: drop-run drop-pins
 
 drop-run:
+	$(MAKE) drop-route
+	$(MAKE) drop-deck
+	$(MAKE) drop-top
+
+drop-route:
 	$(MAKE) -C flow synth floorplan ARRANGEMENT=first-drop
 	$(KFT) plan $(DROP_FLOOR)/chip.cfg -out $(DROP_PLAN) -previous $(FIRST_PLAN)/plan.json
 	$(KFT) audit $(DROP_FLOOR)/chip.cfg -masters $(DROP_PLAN)
 	$(HARDEN_SLOT) $(MAKE) -C flow harden ARRANGEMENT=first-drop SOURCE=$(DROP_PLAN) VARIANT=$(KFT_VARIANT)
 	$(MAKE) -C flow signoff ARRANGEMENT=first-drop VARIANT=$(KFT_VARIANT) CHECKS=routing,timing
+
+drop-deck:
 	$(DECK_SLOT) $(MAKE) -C flow drc ARRANGEMENT=first-drop VARIANT=$(KFT_VARIANT) DRC_JOBS=$(DRC_JOBS)
 	$(MAKE) -C flow figures ARRANGEMENT=first-drop VARIANT=$(KFT_VARIANT)
+
+drop-top:
 	$(MAKE) -C flow tie-strip ARRANGEMENT=first-drop VARIANT=$(KFT_VARIANT) SOURCE=$(DROP_PLAN)
 	$(MAKE) -f judge/judge.mk judge-all JUDGE_NAME=first-drop-$(KFT_VARIANT) HARDENED=$(DROP_HARDEN)/$(KFT_VARIANT) \
 	    TOP_V=$(DROP_PLAN)/top.v TOP_DEF=$(BUILD)/top/first-drop/$(KFT_VARIANT)/top.def TOP_MODULE=chip_drop \
@@ -148,7 +169,7 @@ RELEASE_SLOTS = HARDEN_SLOT="$(SLOT) $(RELEASE)/locks/harden $(RELEASE_HARDENING
 RELEASE_JUDGES = JUDGE_TIMEOUT=7200
 
 .PHONY: release release-floorplans release-branches release-kft release-drop release-replay \
-        release-figures harden-kft drop-run drop-pins
+        release-figures harden-kft route-kft deck-kft top-kft drop-run drop-route drop-deck drop-top drop-pins
 
 release:
 	mkdir -p $(RELEASE)
@@ -170,15 +191,20 @@ release-floorplans:
 
 release-branches: release-kft release-drop release-baseline-1 release-baseline-2 release-baseline-3 release-replay
 
-# A miss in the IR-drop check still lets the judges run, which need only the
-# top grid. release-figures reports the miss.
+# A branch's deck runs beside its top and judges, which do not read it. A
+# miss in the IR-drop check still lets the judges run, since they need only
+# the top grid, and release-figures reports the miss.
 release-kft:
-	$(MAKE) harden-kft $(RELEASE_SLOTS) > $(RELEASE)/kft.log 2>&1
-	-$(MAKE) power-first >> $(RELEASE)/kft.log 2>&1
-	$(MAKE) judge-first $(RELEASE_JUDGES) >> $(RELEASE)/kft.log 2>&1
+	$(MAKE) route-kft $(RELEASE_SLOTS) > $(RELEASE)/kft.log 2>&1
+	$(MAKE) deck-kft $(RELEASE_SLOTS) > $(RELEASE)/kft-deck.log 2>&1 & deck=$$!; \
+	    { $(MAKE) top-kft && { $(MAKE) power-first; $(MAKE) judge-first $(RELEASE_JUDGES); }; } >> $(RELEASE)/kft.log 2>&1; \
+	    top=$$?; wait $$deck && test $$top -eq 0
 
 release-drop:
-	$(MAKE) drop-run $(RELEASE_SLOTS) $(RELEASE_JUDGES) > $(RELEASE)/drop.log 2>&1
+	$(MAKE) drop-route $(RELEASE_SLOTS) > $(RELEASE)/drop.log 2>&1
+	$(MAKE) drop-deck $(RELEASE_SLOTS) > $(RELEASE)/drop-deck.log 2>&1 & deck=$$!; \
+	    $(MAKE) drop-top $(RELEASE_JUDGES) >> $(RELEASE)/drop.log 2>&1; \
+	    top=$$?; wait $$deck && test $$top -eq 0
 
 release-baseline-%:
 	$(MAKE) -C flow baseline-run RUN=$* $(RELEASE_SLOTS) > $(RELEASE)/baseline-$*.log 2>&1
