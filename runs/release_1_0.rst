@@ -1,66 +1,80 @@
 Release 1.0 run
 ===============
 
-Every full-size result of the first arrangement was made again from commit
-4708edd, in a fresh clone with an empty ``build/``, by one target::
+The release figures come from ``make release`` at commit 79fe231, run in a
+fresh clone with an empty ``build/``. The target synthesized and
+floorplanned the test chip and its netlist drop, ran the tool, hardened the
+tool's outputs with signoff, the flow's KLayout deck, the tie strips, the top
+grid, the IR-drop checks and every judge, planned the drop from the first
+plan and hardened and judged it, hardened the three perturbed baselines, and
+replayed the plan on a reshaped and a swapped column. The baselines and the
+tool's masters come from the same flow.
 
-    make release
+The run went without a hand step up to the IR-drop check of the tool's
+chip, which failed on a fault of the target itself. ``power-first`` gave one
+make the two goals ``ir-drop`` and ``top-grid``, and under the release's
+``-j6`` they ran side by side. Both build the masters' drop reports in the
+same folders, and each report's recipe begins by removing its folder, so
+the lane's and ``seq``'s reports of ``ir-drop`` failed while those of
+``top-grid`` passed::
 
-It synthesized and floorplanned the test chip and its netlist drop, ran the
-tool, hardened the tool's outputs with signoff, the flow's KLayout deck, the
-tie strips, the top grid, the IR-drop checks and every judge, planned the
-drop from the first plan and hardened and judged it, hardened the three
-perturbed baselines, and replayed the plan on a reshaped and a swapped
-column. The hardenings use the current flow throughout (the kept-loads
-buffer, the supply hook for kept cells, the macro rows halo and the split
-deck), so the baseline band and the tool's masters come from the same flow.
+    make[4]: *** [flow/power/power.mk:21: build/power/first/kft/lane/report.txt] Error 1
+    make[4]: *** [flow/power/power.mk:21: build/power/first/kft/seq/report.txt] Error 1
+    make[3]: *** [flow/power/power.mk:14: ir-drop] Error 2
+    TOP-GRID PASS: every partition's stacks within 3.0% and with its master's own drop within 5.0% of 0.630 V
+
+The branch stopped there, ahead of its judges. ``power-first`` now builds
+the grid and then checks the masters, one after the other (716ae8d), and in
+the release an IR-drop miss no longer holds the judges back. In this run
+the three masters' reports and the grid were removed and made again by the
+fixed recipe's commands, in the same build, followed by the judges::
+
+    make -C flow top-grid VARIANT=kft
+    make -C flow ir-drop VARIANT=kft
+    make judge-first JUDGE_TIMEOUT=7200
+
+Every other step ran from the one make.
+
+Six detailed routes beside three decks left 1.4 GB of the machine's 47 GB
+free 197 minutes into the run, half an hour before the second round of
+hardenings ended. A 16 GB swap file was then added to the machine by hand,
+so that the kernel would not end a route. It was never used. The README now
+asks for one.
 
 Results
 -------
 
-The tool's chip reproduced kft-7 exactly: every figure below equals the
-one in ``first_kft7.rst``, from cell counts and deck markers to slacks, IR
-drops and the judges' results. kft-7's layouts were not kept, so the
-comparison is of figures, not of files. The drop reproduced first-drop kft-1 in the same way, and
-``baseline-1`` and ``baseline-3`` gave the same deck counts and slacks as the
-runs of those names in ``baseline.rst``, made with the flow before its
-recent changes, which touch only kept cells, port nets into them and the
-top. The tool and the flow are deterministic here, so the three baseline
-runs still differ only by the seeded renaming of their cells.
+Every figure that this run and the earlier release run at 4708edd both
+made is the same in both, from cell counts and deck markers to slacks, IR
+drops and the judges' results, and so equal to kft-7 and first-drop kft-1.
+The tool and the flow are deterministic here. New in this run is
+``baseline-2``'s deck count on ``lsu``, which the earlier run did not
+finish.
 
 ::
 
-    plan                            835 of 835 net bits in 7.5 s, audit clean
+    plan                            835 of 835 net bits in 9.8 s, audit clean
     joined by abutted pins          2,478 of 2,478, 216 of 216 tie nets
-    boundary DRC, strips and grid   0 markers across boundaries (top's own 1,105)
+    boundary DRC, strips and grid   0 markers across boundaries (the top's own 1,105)
     setup at the slow corner        0 of 1,173 crossing endpoints fail, worst +96.1 ps
     hold at the slow corner         0 of 1,170 fail, worst +30.4 ps
     hold at the fast corner         0 of 1,170 fail, worst +19.2 ps
-    lanes flat, slow                worst register-to-register slack +5.1 ps
     equivalence (dsec)              equivalent
     feedthrough area                lane 1.16 %, seq 0.28 %, lsu 0 %
     IR drop, masters                lane 1.15 %, lsu 1.90 %, seq 0.64 % (share 2 %)
+    lanes flat, slow                worst register-to-register slack +5.1 ps
     IR drop, top and summed         2.51 % (u_seq, VSS), 3.10 % at the worst instance
-    top                             216 tie cells, 174 chip ports on their hosts' pins,
-                                    router violations 0, 0 of 25,707 top shapes
-                                    inside a partition off their pins
 
 The drop, planned with ``plan -previous`` from the release's plan::
 
-    plan                            843 of 843 net bits in 10.9 s, audit clean
-    pins of unchanged nets moved    0 of 1,530 (834 unchanged nets, one renamed)
-    pins added                      lane 7, lsu 1, seq 9
+    plan                            843 of 843 net bits in 13.2 s, audit clean
     joined by abutted pins          2,504 of 2,504, 222 of 222 tie nets
-    boundary DRC, with tie strips   0 markers across boundaries
-    setup at the slow corner        0 of 1,181 crossing endpoints fail, worst +179.9 ps
-    hold at the slow corner         0 of 1,178 fail, worst +24.2 ps
-    hold at the fast corner         0 of 1,178 fail, worst +15.7 ps
-    equivalence (dsec)              equivalent to the drop's RTL synthesis
+    connectivity judge              0 not joined or misaligned, 222 of 222 tie nets
 
 The replays (``tests/replay/run.sh``, 25 passed, 0 failed)::
 
     reshape (lsu 8.64 um taller)    0 of 1,566 pins off their anchors, 116 moved
-                                    in their master's frame, replay 21.8 s
+                                    in their master's frame
     seq and lsu swapped             stops on lane:clk, as the anchors predict;
                                     the fallback plan -previous plans 835 of
                                     835 and moves 372 pins off their anchors
@@ -80,7 +94,7 @@ The replays (``tests/replay/run.sh``, 25 passed, 0 failed)::
    * - same, ``lsu``
      - 850
      - 840
-     - 845 / (789) / 813
+     - 845 / 789 / 813
    * - same, ``seq``
      - 757
      - 750
@@ -102,72 +116,107 @@ The replays (``tests/replay/run.sh``, 25 passed, 0 failed)::
      - 1.16 %
      - 4.65 %
 
-The tool's lane lies below the baseline band in both figures. ``lsu`` is 5
-markers above ``baseline-1``, the highest run, as in kft-7. The excess is in
-M4.S.5, 502 markers against 462 and 400 in ``baseline-1`` and ``baseline-3``,
-beside the pins that the planner spreads along ``lsu``'s edges, where the
-hold buffers behind them crowd (README known issue 18); the other rules
-together give 348 against 383 and 413. ``seq``'s 757 lies inside the band (725 to 781), 31 above
-``baseline-1`` and ``baseline-3``, spread over M4.S.5 (400 against 378 and
-394), M1.S.6, M5.S.5 and the unnamed category.
+The tool's lane lies below the baseline band in both figures. ``seq``'s 757
+lies inside its band (725 to 781). ``lsu`` is 5 markers above
+``baseline-1``, the highest of the three runs (789 to 845), as in kft-7.
+The whole excess is in M4.S.5, beside the pins that the planner spreads
+along ``lsu``'s edges, where the hold buffers behind them crowd (README
+known issue 18). The other rules give fewer markers than in any baseline
+run:
+
+.. list-table:: ``lsu`` deck markers by rule
+   :header-rows: 1
+
+   * - rules
+     - tool
+     - baseline-1 / 2 / 3
+   * - M4.S.5
+     - 502
+     - 462 / 404 / 400
+   * - all others
+     - 348
+     - 383 / 385 / 413
 
 Signoff's routing and timing checks pass ``lsu`` and ``seq`` and fail the
 lane only on its internal setup (-2.3 ps, README known issue 3). On the drop
 they pass the lane and ``lsu`` and fail ``seq`` on one internal hold path
-(-1.8 ps, known issue 4). ``placement`` of the tool's chip is in
-``release_1_0_placement.png``.
+(-1.8 ps, known issue 4). The flow's own final report shows that path at
+-4.5 ps, so the flow sees the miss. Its hold repair runs after the clock
+tree and after global routing with a 10 ps margin, and the detailed route
+took the rest. ``release_1_0_placement.png`` is the tool's chip as placed,
+the same file byte for byte as in the earlier run.
 
 How it ran
 ----------
 
-Synthesis and floorplans of both netlists took 6 minutes and the plan 7.5 s.
-The three hardenings that took the first turns (the tool's, ``baseline-1``
-and ``baseline-3``) routed side by side, and their nine detailed routes came
-to 44 GB of the machine's 47. To keep the tool's hardening ahead,
-``baseline-3``'s routes and later ``baseline-2``'s were stopped for a while
-by hand (SIGSTOP and SIGCONT), which changes no result. A hardening took 75
-to 110 minutes this way, against about 40 alone.
+.. list-table:: Steps, in minutes from the start
+   :header-rows: 1
 
-Several steps were run by hand, each with the command that the recipe runs:
+   * - step
+     - start
+     - end
+   * - synthesis and floorplans of both netlists, plan, baseline source
+     - 0
+     - 4
+   * - hardening: the tool's, ``baseline-1``, ``baseline-3``
+     - 4
+     - 112
+   * - hardening: the drop, ``baseline-2`` (after a turn came free)
+     - 110
+     - 228
+   * - decks of the first three hardenings
+     - 112
+     - 242
+   * - the tool's tie strips and grid, the failed IR check
+     - 242
+     - 252
+   * - by hand: grid, IR check and judges of the tool's chip
+     - 255
+     - 306
+   * - decks of the drop and ``baseline-2``
+     - 235
+     - 298
+   * - the drop's tie strips and judges
+     - 298
+     - not finished at 318, when these figures were taken
 
-* A ``pkill -f`` meant for a helper loop matched the command line of the
-  tool's hardening make and killed it while ``lsu`` was in its last routing
-  step. That step completed. The ``finish`` stage was run by the same ORFS
-  command, and the rest of the tool's branch by the same make targets, the
-  tie strips, grid, IR checks and judges beside the deck rather than after
-  it. ``lsu``'s recorded run time includes the wait.
-* The deck turns were set at one hardening at a time with 28 GB free, from
-  an older measurement of 8 GB a master. Measured in this run, a deck takes
-  about 2 GB a process, and a master's deck took 60 to 110 minutes on the
-  loaded machine, so the decks of ``baseline-3``, the drop and
-  ``baseline-2`` were started by hand once their hardenings were done. The
-  committed settings are now three turns at 10 GB.
-  Once, the drop's own turn came two seconds before the hand start took
-  it over, and a second copy of the drop's deck ran for ten minutes before
-  it was killed; the reports come from the copy that ran to the end.
-  ``baseline-2``'s deck was stopped for 40 minutes to give the judges the
-  machine, longer than meant because of a slip in the script that resumed
-  it.
-* The boundary DRC judge of the tool's chip reached its one-hour limit on
-  the loaded machine and was stopped (status 124). It was run again with
-  ``JUDGE_TIMEOUT=7200``, which passed in 44 minutes. The release target now gives
-  the judges that limit.
-* The placement picture comes from ``make -C flow assembly`` on the tool's
-  hardening, which the release target at 4708edd did not run. It does now.
+Three hardenings at once took 106 to 109 minutes, and the second round of
+two beside three decks 116 to 119. Nine detailed routes took 44 GB. A
+hardening's deck took 117 to 121 minutes beside two hardenings and two
+other decks, and 60 to 61 minutes later with less beside it, with ``lsu``'s main
+deck the last to finish each time.
 
-``make release`` itself ended after 240 minutes with its figures step
-failing on the reports that the steps above had not yet written. The same
-step run at the end gives ``build/release/figures.txt``.
+The earlier release run
+-----------------------
+
+The release run at 4708edd needed several hand steps, and the fixes that
+followed are in the target this run used. Its deck turns were one hardening
+at a time with 28 GB free, from an older measurement of 8 GB a master, so
+three decks were started by hand. A master's deck takes about 2 GB a
+process, and the turns are now three at 10 GB. The tool's boundary DRC
+judge reached its one-hour limit on the loaded machine and passed in 44
+minutes when run again with two hours, which the target now gives. The
+placement picture was drawn by hand and is now part of the target. A stray
+``pkill -f`` also killed the tool's hardening make during ``lsu``'s last
+routing step, and the rest of that branch was run by the same commands.
 
 Open
 ----
 
-* The lane misses its clock by 2.3 ps alone and meets it flat (+5.1 ps),
-  and the drop's ``seq`` misses hold by 1.8 ps on one internal path. Both
-  are as in kft-7 and the first drop.
-* ``baseline-2``'s deck on ``lsu`` had not finished when these figures were
-  recorded. The count in parentheses is its earlier run's; its lane and
-  ``seq`` counts (673, 781), slack (-39.0 ps) and assembly (0 of 1,802 nets
-  joined) equal that run's, as every figure of the other runs equals theirs.
+* ``make release`` has yet to run from start to end without a hand step.
+  The next run, at the fixed commit, also runs the tool's and the drop's
+  decks beside their tops and judges (be47721). That shortens the drop's
+  tail, since here its deck and then its judges were the last steps.
+* These figures were taken 318 minutes into the run, while the drop's
+  boundary DRC judge ran. The drop's boundary DRC, crossing timing,
+  equivalence and pin moves of this run are therefore not in this record,
+  nor is
+  ``build/release/figures.txt``. The README gives those of the earlier
+  release run (0 boundary markers, 0 of 1,181 setup and 0 of 1,178 hold
+  failures, equivalent, 0 of 1,530 pins moved), which every other shared
+  figure of the two runs matches.
+* The lane misses its clock by 2.3 ps alone and meets it flat, and the
+  drop's ``seq`` misses hold by 1.8 ps on one internal path, as in the
+  earlier runs.
 * Signoff's checks were not run on the tops, and the baseline masters were
   checked by signoff for routing only.

@@ -56,10 +56,14 @@ and every judge; the drop planned from the first plan, hardened and judged;
 the three perturbed baseline hardenings; and the replays. At most three
 hardenings run at once, since nine detailed routes at once took 44 GB, and
 `flow/scripts/slot.sh` holds each back until a turn and the memory are
-free. `build/release/figures.txt` then holds every figure, and the target
-fails if a report is missing or a check is unmet. The release run took
-about five hours on this machine's 15 cores and 47 GB, with some steps run
-by hand as `runs/release_1_0.rst` tells.
+free. The tool's and the drop's KLayout decks run beside their tops and
+judges. `build/release/figures.txt` then holds every figure, and the target
+fails if a report is missing or a check is unmet.
+
+On this machine (15 cores, 47 GB) the release takes five to six hours. Six
+detailed routes beside three decks left 1.4 GB free in the run at 79fe231,
+so give a machine of this size a swap file of some 16 GB before starting,
+as was done in that run. None of it was used.
 
 The parts run alone as well. `KFT_VARIANT` names the hardening of the
 tool's outputs (`kft` by default).
@@ -74,23 +78,25 @@ tool's outputs (`kft` by default).
     make -C flow baseline                    # stock pins and feedthroughs, three hardenings
     make -C flow floorplan ARRANGEMENT=second    # the second arrangement's floorplans
 
-A hardening of the three masters takes about 40 minutes alone and 75 to
-110 minutes three at a time. The flow's KLayout deck took 60 to 110 minutes
-a master beside the other branches (its `lsu` the longest), and the boundary
-DRC judge 44 to 60 minutes.
+A hardening of the three masters takes about 40 minutes alone and 105 to
+120 minutes three at a time. The flow's KLayout deck took 60 to 120 minutes
+a hardening beside the other branches (its `lsu` the longest), and the
+boundary DRC judge 44 to 60 minutes.
 
 ## Release 1.0
 
 kahoolawe-ft 1.0 plans the first arrangement of the test chip (eight lanes
 in a row around `seq` and `lsu`) and meets every bar of the first release on
 the assembled, routed chip. The figures below come from the release run
-`make release` at commit 4708edd, from a fresh clone with an empty
-`build/` (`runs/release_1_0.rst`). Every figure of the tool's chip equals
-kft-7's (`runs/first_kft7.rst`), and every figure of the drop first-drop
-kft-1's. Later
-commits change the tool only where its full-size plans of the first
-arrangement and of the drop stay the same byte for byte (design review N26
-and shared code), and add tests and records.
+`make release` at commit 79fe231, from a fresh clone with an empty
+`build/` (`runs/release_1_0.rst`). That run needed one hand step, so the
+release target has yet to run from start to end by itself (known issue 24).
+Every figure it shares with the earlier release run at 4708edd is the same,
+and so equal to kft-7's (`runs/first_kft7.rst`) and first-drop kft-1's.
+The drop's boundary DRC, crossing timing, equivalence and pin moves had not
+finished in the run at 79fe231 when its figures were taken, so those four
+come from the run at 4708edd. Later commits change the release target and
+the documents only.
 
 | bar | status | figure |
 |---|---|---|
@@ -98,10 +104,10 @@ and shared code), and add tests and records.
 | die-edge tie nets connected | met | 216 of 216 on the tool's chip and 222 of 222 on the drop, with the tie strips placed, powered and routed, 0 shorts |
 | zero DRC across partition boundaries | met | the flow's KLayout deck on windows of 2 um either side of every abutment of the merged GDS, with the top's strips and grid: 0 markers involve two partitions, or a partition and the top, on the tool's chip and on the drop |
 | zero hold misses and at most 1% setup misses on crossing paths | met | flat OpenSTA with SPEF per instance and both sides of every boundary net, 5% derate, one corner a session: 0 of 1,173 crossing endpoints fail setup (worst +96.1 ps, slow) and 0 of 1,170 hold (worst +19.2 ps, fast) on the tool's chip; the drop 0 of 1,181 and 0 of 1,178 (+179.9 and +15.7 ps). The baseline chip, timed by an earlier judge with its missing top wires taken as ideal, failed hold on 140 (slow) and 222 (fast) of 1,000 |
-| each master's DRC and internal WNS no worse than the baseline, beyond rerun noise | met, with one baseline deck count from an earlier run | router DRC 0 on every master of every run. Slow register-to-register WNS of the lane, each master with its own SDC: -2.3 ps (one endpoint) against -24.9 to -39.0 ps in the baseline runs; `lsu` and `seq` 0 everywhere. The flow's KLayout deck: lane 531 against 607, 673 and 702; `seq` 757 against 726, 781 and 725; `lsu` 850 against 845 and 813, and 789 in baseline-2's earlier run, 5 above the highest run in M4.S.5 beside the spread pins (known issue 18). Baseline-2's deck on `lsu` had not finished when these figures were recorded (known issue 24) |
+| each master's DRC and internal WNS no worse than the baseline, beyond rerun noise | met | router DRC 0 on every master of every run. Slow register-to-register WNS of the lane, each master with its own SDC: -2.3 ps (one endpoint) against -24.9 to -39.0 ps in the baseline runs; `lsu` and `seq` 0 everywhere. The flow's KLayout deck: lane 531 against 607, 673 and 702; `seq` 757 against 726, 781 and 725; `lsu` 850 against 845, 789 and 813, 5 above the highest run in M4.S.5 beside the spread pins (known issue 18) |
 | feedthrough cells at most 3% of a master's area | met | lane 1.16% with its ties, `seq` 0.28%, `lsu` 0% (baseline lane 4.65% to 4.66%) |
 | no pin of an unchanged net moves after a netlist drop | met | 0 of 1,530 pins of 834 unchanged nets moved between the final DEFs of the tool's chip and of the drop, a renamed net among them; the drop added 17 pins and no slot |
-| a full plan in a few minutes | met | 7.5 s in the release run; 7.96 s median over 5 runs by `farm-bench` at commit 9bedb4d |
+| a full plan in a few minutes | met | 9.8 s in the release run (7.5 s in the earlier one); 7.96 s median over 5 runs by `farm-bench` at commit 9bedb4d |
 | logic of the final netlists equal to the RTL's | met | ABC dsec on the flattened chip of the final netlists against the RTL's synthesis, die-edge ties as constants: equivalent for the tool's chip and for the drop |
 | a reshaped partition or a moved instance replays without hand edits | met for the reshape | `lsu` 8.64 um taller and `seq` as much shorter replays with 0 of 1,566 pins off their anchors and a clean audit. `seq` and `lsu` swapped stops on `lane:clk`, as the rules require where a class's partner is gone, and the fallback `plan -previous` plans all 835 nets with a clean audit, moving 372 pins off their anchors (known issue 14) |
 | IR drop within the specification's shares | met | at the slow corner: masters 1.15%, 1.90% (`lsu`) and 0.64% against 2%; the top grid 2.51% against 3% (`u_seq`, VSS); top and master summed at the worst instance 3.10% against 5% |
@@ -121,7 +127,7 @@ Each is open, with its reason.
 1. The flow's KLayout deck runs its two ACTIVE.LUP.1 rules flat in a second process, because in deep mode they took an hour each and 16 GB on `lsu`. On `baseline-1`'s lane the split gave the same 607 markers item for item. A tiled run is no substitute: rule GATE.AUX.2 sizes gates by 1 mm.
 2. The tie strips' own shapes carry 1,080 deck markers, exactly the TIELO cell's own five (4 LIG.LISD.S.7, 1 V0.S.1) at each of the 216 cells; the cell alone gives 7, two of them latch-up markers that the strip's taps clear. Signoff's DRC, LVS, grid and IR checks were not run on any top, and its routing and placement checks only on kft-6's top with strips and chip ports (not on the release's top with its grid, nor on the drop's top).
 3. The lane misses its clock inside the master alone: -2.3 ps on one endpoint in the release run, as in kft-7, against -24.9 to -39.0 ps in the baseline runs, on the path from a register-file SRAM through the ALU into `alu_result`. Flat, with both sides of every boundary net extracted, the same lanes meet it (+5.1 ps in the release run). The lane's SDC drives its clock port by a BUFx2 cell, as signoff requires of every port, and OpenSTA gives no reconvergence credit at a port, so the cell's late and early delays (51.8 and 45.1 ps) cost a path that splits there 6.7 ps; in the chip that stage is a neighbour's clock tap shared by launch and capture. No lane endpoint is better alone than flat. The baseline SDCs carry the same cell. The period was fixed before tuning and is not eased.
-4. The drop's `seq` misses hold by 1.8 ps at the fast corner on one internal path (`host_wdata_q[9]` to the instruction-buffer SRAM), which its signoff fails; the crossing judge finds no hold miss. The baseline masters were checked by signoff for routing only, not timing, because their SDCs give every port half the period and no hold budget.
+4. The drop's `seq` misses hold by 1.8 ps at the fast corner on one internal path (`host_wdata_q[9]` to the instruction-buffer SRAM), which its signoff fails; the crossing judge finds no hold miss. The flow's own final report has the path at -4.5 ps. Its hold repair runs after the clock tree and after global routing with a 10 ps margin, and the detailed route took more than that. A repair after routing has not been tried. The baseline masters were checked by signoff for routing only, not timing, because their SDCs give every port half the period and no hold budget.
 5. The hop cost model is calibrated on the first arrangement's kft-2 layout, timed then without the parasitics of boundary nets (design review N22). With them, a lane clock tap takes about 100 ps late and 82 ps early at the slow corner against the 49.5 ps of `hop_delay`. Clock hops are bounded by no master's limit (design review N10). Only the crossing judge of the assembled chip checks what this lets through, and it passes the tool's chip and the drop in the release run. Data hops count their `h-` lower bound at the fast corner, so hold minimums are pessimistic.
 6. The lane's signoff port rule lets every output keep a 0.09 ns hold and a 0.25 ns external delay, because tap exits carry what is left of their input's budget (0.2736 to 0.34 ns over the runs), so the window follows the tool's budgets rather than a fixed rule. Registered outputs are held to 0.55 ns by name.
 7. The IR-drop figures rest on the kit's Liberty power of the fakeram7 SRAMs (49 to 61% of each master's power), default switching activity, and a bump grid of our own (5 by 3 bumps, 20 um square), since the chip has no package. The top's drop and each master's are two analyses summed at their worst points, which is pessimistic. The grid's deck check was a one-off run on the grid alone, not a make target, and the router's checker and signoff's rule check have not run on the grid; the boundary judge's window cuts 25 M8.S.8 markers out of the grid's holes over `lsu`, which it counts as the top's own.
@@ -141,5 +147,5 @@ Each is open, with its reason.
 21. The legality checker of the unit tests trusts the spread that a plan records, so it cannot tell a placement that fell back to a smaller spread without need.
 22. `kft::apply_changes` was not run on the reshaped floorplans, and the replayed masters were not hardened.
 23. Code repeated in the flow: the fallback to a bracket-escaped name is written three times in the hooks (`macros.tcl`, `dont_touch.tcl`, `pins.tcl`), and `tests/replay/derive_floorplan.tcl` writes the floorplan parameter file as `flow/scripts/size_floorplan.tcl` does, with its own header and host lines. They were left as they are because the release hardenings ran with them.
-24. The release run's `baseline-2` deck on `lsu` had not finished when its figures were recorded, because the decks took 60 to 135 minutes a master on the loaded machine. Its other figures (lane and `seq` deck 673 and 781, WNS -39.0 ps, router DRC 0, 0 of 1,802 nets joined) equal its earlier run's, as every figure of `baseline-1`, `baseline-3`, the tool's chip and the drop equals theirs, so the band uses the earlier run's 789 for `lsu`.
+24. `make release` has not yet run from start to end without a hand step. At 79fe231 the IR-drop step of the tool's chip ran its two goals side by side under the release's `-j6`, and they removed each other's reports, so that branch stopped before its judges. The target is fixed (716ae8d), and in that run the step and the judges were run by hand with the fixed commands. Six detailed routes beside three decks also left 1.4 GB of the machine's 47 GB free, so the run had a swap file, added by hand and never used.
 25. `flow/scripts/slot.sh` takes a turn by a lock on a file in its folder. Killing it while it holds a turn leaves its command running, which is how the drop's deck ran twice in the release run, and a lock file removed while held lets another command in.
