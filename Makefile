@@ -183,11 +183,13 @@ release:
 	-$(MAKE) drop-pins
 	$(MAKE) release-figures
 
+# Two commands side by side in one recipe line, which fails if either fails
+beside = $(1) & other=$$!; $(2); status=$$?; wait $$other && test $$status -eq 0
+
 # The two arrangements side by side, each with its masters side by side
 release-floorplans:
-	$(MAKE) -j3 -C flow synth floorplan ARRANGEMENT=first-drop > $(RELEASE)/floorplans-drop.log 2>&1 & drop=$$!; \
-	    $(MAKE) -j3 -C flow synth floorplan > $(RELEASE)/floorplans.log 2>&1; first=$$?; \
-	    wait $$drop && test $$first -eq 0
+	$(call beside,$(MAKE) -j3 -C flow synth floorplan ARRANGEMENT=first-drop > $(RELEASE)/floorplans-drop.log 2>&1,\
+	    $(MAKE) -j3 -C flow synth floorplan > $(RELEASE)/floorplans.log 2>&1)
 
 release-branches: release-kft release-drop release-baseline-1 release-baseline-2 release-baseline-3 release-replay
 
@@ -196,15 +198,13 @@ release-branches: release-kft release-drop release-baseline-1 release-baseline-2
 # the top grid, and release-figures reports the miss.
 release-kft:
 	$(MAKE) route-kft $(RELEASE_SLOTS) > $(RELEASE)/kft.log 2>&1
-	$(MAKE) deck-kft $(RELEASE_SLOTS) > $(RELEASE)/kft-deck.log 2>&1 & deck=$$!; \
-	    { $(MAKE) top-kft && { $(MAKE) power-first; $(MAKE) judge-first $(RELEASE_JUDGES); }; } >> $(RELEASE)/kft.log 2>&1; \
-	    top=$$?; wait $$deck && test $$top -eq 0
+	$(call beside,$(MAKE) deck-kft $(RELEASE_SLOTS) > $(RELEASE)/kft-deck.log 2>&1,\
+	    { $(MAKE) top-kft && { $(MAKE) power-first; $(MAKE) judge-first $(RELEASE_JUDGES); }; } >> $(RELEASE)/kft.log 2>&1)
 
 release-drop:
 	$(MAKE) drop-route $(RELEASE_SLOTS) > $(RELEASE)/drop.log 2>&1
-	$(MAKE) drop-deck $(RELEASE_SLOTS) > $(RELEASE)/drop-deck.log 2>&1 & deck=$$!; \
-	    $(MAKE) drop-top $(RELEASE_JUDGES) >> $(RELEASE)/drop.log 2>&1; \
-	    top=$$?; wait $$deck && test $$top -eq 0
+	$(call beside,$(MAKE) drop-deck $(RELEASE_SLOTS) > $(RELEASE)/drop-deck.log 2>&1,\
+	    $(MAKE) drop-top $(RELEASE_JUDGES) >> $(RELEASE)/drop.log 2>&1)
 
 release-baseline-%:
 	$(MAKE) -C flow baseline-run RUN=$* $(RELEASE_SLOTS) > $(RELEASE)/baseline-$*.log 2>&1
