@@ -105,6 +105,44 @@ power-first:
 baseline:
 	$(MAKE) -C flow baseline
 
+# Full size, second arrangement (outside CI): the same steps as the first's
+SECOND_FLOOR := $(BUILD)/flow/second/floorplan
+SECOND_PLAN := $(BUILD)/kft/second
+SECOND_HARDEN := $(BUILD)/flow/second/harden
+
+.PHONY: second plan-second route-second deck-second top-second power-second judge-second baseline-second
+
+second: plan-second route-second deck-second top-second power-second judge-second baseline-second
+
+plan-second:
+	$(MAKE) -C flow synth floorplan ARRANGEMENT=second
+	$(KFT) plan $(SECOND_FLOOR)/chip.cfg -out $(SECOND_PLAN)
+	$(KFT) audit $(SECOND_FLOOR)/chip.cfg -masters $(SECOND_PLAN)
+
+route-second:
+	$(HARDEN_SLOT) $(MAKE) -C flow harden ARRANGEMENT=second SOURCE=$(SECOND_PLAN) VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow signoff ARRANGEMENT=second VARIANT=$(KFT_VARIANT) CHECKS=routing,timing
+
+deck-second:
+	$(DECK_SLOT) $(MAKE) -C flow drc ARRANGEMENT=second VARIANT=$(KFT_VARIANT) DRC_JOBS=$(DRC_JOBS)
+	$(MAKE) -C flow figures ARRANGEMENT=second VARIANT=$(KFT_VARIANT)
+
+top-second:
+	$(MAKE) -C flow assembly ARRANGEMENT=second VARIANT=$(KFT_VARIANT) TOPNET=$(SECOND_PLAN)/top.v
+	$(MAKE) -C flow tie-strip ARRANGEMENT=second VARIANT=$(KFT_VARIANT) SOURCE=$(SECOND_PLAN)
+
+power-second:
+	$(MAKE) -C flow top-grid ARRANGEMENT=second VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow ir-drop ARRANGEMENT=second VARIANT=$(KFT_VARIANT)
+
+judge-second:
+	$(MAKE) -f judge/judge.mk judge-all JUDGE_NAME=second-$(KFT_VARIANT) HARDENED=$(SECOND_HARDEN)/$(KFT_VARIANT) \
+	    TOP_V=$(SECOND_PLAN)/top.v TOP_DEF=$(BUILD)/power/second/$(KFT_VARIANT)/top/top_grid.def TOP_MODULE=chip \
+	    CHIP_SDC=$(SECOND_FLOOR)/chip.sdc REF_V="$(SECOND_FLOOR)/chip.v $(SECOND_FLOOR)/lane.v $(SECOND_FLOOR)/lsu.v $(SECOND_FLOOR)/seq.v"
+
+baseline-second:
+	$(MAKE) -C flow baseline ARRANGEMENT=second
+
 # Netlist drop: the drop's chip planned from the first plan, hardened and
 # judged, and its pins compared with the hardening KFT_VARIANT
 DROP_FLOOR := $(BUILD)/flow/first-drop/floorplan

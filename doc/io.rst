@@ -53,14 +53,20 @@ is the ``TRACKS Y`` pattern of a horizontal layer and the ``TRACKS X`` pattern o
 a vertical one. Where a layer has several patterns, the first is used, which
 is enough for the pin layers M4 to M7 of ASAP7.
 
+The placement rows are read with their origin, orientation, site size,
+spacing and site count, and the ``buffer`` cell's size is taken from its
+LEF, so the planner can put stage buffers on legal sites (see Stages in
+``planning.rst``). Rows that run vertically are left out.
+
 Obstacles are the placed instances of class BLOCK, with their placed box and
 halo, and the blockages. An unplaced macro is an input error. Placement
 blockages always count, and routing blockages count only on a pin layer,
-because a blockage on M2 does not keep a pin off M4. Blockages have no names
-in DEF, so they are named by kind and order in the file
-(``placement_blockage_0``, ``routing_blockage_0``). Reordering the blockages of
-a floorplan therefore renames them, and an anchor on such a shadow no longer
-resolves.
+because a blockage on M2 does not keep a pin off M4. A routing blockage
+keeps its layer in the model and does not keep stage buffers out. Blockages
+have no names in DEF, so they are named by kind and order in the file
+(``placement_blockage_0``, ``routing_blockage_0``). Reordering the blockages
+of a floorplan therefore renames them, and an anchor on such a shadow no
+longer resolves.
 
 Master netlists
 ~~~~~~~~~~~~~~~
@@ -151,16 +157,37 @@ the master's netlist, links it, and applies the change list through OpenDB.
      - creates the buffer between the two ports
    * - ``kft_tap``
      - creates the buffer from the net of one of the master's own ports
+   * - ``kft_stage``
+     - creates a stage buffer behind the buffer named by ``-after`` and
+       places it, fixed, at ``-at {X Y}`` (database units, lower left
+       corner in the master frame) with ``-orient``
    * - ``kft_tie``
      - creates the tie cell on the output port
    * - ``kft_pin``
      - places the pin, fixed, on the die edge (replay only)
 
+A stage buffer is inserted between the cell named by ``-after`` (the hop's
+buffer or the stage before) and the output port that ``-to`` names, so
+``kft_stage`` lines come after the buffer they follow. The net into a stage
+is named after it (``kft_clk_thru_N_s1_net``), and the last stage drives
+the port's net. The session places each stage buffer with its lower-left
+corner at ``-at`` moved by the die's lower-left corner, in its orientation,
+and fixed. The pins DEF lists every stage buffer under ``COMPONENTS``, in
+the frame of the floorplan DEF like the pins::
+
+    COMPONENTS 2 ;
+    - kft_clk_thru_N_s1 BUFx2_ASAP7_75t_R + FIXED ( 117396 10260 ) N ;
+    - kft_clk_thru_N_s2 BUFx2_ASAP7_75t_R + FIXED ( 54216 10260 ) N ;
+    END COMPONENTS
+
+The hardening flow places those cells from it before global placement and
+keeps them there (see Stage buffers in the flow below).
+
 The cell's input and output pins are found from its LEF (one signal input,
-one signal output), so no pin name is assumed. Every added cell and every
-added port net is set dont_touch, and their names go into
-``MASTER.dont_touch`` (``inst NAME`` or ``net NAME`` a line), which the
-hardening flow reads to keep them as written. The net of a tap's own port is
+one signal output), so no pin name is assumed. Every added cell, every
+added port net and every net into a stage is set dont_touch, and their
+names go into ``MASTER.dont_touch`` (``inst NAME`` or ``net NAME`` a line),
+which the hardening flow reads to keep them as written. The net of a tap's own port is
 left alone, because the master's own logic hangs on it too. The resizer
 cannot buffer such a net either, since it would buffer ahead of the kept
 tap as well (RSZ-3006), so the test chip's flow keeps it as written from
@@ -175,6 +202,36 @@ added group of bits as one vector port. A group with a gap in its bits stays
 escaped, and its references are escaped to match. Note that OpenROAD reads
 such a port back under a different name (``ld_data_i_ft0_in\[3\]``), so the
 planner should give every added group contiguous bits.
+
+Stage buffers in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test chip's hardening flow (``flow/orfs.mk``) puts the stage buffers in
+two hooks of the ORFS floorplan stage:
+
+#. ``flow/scripts/pins.tcl`` (``FOOTPRINT_TCL``, in ``2_1_floorplan``) moves
+   every cell under ``COMPONENTS`` of the pins DEF to its place and
+   orientation (``FLW-0919``), or lets ``kft::apply_changes`` do it when the
+   flow replays a change list. The cells stay PLACED for now, because
+   ``rtl_macro_placer`` in ``2_2_floorplan_macro`` stops on any fixed
+   standard cell in the core (MPL-0050), even with every macro fixed.
+#. ``flow/scripts/stage_taps.tcl`` (``POST_TAPCELL_TCL``, in
+   ``2_3_floorplan_tapcell``) fixes them. ``tapcell`` inserts its tap and end
+   cells (``TAPCELL_ASAP7_75t_R``, 25 um apart) without looking at placed
+   standard cells, and where the rows are cut beside a macro's halo its end
+   cells land on the stage buffers that the planner put next to the halo.
+   The hook moves each such tap or end cell to the nearest free site of its
+   row and logs it (``FLW-0946``), so the stage stays where the plan costed
+   it. The summary line is ``[INFO FLW-0947] N stage buffers fixed, M tap
+   cells moved off them``.
+
+Global and detailed placement keep fixed cells where they are, and the
+stage buffers and their nets are dont_touch through ``MASTER.dont_touch``
+from the first hook on. On a plan of the second arrangement the flow moved
+10 of the 300 end and tap cells of ``lsu`` off its 37 stage buffers, and 12
+of the 1,318 end cells of ``seq`` off its 48. After global and detailed
+placement of a copy of each floorplan, every stage buffer was still fixed
+at its place and ``check_placement`` passed.
 
 Replay
 ------
@@ -204,8 +261,15 @@ meeting them, which a replay of ``seq`` alone could not know.
    terminal of a net the plan leaves unplanned, must have its pins on one
    layer at one point of the abutment, as placed at the resolved positions.
    The first net that fails names its class.
-6. Only then does each master's session apply its change list to a fresh
-   database of its netlist, with the die of its current floorplan, and write
+6. Each stage buffer of the plan is put at its offset from its pass's
+   resolved input pin. Where one of those sites is no longer free, or the
+   pass now needs another number of stages, the stages of that pass are
+   placed again from their targets and the replay prints
+   ``kahoolawe-ft: stages of MASTER BUFFER placed again``. The change
+   lists must name the same stage buffers as ``plan.json``.
+7. Only then does each master's session apply its change list, with the
+   stage buffers of step 6 in place of its own, to a fresh database of its
+   netlist, with the die of its current floorplan, and write
    ``MASTER.pins.def``, ``MASTER.v`` and ``MASTER.dont_touch``. The planned
    ``top.v`` is copied beside them, so the output folder can be audited as it
    is.
@@ -266,8 +330,10 @@ already loaded, for example in a hook after the floorplan::
 
 ``apply_changes`` takes the change list or its folder. It resolves and checks
 every class chip-wide as the replay does, refuses a loaded die whose size
-differs from the floorplan in CONFIG, then adds the ports, buffers, ties and
-nets that the netlist still lacks, places every pin and sets dont_touch.
+differs from the floorplan in CONFIG, then adds the ports, buffers, stage
+buffers, ties and nets that the netlist still lacks, places every pin and
+stage buffer and sets dont_touch. The stage buffers go where the replay
+would put them.
 
 Audit
 -----
@@ -287,6 +353,18 @@ In the top netlist of DIR a master has the ports of its own netlist in
 CONFIG and those of its layout. A port that its layout gives no pin shape,
 such as one of a net that the plan leaves unplanned at every site, is a
 port without a pin.
+
+Stages
+~~~~~~
+
+Where DIR holds a master's change list beside its layout, every
+``kft_stage`` of the change list must be an instance of its cell in the
+layout, at its place and orientation and fixed. A missing, moved or
+unfixed stage buffer is listed with the master and the cell, for example
+``STAGE  lsu/kft_clk_thru_N_s1  is placed, not fixed``, and a line
+``kahoolawe-ft: K of S stage buffers missing, moved or not fixed`` follows
+the two counts. Any such buffer gives exit status 1. A replay's folder
+holds no change lists, so its stage buffers are not checked.
 
 Pins
 ~~~~
@@ -402,8 +480,13 @@ a turned instance stops the plan. None of these writes an output. A
 passes the pin check but fails the audit, which names the tie and the
 driver that no longer reaches the input, and a plan folder without its
 ``top.v`` fails the audit with every feedthrough input that the
-configuration's netlist leaves undriven. The check ends with a ``N passed,
-N failed`` line and exits 1 on any failure.
+configuration's netlist leaves undriven. A copy of the chip with rows in
+every floorplan and ``stage_length`` at 5 um gets stage buffers, which must
+be fixed components of the pins DEFs at their places and instances of the
+netlists kept as written, and its audit must pass, while a stage buffer
+moved by two rows, no longer fixed or left out makes the audit exit 1 and
+name it. The check ends with a ``N passed, N failed`` line and exits 1 on
+any failure.
 
 Limits
 ------

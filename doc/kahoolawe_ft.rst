@@ -35,8 +35,9 @@ Commands
        netlists. It lists every inter-partition net that is not joined by
        touching pins, and every place where the audited top netlist connects
        otherwise than the configuration's (a driver that misses one of its
-       sinks or reaches another, a tie on a driven input). Exit status 1
-       when anything is listed.
+       sinks or reaches another, a tie on a driven input), and every stage
+       buffer of a change list in DIR that its layout lacks or has
+       elsewhere. Exit status 1 when anything is listed.
 
 Every command checks all of its input before it writes anything. Bad or
 unsupported input stops the run with a message that names the object, exit
@@ -116,6 +117,15 @@ interpreter. Relative paths count from the configuration file's folder, and
      - ``{max 60 min 0}``
      - added to the limit of a tap, whose input also drives logic of the
        master (for a clock tap, its clock tree)
+   * - ``stage_length``
+     - 60
+     - longest stage of a pass in um; a longer pass gets stage buffers
+   * - ``clock_hop_delay``
+     - ``{max 80 min 40}``
+     - delay of one stage of a clock hop in ps, slow (max) and fast (min)
+   * - ``clock_hop_wire``
+     - ``{max 0.75 min 0.375}``
+     - delay of a clock hop per um between its pins, in ps
    * - ``corner_ratio``
      - 2.0
      - slow-corner delay per ps of fast-corner delay, for the fast clock
@@ -196,6 +206,9 @@ input of the planner. All lengths are integer database units (``dbu`` per um).
    * - ``constraints``
      - optional, what the masters' SDC takes over from the chip SDC (below).
        Without it the writers read the chip SDC that ``config`` names.
+   * - ``cells``
+     - optional, cell name to ``{width W height H}`` for the ``buffer``
+       cell, from its LEF. Without it a stage buffer takes one site.
    * - ``settings``
      - the settings table, with every default filled in
    * - ``config``
@@ -214,8 +227,17 @@ input of the planner. All lengths are integer database units (``dbu`` per um).
    * - ``tracks``
      - layer to ``{direction H|V start S step D count C}``. A horizontal
        layer's tracks lie at y = S + k D, a vertical layer's at x = S + k D.
+   * - ``rows``
+     - list of ``{origin {x y} orient N|FS|FN|S site {w h} step S count
+       C}``, the placement rows of the floorplan. A row's sites have their
+       lower-left corners at ``(x + i·S, y)`` for ``i`` = 0 to ``C - 1``.
+       A master without this key, as in a model built by hand, puts every
+       stage buffer at its target point with orientation N and no site
+       check.
    * - ``obstacles``
-     - list of ``{name N kind macro|blockage rect {x0 y0 x1 y1} halo {l b r t}}``
+     - list of ``{name N kind macro|blockage rect {x0 y0 x1 y1} halo {l b r
+       t}}``. A routing blockage also carries ``layer L`` and does not keep
+       stage buffers out.
    * - ``ports``
      - port bit name to ``{direction input|output}``
    * - ``area``
@@ -297,6 +319,12 @@ Plan file
      - master to port bit name to ``{edge E layer L class ID pos P}``. A
        port whose net is unplanned at every site of its master has no
        entry.
+   * - ``stages``
+     - master to hop buffer name to ``{from P to Q length L cells {{name N
+       offset {DX DY} orient O}...}}`` for every pass that needs stage
+       buffers. ``length`` is the pass in um, and each cell's offset is its
+       lower-left corner less the point of pin P, in database units of the
+       master frame. Cells are listed from the hop's buffer outward.
    * - ``ties``
      - ``{masters {{master M port P value 0|1}...} top {{inst I port Q cell C
        x X y Y net N}...}}``
@@ -304,10 +332,12 @@ Plan file
      - master to port bit name to ``{max PS min PS}``, and ``feed`` to slot
        port pairs (``"IN OUT"``) with ``{max PS min PS}``
    * - ``notes``
-     - ``{dedicated {{net N inst I}...} warnings {TEXT...} spread K}``: the
-       hops with a slot of their own, the budget warnings and the spread
-       factor limit that the positions were placed with (``pin_spread``, or
-       less where that ran out of tracks)
+     - ``{dedicated {{net N inst I}...} warnings {TEXT...} spread K
+       restaged {{master M buffer B}...}}``: the hops with a slot of their
+       own, the budget warnings, the spread factor limit that the positions
+       were placed with (``pin_spread``, or less where that ran out of
+       tracks), and the passes whose stages of the previous plan were placed
+       again
 
 ``plan.json`` holds nothing that changes from run to run, so identical
 inputs give identical text. A slot's ``bits`` are the bit indices of its
@@ -357,6 +387,8 @@ count, so a replan keeps them.
        ``kft_tie_Q_E_i`` for a second tie of Q on edge E
    * - top die-edge tie for instance I port Q
      - cell ``kft_tie_I_Q``, output net ``kft_tie_I_Q_out``
+   * - stage K of a pass whose buffer is ``kft_B_i``
+     - cell ``kft_B_sK_i``, input net ``kft_B_sK_i_net``
 
 A scalar port drops the ``[i]`` and ``_i`` parts. Every port, buffer, tie and
 net the tool adds carries the ``kft_`` or ``_ft``/``_thru``/``_tie`` mark so
@@ -383,6 +415,11 @@ floorplan, so it replays on a fresh database of a reshaped or moved partition.
      - adds a buffer from the net of one of the master's own ports (an input,
        or the output of a driver that sends a broadcast both ways) to a new
        output port, dont_touch
+   * - ``kft_stage NAME -cell CELL -after CELL -to PORT -at {X Y} -orient O``
+     - adds a stage buffer between the cell named by ``-after`` and the
+       output port, through a new net ``NAME_net``, and places it fixed
+       with its lower-left corner at ``X Y`` (database units, master frame)
+       and orientation O (N, FS, FN or S), dont_touch
    * - ``kft_tie NAME -cell CELL -value 0|1 -to PORT``
      - adds a tie cell driving an output port, dont_touch
    * - ``kft_class ID -layer L -interface {I E I E} -ref REF -offset N``
@@ -392,7 +429,11 @@ floorplan, so it replays on a fresh database of a reshaped or moved partition.
 
 ``replay`` resolves every class from the current floorplans and top DEF,
 checks that the position is a legal track on every member's edge and outside
-every shadow, and stops naming the class where it is not.
+every shadow, and stops naming the class where it is not. The stage lines of
+a pass follow the ``kft_buffer`` or ``kft_tap`` of its hop, in their order
+along the pass. A replay keeps each stage at its offset from the resolved
+input pin where that site is still free, and otherwise places the stages of
+that pass again (see Stages in ``planning.rst``).
 
 Beside each change list, ``MASTER.dont_touch`` lists what the change list
 adds to the master, one ``inst NAME`` or ``net NAME`` a line, so the hardening
@@ -410,8 +451,19 @@ Report
 
 followed by the dedicated slots, the tie-offs (master and top), the ports
 that get no pin (``PORTS WITHOUT PINS``, one ``master M port P`` line each,
-or ``none``), the per-master slot and pin counts, and the planner's runtime
-when the caller passes it. The runtime stays out of ``plan.json``.
+or ``none``), the passes with stage buffers, the per-master counts, and the
+planner's runtime when the caller passes it. The runtime stays out of
+``plan.json``.
+
+Each pass with stage buffers gets a line under ``STAGES`` with its master,
+the hop's buffer, its two ports, its length and its number of stages (the
+hop's buffer counts as the first), and ``placed again`` when the stages of
+the previous plan could not be kept::
+
+    lsu          kft_clk_thru_N clk > clk_thru_N 177.9 um 3 stages
+
+The ``MASTERS`` table gives, for every master, its sites, pins, feed
+buffers, tap buffers, stage buffers and tie cells.
 
 Tcl interface
 -------------
@@ -464,9 +516,10 @@ databases, ``replay`` and ``audit`` need OpenROAD.
      - the ``replay`` command
    * - ``kft::audit CONFIG ?-masters DIR?`` (OpenROAD)
      - ``{nets N problems {{NET REASON}...} original M differences
-       {{NET|PORT NAME REASON}...}}``, with N the inter-partition nets of
-       the audited top netlist and M the nets of the configuration's top
-       netlist
+       {{NET|PORT NAME REASON}...} stages S misplaced {{MASTER CELL
+       REASON}...}}``, with N the inter-partition nets of the audited top
+       netlist, M the nets of the configuration's top netlist and S the
+       stage buffers of the change lists in DIR
    * - ``kft::apply_changes CHANGES -config CONFIG -master NAME`` (OpenROAD)
      - applies a change list to the loaded database, resolved chip-wide
 
@@ -493,6 +546,8 @@ that names the object. KIND is one of the following.
    * - ``peer``
      - a port of a repeated master meets its own peer across different master
        edges at different sites, so no single pin set serves both
+   * - ``stages``
+     - a pass needs a stage buffer and its master has no free site for it
    * - ``config``
      - a malformed configuration, or a missing file
 

@@ -94,30 +94,56 @@ Up to 256 candidate routes are kept per unit. The tree built from shortest
 paths out of the root is listed first whenever it is a smallest one, because
 it is the star that a broadcast over one large partition needs.
 
-A clock that reaches a site late costs every crossing path there, so clock
-nets (the model's clocks) and nets that reach every partition (the reset
-release) are ranked by depth first. Their capped list can miss the
-shallow trees, so up to 256 more smallest trees are added to it. They are
-the spanning trees of the partitions of each smallest tree in which no
-partition lies more than ``D`` links from the root, with ``D`` growing from
-the largest distance of a terminal (at most 20,000 search steps for each
-``D``).
+A clock that reaches a site late costs every crossing path there, so a
+clock net (a model clock) is ranked by when it arrives, and a net that
+reaches every partition (the reset release) by its depth. Their capped list
+can miss the shallow trees, so up to 256 more smallest trees are added to
+it. They are the spanning trees of the partitions of each smallest tree in
+which no partition lies more than ``D`` links from the root, with ``D``
+growing from the largest distance of a terminal (at most 20,000 search
+steps for each ``D``).
+
+Before pins exist the arrival is estimated from the interfaces. A clock
+hop through a partition runs from the middle of the stretch it enters by
+(for the host, the middle of the die-facing stretch of its chip port) to
+the middle of each stretch it leaves by, and its length ``L`` is the
+Manhattan distance between those two points in the chip frame. The hop
+costs the slow clock cost of a pair of that length (see Budgets), and the
+arrival ``e(S)`` at a site ``S`` is the sum of the hops between the host
+and ``S``, the host's own hop included and ``S``'s own excluded. Two sites
+exchange data when a net that is not a clock is driven at one and has a
+sink at the other.
 
 Candidates are ranked by these keys in turn:
 
-#. the number of links, fewest first
-#. for a clock or the reset release, the depth of its deepest sink (the
-   links from the root to the farthest site), least first
+#. for a clock, the latest arrival ``max e(S)`` over its sites, rounded to
+   whole ps, least first; for any other net, the number of links, fewest first
+#. for a clock, the largest ``|e(S1) - e(S2)|`` over pairs of its sites
+   that exchange data, rounded to whole ps, least first; for the reset release,
+   the depth of its deepest sink (the links from the root to the
+   farthest site), least first
+#. for a clock, the tap slots it adds in repeated masters, fewest first:
+   the distinct pairs of entry and exit edge of its hops in partitions
+   whose master is placed more than once
 #. the least spare capacity the route leaves on any interface it uses,
    most first
 #. the sorted interface names
 
+The number of links is no criterion of a clock. In the second arrangement
+the clock host is ``u_seq``, which meets ``u_lsu`` and the E edges of
+``u_lane6`` and ``u_lane7``. The tree through ``u_lsu`` passes 167 um to the
+far lanes in three stages and reaches them an estimated 461 ps after the
+clock enters. A chain along each row passes 43.2 um a lane, but ``u_seq``'s
+own hop to a row is two stages, so the chain reaches the far lanes at 557
+ps. ``clk`` therefore runs ``u_seq`` > ``u_lsu`` > every lane, and its long
+taps get stage buffers.
+
 Spare capacity is the number of legal positions of the interface, counted
 over the layers both sides can use at ``pin_pitch``, less the bits already
-routed over it. In the second arrangement the depth puts ``clk`` and
-``reset_q`` on ``u_seq`` > ``u_lsu`` > every lane, two links deep, although
-the ``u_lsu``/``u_seq`` interface has the least spare capacity. Ranked by
-spare capacity they ran along the rows and reached ``u_lsu`` five links from
+routed over it. In the second arrangement the depth puts ``reset_q`` on
+``u_seq`` > ``u_lsu`` > every lane, two links deep, although the
+``u_lsu``/``u_seq`` interface has the least spare capacity. Ranked by spare
+capacity it ran along the rows and reached ``u_lsu`` five links from
 ``u_seq``.
 
 Routes of all copies of a master are chosen together. Units that use the
@@ -151,7 +177,8 @@ of the group, except those kept from an earlier plan, is offered the trees
 one and two links longer than its smallest ones, in which each partition
 that is not a terminal is passed through. Beyond 16 partitions that are not
 terminals, only those within the added links of a shortest path between two
-terminals are tried. These trees rank after every shortest route. The group
+terminals are tried. These trees rank after every shortest route, and for
+a clock they rank among themselves by the clock's keys. The group
 then takes its cheapest combination, in which a unit may also be left over.
 Costs are compared by these keys in turn, each the least first:
 
@@ -493,6 +520,53 @@ Both messages name the class. An anchor of an earlier plan, chosen by
 another rule, still gives the same chip coordinate on the floorplans it was
 made on, so ``-previous`` places kept classes there as before.
 
+Stages
+------
+
+A stage is one buffer and the wire it drives. A pass through a master, from
+the input pin of a feed or tap buffer to one of its output pins, is split
+into ``n = max(1, ceil(L / stage_length))`` stages, with ``L`` the Manhattan
+distance between the two pins in um. The buffer of the hop is the first
+stage and is placed by the hardening flow. The plan adds ``n - 1`` stage
+buffers (the ``buffer`` setting) behind it and places each one, fixed, on a
+legal site, so the flow builds what the plan costed. ``stage_length``
+defaults to 60 um. At the slow corner the platform's transition limit is
+320 ps, and 60 um of clock wire (0.0514 kohm and 0.145 fF a um) adds an
+Elmore delay of 13 ps, against 118 ps at 178 um. Clock taps of 26 to 61 um
+closed in one stage in the hardened masters, and one of 178 um did not.
+
+Stage ``k`` (``k`` = 1 to ``n - 1``) targets the point at ``k·L/n`` along
+the pass. The pass leaves the input pin at right angles to its edge (along
+x from a W or E pin, along y from an S or N pin) and turns once, toward the
+output pin. The stage's lower left corner takes the free site nearest its
+target by Manhattan distance, searching rows outward from the target's
+row, where the whole
+buffer lies inside a row of the master's floorplan, outside every macro and
+its halo and every placement blockage, and apart from every other stage
+buffer of the master. A stage whose target lies in a macro's shadow thus
+moves to the nearest site beside the macro. It takes the orientation of
+its row. A pass with no free site stops the planner with ``stages``,
+naming the buffer.
+
+Stage buffers are named after the hop's buffer with ``_sK`` before the bit
+index (``kft_clk_thru_S1_s2`` behind ``kft_clk_thru_S1``,
+``kft_ld_data_i_ft0_s1_3`` behind ``kft_ld_data_i_ft0_3``). The net into a
+stage is the stage's name with ``_net``, and the last stage drives the
+output port. A master given without rows, as in hand-built models, takes
+each stage at its target in orientation N without a site check. Every master copy carries the stages of
+its master, so they are counted once a master in the report.
+
+The plan holds a stage by its offset from the pass's input pin in the
+master frame, the cell's lower left corner less the pin's point, in
+database units. A replay or a plan with ``-previous`` puts the stage at the
+same offset from the new input pin, and when that site is no longer free,
+or the pass now needs a different number of stages, the stages of that
+pass are placed again from their targets and the report says so.
+
+In the second arrangement the far lanes' clock taps through ``u_lsu`` are
+178 um long, so each needs three stages and two stage buffers, where one
+buffer stage missed its limit by 199 ps.
+
 Ties
 ----
 
@@ -585,19 +659,23 @@ Budgets
 -------
 
 A crossing path runs from a register in the driver through hops to a
-register in the sink. Every hop is costed from its length. For a slot pair
-(an input and one of its outputs, ``L`` um apart by the Manhattan distance
-between the pin positions of the plan), the hop takes
+register in the sink. Every hop is costed stage by stage from its length.
+For a slot pair (an input and one of its outputs, ``L`` um apart by the
+Manhattan distance between the pin positions of the plan) with ``n`` stages
+(see Stages), the hop takes
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - cost of the pair
+     - data pair
+     - clock pair
    * - slow
-     - ``h+ = hop_delay max + hop_wire max·L``
+     - ``h+ = n·hop_delay max + hop_wire max·L``
+     - ``c+ = n·clock_hop_delay max + clock_hop_wire max·L``
    * - fast
-     - ``h- = hop_delay min + hop_wire min·L``
+     - ``h- = n·hop_delay min + hop_wire min·L``
+     - ``c- = n·clock_hop_delay min + clock_hop_wire min·L``
 
 Costs are rounded to 0.1 ps. A hop with several outputs is costed exit by
 exit, so a path pays the pair from the hop's input to the output it leaves
@@ -607,12 +685,13 @@ its limit.
 
 The clock ``clk`` reaches every site through clock taps, so a site's clock
 arrives late by the sum of the costs of the clock hops between the clock's
-host and the site. At the slow corner that sum ``a+`` counts ``h+`` for each
+host and the site. At the slow corner that sum ``a+`` counts ``c+`` for each
 clock hop, without a clock tap's ``tap_delay``, and at the fast corner the
-sum ``a-`` counts ``h+ / r`` rounded to 0.1 ps, with ``r`` the
-``corner_ratio`` setting. Both
-follow the flat chip's measured clock (below), where ``h-`` is only a lower
-bound of a hop. For a path with launch site
+sum ``a-`` counts ``c-``. Clock hops have settings of their own because
+the clock tap's input also drives the master's clock tree, and because a
+clock hop is one path at both corners, where a data hop's ``h-`` is only a
+lower bound. These arrivals use the pins and stages of the plan, so they
+replace the estimate that chose the tree. For a path with launch site
 ``L`` and capture site ``C``, period ``T`` and ``clock_margin`` ``m``, the
 data hops between them sum to ``D+`` at the slow corner and ``D-`` at the
 fast corner. Setup is budgeted at the slow corner and hold at the fast
@@ -635,6 +714,9 @@ corner:
      - maximum ``h+ + hop_delay max``, minimum ``h- + hop_delay min``
    * - tap pair
      - as a slot pair, with ``tap_delay max`` and ``tap_delay min`` added
+   * - clock tap pair
+     - maximum ``c+ + hop_delay max + tap_delay max``, minimum as a data
+       tap pair
 
 Each master port takes the tightest values over all its sites and paths
 (the smallest maximum, the largest minimum), so one SDC holds at every
@@ -659,7 +741,7 @@ logic of the master, and a clock tap's input drives its whole clock tree,
 which slows that first stage, so tap limits get ``tap_delay`` on top. On
 the first arrangement's ``kft-2`` layout, the flat chip's clock reached
 each lane 52 ps (slow) and 25 ps (fast) after the one before, over taps
-26 um long, where ``h+`` gives 49.5 ps and ``h+ / r`` 24.8 ps. On ``kft-4``
+26 um long, where the data pair's ``h+`` gives 49.5 ps. On ``kft-4``
 the hold buffer chains behind ``seq``'s host inputs took 381 to 524 ps slow
 and 200 to 258 ps fast, 1.9 to 2.0 times as long, which sets ``r`` = 2.
 Timed alone by signoff's extraction, the lane's data slots
@@ -716,9 +798,10 @@ budget is what makes hold visible to the master that must repair it. Its
 hold repair sees the data arrive ``N`` early and adds that much delay
 behind the port.
 
-A worked example uses ``T`` = 1000 ps, ``m`` = 0.10 and the default hop
-settings, with every hop 20 um long (``h+`` = 45 ps, ``h-`` = 8 ps,
-``h+ / r`` = 22.5 ps) and ``clk`` routed ``seq`` > ``lsu`` > L3 > L2 > L1 > L0,
+A worked example uses ``T`` = 1000 ps, ``m`` = 0.10, the default data hop
+settings and ``clock_hop_delay {max 30 min 15}``, ``clock_hop_wire {max
+0.75 min 0.375}``, with every hop 20 um long (``h+`` = 45 ps, ``h-`` = 8 ps,
+``c+`` = 45 ps, ``c-`` = 22.5 ps) and ``clk`` routed ``seq`` > ``lsu`` > L3 > L2 > L1 > L0,
 so the sites' clocks arrive 0, 1, 2, 3, 4 and 5 hops late.
 
 .. list-table::

@@ -182,15 +182,28 @@ test chip was planned with. The table says when to change each one, and
    * - ``tie_high``, ``tie_low``
      - ``TIEHIx1_ASAP7_75t_R H``, ``TIELOx1_ASAP7_75t_R L``
      - When other tie cells are used. Give the cell and its output pin.
+   * - ``stage_length``
+     - 60
+     - Lower it when long feedthroughs or clock taps miss the transition
+       limit after hardening, raise it for a buffer that drives farther
+       (um). A longer pass gets stage buffers, and each one is paid in every
+       copy of the master.
    * - ``hop_delay``, ``hop_wire``, ``tap_delay``
      - ``{max 30 min 6}``, ``{max 0.75 min 0.1}``, ``{max 60 min 0}``
      - After hardened feedthroughs have been measured on a new layout or
        process corner. They set what a feedthrough costs and therefore every
        budget.
+   * - ``clock_hop_delay``, ``clock_hop_wire``
+     - ``{max 80 min 40}``, ``{max 0.75 min 0.375}``
+     - After clock taps have been measured on an assembled chip with both
+       sides of every boundary net extracted. They set when the clock
+       reaches each site, which picks the clock's route and shifts every
+       budget between sites.
    * - ``corner_ratio``
      - 2.0
      - When the slow and fast corners change. It is the slow-corner delay per
-       ps of fast-corner delay.
+       ps of fast-corner delay, and only decides which hold minimums are
+       listed as budget warnings.
    * - ``clock_margin``
      - 0.10
      - The share of the period kept out of every boundary budget. Raise it for
@@ -900,8 +913,8 @@ Command line and configuration
      - Use a name from the settings table.
    * - ``FILE:LINE: option pin_pitch must be a positive number of tracks``,
        ``option pin_spread must be a whole number of pitches, at least 1``,
-       ``option NAME must be a number not below zero``, ``option
-       corner_ratio must be a positive number``, ``option pin_layers must map
+       ``option NAME must be a number not below zero``, ``option NAME
+       must be a positive number``, ``option pin_layers must map
        edges to layers``, ``option pin_layers: bad entry EDGE``, ``option NAME
        needs a cell and its output pin``, ``option NAME needs max and min``
      - A setting's value has the wrong form.

@@ -47,6 +47,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_touch.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/kept_supply.tcl
 ifneq ($(wildcard $(PINS) $(CHANGES)),)
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/stage_taps.tcl
 endif
 export BLOCK_ROOT = $(abspath $(FLOW_DIR)/..)
 export BLOCK_FLOORPLAN = $(FLOORPLAN)

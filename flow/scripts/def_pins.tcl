@@ -71,3 +71,29 @@ proc oriented {orient a b} {
     }
 }
 
+
+# Placed components of a DEF as {name cell x y orient}..., empty without a
+# COMPONENTS section
+proc def_components {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp {\nCOMPONENTS\s+\d+\s*;(.*?)\nEND\s+COMPONENTS} $text -> section]} {
+        return {}
+    }
+    set components {}
+    foreach statement [split $section ";"] {
+        set tokens [regexp -all -inline {\S+} $statement]
+        if {[lindex $tokens 0] ne "-"} {
+            continue
+        }
+        set name [string map {\\ ""} [lindex $tokens 1]]
+        set index [lsearch -regexp $tokens {^(FIXED|PLACED|COVER)$}]
+        if {$index < 0} {
+            utl::error FLW 916 "$path: component $name is not placed"
+        }
+        lassign [lrange $tokens $index+2 $index+3] x y
+        lappend components [list $name [lindex $tokens 2] $x $y [lindex $tokens $index+5]]
+    }
+    return $components
+}

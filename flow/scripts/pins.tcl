@@ -43,6 +43,25 @@ if {[info exists ::env(BLOCK_PINS)] && [file exists $::env(BLOCK_PINS)]} {
         }
     }
     utl::info FLW 926 "[expr {[llength $pins] / 2}] pins fixed from $::env(BLOCK_PINS)"
+
+    # Stage buffers of long passes go where the plan costed them. They stay
+    # placed, not fixed, until the tap hook (stage_taps.tcl), because the
+    # macro placer stops on any fixed standard cell in the core (MPL-0050).
+    set components [def_components $::env(BLOCK_PINS)]
+    foreach component $components {
+        lassign $component name cell x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 917 "$::env(BLOCK_PINS) places cell $name, which the netlist lacks"
+        }
+        if {[[$inst getMaster] getName] ne $cell} {
+            utl::error FLW 918 "$name is a [[$inst getMaster] getName], not a $cell"
+        }
+        $inst setOrient [dict get {N R0 FN MY FS MX S R180} $orient]
+        $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 919 "[llength $components] stage buffers placed from $::env(BLOCK_PINS)"
     if {[info exists ::env(BLOCK_CHANGES)] && [file exists $::env(BLOCK_CHANGES)]} {
         utl::info FLW 927 "pins DEF given, so $::env(BLOCK_CHANGES) is not replayed"
     }
@@ -54,7 +73,19 @@ if {[info exists ::env(BLOCK_PINS)] && [file exists $::env(BLOCK_PINS)]} {
     }
     lappend ::auto_path [file normalize $::env(BLOCK_ROOT)/src]
     package require kft
-    kft::apply_changes $::env(BLOCK_CHANGES) -config $::env(BLOCK_TOOL_CONFIG) -master $::env(DESIGN_NAME)
+    set added [kft::apply_changes $::env(BLOCK_CHANGES) -config $::env(BLOCK_TOOL_CONFIG) \
+        -master $::env(DESIGN_NAME)]
+
+    # stage buffers placed, not fixed, as above
+    set count 0
+    foreach name [dict get $added instances] {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            incr count
+        }
+    }
+    utl::info FLW 919 "$count stage buffers placed from $::env(BLOCK_CHANGES)"
 }
 
 set missing {}

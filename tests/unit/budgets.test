@@ -14,8 +14,11 @@ set model [kftcheck::mini_chip]
 set row [kftcheck::row_model -buses {ld st bc}]
 kftcheck::add_clock row u_col
 
-# The same row with hops of fixed cost, 30 ps slow and 6 ps fast.
+# The same row with hops of fixed cost, 30 ps slow and 6 ps fast, and clock
+# hops of 30 ps slow and 15 ps fast.
 set fixed [kftcheck::altered $row settings hop_wire {max 0 min 0}]
+set fixed [kftcheck::altered $fixed settings clock_hop_delay {max 30 min 15}]
+set fixed [kftcheck::altered $fixed settings clock_hop_wire {max 0 min 0}]
 
 # The lanes in all four orientations, clocked from the upper half of the hub.
 set hub [kftcheck::hub_model -clock 1 -split 1]
@@ -210,7 +213,8 @@ test budget-10 {two slot pairs of different lengths get the limits of their leng
 } -result {narrow 2 wide 2 1 1 1}
 
 # Each pair's limit less its cost: one hop_delay for a slot, and tap_delay
-# on top for a clock tap or a tap from an own input.
+# on top for a clock tap or a tap from an own input. A clock tap's maximum
+# counts from c+.
 test budget-11 {a slot limit adds one hop_delay to its cost, and a tap also tap_delay} -body {
     set custom [kftcheck::altered $model settings tap_delay {max 33 min 7}]
     set result {}
@@ -224,6 +228,9 @@ test budget-11 {a slot limit adds one hop_delay to its cost, and a tap also tap_
                 if {[kftcheck::dget [kftcheck::dget [dict get $m masters $master ports] $in {}] direction {}] eq "output"} continue
                 set kind [expr {$in in $clocks ? "clock" : [dict exists $m masters $master ports $in] ? "data" : "slot"}]
                 lassign [kftcheck::pair_cost $m $plan $master {*}$pair] slow fast
+                if {$kind eq "clock"} {
+                    set slow [lindex [kftcheck::pair_cost $m $plan $master {*}$pair clock] 0]
+                }
                 set budget [kftcheck::feed_budget $plan $master {*}$pair]
                 lappend extra [list $kind [kftcheck::ps [expr {round(1e6 * ([dict get $budget max] - $slow)) / 1e6}]] \
                     [kftcheck::ps [expr {round(1e6 * ([dict get $budget min] - $fast)) / 1e6}]]]
@@ -276,14 +283,14 @@ proc fork_plan {} {
 }
 
 # The exits of the hop of NET at INST toward each of TARGETS, as {LENGTH h+
-# h-}.
-proc exit_costs {m plan net inst targets} {
+# h-}, or {LENGTH c+ c-} for ROLE clock.
+proc exit_costs {m plan net inst targets {role data}} {
     set hop [kftcheck::hop_at $plan $net $inst]
     set master [dict get $hop master]
     lmap target $targets {
         set out [kftcheck::exit_toward $hop $target]
         list [kftcheck::pair_length $m $plan $master [dict get $hop in] $out] \
-            {*}[kftcheck::pair_cost $m $plan $master [dict get $hop in] $out]
+            {*}[kftcheck::pair_cost $m $plan $master [dict get $hop in] $out $role]
     }
 }
 
@@ -297,19 +304,18 @@ proc budget_is {plan master port want} {
 }
 
 # Worked out from the pins: the clock reaches u_n at host + north and u_e at
-# host + east, and the fast arrival takes each h+ / 2. The path to u_src
+# host + east, c+ of each exit slow and c- fast. The path to u_src
 # pays the west exit of r, the one to u_e its east exit. Taking the longest
 # pair for every path would give both maxima at least 5 ps less.
 test budget-exit-1 {each branch of a hop with two exits pays its own exit, for the data and for the clock} -body {
     set plan [fork_plan]
     lassign [exit_costs $fork $plan {r[0]} u_mid {u_src u_e}] west east
-    lassign [exit_costs $fork $plan clk u_mid {u_n u_e}] north clock_east
-    lassign [exit_costs $fork $plan clk u_src {u_mid}] host
-    set half {value {kftcheck::ratio_tenth $value 2.0}}
+    lassign [exit_costs $fork $plan clk u_mid {u_n u_e} clock] north clock_east
+    lassign [exit_costs $fork $plan clk u_src {u_mid} clock] host
     set late_n [expr {[lindex $host 1] + [lindex $north 1]}]
     set late_e [expr {[lindex $host 1] + [lindex $clock_east 1]}]
-    set early_n [expr {[apply $half [lindex $host 1]] + [apply $half [lindex $north 1]]}]
-    set early_e [expr {[apply $half [lindex $host 1]] + [apply $half [lindex $clock_east 1]]}]
+    set early_n [expr {[lindex $host 2] + [lindex $north 2]}]
+    set early_e [expr {[lindex $host 2] + [lindex $clock_east 2]}]
 
     set left [expr {900 - ([lindex $west 1] + $late_n)}]
     set to_src [dict create max [expr {int(floor($left / 2.0 + 1e-9))}] min 0]
@@ -412,7 +418,9 @@ test budget-warn-3 {a port with no minimum and a negative maximum is named by it
 # lies u_base, a second copy of its master with a clock input of its own,
 # so a feed hop in the spine costs as much as one in a lane. Both ways of
 # feeding x_i then add two links and six feed hops, and the search finds
-# the lane chain first because the direct route of x_w0 is cheapest.
+# the lane chain first because the direct route of x_w0 is cheapest. Every
+# pass is one stage, and a clock hop costs what a data hop does slow and
+# half of it fast, which keeps the figures below round.
 proc spine_model {} {
     set lane_w 99840
     set col_w 17280
@@ -445,6 +453,9 @@ proc spine_model {} {
     dict set m nets clk sinks [lsearch -all -inline -not -index 0 [dict get $m nets clk sinks] u_base]
     dict set m ports clk_base {direction input host u_base}
     kftcheck::add_scalar_net m clk_base {{} clk_base} {{u_base clk}}
+    dict set m settings stage_length 1000
+    dict set m settings clock_hop_delay {max 30 min 15}
+    dict set m settings clock_hop_wire {max 0.75 min 0.375}
     return $m
 }
 
@@ -456,7 +467,7 @@ proc spine_plan {} {
 
 # In this plan the clock taps straight up from u_spine and reaches u_col
 # 264.3 ps late at the slow corner and 132.2 ps at the fast one, u_e2 70.7
-# and 35.4 ps, and u_w2 458 and 229 ps. The three x classes of the lane's E
+# and 35.3 ps, and u_w2 458 and 229 ps. The three x classes of the lane's E
 # edge have a legal range of 32.56 um and spread 3 (floor(593.54 / 3)
 # capped), so they stand 6 M4 tracks apart around the middle: 17.304,
 # 17.592 and 17.016 um. x_e2 and x_w2 each pass the slot from 17.592 to
@@ -485,7 +496,7 @@ test budget-warn-2 {the hold warning compares a port's final minimum and maximum
         [lsort $paths] $alone [rounded [dict get $plan budgets lane x_i]] [kftcheck::hold_warnings $spine $plan] \
         [llength $warnings] [kftcheck::check_status $spine $plan] [kftcheck::check_budget_values $spine $plan] \
         [kftcheck::check_budget_warnings $spine $plan]
-} -result {{{264.3 132.2} {70.7 35.4} {458 229}} {{x_e2 226 113 0} {x_w2 613.3 306 64.8}} {} {max 113 min 64.8} {{lane x_i 113 64.8 {{x_e2 u_e2}} {{x_w2 u_w2}}}} 1 {} {} {}}
+} -result {{{264.3 132.2} {70.7 35.3} {458 229}} {{x_e2 226 113 0} {x_w2 613.3 306 64.8}} {} {max 113 min 64.8} {{lane x_i 113 64.8 {{x_e2 u_e2}} {{x_w2 u_w2}}}} 1 {} {} {}}
 
 # Packed at pin_pitch the x classes stand 2 tracks apart (17.304, 17.4 and
 # 17.208 um), so the slots are 99.936 and 100.032 um long, 105 ps each
@@ -503,25 +514,31 @@ test budget-warn-4 {with pin_spread 1 the hop lengths and budgets are those of p
         [kftcheck::check_budget_values $m $plan] [kftcheck::check_legal $m $plan]
 } -result {{17304 17400 17208} 99.936 100.032 {{x_e2 226.4 113 0} {x_w2 613.7 306 64.8}} {} {}}
 
-# A clock hop of 30 ps arrives 10 ps late at the fast corner with
-# corner_ratio 3 and 20 ps with 1.5, so the load path to L0, four clock hops
+# A clock hop of 30 ps slow arrives 10 or 20 ps late at the fast corner
+# with clock_hop_delay min 10 or 20, so the load path to L0, four clock hops
 # and three data hops of 6 ps, must hold 40 - 18 or 80 - 18 ps. The maxima
-# stay. At 150 ps ld_data_i[0] holds 22 ps, set at L0, and 3 x 22 stays
-# under its maximum of 82.
-test budget-ratio-1 {corner_ratio sets the fast clock arrivals, the sink minimum and the warning} -body {
+# stay. corner_ratio leaves the arrivals and budgets alone: with 3 they stay
+# those of the fixed row. At 150 ps ld_data_i[0] holds 42 ps, set at L0,
+# and 1.5 x 42 = 63 stays under its maximum of 82, where 2 x 42 warns.
+test budget-ratio-1 {clock_hop_delay sets the fast clock arrivals and the sink minimum, corner_ratio only the warning} -body {
     set result {}
-    foreach ratio {3.0 1.5} {
-        set m [kftcheck::altered $fixed settings corner_ratio $ratio]
-        set plan [kftcheck::cached ratio.$ratio {kftcheck::plan $m}]
-        lappend result $ratio [rounded [dict get $plan budgets lane {ld_data_i[0]}]] \
+    foreach fast {10 20} {
+        set m [kftcheck::altered $fixed settings clock_hop_delay [list max 30 min $fast]]
+        set plan [kftcheck::cached fast.$fast {kftcheck::plan $m}]
+        lappend result $fast [rounded [dict get $plan budgets lane {ld_data_i[0]}]] \
             [kftcheck::ps [lindex [dict get [kftcheck::clock_arrivals $m $plan clk] u_l0] 1]] \
             [kftcheck::check_budget_values $m $plan]
     }
     set m [kftcheck::altered $fixed settings corner_ratio 3.0]
+    set plan [kftcheck::cached ratio.3 {kftcheck::plan $m}]
+    lappend result [rounded [dict get $plan budgets lane {ld_data_i[0]}]] \
+        [kftcheck::ps [lindex [dict get [kftcheck::clock_arrivals $m $plan clk] u_l0] 1]]
+    set m [kftcheck::altered $fixed settings corner_ratio 1.5]
     set m [kftcheck::altered $m clocks clk period 150]
     set plan [kftcheck::cached ratio.period {kftcheck::plan $m}]
-    lappend result [names_net $plan {ld_data_l0[0]}] [kftcheck::check_budget_warnings $m $plan]
-} -result {3.0 {max 465 min 22} 40 {} 1.5 {max 465 min 62} 80 {} 0 {}}
+    lappend result [rounded [dict get $plan budgets lane {ld_data_i[0]}]] [names_net $plan {ld_data_l0[0]}] \
+        [kftcheck::check_budget_warnings $m $plan]
+} -result {10 {max 465 min 22} 40 {} 20 {max 465 min 62} 80 {} {max 465 min 42} 60 {max 82 min 42} 0 {}}
 
 # hop targets
 

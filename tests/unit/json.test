@@ -30,7 +30,7 @@ test json-1 {plan.json is JSON with every key of the specification} -body {
 test json-2 {plan.json holds no key that the specification does not define} -body {
     set parsed [json::json2dict [text_of [chip_plan]]]
     lmap key [dict keys $parsed] {
-        if {$key in {version settings interfaces nets slots classes pins ties budgets notes}} continue
+        if {$key in {version settings interfaces nets slots classes pins ties stages budgets notes}} continue
         set key
     }
 } -result {}

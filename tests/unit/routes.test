@@ -572,13 +572,22 @@ test routes-17 {clk and the reset release reach every lane from lsu, two links f
     lappend result [timed_checks $timed $plan]
 } -result {u_lsu u_seq 2 {} u_lsu u_seq 2 {} u_lsu u_seq 2 {} {}}
 
-test routes-18 {with a master per lane clk and the reset release keep two links, while issue still runs along the rows} -body {
+# With a master per lane no tap slot is shared, so only the estimated
+# arrival ranks the clock. seq's own hop costs 86.5 ps (8.64 um). Across lsu
+# the far lanes lie 64.8 um from the seq stretch, two stages and 208.6 ps,
+# while u_b2 and u_t2 lie 47.52 um away (115.6 ps) and pass on to the far
+# lanes in 17.28 um (93 ps). Both give the far lanes 295.1 ps, the latest
+# arrival of either tree, and every pair of sites exchanges data through
+# the reset release, so spare capacity decides. The bottom row then chains
+# u_b1 behind u_b0 and u_b3 behind u_b2, three links from seq.
+test routes-18 {with a master per lane the reset release keeps two links and clk its earliest trees, while issue still runs along the rows} -body {
     set plan [plan_of timed_apart]
     set result {}
     foreach net {clk reset_q} {
         lappend result [lsort -unique [dict values [fed_from $plan $net [lane_sites $timed_apart]]]] \
-            [deepest $plan $net] [check_depth $timed_apart $plan $net]
+            [deepest $plan $net]
     }
+    lappend result [check_depth $timed_apart $plan reset_q]
     set chained 0
     foreach {inst from} [fed_from $plan {issue[0]} [lane_sites $timed_apart]] {
         if {$from ne "u_lsu"} {
@@ -586,7 +595,7 @@ test routes-18 {with a master per lane clk and the reset release keep two links,
         }
     }
     lappend result [expr {$chained > 0}] [timed_checks $timed_apart $plan]
-} -result {u_lsu 2 {} u_lsu 2 {} 1 {}}
+} -result {{u_b0 u_b2 u_lsu} 3 u_lsu 2 {} 1 {}}
 
 # A row of four lanes under lsu, with seq east of both. Only u_l3 meets
 # seq, across the lane's E edge, while the others reach it through lsu,

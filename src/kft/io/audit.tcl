@@ -3,12 +3,27 @@
 namespace eval kft::io {}
 
 # Layout of one master in its own frame: {size {w h} ports {PORT DIR}
-# pins {PORT {{LAYER x0 y0 x1 y1}...}}}
-proc kft::io::read_layout {lefs master file} {
+# pins {PORT {{LAYER x0 y0 x1 y1}...}} cells {NAME {cell C at {X Y}
+# orient O status S}}}, with cells holding those of NAMES that it has
+proc kft::io::read_layout {lefs master file {names {}}} {
+  variable orientations
   lassign [kft::io::open_block $lefs $file "master $master"] db block
   set die [$block getDieArea]
   set x0 [$die xMin]
   set y0 [$die yMin]
+
+  set cells [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict set cells $name [dict create cell [[$inst getMaster] getName] \
+      at [list [expr {$x - $x0}] [expr {$y - $y0}]] \
+      orient [kft::planner::get $orientations [$inst getOrient] [$inst getOrient]] \
+      status [$inst getPlacementStatus]]
+  }
 
   set ports [dict create]
   set pins [dict create]
@@ -35,7 +50,7 @@ proc kft::io::read_layout {lefs master file} {
     dict set pins $name $shapes
   }
   odb::dbDatabase_destroy $db
-  return [dict create size [list [$die dx] [$die dy]] ports $ports pins $pins]
+  return [dict create size [list [$die dx] [$die dy]] ports $ports pins $pins cells $cells]
 }
 
 # A rectangle of a master's frame in the chip frame
@@ -71,9 +86,11 @@ proc kft::io::original_masters {config} {
 }
 
 # Checks an assembled chip: every inter-partition net joined by touching
-# pins, and the top netlist connected as the configuration's own.
+# pins, the top netlist connected as the configuration's own, and every
+# stage buffer of a change list beside a layout where it was planned.
 # Returns {nets N problems {{NET REASON}...} original M
-# differences {{NET|PORT NAME REASON}...}}.
+# differences {{NET|PORT NAME REASON}...} stages S
+# misplaced {{MASTER NAME REASON}...}}.
 proc kft::audit {config args} {
   set config [kft::io::config_dict $config]
   set options [kft::io::options audit $args {-masters} {}]
@@ -82,11 +99,13 @@ proc kft::audit {config args} {
     kft::io::input_error config "audit: no folder $masters_dir"
   }
 
-  # hardened masters
+  # hardened masters, with the stage buffers of their change lists
   set lefs [dict get $config lef]
   set layouts [dict create]
+  set planned_stages [dict create]
   dict for {master files} [dict get $config masters] {
     set file [dict get $files def]
+    set names {}
     if {$masters_dir ne ""} {
       set file ""
       foreach name [list $master.odb $master.def $master.pins.def] {
@@ -98,9 +117,20 @@ proc kft::audit {config args} {
       if {$file eq ""} {
         kft::io::input_error config "audit: no layout of master $master in $masters_dir"
       }
+      set changes [file join $masters_dir $master.changes.tcl]
+      if {[file exists $changes]} {
+        foreach command [dict get [kft::io::read_changes $changes] commands] {
+          lassign $command kind name options
+          if {$kind eq "stage"} {
+            dict set planned_stages $master $name $options
+            lappend names $name
+          }
+        }
+      }
     }
-    dict set layouts $master [kft::io::read_layout $lefs $master $file]
+    dict set layouts $master [kft::io::read_layout $lefs $master $file $names]
   }
+  set misplaced [kft::io::misplaced_stages $layouts $planned_stages]
 
   # the configuration's netlists
   set placement [kft::io::read_top_def [dict get $config top def] $lefs $layouts]
@@ -149,6 +179,38 @@ proc kft::audit {config args} {
   }
   dict set result original [dict size [dict get $original nets]]
   dict set result differences $differences
+  dict set result stages [tcl::mathop::+ 0 {*}[lmap list [dict values $planned_stages] {dict size $list}]]
+  dict set result misplaced $misplaced
+  return $result
+}
+
+# Stage buffers of STAGES (master to name to kft_stage options) that their
+# layout lacks, has elsewhere, turned, of another cell or not fixed
+proc kft::io::misplaced_stages {layouts stages} {
+  set result {}
+  dict for {master list} $stages {
+    dict for {name options} $list {
+      if {![dict exists $layouts $master cells $name]} {
+        lappend result [list $master $name "is missing"]
+        continue
+      }
+      set found [dict get $layouts $master cells $name]
+      set faults {}
+      if {[dict get $found cell] ne [dict get $options -cell]} {
+        lappend faults "is a [dict get $found cell], not a [dict get $options -cell]"
+      }
+      if {[dict get $found at] ne [dict get $options -at] || [dict get $found orient] ne [dict get $options -orient]} {
+        lappend faults "is at {[dict get $found at]} [dict get $found orient], planned at\
+          {[dict get $options -at]} [dict get $options -orient]"
+      }
+      if {[dict get $found status] ni {FIRM LOCKED}} {
+        lappend faults "is [string tolower [dict get $found status]], not fixed"
+      }
+      if {[llength $faults]} {
+        lappend result [list $master $name [join $faults ", "]]
+      }
+    }
+  }
   return $result
 }
 

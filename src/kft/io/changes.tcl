@@ -7,7 +7,7 @@ namespace eval kft::io {}
 proc kft::io::read_changes {file} {
   variable change_state [dict create master {} commands {} classes {} pins {}]
   set aliases [dict create]
-  foreach command {kft_master kft_port kft_buffer kft_tap kft_tie kft_class kft_pin} {
+  foreach command {kft_master kft_port kft_buffer kft_tap kft_stage kft_tie kft_class kft_pin} {
     dict set aliases $command [list kft::io::change_command $command]
   }
   kft::io::run_script $file "change list" $aliases
@@ -26,7 +26,8 @@ proc kft::io::change_command {command args} {
   }
   set required [dict get {
     kft_master {} kft_port {-direction} kft_buffer {-cell -from -to} kft_tap {-cell -from -to}
-    kft_tie {-cell -value -to} kft_class {-layer -interface -ref -offset} kft_pin {-edge -class}
+    kft_stage {-cell -after -to -at -orient} kft_tie {-cell -value -to}
+    kft_class {-layer -interface -ref -offset} kft_pin {-edge -class}
   } $command]
   foreach key $required {
     if {![dict exists $options $key]} {
@@ -59,6 +60,17 @@ proc kft::io::change_command {command args} {
         error "kft_port $name: direction must be input or output"
       }
       dict lappend change_state commands [list port $name $options]
+    }
+    kft_stage {
+      set at [dict get $options -at]
+      if {[llength $at] != 2 || ![string is integer -strict [lindex $at 0]]
+          || ![string is integer -strict [lindex $at 1]]} {
+        error "kft_stage $name: -at must be {X Y} in database units"
+      }
+      if {[dict get $options -orient] ni {N FN FS S}} {
+        error "kft_stage $name: orientation must be N, FN, FS or S"
+      }
+      dict lappend change_state commands [list stage $name $options]
     }
     kft_tie {
       if {[dict get $options -value] ni {0 1}} {
@@ -143,11 +155,72 @@ proc kft::io::connect_cell {block name cell_name input_net output_net} {
   return $inst
 }
 
+# A change list with its stage commands replaced by STAGES, a list of
+# {NAME AFTER TO X Y ORIENT}
+proc kft::io::with_stages {changes cell stages} {
+  set commands [lmap command [dict get $changes commands] {
+    expr {[lindex $command 0] eq "stage" ? [continue] : $command}
+  }]
+  foreach stage $stages {
+    lassign $stage name after to x y orient
+    lappend commands [list stage $name [dict create -cell $cell -after $after -to $to \
+      -at [list $x $y] -orient $orient]]
+  }
+  return [dict replace $changes commands $commands]
+}
+
+# Stage chains by the output port they end at: port to {NAME...} in order
+# from the hop's buffer. Each stage must follow the buffer that drives its
+# port, or the stage before it.
+proc kft::io::stage_chains {changes} {
+  set drivers [dict create]
+  set stages [dict create]
+  foreach command [dict get $changes commands] {
+    lassign $command kind name options
+    if {$kind in {buffer tap}} {
+      dict set drivers [dict get $options -to] $name
+    } elseif {$kind eq "stage"} {
+      dict lappend stages [dict get $options -to] [list $name [dict get $options -after]]
+    }
+  }
+  set chains [dict create]
+  dict for {port list} $stages {
+    if {![dict exists $drivers $port]} {
+      kft::io::input_error config "kft_stage [lindex $list 0 0]: no buffer drives $port"
+    }
+    set previous [dict get $drivers $port]
+    set chain {}
+    foreach entry $list {
+      lassign $entry name after
+      if {$after ne $previous} {
+        kft::io::input_error config "kft_stage $name: it follows $after, but the stage chain of $port ends at $previous"
+      }
+      lappend chain $name
+      set previous $name
+    }
+    dict set chains $port $chain
+  }
+  return $chains
+}
+
+proc kft::io::inner_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
 # Adds the change list's ports and cells to the block, keeping whatever is
-# already there and matches. Returns {instances {...} nets {...}}.
+# already there and matches, and places the stage buffers, fixed. Returns
+# {instances {...} nets {...}}.
 proc kft::io::apply_netlist {block changes} {
+  variable orientations
   set instances {}
   set nets {}
+  set inner {}
+  set chains [kft::io::stage_chains $changes]
+  set die [$block getDieArea]
   foreach command [dict get $changes commands] {
     lassign $command kind name options
     switch -- $kind {
@@ -170,9 +243,37 @@ proc kft::io::apply_netlist {block changes} {
         # a tap may also listen to an output of the master's own logic
         set from [kft::io::port_net $block [dict get $options -from] \
           [expr {$kind eq "buffer" ? "input" : ""}]]
-        set to [kft::io::port_net $block [dict get $options -to] output]
+        set port [dict get $options -to]
+        set to [kft::io::port_net $block $port output]
+        if {[dict exists $chains $port]} {
+          set to [kft::io::inner_net $block "[lindex [dict get $chains $port] 0]_net"]
+        }
         kft::io::connect_cell $block $name [dict get $options -cell] $from $to
         lappend instances $name
+      }
+      stage {
+        # A stage is driven through the net named after it and drives the
+        # next stage's net or, last in its chain, the port.
+        set port [dict get $options -to]
+        set chain [dict get $chains $port]
+        set index [lsearch -exact $chain $name]
+        set from [kft::io::inner_net $block "${name}_net"]
+        if {$index == [llength $chain] - 1} {
+          set to [kft::io::port_net $block $port output]
+        } else {
+          set to [kft::io::inner_net $block "[lindex $chain $index+1]_net"]
+        }
+        set inst [kft::io::connect_cell $block $name [dict get $options -cell] $from $to]
+        lassign [dict get $options -at] x y
+        set orient [lindex [dict keys [dict filter $orientations value [dict get $options -orient]]] 0]
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+          $inst setPlacementStatus PLACED
+        }
+        $inst setOrient $orient
+        $inst setLocation [expr {[$die xMin] + $x}] [expr {[$die yMin] + $y}]
+        $inst setPlacementStatus FIRM
+        lappend instances $name
+        lappend inner "${name}_net"
       }
       tie {
         set to [kft::io::port_net $block [dict get $options -to] output]
@@ -187,7 +288,10 @@ proc kft::io::apply_netlist {block changes} {
   foreach name $nets {
     [[$block findBTerm $name] getNet] setDoNotTouch 1
   }
-  return [dict create instances $instances nets $nets]
+  foreach name $inner {
+    [$block findNet $name] setDoNotTouch 1
+  }
+  return [dict create instances $instances nets [concat $nets $inner]]
 }
 
 # Pin shapes
@@ -239,10 +343,21 @@ proc kft::io::place_pins {block pins pin_length} {
   }
 }
 
-# Die area and pins of a block as DEF
+# Die area, fixed standard cells (the stage buffers) and pins of a block
+# as DEF
 proc kft::io::write_pins_def {block file} {
+  variable orientations
   set dbu [[[$block getDb] getTech] getDbUnitsPerMicron]
   set die [$block getDieArea]
+  set components {}
+  foreach inst [lsort -command kft::io::compare_names [$block getInsts]] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend components "- [$inst getName] [[$inst getMaster] getName] + FIXED ( $x $y )\
+      [dict get $orientations [$inst getOrient]] ;"
+  }
   set lines {}
   foreach bterm [lsort -command kft::io::compare_names [$block getBTerms]] {
     set bpins [$bterm getBPins]
@@ -264,6 +379,11 @@ proc kft::io::write_pins_def {block file} {
   puts $handle "DESIGN [$block getName] ;"
   puts $handle "UNITS DISTANCE MICRONS $dbu ;"
   puts $handle "DIEAREA ( [$die xMin] [$die yMin] ) ( [$die xMax] [$die yMax] ) ;"
+  if {[llength $components]} {
+    puts $handle "COMPONENTS [llength $components] ;"
+    puts $handle [join $components \n]
+    puts $handle "END COMPONENTS"
+  }
   puts $handle "PINS [expr {[llength $lines] / 4}] ;"
   puts $handle [join $lines \n]
   puts $handle "END PINS"

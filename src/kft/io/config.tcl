@@ -161,9 +161,9 @@ proc kft::io::check_setting {name value} {
         error "option $name must be a number not below zero"
       }
     }
-    corner_ratio {
+    corner_ratio - stage_length {
       if {![string is double -strict $value] || $value <= 0} {
-        error "option corner_ratio must be a positive number"
+        error "option $name must be a positive number"
       }
     }
     pin_layers {
@@ -181,7 +181,7 @@ proc kft::io::check_setting {name value} {
         error "option $name needs a cell and its output pin"
       }
     }
-    hop_delay - hop_wire - tap_delay {
+    hop_delay - hop_wire - tap_delay - clock_hop_delay - clock_hop_wire {
       if {[catch {dict get $value max} max] || [catch {dict get $value min} min]
           || ![string is double -strict $max] || ![string is double -strict $min]} {
         error "option $name needs max and min"

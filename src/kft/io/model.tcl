@@ -18,6 +18,14 @@ proc kft::read_model {config} {
     dict unset masters $name dbu
   }
 
+  # size of the feedthrough buffer, for the stage sites
+  set buffer [dict get $settings buffer]
+  set buffer_cells [dict create]
+  if {[dict exists $cells $buffer]} {
+    dict set buffer_cells $buffer [dict create width [dict get $cells $buffer width] \
+      height [dict get $cells $buffer height]]
+  }
+
   set file [dict get $config top def]
   set placement [kft::io::read_top_def $file [dict get $config lef] $masters]
   if {[dict size [dict get $placement cells]]} {
@@ -39,6 +47,7 @@ proc kft::read_model {config} {
     nets [dict get $connectivity nets] \
     ports [dict get $connectivity ports] \
     clocks $clocks \
+    cells $buffer_cells \
     settings $settings \
     config $config]
 }
@@ -101,7 +110,7 @@ proc kft::io::read_floorplan {config master file settings cells_var} {
       foreach cell [$lib getMasters] {
         dict set cells [$cell getName] [dict create \
           area [expr {double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}] \
-          block [$cell isBlock]]
+          block [$cell isBlock] width [$cell getWidth] height [$cell getHeight]]
       }
     }
   }
@@ -139,6 +148,20 @@ proc kft::io::read_floorplan {config master file settings cells_var} {
     }
   }
 
+  # placement rows
+  variable orientations
+  set rows {}
+  foreach row [$block getRows] {
+    if {[$row getDirection] ne "HORIZONTAL" || ![dict exists $orientations [$row getOrient]]} {
+      continue
+    }
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    lappend rows [dict create origin [list [expr {$x - $x0}] [expr {$y - $y0}]] \
+      orient [dict get $orientations [$row getOrient]] site [list [$site getWidth] [$site getHeight]] \
+      step [$row getSpacing] count [$row getSiteCount]]
+  }
+
   # macros with halos
   set obstacles {}
   foreach inst [$block getInsts] {
@@ -172,13 +195,14 @@ proc kft::io::read_floorplan {config master file settings cells_var} {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] in $pin_layers} {
       lappend obstacles [dict create name routing_blockage_$index kind blockage \
-        rect [kft::io::rect $box $x0 $y0] halo {0 0 0 0}]
+        rect [kft::io::rect $box $x0 $y0] halo {0 0 0 0} layer [[$box getTechLayer] getName]]
     }
     incr index
   }
 
   odb::dbDatabase_destroy $db
-  return [dict create dbu $dbu size $size origin [list $x0 $y0] tracks $tracks obstacles $obstacles]
+  return [dict create dbu $dbu size $size origin [list $x0 $y0] tracks $tracks rows $rows \
+    obstacles $obstacles]
 }
 
 # Master netlists

@@ -27,12 +27,13 @@ proc kft::io::commit_folder {stage dir files} {
 }
 
 # Session job for one master of MODEL, with its change list and the pins to
-# place (empty to leave pins alone)
-proc kft::io::master_job {config model master changes pins verilog_out def_out} {
+# place (empty to leave pins alone). STAGES, when given, replace the stage
+# buffers of the change list.
+proc kft::io::master_job {config model master changes pins verilog_out def_out {stages none}} {
   set info [dict get $model masters $master]
   lassign [dict get $info origin] x0 y0
   lassign [dict get $info size] w h
-  return [dict create \
+  set job [dict create \
     lefs [dict get $config lef] \
     verilog [dict get $config masters $master verilog] \
     module $master \
@@ -42,6 +43,11 @@ proc kft::io::master_job {config model master changes pins verilog_out def_out} 
     pin_length [dict get $model settings pin_length] \
     verilog_out $verilog_out \
     def_out $def_out]
+  if {$stages ne "none"} {
+    dict set job stages $stages
+    dict set job stage_cell [dict get $model settings buffer]
+  }
+  return $job
 }
 
 # The master netlists with the ports, buffers and ties of their change lists

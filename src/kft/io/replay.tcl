@@ -13,7 +13,8 @@ proc kft::io::read_file {file what} {
 
 # Everything a replay needs from a plan's output folder and the current
 # floorplans: {model M plan RESOLVED changes {MASTER CHANGES}
-# pins {MASTER {PORT {edge E layer L pos P}}} top FILE}
+# pins {MASTER {PORT {edge E layer L pos P}}} stages {MASTER {{NAME AFTER
+# TO X Y ORIENT}...}} restaged {{master M buffer B}...} top FILE}
 proc kft::io::replay_setup {config dir} {
   if {![file isdirectory $dir]} {
     kft::io::input_error config "no folder $dir"
@@ -67,9 +68,42 @@ proc kft::io::replay_setup {config dir} {
         kft::io::input_error config "pin $port of $master.changes.tcl differs from plan.json"
       }
     }
+    set planned {}
+    dict for {cell pass} [kft::planner::get $plan {} stages $master] {
+      set after $cell
+      foreach stage [dict get $pass cells] {
+        lappend planned [list [dict get $stage name] $after [dict get $pass to]]
+        set after [dict get $stage name]
+      }
+    }
+    set listed {}
+    foreach command [dict get $list commands] {
+      lassign $command kind name options
+      if {$kind eq "stage"} {
+        lappend listed [list $name [dict get $options -after] [dict get $options -to]]
+      }
+    }
+    if {[lsort $planned] ne [lsort $listed]} {
+      kft::io::input_error config "the stage buffers of $master.changes.tcl differ from plan.json"
+    }
   }
 
   set resolved [kft::resolve $model $plan]
+
+  # Stage buffers stay at their offsets from the resolved input pins where
+  # those sites are still free, or are placed again.
+  set buffers [dict create]
+  foreach master [dict keys $changes] {
+    dict set buffers $master [kft::planner::master_buffers $resolved $master]
+  }
+  lassign [kft::planner::place_stages $model [dict get $resolved pins] $buffers \
+    [kft::planner::get $plan {} stages]] placed restaged
+  dict set resolved stages $placed
+  dict set resolved notes restaged $restaged
+  set stages [dict create]
+  foreach master [dict keys $changes] {
+    dict set stages $master [kft::planner::master_stages $model $resolved $master]
+  }
 
   # pins of every master at its resolved positions
   set pins [dict create]
@@ -83,7 +117,8 @@ proc kft::io::replay_setup {config dir} {
   }
 
   kft::io::check_alignment $model $resolved $changes $pins $top
-  return [dict create model $model plan $resolved changes $changes pins $pins top $top]
+  return [dict create model $model plan $resolved changes $changes pins $pins stages $stages \
+    restaged $restaged top $top]
 }
 
 # Both sides of every crossing, taken from the resolved pins and the planned
@@ -155,7 +190,7 @@ proc kft::replay {config args} {
     file copy [file join [dict get $options -changes] $master.changes.tcl] $stage
     dict set jobs $master [kft::io::master_job $config $model $master \
       [file join $stage $master.changes.tcl] [dict get $setup pins $master] \
-      [file join $stage $master.v] [file join $stage $master.pins.def]]
+      [file join $stage $master.v] [file join $stage $master.pins.def] [dict get $setup stages $master]]
     lappend files $master.v $master.pins.def $master.dont_touch
   }
   file copy [dict get $setup top] $stage
@@ -168,6 +203,9 @@ proc kft::replay {config args} {
     return -options $options $message
   }
   kft::io::commit_folder $stage $out $files
+  foreach entry [dict get $setup restaged] {
+    puts "kahoolawe-ft: stages of [dict get $entry master] [dict get $entry buffer] placed again"
+  }
   return $added
 }
 
@@ -194,7 +232,9 @@ proc kft::apply_changes {changes args} {
     kft::io::input_error config "apply_changes: the loaded die of $master differs from its floorplan in [dict get $config file]"
   }
 
-  set added [kft::io::apply_netlist $block [dict get $setup changes $master]]
+  set changes [kft::io::with_stages [dict get $setup changes $master] \
+    [dict get $setup model settings buffer] [dict get $setup stages $master]]
+  set added [kft::io::apply_netlist $block $changes]
   kft::io::place_pins $block [dict get $setup pins $master] \
     [dict get $setup model settings pin_length]
   return $added

@@ -22,30 +22,35 @@ proc kft::planner::pair_length {model pins master from to} {
   return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([dict get $model dbu])}]
 }
 
-# Cost of a pair of length L at both corners, to 0.1 ps
-proc kft::planner::pair_cost {settings length} {
+# Cost of a pair of length L at both corners, to 0.1 ps, one fixed delay a
+# stage. KIND clock takes the clock hop settings.
+proc kft::planner::pair_cost {settings length {kind data}} {
+  set prefix [expr {$kind eq "clock" ? "clock_" : ""}]
+  set stages [stage_count $settings $length]
   set result [dict create]
   foreach corner {max min} {
-    set value [expr {[dict get $settings hop_delay $corner] + [dict get $settings hop_wire $corner] * $length}]
+    set value [expr {$stages * [dict get $settings ${prefix}hop_delay $corner]
+      + [dict get $settings ${prefix}hop_wire $corner] * $length}]
     dict set result $corner [expr {round($value * 10) / 10.0}]
   }
   return $result
 }
 
 # Costs of the exits of one feed or tap hop, by the instance or chip port
-# each leads to. On a data path a tap also pays tap_delay. A clock hop costs
-# h+ at the fast corner too, divided by corner_ratio, because h- is only a
-# lower bound and the built clock follows the slow cost.
+# each leads to. On a data path a tap also pays tap_delay. A clock hop takes
+# the clock pair cost at both corners and no tap_delay.
 proc kft::planner::exit_costs {model pins hop kind} {
   set settings [settings $model]
   set master [dict get $hop master]
   set result [dict create]
   foreach out [dict get $hop out] target [dict get $hop to] {
-    set cost [pair_cost $settings [pair_length $model $pins $master [dict get $hop in] $out]]
+    set length [pair_length $model $pins $master [dict get $hop in] $out]
     if {$kind eq "clock"} {
-      set fast [expr {[dict get $cost max] / double([dict get $settings corner_ratio])}]
-      dict set cost min [expr {round($fast * 10) / 10.0}]
-    } elseif {[dict get $hop kind] eq "tap"} {
+      dict set result $target [pair_cost $settings $length clock]
+      continue
+    }
+    set cost [pair_cost $settings $length]
+    if {[dict get $hop kind] eq "tap"} {
       foreach corner {max min} {
         set value [expr {[dict get $cost $corner] + [dict get $settings tap_delay $corner]}]
         dict set cost $corner [expr {round($value * 10) / 10.0}]
@@ -229,13 +234,24 @@ proc kft::planner::budgets {model nets routes slots plans pins} {
   # input as well, and a tap's input also drives the master's own logic.
   dict for {master list} $slots {
     dict for {slot info} $list {
+      # A clock tap's maximum follows the clock cost it was planned with
+      set clock_tap 0
+      foreach user [dict get $info users] {
+        if {[lindex $user 0] in $clock_nets && [dict get $info kind] eq "tap"} {
+          set clock_tap 1
+        }
+      }
       foreach pair [dict get $info pairs] {
         lassign $pair from to
         if {[dict exists $model masters $master ports $from direction]
             && [dict get $model masters $master ports $from direction] eq "output"} {
           continue
         }
-        set limit [pair_cost $settings [pair_length $model $pins $master $from $to]]
+        set length [pair_length $model $pins $master $from $to]
+        set limit [pair_cost $settings $length]
+        if {$clock_tap} {
+          dict set limit max [dict get [pair_cost $settings $length clock] max]
+        }
         foreach corner {max min} {
           set extra [dict get $settings hop_delay $corner]
           if {[dict get $info kind] eq "tap"} {

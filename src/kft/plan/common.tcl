@@ -15,6 +15,9 @@ namespace eval kft::planner {
     hop_delay {max 30 min 6}
     hop_wire {max 0.75 min 0.1}
     tap_delay {max 60 min 0}
+    stage_length 60
+    clock_hop_delay {max 80 min 40}
+    clock_hop_wire {max 0.75 min 0.375}
     corner_ratio 2.0
     clock_margin 0.10
     clock_reference {}
@@ -41,6 +44,11 @@ proc kft::planner::get {dictionary default args} {
 proc kft::planner::settings {model} {
   variable defaults
   return [dict merge $defaults [get $model {} settings]]
+}
+
+# Stages of a pass of LENGTH um
+proc kft::planner::stage_count {settings length} {
+  return [expr {max(1, int(ceil(double($length) / [dict get $settings stage_length] - 1e-9)))}]
 }
 
 # Port names

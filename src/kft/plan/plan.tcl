@@ -202,6 +202,14 @@ proc kft::plan {model {previous {}}} {
   }]
   set top_ties [kft::planner::top_ties $model $geometry $interfaces $pins [dict get $tied top_ties]]
 
+  # stage buffers of long passes
+  set buffers [dict create]
+  foreach master [dict keys [dict get $model masters]] {
+    dict set buffers $master [kft::planner::master_buffers [dict create nets $net_table] $master]
+  }
+  lassign [kft::planner::place_stages $model $pins $buffers [kft::planner::get $previous {} stages]] \
+    stages restaged
+
   lassign [kft::planner::budgets $model $nets $routes $slots $plans $pins] budgets warnings
   dict for {master list} $slots {
     dict for {slot info} $list {
@@ -218,9 +226,9 @@ proc kft::plan {model {previous {}}} {
     dict create net $name inst $inst
   }]
   set plan [dict create version 1 settings $settings interfaces $interface_list \
-    nets $net_table slots $slots classes $class_table pins $pins \
+    nets $net_table slots $slots classes $class_table pins $pins stages $stages \
     ties [dict create masters $master_ties top $top_ties] budgets $budgets \
-    notes [dict create dedicated $dedicated warnings $warnings spread $spread]]
+    notes [dict create dedicated $dedicated warnings $warnings spread $spread restaged $restaged]]
   dict set plan notes warnings [concat $warnings [kft::planner::chip_port_warnings $model $plan]]
   return $plan
 }

@@ -746,10 +746,11 @@ proc kft::planner::route_nets {model geometry nets previous} {
   }
   set load [dict create]
 
-  # Clock nets and nets that reach every partition (the reset release) are
-  # ranked by the depth of their deepest site first.
+  # Clock nets are ranked by their estimated arrival, and nets that reach
+  # every partition (the reset release) by the depth of their deepest site.
   set clock_ports [lmap clock [dict keys [get $model {} clocks]] {dict get $model clocks $clock port}]
   set everywhere [lsort [dict keys [dict get $model instances]]]
+  set exchange [exchanging_sites $nets $clock_ports]
 
   # units of bits with the same bus and terminals
   set units [dict create]
@@ -766,10 +767,16 @@ proc kft::planner::route_nets {model geometry nets previous} {
       [dict get $terminals chip] $kept]
     if {![dict exists $units $key]} {
       dict set units $key [dict create nets {} info {} terminals $terminals kept $kept \
-        width 0 bus [dict get $net bus] timed 0 joined {}]
+        width 0 bus [dict get $net bus] timed 0 clock 0 exchange {} joined {}]
     }
     lassign [dict get $net driver] inst port
-    if {($inst eq "" && $port in $clock_ports) || [dict get $terminals instances] eq $everywhere} {
+    if {$inst eq "" && $port in $clock_ports} {
+      set sites [dict get $terminals instances]
+      set pairs [lmap pair $exchange {expr {[lindex $pair 0] in $sites && [lindex $pair 1] in $sites ? $pair : [continue]}}]
+      dict set units $key timed 1
+      dict set units $key clock 1
+      dict set units $key exchange $pairs
+    } elseif {[dict get $terminals instances] eq $everywhere} {
       dict set units $key timed 1
     }
     dict update units $key unit {
@@ -1066,10 +1073,7 @@ proc kft::planner::peer_check {model units chosen} {
 # the first found is taken.
 proc kft::planner::cheapest_group {model interfaces units candidates members capacity_var load_var} {
   upvar 1 $capacity_var capacity $load_var load
-  set copies [dict create]
-  dict for {inst info} [dict get $model instances] {
-    dict incr copies [dict get $info master]
-  }
+  set copies [master_copies $model]
 
   set options [dict create]
   set first [dict create]
@@ -1078,11 +1082,7 @@ proc kft::planner::cheapest_group {model interfaces units candidates members cap
     set unit [dict get $units $key]
     set width [dict get $unit width]
     set instances [dict get $unit terminals instances]
-    set sites {}
-    if {[dict get $unit timed]} {
-      set sites $instances
-    }
-    set list [rank_candidates [dict get $candidates $key] $width $capacity $load $sites]
+    set list [rank_candidates $model $interfaces $unit [dict get $candidates $key] $capacity $load]
     set least [tcl::mathfunc::min {*}[lmap route $list {llength [dict get $route edges]}]]
 
     # one route for every set of demands, the cheapest
@@ -1261,10 +1261,17 @@ proc kft::planner::peer_conflict {model unit master} {
   return 0
 }
 
-# Order of the candidates of one unit: shortest first, then for a clock
-# or the reset release (SITES given) the fewest hops to the deepest site,
-# then most spare capacity on the fullest interface, then interface names
-proc kft::planner::rank_candidates {list width capacity load {sites {}}} {
+# Order of the candidates of one unit. A clock goes by its estimated
+# arrival, the reset release by links and then the depth of its deepest
+# site, any other net by links. Ties go to the most spare capacity on the
+# fullest interface, then to the interface names.
+proc kft::planner::rank_candidates {model interfaces unit list capacity load} {
+  set width [dict get $unit width]
+  set sites [dict get $unit terminals instances]
+  set clock [dict get $unit clock]
+  set copies [master_copies $model]
+  set least [tcl::mathfunc::min {*}[lmap route $list {llength [dict get $route edges]}]]
+
   set ranked {}
   foreach route $list {
     set spare 1000000000
@@ -1280,26 +1287,151 @@ proc kft::planner::rank_candidates {list width capacity load {sites {}}} {
       lappend ids $id
       set spare [expr {min($spare, [dict get $capacity $id] - [get $load 0 $id] - $width)}]
     }
-    set depth 0
-    if {[llength $sites]} {
-      set tree [root_tree [dict get $route root] [dict get $route edges]]
-      set level [dict create [dict get $route root] 0]
-      foreach node [dict get $tree order] {
-        foreach child [dict get $tree children $node] {
-          dict set level [lindex $child 0] [expr {[dict get $level $node] + 1}]
-        }
-      }
+
+    # Links beyond the fewest come first for every net. A clock's smallest
+    # trees all have as many links, so for a clock this only puts the
+    # detour trees last.
+    set links [expr {[llength [dict get $route edges]] - $least}]
+    if {$clock} {
+      set arrival [clock_estimate $model $interfaces $route]
+      set latest 0.0
       foreach site $sites {
-        set depth [expr {max($depth, [get $level 0 $site])}]
+        set latest [expr {max($latest, [dict get $arrival $site])}]
+      }
+      set spread 0.0
+      foreach pair [dict get $unit exchange] {
+        set spread [expr {max($spread, abs([dict get $arrival [lindex $pair 0]] - [dict get $arrival [lindex $pair 1]]))}]
+      }
+      set keys [list $links [expr {round($latest)}] [expr {round($spread)}] \
+        [repeated_tap_slots $model $interfaces $route $copies]]
+    } else {
+      set depth 0
+      if {[dict get $unit timed]} {
+        set depth [max_depth $route $sites]
+      }
+      set keys [list $links $depth 0 0]
+    }
+    lappend ranked [list {*}$keys $spare [join [lsort $ids] " "] $route]
+  }
+  set ranked [lsort -index 5 $ranked]
+  set ranked [lsort -integer -decreasing -index 4 $ranked]
+  foreach index {3 2 1 0} {
+    set ranked [lsort -integer -index $index $ranked]
+  }
+  return [lmap entry $ranked {lindex $entry 6}]
+}
+
+# Links from the root of a route to the deepest of SITES
+proc kft::planner::max_depth {route sites} {
+  set tree [root_tree [dict get $route root] [dict get $route edges]]
+  set level [dict create [dict get $route root] 0]
+  foreach node [dict get $tree order] {
+    foreach child [dict get $tree children $node] {
+      dict set level [lindex $child 0] [expr {[dict get $level $node] + 1}]
+    }
+  }
+  set depth 0
+  foreach site $sites {
+    set depth [expr {max($depth, [get $level 0 $site])}]
+  }
+  return $depth
+}
+
+proc kft::planner::master_copies {model} {
+  set copies [dict create]
+  dict for {inst info} [dict get $model instances] {
+    dict incr copies [dict get $info master]
+  }
+  return $copies
+}
+
+# Pairs of sites that exchange data: both are terminals of one net that no
+# clock drives
+proc kft::planner::exchanging_sites {nets clock_ports} {
+  set seen [dict create]
+  set pairs [dict create]
+  dict for {name net} $nets {
+    lassign [dict get $net driver] inst port
+    if {$inst eq "" && $port in $clock_ports} {
+      continue
+    }
+    set sites {}
+    foreach terminal [linsert [dict get $net sinks] 0 [dict get $net driver]] {
+      if {[lindex $terminal 0] ne ""} {
+        lappend sites [lindex $terminal 0]
       }
     }
-    lappend ranked [list [llength [dict get $route edges]] $depth $spare [join [lsort $ids] " "] $route]
+    set sites [lsort -unique $sites]
+    if {[llength $sites] < 2 || [dict exists $seen $sites]} {
+      continue
+    }
+    dict set seen $sites 1
+    foreach one $sites {
+      foreach two $sites {
+        if {[string compare $one $two] < 0} {
+          dict set pairs [list $one $two] 1
+        }
+      }
+    }
   }
-  set ranked [lsort -index 3 $ranked]
-  set ranked [lsort -integer -decreasing -index 2 $ranked]
-  set ranked [lsort -integer -index 1 $ranked]
-  set ranked [lsort -integer -index 0 $ranked]
-  return [lmap entry $ranked {lindex $entry 4}]
+  return [dict keys $pairs]
+}
+
+# Middle of an interface's stretch in the chip frame, in database units
+proc kft::planner::iface_middle {interfaces id} {
+  set interface [dict get $interfaces $id]
+  set middle [expr {([dict get $interface lo] + [dict get $interface hi]) / 2.0}]
+  if {[dict get $interface axis] eq "x"} {
+    return [list [dict get $interface at] $middle]
+  }
+  return [list $middle [dict get $interface at]]
+}
+
+# Estimated slow clock arrival of every site of a clock route, before pins
+# exist. Each hop runs from the middle of the stretch it enters by to the
+# middle of the stretch it leaves by and costs c+ of that length.
+proc kft::planner::clock_estimate {model interfaces route} {
+  set settings [settings $model]
+  set dbu [dict get $model dbu]
+  set root [dict get $route root]
+  set tree [root_tree $root [dict get $route edges]]
+  set entry [dict create $root [dict get $route die_in]]
+  set arrival [dict create $root 0.0]
+  foreach node [dict get $tree order] {
+    lassign [iface_middle $interfaces [dict get $entry $node]] x0 y0
+    foreach child [dict get $tree children $node] {
+      lassign $child other id
+      lassign [iface_middle $interfaces $id] x1 y1
+      set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      set cost [dict get [pair_cost $settings $length clock] max]
+      dict set arrival $other [expr {[dict get $arrival $node] + $cost}]
+      dict set entry $other $id
+    }
+  }
+  return $arrival
+}
+
+# Distinct pairs of entry and exit master edge of a route's hops in masters
+# placed more than once
+proc kft::planner::repeated_tap_slots {model interfaces route copies} {
+  set root [dict get $route root]
+  set tree [root_tree $root [dict get $route edges]]
+  set slots [dict create]
+  foreach node [dict get $tree order] {
+    set master [dict get $model instances $node master]
+    if {[dict get $copies $master] < 2} {
+      continue
+    }
+    set via [lindex [dict get $tree parent $node] 1]
+    if {$via eq ""} {
+      set via [dict get $route die_in]
+    }
+    set in [expr {$via eq "" ? "" : [iface_edge $interfaces $via $node]}]
+    foreach child [dict get $tree children $node] {
+      dict set slots [list $master $in [iface_edge $interfaces [lindex $child 1] $node]] 1
+    }
+  }
+  return [dict size $slots]
 }
 
 proc kft::planner::choose_group {model interfaces units candidates members capacity_var load_var} {
@@ -1308,11 +1440,7 @@ proc kft::planner::choose_group {model interfaces units candidates members capac
   set demands [dict create]
   foreach key $members {
     set unit [dict get $units $key]
-    set sites {}
-    if {[dict get $unit timed]} {
-      set sites [dict get $unit terminals instances]
-    }
-    set list [rank_candidates [dict get $candidates $key] [dict get $unit width] $capacity $load $sites]
+    set list [rank_candidates $model $interfaces $unit [dict get $candidates $key] $capacity $load]
     dict set ordered $key $list
     set index 0
     foreach route $list {

@@ -117,6 +117,18 @@ proc kft::pins_def {model plan master} {
   set text "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $master ;\n"
   append text "UNITS DISTANCE MICRONS $dbu ;\n"
   append text "DIEAREA ( $ox $oy ) ( [expr {$ox + $w}] [expr {$oy + $h}] ) ;\n\n"
+
+  # stage buffers, fixed where the plan put them
+  set stages [kft::planner::master_stages $model $plan $master]
+  if {[llength $stages]} {
+    set cell [dict get $settings buffer]
+    append text "COMPONENTS [llength $stages] ;\n"
+    foreach stage [lsort -index 0 $stages] {
+      lassign $stage name after to x y orient
+      append text "- $name $cell + FIXED ( [expr {$ox + $x}] [expr {$oy + $y}] ) $orient ;\n"
+    }
+    append text "END COMPONENTS\n\n"
+  }
   append text "PINS [dict size $pins] ;\n[join $lines \n]\nEND PINS\n\nEND DESIGN\n"
   return $text
 }
@@ -138,6 +150,14 @@ proc kft::change_list {model plan master} {
     foreach entry $buffers {
       lassign $entry kind cell from to
       append text "[list kft_$kind $cell -cell $buffer -from $from -to $to]\n"
+    }
+  }
+  set stages [kft::planner::master_stages $model $plan $master]
+  if {[llength $stages]} {
+    append text "\n# stages\n"
+    foreach stage $stages {
+      lassign $stage name after to x y orient
+      append text "[list kft_stage $name -cell $buffer -after $after -to $to -at [list $x $y] -orient $orient]\n"
     }
   }
   set ties [lmap tie [dict get $plan ties masters] {
@@ -492,8 +512,30 @@ proc kft::report {model plan {seconds {}}} {
     lappend lines "  none"
   }
 
+  # passes split into stages, and those of an earlier plan placed again
+  lappend lines "" "STAGES"
+  set count 0
+  set restaged [lmap entry [kft::planner::get $plan {} notes restaged] {
+    list [dict get $entry master] [dict get $entry buffer]
+  }]
+  dict for {master list} [kft::planner::get $plan {} stages] {
+    foreach cell [lsort -dictionary [dict keys $list]] {
+      set pass [dict get $list $cell]
+      set line [format "  %-12s %s %s > %s %.1f um %d stages" $master $cell [dict get $pass from] \
+        [dict get $pass to] [dict get $pass length] [expr {[llength [dict get $pass cells]] + 1}]]
+      if {[list $master $cell] in $restaged} {
+        append line " placed again"
+      }
+      lappend lines $line
+      incr count
+    }
+  }
+  if {$count == 0} {
+    lappend lines "  none"
+  }
+
   lappend lines "" "MASTERS"
-  lappend lines [format "  %-12s %6s %6s %6s %6s %6s" master sites pins feeds taps ties]
+  lappend lines [format "  %-12s %6s %6s %6s %6s %6s %6s" master sites pins feeds taps stages ties]
   set sites [kft::planner::sites $model]
   foreach master [lsort [dict keys [dict get $model masters]]] {
     set feeds 0
@@ -508,8 +550,9 @@ proc kft::report {model plan {seconds {}}} {
     set ties [llength [lmap tie [dict get $plan ties masters] {
       expr {[dict get $tie master] eq $master ? 1 : [continue]}
     }]]
-    lappend lines [format "  %-12s %6d %6d %6d %6d %6d" $master [llength [kft::planner::get $sites {} $master]] \
-      [dict size [kft::planner::get $plan {} pins $master]] $feeds $taps $ties]
+    set stages [llength [kft::planner::master_stages $model $plan $master]]
+    lappend lines [format "  %-12s %6d %6d %6d %6d %6d %6d" $master [llength [kft::planner::get $sites {} $master]] \
+      [dict size [kft::planner::get $plan {} pins $master]] $feeds $taps $stages $ties]
   }
 
   set warnings [kft::planner::get $plan {} notes warnings]

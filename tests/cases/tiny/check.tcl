@@ -420,5 +420,144 @@ foreach {name file from to kind object} {
   check "bad input $name is named" {[string first $object $message] >= 0} $message
 }
 
+# Stage buffers. The same chip with rows of ASAP7 sites in every floorplan
+# and stages of at most 5 um, so the passes through the tiles and the
+# column get stage buffers that the plan places.
+file mkdir $work/staged
+foreach path [glob -directory $case *.v *.def *.cfg *.sdc] {
+  file copy $path $work/staged
+}
+write_text $work/staged/tiny.cfg "[read_text $case/tiny.cfg]option stage_length 5\n"
+foreach master $masters {
+  set text [read_text $work/staged/$master.def]
+  regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1
+  set rows {}
+  for {set k 0} {$y0 + ($k + 1) * 270 <= $y1} {incr k} {
+    lappend rows "ROW ROW_$k asap7sc7p5t $x0 [expr {$y0 + $k * 270}] [expr {$k % 2 ? "FS" : "N"}] DO [expr {($x1 - $x0) / 54}] BY 1 STEP 54 0 ;"
+  }
+  regsub {(DIEAREA [^;]*;\n)} $text "\\1[join $rows \n]\n" text
+  write_text $work/staged/$master.def $text
+}
+lassign [run plan $work/staged/tiny.cfg -out $work/staged/plan] code output
+puts $output
+check "staged: plan exits 0" {$code == 0} $code
+
+# every kft_stage is a fixed component of the pins DEF, an instance of the
+# netlist and kept as written
+proc stage_lines {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  lmap line [split [read_text $file] \n] {
+    expr {[string match "kft_stage *" $line] ? $line : [continue]}
+  }
+}
+proc quoted {text} {
+  regsub -all {[][\\.*+?(){}^$|]} $text {\\&}
+}
+set stages 0
+set placed 1
+set built 1
+foreach master $masters {
+  set dir $work/staged/plan
+  if {![file exists $dir/$master.pins.def] || ![file exists $dir/$master.v] || ![file exists $dir/$master.dont_touch]} {
+    set placed 0
+    set built 0
+    continue
+  }
+  set def [read_text $dir/$master.pins.def]
+  regexp {DIEAREA \( (-?\d+) (-?\d+) \)} $def -> ox oy
+  set netlist [read_text $dir/$master.v]
+  set kept [split [read_text $dir/$master.dont_touch] \n]
+  foreach line [stage_lines $dir/$master.changes.tcl] {
+    incr stages
+    set name [lindex $line 1]
+    set options [lrange $line 2 end]
+    lassign [dict get $options -at] x y
+    set component "- $name BUFx2_ASAP7_75t_R + FIXED ( [expr {$ox + $x}] [expr {$oy + $y}] ) [dict get $options -orient] ;"
+    if {[string first $component $def] < 0} {
+      set placed 0
+      puts "no component '$component' in $master.pins.def"
+    }
+    if {![regexp "BUFx2_ASAP7_75t_R\\s+\\\\?[quoted $name]\\s" $netlist] || "inst $name" ni $kept} {
+      set built 0
+      puts "$name is not an instance of $master.v kept in $master.dont_touch"
+    }
+  }
+}
+check "staged: the plan has stage buffers" {$stages > 0} $stages
+check "staged: every stage is a fixed component of its pins DEF at its place" {$stages > 0 && $placed}
+check "staged: every stage is an instance of its netlist, kept as written" {$stages > 0 && $built}
+set status [catch {exec yosys -q -p "read_verilog $work/cells.v; read_verilog [lmap master $masters {file join $work staged plan $master.v}]\
+  $work/staged/plan/top.v; hierarchy -check -top tiny; check -assert" 2>@1} output]
+check "staged: planned top elaborates with every wire driven" {$status == 0} $output
+lassign [run audit $work/staged/tiny.cfg -masters $work/staged/plan] code output
+puts $output
+check "staged: audit of the plan exits 0" {$code == 0} $code
+
+# the replay on the same floorplans builds the same stages
+proc component_lines {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  lsort [regexp -all -inline -line {^- kft_\S+ .*;$} [read_text $file]]
+}
+lassign [run replay $work/staged/tiny.cfg -changes $work/staged/plan -out $work/staged/replay] code output
+puts $output
+check "staged: replay exits 0" {$code == 0} $code
+foreach master $masters {
+  set planned [component_lines $work/staged/plan/$master.pins.def]
+  check "staged: replayed $master.pins.def has the plan's stage buffers" \
+    {[component_lines $work/staged/replay/$master.pins.def] eq $planned} $planned
+  check "staged: replayed $master.v equals the plan's" \
+    {[file exists $work/staged/replay/$master.v] && [file exists $work/staged/plan/$master.v] &&
+     [read_text $work/staged/plan/$master.v] eq [read_text $work/staged/replay/$master.v]}
+}
+
+# Passes that need stages on floorplans without rows stop the plan
+file mkdir $work/rowless
+foreach path [glob -directory $case *.v *.def *.sdc] {
+  file copy $path $work/rowless
+}
+write_text $work/rowless/tiny.cfg "[read_text $case/tiny.cfg]option stage_length 5\n"
+lassign [run plan $work/rowless/tiny.cfg -out $work/rowless/out] code output
+puts $output
+check "rowless: plan exits 2" {$code == 2} $code
+check "rowless: the message names a stage buffer" {[regexp {kft_\S+_s1\M} $output]} $output
+check "rowless: plan writes nothing" {![file exists $work/rowless/out]}
+
+# A stage buffer moved by two rows, no longer fixed or left out is listed
+# with its master and cell
+foreach name {moved_stage unfixed_stage missing_stage} {
+  if {![file isdirectory $work/staged/plan]} {
+    check "$name: a staged plan to change" 0
+    continue
+  }
+  file copy $work/staged/plan $work/staged/$name
+  set text [read_text $work/staged/$name/tile.pins.def]
+  set cell ""
+  if {[regexp -indices {\n- (kft_\S+_s\d+\S*) BUFx2_ASAP7_75t_R \+ FIXED \( (-?\d+) (-?\d+) \)} $text -> span xs ys]} {
+    set cell [string range $text {*}$span]
+    if {$name eq "moved_stage"} {
+      set text [string replace $text {*}$ys [expr {[string range $text {*}$ys] + 540}]]
+    } elseif {$name eq "unfixed_stage"} {
+      set at [string first "+ FIXED" $text [lindex $span 1]]
+      set text [string replace $text $at [expr {$at + 6}] "+ PLACED"]
+    } else {
+      set start [expr {[lindex $span 0] - 2}]
+      set text [string replace $text $start [string first "\n" $text [lindex $span 1]] ""]
+      regexp {COMPONENTS (\d+) ;} $text -> count
+      regsub {COMPONENTS \d+ ;} $text "COMPONENTS [expr {$count - 1}] ;" text
+    }
+    write_text $work/staged/$name/tile.pins.def $text
+  }
+  check "$name: a stage buffer of tile to change" {$cell ne ""}
+  lassign [run audit $work/staged/tiny.cfg -masters $work/staged/$name] code output
+  puts $output
+  check "$name: audit exits 1" {$code == 1} $code
+  check "$name: audit names the master and the cell" \
+    {$cell ne "" && [regexp -line "tile.*[quoted $cell]|[quoted $cell].*tile" $output]} $output
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
