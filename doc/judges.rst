@@ -50,6 +50,9 @@ Running the judges
    * - ``judge-pin-moves``
      - ``pin_moves.txt``, pins of unchanged nets that moved since an earlier
        hardening (not part of ``judge-all``)
+   * - ``judge-clock-arrivals``
+     - ``clock_arrivals_slow.txt`` and ``clock_arrivals_fast.txt``, the clock
+       arrival at every partition's clock inputs (not part of ``judge-all``)
    * - ``judge-plants``
      - ``plants/summary.txt``, the planted faults (run after ``judge-all``)
 
@@ -104,6 +107,9 @@ Each judge runs on one core. The boundary DRC takes most of the time.
    * - crossing timing, each corner
      - 25
      - 100
+   * - clock arrivals, each corner
+     - not run
+     - 85
    * - equivalence
      - 115
      - 265
@@ -277,6 +283,15 @@ delay spent in each partition in order, and the clock arrival at the launching
 and the capturing register, and its full path report is written beside the
 summary. The report ends with each instance's internal register-to-register
 setup WNS on the flat chip, and the worst for each master, for reference.
+
+The judge loads the flat chip with ``judge/flat_chip.tcl``, which
+``flow/scripts/clock_arrivals.tcl`` (``judge-clock-arrivals``) shares. That
+script lists, for every partition input that carries a clock, the late
+(``arrival_max_rise``) and early (``arrival_min_rise``) clock arrival at one
+corner. OpenSTA has no timing node on a hierarchical pin, so the arrival is
+read at the cell input inside the partition that the clock reaches first on
+that net, and the table also gives how much later its last load is reached.
+The planner's clock hop settings are calibrated from these two tables.
 
 Equivalence
 -----------

@@ -118,13 +118,13 @@ interpreter. Relative paths count from the configuration file's folder, and
      - added to the limit of a tap, whose input also drives logic of the
        master (for a clock tap, its clock tree)
    * - ``stage_length``
-     - 60
+     - 64
      - longest stage of a pass in um; a longer pass gets stage buffers
    * - ``clock_hop_delay``
-     - ``{max 80 min 40}``
+     - ``{max 103 min 36}``
      - delay of one stage of a clock hop in ps, slow (max) and fast (min)
    * - ``clock_hop_wire``
-     - ``{max 0.75 min 0.375}``
+     - ``{max 0.37 min 0.28}``
      - delay of a clock hop per um between its pins, in ps
    * - ``corner_ratio``
      - 2.0

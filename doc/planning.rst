@@ -530,10 +530,12 @@ distance between the two pins in um. The buffer of the hop is the first
 stage and is placed by the hardening flow. The plan adds ``n - 1`` stage
 buffers (the ``buffer`` setting) behind it and places each one, fixed, on a
 legal site, so the flow builds what the plan costed. ``stage_length``
-defaults to 60 um. At the slow corner the platform's transition limit is
-320 ps, and 60 um of clock wire (0.0514 kohm and 0.145 fF a um) adds an
-Elmore delay of 13 ps, against 118 ps at 178 um. Clock taps of 26 to 61 um
-closed in one stage in the hardened masters, and one of 178 um did not.
+defaults to 64 um. At the slow corner the platform's transition limit is
+320 ps, and 64 um of clock wire (0.0514 kohm and 0.145 fF a um) adds an
+Elmore delay of 15 ps, against 118 ps at 178 um. Clock taps of 26 to 61 um
+closed in one stage in the hardened masters (``seq``'s 61.2 um tap with a
+117 ps transition at its end), and one of 178 um did not. The default
+keeps every measured single stage that closed and adds little beyond it.
 
 Stage ``k`` (``k`` = 1 to ``n - 1``) targets the point at ``k·L/n`` along
 the pass. The pass leaves the input pin at right angles to its edge (along
@@ -741,7 +743,14 @@ logic of the master, and a clock tap's input drives its whole clock tree,
 which slows that first stage, so tap limits get ``tap_delay`` on top. On
 the first arrangement's ``kft-2`` layout, the flat chip's clock reached
 each lane 52 ps (slow) and 25 ps (fast) after the one before, over taps
-26 um long, where the data pair's ``h+`` gives 49.5 ps. On ``kft-4``
+26 um long, where the data pair's ``h+`` gives 49.5 ps. That timing lacked
+the parasitics of the boundary nets. With both sides of every boundary net
+extracted, a lane clock tap of 25.9 um took 101.3 to 102.0 ps late at the
+slow corner and 37.7 to 37.9 ps early at the fast corner, and ``seq``'s
+taps of 36.7 to 61.2 um 104.5 to 120.6 ps and 43.5 to 49.8 ps. Fitted to
+these nine hops and raised to cover the worst, ``clock_hop_delay`` is
+``{max 103 min 36}`` and ``clock_hop_wire`` ``{max 0.37 min 0.28}``
+(``runs/clock_calibration.rst``). On ``kft-4``
 the hold buffer chains behind ``seq``'s host inputs took 381 to 524 ps slow
 and 200 to 258 ps fast, 1.9 to 2.0 times as long, which sets ``r`` = 2.
 Timed alone by signoff's extraction, the lane's data slots

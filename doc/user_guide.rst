@@ -183,7 +183,7 @@ test chip was planned with. The table says when to change each one, and
      - ``TIEHIx1_ASAP7_75t_R H``, ``TIELOx1_ASAP7_75t_R L``
      - When other tie cells are used. Give the cell and its output pin.
    * - ``stage_length``
-     - 60
+     - 64
      - Lower it when long feedthroughs or clock taps miss the transition
        limit after hardening, raise it for a buffer that drives farther
        (um). A longer pass gets stage buffers, and each one is paid in every
@@ -194,7 +194,7 @@ test chip was planned with. The table says when to change each one, and
        process corner. They set what a feedthrough costs and therefore every
        budget.
    * - ``clock_hop_delay``, ``clock_hop_wire``
-     - ``{max 80 min 40}``, ``{max 0.75 min 0.375}``
+     - ``{max 103 min 36}``, ``{max 0.37 min 0.28}``
      - After clock taps have been measured on an assembled chip with both
        sides of every boundary net extracted. They set when the clock
        reaches each site, which picks the clock's route and shifts every

@@ -24,7 +24,8 @@ MASTER_FLAGS = $(foreach entry,$(MASTER_DIRS),--master $(entry))
 MASTER_NETLISTS = $(foreach entry,$(MASTER_DIRS),$(lastword $(subst =, ,$(entry)))/6_final.v)
 
 .PHONY: judge-all judge-assemble judge-connect judge-drc judge-timing judge-timing-slow \
-        judge-timing-fast judge-equiv judge-area judge-summary judge-plants judge-pin-moves judge-check-inputs
+        judge-timing-fast judge-equiv judge-area judge-summary judge-plants judge-pin-moves judge-check-inputs \
+        judge-clock-arrivals
 
 judge-check-inputs:
 	@test -n "$(TOP_V)" -a -n "$(TOP_DEF)" -a -n "$(CHIP_SDC)" || \
@@ -62,6 +63,18 @@ judge-timing-slow: judge-check-inputs
 judge-timing-fast: judge-check-inputs
 	mkdir -p $(JUDGE_OUT)
 	$(call timing,fast)
+
+# Clock arrival at every partition's clock inputs on the same flat chip, both
+# corners (not part of judge-all)
+arrivals = JUDGE_CORNER=$(1) JUDGE_MASTERS="$(MASTER_DIRS)" JUDGE_TOP_V=$(TOP_V) JUDGE_TOP=$(TOP_MODULE) \
+    JUDGE_SDC=$(CHIP_SDC) JUDGE_OUT=$(JUDGE_OUT)/clock_arrivals_$(1).txt \
+    $(STA) $(JUDGE_ROOT)/flow/scripts/clock_arrivals.tcl > $(JUDGE_OUT)/clock_arrivals_$(1).log 2>&1; \
+    status=$$?; tail -n 1 $(JUDGE_OUT)/clock_arrivals_$(1).log; exit $$status
+
+judge-clock-arrivals:
+	mkdir -p $(JUDGE_OUT)
+	$(call arrivals,slow)
+	$(call arrivals,fast)
 
 judge-equiv: judge-check-inputs
 	@test -n "$(REF_V)" || (echo "ERROR: equivalence needs REF_V, the RTL's chip netlist"; exit 2)

@@ -19,19 +19,14 @@ at 4708edd and 79fe231 in every figure they share: cell counts, deck
 markers, slacks, feedthrough areas, the baselines' assembly figures, the
 judges of both chips (connectivity, boundary DRC, crossing timing at both
 corners, equivalence, feedthrough area), 0 of 1,530 pins of unchanged nets
-moved by the drop, the IR-drop checks and the 25 replay checks. The rest of
-this record was written for the run at 79fe231 and holds for this one,
-except where it says that run needed a hand step or did not finish.
+moved by the drop, the IR-drop checks and the 25 replay checks. The tool
+and the flow are deterministic here, so the figures below hold for all
+three runs.
 
 Results
 -------
 
-Every figure that this run and the earlier release run at 4708edd both
-made is the same in both, from cell counts and deck markers to slacks, IR
-drops and the judges' results, and so equal to kft-7 and first-drop kft-1.
-The tool and the flow are deterministic here. New in this run is
-``baseline-2``'s deck count on ``lsu``, which the earlier run did not
-finish.
+These equal kft-7 and first-drop kft-1 as well.
 
 ::
 
@@ -131,77 +126,40 @@ the same file byte for byte as in the earlier run.
 How it ran
 ----------
 
-.. list-table:: Steps, in minutes from the start
-   :header-rows: 1
+The target ran its steps in this order: synthesis and floorplans of both
+netlists, the plan and the baseline source; then the tool's hardening, the
+drop and the three baseline runs side by side, at most three hardenings and
+three decks at once; each branch's deck beside its top, grid, IR checks and
+judges; the replays; and last the drop's pin comparison and the figures.
+The whole run took 288 minutes. The log of each step was kept in
+``build/release`` on a machine that has since been replaced, so this record
+gives no time per step. Memory was read once a minute: at the worst 0.2 GB
+was free and 1.6 GB of swap was in use.
 
-   * - step
-     - start
-     - end
-   * - synthesis and floorplans of both netlists, plan, baseline source
-     - 0
-     - 4
-   * - hardening: the tool's, ``baseline-1``, ``baseline-3``
-     - 4
-     - 112
-   * - hardening: the drop, ``baseline-2`` (after a turn came free)
-     - 110
-     - 228
-   * - decks of the first three hardenings
-     - 112
-     - 242
-   * - the tool's tie strips and grid, the failed IR check
-     - 242
-     - 252
-   * - by hand: grid, IR check and judges of the tool's chip
-     - 255
-     - 306
-   * - decks of the drop and ``baseline-2``
-     - 235
-     - 298
-   * - the drop's tie strips and judges
-     - 298
-     - not finished at 318, when these figures were taken
+Earlier runs
+------------
 
-Three hardenings at once took 106 to 109 minutes, and the second round of
-two beside three decks 116 to 119. Nine detailed routes took 44 GB. A
-hardening's deck took 117 to 121 minutes beside two hardenings and two
-other decks, and 60 to 61 minutes later with less beside it, with ``lsu``'s main
-deck the last to finish each time.
-
-The earlier release run
------------------------
-
-The release run at 4708edd needed several hand steps, and the fixes that
-followed are in the target this run used. Its deck turns were one hardening
-at a time with 28 GB free, from an older measurement of 8 GB a master, so
-three decks were started by hand. A master's deck takes about 2 GB a
-process, and the turns are now three at 10 GB. The tool's boundary DRC
-judge reached its one-hour limit on the loaded machine and passed in 44
-minutes when run again with two hours, which the target now gives. The
-placement picture was drawn by hand and is now part of the target. A stray
-``pkill -f`` also killed the tool's hardening make during ``lsu``'s last
-routing step, and the rest of that branch was run by the same commands.
+The release runs at 4708edd and 79fe231 gave the same figures but each
+needed hand steps, and their fixes are in the target. Their deck turns
+were sized from an old figure of 8 GB a master, where a deck process takes
+about 2 GB, so three decks were started by hand. The boundary DRC judge
+reached its one-hour limit on the loaded machine and now gets two hours.
+The placement picture was drawn by hand and is now made by the target. In
+the 79fe231 run the IR check stopped on a race between the grid and the
+IR-drop goals (README known issue 24), and the grid, IR check and judges
+of the tool's chip were run by hand. There, three hardenings at once took
+106 to 109 minutes, nine detailed routes took 44 GB, and a hardening's deck
+took 60 to 121 minutes depending on what ran beside it.
 
 Open
 ----
 
-* ``make release`` has yet to run from start to end without a hand step.
-  The next run, at the fixed commit, also runs the tool's and the drop's
-  decks beside their tops and judges (be47721). That shortens the drop's
-  tail, since here its deck and then its judges were the last steps.
-* These figures were taken 318 minutes into the run, while the drop's
-  boundary DRC judge ran. The drop's boundary DRC, crossing timing,
-  equivalence and pin moves of this run are therefore not in this record,
-  nor is
-  ``build/release/figures.txt``. The README gives those of the earlier
-  release run (0 boundary markers, 0 of 1,181 setup and 0 of 1,178 hold
-  failures, equivalent, 0 of 1,530 pins moved), which every other shared
-  figure of the two runs matches.
 * The lane misses its clock by 2.3 ps alone and meets it flat, and the
-  drop's ``seq`` misses hold by 1.8 ps on one internal path, as in the
-  earlier runs.
+  drop's ``seq`` misses hold by 1.8 ps on one internal path (README known
+  issues 3 and 4).
 * Signoff's checks were not run on the tops, and the baseline masters were
   checked by signoff for routing only.
+* The run needed the swap file that was added by hand before it started.
 
 After this run
 --------------

@@ -140,18 +140,18 @@ test clock-mirror-1 {clock taps whose exits lie far apart get the stages of thei
         [stagecheck::check_stage_sites $m seq $text] [stagecheck::check_stage_lines $text]
 } -result {{4824 133416} {{kft_TO_B_s1 {-after kft_TO_B -to TO_B -at {0 41310} -orient FS}} {kft_TO_T_s1 {-after kft_TO_T -to TO_T -at {0 96930} -orient FS}}} {} {}}
 
-# The arrivals come from the real exits and stages: u_b 160 + 0.75 x 72.96
-# = 214.7 and 80 + 0.375 x 72.96 = 107.4 ps, u_t 160 + 54.684 = 214.7 and
-# 80 + 27.342 = 107.3 ps. The data go straight from u_seq, so A = 900 +
-# 214.7, each end gets 557, and the lane input holds the later 107.4 ps.
-# From the estimate it would have been 506 and 56.2, and without the
-# stages 517 and 67.4.
+# The arrivals come from the real exits and stages: u_b 206 + 0.37 x 72.96
+# = 233.0 and 72 + 0.28 x 72.96 = 92.4 ps, u_t 206 + 26.977 = 233.0 and
+# 72 + 20.415 = 92.4 ps. The data go straight from u_seq, so A = 900 +
+# 233.0, each end gets 566, and the lane input holds 92.4 ps. From the
+# estimate (43.2 um, one stage) it would have been 509 and 48.1, and
+# without the stages 515 and 56.4.
 test clock-mirror-2 {the budgets take the clock arrivals of the real exits and stages} -body {
     set m [mirror_model]
     set plan [plan_of mirror $m]
     list [rounded [dict get $plan budgets lane {d_i[0]}]] [rounded [dict get $plan budgets seq {q_o[0]}]] \
         [rounded [dict get $plan budgets seq {q_o[1]}]]
-} -result {{max 557 min 107.4} {max 557 min 0} {max 557 min 0}}
+} -result {{max 566 min 92.4} {max 566 min 0} {max 566 min 0}}
 
 # the worked example
 

@@ -267,17 +267,17 @@ test stages-15 {a replay on the raised macro keeps each stage at its offset from
 # Both passes of the wide master are 69.12 um, two stages each. Data:
 # h+ = 2 x 30 + 0.75 x 69.12 = 111.84, h- = 2 x 6 + 0.1 x 69.12 = 18.912,
 # so the slot pair holds 111.8 + 30 and 18.9 + 6. Clock: u_src's own hop of
-# 8.64 um costs 80 + 6.48 = 86.5 and 40 + 3.24 = 43.2, the wide master's
-# 160 + 51.84 = 211.8 and 80 + 25.92 = 105.9, so u_dst's clock arrives
-# 298.3 and 149.1 ps late. A = 900 - (111.8 - 298.3) = 1086.5, each end
-# gets 543, and u_dst holds 149.1 - 18.9 = 130.2.
+# 8.64 um costs 103 + 3.197 = 106.2 and 36 + 2.419 = 38.4, the wide
+# master's 206 + 25.574 = 231.6 and 72 + 19.354 = 91.4, so u_dst's clock
+# arrives 337.8 and 129.8 ps late. A = 900 - (111.8 - 337.8) = 1126, each
+# end gets 563, and u_dst holds 129.8 - 18.9 = 110.9.
 test stages-16 {data and clock passes of two stages cost two hop delays each} -body {
     set m [clocked_model]
     set plan [plan_of clocked $m]
     list [rounded [kftcheck::feed_budget $plan wide {d_i_ft0_in[0]} {d_i_ft0_out[0]}]] \
         [rounded [dict get $plan budgets dst {d_i[0]}]] [rounded [dict get $plan budgets src {d_o[0]}]] \
         [dict get $plan notes warnings]
-} -result {{max 141.8 min 24.9} {max 543 min 130.2} {max 543 min 0} {}}
+} -result {{max 141.8 min 24.9} {max 563 min 110.9} {max 563 min 0} {}}
 
 # The data stage targets (34560, 4824), a site on row 18 (y = 4860, N), and
 # the clock stage (34560, 12024), nearest on row 45 (y = 12150, FS).

@@ -15,9 +15,9 @@ namespace eval kft::planner {
     hop_delay {max 30 min 6}
     hop_wire {max 0.75 min 0.1}
     tap_delay {max 60 min 0}
-    stage_length 60
-    clock_hop_delay {max 80 min 40}
-    clock_hop_wire {max 0.75 min 0.375}
+    stage_length 64
+    clock_hop_delay {max 103 min 36}
+    clock_hop_wire {max 0.37 min 0.28}
     corner_ratio 2.0
     clock_margin 0.10
     clock_reference {}
