@@ -4,6 +4,8 @@ kit = "asap7"
 name = "lsu-$variant"
 design = "signoff/lsu.json"
 cells = 18000
+# port windows follow the plan's budgets on each arrangement
+include = ["signoff/lsu.ports-$arrangement.toml"]
 
 [timing]
 max_delay_ns = 1.1
@@ -36,17 +38,3 @@ period_ns = 1.1
 uncertainty_ns = [0.01, 0.02]
 
 # The memory port is timed against mclk at the die, as the chip SDC is.
-[[timing.port]]
-name = "mem_*"
-against = "pin"
-input_ns = [0.0, 0.715]
-output_ns = [0.0, 0.715]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2
-
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2

@@ -4,6 +4,8 @@ kit = "asap7"
 name = "seq-$variant"
 design = "signoff/seq.json"
 cells = 12000
+# port windows follow the plan's budgets on each arrangement
+include = ["signoff/seq.ports-$arrangement.toml"]
 
 [timing]
 max_delay_ns = 1.1
@@ -29,15 +31,3 @@ model = ["tests/cases/chip/rtl/sram/fakeram7_model.sv", "tests/cases/chip/rtl/sr
 name = "*"
 period_ns = 1.1
 uncertainty_ns = [0.01, 0.02]
-
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2
-
-# The host port is timed against the clock at the die, as the chip SDC is.
-[[timing.port]]
-name = "host_*"
-against = "pin"

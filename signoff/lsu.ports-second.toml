@@ -1,0 +1,19 @@
+# lsu port windows on the second arrangement
+[[timing.port]]
+name = "mem_*"
+against = "pin"
+input_ns = [0.0, 0.715]
+output_ns = [0.0, 0.715]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# The planner moves budget time toward the later site of a crossing. The
+# lanes get their clock after lsu, so its outputs to them keep less than half
+# the period outside (ld_data_o 0.510 ns on the first arrangement, ld_ctl_o
+# 0.418 ns on the second) and memop_i keeps 0.543 ns.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.41]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
