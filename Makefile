@@ -5,11 +5,11 @@ BUILD := $(ROOT)/build
 KFT := $(ROOT)/bin/kahoolawe-ft
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: test unit tiny lint tb tb-small tb-drop small sdc freeze mutants full baseline plan-first harden-first judge-first \
+.PHONY: test unit tiny lint tb tb-small tb-drop tb-drop2 small sdc freeze mutants full baseline plan-first harden-first judge-first \
         power-first drop-first
 
 # CI
-test: unit tiny lint tb-small tb-drop small sdc freeze mutants
+test: unit tiny lint tb-small tb-drop tb-drop2 small sdc freeze mutants
 
 unit:
 	tclsh tests/unit/all.tcl
@@ -28,6 +28,18 @@ tb-small:
 
 tb-drop:
 	tests/cases/chip/tb/run.sh chip_drop
+
+# Both arrangements of the release-2 drop, built side by side because the
+# build takes most of the time
+tb-drop2:
+	@mkdir -p $(BUILD)/tb
+	BUILD_DIR=$(BUILD)/tb/chip_drop2_second tests/cases/chip/tb/run.sh chip_drop2_second \
+	    > $(BUILD)/tb/chip_drop2_second.out 2>&1 & second=$$!; \
+	BUILD_DIR=$(BUILD)/tb/chip_drop2_first tests/cases/chip/tb/run.sh chip_drop2_first; first=$$?; \
+	wait $$second; second=$$?; \
+	echo "second arrangement:"; grep -E '^(ERROR|FAIL|run.sh)' $(BUILD)/tb/chip_drop2_second.out | head -20; \
+	tail -1 $(BUILD)/tb/chip_drop2_second.out; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ]
 
 # Reduced chip: synthesis and floorplans, plan, replay, audit and equivalence
 SMALL := $(BUILD)/small

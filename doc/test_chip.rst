@@ -43,7 +43,9 @@ The masters take the parameters below, each the ones it needs. The release-1
 chip uses the first column. The reduced configuration for CI is the module ``chip_small``, a second
 structural top with two lanes (``u_lane0`` and ``u_lane1``) built from the same
 master RTL with the parameter values of the second column. The third column is
-the netlist drop of the chip (see Netlist drop).
+the netlist drop of release 1 (see Netlist drop) and the fourth that of release
+2, whose two tops ``chip_drop2_first`` and ``chip_drop2_second`` serve the two
+arrangements (see Release-2 netlist drop).
 
 .. list-table::
    :header-rows: 1
@@ -52,18 +54,22 @@ the netlist drop of the chip (see Netlist drop).
      - ``chip``
      - ``chip_small``
      - ``chip_drop``
+     - ``chip_drop2_*``
      - meaning
    * - ``NLANES``
      - 8
      - 2
+     - 8
      - 8
      - lanes
    * - ``DATA_W``
      - 32
      - 16
      - 32
+     - 32
      - element, load and store data, memory data
    * - ``ISSUE_W``
+     - 48
      - 48
      - 48
      - 48
@@ -72,23 +78,28 @@ the netlist drop of the chip (see Netlist drop).
      - 48
      - 48
      - 49
+     - 48
      - memory operation
    * - ``STATUS_W``
      - 4
      - 4
      - 3
+     - 4
      - ``lsu`` status
    * - ``ADDR_W``
      - 24
      - 16
+     - 24
      - 24
      - memory word address
    * - ``NREGS``
      - 256
      - 64
      - 256
+     - 256
      - vector registers (register-file depth per lane)
    * - ``QDEPTH``
+     - 8
      - 8
      - 8
      - 8
@@ -98,7 +109,8 @@ the netlist drop of the chip (see Netlist drop).
      - 0
      - 0
      - 1
-     - the netlist drop's ports and logic
+     - 2
+     - the netlist drop's ports and logic, 1 for release 1 and 2 for release 2
 
 Other sizes are fixed inside one master: the ``lsu`` operation queue (16
 entries), the request and response FIFOs (8 entries each), the instruction
@@ -215,6 +227,20 @@ the low ``log2(DATA_W)`` bits of the shift amount.
    * - 0x16
      - ``VSTM``
      - as ``VST``, but only in lanes where ``vb`` is not zero
+   * - 0x17
+     - ``VLDP``
+     - release-2 drop only: ``vd`` = this lane's memory word and ``vb``
+       = the word after it (same addressing as ``VLD``). If ``vd`` and
+       ``vb`` are one register, it takes the second word.
+   * - 0x18
+     - ``VSTP``
+     - release-2 drop only: writes ``va`` to this lane's memory word and
+       ``vb`` to the word after it
+   * - 0x19
+     - ``VSLIDE``
+     - release-2 drop only: ``vd`` = ``va`` of the lane before this one in
+       its neighbour chain, or the chain's ``SLIDE`` register in its first
+       lane
 
 .. list-table:: Scalar, broadcast and control instructions
    :header-rows: 1
@@ -289,7 +315,8 @@ program counter wraps at 128.
 
 Results do not depend on timing. Vector instructions take effect in program
 order in every lane, and memory sees vector memory operations in program order,
-lanes in increasing order within one operation. Scalar instructions and
+lanes in increasing order within one operation. A pair operation of the
+release-2 drop sends the first words of all lanes, then the second words. Scalar instructions and
 branches see the scalar results of every earlier instruction. A vector
 register must be written before it is read after a reset, because the
 register file is an SRAM that no reset clears.
@@ -323,7 +350,8 @@ it counts itself.
 
 For arithmetic instructions the fields are copied from the program
 instruction. For ``VLD`` only ``vd`` is sent, for ``VST`` only ``va``, and for
-``VSTM`` ``va`` and ``vb``, with the other fields zero. A lane that receives a
+``VSTM`` and ``VSTP`` ``va`` and ``vb``, and for ``VLDP`` ``vd`` and ``vb``,
+with the other fields zero. A lane that receives a
 valid issue word with a lane op outside the table completes it with an error
 and writes nothing.
 
@@ -336,15 +364,17 @@ and writes nothing.
      - valid
    * - 46:45
      - kind: 01 load, 10 store (others are ignored by ``lsu``)
-   * - 44:16+ADDR_W
+   * - 44
+     - release-2 drop: pair operation (``VLDP``, ``VSTP``), zero otherwise
+   * - 43:16+ADDR_W
      - zero
    * - 16+ADDR_W-1:16
      - base word address, ``(s[sa] + sext(imm)) mod 2**ADDR_W``
    * - 15:0
      - stride in words, signed, ``s[sb][15:0]``
 
-``seq`` sends the issue word and the memory operation of a ``VLD``, ``VST`` or
-``VSTM`` in the same cycle, and only when ``lsu_status_i[0]`` (ready) was high
+``seq`` sends the issue word and the memory operation of a ``VLD``, ``VST``,
+``VSTM``, ``VLDP`` or ``VSTP`` in the same cycle, and only when ``lsu_status_i[0]`` (ready) was high
 in the cycle before.
 
 .. list-table:: Other buses
@@ -377,6 +407,11 @@ in the cycle before.
    * - ``reset_q``
      - 1
      - registered reset, high while the chip is in reset (see Resets)
+
+In the release-2 drop ``ld_data_lN`` and ``st_data_lN`` are ``2*DATA_W`` wide,
+with the second element of a pair operation in the upper half, and the
+neighbour chains add ``slide_lN`` and ``slide_head0``, ``slide_head1`` (see
+Release-2 netlist drop).
 
 The lanes run in lockstep. They receive the same issue words and load cycles,
 and their timing does not depend on data, so their ``st_*`` and ``done_*``
@@ -471,7 +506,28 @@ element in the load data queue and writes it. A ``VST`` reads ``va`` (and
      - 1
      - out
      - clk
-     - drop only: the completion wrote a nonzero element
+     - release-1 drop only: the completion wrote a nonzero element
+   * - ``ld_data_i[DATA_W +: DATA_W]``
+     - ``DATA_W``
+     - in
+     - clk
+     - release-2 drop only: second load element
+   * - ``ld_data_i[2*DATA_W +: DATA_W]``
+     - ``DATA_W``
+     - in
+     - clk
+     - release-2 drop only: neighbour input, from the lane before in the chain
+       or from ``seq``
+   * - ``st_data_o[DATA_W +: DATA_W]``
+     - ``DATA_W``
+     - out
+     - clk
+     - release-2 drop only: second store element
+   * - ``st_data_o[2*DATA_W +: DATA_W]``
+     - ``DATA_W``
+     - out
+     - clk
+     - release-2 drop only: neighbour output, to the next lane in the chain
 
 lsu
 ~~~
@@ -520,13 +576,15 @@ counting the responses waiting in the FIFO, so a response always finds room.
      - replayed
      - set when a memory-side reset took the link down while the operation
        queue held an operation (which was then reissued), cleared by reset.
-       Not in the drop.
+       Not in the release-1 drop.
    * - 3
      - error
      - set when the memory answered a request with ``mem_rerr``, the lanes'
        store elements arrived in different cycles, a store row arrived with
        no store waiting for it, or an operation arrived at a full queue,
-       cleared by reset. Bit 2 in the drop, where ``memop_i[48]`` clears it too.
+       cleared by reset. Bit 2 in the release-1 drop, where ``memop_i[48]``
+       clears it too. In the release-2 drop it is also set by a store row in
+       the cycle after a pair row.
 
 .. list-table:: lsu ports
    :header-rows: 1
@@ -555,12 +613,12 @@ counting the responses waiting in the FIFO, so a response always finds room.
      - 1
      - in
      - clk
-     - drop only: clear the error bit
+     - release-1 drop only: clear the error bit
    * - ``status_o``
      - ``STATUS_W``
      - out
      - clk
-     - ready, idle, replayed, error (ready, idle, error in the drop)
+     - ready, idle, replayed, error (ready, idle, error in the release-1 drop)
    * - ``ld_data_o``
      - ``NLANES*DATA_W``
      - out
@@ -581,6 +639,17 @@ counting the responses waiting in the FIFO, so a response always finds room.
      - in
      - clk
      - store valid and write enable
+   * - ``ld_data_o[NLANES*DATA_W +: NLANES*DATA_W]``
+     - ``NLANES*DATA_W``
+     - out
+     - clk
+     - release-2 drop only: second load elements, lane N at
+       ``[(NLANES+N)*DATA_W +: DATA_W]``
+   * - ``st_data_i[NLANES*DATA_W +: NLANES*DATA_W]``
+     - ``NLANES*DATA_W``
+     - in
+     - clk
+     - release-2 drop only: second store elements, as ``ld_data_o``
    * - ``mclk``
      - 1
      - in
@@ -689,6 +758,12 @@ synchronizes ``rst_n`` and sends the registered reset on ``reset_o``.
      - out
      - clk
      - issue broadcast
+   * - ``issue_o[ISSUE_W +: 2*DATA_W]``
+     - ``2*DATA_W``
+     - out
+     - clk
+     - release-2 drop only: ``SLIDE0`` and ``SLIDE1``, the neighbour inputs
+       of the first lanes of chains 0 and 1
    * - ``memop_o``
      - ``MEMOP_W``
      - out
@@ -698,7 +773,7 @@ synchronizes ``rst_n`` and sends the registered reset on ``reset_o``.
      - 1
      - out
      - clk
-     - drop only: clear the ``lsu`` error bit
+     - release-1 drop only: clear the ``lsu`` error bit
    * - ``lsu_status_i``
      - ``STATUS_W``
      - in
@@ -713,7 +788,7 @@ synchronizes ``rst_n`` and sends the registered reset on ``reset_o``.
      - ``NLANES``
      - in
      - clk
-     - drop only: nonzero flags, lane N at ``[2*NLANES + N]``
+     - release-1 drop only: nonzero flags, lane N at ``[2*NLANES + N]``
    * - ``host_req_i``
      - 1
      - in
@@ -784,13 +859,18 @@ taken in cycle ``c`` returns its data with ``host_rvalid_o`` high in cycle
        differ in some cycle, while ``done[1]`` is per lane), 4 ``lsu`` replayed, 5 ``lsu`` error, 6 ``lsu`` ready, 7
        ``lsu`` idle, 8 illegal instruction. Bits 1, 2, 3 and 8 are sticky
        until cleared through ``CONTROL``. Bits 4 to 7 show ``lsu_status``,
-       whose bits 2 and 3 only a reset clears. In the drop, bit 4 reads zero,
+       whose bits 2 and 3 only a reset clears. In the release-1 drop, bit 4 reads zero,
        the clear also reaches the ``lsu`` error bit, and bits 16 to 9 hold
        the nonzero flag of each lane's last completion (lane N at bit 9+N).
    * - 0x102
      - ``PC``
      - read
      - address of the instruction being executed (or last executed)
+   * - 0x103, 0x104
+     - ``SLIDE0``, ``SLIDE1``
+     - write
+     - release-2 drop only: what a ``VSLIDE`` puts into the first lane of
+       chain 0 and chain 1, cleared by reset
    * - 0x110 to 0x11F
      - ``S0`` to ``S15``
      - read, write
@@ -981,6 +1061,12 @@ in which the port could be used again.
        already sent are performed by the memory, and their responses are
        dropped.
      - the memory sees no request until ``seq`` sends a new memory operation
+   * - neighbour path (release-2 drop)
+     - ``SLIDE0`` and ``SLIDE1`` are cleared, so ``seq`` drives zero into the
+       first lanes. Every lane's neighbour output keeps its last value, and
+       no lane writes from its neighbour input.
+     - a ``VSLIDE`` of a program started in ``R-1`` puts zero into the first
+       lane of each chain
    * - vector registers
      - writes in flight are lost
      - contents undefined, so write before reading
@@ -991,7 +1077,7 @@ in which the port could be used again.
    * - port
      - during
      - first access after
-   * - ``host_*``, ``issue``, ``done_*``
+   * - ``host_*``, ``issue``, ``done_*``, neighbour path
      - unaffected, and the program keeps running until it needs a memory
        operation or a ``VLD`` result
      - unaffected
@@ -1218,13 +1304,16 @@ the reduced configuration a master takes the parameter overrides in
 ``LANE_SMALL_PARAMS``, ``LSU_SMALL_PARAMS`` and ``SEQ_SMALL_PARAMS``, which are
 the values ``chip_small`` passes to its instances, and the netlist drop takes
 ``LANE_DROP_PARAMS``, ``LSU_DROP_PARAMS`` and ``SEQ_DROP_PARAMS`` with the top
-in ``CHIP_DROP_FILES``. ``chip.sv``, ``chip_small.sv`` and ``chip_drop.sv`` are
-written by ``gen_top.tcl``.
+in ``CHIP_DROP_FILES``. The release-2 drop takes ``LANE_DROP2_PARAMS``,
+``LSU_DROP2_PARAMS`` and ``SEQ_DROP2_PARAMS`` on both arrangements, with the
+tops in ``CHIP_DROP2_FIRST_FILES`` and ``CHIP_DROP2_SECOND_FILES``.
+``chip.sv``, ``chip_small.sv``, ``chip_drop.sv``, ``chip_drop2_first.sv`` and
+``chip_drop2_second.sv`` are written by ``gen_top.tcl``.
 
 ``tests/cases/chip/lint.sh`` checks the RTL. It fails if a top differs from
 what ``gen_top.tcl`` writes, if a Verilator waiver has no comment line giving
 its reason, if ``verilator --lint-only -Wall`` reports anything for a master or
-a top in any of the three configurations, or if Yosys cannot elaborate one. It also checks
+a top in any of the four configurations, or if Yosys cannot elaborate one. It also checks
 the crossing rule on each master after ``proc`` and ``flatten``: every input
 other than ``clk`` and ``mclk`` may drive only flops, and every output must be
 driven by a flop.
@@ -1966,3 +2055,352 @@ reference model, the flags in ``STATUS`` at the end of every run, the clear of
 the ``lsu`` error bit, and the wiring of the new bits. The test case
 ``result_flags`` ends its programs on a compare whose result differs between
 lanes, a load, a zero result and a store.
+
+Release-2 netlist drop
+----------------------
+
+The netlist drop of release 2 widens every lane's load and store data to two
+elements a transfer and gives each lane a registered path to its neighbour. It
+is ``DROP`` = 2 on every master. A drop value names one set of changes against
+the release-1 chip, so this drop does not contain the release-1 drop, and a
+separate flag for the width would name only half of it. The masters are the
+same on both arrangements. Their tops, ``chip_drop2_first`` and
+``chip_drop2_second``, differ only in the neighbour connections, and
+``gen_top.tcl`` writes both. ``flow/first-drop2.mk`` and
+``flow/second-drop2.mk`` build them on the floorplans ``first.tcl`` and
+``second.tcl``:
+
+::
+
+    make -C flow synth floorplan ARRANGEMENT=first-drop2
+    make -C flow synth floorplan ARRANGEMENT=second-drop2
+
+Operation
+~~~~~~~~~
+
+Three vector instructions use the new paths (see the instruction table).
+``VLDP`` and ``VSTP`` move a pair of consecutive memory words in each lane, so
+every transfer of a pair operation carries two elements. ``VSLIDE`` moves every
+lane's element one lane along its neighbour chain. Ordinary loads and stores
+keep their meaning and carry one element, and the upper half of their transfer
+is not defined. In the base chip and the release-1 drop the three ops are
+illegal.
+
+``seq`` sends a pair operation to ``lsu`` with memop bit 44 set, and ``lsu``
+marks its queue entry. The request generator makes two passes over a pair
+operation: word ``a`` of lanes 0 to 7, then word ``a+1`` of lanes 0 to 7,
+where ``a`` is the lane's address as for ``VLD``. The memory sees the requests
+in that order, and a replay after a memory-side reset starts again at the
+first pass. A pair load's responses fill ``ld_data_o`` in the same order, so
+the response count is the element index, and ``ld_ctl[1]`` is set when either
+word came with an error. A pair store row is written into the store data
+buffer in two cycles: the first elements in the cycle the row arrives, the
+second elements in the next cycle from the same input register. Rows 0 to 15
+of the buffer hold first elements and rows 16 to 31 second ones.
+
+A lane writes the first element of a ``VLDP`` into ``vd`` when the instruction
+starts and the second into ``vb`` in the next cycle, from the same load queue
+entry, which it pops only then. The completion is reported when the
+instruction starts, and no instruction that reads or loads starts in the next
+cycle. A ``VSTP`` reads ``va`` and ``vb`` in one cycle and sends them in one
+row with every lane's write enable set. No store starts in the cycle after a
+``VSTP`` starts, so a lane never sends a row in the cycle after a pair row and
+holds ``st_data_o`` through it, which is what the second buffer write of
+``lsu`` relies on. A row that arrives in that cycle all the same sets the
+``lsu`` error bit.
+
+The load queue keeps its depth of 8 entries and grows to both elements and
+the error bit, 65 bits, because up to 8 rows can wait for their loads.
+
+Neighbour chains
+~~~~~~~~~~~~~~~~
+
+The neighbour path leaves a lane at its master W edge and enters the next lane
+at its master E edge, so the mirrored lanes chain outward from the column or
+from ``seq`` like the others, and each pair in a chain abuts. Every lane
+registers its neighbour input in every cycle and drives its neighbour output
+from a register. ``seq`` drives the first lane of each chain from the host
+registers ``SLIDE0`` and ``SLIDE1``, which the host writes before it starts a
+program, so what a ``VSLIDE`` puts into the first lanes does not depend on
+timing. In the first arrangement both ``u_lane3`` and ``u_lane4`` face ``seq``
+and ``lsu``, and ``seq`` drives them, because the masters are the same on
+both arrangements and in the second only ``seq`` touches the first lanes. The last
+lane's neighbour output faces the die and is left open at the top on its net.
+
+.. list-table:: Neighbour chains, from ``seq`` outwards
+   :header-rows: 1
+
+   * - chain
+     - first arrangement
+     - second arrangement
+     - first lane's input
+     - open net
+   * - 0
+     - ``u_lane3``, ``u_lane2``, ``u_lane1``, ``u_lane0``
+     - ``u_lane6``, ``u_lane4``, ``u_lane2``, ``u_lane0``
+     - ``SLIDE0``
+     - ``slide_l0``
+   * - 1
+     - ``u_lane4``, ``u_lane5``, ``u_lane6``, ``u_lane7``
+     - ``u_lane7``, ``u_lane5``, ``u_lane3``, ``u_lane1``
+     - ``SLIDE1``
+     - ``slide_l7`` (first), ``slide_l1`` (second)
+
+All lanes start a ``VSLIDE`` in the same cycle ``c``. Each reads ``va`` and
+shows it on its neighbour output from cycle ``c+2`` until the next ``VSLIDE``,
+and writes ``vd`` in cycle ``c+3`` from its input register, which then holds
+what the lane before it showed in ``c+2``. The instruction completes in
+``c+3`` and reserves the write port like an ALU result one cycle later.
+
+Ports and top nets
+~~~~~~~~~~~~~~~~~~
+
+Every new bit sits above the old bits of an existing port (see the port tables
+of the masters), because a master's port list must stay that of the base chip.
+The neighbour input and output therefore occupy the upper third of the lane's
+``ld_data_i`` and ``st_data_o``. Every release-1 net keeps its instance ports.
+
+.. list-table:: Top nets changed by the release-2 drop
+   :header-rows: 1
+
+   * - top net
+     - instance ports
+     - width
+     - change
+   * - ``ld_data_lN[63:32]``
+     - ``u_lsu/ld_data_o[(8+N)*32 +: 32]`` (out), ``u_laneN/ld_data_i[63:32]`` (in)
+     - 32 per lane
+     - added
+   * - ``st_data_lN[63:32]``
+     - ``u_laneN/st_data_o[63:32]`` (out), ``u_lsu/st_data_i[(8+N)*32 +: 32]`` (in)
+     - 32 per lane
+     - added
+   * - ``slide_lN``
+     - ``u_laneN/st_data_o[95:64]`` (out), ``ld_data_i[95:64]`` of the next
+       lane in the chain (in), none at the end of a chain
+     - 32 per lane
+     - added
+   * - ``slide_head0``, ``slide_head1``
+     - ``u_seq/issue_o[48 +: 32]`` and ``[80 +: 32]`` (out),
+       ``ld_data_i[95:64]`` of the chain's first lane (in)
+     - 32 each
+     - added
+
+The 661 inter-partition signal net bits of ``chip`` become 1,493, of which 64
+(the open nets) have a driver and no sink.
+
+Edge budget
+~~~~~~~~~~~
+
+The tables check the wider buses against every edge of the release-1
+floorplans, with three feedthrough slots per bit each way as in release 1.
+Positions are those of the release-1 tables.
+
+.. list-table:: First arrangement
+   :header-rows: 1
+
+   * - interface (master edges)
+     - positions
+     - pins, release 1
+     - pins, release-2 drop
+   * - lane E / lane W
+     - 1846
+     - 330
+     - 618
+   * - lane E / ``lsu`` W or E
+     - 901
+     - 272
+     - 528
+   * - lane E / ``seq`` W or E
+     - 908
+     - 58
+     - 90
+   * - ``seq`` S / ``lsu`` N
+     - 1003
+     - 54
+     - 54
+   * - ``seq`` N / die
+     - 662
+     - 79
+     - 79
+   * - ``lsu`` S / die
+     - 320
+     - 95
+     - 95
+   * - lane W / die (``u_lane0``, ``u_lane7``)
+     - 1846
+     - 260
+     - 484
+   * - lane S / die
+     - 72
+     - 0
+     - 0
+
+The lane's E edge carries, for load and store data each, its own port and
+three slots of 66 bits (64 of data, valid and flag), so 2 x 4 x 66 = 528 pins
+face ``lsu`` in the stretch above the SRAM shadow and below the ``seq`` split.
+Facing ``seq`` are issue (48), done with its slots (8), the reset release, the
+clock and the neighbour input (32), 90 in all, since the first lane of a chain
+takes that input from ``seq`` and one pin set serves every site. The W edge
+carries the slot exits and entries (3 x 66 each way and 6 for done), the three
+tap exits and the neighbour output, 484 in all. ``lsu`` holds the same 528 on
+each side. No edge is over its supply, and the fullest stretch, the lane's
+facing ``lsu``, is at 59%. The die-facing slot entries of ``u_lane0`` and
+``u_lane7`` need 204 tie cells each in the strips instead of 108.
+
+.. list-table:: Second arrangement
+   :header-rows: 1
+
+   * - interface (master edges)
+     - positions
+     - pins, release 1
+     - pins, release-2 drop
+   * - lane E / lane W (same row)
+     - 879
+     - 50
+     - 82
+   * - lane E / ``seq`` W at ``u_lane7``
+     - 879
+     - 50
+     - 82
+   * - lane E / ``seq`` W at ``u_lane6``
+     - 637
+     - 50
+     - 82
+   * - lane N / ``lsu`` N or S
+     - 751
+     - 70
+     - 134
+   * - ``lsu`` E / ``seq`` W
+     - 303
+     - 70
+     - 70
+   * - ``lsu`` W / die
+     - 303
+     - 95
+     - 95
+   * - ``seq`` E / die
+     - 1861
+     - 79
+     - 79
+   * - lane W / die (``u_lane0``, ``u_lane1``)
+     - 879
+     - 50
+     - 82
+   * - lane S / die, ``seq`` S / die
+     - 373, 341
+     - 0
+     - 0
+
+A lane's N edge carries its own load and store data (2 x 66) and completion
+status (2), 134 pins, and its E and W edges gain the neighbour input and
+output. ``seq`` drives the first lanes in the stretches of its W edge that
+face ``u_lane7`` and ``u_lane6``. The fullest interface is still ``lsu`` E
+against ``seq`` W, at 70 pins in 303 positions.
+
+A lane now carries 396 data slots, 6 done slots and 50 taps, about 452
+buffers or 33 um2, which is 1.7% of its release-2 cell area and within the 3%
+allowed for feedthroughs.
+
+Sizes
+~~~~~
+
+Synthesis gives the masters of the drop the figures below, against release 1.
+At the release-1 floorplans the lane and ``lsu`` exceed the 65% target on
+both arrangements, so the drop cannot keep those floorplans. Most of the
+growth is registers that the boundary rule and the load queue demand. The
+lane gains 396 flip-flops, 128 of them boundary bits and 256 the second
+elements of the load queue, and ``lsu`` gains 538, 512 of them boundary bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - cells, release 1
+     - cells, release-2 drop
+     - cell area (um2), release 1 and drop
+     - utilization at the release-1 floorplans (first, second)
+   * - ``lane``
+     - 13,169
+     - 14,979
+     - 1674, 1947
+     - 0.72, 0.73
+   * - ``lsu``
+     - 15,325
+     - 17,361
+     - 2196, 2530
+     - 0.73, 0.75
+   * - ``seq``
+     - 10,745
+     - 11,032
+     - 1372, 1419
+     - 0.59, 0.40
+
+The sizing rules of each arrangement, unchanged, give these sizes for the
+release-2 netlists (``flow/scripts/size_floorplan.tcl`` with
+``first.in.tcl`` or ``second.in.tcl`` and the synthesis results of
+``first-drop2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - first arrangement (um), utilization
+     - second arrangement (um), utilization
+   * - ``lane``
+     - 25.920 x 164.160, 0.62
+     - 43.200 x 95.040, 0.64
+   * - ``lsu``
+     - 53.568 x 112.320, 0.62
+     - 172.800 x 34.056, 0.65
+   * - ``seq``
+     - 53.568 x 51.840, 0.64
+     - 20.736 x 224.136, 0.36
+   * - die
+     - 264.384 x 164.160
+     - 193.536 x 224.136
+
+On these floorplans every edge of the tables above has at least as many
+positions, except those of the first arrangement's narrower column: ``seq`` S
+against ``lsu`` N has 940 for 54 pins, ``seq`` N 599 for 79 and ``lsu`` S 257
+for 95. The floorplans are to be sized once for the release-2 netlists and
+the release-1 netlist planned and hardened on them as the reference, so that
+the drop changes only the netlist. ``first.tcl`` and ``second.tcl`` still hold
+the release-1 sizes.
+
+Base netlists
+~~~~~~~~~~~~~
+
+With ``DROP`` = 0 or 1 the RTL synthesizes to exactly the netlists it gave
+before the release-2 drop was added. The masters of the first arrangement, of
+the release-1 drop and of the reduced configuration, and the three tops'
+``chip.v``, were compared byte for byte with the source path taken out. Yosys
+keeps the wires and cells of a module in a hashed order that every object made
+and later removed disturbs, so the base configurations must not elaborate
+anything they did not before, even an object that optimization removes. The
+release-2 logic therefore sits in generate blocks, the base blocks it replaces
+are wrapped in generate blocks at their old lines, and the store buffer port of
+``lsu``, whose connections must differ, keeps its base expressions behind a
+constant condition whose other branch names constants in the base.
+
+Testbench
+~~~~~~~~~
+
+``tests/cases/chip/tb/run.sh chip_drop2_first`` and ``chip_drop2_second`` run
+the whole testbench on the drop, and ``make tb-drop2`` builds and runs both
+side by side. The reference model performs ``VLDP``, ``VSTP`` and ``VSLIDE``
+with the arrangement's chains. In the drop the programs ``compute``,
+``stream``, ``loads`` and ``errors`` add pair operations and slides back to
+back, so every reset test runs with pair traffic, and the test case
+``pairs_and_slides`` adds slides that carry the ``SLIDE`` registers to the
+last lanes, pair stores back to back and around a single store, pairs that
+overlap from lane to lane and pair loads with ``vd`` equal to ``vb``. The
+bench checks both elements of every row and, in every cycle, each lane's
+second elements against the ports of ``lsu`` and each lane's neighbour input
+against the output of the lane before it or the bits of ``seq``. After every
+pair store row it checks that the next row is not in the next cycle.
+
+The chip testbench is compiled without C++ optimization, because the build
+takes far longer than the runs. ``make tb-drop2`` takes about 35 s on a loaded
+15-core machine, against 37 to 42 s for ``make tb-drop`` with the build flags
+before and 23 s with the new ones.

@@ -31,7 +31,7 @@ mkdir -p "$work/top"
 if ! tclsh "$rtl/gen_top.tcl" "$work/top"; then
     fail "gen_top.tcl"
 fi
-for top in chip.sv chip_small.sv chip_drop.sv; do
+for top in chip.sv chip_small.sv chip_drop.sv chip_drop2_first.sv chip_drop2_second.sv; do
     cmp -s "$work/top/$top" "$rtl/$top" || fail "$top differs from the output of gen_top.tcl"
 done
 
@@ -63,9 +63,14 @@ verilate seq  "$(files SEQ_FILES)"  "$(files SEQ_SMALL_PARAMS)" small
 verilate lane "$(files LANE_FILES)" "$(files LANE_DROP_PARAMS)" drop
 verilate lsu  "$(files LSU_FILES)"  "$(files LSU_DROP_PARAMS)" drop
 verilate seq  "$(files SEQ_FILES)"  "$(files SEQ_DROP_PARAMS)" drop
+verilate lane "$(files LANE_FILES)" "$(files LANE_DROP2_PARAMS)" drop2
+verilate lsu  "$(files LSU_FILES)"  "$(files LSU_DROP2_PARAMS)" drop2
+verilate seq  "$(files SEQ_FILES)"  "$(files SEQ_DROP2_PARAMS)" drop2
 verilate chip       "$(files CHIP_FILES)"       "" full
 verilate chip_small "$(files CHIP_SMALL_FILES)" "" small
 verilate chip_drop  "$(files CHIP_DROP_FILES)"  "" drop
+verilate chip_drop2_first  "$(files CHIP_DROP2_FIRST_FILES)"  "" drop2
+verilate chip_drop2_second "$(files CHIP_DROP2_SECOND_FILES)" "" drop2
 
 # Yosys elaboration and boundary registers. Every input but the clocks must
 # drive only flops, and every output must be driven by a flop.
@@ -102,9 +107,14 @@ elaborate seq  "$(files SEQ_FILES)"  "$(files SEQ_SMALL_PARAMS)" small boundary
 elaborate lane "$(files LANE_FILES)" "$(files LANE_DROP_PARAMS)" drop boundary
 elaborate lsu  "$(files LSU_FILES)"  "$(files LSU_DROP_PARAMS)" drop boundary
 elaborate seq  "$(files SEQ_FILES)"  "$(files SEQ_DROP_PARAMS)" drop boundary
+elaborate lane "$(files LANE_FILES)" "$(files LANE_DROP2_PARAMS)" drop2 boundary
+elaborate lsu  "$(files LSU_FILES)"  "$(files LSU_DROP2_PARAMS)" drop2 boundary
+elaborate seq  "$(files SEQ_FILES)"  "$(files SEQ_DROP2_PARAMS)" drop2 boundary
 elaborate chip       "$(files CHIP_FILES)"       "" full read
 elaborate chip_small "$(files CHIP_SMALL_FILES)" "" small read
 elaborate chip_drop  "$(files CHIP_DROP_FILES)"  "" drop read
+elaborate chip_drop2_first  "$(files CHIP_DROP2_FIRST_FILES)"  "" drop2 read
+elaborate chip_drop2_second "$(files CHIP_DROP2_SECOND_FILES)" "" drop2 read
 
 if [ $failures -ne 0 ]; then
     echo "chip RTL lint: $failures failure(s)"

@@ -27,6 +27,11 @@ package chip_pkg;
   localparam logic [4:0] OP_VST    = 5'h15;
   localparam logic [4:0] OP_VSTM   = 5'h16;
 
+  // lane ops of the release-2 netlist drop
+  localparam logic [4:0] OP_VLDP   = 5'h17;
+  localparam logic [4:0] OP_VSTP   = 5'h18;
+  localparam logic [4:0] OP_VSLIDE = 5'h19;
+
   // program ops other than vector ones (instruction bits 63:58)
   localparam logic [5:0] OP_NOP    = 6'h00;
   localparam logic [5:0] OP_SADD   = 6'h20;

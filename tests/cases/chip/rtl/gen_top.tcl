@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
-# Writes the structural tops chip.sv, chip_small.sv and chip_drop.sv into the
-# given folder. Every per-lane net gets its own wire, named by bus and lane
+# Writes the structural tops chip.sv, chip_small.sv, chip_drop.sv and the
+# release-2 drop's chip_drop2_first.sv and chip_drop2_second.sv into the given
+# folder. Every per-lane net gets its own wire, named by bus and lane
 # (ld_data_l0, ...).
 
 if {[llength $argv] != 1} {
@@ -13,10 +14,17 @@ proc write_top {path module params} {
     set nlanes [dict get $params NLANES]
     set data_w [dict get $params DATA_W]
     set addr_w [dict get $params ADDR_W]
-    set drop [expr {[dict exists $params DROP] && [dict get $params DROP]}]
+    set drop [expr {[dict exists $params DROP] && [dict get $params DROP] == 1}]
+    set drop2 [expr {[dict exists $params DROP] && [dict get $params DROP] == 2}]
     set lanes {}
     for {set n [expr {$nlanes - 1}]} {$n >= 0} {incr n -1} {
         lappend lanes $n
+    }
+    set chain_ends {}
+    if {$drop2} {
+        foreach chain [dict get $params CHAINS] {
+            lappend chain_ends [lindex $chain end]
+        }
     }
 
     set f [open $path w]
@@ -53,13 +61,27 @@ proc write_top {path module params} {
 
     # The drop renames the registered reset, and its lanes send a third done bit.
     set reset [expr {$drop ? "chip_reset" : "reset_q"}]
-    set drop_param [expr {$drop ? ", .DROP(DROP)" : ""}]
+    set drop_param [expr {$drop || $drop2 ? ", .DROP(DROP)" : ""}]
     puts $f "  logic                $reset;"
     puts $f "  logic \[ISSUE_W-1:0\]  issue;"
+    if {$drop2} {
+        puts $f "  logic \[DATA_W-1:0\]   slide_head0, slide_head1;"
+    }
     puts $f "  logic \[MEMOP_W-1:0\]  memop;"
     puts $f "  logic \[STATUS_W-1:0\] lsu_status;"
     foreach n [lsort -integer $lanes] {
-        puts $f "  logic \[DATA_W-1:0\]   ld_data_l$n, st_data_l$n;"
+        if {$drop2 && $n in $chain_ends} {
+            puts $f "  logic \[2*DATA_W-1:0\] ld_data_l$n, st_data_l$n;"
+            puts $f "  // The last lane of a chain faces the die, and its neighbour output is left open."
+            puts $f "  /* verilator lint_off UNUSEDSIGNAL */"
+            puts $f "  logic \[DATA_W-1:0\]   slide_l$n;"
+            puts $f "  /* verilator lint_on UNUSEDSIGNAL */"
+        } elseif {$drop2} {
+            puts $f "  logic \[2*DATA_W-1:0\] ld_data_l$n, st_data_l$n;"
+            puts $f "  logic \[DATA_W-1:0\]   slide_l$n;"
+        } else {
+            puts $f "  logic \[DATA_W-1:0\]   ld_data_l$n, st_data_l$n;"
+        }
         if {$drop} {
             puts $f "  logic \[1:0\]          ld_ctl_l$n, st_ctl_l$n;"
             puts $f "  logic \[2:0\]          done_l$n;"
@@ -78,6 +100,33 @@ proc write_top {path module params} {
         dict set join $bus "\{[join $parts {, }]\}"
     }
 
+    # The second elements of the release-2 drop go above all first elements on lsu.
+    if {$drop2} {
+        foreach bus {ld_data st_data} {
+            set parts {}
+            foreach n $lanes {
+                lappend parts "${bus}_l$n\[DATA_W +: DATA_W\]"
+            }
+            foreach n $lanes {
+                lappend parts "${bus}_l$n\[0 +: DATA_W\]"
+            }
+            dict set join $bus "\{[join $parts {, }]\}"
+        }
+    }
+
+    # Each lane of a neighbour chain takes its input from the lane before it,
+    # and the first lane from seq, in chain order.
+    set slide_in {}
+    if {$drop2} {
+        foreach chain [dict get $params CHAINS] head {slide_head0 slide_head1} {
+            set from $head
+            foreach n $chain {
+                dict set slide_in $n $from
+                set from slide_l$n
+            }
+        }
+    }
+
     # New done bits go above the old ones, so every old bit keeps its index on seq.
     if {$drop} {
         set flags {}
@@ -94,7 +143,11 @@ proc write_top {path module params} {
     puts $f "    .STATUS_W(STATUS_W), .ADDR_W(ADDR_W), .QDEPTH(QDEPTH)$drop_param"
     puts $f "  ) u_seq ("
     puts $f "    .clk(clk), .rst_n(rst_n), .reset_o($reset),"
-    puts $f "    .issue_o(issue), .memop_o(memop), .lsu_status_i(lsu_status),"
+    if {$drop2} {
+        puts $f "    .issue_o(\{slide_head1, slide_head0, issue\}), .memop_o(memop), .lsu_status_i(lsu_status),"
+    } else {
+        puts $f "    .issue_o(issue), .memop_o(memop), .lsu_status_i(lsu_status),"
+    }
     puts $f "    .done_i([dict get $join done]),"
     puts $f "    .host_req_i(host_req), .host_we_i(host_we), .host_addr_i(host_addr),"
     puts $f "    .host_wdata_i(host_wdata), .host_ready_o(host_ready),"
@@ -120,8 +173,13 @@ proc write_top {path module params} {
         puts $f "    .DATA_W(DATA_W), .ISSUE_W(ISSUE_W), .NREGS(NREGS), .QDEPTH(QDEPTH)$drop_param"
         puts $f "  ) u_lane$n ("
         puts $f "    .clk(clk), .reset_i($reset), .issue_i(issue),"
-        puts $f "    .ld_data_i(ld_data_l$n), .ld_ctl_i(ld_ctl_l$n),"
-        puts $f "    .st_data_o(st_data_l$n), .st_ctl_o(st_ctl_l$n), .done_o(done_l$n));"
+        if {$drop2} {
+            puts $f "    .ld_data_i(\{[dict get $slide_in $n], ld_data_l$n\}), .ld_ctl_i(ld_ctl_l$n),"
+            puts $f "    .st_data_o(\{slide_l$n, st_data_l$n\}), .st_ctl_o(st_ctl_l$n), .done_o(done_l$n));"
+        } else {
+            puts $f "    .ld_data_i(ld_data_l$n), .ld_ctl_i(ld_ctl_l$n),"
+            puts $f "    .st_data_o(st_data_l$n), .st_ctl_o(st_ctl_l$n), .done_o(done_l$n));"
+        }
     }
     puts $f ""
     puts $f "endmodule"
@@ -139,4 +197,16 @@ write_top [file join $out_dir chip_small.sv] chip_small {
 # Netlist drop of the chip: memop gains bit 48 and lsu_status loses bit 3
 write_top [file join $out_dir chip_drop.sv] chip_drop {
     NLANES 8 DATA_W 32 ISSUE_W 48 MEMOP_W 49 STATUS_W 3 ADDR_W 24 NREGS 256 QDEPTH 8 DROP 1
+}
+
+# Release-2 drop: both arrangements, which differ only in the neighbour chains,
+# listed from the lane beside seq or the column outwards
+write_top [file join $out_dir chip_drop2_first.sv] chip_drop2_first {
+    NLANES 8 DATA_W 32 ISSUE_W 48 MEMOP_W 48 STATUS_W 4 ADDR_W 24 NREGS 256 QDEPTH 8 DROP 2
+    CHAINS {{3 2 1 0} {4 5 6 7}}
+}
+
+write_top [file join $out_dir chip_drop2_second.sv] chip_drop2_second {
+    NLANES 8 DATA_W 32 ISSUE_W 48 MEMOP_W 48 STATUS_W 4 ADDR_W 24 NREGS 256 QDEPTH 8 DROP 2
+    CHAINS {{6 4 2 0} {7 5 3 1}}
 }

@@ -8,16 +8,18 @@ module lane #(
   parameter int ISSUE_W = 48,
   parameter int NREGS   = 256,
   parameter int QDEPTH  = 8,
-  parameter int DROP    = 0
+  parameter int DROP    = 0,
+  localparam int LOAD_W = DROP == 2 ? 2 * DATA_W : DATA_W,
+  localparam int PORT_W = DROP == 2 ? 3 * DATA_W : DATA_W
 ) (
   input  logic               clk,
   input  logic               reset_i,
   input  logic [ISSUE_W-1:0] issue_i,
-  input  logic [DATA_W-1:0]  ld_data_i,
+  input  logic [PORT_W-1:0]  ld_data_i,
   input  logic [1:0]         ld_ctl_i,
-  output logic [DATA_W-1:0]  st_data_o,
+  output logic [PORT_W-1:0]  st_data_o,
   output logic [1:0]         st_ctl_o,
-  output logic [1+DROP:0]    done_o
+  output logic [1+(DROP == 1):0] done_o
 );
   import chip_pkg::*;
 
@@ -33,17 +35,15 @@ module lane #(
     logic [RW-1:0] vb;
     logic [17:0]   imm;
   } instr_t;
-
   localparam logic [1:0] SRC_ALU   = 2'd0;
   localparam logic [1:0] SRC_MUL   = 2'd1;
   localparam logic [1:0] SRC_STORE = 2'd2;
-
-  // boundary registers, rebuilt in the drop
+  // boundary registers, rebuilt in the release-1 drop
   logic               reset_q;
   logic [ISSUE_W-1:0] issue_q;
-  logic [DATA_W-1:0]  ld_data_q;
+  logic [PORT_W-1:0]  ld_data_q;
   logic [1:0]         ld_ctl_q;
-  if (DROP == 0) begin : g_boundary
+  if (DROP != 1) begin : g_boundary
   always_ff @(posedge clk) begin
     reset_q   <= reset_i;
     issue_q   <= issue_i;
@@ -73,18 +73,18 @@ module lane #(
     .pop(head_pop), .rdata(head), .empty(head_empty));
 
   logic              load_empty, load_pop, load_error;
-  logic [DATA_W-1:0] load_data;
+  logic [LOAD_W-1:0] load_data;
 
-  fifo_sync #(.WIDTH(DATA_W+1), .DEPTH(QDEPTH)) u_load_queue (
+  fifo_sync #(.WIDTH(LOAD_W+1), .DEPTH(QDEPTH)) u_load_queue (
     .clk, .clear(reset_q),
-    .push(ld_ctl_q[0] && !reset_q), .wdata({ld_ctl_q[1], ld_data_q}),
+    .push(ld_ctl_q[0] && !reset_q), .wdata({ld_ctl_q[1], ld_data_q[LOAD_W-1:0]}),
     .pop(load_pop), .rdata({load_error, load_data}), .empty(load_empty));
 
   // decode head
   logic is_alu, is_mul, is_load, is_store, is_known;
   logic uses_a, uses_b;
   int   latency;
-
+  if (DROP != 2) begin : g_decode
   always_comb begin
     is_alu   = is_alu_op(head.op);
     is_mul   = is_mul_op(head.op);
@@ -96,7 +96,7 @@ module lane #(
                || is_mul || head.op == OP_VSTM;
     latency  = is_mul ? 4 : is_alu ? 2 : is_store ? 1 : 0;
   end
-
+  end
   // completion slots, index 0 is the current cycle and LAST the multiplier's
   logic          slot_valid  [LAST+1];
   logic          slot_write  [LAST+1];
@@ -104,7 +104,7 @@ module lane #(
   logic [RW-1:0] slot_vd     [LAST+1];
   logic  start;
   logic  order_ok, port_ok, operands_ok;
-
+  if (DROP != 2) begin : g_start
   always_comb begin
     order_ok = 1'b1;
     for (int k = 0; k <= LAST; k++)
@@ -124,7 +124,7 @@ module lane #(
                     && !(is_load && load_empty);
   assign head_pop = start;
   assign load_pop = start && is_load;
-
+  end
   always_ff @(posedge clk) begin
     for (int k = 0; k < LAST; k++) begin
       slot_source[k] <= slot_source[k+1];
@@ -161,13 +161,13 @@ module lane #(
   logic [DATA_W-1:0] alu_result, mul_result;
   logic [DATA_W-1:0] read_a, read_b;
   logic              read_now;
-
+  if (DROP != 2) begin : g_write
   assign read_now   = start && (uses_a || uses_b);
   assign write_now  = slot_write[0] || (start && is_load);
   assign write_reg  = slot_write[0] ? slot_vd[0] : head.vd;
   assign write_data = !slot_write[0]              ? load_data  :
                       slot_source[0] == SRC_MUL   ? mul_result : alu_result;
-
+  end
   sram_sp #(.DEPTH(NREGS), .WIDTH(DATA_W)) u_regs_a (
     .clk, .ce(write_now || read_now), .we(write_now),
     .addr(write_now ? write_reg : head.va), .wdata(write_data), .rdata(read_a));
@@ -251,7 +251,7 @@ module lane #(
 
   always_ff @(posedge clk) begin
     if (store_now)
-      st_data_o <= read_a;
+      st_data_o[DATA_W-1:0] <= read_a;
     if (reset_q) begin
       st_ctl_o    <= '0;
       done_o[1:0] <= '0;
@@ -261,12 +261,12 @@ module lane #(
     end
   end
 
-  // Netlist drop. done_o[2] comes with every completion that wrote a nonzero
-  // element. The boundary registers are rebuilt here with the load control
-  // under a new name, as a resynthesis of changed RTL would name it. Their
-  // base block keeps its old line and column, unindented, because the netlist
-  // records both for every register and the base netlist must not change.
-  if (DROP != 0) begin : g_drop
+  // Release-1 netlist drop. done_o[2] comes with every completion that wrote
+  // a nonzero element. The boundary registers are rebuilt here with the load
+  // control under a new name, as a resynthesis of changed RTL would name it.
+  // Their base block keeps its old line and column, unindented, because the
+  // netlist records both for every register and the base netlist must not change.
+  if (DROP == 1) begin : g_drop
     logic [1:0] load_control;
 
     always_ff @(posedge clk) begin
@@ -283,6 +283,83 @@ module lane #(
         done_o[2] <= 1'b0;
       else
         done_o[2] <= write_now && write_data != '0;
+  end
+
+  // Release-2 netlist drop. Loads and stores move two elements a transfer, and
+  // the upper third of ld_data_i and st_data_o is the neighbour path of
+  // VSLIDE. A VLDP writes its first element when it starts and its second in
+  // the next cycle from the same queue entry, which it pops only then. A
+  // VSLIDE sends va one cycle after it starts and writes the element that
+  // arrives two cycles later, the same cycles in every lane.
+  if (DROP == 2) begin : g_drop2
+    logic              is_slide, pair_pending;
+    logic [RW-1:0]     pair_reg;
+    logic [2:0]        slide_step;
+    logic [DATA_W-1:0] neighbour;
+
+    assign neighbour = ld_data_q[2*DATA_W +: DATA_W];
+
+    always_comb begin
+      is_alu   = is_alu_op(head.op);
+      is_mul   = is_mul_op(head.op);
+      is_load  = head.op == OP_VLD || head.op == OP_VLDP;
+      is_store = head.op == OP_VST || head.op == OP_VSTM || head.op == OP_VSTP;
+      is_slide = head.op == OP_VSLIDE;
+      is_known = is_alu || is_mul || is_load || is_store || is_slide;
+      uses_a   = (is_alu && head.op != OP_VLI) || is_mul || is_store || is_slide;
+      uses_b   = (is_alu && head.op != OP_VADDI && head.op != OP_VLI && head.op != OP_VLIH)
+                 || is_mul || head.op == OP_VSTM || head.op == OP_VSTP;
+      latency  = is_mul ? 4 : is_slide ? 3 : is_alu ? 2 : is_store ? 1 : 0;
+    end
+
+    // A store may not follow a VSTP directly, because lsu writes a pair row
+    // into its buffer in two cycles.
+    always_comb begin
+      order_ok = 1'b1;
+      for (int k = 0; k <= LAST; k++)
+        if (k >= latency && slot_valid[k])
+          order_ok = 1'b0;
+
+      port_ok = !((uses_a || uses_b || is_load) && (slot_write[0] || pair_pending))
+                && !(is_store && slot_valid[0] && slot_source[0] == SRC_STORE && op_s1 == OP_VSTP);
+
+      operands_ok = 1'b1;
+      for (int k = 0; k <= LAST; k++)
+        if (slot_write[k] && ((uses_a && slot_vd[k] == head.va) ||
+                              (uses_b && slot_vd[k] == head.vb)))
+          operands_ok = 1'b0;
+    end
+
+    assign start    = !reset_q && !head_empty && order_ok && port_ok && operands_ok
+                      && !(is_load && load_empty);
+    assign head_pop = start;
+    assign load_pop = (start && head.op == OP_VLD) || pair_pending;
+
+    assign read_now   = start && (uses_a || uses_b);
+    assign write_now  = slot_write[0] || (start && is_load) || pair_pending;
+    assign write_reg  = slot_write[0] ? slot_vd[0] : pair_pending ? pair_reg : head.vd;
+    assign write_data = !slot_write[0] ? (pair_pending ? load_data[DATA_W +: DATA_W] : load_data[DATA_W-1:0]) :
+                        slide_step[0]  ? neighbour :
+                        slot_source[0] == SRC_MUL ? mul_result : alu_result;
+
+    always_ff @(posedge clk) begin
+      if (start)
+        pair_reg <= head.vb;
+      if (reset_q) begin
+        pair_pending <= 1'b0;
+        slide_step   <= '0;
+      end else begin
+        pair_pending <= start && head.op == OP_VLDP;
+        slide_step   <= {start && is_slide, slide_step[2:1]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (store_now)
+        st_data_o[DATA_W +: DATA_W] <= read_b;
+      if (slide_step[2])
+        st_data_o[2*DATA_W +: DATA_W] <= read_a;
+    end
   end
 
 endmodule

@@ -10,15 +10,16 @@ module lsu #(
   parameter int MEMOP_W  = 48,
   parameter int STATUS_W = 4,
   parameter int ADDR_W   = 24,
-  parameter int DROP     = 0
+  parameter int DROP     = 0,
+  localparam int ELEMENTS = DROP == 2 ? 2 : 1
 ) (
   input  logic                     clk,
   input  logic                     reset_i,
   input  logic [MEMOP_W-1:0]       memop_i,
   output logic [STATUS_W-1:0]      status_o,
-  output logic [NLANES*DATA_W-1:0] ld_data_o,
+  output logic [ELEMENTS*NLANES*DATA_W-1:0] ld_data_o,
   output logic [NLANES*2-1:0]      ld_ctl_o,
-  input  logic [NLANES*DATA_W-1:0] st_data_i,
+  input  logic [ELEMENTS*NLANES*DATA_W-1:0] st_data_i,
   input  logic [NLANES*2-1:0]      st_ctl_i,
 
   input  logic                     mclk,
@@ -33,7 +34,6 @@ module lsu #(
   input  logic                     mem_rerr_i
 );
   import chip_pkg::*;
-
   localparam int OPS        = 16;
   localparam int QW         = $clog2(OPS);
   localparam int LW         = $clog2(NLANES);
@@ -49,7 +49,7 @@ module lsu #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [MEMOP_W-1:0]       memop_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [NLANES*DATA_W-1:0] st_data_q;
+  logic [ELEMENTS*NLANES*DATA_W-1:0] st_data_q;
   logic [NLANES*2-1:0]      st_ctl_q;
 
   always_ff @(posedge clk) begin
@@ -123,14 +123,14 @@ module lsu #(
     .clk, .clear(reset_q),
     .push(accept && memop_kind == MEM_STORE), .wdata(tail),
     .pop(row_arrive && !slot_empty), .rdata(row_slot), .empty(slot_empty));
-
+  if (DROP != 2) begin : g_lockstep
   always_comb begin
     lockstep_error = 1'b0;
     for (int i = 1; i < NLANES; i++)
       if (st_ctl_q[2*i] != st_ctl_q[0])
         lockstep_error = 1'b1;
   end
-
+  end
   assign orphan_row = row_arrive && slot_empty;
 
   logic [LW:0] row_requests;
@@ -161,13 +161,14 @@ module lsu #(
   logic                     gen_read;
   logic [QW-1:0]            gen_slot;
   logic [PAIRS*2*DATA_W-1:0] row_write, row_read;
-
+  if (DROP != 2) begin : g_row_write
   assign row_write = (PAIRS*2*DATA_W)'(st_data_q);
-
+  end
   for (genvar p = 0; p < PAIRS; p++) begin : g_store_buffer
-    sram_sp #(.DEPTH(OPS), .WIDTH(2*DATA_W)) u_sram (
-      .clk, .ce(row_arrive || gen_read), .we(row_arrive),
-      .addr(row_arrive ? row_slot : gen_slot),
+    sram_sp #(.DEPTH(ELEMENTS*OPS), .WIDTH(2*DATA_W)) u_sram (
+      .clk, .ce(DROP == 2 ? g_drop2.buffer_enable : row_arrive || gen_read),
+      .we(DROP == 2 ? g_drop2.buffer_write : row_arrive),
+      .addr(DROP == 2 ? g_drop2.buffer_row : (QW+ELEMENTS-1)'(row_arrive ? row_slot : gen_slot)),
       .wdata(row_write[p*2*DATA_W +: 2*DATA_W]),
       .rdata(row_read[p*2*DATA_W +: 2*DATA_W]));
   end
@@ -176,7 +177,6 @@ module lsu #(
   localparam logic [1:0] GEN_IDLE = 2'd0;
   localparam logic [1:0] GEN_PREP = 2'd1;
   localparam logic [1:0] GEN_EMIT = 2'd2;
-
   logic [1:0]        gen_state;
   logic [QW:0]       gen_offset;
   logic [LW-1:0]     gen_lane;
@@ -199,7 +199,7 @@ module lsu #(
       if (op_kind[i] == MEM_LOAD && (QW+1)'(QW'(i - int'(head))) < gen_offset)
         older_load = 1'b1;
   end
-
+  if (DROP != 2) begin : g_generator
   assign gen_ready = !frozen_c && gen_state == GEN_IDLE && gen_offset < count;
   assign gen_read  = gen_ready && op_kind[gen_slot] == MEM_STORE && op_has_data[gen_slot]
                      && !older_load && !row_arrive;
@@ -250,25 +250,25 @@ module lsu #(
         lane_data[i] <= row_read[i*DATA_W +: DATA_W];
       end
   end
-
+  end
   // responses
   logic              resp_empty, resp_pop;
   logic              resp_error;
   logic [DATA_W-1:0] resp_data;
-  logic [LW:0]       got, needed;
+  logic [LW+ELEMENTS-1:0] got, needed;
   logic [NLANES-1:0] load_error;
   logic              head_load, retire_load;
 
   assign head_load = op_kind[head] == MEM_LOAD;
-
+  if (DROP != 2) begin : g_retire
   assign needed      = head_load ? (LW+1)'(NLANES) : op_requests[head];
   assign retire      = !frozen_c && !reset_q && count != 0 && gen_offset != 0 && got == needed;
   assign retire_load = retire && head_load;
-
+  end
   // A response never belongs to a head that has all of its own, so the pop
   // waits out the retire cycle.
   assign resp_pop    = !frozen_c && !reset_q && !resp_empty && got != needed;
-
+  if (DROP != 2) begin : g_gather
   always_ff @(posedge clk) begin
     if (reset_q || frozen_c) begin
       got <= '0;
@@ -282,7 +282,7 @@ module lsu #(
       load_error[got[LW-1:0]] <= resp_error;
     end
   end
-
+  end
   always_ff @(posedge clk) begin
     if (reset_q)
       ld_ctl_o <= '0;
@@ -291,14 +291,14 @@ module lsu #(
         ld_ctl_o[2*i +: 2] <= {retire_load && load_error[i], retire_load};
   end
 
-  // status, replayed left unused by the drop
+  // status, replayed left unused by the release-1 drop
   /* verilator lint_off UNUSEDSIGNAL */ logic ready, idle, replayed, error; /* verilator lint_on UNUSEDSIGNAL */
   logic [QW:0]      used;
 
   assign used  = count + (QW+1)'(memop_q[47]);
   assign ready = !frozen_c && !reset_q && 32'(used) <= OPS - READY_FREE;
   assign idle  = count == 0 && !memop_q[47];
-  if (DROP == 0) begin : g_status
+  if (DROP != 1) begin : g_status
   always_ff @(posedge clk) begin
     if (reset_q) begin
       replayed <= 1'b0;
@@ -384,11 +384,11 @@ module lsu #(
       {mem_we_o, mem_addr_o, mem_wdata_o} <= req_rdata_m;
   end
 
-  // Netlist drop. status_o loses replayed, so error moves down to bit 2, and
-  // memop bit 48 clears error. The base status block keeps its old line and
-  // column, unindented, because the netlist records both for every register
-  // and the base netlist must not change.
-  if (DROP != 0) begin : g_drop
+  // Release-1 netlist drop. status_o loses replayed, so error moves down to
+  // bit 2, and memop bit 48 clears error. The base status block keeps its old
+  // line and column, unindented, because the netlist records both for every
+  // register and the base netlist must not change.
+  if (DROP == 1) begin : g_drop
     always_ff @(posedge clk) begin
       if (reset_q) begin
         error    <= 1'b0;
@@ -401,6 +401,130 @@ module lsu #(
         status_o <= {error, idle, ready};
       end
     end
+  end
+
+  // Release-2 netlist drop. Every lane moves two elements a transfer, and
+  // memop bit 44 marks a pair operation, which takes two passes of the request
+  // generator: the first elements of all lanes, then the second elements one
+  // word higher. A pair row is written into the store buffer in two cycles,
+  // the second elements in the cycle after the row, from the same st_data_q,
+  // because a lane holds st_data_o and sends no store row in that cycle.
+  if (DROP == 2) begin : g_drop2
+    logic [OPS-1:0] op_pair;
+    logic           row_second, gen_element, gen_next;
+    logic [QW-1:0]  second_slot;
+    logic           buffer_enable, buffer_write;
+    logic [QW:0]    buffer_row;
+
+    // pair flag of each queue entry
+
+    always_ff @(posedge clk)
+      if (accept)
+        op_pair[tail] <= memop_q[44];
+
+    // second half of a pair row
+    always_ff @(posedge clk) begin
+      if (row_arrive)
+        second_slot <= row_slot;
+      row_second <= row_arrive && !slot_empty && op_pair[row_slot];
+    end
+
+    // A row that lands on the second half of a pair row counts as a lockstep error.
+    always_comb begin
+      lockstep_error = row_second;
+      for (int i = 1; i < NLANES; i++)
+        if (st_ctl_q[2*i] != st_ctl_q[0])
+          lockstep_error = 1'b1;
+    end
+
+    assign row_write     = row_second ? st_data_q[NLANES*DATA_W +: PAIRS*2*DATA_W]
+                                      : st_data_q[PAIRS*2*DATA_W-1:0];
+    assign buffer_enable = row_arrive || row_second || gen_read;
+    assign buffer_write  = row_arrive || row_second;
+    assign buffer_row    = row_arrive ? {1'b0, row_slot} :
+                           row_second ? {1'b1, second_slot} : {gen_element, gen_slot};
+
+    // request generator, one pass per element
+    assign gen_ready = !frozen_c && gen_state == GEN_IDLE && gen_offset < count;
+    assign gen_read  = gen_ready && op_kind[gen_slot] == MEM_STORE && op_has_data[gen_slot]
+                       && !older_load && !row_arrive && !row_second;
+
+    assign req_push  = !frozen_c && gen_state == GEN_EMIT && !req_full
+                       && (!gen_store || gen_enable[gen_lane]);
+    assign req_wdata = {gen_store, lane_addr[gen_lane], lane_data[gen_lane]};
+    assign gen_done  = gen_state == GEN_EMIT && 32'(gen_lane) == NLANES - 1
+                       && (req_push || (gen_store && !gen_enable[gen_lane]));
+    assign gen_next  = gen_done && (gen_element || !op_pair[gen_slot]);
+
+    always_ff @(posedge clk) begin
+      if (reset_q || frozen_c) begin
+        gen_state   <= GEN_IDLE;
+        gen_offset  <= '0;
+        gen_lane    <= '0;
+        gen_element <= 1'b0;
+      end else begin
+        gen_offset <= gen_offset + (QW+1)'(gen_next) - (QW+1)'(retire);
+        case (gen_state)
+          GEN_IDLE:
+            if (gen_read || (gen_ready && op_kind[gen_slot] == MEM_LOAD))
+              gen_state <= GEN_PREP;
+          GEN_PREP:
+            gen_state <= GEN_EMIT;
+          GEN_EMIT:
+            if (gen_done)
+              gen_state <= GEN_IDLE;
+            else if (req_push || (gen_store && !gen_enable[gen_lane]))
+              gen_lane <= gen_lane + 1'b1;
+          default:
+            gen_state <= GEN_IDLE;
+        endcase
+        if (gen_done) begin
+          gen_lane    <= '0;
+          gen_element <= !gen_next;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (gen_ready) begin
+        gen_store  <= op_kind[gen_slot] == MEM_STORE;
+        gen_enable <= op_enable[gen_slot];
+        gen_base   <= op_base[gen_slot];
+        gen_stride <= op_stride[gen_slot];
+      end
+      if (gen_state == GEN_PREP)
+        for (int i = 0; i < NLANES; i++) begin
+          lane_addr[i] <= gen_base + ADDR_W'(i) * ADDR_W'($signed(gen_stride)) + ADDR_W'(gen_element);
+          lane_data[i] <= row_read[i*DATA_W +: DATA_W];
+        end
+    end
+
+    // Responses fill the second elements after the first, so the response
+    // count is also the element index in ld_data_o.
+    assign needed      = head_load ? (op_pair[head] ? (LW+2)'(2 * NLANES) : (LW+2)'(NLANES))
+                                   : (LW+2)'(op_requests[head]) << op_pair[head];
+    assign retire      = !frozen_c && !reset_q && count != 0 && gen_offset != 0 && got == needed;
+    assign retire_load = retire && head_load;
+
+    always_ff @(posedge clk) begin
+      if (reset_q || frozen_c) begin
+        got <= '0;
+      end else if (retire) begin
+        got <= '0;
+      end else if (resp_pop) begin
+        got <= got + 1'b1;
+      end
+      if (resp_pop && head_load) begin
+        ld_data_o[got[LW:0]*DATA_W +: DATA_W] <= resp_data;
+        load_error[got[LW-1:0]] <= resp_error || (got[LW] && load_error[got[LW-1:0]]);
+      end
+    end
+  end else begin : g_drop2
+    // The store buffer port above names these in its unused branch. Constants
+    // add no wire to the base netlist, whose order a new wire would change.
+    localparam bit            buffer_enable = 1'b0;
+    localparam bit            buffer_write  = 1'b0;
+    localparam logic [QW-1:0] buffer_row    = '0;
   end
 
 endmodule

@@ -12,15 +12,16 @@ module seq #(
   parameter int STATUS_W = 4,
   parameter int ADDR_W   = 24,
   parameter int QDEPTH   = 8,
-  parameter int DROP     = 0
+  parameter int DROP     = 0,
+  localparam int SLIDE_W = DROP == 2 ? 2 * DATA_W : 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   output logic                  reset_o,
-  output logic [ISSUE_W-1:0]    issue_o,
+  output logic [ISSUE_W+SLIDE_W-1:0] issue_o,
   output logic [MEMOP_W-1:0]    memop_o,
   input  logic [STATUS_W-1:0]   lsu_status_i,
-  input  logic [NLANES*(2+DROP)-1:0] done_i,
+  input  logic [NLANES*(2+(DROP == 1))-1:0] done_i,
 
   input  logic                  host_req_i,
   input  logic                  host_we_i,
@@ -31,12 +32,11 @@ module seq #(
   output logic [31:0]           host_rdata_o
 );
   import chip_pkg::*;
-
   localparam int IB_DEPTH = 128;
   localparam int PCW      = $clog2(IB_DEPTH);
   localparam int CW       = $clog2(QDEPTH) + 1;
 
-  if (ISSUE_W != 48 || MEMOP_W != 48 + DROP || STATUS_W != 4 - DROP) begin : g_width_check
+  if (ISSUE_W != 48 || MEMOP_W != 48 + (DROP == 1) || STATUS_W != 4 - (DROP == 1)) begin : g_width_check
     $error("seq: the issue, memory operation and status words have fixed layouts");
   end
 
@@ -58,7 +58,7 @@ module seq #(
   logic [8:0]          host_addr_q;
   logic [31:0]         host_wdata_q;
   logic [STATUS_W-1:0] lsu_status_q;
-  logic [NLANES*(2+DROP)-1:0] done_q;
+  logic [NLANES*(2+(DROP == 1))-1:0] done_q;
 
   always_ff @(posedge clk) begin
     host_req_q   <= host_req_i;
@@ -102,7 +102,7 @@ module seq #(
   logic        read_b, ib_read_b, high_b;
   logic [31:0] value_a, value_b;
   logic [31:0] status_word;
-  if (DROP == 0) begin : g_status
+  if (DROP != 1) begin : g_status
     assign status_word = {23'b0, illegal, lsu_status_q[1], lsu_status_q[0], lsu_status_q[3],
                           lsu_status_q[2], lockstep_error, lane_error, halted, running};
   end
@@ -199,7 +199,7 @@ module seq #(
   assign imm_ext    = 32'($signed(imm));
 
   logic is_vector, is_memory, is_scalar, is_branch, is_known;
-
+  if (DROP != 2) begin : g_decode
   always_comb begin
     is_vector = is_alu_op(op[4:0]) || is_mul_op(op[4:0]);
     is_vector = is_vector && op[5] == 1'b0;
@@ -209,7 +209,7 @@ module seq #(
     is_known  = is_vector || is_memory || is_scalar || is_branch
                 || op == OP_NOP || op == OP_VMOVS || op == OP_SYNC || op == OP_HALT;
   end
-
+  end
   // completion tracking
   logic [CW-1:0] pending [NLANES];
   logic          credit_ok, lanes_idle, issue_now, memop_now;
@@ -292,7 +292,7 @@ module seq #(
   end
 
   assign base = ADDR_W'(a + imm_ext);
-
+  if (DROP != 2) begin : g_words
   always_comb begin
     issue_word = '0;
     memop_word = '0;
@@ -316,7 +316,7 @@ module seq #(
       memop_word[15:0]       = b[15:0];
     end
   end
-
+  end
   logic movs_last;
 
   assign movs_last = DATA_W <= 16 || movs_step;
@@ -348,10 +348,10 @@ module seq #(
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      issue_o       <= '0;
+      issue_o[ISSUE_W-1:0] <= '0;
       memop_o[47:0] <= '0;
     end else begin
-      issue_o       <= issue_now ? issue_word : '0;
+      issue_o[ISSUE_W-1:0] <= issue_now ? issue_word : '0;
       memop_o[47:0] <= memop_now ? memop_word : '0;
     end
 
@@ -426,11 +426,11 @@ module seq #(
     end
   end
 
-  // Netlist drop. The lanes report with every completion whether it wrote a
-  // nonzero element, and STATUS shows each lane's last report. lsu no longer
-  // sends replayed, and memop_o[48] asks it to clear its error bit together
-  // with the sticky bits of STATUS.
-  if (DROP != 0) begin : g_drop
+  // Release-1 netlist drop. The lanes report with every completion whether it
+  // wrote a nonzero element, and STATUS shows each lane's last report. lsu no
+  // longer sends replayed, and memop_o[48] asks it to clear its error bit
+  // together with the sticky bits of STATUS.
+  if (DROP == 1) begin : g_drop
     logic [NLANES-1:0] nonzero;
 
     always_ff @(posedge clk) begin
@@ -444,6 +444,63 @@ module seq #(
 
     assign status_word = {(23 - NLANES)'(0), nonzero, illegal, lsu_status_q[1], lsu_status_q[0],
                           lsu_status_q[2], 1'b0, lockstep_error, lane_error, halted, running};
+  end
+
+  // Release-2 netlist drop. VLDP and VSTP move a register pair, and memop bit
+  // 44 tells lsu so. The host registers SLIDE0 and SLIDE1 drive the first lane
+  // of each neighbour chain from issue_o above the issue word, so what a
+  // VSLIDE puts into those lanes is set before the program starts.
+  if (DROP == 2) begin : g_drop2
+    logic is_pair;
+
+    always_comb begin
+      is_vector = is_alu_op(op[4:0]) || is_mul_op(op[4:0]) || op[4:0] == OP_VSLIDE;
+      is_vector = is_vector && op[5] == 1'b0;
+      is_pair   = op == 6'(OP_VLDP) || op == 6'(OP_VSTP);
+      is_memory = op == 6'(OP_VLD) || op == 6'(OP_VST) || op == 6'(OP_VSTM) || is_pair;
+      is_scalar = op >= OP_SADD && op <= OP_SLIH;
+      is_branch = op >= OP_BEQ && op <= OP_J;
+      is_known  = is_vector || is_memory || is_scalar || is_branch
+                  || op == OP_NOP || op == OP_VMOVS || op == OP_SYNC || op == OP_HALT;
+    end
+
+    always_comb begin
+      issue_word = '0;
+      memop_word = '0;
+      if (is_vector)
+        issue_word = {1'b1, op[4:0], vd, va, vb, imm[17:0]};
+      else if (op == 6'(OP_VLD))
+        issue_word = {1'b1, OP_VLD, vd, 8'b0, 8'b0, 18'b0};
+      else if (op == 6'(OP_VST))
+        issue_word = {1'b1, OP_VST, 8'b0, va, 8'b0, 18'b0};
+      else if (op == 6'(OP_VSTM))
+        issue_word = {1'b1, OP_VSTM, 8'b0, va, vb, 18'b0};
+      else if (op == 6'(OP_VLDP))
+        issue_word = {1'b1, OP_VLDP, vd, 8'b0, vb, 18'b0};
+      else if (op == 6'(OP_VSTP))
+        issue_word = {1'b1, OP_VSTP, 8'b0, va, vb, 18'b0};
+      else if (op == OP_VMOVS && !movs_step)
+        issue_word = {1'b1, OP_VLI, vd, 8'b0, 8'b0, a[17:0]};
+      else if (op == OP_VMOVS)
+        issue_word = {1'b1, OP_VLIH, vd, vd, 8'b0, 2'b0, a[31:16]};
+
+      if (is_memory) begin
+        memop_word[47]           = 1'b1;
+        memop_word[46:45]        = op == 6'(OP_VLD) || op == 6'(OP_VLDP) ? MEM_LOAD : MEM_STORE;
+        memop_word[44]           = is_pair;
+        memop_word[16 +: ADDR_W] = base;
+        memop_word[15:0]         = b[15:0];
+      end
+    end
+
+    // SLIDE0 and SLIDE1
+    always_ff @(posedge clk)
+      if (reset_q)
+        issue_o[ISSUE_W +: SLIDE_W] <= '0;
+      else if (host_write && host_addr_q == 9'h103)
+        issue_o[ISSUE_W +: DATA_W] <= host_wdata_q[DATA_W-1:0];
+      else if (host_write && host_addr_q == 9'h104)
+        issue_o[ISSUE_W + DATA_W +: DATA_W] <= host_wdata_q[DATA_W-1:0];
   end
 
 endmodule

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Build and run the chip testbench in Verilator.
-# Usage: run.sh [chip|chip_small|chip_drop] [+test=PART] [+seed=N]
+# Usage: run.sh [chip|chip_small|chip_drop|chip_drop2_first|chip_drop2_second] [+test=PART] [+seed=N]
 # +test=PART runs only the test cases whose names contain PART.
 # RTL_DIR points the bench at another copy of the RTL (default ../rtl), BUILD_DIR moves the build
 # (default build/tb/CONFIG). The last line is "N passed, N failed"; the exit status is 0 only when
@@ -15,6 +15,8 @@ case $config in
   chip) defines= ;;
   small|chip_small) config=chip_small; defines=-DCHIP_SMALL ;;
   drop|chip_drop) config=chip_drop; defines=-DCHIP_DROP ;;
+  chip_drop2_first) defines="-DCHIP_DROP2 -DCHIP_DROP2_FIRST" ;;
+  chip_drop2_second) defines="-DCHIP_DROP2 -DCHIP_DROP2_SECOND" ;;
   *) echo "run.sh: unknown configuration $config" >&2; exit 2 ;;
 esac
 rtl=$(cd "${RTL_DIR:-$here/../rtl}" && pwd)
@@ -25,11 +27,15 @@ mkdir -p "$build"
 top_files=CHIP_FILES
 [ $config = chip_small ] && top_files=CHIP_SMALL_FILES
 [ $config = chip_drop ] && top_files=CHIP_DROP_FILES
+[ $config = chip_drop2_first ] && top_files=CHIP_DROP2_FIRST_FILES
+[ $config = chip_drop2_second ] && top_files=CHIP_DROP2_SECOND_FILES
 files=$(printf 'print:\n\t@echo $(%s) $(SRAM_MODEL_FILES)\n' $top_files |
         make -s --no-print-directory -f "$rtl/files.mk" -f - print)
 [ -n "$files" ] || { echo "run.sh: no RTL files found in $rtl/files.mk" >&2; exit 2; }
 
+# The C++ is compiled without optimization: the build takes far longer than the short runs.
 verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal \
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
   --x-assign unique --x-initial unique $defines \
   --top-module tb_chip -Mdir "$build/obj" -o tb_chip \
   "$here/tb_pkg.sv" "$here/tb_programs.sv" "$here/tb_mem.sv" $files "$here/tb_chip.sv" \

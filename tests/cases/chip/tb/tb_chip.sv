@@ -55,6 +55,10 @@ module tb_chip;
   chip_small dut (.*);
 `elsif CHIP_DROP
   chip_drop dut (.*);
+`elsif CHIP_DROP2_FIRST
+  chip_drop2_first dut (.*);
+`elsif CHIP_DROP2_SECOND
+  chip_drop2_second dut (.*);
 `else
   chip dut (.*);
 `endif
@@ -78,6 +82,10 @@ module tb_chip;
   logic [1:0]        lane_done    [NLANES];
   logic              lane_nonzero [NLANES];
   logic              lane_reset   [NLANES];
+  logic [DATA_W-1:0] lane_ld_second [NLANES];
+  logic [DATA_W-1:0] lane_st_second [NLANES];
+  logic [DATA_W-1:0] lane_slide_in  [NLANES];
+  logic [DATA_W-1:0] lane_slide_out [NLANES];
 
 `ifdef CHIP_DROP
 `define LANE_NONZERO(n) assign lane_nonzero[n] = dut.u_lane``n.done_o[2];
@@ -85,15 +93,31 @@ module tb_chip;
 `define LANE_NONZERO(n) assign lane_nonzero[n] = 1'b0;
 `endif
 
+// The release-2 drop's lane ports carry the first element, the second and the neighbour element
+`ifdef CHIP_DROP2
+`define LANE_DROP2(n) \
+  assign lane_ld_second[n] = dut.u_lane``n.ld_data_i[DATA_W +: DATA_W]; \
+  assign lane_st_second[n] = dut.u_lane``n.st_data_o[DATA_W +: DATA_W]; \
+  assign lane_slide_in[n]  = dut.u_lane``n.ld_data_i[2*DATA_W +: DATA_W]; \
+  assign lane_slide_out[n] = dut.u_lane``n.st_data_o[2*DATA_W +: DATA_W];
+`else
+`define LANE_DROP2(n) \
+  assign lane_ld_second[n] = '0; \
+  assign lane_st_second[n] = '0; \
+  assign lane_slide_in[n]  = '0; \
+  assign lane_slide_out[n] = '0;
+`endif
+
 `define LANE_TAP(n) \
   assign lane_issue[n]   = dut.u_lane``n.issue_i; \
   assign lane_reset[n]   = dut.u_lane``n.reset_q; \
-  assign lane_ld_data[n] = dut.u_lane``n.ld_data_i; \
+  assign lane_ld_data[n] = dut.u_lane``n.ld_data_i[DATA_W-1:0]; \
   assign lane_ld_ctl[n]  = dut.u_lane``n.ld_ctl_i; \
-  assign lane_st_data[n] = dut.u_lane``n.st_data_o; \
+  assign lane_st_data[n] = dut.u_lane``n.st_data_o[DATA_W-1:0]; \
   assign lane_st_ctl[n]  = dut.u_lane``n.st_ctl_o; \
   assign lane_done[n]    = dut.u_lane``n.done_o[1:0]; \
-  `LANE_NONZERO(n)
+  `LANE_NONZERO(n) \
+  `LANE_DROP2(n)
 
   `LANE_TAP(0)
   `LANE_TAP(1)
@@ -265,6 +289,13 @@ module tb_chip;
       if (lane_nonzero[lane] != dut.u_seq.done_i[2*NLANES + lane])
         fail($sformatf("lane %0d nonzero flag differs from seq input", lane));
 `endif
+`ifdef CHIP_DROP2
+      if (lane_ld_second[lane] != dut.u_lsu.ld_data_o[(NLANES + lane)*DATA_W +: DATA_W])
+        fail($sformatf("lane %0d second load element differs from lsu output", lane));
+      if (lane_st_second[lane] != dut.u_lsu.st_data_i[(NLANES + lane)*DATA_W +: DATA_W])
+        fail($sformatf("lane %0d second store element differs from lsu input", lane));
+`endif
+      if (DROP2) check_neighbour(lane);
       if (lane_nonzero[lane] && !lane_done[lane][0])
         fail($sformatf("lane %0d nonzero flag without done", lane));
       ld_valid[lane]   = lane_ld_ctl[lane][0];
@@ -281,6 +312,21 @@ module tb_chip;
     if (done_valid != 0 && done_valid != {NLANES{1'b1}}) fail($sformatf("done only in lanes %b", done_valid));
     for (int lane = 0; lane < NLANES; lane++)
       if (lane_done[lane][1] && !lane_done[lane][0]) fail($sformatf("lane %0d done error without done", lane));
+  endfunction
+
+  // Each lane's neighbour input comes from the lane before it in its chain, the first from seq
+  function automatic void check_neighbour(int lane);
+`ifdef CHIP_DROP2
+    logic [DATA_W-1:0] driver;
+    for (int chain = 0; chain < 2; chain++)
+      for (int k = 0; k < 4; k++)
+        if (CHAINS[chain][k] == lane) begin
+          driver = k == 0 ? dut.u_seq.issue_o[48 + chain*DATA_W +: DATA_W] : lane_slide_out[CHAINS[chain][k - 1]];
+          if (lane_slide_in[lane] != driver)
+            fail($sformatf("lane %0d neighbour input differs from %s", lane,
+                           k == 0 ? $sformatf("seq chain %0d", chain) : $sformatf("lane %0d", CHAINS[chain][k - 1])));
+        end
+`endif
   endfunction
 
   function automatic void record(logic [47:0] issue_word, logic [47:0] memop_word, logic reset_q);
@@ -321,6 +367,7 @@ module tb_chip;
     for (int lane = 0; lane < NLANES; lane++) begin
       valid[lane] = lane_ld_ctl[lane][0];
       row.data[lane] = lane_ld_data[lane];
+      row.second[lane] = lane_ld_second[lane];
       row.flag[lane] = lane_ld_ctl[lane][1];
     end
     if (valid != 0) begin
@@ -330,9 +377,13 @@ module tb_chip;
     for (int lane = 0; lane < NLANES; lane++) begin
       valid[lane] = lane_st_ctl[lane][0];
       row.data[lane] = lane_st_data[lane];
+      row.second[lane] = lane_st_second[lane];
       row.flag[lane] = lane_st_ctl[lane][1];
     end
-    if (valid != 0) current_run.store_seen.push_back(row);
+    if (valid != 0) begin
+      current_run.store_seen.push_back(row);
+      current_run.store_cycle.push_back(cycle);
+    end
     for (int lane = 0; lane < NLANES; lane++) begin
       valid[lane] = lane_done[lane][0];
       error[lane] = lane_done[lane][1];
@@ -575,6 +626,12 @@ module tb_chip;
     run_t run = new(p, start, scalars);
     host_idle();
     for (int i = 1; i < 16; i++) host_write(H_SREG + 9'(i), scalars[i]);
+    if (DROP2) begin
+      run.slides[0] = 32'h5A00_0000 ^ scalars[15] ^ 32'($urandom);
+      run.slides[1] = 32'hC300_0000 ^ scalars[15] ^ 32'($urandom);
+      host_write(H_SLIDE0, run.slides[0]);
+      host_write(H_SLIDE1, run.slides[1]);
+    end
     host_write(H_CONTROL, 32'h2);
     if (DROP) lsu_error_seen = 0;
     host_idle();
@@ -980,6 +1037,18 @@ module tb_chip;
     end_test();
   endtask
 
+  // Release-2 drop: pairs and slides alone, then with the other programs on a slow memory
+  task automatic test_pairs();
+    begin_test("pairs_and_slides");
+    set_clocks(300, 1400, 6);
+    set_memory(1, 9, 25, 0);
+    power_reset();
+    run_to_end(pairs(), 0);
+    run_to_end(pairs(), 'h200);
+    run_to_end(compute(), 'h400);
+    end_test();
+  endtask
+
   task automatic test_illegal();
     bit [5:0] ops[3] = '{6'h13, 6'h2C, 6'h3F};
     begin_test("illegal_instruction");
@@ -1054,6 +1123,7 @@ module tb_chip;
     if (selected("memory_errors")) test_memory_errors();
     if (selected("illegal_instruction")) test_illegal();
     if (selected("result_flags")) test_result_flags();
+    if (DROP2 && selected("pairs_and_slides")) test_pairs();
     for (int phase = 0; phase < 8; phase++)
       if (selected($sformatf("rst_n_mid_traffic_phase%0d", phase))) test_rst_n(phase);
     for (int phase = 0; phase < 8; phase++)

@@ -19,6 +19,18 @@ package tb_pkg;
 `else
   localparam bit DROP = 0;
 `endif
+
+  // Release-2 drop: pairs, VSLIDE and the neighbour chains, listed from seq outwards
+`ifdef CHIP_DROP2_FIRST
+  localparam bit DROP2 = 1;
+  localparam int CHAINS[2][4] = '{'{3, 2, 1, 0}, '{4, 5, 6, 7}};
+`elsif CHIP_DROP2_SECOND
+  localparam bit DROP2 = 1;
+  localparam int CHAINS[2][4] = '{'{6, 4, 2, 0}, '{7, 5, 3, 1}};
+`else
+  localparam bit DROP2 = 0;
+  localparam int CHAINS[2][4] = '{'{-1, -1, -1, -1}, '{-1, -1, -1, -1}};
+`endif
   localparam int SHIFT_W = $clog2(DATA_W);
   localparam int IB_SIZE = 128;
   localparam int MEM_OUTSTANDING = 8;
@@ -50,6 +62,9 @@ package tb_pkg;
   localparam bit [5:0] VLD    = 6'h14;
   localparam bit [5:0] VST    = 6'h15;
   localparam bit [5:0] VSTM   = 6'h16;
+  localparam bit [5:0] VLDP   = 6'h17;
+  localparam bit [5:0] VSTP   = 6'h18;
+  localparam bit [5:0] VSLIDE = 6'h19;
   localparam bit [5:0] SADD   = 6'h20;
   localparam bit [5:0] SSUB   = 6'h21;
   localparam bit [5:0] SAND   = 6'h22;
@@ -73,6 +88,8 @@ package tb_pkg;
   localparam bit [8:0] H_CONTROL = 9'h100;
   localparam bit [8:0] H_STATUS  = 9'h101;
   localparam bit [8:0] H_PC      = 9'h102;
+  localparam bit [8:0] H_SLIDE0  = 9'h103;
+  localparam bit [8:0] H_SLIDE1  = 9'h104;
   localparam bit [8:0] H_SREG    = 9'h110;
 
   localparam int ST_RUNNING  = 0;
@@ -129,6 +146,18 @@ package tb_pkg;
 
   function automatic instr_t vstm(int va, int vb, int sa, int sb, int imm = 0);
     return encode(VSTM, 0, va, vb, 0, sa, sb, imm);
+  endfunction
+
+  function automatic instr_t vldp(int vd, int vb, int sa, int sb, int imm = 0);
+    return encode(VLDP, vd, 0, vb, 0, sa, sb, imm);
+  endfunction
+
+  function automatic instr_t vstp(int va, int vb, int sa, int sb, int imm = 0);
+    return encode(VSTP, 0, va, vb, 0, sa, sb, imm);
+  endfunction
+
+  function automatic instr_t vslide(int vd, int va);
+    return encode(VSLIDE, vd, va);
   endfunction
 
   function automatic instr_t sop(bit [5:0] op, int sd, int sa, int sb);
@@ -224,9 +253,12 @@ package tb_pkg;
   bit    mem_quiet;
   string mem_quiet_reason;
 
+  // A pair row carries a second element per lane (release-2 drop)
   typedef struct packed {
     bit [NLANES-1:0][DATA_W-1:0] data;
+    bit [NLANES-1:0][DATA_W-1:0] second;
     bit [NLANES-1:0]             flag;   // error for loads, write enable for stores
+    bit                          pair;
   } row_t;
 
   typedef struct packed {
@@ -262,6 +294,8 @@ package tb_pkg;
     bit [NLANES-1:0] done_q[$];    // per lane instruction, error flag of every lane
     bit [NLANES-1:0] nonzero_q[$]; // and whether it wrote a nonzero element
 
+    bit [31:0] slide_head[2];   // SLIDE0 and SLIDE1
+
     int  pc;
     int  steps;
     bit  halted, illegal, lane_error, lsu_error;
@@ -282,13 +316,13 @@ package tb_pkg;
       bit use_vd, use_va, use_vb;
       bit [17:0] imm_mask;
       bit exact;
-      use_vd = !(lop inside {VST[4:0], VSTM[4:0]});
-      use_va = !(lop inside {VLI[4:0], VLD[4:0]});
-      use_vb = lop inside {[VADD[4:0]:VMAX[4:0]], [VMUL[4:0]:VMULHU[4:0]], VSTM[4:0]};
+      use_vd = !(lop inside {VST[4:0], VSTM[4:0], VSTP[4:0]});
+      use_va = !(lop inside {VLI[4:0], VLD[4:0], VLDP[4:0]});
+      use_vb = lop inside {[VADD[4:0]:VMAX[4:0]], [VMUL[4:0]:VMULHU[4:0]], VSTM[4:0], VLDP[4:0], VSTP[4:0]};
       imm_mask = lop inside {VADDI[4:0], VLI[4:0]} ? 18'h3FFFF :
                  lop == VLIH[4:0] ? 18'((1 << (DATA_W / 2)) - 1) : 18'h0;
       // Unused fields of memory operations must be zero; elsewhere they are not checked.
-      exact = lop inside {VLD[4:0], VST[4:0], VSTM[4:0]};
+      exact = lop inside {VLD[4:0], VST[4:0], VSTM[4:0], VLDP[4:0], VSTP[4:0]};
       word = {1'b1, lop, use_vd ? 8'(vd) : 8'h0, use_va ? 8'(va) : 8'h0,
               use_vb ? 8'(vb) : 8'h0, imm & imm_mask};
       mask = {1'b1, 5'h1F, use_vd ? reg_mask : (exact ? 8'hFF : 8'h0),
@@ -331,6 +365,23 @@ package tb_pkg;
       endcase
     endfunction
 
+    // Every lane takes va of the lane before it in its chain, and the first lane that chain's SLIDE register
+    function void vector_slide(int vd, int va);
+      elem_t moved[NLANES];
+      bit [NLANES-1:0] nonzero;
+      issue(VSLIDE[4:0], vd, va, 0, '0);
+      for (int chain = 0; chain < 2; chain++)
+        for (int k = 0; k < 4; k++)
+          moved[CHAINS[chain][k]] = k == 0 ? elem_t'(slide_head[chain]) : read_v(CHAINS[chain][k - 1], va);
+      for (int lane = 0; lane < NLANES; lane++) begin
+        v[lane][vd] = moved[lane];
+        nonzero[lane] = moved[lane] != '0;
+      end
+      written[vd] = 1;
+      done_q.push_back('0);
+      nonzero_q.push_back(nonzero);
+    endfunction
+
     function void vector_alu(bit [5:0] op, int vd, int va, int vb, bit [17:0] imm);
       bit reads_a = op != VLI;
       bit reads_b = op inside {[VADD:VMAX], [VMUL:VMULHU]};
@@ -348,39 +399,51 @@ package tb_pkg;
       nonzero_q.push_back(nonzero);
     endfunction
 
+    // A pair operation makes the first requests of all lanes, then the second ones a word higher
     function void memory_op(bit [5:0] op, int vd, int va, int vb, bit [31:0] base32, bit [15:0] stride);
       addr_t base = addr_t'(base32);
       addr_t address;
       row_t row;
       bit [NLANES-1:0] lane_errors = '0;
       bit [NLANES-1:0] nonzero = '0;
-      bit is_load = op == VLD;
+      bit is_load = op == VLD || op == VLDP;
+      bit pair = op == VLDP || op == VSTP;
       issue(op[4:0], vd, va, vb, '0);
-      memop_q.push_back({1'b1, is_load ? 2'b01 : 2'b10, (29 - ADDR_W)'(0), base, stride});
+      memop_q.push_back({1'b1, is_load ? 2'b01 : 2'b10, pair, (28 - ADDR_W)'(0), base, stride});
       memop_is_load.push_back(is_load);
       memop_first.push_back(request_q.size());
       row = '0;
-      for (int lane = 0; lane < NLANES; lane++) begin
-        address = base + addr_t'(32'(signed'(stride)) * lane);
-        if (is_load) begin
-          row.data[lane] = read_mem(address);
-          row.flag[lane] = read_error(address);
-          request_q.push_back({1'b0, address, elem_t'(0)});
-        end else begin
-          row.data[lane] = read_v(lane, va);
-          row.flag[lane] = op == VST || read_v(lane, vb) != '0;
-          if (row.flag[lane]) begin
-            request_q.push_back({1'b1, address, row.data[lane]});
-            mem[address] = row.data[lane];
+      row.pair = pair;
+      for (int element = 0; element <= int'(pair); element++)
+        for (int lane = 0; lane < NLANES; lane++) begin
+          address = base + addr_t'(32'(signed'(stride)) * lane) + addr_t'(element);
+          if (is_load && element == 0) begin
+            row.data[lane] = read_mem(address);
+            row.flag[lane] = read_error(address);
+          end else if (is_load) begin
+            row.second[lane] = read_mem(address);
+            row.flag[lane] |= read_error(address);
+          end else if (element == 0) begin
+            row.data[lane] = read_v(lane, va);
+            row.flag[lane] = op != VSTM || read_v(lane, vb) != '0;
+          end else begin
+            row.second[lane] = read_v(lane, vb);
+          end
+          if (is_load) begin
+            request_q.push_back({1'b0, address, elem_t'(0)});
+          end else if (row.flag[lane]) begin
+            request_q.push_back({1'b1, address, element == 0 ? row.data[lane] : row.second[lane]});
+            mem[address] = element == 0 ? row.data[lane] : row.second[lane];
           end
         end
-      end
       if (is_load) begin
         for (int lane = 0; lane < NLANES; lane++) begin
           v[lane][vd] = row.data[lane];
+          if (pair) v[lane][vb] = row.second[lane];
           nonzero[lane] = row.data[lane] != '0;
         end
         written[vd] = 1;
+        if (pair) written[vb] = 1;
         lane_errors = row.flag;
         if (row.flag != '0) begin
           lane_error = 1;
@@ -436,6 +499,14 @@ package tb_pkg;
             vector_alu(op, vd, va, vb, imm[17:0]);
           VLD, VST, VSTM:
             memory_op(op, vd, va, vb, a + sext22(imm), b[15:0]);
+          VLDP, VSTP, VSLIDE: begin
+            if (!DROP2) begin
+              illegal = 1;
+              return;
+            end
+            if (op == VSLIDE) vector_slide(vd, va);
+            else memory_op(op, vd, va, vb, a + sext22(imm), b[15:0]);
+          end
           VMOVS: begin
             vector_alu(VLI, vd, 0, 0, a[17:0]);
             if (DATA_W > 16) vector_alu(VLIH, vd, vd, 0, {2'b0, a[31:16]});
@@ -485,6 +556,8 @@ package tb_pkg;
     bit [NLANES-1:0] done_valid[$];
     bit [NLANES-1:0] done_error[$];
     bit [NLANES-1:0] done_nonzero[$];
+    longint          store_cycle[$];
+    bit [31:0]       slides[2];  // SLIDE0 and SLIDE1 as the run starts
 
     bit    armed;            // the first memory operation was sent
     bit    snapshot_taken;
@@ -503,6 +576,7 @@ package tb_pkg;
     function ref_model predict();
       ref_model model = new;
       model.mem = snapshot_taken ? snapshot : memory;
+      model.slide_head = slides;
       model.run(prog.code, start, scalars);
       foreach (model.faults[i]) fail($sformatf("program %s: %s", prog.name, model.faults[i]));
       return model;
@@ -529,22 +603,34 @@ package tb_pkg;
       check_count("load rows", load_seen.size(), model.load_q.size(), complete);
       foreach (load_seen[i])
         if (i < model.load_q.size())
-          for (int lane = 0; lane < NLANES; lane++)
+          for (int lane = 0; lane < NLANES; lane++) begin
             if (load_seen[i].data[lane] != model.load_q[i].data[lane] ||
                 load_seen[i].flag[lane] != model.load_q[i].flag[lane])
               fail($sformatf("load %0d lane %0d got %h error %0d, expected %h error %0d%s", i, lane,
                              load_seen[i].data[lane], load_seen[i].flag[lane],
                              model.load_q[i].data[lane], model.load_q[i].flag[lane], where));
+            if (model.load_q[i].pair && load_seen[i].second[lane] != model.load_q[i].second[lane])
+              fail($sformatf("load %0d lane %0d got second element %h, expected %h%s", i, lane,
+                             load_seen[i].second[lane], model.load_q[i].second[lane], where));
+          end
 
       check_count("store rows", store_seen.size(), model.store_q.size(), complete);
       foreach (store_seen[i])
-        if (i < model.store_q.size())
-          for (int lane = 0; lane < NLANES; lane++)
+        if (i < model.store_q.size()) begin
+          for (int lane = 0; lane < NLANES; lane++) begin
             if (store_seen[i].flag[lane] != model.store_q[i].flag[lane] ||
                 (model.store_q[i].flag[lane] && store_seen[i].data[lane] != model.store_q[i].data[lane]))
               fail($sformatf("store %0d lane %0d sent %h enable %0d, expected %h enable %0d%s", i, lane,
                              store_seen[i].data[lane], store_seen[i].flag[lane],
                              model.store_q[i].data[lane], model.store_q[i].flag[lane], where));
+            if (model.store_q[i].pair && store_seen[i].second[lane] != model.store_q[i].second[lane])
+              fail($sformatf("store %0d lane %0d sent second element %h, expected %h%s", i, lane,
+                             store_seen[i].second[lane], model.store_q[i].second[lane], where));
+          end
+          // lsu writes the second elements of a pair row in the cycle after it
+          if (model.store_q[i].pair && i + 1 < store_seen.size() && store_cycle[i + 1] == store_cycle[i] + 1)
+            fail($sformatf("store %0d follows the pair row of store %0d in the next cycle%s", i + 1, i, where));
+        end
 
       for (int lane = 0; lane < NLANES; lane++) begin
         int count = 0;

@@ -5,7 +5,8 @@ package tb_programs;
   import tb_pkg::*;
 
   // Every vector operation on two loaded vectors, three times over, with all results stored.
-  // s15 moves the data areas, so runs after a reset touch other words.
+  // s15 moves the data areas, so runs after a reset touch other words. In the release-2 drop a
+  // pair load feeds two slides back to back, and a pair store writes their results.
   function automatic program_t compute();
     program_t p = new("compute");
     int loop;
@@ -50,6 +51,13 @@ package tb_programs;
     p.add(vop(VMAX, 24, 23, 30));
     for (int r = 3; r <= 24; r++) p.add(vst(r, 3, 2, (r - 3) * NLANES));
     p.add(vstm(1, 11, 3, 2, 22 * NLANES));
+    if (DROP2) begin
+      p.add(vldp(27, 28, 1, 2, 2 * NLANES));
+      p.add(vslide(29, 27));
+      p.add(vslide(30, 28));
+      p.add(vop(VADD, 31, 29, 30));
+      p.add(vstp(29, 31, 3, 6, 23 * NLANES));
+    end
     p.add(sop(SADD, 1, 1, 6));
     p.add(saddi(3, 3, 256));
     p.add(saddi(4, 4, 1));
@@ -82,7 +90,8 @@ package tb_programs;
     return p;
   endfunction
 
-  // Back-to-back memory operations that depend on each other through memory
+  // Back-to-back memory operations that depend on each other through memory. The release-2 drop
+  // adds a pair store whose pairs overlap from lane to lane and a pair load of them.
   function automatic program_t stream();
     program_t p = new("stream");
     int loop;
@@ -105,6 +114,12 @@ package tb_programs;
     p.add(vld(5, 1, 7, 0));
     p.add(vstm(4, 5, 1, 2, 3 * NLANES));
     p.add(vld(6, 1, 2, 3 * NLANES));
+    if (DROP2) begin
+      p.add(vstp(3, 4, 1, 2, 5 * NLANES));
+      p.add(vldp(7, 8, 1, 2, 5 * NLANES + 1));
+      p.add(vslide(9, 8));
+      p.add(vop(VXOR, 3, 3, 9));
+    end
     p.add(vop(VADD, 1, 6, 3));
     p.add(vop(VXOR, 2, 5, 4));
     p.add(sop(SADD, 1, 1, 6));
@@ -150,6 +165,12 @@ package tb_programs;
     p.add(vld(3, 1, 2, NLANES));
     p.add(vld(4, 1, 2, 2 * NLANES));
     p.add(vld(5, 1, 2, 3 * NLANES));
+    if (DROP2) begin
+      p.add(vldp(6, 7, 1, 2, 4 * NLANES));
+      p.add(vslide(8, 6));
+      p.add(vop(VADD, 1, 1, 8));
+      p.add(vop(VSUB, 1, 1, 7));
+    end
     p.add(vop(VADD, 1, 1, 2));
     p.add(vop(VADD, 1, 1, 3));
     p.add(vop(VXOR, 1, 1, 4));
@@ -178,6 +199,58 @@ package tb_programs;
     p.add(vst(4, 3, 2, 0));
     p.add(vst(2, 3, 2, NLANES));
     p.add(vst(1, 3, 2, 2 * NLANES));
+    if (DROP2) begin
+      // lane 7's second element lies in the error window
+      p.add(vldp(5, 6, 1, 2, -7));
+      p.add(vstp(5, 6, 3, 2, 3 * NLANES));
+    end
+    p.add(ctl(HALT));
+    return p;
+  endfunction
+
+  // Release-2 drop: slides back to back and slides that carry each chain's SLIDE register out to
+  // its last lane, pair stores back to back and around a single store, pair loads with vd equal
+  // to vb, overlapping pairs and a negative stride
+  function automatic program_t pairs();
+    program_t p = new("pairs");
+    p.add(sli(1, 'h9000));
+    p.add(sop(SADD, 1, 1, 15));
+    p.add(sli(2, 1));
+    p.add(sli(3, 2));
+    p.add(sli(4, -3));
+    p.add(vli(1, 'h111));
+    p.add(vlih(1, 1, 'hA5A5));
+    p.add(vaddi(2, 1, 7));
+
+    p.add(vslide(3, 1));
+    p.add(vslide(4, 3));
+    p.add(vslide(5, 4));
+    p.add(vslide(6, 5));
+    p.add(vslide(6, 6));
+
+    p.add(vstp(1, 2, 1, 3, 0));
+    p.add(vslide(17, 2));
+    p.add(vslide(18, 1));
+    p.add(vslide(20, 2));
+    p.add(vop(VSUB, 19, 17, 18));
+    p.add(vstp(17, 19, 1, 3, 160));
+    p.add(vstp(20, 18, 1, 3, 176));
+    p.add(vstp(3, 4, 1, 3, 16));
+    p.add(vst(5, 1, 2, 32));
+    p.add(vstp(6, 6, 1, 4, 64));
+
+    p.add(vldp(7, 8, 1, 3, 0));
+    p.add(vldp(9, 9, 1, 3, 16));
+    p.add(vldp(10, 11, 1, 2, 31));
+    p.add(vop(VADD, 12, 7, 8));
+    p.add(vop(VXOR, 12, 12, 9));
+    p.add(vslide(13, 12));
+    p.add(vstp(12, 13, 1, 3, 96));
+    p.add(vldp(14, 15, 1, 4, 64));
+    p.add(vop(VSUB, 16, 14, 15));
+    p.add(vop(VADD, 16, 16, 10));
+    p.add(vop(VADD, 16, 16, 11));
+    p.add(vstp(16, 14, 1, 3, 128));
     p.add(ctl(HALT));
     return p;
   endfunction

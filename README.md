@@ -35,7 +35,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the planner's unit tests in tclsh, the tool end to end on a small
 hand-made chip (plan, replay on unchanged, reshaped and too short floorplans,
 audit with planted faults), the lint of the test chip RTL, the chip testbench
-on the reduced configuration and on the netlist drop, the tool end to end on
+on the reduced configuration, on the netlist drop of release 1 and on both
+arrangements of the release-2 drop, the tool end to end on
 the reduced test chip (plan, replay equal to the direct outputs, audit, and
 equivalence of the flattened netlists before and after the tool), the SDC
 check, the freeze list of the test chip, and the planted faults of
