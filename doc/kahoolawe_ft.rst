@@ -451,7 +451,7 @@ Report
 
 followed by the dedicated slots, the tie-offs (master and top), the ports
 that get no pin (``PORTS WITHOUT PINS``, one ``master M port P`` line each,
-or ``none``), the passes with stage buffers, the per-master counts, and the
+or ``none``), the passes with stage buffers, the clock hops, the per-master counts, and the
 planner's runtime when the caller passes it. The runtime stays out of
 ``plan.json``.
 
@@ -461,6 +461,13 @@ hop's buffer counts as the first), and ``placed again`` when the stages of
 the previous plan could not be kept::
 
     lsu          kft_clk_thru_N clk > clk_thru_N 177.9 um 3 stages
+
+Every hop of a model clock follows under ``CLOCK HOPS``, with the clock, the
+instance, its two ports, the instance the exit leads to, the pin-to-pin
+length, the stages and the clock pair costs ``c+`` and ``c-``, so a block
+owner can see where the clock reaches each site late::
+
+    clk      u_lsu      clk > clk_thru_N to u_lane0 177.9 um 3 stages, 374.8 ps slow, 157.8 ps fast
 
 The ``MASTERS`` table gives, for every master, its sites, pins, feed
 buffers, tap buffers, stage buffers and tie cells.

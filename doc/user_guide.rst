@@ -374,11 +374,40 @@ and clock tree synthesis:
   back on the root net, so the next partition's clock passes one buffer and
   never a leaf of this tree (FLW-0951 and FLW-0952).
 
-If your master goes through another flow, it must do the same six things:
+A pass through a master longer than ``stage_length`` (64 um by default)
+gets stage buffers, and they arrive in ``MASTER.pins.def`` under
+``COMPONENTS`` with their places, in ``MASTER.v`` behind the hop's buffer
+and in ``MASTER.dont_touch``. On the second arrangement ``lsu`` carries 34
+of them, on its clock taps of up to 178 um to the far lanes and its long
+``done`` feeds, and ``seq`` 48, on its ``issue_o`` taps. Two hooks place
+them:
+
+- ``flow/scripts/pins.tcl`` moves every stage buffer to its place and
+  orientation with the pins (``[INFO FLW-0919] N stage buffers placed``).
+  It leaves them unfixed, because macro placement stops (MPL-0050) on a
+  fixed standard cell in the core.
+- ``flow/scripts/stage_taps.tcl`` (``POST_TAPCELL_TCL``) fixes them once the
+  tap and end cells are in. ``tapcell`` does not look at placed standard
+  cells, and where the rows are cut at a macro's halo an end cell can land
+  on a stage that the plan put beside the halo. The hook moves such a tap or
+  end cell to the nearest free site of its row (FLW-0946) and leaves the
+  stage where the plan put it. On the second arrangement's ``lsu`` it moved
+  10 end cells, and on ``seq`` 12 by up to 1.89 um.
+
+The plan costed each stage at its place, so a stage buffer that the flow
+moves breaks the budgets. ``kahoolawe-ft audit CONFIG -masters DIR``, with
+the hardened ``MASTER.odb`` beside ``MASTER.changes.tcl`` in DIR, lists
+every stage buffer that is missing, moved or not fixed. Raise
+``stage_length`` if your buffer drives farther, and lower it if a long tap
+misses the transition limit after hardening. Every stage is paid in each
+copy of its master.
+
+If your master goes through another flow, it must do the same seven things:
 
 - take ``MASTER.v`` without synthesizing it again,
 - set dont_touch on everything in ``MASTER.dont_touch`` before any repair,
-- place the pins of ``MASTER.pins.def`` fixed,
+- place the pins of ``MASTER.pins.def`` fixed, and its stage buffers fixed
+  where it puts them,
 - connect the supply pins of the kept cells,
 - put the other loads of a port net into a kept tap behind a buffer, and
   keep only the port net as written,

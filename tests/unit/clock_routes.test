@@ -153,6 +153,23 @@ test clock-mirror-2 {the budgets take the clock arrivals of the real exits and s
         [rounded [dict get $plan budgets seq {q_o[1]}]]
 } -result {{max 566 min 92.4} {max 566 min 0} {max 566 min 0}}
 
+# The report lists each clock hop with its placed length, stages and costs:
+# u_seq's exits are 8.64 + 64.32 = 72.96 and 8.64 + 64.272 = 72.912 um
+# from its clk pin, two stages each, c+ = 206 + 0.37 x 72.96 = 233.0 and
+# c- = 72 + 0.28 x 72.96 = 92.4 ps (233.0 and 92.4 for the other).
+test clock-report-1 {the report gives every clock hop its length, stages and costs} -body {
+    set m [mirror_model]
+    set plan [plan_of mirror $m]
+    set result {}
+    foreach line [kftcheck::report_section [kft::report $m $plan] {^CLOCK HOPS}] {
+        if {[regexp {^clk\s+(\S+)\s+clk > \S+ to (\S+) ([\d.]+) um (\d+) stages?, ([\d.]+) ps slow, ([\d.]+) ps fast$} \
+                $line -> inst target length stages slow fast]} {
+            lappend result [list $inst $target $length $stages $slow $fast]
+        }
+    }
+    lsort $result
+} -result {{u_seq u_b 73.0 2 233.0 92.4} {u_seq u_t 72.9 2 233.0 92.4}}
+
 # the worked example
 
 # Every data hop costs 45 and 8 ps and every clock hop c+ = 45 and

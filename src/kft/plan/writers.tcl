@@ -534,6 +534,38 @@ proc kft::report {model plan {seconds {}}} {
     lappend lines "  none"
   }
 
+  # every clock hop, since its length is known only from the placed pins
+  lappend lines "" "CLOCK HOPS"
+  set settings [kft::planner::settings $model]
+  set pins [kft::planner::get $plan {} pins]
+  set count 0
+  foreach clock [lsort [dict keys [kft::planner::get $model {} clocks]]] {
+    set port [dict get $model clocks $clock port]
+    dict for {name net} [dict get $plan nets] {
+      if {[dict get $net status] ne "planned" || [dict get $model nets $name driver] ne [list {} $port]} {
+        continue
+      }
+      foreach hop [dict get $net hops] {
+        if {[dict get $hop kind] ni {feed tap} || ![dict exists $hop to]} {
+          continue
+        }
+        set master [dict get $hop master]
+        foreach out [dict get $hop out] target [dict get $hop to] {
+          set length [kft::planner::pair_length $model $pins $master [dict get $hop in] $out]
+          set cost [kft::planner::pair_cost $settings $length clock]
+          set stages [kft::planner::stage_count $settings $length]
+          lappend lines [format "  %-8s %-10s %s > %s to %s %.1f um %d %s, %.1f ps slow, %.1f ps fast" $clock \
+            [dict get $hop inst] [dict get $hop in] $out $target $length $stages \
+            [expr {$stages == 1 ? "stage" : "stages"}] [dict get $cost max] [dict get $cost min]]
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    lappend lines "  none"
+  }
+
   lappend lines "" "MASTERS"
   lappend lines [format "  %-12s %6s %6s %6s %6s %6s %6s" master sites pins feeds taps stages ties]
   set sites [kft::planner::sites $model]
