@@ -610,7 +610,9 @@ boundary, level with its pin. Its output net is the cell name followed by
 Unplanned nets
 --------------
 
-A net that is left unplanned keeps the connection of the input netlist. It
+A net without a sink is left unplanned with the reason ``has no sink``, as
+the release-2 drop's last lane of each neighbour chain leaves its output
+open. A net that is left unplanned keeps the connection of the input netlist. It
 gets no hops, slots or ties, and the top netlist joins exactly its
 terminals by a wire of its own name (see Text outputs). What its ports get
 depends on the other sites of their master:

@@ -2067,8 +2067,8 @@ separate flag for the width would name only half of it. The masters are the
 same on both arrangements. Their tops, ``chip_drop2_first`` and
 ``chip_drop2_second``, differ only in the neighbour connections, and
 ``gen_top.tcl`` writes both. ``flow/first-drop2.mk`` and
-``flow/second-drop2.mk`` build them on the floorplans ``first.tcl`` and
-``second.tcl``:
+``flow/second-drop2.mk`` build them on ``first-drop2.tcl`` and
+``second-drop2.tcl``, the floorplans sized for the drop (see Sizes below):
 
 ::
 
@@ -2122,10 +2122,19 @@ registers its neighbour input in every cycle and drives its neighbour output
 from a register. ``seq`` drives the first lane of each chain from the host
 registers ``SLIDE0`` and ``SLIDE1``, which the host writes before it starts a
 program, so what a ``VSLIDE`` puts into the first lanes does not depend on
-timing. In the first arrangement both ``u_lane3`` and ``u_lane4`` face ``seq``
-and ``lsu``, and ``seq`` drives them, because the masters are the same on
-both arrangements and in the second only ``seq`` touches the first lanes. The last
-lane's neighbour output faces the die and is left open at the top on its net.
+timing. It does so on both arrangements, because the masters are the same on
+both and in the second arrangement the E edge of each first lane, where the
+neighbour input enters, faces ``seq`` alone. ``u_lane6`` and ``u_lane7`` meet
+``lsu`` as well, but with their N edges. In the first arrangement the E edges
+of ``u_lane3`` and ``u_lane4`` face ``lsu`` below the column split and
+``seq`` above it. The neighbour input (``ld_data_i[95:64]``) must therefore
+sit in the upper 51.84 um of the lane's E edge, the stretch that faces
+``seq``. The neighbour output (``st_data_o[95:64]``) on the W edge meets the
+next lane's input at the same height, so in the first arrangement all 64 pins
+lie in that band at every site. In the second arrangement ``seq`` faces the
+whole E edge of ``u_lane6`` and ``u_lane7``, and the band is the whole edge.
+The last lane's neighbour output faces the die and is left open at the top on
+its net.
 
 .. list-table:: Neighbour chains, from ``seq`` outwards
    :header-rows: 1
@@ -2337,9 +2346,12 @@ elements of the load queue, and ``lsu`` gains 538, 512 of them boundary bits.
      - 0.59, 0.40
 
 The sizing rules of each arrangement, unchanged, give these sizes for the
-release-2 netlists (``flow/scripts/size_floorplan.tcl`` with
-``first.in.tcl`` or ``second.in.tcl`` and the synthesis results of
-``first-drop2``):
+release-2 netlists. ``make -C flow size ARRANGEMENT=first-drop2`` (or
+``second-drop2``) writes them into ``first-drop2.tcl`` (or
+``second-drop2.tcl``) with ``flow/scripts/size_floorplan.tcl``, from the
+drop's synthesis results and the rules in ``first.in.tcl`` (or
+``second.in.tcl``), which the arrangement's ``.mk`` file names in
+``SIZE_RULES``.
 
 .. list-table::
    :header-rows: 1
@@ -2363,10 +2375,60 @@ release-2 netlists (``flow/scripts/size_floorplan.tcl`` with
 On these floorplans every edge of the tables above has at least as many
 positions, except those of the first arrangement's narrower column: ``seq`` S
 against ``lsu`` N has 940 for 54 pins, ``seq`` N 599 for 79 and ``lsu`` S 257
-for 95. The floorplans are to be sized once for the release-2 netlists and
-the release-1 netlist planned and hardened on them as the reference, so that
-the drop changes only the netlist. ``first.tcl`` and ``second.tcl`` still hold
-the release-1 sizes.
+for 95.
+
+The drop-sized floorplans carry the drop, and the release-1 netlist is
+planned on the same floorplans as the reference for its pins, so that the
+drop changes only the netlist. On them the release-1 lane and ``lsu`` sit at
+53 to 56%, well below the pressure the chip is meant to exercise. The judged
+release-1 cases therefore stay on the release-1 floorplans, where the lane
+and ``lsu`` are at 62 to 65%. The table gives each case's floorplan and the
+utilization of lane, ``lsu`` and ``seq`` on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - netlist
+     - floorplan
+     - utilization
+     - run
+   * - first arrangement
+     - release 1
+     - ``first.tcl``
+     - 0.62, 0.63, 0.57
+     - hardened and judged
+   * - A
+     - release 1
+     - ``second.tcl``
+     - 0.62, 0.65, 0.39
+     - hardened and judged
+   * - reference for B
+     - release 1
+     - ``first-drop2.tcl``
+     - 0.53, 0.54, 0.62
+     - planned and hardened
+   * - B
+     - release-2 drop
+     - ``first-drop2.tcl``
+     - 0.62, 0.62, 0.64
+     - planned with ``plan -previous`` from the reference, hardened and judged
+   * - reference for C
+     - release 1
+     - ``second-drop2.tcl``
+     - 0.55, 0.56, 0.35
+     - planned
+   * - C
+     - release-2 drop
+     - ``second-drop2.tcl``
+     - 0.64, 0.65, 0.36
+     - planned with ``plan -previous`` from the reference
+
+A reference is built by naming the drop-sized floorplan on the command line
+of the release-1 arrangement, for example::
+
+    make -C flow synth floorplan ARRANGEMENT=first \
+        FLOORPLAN=$PWD/tests/cases/chip/floorplan/first-drop2.tcl BUILD=$PWD/build/flow/first-reference
 
 Base netlists
 ~~~~~~~~~~~~~

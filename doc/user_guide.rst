@@ -555,6 +555,11 @@ although each ``back[i]`` needs a wire outside its tile (see Limits).
      - The net connects chip ports and no partition, so only a top-level wire
        could carry it.
      - Route it through a partition in the RTL, or accept a top wire.
+   * - ``has no sink``
+     - Nothing reads the net, such as the open output of the last lane of a
+       neighbour chain.
+     - Nothing, when the output is meant to be open. Its port takes the pin
+       that the master's other sites give it.
    * - ``joins two ports of INST``
      - The net leaves and enters the same instance, which needs a wire
        outside it.

@@ -71,8 +71,10 @@ clock:
 	    $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl | tee $(CLOCK)/report.txt
 
 # Sizes and macro places, written into the committed parameter file
+SIZE_RULES ?= $(CASE)/floorplan/$(ARRANGEMENT).in.tcl
+
 size: synth
-	tclsh $(FLOW_DIR)/scripts/size_floorplan.tcl $(CASE)/floorplan/$(ARRANGEMENT).in.tcl $(SYNTH) $(FLOORPLAN)
+	tclsh $(FLOW_DIR)/scripts/size_floorplan.tcl $(SIZE_RULES) $(SYNTH) $(FLOORPLAN)
 
 # Floorplan DEFs and netlists of the masters, the top DEF, netlist and SDC
 

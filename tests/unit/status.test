@@ -253,6 +253,31 @@ test status-14 {a chip input left unplanned joins its sinks as the chip port of 
         [kftcheck::check_status $m $plan] [kftcheck::check_ties $m $plan] [kftcheck::compare_tops $m $plan]
 } -result {{planned planned} {unplanned unplanned planned planned} 1 1 0 {masters {} top {}} {} {} {}}
 
+# Three copies of ln in a row, chained from u_h at the east end: each copy
+# takes n_i on its E edge and drives n_o out of its W edge to the next. The
+# last copy's n_o faces the die and its net s0 has no sink.
+proc open_chain {} {
+    set m [kftcheck::grid_model {u_l0 ln 1 1 0 0 u_l1 ln 1 1 1 0 u_l2 ln 1 1 2 0 u_h hd 1 1 3 0}]
+    kftcheck::add_ports m ln input {n_i}
+    kftcheck::add_ports m ln output {n_o}
+    kftcheck::add_ports m hd output {h_o}
+    kftcheck::add_scalar_net m head {u_h h_o} {{u_l2 n_i}}
+    kftcheck::add_scalar_net m s2 {u_l2 n_o} {{u_l1 n_i}}
+    kftcheck::add_scalar_net m s1 {u_l1 n_o} {{u_l0 n_i}}
+    kftcheck::add_scalar_net m s0 {u_l0 n_o} {}
+    return $m
+}
+
+set chain [open_chain]
+
+test status-15 {a net with no sink is unplanned, and its driver keeps the pin that the chain gives it} -body {
+    set plan [kftcheck::cached chain {kftcheck::plan $::chain}]
+    lassign [lindex [kftcheck::dget [kftcheck::report_nets [report_of $chain $plan]] s0 {{}}] 0] status word
+    list [lmap net {head s2 s1 s0} {dict get $plan nets $net status}] [regexp -nocase {no sink} [dict get $plan nets s0 reason]] \
+        $status $word [dict get $plan pins ln n_o edge] [dict get $plan pins ln n_i edge] \
+        [kftcheck::check_status $chain $plan] [kftcheck::compare_tops $chain $plan]
+} -result {{planned planned planned unplanned} 1 unplanned REASON W E {} {}}
+
 # checkers against corrupted copies of these plans
 
 test status-checker-1 {a net left without a status is caught} -body {

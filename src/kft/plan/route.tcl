@@ -58,6 +58,9 @@ proc kft::planner::check_nets {model} {
 # Instances a net must reach, its root and its chip ports
 proc kft::planner::net_terminals {model name net} {
   set ports [get $model {} ports]
+  if {[llength [dict get $net sinks]] == 0} {
+    return [dict create unplanned "has no sink"]
+  }
   set instances {}
   foreach terminal [linsert [dict get $net sinks] 0 [dict get $net driver]] {
     if {[lindex $terminal 0] ne ""} {
