@@ -9,7 +9,8 @@ requirements added the cases marked S. Cases marked N came from full-size
 runs, N3 to N9 from a review of the length-costed budgets and the route
 lengthening, N10 to N13 from a review of the per-corner budgets, and N14
 and N15 from a review of the pin spread, each by a reader who had no part
-in the change.
+in the change. R13 to R17 come from a review of the plan for release 2, and
+D1 to D3 from a review of the release-2 netlist drop as specified.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +123,76 @@ in the change.
        each FIFO reset whole on either reset, each reset synchronized into the
        other domain.
      - testbench runs with each reset alone in mid-traffic
+   * - R13
+     - On the second arrangement a clock tap's exits lie far apart once
+       pins are placed, so a length checked at routing misses a pass that
+       is 80 um longer.
+     - serious
+     - Stages are counted after pin positions, a pass longer than
+       ``stage_length`` gets stage buffers placed by the plan, and clock
+       arrivals are costed again from the real exits and stages. The report
+       lists every clock hop with its length and stages.
+     - unit tests clock-mirror-1 and -2, clock-report-1; the second
+       arrangement's plan (``runs/second_kft2.rst``)
+   * - R14
+     - The lane clock tap measured with boundary parasitics takes about twice
+       the modelled cost, so hold is not asked for where data and clock part
+       ways, as ``lsu``'s load data into the lanes of the second arrangement.
+     - serious
+     - Clock hops have their own settings, calibrated on the assembled first
+       arrangement (a lane tap 101.4 ps slow and 37.8 ps fast).
+     - ``runs/clock_calibration.rst``; the first arrangement planned with
+       them passes the crossing judge with 30.4 ps of fast hold to spare
+       (``runs/first_kft8.rst``). Case A was not judged, since its ``lsu``
+       did not close.
+   * - R15
+     - A drop that grows a master moves pins by definition.
+     - serious
+     - The drop keeps the floorplans. The lane and ``lsu`` grow past the
+       sizing rule, so drop-sized floorplans are committed, and the
+       release-1 netlist on them is the pin reference.
+     - the drop's plans on the drop-sized floorplans: 0 of 1,532 and 0 of
+       1,154 pins moved against the references, at plan level only
+   * - R16
+     - Forbidding long passes sends ``lsu``'s ``done`` feeds along the rows,
+       where slot inputs face the die.
+     - serious
+     - Long passes are split into stages whose buffers the plan places, fixed,
+       and writes with their places; the flow keeps them there.
+     - unit tests stages-2 to -17; the second arrangement's ``lsu`` and
+       ``seq`` floorplanned with all 82 stage buffers where the plan put them
+   * - R17
+     - The second arrangement's lane had more deck markers than two baseline
+       runs, and signoff's lane port window rejected its tap exits.
+     - serious
+     - Markers are sorted by rule and distance from the pins against three
+       baseline runs; signoff's port windows follow each arrangement's
+       budgets.
+     - ``runs/second_kft2.rst``: the excess is away from the pins and its
+       cause was not found; the lane is 2 markers above the band (open)
+   * - D1
+     - Sized for the drop, the floorplans leave the release-1 netlist near
+       54%, so judging release-1 cases on them would ease the pressure that
+       the requirements set.
+     - serious
+     - The judged release-1 cases keep their own floorplans; on the
+       drop-sized ones the release-1 netlist is only the pin reference.
+     - ``doc/test_chip.rst`` (Sizes), the table of floorplans by case
+   * - D2
+     - The drop's arrangement files pointed at the release-1 floorplans, on
+       which the lane and ``lsu`` reach 72 to 75%.
+     - minor
+     - ``first-drop2.tcl`` and ``second-drop2.tcl`` are generated from the
+       drop's netlists and used by the drop's arrangements.
+     - both drop arrangements floorplanned and planned on them
+   * - D3
+     - The specification said that only ``seq`` touches the first lanes of
+       the second arrangement's chains, but ``u_lane6`` and ``u_lane7`` also
+       meet ``lsu``.
+     - minor
+     - The reason is the E edge, which faces only ``seq`` there; the text
+       says so and where the neighbour pins then lie.
+     - ``doc/test_chip.rst``
    * - S1
      - lsu is made 8.64 um taller and seq as much shorter, so the seq/lane
        split rises. A replay of one master from its own change list cannot see

@@ -23,17 +23,24 @@ def pins_of(def_file):
     return points
 
 
+def rule_of(name, description):
+    """Rule of a deck category. One category has a blank name, and its rule
+    stands first in the description (M1.S.2); another has its rule twice
+    and then its description in the name."""
+    rule = (name.strip() or description).split(" :")[0].strip()
+    half = rule[:len(rule) // 2]
+    return half if half and half * 2 == rule else rule
+
+
 def markers(lyrdb):
     """(rule, cell, first point) of every item."""
     root = ET.parse(lyrdb).getroot()
     top = root.findtext("top-cell")
-    # one category of the deck has a blank name, and its rule stands first in
-    # the description (M1.S.2)
     names = {}
     for category in root.iter("category"):
         name = category.findtext("name")
         if name is not None:
-            names[name] = name.strip() or (category.findtext("description") or "").split(":")[0].strip()
+            names[name] = rule_of(name, category.findtext("description") or "")
     result = []
     for item in root.iter("item"):
         rule = item.findtext("category").strip("'")

@@ -77,7 +77,10 @@ tool's outputs (`kft` by default).
     make drop-first KFT_VARIANT=kft          # the netlist drop, planned from the first plan, hardened and judged
     make replay-first                        # the first plan replayed on a reshaped and a swapped column
     make -C flow baseline                    # stock pins and feedthroughs, three hardenings
-    make -C flow floorplan ARRANGEMENT=second    # the second arrangement's floorplans
+    make plan-second                         # the tool on the second arrangement
+    make route-second deck-second top-second power-second judge-second KFT_VARIANT=kft
+    make baseline-second                     # the second arrangement's three baseline hardenings
+    make -C flow synth floorplan ARRANGEMENT=first-drop2    # the release-2 drop (also second-drop2)
     make -C flow hold-eco VARIANT=kft MASTER=seq ARRANGEMENT=first-drop   # hold repair of a routed master (known issue 4)
 
 A hardening of the three masters takes about 40 minutes alone and 105 to
@@ -96,7 +99,13 @@ the assembled, routed chip. The figures below come from the release run
 earlier release runs at 4708edd and 79fe231 in every figure they share.
 The target exits non-zero, as designed, on the two signoff misses of known
 issues 3 and 4. Later commits add `make -C flow hold-eco` (not used by the
-release) and change the documents.
+release), stage buffers and calibrated clock hop costs. With those costs the
+first arrangement's plan keeps every route, pin and netlist of the release
+and changes only the three SDCs; that plan, hardened at 0b6c4bc as kft-8,
+passes every judge of the chip with more margin (crossing setup +171.7 ps,
+fast hold +30.4 ps) but misses signoff on each master alone
+(`runs/first_kft8.rst`, known issue 3). `make release` has not been run at
+those commits, so the table below is the release run's.
 
 | bar | status | figure |
 |---|---|---|
@@ -113,12 +122,24 @@ release) and change the documents.
 | IR drop within the specification's shares | met | at the slow corner: masters 1.15%, 1.90% (`lsu`) and 0.64% against 2%; the top grid 2.51% against 3% (`u_seq`, VSS); top and master summed at the worst instance 3.10% against 5% |
 | a clean top level | met | the flow's deck finds in the tie strips only the TIELO cell's own markers, 0 of 25,707 top shapes lie inside a partition off their own pin, every chip port is drawn on its host's pin, router violations 0. Signoff's routing and placement checks passed on kft-6's top (`runs/top_clean.rst`) |
 
-Release 2 adds the second arrangement (two rows of four lanes mirrored
-about `lsu`, `seq` at one end) and its netlist drop (a wider lane data bus
-and a neighbour path). The second arrangement is planned (835 of 835) and
-its lane and `seq` close with the tool's outputs (`runs/second_kft1.rst`),
-but its `lsu` does not (known issue 13), so that chip is not yet assembled
-or judged, and its drop is not built.
+## Release 2, in progress
+
+Release 2 meets the same bars on the second arrangement (two rows of four
+lanes mirrored about `lsu`, `seq` at one end; case A) and after the release-2
+netlist drop (a 64-bit lane data bus and a neighbour path) on both
+arrangements (cases B and C). Figures are from the runs named.
+
+| item | status | figure |
+|---|---|---|
+| clock trees by arrival, long passes in stages | built | `plan` ranks clock trees by estimated arrival and splits passes over `stage_length` (64 um) into stage buffers that the plan places and the flow keeps (unit tests `stages.test`, `clock_routes.test`) |
+| clock hop costs calibrated with both sides of every boundary net | done | a lane tap 101.4 ps slow and 37.8 ps fast against 49.5 and 24.8 modelled before; `clock_hop_delay {max 103 min 36}`, `clock_hop_wire {max 0.37 min 0.28}` (`runs/clock_calibration.rst`, hardening at 7a7c7f7) |
+| case A: the tool's chip assembled and judged | missed | the plan (835 of 835, 82 stage buffers) hardens its lane and `seq`, but `lsu` stops in hold repair at 3,276 buffers on its own clock tree's skew (known issue 13, `runs/second_kft2.rst`, hardening at 0b6c4bc) |
+| case A: masters' DRC against three baseline runs | missed | lane 458 against 383 to 456, `seq` 780 against 625 to 724 (same run) |
+| case A: three baseline runs | done | lane 409, 383, 456; `lsu` 1,640, 1,388, 1,279; `seq` 724, 625, 656 deck markers; router DRC 0 (at 7a7c7f7) |
+| the release-2 drop in the test chip | built | `DROP=2`: RTL, tops for both arrangements, drop-sized floorplans, `make tb-drop2` (30 of 30 on each), supply against demand per edge (no edge over) |
+| case B (first arrangement after the drop), hardened and judged | not built | both drops plan 1,603 of 1,667 net bits, the 64 open chain ends unplanned as designed; 0 pins moved against the release-1 netlist planned on the same floorplans, at plan level only |
+| case C (second arrangement after the drop), planned | not built | as for case B |
+| release 2.0 from one make target | not built | |
 
 ## Known issues
 
@@ -126,22 +147,22 @@ Each is open, with its reason.
 
 1. The flow's KLayout deck runs its two ACTIVE.LUP.1 rules flat in a second process, because in deep mode they took an hour each and 16 GB on `lsu`. On `baseline-1`'s lane the split gave the same 607 markers item for item. A tiled run is no substitute: rule GATE.AUX.2 sizes gates by 1 mm.
 2. The tie strips' own shapes carry 1,080 deck markers, exactly the TIELO cell's own five (4 LIG.LISD.S.7, 1 V0.S.1) at each of the 216 cells; the cell alone gives 7, two of them latch-up markers that the strip's taps clear. Signoff's DRC, LVS, grid and IR checks were not run on any top, and its routing and placement checks only on kft-6's top with strips and chip ports (not on the release's top with its grid, nor on the drop's top).
-3. The lane misses its clock inside the master alone: -2.3 ps on one endpoint in the release run, as in kft-7, against -24.9 to -39.0 ps in the baseline runs, on the path from a register-file SRAM through the ALU into `alu_result`. Flat, with both sides of every boundary net extracted, the same lanes meet it (+5.1 ps in the release run). The lane's SDC drives its clock port by a BUFx2 cell, as signoff requires of every port, and OpenSTA gives no reconvergence credit at a port, so the cell's late and early delays (51.8 and 45.1 ps) cost a path that splits there 6.7 ps; in the chip that stage is a neighbour's clock tap shared by launch and capture. No lane endpoint is better alone than flat. The baseline SDCs carry the same cell. The period was fixed before tuning and is not eased.
+3. The lane misses its clock inside the master alone: -2.3 ps on one endpoint in the release run, as in kft-7, against -24.9 to -39.0 ps in the baseline runs, on the path from a register-file SRAM through the ALU into `alu_result`. Flat, with both sides of every boundary net extracted, the same lanes meet it (+5.1 ps in the release run). The lane's SDC drives its clock port by a BUFx2 cell, as signoff requires of every port, and OpenSTA gives no reconvergence credit at a port, so the cell's late and early delays (51.8 and 45.1 ps) cost a path that splits there 6.7 ps; in the chip that stage is a neighbour's clock tap shared by launch and capture. No lane endpoint is better alone than flat. The baseline SDCs carry the same cell. The period was fixed before tuning and is not eased. With the calibrated clock costs (kft-8, first arrangement, `runs/first_kft8.rst`) every master misses its own signoff by a little while the assembled chip passes every judge with more margin than before: the lane setup -3.8 ps on the same path and hold -26.0 ps at the fast corner on 47 `issue_i` endpoints, whose budget now asks 157.2 ps of hold where the release plan asked 86.3 ps; `lsu` setup -14.5 ps on 8 `st_data_i` endpoints, which now keep 233 ps inside; `seq` setup -8.7 ps on 15 internal endpoints. The second arrangement's lane and `seq` miss in the same way (`runs/second_kft2.rst`). The flow's hold repair runs before detailed routing, with a 10 ps margin.
 4. The drop's `seq` misses hold by 1.8 ps at the fast corner on one internal path (`host_wdata_q[9]` to the instruction-buffer SRAM), which its signoff fails; the crossing judge finds no hold miss. The flow's own final report has the path at -4.5 ps. Its hold repair runs after the clock tree and after global routing with a 10 ps margin, and the detailed route took more than that. A repair after routing, `make -C flow hold-eco` (`flow/scripts/route_hold.tcl`: extraction, hold timed with the SPEF read for each corner, `repair_timing -hold` at a 10 ps margin, every signal wire removed and the master routed again from its guides), was tried on a copy of the release run's drop `seq` after that run: its hold before repair read -1.81 ps, as signoff's; it added 25 buffers, the router ended with 0 violations, and signoff's timing check then passed (hold +7.24 ps, setup +8.39 ps). But signoff's routing check failed it with 1,150 Corner_Spacing markers on M2 to M5 that the router did not report, so the repair is not in the release flow. With only the touched nets' wires removed, the router found 1,720 untouched nets outside their guides and crashed. The baseline masters were checked by signoff for routing only, not timing, because their SDCs give every port half the period and no hold budget.
-5. The hop cost model is calibrated on the first arrangement's kft-2 layout, timed then without the parasitics of boundary nets (design review N22). With them, a lane clock tap takes about 100 ps late and 82 ps early at the slow corner against the 49.5 ps of `hop_delay`. Clock hops are bounded by no master's limit (design review N10). Only the crossing judge of the assembled chip checks what this lets through, and it passes the tool's chip and the drop in the release run. Data hops count their `h-` lower bound at the fast corner, so hold minimums are pessimistic.
-6. The lane's signoff port rule lets every output keep a 0.09 ns hold and a 0.25 ns external delay, because tap exits carry what is left of their input's budget (0.2736 to 0.34 ns over the runs), so the window follows the tool's budgets rather than a fixed rule. Registered outputs are held to 0.55 ns by name.
+5. Clock hops are costed with their own settings, calibrated on the first arrangement with both sides of every boundary net extracted (`runs/clock_calibration.rst`), but only single-stage taps were measured. A stage buffer that drives only wire and the next buffer takes well under the 103 ps of a tap that drives a clock root, so `n·clock_hop_delay` over-states long staged passes (on the second arrangement `lsu`'s 178 um taps to the far lanes are costed 374.8 ps slow). The data hop costs of staged passes were not measured either, and `lsu`'s reset taps through three stages miss their limits by 18.4 ps. Clock hops are bounded by no master's limit (design review N10). Data hops count their `h-` lower bound at the fast corner, so hold minimums are pessimistic.
+6. Signoff's port windows follow the plan's budgets on each arrangement (`signoff/MASTER.ports-ARRANGEMENT.toml`): the planner moves budget time toward the later site of a crossing, so some ports keep less than half the period outside (`lsu`'s `ld_ctl_o` 0.418 ns on the second arrangement) and a lane tap exit carries a hold of up to 0.166 ns that its input passes on. The windows are the loosest values of the plans at 34ee83a, with their reasons beside them, so a plan with other budgets needs them read again.
 7. The IR-drop figures rest on the kit's Liberty power of the fakeram7 SRAMs (49 to 61% of each master's power), default switching activity, and a bump grid of our own (5 by 3 bumps, 20 um square), since the chip has no package. The top's drop and each master's are two analyses summed at their worst points, which is pessimistic. The grid's deck check was a one-off run on the grid alone, not a make target, and the router's checker and signoff's rule check have not run on the grid; the boundary judge's window cuts 25 M8.S.8 markers out of the grid's holes over `lsu`, which it counts as the top's own.
 8. Standard cells after hardening, without taps, fill and decaps, are lane 14,067, lsu 17,928 and seq 11,480 in the release run, 141,944 for the chip against about 142,000 planned; after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
 9. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) by its absolute path for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
-10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock depth counts hops, not their lengths (design review N4, open in that part); a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
+10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock trees are ranked by an arrival estimated from the middles of interface stretches, which made `seq`'s 61.2 um tap on the first arrangement 73.5 um long and two stages, and the reset release is still ranked by link depth; a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
 11. Unplanned nets: where a pin of an unplanned net would face a slot exit of the next copy, the plan stops with `tracks` rather than leaving the other nets unplanned too. Ports unplanned at every site get no pin, and the test chip's flow has no step that places them (its `pins.tcl` stops with FLW-0928). A net that joins two ports of one instance is left unplanned, kept in `top.v` as it was, and passes the audit though it needs a top wire.
 12. Readers read only the first track pattern of a layer; a routing blockage on any pin layer shadows every pin layer; `audit` checks pin shapes and the connectivity of the tool's `top.v` against the original netlist, by port names inside a master, but not chip-port pin geometry. An audit of a pins DEF that lacks one bit of a bus reports a bit-count mismatch instead of the missing pin.
-13. The second arrangement's `lsu` does not close with the tool's outputs: the plan sends `clk` from `seq` through `lsu` and out to every lane by taps 38 to 178 um long, one buffer stage each, which miss their limits by up to 199 ps at the tree step, and hold repair then stopped at 3,274 buffers (RSZ-0060) with `row_write[32]` 96.5 ps short. This is design review N4's open part (clock trees ranked by link count, not arrival). The second chip was therefore not assembled or judged, and its netlist drop is not built. Of the masters that closed, the tool's lane has 458 deck markers against 409 and 383 in the two baseline runs that finished, so it misses the DRC bar there, and signoff's lane port window (written for the first arrangement) rejects its tap exits at 0.2436 ns. No master height makes M6 symmetric under FS, so its W and E pins use M4 only. `seq` there is 39% utilized. The second arrangement's `baseline-3` and `baseline-2`'s `lsu` deck count had not finished.
+13. The second arrangement's `lsu` does not close with the tool's outputs (kft-2 at 0b6c4bc, `runs/second_kft2.rst`). With stage buffers the clock taps through `lsu` (up to 178 um, three stages) meet their limits, but hold repair in the clock tree step stops at 3,276 buffers (RSZ-0060) with 91.4 ps still missing. The cause is the skew of `lsu`'s own tree: its registers get `clk` 338 to 523 ps after the port, the west end latest behind a leaf buffer of 247.6 ps, against 291 to 409 ps in the baseline runs, and every input is timed from the mean arrival. Why the tree is so much worse than the baseline's was not found; a tighter cluster diameter is a flow setting and would need the baselines hardened again. The second chip was therefore not assembled or judged. Of the masters that closed, the lane has 458 deck markers against 383 to 456 in the three baseline runs and `seq` 780 against 625 to 724, so both miss the DRC bar there; the lane's excess is M4.S.5 and 11 GATE.S.1 markers away from its pins, and `seq`'s is M4.S.5 within 5 um of its pins, beside the 48 `issue_o` taps and their stage buffers. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
 14. Replay: a class anchored to a shadow that disappears, or whose partner is gone (the `seq`/`lsu` swap), stops the replay, and the fallback is `plan -previous` on the new floorplans, which moved 372 of 1,566 pins off their anchors on the swap. Classes between the same limits move together, so a reshape that leaves a stretch shorter than its group needs also stops; a spread group often fills its stretch. Replay keeps spread groups only at `pin_pitch` apart in its check.
 15. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
 16. Unit tests cover the tap uncertainty terms only through the worked example, and not a chip exception whose one end reaches a master while the other does not (the tool drops it there).
 17. The host inputs of `seq` carry chains of hold buffers for the chip SDC's zero minimum delay; in the release run the worst crossing setup endpoint is `host_addr[7]` into `seq` at +96.1 ps.
-18. The KLayout deck counts of `lsu` and `seq` depend on how the planner spreads their pins. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083, mostly M4.S.5 beside the packed pins where the hold buffers crowd; with `pin_spread` 3 (kft-6 and the release run) they are 757 and 850, and `lsu` still has 502 M4.S.5 markers against 400 to 462 in the baseline.
+18. The KLayout deck counts of `lsu` and `seq` depend on how the planner spreads their pins. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083, mostly M4.S.5 beside the packed pins where the hold buffers crowd; with `pin_spread` 3 (kft-6 and the release run) they are 757 and 850, and `lsu` still has 502 M4.S.5 markers against 400 to 462 in the baseline. With the calibrated clock costs (kft-8) `lsu` has 927 markers, 542 of them M4.S.5, 213 of those within 5 um of a pin.
 19. The flow puts a buffer of its own ahead of the other loads of a port net that feeds a kept feedthrough cell, and keeps the port net as written from global placement on (`flow/scripts/kept_loads.tcl`), because the resizer stops when it tries to buffer ahead of the kept cell (RSZ-3006). Held whole, such nets barred hold repair and cost a lane 392 crossing hold misses (design review N23). Only the lane has such nets (49). The buffer is always `BUFx2_ASAP7_75t_R`.
 20. Editing a flow script that ORFS lists as a stage prerequisite reruns that stage and every later one, and the hardening recipe copies its inputs afresh, so a rerun of one master places and routes it again.
 21. The legality checker of the unit tests trusts the spread that a plan records, so it cannot tell a placement that fell back to a smaller spread without need.
@@ -149,3 +170,5 @@ Each is open, with its reason.
 23. Code repeated in the flow: the fallback to a bracket-escaped name is written three times in the hooks (`macros.tcl`, `dont_touch.tcl`, `pins.tcl`), and `tests/replay/derive_floorplan.tcl` writes the floorplan parameter file as `flow/scripts/size_floorplan.tcl` does, with its own header and host lines. They were left as they are because the release hardenings ran with them.
 24. `make release` ran from start to end without a hand step once, at 2157e3d (288 minutes). That run had a 16 GB swap file, added by hand before the start, and used at most 1.6 GB of it, with 0.2 GB of memory free at the worst (read each minute). `flow/power/power.mk`'s `ir-drop` and `top-grid` each run their own make for the same masters' reports, so one make asked for both goals under `-j` still races; `power-first` asks for them one after the other.
 25. `flow/scripts/slot.sh` takes a turn by a lock on a file in its folder. Killing it while it holds a turn leaves its command running, which is how the drop's deck ran twice in the release run, and a lock file removed while held lets another command in.
+26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
+27. The release-2 drop is built in the test chip, but cases B and C are not: no plan of the drop is hardened, the pin reference is compared at plan level only, and there is no release 2.0 target. Its neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists.
