@@ -55,10 +55,15 @@ cause is the clock tree's skew, not the ports::
 Every input is timed from the mean clock arrival (377 ps), so the registers
 on the late west end miss hold on every path from a port and from the early
 east end. In the baseline runs ``lsu``'s tree is better balanced and hold
-repair ends at 2,606 to 2,692 buffers. Why the tree is so much worse here was
-not found: the stage buffers stand in rows along the clock and reset taps,
-and the registers of the west end sit in 20 to 60 um where the baseline
-spreads them to the die edge. A tighter cluster diameter for the tree would
+repair ends at 2,606 to 2,692 buffers. One difference is where the memory
+interface sits. The chip's memory ports can face the die only at ``lsu``'s
+W end, and the plan puts them there (``mem_addr_o[0]`` at x = 0), so the
+``mclk`` logic gathers at that end: its tree's sinks span x = 1.9 to 36 um,
+and the ``clk`` registers crowd into 20 to 60 um with the latest clock. The
+stock pin placer of the baseline put the same ports on ``lsu``'s S edge
+(``mem_addr_o[0]`` at x = 132.9 um), which abuts the lanes and could reach
+the die only by a top wire, and its ``mclk`` sinks span x = 68 to 125 um.
+That this placement causes the skew was not shown. A tighter cluster diameter for the tree would
 be a flow setting, so it could be tried only with the three baselines
 hardened again.
 

@@ -157,7 +157,7 @@ Each is open, with its reason.
 10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock trees are ranked by an arrival estimated from the middles of interface stretches, which made `seq`'s 61.2 um tap on the first arrangement 73.5 um long and two stages, and the reset release is still ranked by link depth; a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
 11. Unplanned nets: where a pin of an unplanned net would face a slot exit of the next copy, the plan stops with `tracks` rather than leaving the other nets unplanned too. Ports unplanned at every site get no pin, and the test chip's flow has no step that places them (its `pins.tcl` stops with FLW-0928). A net that joins two ports of one instance is left unplanned, kept in `top.v` as it was, and passes the audit though it needs a top wire.
 12. Readers read only the first track pattern of a layer; a routing blockage on any pin layer shadows every pin layer; `audit` checks pin shapes and the connectivity of the tool's `top.v` against the original netlist, by port names inside a master, but not chip-port pin geometry. An audit of a pins DEF that lacks one bit of a bus reports a bit-count mismatch instead of the missing pin.
-13. The second arrangement's `lsu` does not close with the tool's outputs (kft-2 at 0b6c4bc, `runs/second_kft2.rst`). With stage buffers the clock taps through `lsu` (up to 178 um, three stages) meet their limits, but hold repair in the clock tree step stops at 3,276 buffers (RSZ-0060) with 91.4 ps still missing. The cause is the skew of `lsu`'s own tree: its registers get `clk` 338 to 523 ps after the port, the west end latest behind a leaf buffer of 247.6 ps, against 291 to 409 ps in the baseline runs, and every input is timed from the mean arrival. Why the tree is so much worse than the baseline's was not found; a tighter cluster diameter is a flow setting and would need the baselines hardened again. The second chip was therefore not assembled or judged. Of the masters that closed, the lane has 458 deck markers against 383 to 456 in the three baseline runs and `seq` 780 against 625 to 724, so both miss the DRC bar there; the lane's excess is M4.S.5 and 11 GATE.S.1 markers away from its pins, and `seq`'s is M4.S.5 within 5 um of its pins, beside the 48 `issue_o` taps and their stage buffers. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
+13. The second arrangement's `lsu` does not close with the tool's outputs (kft-2 at 0b6c4bc, `runs/second_kft2.rst`). With stage buffers the clock taps through `lsu` (up to 178 um, three stages) meet their limits, but hold repair in the clock tree step stops at 3,276 buffers (RSZ-0060) with 91.4 ps still missing. The cause is the skew of `lsu`'s own tree: its registers get `clk` 338 to 523 ps after the port, the west end latest behind a leaf buffer of 247.6 ps, against 291 to 409 ps in the baseline runs, and every input is timed from the mean arrival. The memory ports can face the die only at `lsu`'s W end, so the `mclk` logic gathers there and the late `clk` registers crowd beside it, where the baseline's stock pin placer put those ports on an edge that abuts the lanes; that this causes the skew was not shown; a tighter cluster diameter is a flow setting and would need the baselines hardened again. The second chip was therefore not assembled or judged. Of the masters that closed, the lane has 458 deck markers against 383 to 456 in the three baseline runs and `seq` 780 against 625 to 724, so both miss the DRC bar there; the lane's excess is M4.S.5 and 11 GATE.S.1 markers away from its pins, and `seq`'s is M4.S.5 within 5 um of its pins, beside the 48 `issue_o` taps and their stage buffers. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
 14. Replay: a class anchored to a shadow that disappears, or whose partner is gone (the `seq`/`lsu` swap), stops the replay, and the fallback is `plan -previous` on the new floorplans, which moved 372 of 1,566 pins off their anchors on the swap. Classes between the same limits move together, so a reshape that leaves a stretch shorter than its group needs also stops; a spread group often fills its stretch. Replay keeps spread groups only at `pin_pitch` apart in its check.
 15. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
 16. Unit tests cover the tap uncertainty terms only through the worked example, and not a chip exception whose one end reaches a master while the other does not (the tool drops it there).
