@@ -458,7 +458,9 @@ planner's runtime when the caller passes it. The runtime stays out of
 Each pass with stage buffers gets a line under ``STAGES`` with its master,
 the hop's buffer, its two ports, its length and its number of stages (the
 hop's buffer counts as the first), and ``placed again`` when the stages of
-the previous plan could not be kept::
+the previous plan could not be kept. A pass that had stages in the previous
+plan and needs one stage now gets a line of its own (``one stage now, its
+earlier stage buffers dropped``)::
 
     lsu          kft_clk_thru_N clk > clk_thru_N 177.9 um 3 stages
 

@@ -1,10 +1,5 @@
 # Stage buffers fixed, and tap cells moved off them
 
-# Tap and end cells go in after the footprint hook has placed the stage
-# buffers, and tapcell does not look at placed standard cells, so a tap can
-# land on a stage. The stage stays where the plan costed it and the tap
-# moves to the nearest free site of its row.
-
 source [file join [file dirname [info script]] def_pins.tcl]
 set block [ord::get_db_block]
 
@@ -36,11 +31,9 @@ foreach name $names {
     lappend stages $inst
 }
 
-proc boxes_overlap {a b} {
-    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
-}
-
 # taps and end cells on a stage
+# tapcell does not look at placed standard cells, so a tap can land on a
+# stage. The stage stays where the plan costed it and the tap moves.
 set taps {}
 set placed {}
 foreach inst [$block getInsts] {
@@ -50,7 +43,9 @@ foreach inst [$block getInsts] {
     lappend placed $inst
     if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         foreach stage $stages {
-            if {[boxes_overlap [$inst getBBox] [$stage getBBox]]} {
+            set a [$inst getBBox]
+            set b [$stage getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
                 lappend taps [list $inst $stage]
                 break
             }

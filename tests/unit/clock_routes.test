@@ -170,6 +170,15 @@ test clock-report-1 {the report gives every clock hop its length, stages and cos
     lsort $result
 } -result {{u_seq u_b 73.0 2 233.0 92.4} {u_seq u_t 72.9 2 233.0 92.4}}
 
+# The issue broadcast from u_seq reaches two lanes, which exchange nothing
+# with each other, and the clock comes from a chip port.
+test clock-exchange-1 {sites exchange data from a driver to a sink, never between two sinks} -body {
+    set nets [dict create \
+        issue {driver {u_seq issue_o} sinks {{u_l0 issue_i} {u_l7 issue_i}}} \
+        clk {driver {{} clk} sinks {{u_l0 clk} {u_l7 clk} {u_seq clk}}}]
+    lsort [kft::planner::exchanging_sites $nets]
+} -result {{u_l0 u_seq} {u_l7 u_seq}}
+
 # the worked example
 
 # Every data hop costs 45 and 8 ps and every clock hop c+ = 45 and

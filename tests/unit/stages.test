@@ -262,6 +262,18 @@ test stages-15 {a replay on the raised macro keeps each stage at its offset from
         [lindex [stagecheck::components [kft::pins_def $m $resolved wide]] 1]
 } -result {18648 {{kft_d_i_ft0_s1_0 {-after kft_d_i_ft0_0 -to {d_i_ft0_out[0]} -at {46386 18630} -orient FS}} {kft_d_i_ft0_s2_0 {-after kft_d_i_ft0_s1_0 -to {d_i_ft0_out[0]} -at {68850 42390} -orient FS}}} {{kft_d_i_ft0_s1_0 BUFx2_ASAP7_75t_R FIXED 47386 20630 FS} {kft_d_i_ft0_s2_0 BUFx2_ASAP7_75t_R FIXED 69850 44390 FS}}}
 
+# With stage_length 200 um the 139.104 um pass of the anchored plan is one
+# stage, so its two stage buffers go and the report names the pass.
+test stages-18 {a pass that needs one stage now drops its stages and the report says so} -body {
+    kftcheck::need report
+    set before [plan_of anchored $anchored]
+    set m $anchored
+    dict set m settings stage_length 200
+    set plan [kftcheck::plan $m $before]
+    list [stages_of $m $plan wide] \
+        [llength [lsearch -all -glob [split [kft::report $m $plan] \n] "*kft_d_i_ft0_0 one stage now*"]]
+} -result {{} 1}
+
 # budgets
 
 # Both passes of the wide master are 69.12 um, two stages each. Data:

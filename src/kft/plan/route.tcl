@@ -753,7 +753,7 @@ proc kft::planner::route_nets {model geometry nets previous} {
   # every partition (the reset release) by the depth of their deepest site.
   set clock_ports [lmap clock [dict keys [get $model {} clocks]] {dict get $model clocks $clock port}]
   set everywhere [lsort [dict keys [dict get $model instances]]]
-  set exchange [exchanging_sites $nets $clock_ports]
+  set exchange [exchanging_sites $nets]
 
   # units of bits with the same bus and terminals
   set units [dict create]
@@ -1348,32 +1348,19 @@ proc kft::planner::master_copies {model} {
   return $copies
 }
 
-# Pairs of sites that exchange data: both are terminals of one net that no
-# clock drives
-proc kft::planner::exchanging_sites {nets clock_ports} {
-  set seen [dict create]
+# Pairs of sites that exchange data: one drives a net
+# and the other holds a sink of it
+proc kft::planner::exchanging_sites {nets} {
   set pairs [dict create]
   dict for {name net} $nets {
-    lassign [dict get $net driver] inst port
-    if {$inst eq "" && $port in $clock_ports} {
+    lassign [dict get $net driver] driver port
+    if {$driver eq ""} {
       continue
     }
-    set sites {}
-    foreach terminal [linsert [dict get $net sinks] 0 [dict get $net driver]] {
-      if {[lindex $terminal 0] ne ""} {
-        lappend sites [lindex $terminal 0]
-      }
-    }
-    set sites [lsort -unique $sites]
-    if {[llength $sites] < 2 || [dict exists $seen $sites]} {
-      continue
-    }
-    dict set seen $sites 1
-    foreach one $sites {
-      foreach two $sites {
-        if {[string compare $one $two] < 0} {
-          dict set pairs [list $one $two] 1
-        }
+    foreach sink [dict get $net sinks] {
+      set site [lindex $sink 0]
+      if {$site ne "" && $site ne $driver} {
+        dict set pairs [lsort [list $driver $site]] 1
       }
     }
   }

@@ -186,14 +186,8 @@ proc kft::planner::take_stage {takenVar rows x y w h} {
   }
 }
 
-# Stage buffers of every pass that needs them. BUFFERS is master to the
-# {KIND CELL FROM TO} list of master_buffers, PREVIOUS the stages of an
-# earlier plan. A pass keeps its earlier stages at their offsets from its
-# input pin when it needs as many and every site is still free; any other
-# pass is placed from its targets. Returns {STAGES RESTAGED}, STAGES being
-# master to buffer to {from F to T length L cells {{name N offset {DX DY}
-# orient O}...}} and RESTAGED the {master M buffer B} of passes placed
-# again.
+# Stage buffers of every pass, and the passes placed again. A pass keeps its
+# earlier stages only when it needs as many and every site is still free.
 proc kft::planner::place_stages {model pins buffers previous} {
   set settings [settings $model]
   set size [stage_size $model]
@@ -213,6 +207,8 @@ proc kft::planner::place_stages {model pins buffers previous} {
       set count [stage_count $settings $length]
       if {$count > 1} {
         lappend passes [list $cell $from $to $length $count]
+      } elseif {[llength [get $previous {} $master $cell cells]]} {
+        lappend restaged [dict create master $master buffer $cell]
       }
     }
     if {[llength $passes] == 0} {

@@ -530,6 +530,13 @@ proc kft::report {model plan {seconds {}}} {
       incr count
     }
   }
+  foreach entry $restaged {
+    lassign $entry master cell
+    if {![dict exists $plan stages $master $cell]} {
+      lappend lines [format "  %-12s %s one stage now, its earlier stage buffers dropped" $master $cell]
+      incr count
+    }
+  }
   if {$count == 0} {
     lappend lines "  none"
   }

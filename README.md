@@ -172,3 +172,4 @@ Each is open, with its reason.
 25. `flow/scripts/slot.sh` takes a turn by a lock on a file in its folder. Killing it while it holds a turn leaves its command running, which is how the drop's deck ran twice in the release run, and a lock file removed while held lets another command in.
 26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
 27. The release-2 drop is built in the test chip, but cases B and C are not: no plan of the drop is hardened, the pin reference is compared at plan level only, and there is no release 2.0 target. Its neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists.
+28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
