@@ -76,11 +76,7 @@ proc format_hops {hops} {
 
 # A Tcl error anywhere below is a crash, status 2, never a verdict.
 if {[catch {
-    foreach name {JUDGE_CORNER JUDGE_MASTERS JUDGE_TOP_V JUDGE_TOP JUDGE_SDC JUDGE_OUT FLOW_HOME} {
-        if {![info exists ::env($name)] || $::env($name) eq ""} {
-            judge_fail "$name is not set"
-        }
-    }
+    need_env {JUDGE_CORNER JUDGE_MASTERS JUDGE_TOP_V JUDGE_TOP JUDGE_SDC JUDGE_OUT FLOW_HOME}
     set corner $::env(JUDGE_CORNER)
     set start [clock seconds]
     set chip [load_flat_chip $corner $::env(JUDGE_MASTERS) $::env(JUDGE_TOP_V) $::env(JUDGE_TOP) \

@@ -5,6 +5,14 @@ proc judge_fail {message} {
     exit 2
 }
 
+proc need_env {names} {
+    foreach name $names {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            judge_fail "$name is not set"
+        }
+    }
+}
+
 proc need_file {path what} {
     if {![file isfile $path]} {
         judge_fail "$what $path does not exist"

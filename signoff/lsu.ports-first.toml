@@ -1,4 +1,6 @@
 # lsu port windows on the first arrangement
+
+# The memory port is timed against mclk at the die, as the chip SDC is.
 [[timing.port]]
 name = "mem_*"
 against = "pin"
@@ -9,8 +11,7 @@ load_ff = 2
 
 # The planner moves budget time toward the later site of a crossing. The
 # lanes get their clock after lsu, so its outputs to them keep less than half
-# the period outside (ld_data_o 0.510 ns on the first arrangement, ld_ctl_o
-# 0.418 ns on the second) and memop_i keeps 0.543 ns.
+# the period outside (ld_data_o 0.510 ns at the least), and memop_i keeps 0.543 ns.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.54]

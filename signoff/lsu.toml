@@ -36,5 +36,3 @@ uncertainty_ns = [0.01, 0.02]
 name = "*"
 period_ns = 1.1
 uncertainty_ns = [0.01, 0.02]
-
-# The memory port is timed against mclk at the die, as the chip SDC is.

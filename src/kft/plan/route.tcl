@@ -1353,7 +1353,7 @@ proc kft::planner::master_copies {model} {
 proc kft::planner::exchanging_sites {nets} {
   set pairs [dict create]
   dict for {name net} $nets {
-    lassign [dict get $net driver] driver port
+    set driver [lindex [dict get $net driver] 0]
     if {$driver eq ""} {
       continue
     }
