@@ -190,6 +190,80 @@ drop-pins:
 	    OLD_PLAN=$(FIRST_PLAN)/plan.json OLD_HARDENED=$(FIRST_HARDEN)/$(KFT_VARIANT) \
 	    NEW_PLAN=$(DROP_PLAN)/plan.json HARDENED=$(DROP_HARDEN)/$(KFT_VARIANT)
 
+# Release 2, case B (outside CI): the release-2 drop on the first arrangement,
+# planned with -previous from its reference, the release-1 netlist planned and
+# hardened on the same drop-sized floorplans (arrangement first-drop2-ref).
+# The pins of unchanged nets are compared between the two hardenings.
+B_REF_FLOOR := $(BUILD)/flow/first-drop2-ref/floorplan
+B_REF_PLAN := $(BUILD)/kft/first-drop2-ref
+B_REF_HARDEN := $(BUILD)/flow/first-drop2-ref/harden
+B_FLOOR := $(BUILD)/flow/first-drop2/floorplan
+B_PLAN := $(BUILD)/kft/first-drop2
+B_HARDEN := $(BUILD)/flow/first-drop2/harden
+
+.PHONY: case-b plan-b route-b-ref route-b deck-b top-b power-b judge-b pins-b baseline-b case-c
+
+case-b: plan-b route-b-ref route-b deck-b top-b power-b judge-b pins-b baseline-b
+
+plan-b:
+	$(MAKE) -j3 -C flow synth floorplan ARRANGEMENT=first-drop2-ref
+	$(MAKE) -j3 -C flow synth floorplan ARRANGEMENT=first-drop2
+	$(KFT) plan $(B_REF_FLOOR)/chip.cfg -out $(B_REF_PLAN)
+	$(KFT) audit $(B_REF_FLOOR)/chip.cfg -masters $(B_REF_PLAN)
+	$(KFT) plan $(B_FLOOR)/chip.cfg -out $(B_PLAN) -previous $(B_REF_PLAN)/plan.json
+	$(KFT) audit $(B_FLOOR)/chip.cfg -masters $(B_PLAN)
+
+route-b-ref:
+	$(HARDEN_SLOT) $(MAKE) -C flow harden ARRANGEMENT=first-drop2-ref SOURCE=$(B_REF_PLAN) VARIANT=$(KFT_VARIANT)
+
+route-b:
+	$(HARDEN_SLOT) $(MAKE) -C flow harden ARRANGEMENT=first-drop2 SOURCE=$(B_PLAN) VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow signoff ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) CHECKS=routing,timing
+
+deck-b:
+	$(DECK_SLOT) $(MAKE) -C flow drc ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) DRC_JOBS=$(DRC_JOBS)
+	$(MAKE) -C flow figures ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT)
+
+top-b:
+	$(MAKE) -C flow assembly ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) TOPNET=$(B_PLAN)/top.v
+	$(MAKE) -C flow tie-strip ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) SOURCE=$(B_PLAN)
+
+power-b:
+	$(MAKE) -C flow top-grid ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow ir-drop ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT)
+
+judge-b:
+	$(MAKE) -f judge/judge.mk judge-all JUDGE_NAME=first-drop2-$(KFT_VARIANT) HARDENED=$(B_HARDEN)/$(KFT_VARIANT) \
+	    TOP_V=$(B_PLAN)/top.v TOP_DEF=$(BUILD)/power/first-drop2/$(KFT_VARIANT)/top/top_grid.def TOP_MODULE=chip_drop2_first \
+	    CHIP_SDC=$(B_FLOOR)/chip.sdc REF_V="$(B_FLOOR)/chip.v $(B_FLOOR)/lane.v $(B_FLOOR)/lsu.v $(B_FLOOR)/seq.v"
+
+pins-b:
+	$(MAKE) -f judge/judge.mk judge-pin-moves JUDGE_NAME=first-drop2-$(KFT_VARIANT) \
+	    OLD_PLAN=$(B_REF_PLAN)/plan.json OLD_HARDENED=$(B_REF_HARDEN)/$(KFT_VARIANT) \
+	    NEW_PLAN=$(B_PLAN)/plan.json HARDENED=$(B_HARDEN)/$(KFT_VARIANT)
+
+baseline-b:
+	$(MAKE) -C flow baseline ARRANGEMENT=first-drop2
+
+# Release 2, case C (outside CI): the drop on the second arrangement, planned
+# only, with -previous from the release-1 netlist planned on the same
+# floorplans; its pins are compared on the plans' DEFs.
+C_REF_FLOOR := $(BUILD)/flow/second-drop2-ref/floorplan
+C_REF_PLAN := $(BUILD)/kft/second-drop2-ref
+C_FLOOR := $(BUILD)/flow/second-drop2/floorplan
+C_PLAN := $(BUILD)/kft/second-drop2
+
+case-c:
+	$(MAKE) -j3 -C flow synth floorplan ARRANGEMENT=second-drop2-ref
+	$(MAKE) -j3 -C flow synth floorplan ARRANGEMENT=second-drop2
+	$(KFT) plan $(C_REF_FLOOR)/chip.cfg -out $(C_REF_PLAN)
+	$(KFT) audit $(C_REF_FLOOR)/chip.cfg -masters $(C_REF_PLAN)
+	$(KFT) plan $(C_FLOOR)/chip.cfg -out $(C_PLAN) -previous $(C_REF_PLAN)/plan.json
+	$(KFT) audit $(C_FLOOR)/chip.cfg -masters $(C_PLAN)
+	mkdir -p $(BUILD)/judge/second-drop2
+	tclsh judge/pin_moves.tcl -old-plan $(C_REF_PLAN)/plan.json -new-plan $(C_PLAN)/plan.json \
+	    -old $(C_REF_PLAN) -new $(C_PLAN) -layout plan -out $(BUILD)/judge/second-drop2/pin_moves.txt
+
 # The first arrangement planned by the current tool, then replayed on a
 # reshaped column and on swapped column partitions, with fresh floorplans of
 # the changed masters (outside CI)

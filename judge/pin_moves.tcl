@@ -1,8 +1,10 @@
 # Pins of unchanged nets that moved between two hardenings, from their final DEFs
 #
-#   tclsh pin_moves.tcl -old-plan plan.json -new-plan plan.json -old DIR -new DIR -out FILE [-masters "lane lsu seq"]
+#   tclsh pin_moves.tcl -old-plan plan.json -new-plan plan.json -old DIR -new DIR -out FILE
+#       [-masters "lane lsu seq"] [-layout hardened|plan]
 #
-# DIR holds each master's final DEF at DIR/results/asap7/MASTER/base/6_final.def.
+# DIR holds each master's final DEF at DIR/results/asap7/MASTER/base/6_final.def,
+# or with -layout plan, the plan's pins DEF at DIR/MASTER.pins.def.
 
 package require json
 
@@ -67,7 +69,7 @@ proc hop_ports {hop} {
     }]
 }
 
-set options [dict create -masters {lane lsu seq}]
+set options [dict create -masters {lane lsu seq} -layout hardened]
 foreach {flag value} $argv {
     dict set options $flag $value
 }
@@ -84,10 +86,15 @@ if {[catch {
     judge_fail "cannot parse a plan: $message"
 }
 
+switch [dict get $options -layout] {
+    hardened {set def_path {results asap7 %s base 6_final.def}}
+    plan {set def_path {%s.pins.def}}
+    default {judge_fail "-layout is hardened or plan, not [dict get $options -layout]"}
+}
 foreach side {old new} {
     foreach master [dict get $options -masters] {
         dict set pins $side $master \
-            [def_pins [file join [dict get $options -$side] results asap7 $master base 6_final.def]]
+            [def_pins [file join [dict get $options -$side] {*}[format $def_path $master]]]
     }
 }
 
