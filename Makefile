@@ -339,3 +339,78 @@ release-replay:
 release-figures:
 	date -u +%s > $(RELEASE)/end
 	flow/scripts/release_figures.sh $(BUILD) $(KFT_VARIANT) > $(RELEASE)/figures.txt; status=$$?; cat $(RELEASE)/figures.txt; exit $$status
+
+# Release 2: cases A, B and C with their baselines, and the first arrangement
+# again, since its plan changed after release 1 (its budgets) while the flow
+# of its baseline runs did not. Every step leaves a stamp in RELEASE2/done
+# when it succeeds, so a later sitting of the same commit resumes where the
+# last one stopped; a build folder of another commit is refused. A hardening
+# that stopped part-way also resumes, a master at a time.
+RELEASE2 := $(BUILD)/release2
+STAMP = $(RELEASE2)/done
+
+# step NAME COMMAND: the command, unless an earlier sitting finished it
+step = if [ -f $(STAMP)/$(1) ]; then echo "release2: $(1) finished earlier"; else \
+    echo "release2: $(1)"; { $(2); } > $(RELEASE2)/$(1).log 2>&1 && touch $(STAMP)/$(1) || \
+    { echo "release2: $(1) failed, see $(RELEASE2)/$(1).log"; false; }; fi
+
+.PHONY: release2 release2-start release2-plans release2-branches release2-figures \
+        r2-first r2-a r2-b r2-b-ref r2-a-baseline-1 r2-a-baseline-2 r2-a-baseline-3 \
+        r2-b-baseline-1 r2-b-baseline-2 r2-b-baseline-3
+
+release2:
+	$(MAKE) release2-start
+	$(MAKE) release2-plans
+	-$(MAKE) -k -j10 release2-branches
+	@$(call step,pins-b,$(MAKE) pins-b)
+	$(MAKE) release2-figures
+
+release2-start:
+	mkdir -p $(STAMP)
+	@head=$$(git -C $(ROOT) rev-parse HEAD); \
+	    if [ -f $(RELEASE2)/commit ] && [ "$$(cat $(RELEASE2)/commit)" != "$$head" ]; then \
+	        echo "release2: $(RELEASE2) holds commit $$(cat $(RELEASE2)/commit), not $$head; remove it to start again"; exit 1; fi; \
+	    test -f $(RELEASE2)/commit || { echo $$head > $(RELEASE2)/commit; date -u +%s > $(RELEASE2)/start; }; \
+	    git -C $(ROOT) status --porcelain >> $(RELEASE2)/status; \
+	    echo "sitting $$(date -u +%s)" >> $(RELEASE2)/sittings
+
+release2-plans:
+	@$(call step,plan-first,$(MAKE) plan-first)
+	@$(call step,plan-second,$(MAKE) plan-second)
+	@$(call step,plan-b,$(MAKE) plan-b)
+	@$(call step,case-c,$(MAKE) case-c)
+	@$(call step,baseline-sources,$(MAKE) -C flow baseline-source ARRANGEMENT=second && \
+	    $(MAKE) -C flow synth floorplan baseline-source ARRANGEMENT=first-drop2)
+
+release2-branches: r2-first r2-a r2-b r2-b-ref r2-a-baseline-1 r2-a-baseline-2 r2-a-baseline-3 \
+    r2-b-baseline-1 r2-b-baseline-2 r2-b-baseline-3
+
+# A branch's deck runs beside its top and judges, which do not read it
+r2-first:
+	@$(call step,route-first,$(MAKE) route-kft $(RELEASE_SLOTS))
+	@$(call beside,$(call step,deck-first,$(MAKE) deck-kft $(RELEASE_SLOTS)),\
+	    $(call step,top-first,$(MAKE) top-kft && $(MAKE) power-first; $(MAKE) judge-first $(RELEASE_JUDGES)))
+
+r2-a:
+	@$(call step,route-a,$(MAKE) route-second $(RELEASE_SLOTS))
+	@$(call beside,$(call step,deck-a,$(MAKE) deck-second $(RELEASE_SLOTS)),\
+	    $(call step,top-a,$(MAKE) top-second && $(MAKE) power-second; $(MAKE) judge-second $(RELEASE_JUDGES)))
+
+r2-b:
+	@$(call step,route-b,$(MAKE) route-b $(RELEASE_SLOTS))
+	@$(call beside,$(call step,deck-b,$(MAKE) deck-b $(RELEASE_SLOTS)),\
+	    $(call step,top-b,$(MAKE) top-b && $(MAKE) power-b; $(MAKE) judge-b $(RELEASE_JUDGES)))
+
+r2-b-ref:
+	@$(call step,route-b-ref,$(MAKE) route-b-ref $(RELEASE_SLOTS))
+
+r2-a-baseline-%:
+	@$(call step,a-baseline-$*,$(MAKE) -C flow baseline-run ARRANGEMENT=second RUN=$* $(RELEASE_SLOTS))
+
+r2-b-baseline-%:
+	@$(call step,b-baseline-$*,$(MAKE) -C flow baseline-run ARRANGEMENT=first-drop2 RUN=$* $(RELEASE_SLOTS))
+
+release2-figures:
+	date -u +%s > $(RELEASE2)/end
+	flow/scripts/release2_figures.sh $(BUILD) $(KFT_VARIANT) > $(RELEASE2)/figures.txt; status=$$?; \
+	    cat $(RELEASE2)/figures.txt; exit $$status
