@@ -337,7 +337,11 @@ Plan file
        own, the budget warnings, the spread factor limit that the positions
        were placed with (``pin_spread``, or less where that ran out of
        tracks), and the passes whose stages of the previous plan were placed
-       again
+       again. A plan made with a previous plan also has ``previous {nets
+       {kept N planned M} masters {M {kept N moved {P...} added {P...}
+       removed {P...}}...}}``: the nets that kept their earlier routes
+       against the nets planned before, and each master's pins against the
+       previous plan's by port name
 
 ``plan.json`` holds nothing that changes from run to run, so identical
 inputs give identical text. A slot's ``bits`` are the bit indices of its
@@ -451,9 +455,22 @@ Report
 
 followed by the dedicated slots, the tie-offs (master and top), the ports
 that get no pin (``PORTS WITHOUT PINS``, one ``master M port P`` line each,
-or ``none``), the passes with stage buffers, the clock hops, the per-master counts, and the
+or ``none``), the pins against a previous plan, the passes with stage buffers, the clock hops, the per-master counts, and the
 planner's runtime when the caller passes it. The runtime stays out of
 ``plan.json``.
+
+A plan made with ``-previous`` has a ``PREVIOUS PLAN`` section after the
+ports without pins. Its first line counts the nets that kept their earlier
+routes against the nets that the previous plan planned. A line per master
+follows with its pins kept, moved, added and removed, by port name. A pin is
+kept when its edge, layer and position along the edge are all those of the
+previous plan, and moved otherwise. Then every moved and every removed port
+gets a line of its own (``moved MASTER PORT``, ``removed MASTER PORT``). Added
+ports are only counted::
+
+    PREVIOUS PLAN
+      nets kept on their earlier routes 835 of 835
+      lane         pins kept 168, moved 0, added 128, removed 0
 
 Each pass with stage buffers gets a line under ``STAGES`` with its master,
 the hop's buffer, its two ports, its length and its number of stages (the

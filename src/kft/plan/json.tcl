@@ -27,7 +27,9 @@ namespace eval kft::planner {
       top {list {obj inst str port str cell str x num y num net str}}} \
     budgets {map budget} \
     notes {obj dedicated {list {obj net str inst str}} warnings {list str} spread num
-      restaged {list {obj master str buffer str}}}]
+      restaged {list {obj master str buffer str}}
+      previous {obj nets {obj kept num planned num}
+        masters {map {obj kept num moved {list str} added {list str} removed {list str}}}}}]
 }
 
 proc kft::planner::json_value {type value indent} {

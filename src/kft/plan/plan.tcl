@@ -230,7 +230,48 @@ proc kft::plan {model {previous {}}} {
     ties [dict create masters $master_ties top $top_ties] budgets $budgets \
     notes [dict create dedicated $dedicated warnings $warnings spread $spread restaged $restaged]]
   dict set plan notes warnings [concat $warnings [kft::planner::chip_port_warnings $model $plan]]
+  if {$previous ne ""} {
+    set planned_before [llength [lsearch -all -exact [lmap net [dict values [dict get $previous nets]] {
+      dict get $net status}] planned]]
+    dict set plan notes previous [dict create nets [dict create kept [dict size $kept] planned $planned_before] \
+      masters [kft::planner::pin_changes $pins [kft::planner::get $previous {} pins]]]
+  }
   return $plan
+}
+
+# Each master's pins against those of an earlier plan, by port: kept where
+# edge, layer and position are all the same, otherwise moved, and the ports
+# added and removed
+proc kft::planner::pin_changes {pins earlier} {
+  set changes [dict create]
+  dict for {master list} $pins {
+    set old [get $earlier {} $master]
+    set kept 0
+    set moved {}
+    set added {}
+    set removed {}
+    foreach port [lsort -dictionary [dict keys $list]] {
+      if {![dict exists $old $port]} {
+        lappend added $port
+        continue
+      }
+      set pin [dict get $list $port]
+      set was [dict get $old $port]
+      if {[dict get $pin edge] eq [dict get $was edge] && [dict get $pin layer] eq [dict get $was layer]
+          && abs([dict get $pin pos] - [dict get $was pos]) < 1e-6} {
+        incr kept
+      } else {
+        lappend moved $port
+      }
+    }
+    foreach port [lsort -dictionary [dict keys $old]] {
+      if {![dict exists $list $port]} {
+        lappend removed $port
+      }
+    }
+    dict set changes $master [dict create kept $kept moved $moved added $added removed $removed]
+  }
+  return $changes
 }
 
 # The next try after contradictions in the classes. For each conflict the

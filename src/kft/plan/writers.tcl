@@ -512,6 +512,24 @@ proc kft::report {model plan {seconds {}}} {
     lappend lines "  none"
   }
 
+  # pins against the plan given with -previous
+  if {[dict exists $plan notes previous]} {
+    set previous [dict get $plan notes previous]
+    lappend lines "" "PREVIOUS PLAN"
+    lappend lines "  nets kept on their earlier routes [dict get $previous nets kept] of [dict get $previous nets planned]"
+    dict for {master changes} [dict get $previous masters] {
+      lappend lines [format "  %-12s pins kept %d, moved %d, added %d, removed %d" $master [dict get $changes kept] \
+        [llength [dict get $changes moved]] [llength [dict get $changes added]] [llength [dict get $changes removed]]]
+    }
+    dict for {master changes} [dict get $previous masters] {
+      foreach kind {moved removed} {
+        foreach port [dict get $changes $kind] {
+          lappend lines "  $kind $master $port"
+        }
+      }
+    }
+  }
+
   # passes split into stages, and those of an earlier plan placed again
   lappend lines "" "STAGES"
   set count 0
