@@ -761,6 +761,49 @@ removes a net that held the name, and the other is an earlier plan that
 itself kept nets. The master's ``MASTER.v`` then changes, and ``cmp`` shows
 it.
 
+The report's ``PREVIOUS PLAN`` section says what the drop did to the pins.
+On the test chip's release-2 drop on the second arrangement, planned against
+the release-1 netlist on the same floorplans, it reads::
+
+    PREVIOUS PLAN
+      nets kept on their earlier routes 835 of 835
+      lane         pins kept 168, moved 0, added 128, removed 0
+      lsu          pins kept 741, moved 0, added 512, removed 0
+      seq          pins kept 245, moved 0, added 64, removed 0
+
+Every net of the earlier plan kept its route, and every pin it had is where
+it was. The drop's wider buses and neighbour path brought 704 new pins, all
+on free tracks. A moved or removed port gets a line of its own
+(``moved lane ld_data_i[3]``). A pin moves when its net lost its route,
+usually because an interface of the route is gone or a chip port changed
+host, or when its old position is no longer legal or free on the new
+floorplan. The report compares by port name, so a slot that was renamed
+shows as one port removed and another added. ``judge/pin_moves.tcl`` makes
+the stricter comparison that the requirements ask for, net by net over the
+nets whose driver and sinks are unchanged, on two plans' pins DEFs
+(``-layout plan``) or on two hardenings' final DEFs::
+
+    tclsh judge/pin_moves.tcl -old-plan OLD/plan.json -new-plan NEW/plan.json \
+        -old OLD -new NEW -layout plan -out pin_moves.txt
+
+When a drop needs a master to grow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keep the floorplans for a drop whenever the masters still fit. A master
+that must grow moves its edges, and a pin whose edge moved has moved,
+whatever the planner keeps relative to its anchors. Size the floorplans once
+for the new netlists, then plan the old netlist on the new floorplans as the
+reference, and plan the drop with ``-previous`` naming that reference::
+
+    bin/kahoolawe-ft plan NEWFLOOR/old.cfg -out REF
+    bin/kahoolawe-ft plan NEWFLOOR/new.cfg -previous REF/plan.json -out NEW
+
+The drop then changes only the netlist, and the pins of unchanged nets are
+compared against the reference. Harden the reference too if the comparison
+is to be made on final DEFs. The test chip does this for its release-2 drop
+(``make plan-b`` and ``make case-c``), where the lane and ``lsu`` grow past
+their sizing rules with the wider buses.
+
 Auditing
 --------
 

@@ -244,7 +244,14 @@ proc kft::plan {model {previous {}}} {
 # added and removed
 proc kft::planner::pin_changes {pins earlier} {
   set changes [dict create]
-  dict for {master list} $pins {
+  set masters [dict keys $pins]
+  foreach master [dict keys $earlier] {
+    if {$master ni $masters} {
+      lappend masters $master
+    }
+  }
+  foreach master $masters {
+    set list [get $pins {} $master]
     set old [get $earlier {} $master]
     set kept 0
     set moved {}
