@@ -389,17 +389,20 @@ release2-branches: r2-first r2-a r2-b r2-b-ref r2-a-baseline-1 r2-a-baseline-2 r
 r2-first:
 	@$(call step,route-first,$(MAKE) route-kft $(RELEASE_SLOTS))
 	@$(call beside,$(call step,deck-first,$(MAKE) deck-kft $(RELEASE_SLOTS)),\
-	    $(call step,top-first,$(MAKE) top-kft && $(MAKE) power-first; $(MAKE) judge-first $(RELEASE_JUDGES)))
+	    $(call step,top-first,$(MAKE) top-kft && $(MAKE) power-first; \
+	    $(MAKE) -C flow signoff-top ARRANGEMENT=first VARIANT=$(KFT_VARIANT); $(MAKE) judge-first $(RELEASE_JUDGES)))
 
 r2-a:
 	@$(call step,route-a,$(MAKE) route-second $(RELEASE_SLOTS))
 	@$(call beside,$(call step,deck-a,$(MAKE) deck-second $(RELEASE_SLOTS)),\
-	    $(call step,top-a,$(MAKE) top-second && $(MAKE) power-second; $(MAKE) judge-second $(RELEASE_JUDGES)))
+	    $(call step,top-a,$(MAKE) top-second && $(MAKE) power-second; \
+	    $(MAKE) -C flow signoff-top ARRANGEMENT=second VARIANT=$(KFT_VARIANT); $(MAKE) judge-second $(RELEASE_JUDGES)))
 
 r2-b:
 	@$(call step,route-b,$(MAKE) route-b $(RELEASE_SLOTS))
 	@$(call beside,$(call step,deck-b,$(MAKE) deck-b $(RELEASE_SLOTS)),\
-	    $(call step,top-b,$(MAKE) top-b && $(MAKE) power-b; $(MAKE) judge-b $(RELEASE_JUDGES)))
+	    $(call step,top-b,$(MAKE) top-b && $(MAKE) power-b; \
+	    $(MAKE) -C flow signoff-top ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT); $(MAKE) judge-b $(RELEASE_JUDGES)))
 
 r2-b-ref:
 	@$(call step,route-b-ref,$(MAKE) route-b-ref $(RELEASE_SLOTS))

@@ -7,6 +7,7 @@
 #   make -C flow baseline-run RUN=N           one of them
 #   make -C flow drc VARIANT=NAME             the flow's KLayout deck on each master (DRC_JOBS at a time)
 #   make -C flow signoff VARIANT=NAME         signoff's routing, DRC and timing checks of one hardening
+#   make -C flow signoff-top VARIANT=NAME     signoff's routing and placement checks of its top with the grid
 #   make -C flow hold-eco VARIANT=NAME MASTER=NAME    hold repair of one routed master, then route and finish again
 #   make -C flow figures VARIANT=NAME         DRC, WNS and area of one hardening
 #   make -C flow assembly VARIANT=NAME TOPNET=FILE    unjoined nets of the assembled chip
@@ -36,7 +37,8 @@ RTL_seq := $(SEQ_FILES)
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/orfs.mk ARRANGEMENT=$(ARRANGEMENT) FLOORPLAN=$(FLOORPLAN)
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: clock synth size floorplan top harden hold-eco baseline baseline-run baseline-source drc signoff figures assembly clean FORCE
+.PHONY: clock synth size floorplan top harden hold-eco baseline baseline-run baseline-source drc signoff signoff-top figures \
+    assembly clean FORCE
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -244,6 +246,16 @@ signoff:
 	    (cd $(ROOT) && signoff run signoff/$$master.toml -D variant=$(VARIANT) -D arrangement=$(ARRANGEMENT) \
 	        --only $(CHECKS) --out build/signoff/$$master-$(SIGNOFF_NAME) -j 4 > build/signoff/$$master-$(SIGNOFF_NAME).log 2>&1); \
 	    tail -1 $(ROOT)/build/signoff/$$master-$(SIGNOFF_NAME).log; done
+
+# signoff's routing and placement checks on the top of one hardening with its
+# tie strips, chip ports and grid (make top-grid)
+signoff-top:
+	@test -n "$(VARIANT)" || (echo "signoff-top needs VARIANT=NAME"; exit 1)
+	mkdir -p $(ROOT)/build/signoff
+	cd $(ROOT) && signoff run signoff/top.toml -D arrangement=$(ARRANGEMENT) -D top=$(VARIANT) -D variant=$(VARIANT) \
+	    -D database=build/power/$(ARRANGEMENT)/$(VARIANT)/top/top_grid.odb --only routing,placement \
+	    --out build/signoff/top-$(SIGNOFF_NAME) -j 2 > build/signoff/top-$(SIGNOFF_NAME).log 2>&1; \
+	    status=$$?; tail -1 build/signoff/top-$(SIGNOFF_NAME).log; exit $$status
 
 # Figures of one hardening, each from a fresh process
 figures:
