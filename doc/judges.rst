@@ -37,6 +37,9 @@ Running the judges
      - ``connectivity.txt``
    * - ``judge-drc``
      - ``boundary_drc.txt``, with the deck's markers in ``boundary_drc/``
+   * - ``judge-top-drc``
+     - ``top_drc.txt``, with the top's flat GDS and the deck's markers in
+       ``top_drc/``
    * - ``judge-timing-slow``, ``judge-timing-fast``
      - ``timing_slow.txt``, ``timing_fast.txt``, and the failing paths in full
        in ``timing_*.paths``
@@ -104,6 +107,9 @@ Each judge runs on one core. The boundary DRC takes most of the time.
    * - boundary DRC
      - 580
      - 1470
+   * - top DRC
+     - not run
+     - 135
    * - crossing timing, each corner
      - 25
      - 100
@@ -240,6 +246,89 @@ those are first paired again with the facing edge of the same rule within
 its single shape belongs to more than one owner. The report lists every
 counted marker with its rule, place and owners, and the count of own markers
 by owner.
+
+Top DRC
+-------
+
+The top DEF draws shapes of its own: the tie strips along the die edges (tie,
+tap and fill cells, the ties' routing, the chip ports' pins and the M6 supply
+landings) and, on the top of a power run, the grid on M7 to M9 with its
+stacks down to the partitions' M6 straps. The boundary DRC sees these only in
+its 2 um windows, which cut the grid's M8 straps. At the holes of ``seq``'s
+lowest VDD stacks, 2 um above ``lsu``, the window leaves out the piece of
+strap that closes each hole, so the judge finds 25 M8.S.8 markers that the
+full top does not have (IR drop of kft-6 and the first top grid, The top grid
+under the flow's deck).
+
+``judge/top_drc.py`` therefore runs the flow's deck, in the boundary judge's
+run-time copy, on one flat GDS of the whole top. The top's cells, pins and
+wires are streamed as the assembly streams them, with pin shapes on the drawn
+datatype. Of the partitions, only the M6 of VDD and VSS within 1 um of the
+top's M6 or V6 is added, since the grid's V6 cuts stand on the partitions'
+straps and fail V6.AUX.1 without them. The straps are read from each master's
+``6_final.def``, because its special nets carry their net names and the GDS
+does not. Every strap must also be found in the master's ``6_final.gds``, so
+a DEF that does not match its layout stops the judge.
+
+Each marker then falls in one of three classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - marker
+     - judged
+   * - top
+     - any marker with a part on the top's own shapes of the rule's layers,
+       and any marker that fits neither class below
+     - yes
+   * - standard cell
+     - a marker that the cell under it also gives when placed alone beside a
+       ``TAPCELL_ASAP7_75t_R``, at the same place in the cell within 1 nm
+     - no
+   * - partition strap
+     - a marker on the added straps alone, which the master's own deck run
+       covers
+     - no
+
+For the standard-cell class the deck is run a second time, on one copy of
+every cell type that the top places, each with a tap beside it. A
+``TIELOx1_ASAP7_75t_R`` gives four LIG.LISD.S.7 and one V0.S.1 there, so the
+216 ties of the first arrangement carry 1,080 markers of their own. A marker
+between two cells, or one at a place where the cell alone has none, is the
+top's. The verdict is ``TOP DRC FAIL`` when any marker is the top's.
+
+On the first arrangement's top with its grid (kft-8) the run needs 0.6 GB::
+
+    make -f judge/judge.mk judge-top-drc JUDGE_OUT=... \
+        TOP_DEF=.../power/first/kft-8/top/top_grid.def HARDENED=.../flow/first/harden/kft-8
+
+.. list-table:: Deck markers on the top of kft-8
+   :header-rows: 1
+
+   * - class
+     - rule
+     - top DRC
+     - boundary DRC, top's own
+   * - top
+     - M8.S.8
+     - 0
+     - 25
+   * - standard cell
+     - LIG.LISD.S.7 (``TIELOx1_ASAP7_75t_R``)
+     - 864
+     - 864
+   * - standard cell
+     - V0.S.1 (``TIELOx1_ASAP7_75t_R``)
+     - 216
+     - 216
+   * - partition strap
+     - any
+     - 0
+     - not judged
+
+The 488 straps added hold every V6 of the grid over a partition, since the
+deck finds no V6.AUX.1.
 
 Crossing timing
 ---------------
@@ -390,6 +479,9 @@ clean run's report, so a judge that fails anyway shows nothing.
    * - boundary DRC
      - a top-level M4 wire drawn across an abutment, 10 nm from a
        neighbor's pin
+   * - top DRC
+     - one V7 stack of the top grid moved 0.1 um along its M7 finger in a
+       copy of the top DEF
    * - crossing timing
      - 1000 ps of setup and hold uncertainty added to the chip SDC
    * - equivalence
@@ -406,6 +498,9 @@ Limits
 * Chip ports are not checked for a pin at the die edge.
 * The boundary DRC sees only rules whose reach fits in its 2 um window. The
   latch-up rule reaches 30 um, and its markers belong to one owner.
+* The top DRC sees the partitions only through their supply M6. The grid's
+  M7 fingers over a partition are therefore not checked against the
+  partition's own M7, which ``top_grid.tcl`` keeps 0.1 um away from them.
 * The equivalence proof treats both clocks as one.
 * Top-level nets carry no parasitics. In the tool's chip they are abutted pins
   of no length, but a chip whose nets need top-level wire (the baseline) is

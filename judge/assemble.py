@@ -22,6 +22,16 @@ def lef_sizes(paths):
     return sizes
 
 
+def platform_files(platform):
+    """The technology LEF first, then the standard-cell LEFs, and the standard-cell GDS files."""
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
+        glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    gds_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+    if len(lefs) < 2 or not gds_files:
+        raise chip.JudgeError(f"no ASAP7 LEF or GDS under {platform}")
+    return lefs, gds_files
+
+
 def filtered_def(top_def, partitions):
     """The top DEF without the partitions, so that KLayout's reader draws only the
     top's own cells, pins and wires."""
@@ -87,11 +97,7 @@ def main():
 
     top_def = chip.read_def(args.top_def)
     masters = dict(entry.split("=", 1) for entry in args.master)
-    lefs = [os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
-        glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-    gds_files = sorted(glob.glob(os.path.join(args.platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
-    if len(lefs) < 2 or not gds_files:
-        raise chip.JudgeError(f"no ASAP7 LEF or GDS under {args.platform}")
+    lefs, gds_files = platform_files(args.platform)
     cell_sizes = lef_sizes(lefs[1:])
 
     layout = db.Layout()

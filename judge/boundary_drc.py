@@ -113,6 +113,51 @@ def facing_pairs(edges, reach):
     return sorted(pairs, key=lambda pair: (pair[0], -1 if pair[1] is None else pair[1]))
 
 
+def run_deck(source, gds, report, log, timeout):
+    """The flow's deck, unchanged but for its settings, on one GDS. A crash, a time-out
+    or a run without its end marker stops the judge."""
+    deck = os.path.join(os.path.dirname(report), "deck.drc")
+    deck_copy(source, deck)
+    if os.path.exists(report):
+        os.remove(report)
+    try:
+        result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}",
+                                 "-rd", f"report_file={report}"], capture_output=True, text=True,
+                                timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise chip.JudgeError(f"the deck did not finish in {timeout} s")
+    with open(log, "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode or "DECK FINISHED" not in result.stdout + result.stderr or not os.path.exists(report):
+        raise chip.JudgeError(f"the deck failed (exit {result.returncode}); see {log}")
+
+
+def deck_findings(report, dbu):
+    """Rule categories of a deck's report, and its markers as (rule, kind, parts).
+    Spacing rules that the deck writes as loose edges are paired again with the
+    facing edge of the same rule, so that each side keeps its own owner."""
+    markers = rdb.ReportDatabase("")
+    markers.load(report)
+    categories = {category.rdb_id(): category.name() for category in markers.each_category()}
+    if not categories:
+        raise chip.JudgeError(f"{report} has no rule category, so the deck did not run")
+    found = {}
+    for item in markers.each_item():
+        rule = rule_name(categories.get(item.category_id(), "?"))
+        for value in item.each_value():
+            kind, parts = marker_parts(value, dbu)
+            if kind:
+                found.setdefault(rule, []).append((kind, parts))
+    reach = round(1.0 / dbu)
+    findings = []
+    for rule, entries in found.items():
+        loose = [parts[0] for kind, parts in entries if kind == "edges"]
+        findings += [(rule, kind, parts) for kind, parts in entries if kind != "edges"]
+        for first, second in facing_pairs(loose, reach):
+            findings.append((rule, "pair", [loose[first], loose[second]] if second is not None else [loose[first]]))
+    return categories, findings
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chip", required=True, help="folder of chip.gds and chip.json")
@@ -157,27 +202,9 @@ def main():
     window.write(window_gds)
 
     # the flow's deck, unchanged but for its settings
-    deck = os.path.join(work, "deck.drc")
-    deck_copy(args.deck, deck)
     report = os.path.join(work, "markers.lyrdb")
-    if os.path.exists(report):
-        os.remove(report)
-    try:
-        result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={window_gds}",
-                                 "-rd", f"report_file={report}"], capture_output=True, text=True,
-                                timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        raise chip.JudgeError(f"the deck did not finish in {args.timeout} s")
-    with open(os.path.join(work, "deck.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    if result.returncode or "DECK FINISHED" not in result.stdout + result.stderr or not os.path.exists(report):
-        raise chip.JudgeError(f"the deck failed (exit {result.returncode}); see {work}/deck.log")
-
-    markers = rdb.ReportDatabase("")
-    markers.load(report)
-    categories = {category.rdb_id(): category.name() for category in markers.each_category()}
-    if not categories:
-        raise chip.JudgeError(f"{report} has no rule category, so the deck did not run")
+    run_deck(args.deck, window_gds, report, os.path.join(work, "deck.log"), args.timeout)
+    categories, findings = deck_findings(report, dbu)
 
     # owner areas: each partition's outline, and the top everywhere
     areas = {owner: chip.box(description["instances"][owner]["box"]).enlarged(1, 1)
@@ -226,23 +253,6 @@ def main():
         if not found:
             found = {owner for owner, area in areas.items() if area.overlaps(part.bbox())} or {"top"}
         return found
-
-    # Spacing rules that the deck writes as loose edges are paired again with the
-    # facing edge of the same rule, so that each side keeps its own owner.
-    found = {}
-    for item in markers.each_item():
-        rule = rule_name(categories.get(item.category_id(), "?"))
-        for value in item.each_value():
-            kind, parts = marker_parts(value, dbu)
-            if kind:
-                found.setdefault(rule, []).append((kind, parts))
-    reach = round(1.0 / dbu)
-    findings = []
-    for rule, entries in found.items():
-        loose = [parts[0] for kind, parts in entries if kind == "edges"]
-        findings += [(rule, kind, parts) for kind, parts in entries if kind != "edges"]
-        for first, second in facing_pairs(loose, reach):
-            findings.append((rule, "pair", [loose[first], loose[second]] if second is not None else [loose[first]]))
 
     counted, own, per_rule, own_rule = [], Counter(), Counter(), Counter()
     for rule, kind, parts in findings:

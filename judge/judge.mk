@@ -25,7 +25,7 @@ MASTER_NETLISTS = $(foreach entry,$(MASTER_DIRS),$(lastword $(subst =, ,$(entry)
 
 .PHONY: judge-all judge-assemble judge-connect judge-drc judge-timing judge-timing-slow \
         judge-timing-fast judge-equiv judge-area judge-summary judge-plants judge-pin-moves judge-check-inputs \
-        judge-clock-arrivals
+        judge-clock-arrivals judge-top-drc
 
 judge-check-inputs:
 	@test -n "$(TOP_V)" -a -n "$(TOP_DEF)" -a -n "$(CHIP_SDC)" || \
@@ -47,6 +47,13 @@ judge-connect: judge-assemble
 judge-drc: judge-assemble
 	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/boundary_drc.py --chip $(JUDGE_OUT)/assembly \
 	    --timeout $(JUDGE_TIMEOUT) --out $(JUDGE_OUT)/boundary_drc.txt
+
+# The deck on everything the top DEF draws, over the partitions' M6 straps
+judge-top-drc:
+	@test -n "$(TOP_DEF)" || (echo "ERROR: judge-top-drc needs TOP_DEF"; exit 2)
+	mkdir -p $(JUDGE_OUT)
+	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/top_drc.py --top-def $(TOP_DEF) $(MASTER_FLAGS) \
+	    --timeout $(JUDGE_TIMEOUT) --out $(JUDGE_OUT)/top_drc.txt
 
 judge-timing: judge-timing-slow judge-timing-fast
 
@@ -93,6 +100,7 @@ judge-area: judge-check-inputs
 judge-all:
 	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-connect
 	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-drc
+	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-top-drc
 	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-timing-slow
 	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-timing-fast
 	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-equiv

@@ -1,4 +1,4 @@
-"""Planted layout faults that the connectivity and boundary DRC judges must catch"""
+"""Planted faults that the judges must catch"""
 
 import argparse
 import os
@@ -90,6 +90,30 @@ def spacing_wire(args):
     raise chip.JudgeError("no M4 pin on a vertical abutment to draw beside")
 
 
+def move_via(args):
+    """Move the first V7 via of the top's special nets along its finger, in a copy of
+    the top DEF, so that its cuts no longer sit flush in their hole of the M8 strap."""
+    text = chip.read_text(args.top_def, "top DEF")
+    vias = re.search(r"^\s*VIAS\s+\d+\s*;(.*?)^\s*END\s+VIAS", text, re.S | re.M)
+    names = [name for name, body in re.findall(r"-\s+(\S+)(.*?);", vias.group(1) if vias else "", re.S)
+             if re.search(r"RECT\s+V7\b", body)]
+    section = re.search(r"^\s*SPECIALNETS\s+\d+\s*;.*?^\s*END\s+SPECIALNETS", text, re.S | re.M)
+    if not names or not section:
+        raise chip.JudgeError(f"{args.top_def} has no V7 via in its special nets")
+    pattern = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(" + "|".join(re.escape(name) for name in names) + r")\b"
+    match = re.search(pattern, section.group(0))
+    if not match:
+        raise chip.JudgeError(f"{args.top_def} places none of its V7 vias {', '.join(names)}")
+    x, y, name = int(match.group(1)), int(match.group(2)), match.group(3)
+    units = chip.read_def(args.top_def)["units"]
+    step = round(args.shift / 1000 * units)
+    start = section.start() + match.start()
+    text = text[:start] + f"( {x} {y + step} ) {name}" + text[section.start() + match.end():]
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"moved via {name} at ({x / units}, {y / units}) by {args.shift:g} nm in y in {args.out}")
+
+
 def swap_slot(args):
     """Swap two bits where a hop wire enters a partition's slot port, in a copy of the
     top netlist: a concatenation has its first two bits exchanged, a plain vector
@@ -156,6 +180,10 @@ def main():
     wire = sub.add_parser("wire")
     wire.add_argument("--chip", required=True)
     wire.add_argument("--out", required=True)
+    via = sub.add_parser("via")
+    via.add_argument("--top-def", required=True)
+    via.add_argument("--shift", type=float, default=100, help="nm along y")
+    via.add_argument("--out", required=True)
     swap = sub.add_parser("swap")
     swap.add_argument("--top-v", required=True)
     swap.add_argument("--out", required=True)
@@ -165,7 +193,8 @@ def main():
     buffers.add_argument("--limit", type=float, default=3.0)
     buffers.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"misalign": shift_pin, "wire": spacing_wire, "swap": swap_slot, "buffers": add_buffers}[args.fault](args)
+    {"misalign": shift_pin, "wire": spacing_wire, "via": move_via, "swap": swap_slot,
+     "buffers": add_buffers}[args.fault](args)
 
 
 if __name__ == "__main__":

@@ -100,6 +100,12 @@ $python "$here/plant.py" wire --chip "$out/assembly" --out "$plants/wire" > "$pl
 expect drc-spacing 1 "$plants/boundary_drc.txt" "$out/boundary_drc.txt" " between .*top" \
     $python "$here/boundary_drc.py" --chip "$plants/wire" --out "$plants/boundary_drc.txt"
 
+# top DRC: one V7 stack of the top grid moved 0.1 um along its finger
+$python "$here/plant.py" via --top-def "$top_def" --out "$plants/top_via.def" > "$plants/via.plant" 2>&1
+expect top-drc-via 1 "$plants/top_drc.txt" "$out/top_drc.txt" "  at \(" \
+    $python "$here/top_drc.py" --top-def "$plants/top_via.def" $(masters_flags "$master_dirs") \
+    --out "$plants/top_drc.txt"
+
 # crossing timing: 1000 ps taken from every setup and hold window
 cp "$sdc" "$plants/chip.sdc"
 echo "set_clock_uncertainty -setup 1000 [all_clocks]" >> "$plants/chip.sdc"
@@ -131,6 +137,8 @@ expect assembly-missing 2 "" "" "" $python "$here/assemble.py" --top-def "$top_d
 expect connectivity-missing 2 "" "" "" $python "$here/connect.py" --chip "$out/assembly" --top-v "$missing.v" \
     --module "$module" --out "$plants/missing_connectivity.txt"
 expect drc-missing 2 "" "" "" $python "$here/boundary_drc.py" --chip "$missing" --out "$plants/missing_drc.txt"
+expect top-drc-missing 2 "" "" "" $python "$here/top_drc.py" --top-def "$top_def" --master "$master=$missing" \
+    --out "$plants/missing_top_drc.txt"
 expect timing-missing 2 "" "" "" env JUDGE_CORNER=fast JUDGE_MASTERS="$master=$missing" JUDGE_TOP_V="$top_v" \
     JUDGE_TOP="$module" JUDGE_SDC="$sdc" JUDGE_OUT="$plants/missing_timing.txt" \
     sta -no_splash -exit "$here/crossing_timing.tcl"

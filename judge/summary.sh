@@ -26,6 +26,7 @@ verdict() {
 
 verdict "$out/connectivity.txt" "CONNECTIVITY"
 verdict "$out/boundary_drc.txt" "BOUNDARY DRC"
+verdict "$out/top_drc.txt" "TOP DRC"
 verdict "$out/timing_slow.txt" "CROSSING TIMING slow"
 verdict "$out/timing_fast.txt" "CROSSING TIMING fast"
 verdict "$out/equivalence.txt" "EQUIVALENCE"

@@ -224,8 +224,38 @@ deep. The full top has that piece and no marker there.
 
 Still open for the grid:
 
-* The check of the grid alone was run by hand and is not a make target.
 * The router's checker and signoff's rule check have not seen the grid.
 * The judge's windows cut the M8 straps at the holes near the ``lsu`` and
   ``seq`` boundary, as above. The markers are the top's own and are not
-  judged.
+  judged. The whole top has none of them (below).
+
+The whole top under the deck (kft-8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check of the grid alone, run by hand above, is now the judge
+``judge-top-drc`` (Judges of the assembled chip, Top DRC), and ``judge-all``
+runs it. It checks the whole top DEF with the partitions' supply M6 straps
+under it. On the grid of kft-8 it took 136 s and 0.6 GB::
+
+    make -f judge/judge.mk judge-top-drc JUDGE_OUT=... \
+        TOP_DEF=build/power/first/kft-8/top/top_grid.def HARDENED=build/flow/first/harden/kft-8
+
+    markers on the top's own shapes, by rule:
+      none
+    markers of the standard cells' own layout (not judged here):
+      LIG.LISD.S.7 in TIELOx1_ASAP7_75t_R 864
+      V0.S.1 in TIELOx1_ASAP7_75t_R 216
+    markers among the partition straps alone (the masters' own, not judged here):
+      none
+    TOP DRC PASS
+
+The boundary judge on the same top gives the top 1,105 markers of its own,
+the same 1,080 in the tie cells and 25 M8.S.8 at the holes of ``seq``'s lowest
+VDD stacks (y = 96.985 um). In the full top the M8 there is closed above each
+hole at y = 97.177 um, and the deck finds no M8.S.8 anywhere. We also moved
+one V7 stack of the grid 0.1 um along its finger in a copy of
+``top_grid.def``, the fault that ``judge-plants`` now plants, and the judge
+failed on it::
+
+    V7.M8.AUX.2  at (1.552, 142.621)
+    TOP DRC FAIL
