@@ -208,7 +208,7 @@ baseline-run: baseline-source
 	$(MAKE) signoff VARIANT=baseline-$(RUN) CHECKS=routing
 	$(DECK_SLOT) $(MAKE) drc VARIANT=baseline-$(RUN)
 	$(MAKE) figures VARIANT=baseline-$(RUN)
-	$(MAKE) assembly VARIANT=baseline-$(RUN) TOPNET=$(BASELINE)/source/chip.v
+	$(MAKE) assembly VARIANT=baseline-$(RUN) TOPNET=$(BASELINE)/source/$(TOP).v
 
 # The flow's KLayout deck on each master of one hardening, DRC_JOBS masters at
 # a time (one by default: a master's deck takes about 8 GB). Run as shipped,
@@ -253,7 +253,8 @@ signoff-top:
 	@test -n "$(VARIANT)" || (echo "signoff-top needs VARIANT=NAME"; exit 1)
 	mkdir -p $(ROOT)/build/signoff
 	cd $(ROOT) && signoff run signoff/top.toml -D arrangement=$(ARRANGEMENT) -D top=$(VARIANT) -D variant=$(VARIANT) \
-	    -D database=build/power/$(ARRANGEMENT)/$(VARIANT)/top/top_grid.odb --only routing,placement \
+	    -D database=build/power/$(ARRANGEMENT)/$(VARIANT)/top/top_grid.odb -D abstracts=build/power/$(ARRANGEMENT)/$(VARIANT)/abstract \
+	    --only routing,placement \
 	    --out build/signoff/top-$(SIGNOFF_NAME) -j 2 > build/signoff/top-$(SIGNOFF_NAME).log 2>&1; \
 	    status=$$?; tail -1 build/signoff/top-$(SIGNOFF_NAME).log; exit $$status
 

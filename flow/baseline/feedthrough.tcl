@@ -167,8 +167,12 @@ proc bus_of {bit} {
 set feeds [dict create]
 set segment [dict create]
 foreach bit [lsort -dictionary [lsort -unique [concat [dict keys $driver_of] [dict keys $sinks_of]]]] {
-    if {![dict exists $driver_of $bit] || ![dict exists $sinks_of $bit]} {
-        error "net $bit has no driver or no sink"
+    # an output left open at the top, such as the end of a neighbour chain
+    if {![dict exists $sinks_of $bit]} {
+        continue
+    }
+    if {![dict exists $driver_of $bit]} {
+        error "net $bit has no driver"
     }
     set driver [dict get $driver_of $bit]
     set root [node_of $driver $bit]
