@@ -562,3 +562,47 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        chosen again.
      - unit tests drop-21 and drop-22; the plans of the first arrangement
        and of its drop are byte for byte unchanged
+   * - N27
+     - The second arrangement's ``lsu`` has its four SRAMs in a row along
+       its 34 um strip. Where a branch point of its clock tree fell on an
+       SRAM, the tree builder's obstruction handling moved the branch
+       buffer up to 90 um away, so every trunk buffer of the west half
+       stood east of x = 100 um, the west registers got the clock 120 ps
+       late, and hold repair stopped at its buffer limit.
+     - serious
+     - The second arrangement builds ``lsu``'s tree with
+       ``-no_obstruction_aware`` (``flow/second.mk``), and the detailed
+       placer takes the buffers out of the SRAMs. Its three baseline runs
+       were hardened again with the same setting.
+     - ``runs/second_kft3.rst``: the same placement gave 3,056 hold buffers
+       and +5.8 ps after repair, against 3,276 and -91.4 ps
+   * - N28
+     - The lane's deck excess on the second arrangement follows the hold
+       buffers that its boundary budgets ask for (1,220 in kft-2 against
+       392 to 416 in the baseline runs, from minimum input delays of
+       -172.1 ps on ``issue_i`` and -157.8 ps on ``ld_data_i``), whose
+       short M4 pads crowd into M4.S.5 pairs. A clock tap costs about
+       38 ps at the fast corner against some 12 ps for a data feed, so
+       data down a chain of lanes outruns the clock by the difference at
+       every hop. ``lsu``'s M4.S.5 markers on the first arrangement crowd
+       in the same way beside the ``st_data_i`` hold chains at its W and E
+       edges. The baseline runs leave those crossings without a hold
+       budget and fail hold at the chip instead.
+     - serious
+     - Open. Matching the data hops' delay to the clock taps' along a
+       chain would remove most of the budget; it was not tried.
+     - marker pairs sorted by the nets and shapes that cause them
+       (``runs/second_kft3.rst``)
+   * - N29
+     - The baseline's feedthrough script stopped on the release-2 drop,
+       whose neighbour chains end in outputs that no partition reads.
+     - minor
+     - An output without a sink is left alone.
+     - the drop's three baseline runs (``runs/case_b.rst``)
+   * - N30
+     - A master that leaves the chip between two plans had its earlier pins
+       left out of the report's ``PREVIOUS PLAN`` section.
+     - minor
+     - Every master of either plan is compared.
+     - unit test previous-14
+
