@@ -18,3 +18,10 @@ input_ns = [0.0, 0.54]
 output_ns = [0.0, 0.41]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
+
+# The reset taps leave lsu after up to three stages, and each exit keeps what
+# is left of reset_i's budget after its hops (reset_i_thru_N 0.2182 ns at the
+# least, and a hold of up to 0.0394 ns at reset_i_thru_S3).
+[[timing.port]]
+name = "reset_i_thru_*"
+output_ns = [0.04, 0.21]
