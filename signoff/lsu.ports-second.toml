@@ -12,16 +12,21 @@ load_ff = 2
 # The planner moves budget time toward the later site of a crossing. The
 # lanes get their clock after lsu, so its outputs to them keep less than half
 # the period outside (ld_ctl_o 0.418 ns at the least), and memop_i keeps 0.548 ns.
+# The reset taps leave lsu after up to three stages, and each exit keeps what
+# is left of reset_i's budget after its hops (reset_i_thru_N 0.2182 ns at the
+# least, and a hold of up to 0.0394 ns at reset_i_thru_S3), so only the other
+# outputs are held to 0.41 ns and no hold.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.54]
-output_ns = [0.0, 0.41]
+output_ns = [0.04, 0.21]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
-# The reset taps leave lsu after up to three stages, and each exit keeps what
-# is left of reset_i's budget after its hops (reset_i_thru_N 0.2182 ns at the
-# least, and a hold of up to 0.0394 ns at reset_i_thru_S3).
 [[timing.port]]
-name = "reset_i_thru_*"
-output_ns = [0.04, 0.21]
+name = "ld_*"
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "status_o*"
+output_ns = [0.0, 0.41]
