@@ -258,6 +258,21 @@ foreach name {VDD VSS} {
 # M9 straps: VDD and VSS pairs across the die, centred on it
 set pairs [expr {([$die dx] - 2 * $m9_width - $m9_spacing) / $m9_pitch + 1}]
 set left [expr {([$die dx] - ($pairs - 1) * $m9_pitch - 2 * $m9_width - $m9_spacing) / 2}]
+
+# The outermost pair is dropped when it would cover a die-edge tie strip,
+# since a strip landing needs a hole in M8 that no M9 strap of its net covers.
+set west [$die xMax]
+set east [$die xMin]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+}
+set strip [expr {max($west - [$die xMin], [$die xMax] - $east)}]
+if {$strip > 0 && $left < $strip + $stack_clearance} {
+    incr pairs -1
+    set left [expr {([$die dx] - ($pairs - 1) * $m9_pitch - 2 * $m9_width - $m9_spacing) / 2}]
+}
 set m9 {}
 for {set i 0} {$i < $pairs} {incr i} {
     set x [expr {$left + $i * $m9_pitch}]
