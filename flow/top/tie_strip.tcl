@@ -93,6 +93,20 @@ foreach inst [$block getInsts] {
         lappend top_cells $inst
     }
 }
+
+# A plan that ties nothing at the die leaves the top only its chip ports
+if {![llength $top_cells]} {
+    write_def $out/top.def
+    write_db $out/top.odb
+    set handle [open $out/report.txt w]
+    puts $handle "strips              0, no tie cell"
+    puts $handle "tie cells           0"
+    puts $handle "chip ports          [llength $port_hosts], each on its host pin at the die edge"
+    puts $handle "tie nets routed     0"
+    puts $handle "runtime             [expr {[clock seconds] - $start}] s"
+    close $handle
+    exit
+}
 set tie_nets {}
 foreach net [$block getNets] {
     set own 0
