@@ -23,7 +23,7 @@ proc module_ports {text module} {
     set header [string range $text [expr {$open + 1}] [expr {$close - 1}]]
     set body [string range $text [expr {$close + 2}] $end]
     set ports [dict create]
-    foreach name [regexp -all -inline {[\w$\\]+} $header] {
+    foreach name [regexp -all -inline {\\\S+|[\w$]+} $header] {
         dict set ports [string trimleft $name \\] {}
     }
     foreach line [split $body "\n"] {
@@ -100,7 +100,8 @@ proc top_instances {body wires master_ports masters {strict 1}} {
             continue
         }
         set pins [dict create]
-        foreach {-> port expression} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $connections] {
+        foreach {-> port expression} [regexp -all -inline {\.(\\\S+|\w+)\s*\(([^()]*)\)} $connections] {
+            set port [string trimleft $port \\]
             lassign [dict get $master_ports $master $port] direction msb lsb
             set bits [expression_bits $expression $wires]
             set names [port_bits $msb $lsb $port]

@@ -445,7 +445,13 @@ proc kft::top_netlist {model plan} {
         lassign [dict get $net_of "$inst|[kft::planner::bit_name $base $bit]"] wire wire_bit
         kft::planner::bit_name $wire $wire_bit
       }]
-      if {[llength $parts] == 1} {
+      # A slot whose bits have gaps is declared bit by bit in the master's
+      # netlist, as escaped scalars, so it is connected the same way.
+      if {[lindex $bits 0] ne "" && [lindex $bits 0] - [lindex $bits end] + 1 != [llength $bits]} {
+        foreach bit $bits part $parts {
+          lappend connections ".\\[kft::planner::bit_name $base $bit] ($part)"
+        }
+      } elseif {[llength $parts] == 1} {
         lappend connections ".$base\([lindex $parts 0]\)"
       } else {
         lappend connections ".$base\({[join $parts {, }]}\)"
