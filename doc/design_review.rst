@@ -605,4 +605,29 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
      - minor
      - Every master of either plan is compared.
      - unit test previous-14
+   * - N31
+     - On the second arrangement four of ``lsu``'s feed slots carry bits
+       with gaps (``done_i_ft0_in[0, 1, 4, 5, 8, 9, 12, 13]``). The master's
+       netlist declares such a slot bit by bit, as escaped scalars, but
+       ``top.v`` connected it as one vector of a port that does not exist,
+       so Yosys refused the top, and OpenSTA left those feeds unconnected.
+       The tool's own reader and the audit accepted it.
+     - serious
+     - ``top.v`` connects a slot with gaps bit by bit by its escaped names.
+       The tool's reader is still as lenient (README known issues).
+     - unit tests sparse-1 to sparse-12; case A's connectivity judge
+   * - N32
+     - On the drop-sized first arrangement (die 264.384 um wide) the top
+       grid's centred M9 pairs put a VDD strap over the W tie strip and a
+       VSS strap over the E one, which left every landing of that net out
+       and the strips' rails open (PSM-0069).
+     - serious
+     - The outermost pair is dropped where it would cover a strip.
+     - case B's top grid, 120 of 120 landings (``runs/case_b.rst``)
+   * - N33
+     - A plan that ties nothing at the die (the second arrangement) stopped
+       the tie-strip step, which the top grid and the judges need.
+     - minor
+     - Such a top keeps only its chip ports on their host pins.
+     - case A's top (``runs/second_kft3.rst``)
 
