@@ -79,7 +79,7 @@ proc spef_port_nets {path} {
             }
             conn {
                 if {$first eq "*P"} {
-                    dict lappend net ports [lindex $words 1]
+                    dict lappend net ports [spef_port [lindex $words 1]]
                 } elseif {$first eq "*I"} {
                     set at [lsearch -exact $words *D]
                     if {$at < 0} {
@@ -122,6 +122,12 @@ proc spef_port_nets {path} {
     return [dict create units [dict filter $header key *_UNIT] nets $found]
 }
 
+# A port as the timer names it. A port written as an escaped scalar
+# (\done_i_ft0_in[0] ) keeps its escapes in the SPEF (done_i_ft0_in\[0\]).
+proc spef_port {token} {
+    return [string map {\\ {}} $token]
+}
+
 # A name with its NAME_MAP index replaced
 proc spef_name {names token} {
     if {[regexp {^(\*\d+)(.*)$} $token -> index rest] && [dict exists $names $index]} {
@@ -137,8 +143,8 @@ proc spef_node {names net token} {
             return [list node [string range $token [string length $prefix] end]]
         }
     }
-    if {$token in [dict get $net ports]} {
-        return [list port $token]
+    if {[spef_port $token] in [dict get $net ports]} {
+        return [list port [spef_port $token]]
     }
     set name [spef_name $names $token]
     foreach pin [dict get $net pins] {
