@@ -2424,11 +2424,12 @@ utilization of lane, ``lsu`` and ``seq`` on it.
      - 0.64, 0.65, 0.36
      - planned with ``plan -previous`` from the reference
 
-A reference is built by naming the drop-sized floorplan on the command line
-of the release-1 arrangement, for example::
+A reference has an arrangement of its own, ``first-drop2-ref`` or
+``second-drop2-ref``, which builds the release-1 netlist on the drop-sized
+floorplan. ``make plan-b`` and ``make case-c`` build both netlists, plan the
+reference, and plan the drop with ``-previous`` naming the reference's plan::
 
-    make -C flow synth floorplan ARRANGEMENT=first \
-        FLOORPLAN=$PWD/tests/cases/chip/floorplan/first-drop2.tcl BUILD=$PWD/build/flow/first-reference
+    make -C flow synth floorplan ARRANGEMENT=first-drop2-ref
 
 Base netlists
 ~~~~~~~~~~~~~

@@ -52,9 +52,9 @@ The assembled chip
    * - nets joined by abutted pins
      - 4,998 of 4,998 inter-partition and tie nets, 408 of them tie nets, 0 misaligned, 0 shorts
    * - DRC across boundaries
-     - BOUNDARY_DRC_FIGURE
+     - 0 markers across boundaries; the windows cut 46 M8.S.8 out of the grid, which the whole top does not have
    * - the top's own layout
-     - TOP_DRC_FIGURE
+     - 0 markers on the top's own shapes; 2,040 inside the 408 TIELO cells, the cell's own
    * - crossing setup, slow and fast
      - 0 of 1,942 endpoints fail, worst +67.2 ps slow and +333.5 ps fast
    * - crossing hold, slow and fast
@@ -100,7 +100,35 @@ flow twice:
   bits. The tool's ``lsu``, whose budgets count from the mean clock arrival,
   needed 3,356 and legalized. No ``lsu`` band exists for case B.
 
-BAND_TABLE
+.. list-table:: Case B against the drop's three baseline runs
+   :header-rows: 1
+
+   * - figure
+     - the tool's
+     - baseline-1 / 2 / 3
+   * - deck markers, lane
+     - 1,213
+     - 2,103 / 2,056 / 1,940
+   * - deck markers, ``lsu``
+     - 1,309
+     - none (the runs stop in the clock tree step)
+   * - deck markers, ``seq``
+     - 863
+     - 645 / 678 / 684
+   * - router violations
+     - 0 on every master
+     - lane 2 / 0 / 0, ``seq`` 0
+   * - worst register-to-register setup slack, slow (ps)
+     - lane +0.7, ``lsu`` +471.6, ``seq`` +31.6
+     - lane +16.3 / +7.9 / +17.1, ``seq`` +25.1 / +28.5 / +15.6
+
+The baseline's lane has 1,110 to 1,270 M4.S.5 and 376 to 424 M5.S.5
+markers within 5 um of its pins, where its 4,064 ports crowd onto M4 to
+M7; the tool's lane has 494 and 34 there. ``seq`` is 179 markers above
+its band, most of them M4.S.5 (552 against 328 to 374): it carries 960
+hold buffers against 504 to 574 in the baseline runs, from the hold its
+budgets ask of its inputs, whose short M4 pads crowd into M4.S.5 pairs as
+on the second arrangement (README known issue 18).
 
 Each master alone under signoff
 -------------------------------

@@ -59,7 +59,19 @@ so no master was hardened again. The plan ties no slot input at the die, so
 the top has no tie strip, only its chip ports, which the tie-strip step now
 allows (a4f9ef9).
 
-JUDGE_TABLE
+Every judge of the assembled chip passes, run at 506a033, with the crossing
+timing judge at b55b03a, which finds an escaped port in a master's SPEF::
+
+    joined by abutted pins      1,030 of 1,030 inter-partition nets, 0 misaligned, 0 shorts
+    boundary DRC                0 markers across boundaries
+    top DRC                     0 markers of the top's own (chip ports and grid)
+    setup at the slow corner    0 of 1,173 fail, worst slack 157.3 ps
+    hold at the slow corner     0 of 1,170 fail, worst slack 59.1 ps
+    hold at the fast corner     0 of 1,170 fail, worst slack 22.3 ps
+    equivalence (dsec)          equivalent
+    feedthrough area            lane 0.20 %, lsu 0.19 %, seq 0.51 % (stage buffers counted)
+    IR drop, masters            lane 0.85 %, lsu 2.31 % (over 2 %), seq 0.36 %
+    IR drop, top grid           passes (3 %), 0 strip landings
 
 ``lsu`` misses the specification's IR-drop share: VDD drops 14.6 mV (2.31%)
 against 2%. Baseline-1's ``lsu`` on the same floorplan, measured the same
@@ -70,7 +82,35 @@ plan.
 Each master against its baselines
 ---------------------------------
 
-BAND_TABLE
+.. list-table:: kft-3 against the three baseline runs
+   :header-rows: 1
+
+   * - figure
+     - kft-3
+     - baseline-1 / 2 / 3
+   * - deck markers, lane (kft-2's hardening)
+     - 458
+     - 409 / 383 / 456
+   * - deck markers, ``lsu``
+     - 1,344
+     - 1,299 / 1,215 / 1,342 (1,640 / 1,388 / 1,279 with the old tree)
+   * - deck markers, ``seq`` (kft-2's hardening)
+     - 780
+     - 724 / 625 / 656
+   * - router violations
+     - lane 0, ``lsu`` 1, ``seq`` 0
+     - 0 everywhere
+   * - worst register-to-register setup slack, slow (ps)
+     - lane +6.8, ``lsu`` +520.1, ``seq`` -12.4 (54 endpoints)
+     - lane -10.6 / +0.1 / -10.1, ``lsu`` +631.9 / +637.8 / +639.1, ``seq`` +8.2 / -7.6 / +11.0
+
+The lane and ``lsu`` are 2 markers above the highest of their runs, well
+inside the spread of the runs (73 and 127). ``lsu``'s markers by rule and by
+distance from the pins match the runs' (M4.S.5 458 within 5 um of a pin and
+298 elsewhere, against 392 to 438 and 296 to 356). ``seq`` is 56 above its
+band, with 140 M4.S.5 markers within 5 um of its pins, where the hold
+buffers that its budgets ask for crowd (README known issue 18). ``seq``'s
+internal setup miss is kft-2's.
 
 Signoff
 -------
