@@ -146,8 +146,8 @@ release-2 netlist drop (a 64-bit lane data bus and a neighbour path) on both
 arrangements (cases B and C). `make release2` has not run, so the figures
 below come from the separate runs named. Their hardenings ran from clean
 clones of the commits given, and their later top, grid and judge steps from
-the working checkout at the commits named. The first arrangement's release-1 figures stand as in the
-table above; its plan has changed since (only its SDCs, `runs/first_kft8.rst`),
+the working checkout at the commits named. The first arrangement's release-1
+figures stand as in the table above; its plan has changed since (only its SDCs, `runs/first_kft8.rst`),
 so `make release2` hardens and judges it again.
 
 | item | status | figure |
@@ -156,7 +156,7 @@ so `make release2` hardens and judges it again.
 | clock hop costs calibrated with both sides of every boundary net | done | a lane tap 101.4 ps slow and 37.8 ps fast against 49.5 and 24.8 modelled before; `clock_hop_delay {max 103 min 36}`, `clock_hop_wire {max 0.37 min 0.28}` (`runs/clock_calibration.rst`, hardening at 7a7c7f7) |
 | case A: `lsu` closes with the tool's outputs | met, with misses | with its tree built without the tree builder's obstruction handling, hold repair ends at 3,056 buffers and +5.8 ps, where kft-2 stopped at the 3,276 limit with 91.4 ps missing (kft-3, `lsu` hardened at 8ece2ae, `runs/second_kft3.rst`). One router violation is left, and signoff fails 5 staged feed outputs by up to 37.4 ps (known issues 5, 13) |
 | case A: the chip judged | met | joined 1,030 of 1,030 nets, 0 misaligned or top-wired; 0 boundary DRC markers and none of the top's own; crossing setup 0 of 1,173 fail (+157.3 ps slow), hold 0 of 1,170 (+22.3 ps fast); equivalent; feedthrough area lane 0.20%, `lsu` 0.19%, `seq` 0.51%; no tie strip needed (judges at 506a033, timing at b55b03a, `runs/second_kft3.rst`) |
-| case A: masters' DRC against three baseline runs | missed for `seq` | deck markers: lane 458 against 409, 383, 456; `lsu` 1,344 against 1,299, 1,215, 1,342; `seq` 780 against 724, 625, 656 (known issues 13, 18). Router DRC 0 except `lsu` 1 |
+| case A: masters' DRC and WNS against three baseline runs | missed for `seq` | deck markers: lane 458 against 409, 383, 456; `lsu` 1,344 against 1,299, 1,215, 1,342; `seq` 780 against 724, 625, 656 (known issues 13, 18). Router DRC 0 except `lsu` 1. Slow register-to-register slack: lane +6.8 ps (runs -10.6 to +0.1), `lsu` +520.1, `seq` -12.4 ps on 54 endpoints (runs -7.6 to +11.0) |
 | case A: IR drop | missed for `lsu` | `lsu` VDD 2.31% against 2% (its baseline-1 2.93% on the same floorplan), lane 0.85%, `seq` 0.36%; the top grid passes |
 | case A: three baseline runs | done | lane and `seq` at 7a7c7f7; `lsu` again at 8ece2ae with the same tree setting |
 | the release-2 drop in the test chip | built | `DROP=2`: RTL, tops for both arrangements, drop-sized floorplans, `make tb-drop2` (30 of 30 on each), supply against demand per edge (no edge over) |
