@@ -202,12 +202,18 @@ baseline: baseline-source
 HARDEN_SLOT ?=
 DECK_SLOT ?=
 
+# A master that the stock flow cannot harden fails the run, but the masters
+# that it hardened still get their checks and figures, and only the assembly
+# is left out.
 baseline-run: baseline-source
 	@test -n "$(RUN)" || (echo "baseline-run needs RUN=N"; exit 1)
-	$(HARDEN_SLOT) $(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-$(RUN) PERTURB=$(RUN)
-	$(MAKE) signoff VARIANT=baseline-$(RUN) CHECKS=routing
-	$(DECK_SLOT) $(MAKE) drc VARIANT=baseline-$(RUN)
-	$(MAKE) figures VARIANT=baseline-$(RUN)
+	$(HARDEN_SLOT) $(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-$(RUN) PERTURB=$(RUN); status=$$?; \
+	    hardened="$$(for master in $(MASTERS); do test -f $(BUILD)/harden/baseline-$(RUN)/$$master.done && echo $$master; done)"; \
+	    test -n "$$hardened" || exit 1; \
+	    $(MAKE) signoff VARIANT=baseline-$(RUN) CHECKS=routing MASTERS="$$hardened" && \
+	    $(DECK_SLOT) $(MAKE) drc VARIANT=baseline-$(RUN) MASTERS="$$hardened" && \
+	    $(MAKE) figures VARIANT=baseline-$(RUN) MASTERS="$$hardened" || exit 1; \
+	    test $$status -eq 0 || { echo "baseline-$(RUN): hardened only $$hardened"; exit $$status; }
 	$(MAKE) assembly VARIANT=baseline-$(RUN) TOPNET=$(BASELINE)/source/$(TOP).v
 
 # The flow's KLayout deck on each master of one hardening, DRC_JOBS masters at
