@@ -199,7 +199,7 @@ Each is open, with its reason.
 27. The release-2 drop's neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists. Case C is planned only, as release 2 specifies: its masters' deck, WNS, area and crossing timing are unknown.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
 29. `make release2` is built but has not run, so no figure of release 2 comes from one commit. Its branches were run on their own: case A at 34ee83a (plan), 0b6c4bc (lane, `seq`) and 8ece2ae (`lsu`); case B and its reference at dfa6400 with the grid and its judges again at 506a033; case C at dfa6400.
-30. Case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
+30. Case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
 31. Case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's own Verilog reader, and with it `audit`, names escaped scalar ports (`\done_i_ft0_in[0] `) like the bits of a vector, so it accepted the old `top.v` that connected such a slot as a vector of a port the master lacks. Yosys and the flow's reader refuse it (unit tests sparse-9 to sparse-12).
 
