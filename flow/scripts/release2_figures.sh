@@ -6,24 +6,7 @@ set -u
 build=$1 variant=$2
 status=0
 release=$build/release2
-
-section() { printf '\n== %s\n' "$1"; }
-show() {
-    if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
-    cat "$1"
-}
-head_of() {
-    if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
-    sed -n '1,12p' "$1"
-}
-verdict() {
-    # verdict FILE PATTERN: the file's last line that matches, which must say PASS
-    local line
-    if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
-    line=$(grep -E "$2" "$1" | tail -n 1)
-    echo "${line:-NO VERDICT in $1}"
-    case "$line" in *PASS*) ;; *) status=1 ;; esac
-}
+. "$(dirname "$0")/figure_checks.sh"
 
 section "run"
 echo "commit $(cat "$release/commit" 2>/dev/null || echo MISSING)"
@@ -38,19 +21,9 @@ for plan in first second first-drop2-ref first-drop2 second-drop2-ref second-dro
     head_of "$build/kft/$plan/report.txt"
 done
 
-# A figure that a hardening's reports lack reads "not run"
 for run in "first/$variant" "second/$variant" second/baseline-1 second/baseline-2 second/baseline-3 \
     "first-drop2/$variant" first-drop2/baseline-1 first-drop2/baseline-2 first-drop2/baseline-3; do
-    section "hardening $run"
-    figures=$build/flow/${run%%/*}/harden/${run#*/}/figures.txt
-    show "$figures"
-    if [ -s "$figures" ] && awk -F '\t' '
-        NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i; next }
-        $column["klayout_drc"] == "not run" || $column["signoff_router_violations"] == "not run" { found = 1 }
-        END { exit !found }' "$figures"; then
-        echo "MISSING deck or router figures in $figures"
-        status=1
-    fi
+    hardening "$build" "$run"
 done
 section "hardening first-drop2-ref/$variant (pin reference, no deck)"
 for master in lane lsu seq; do
@@ -63,13 +36,7 @@ for run in second/baseline-1 second/baseline-2 second/baseline-3 \
     show "$build/flow/${run%%/*}/harden/${run#*/}/assembly/figures.txt"
 done
 
-section "signoff"
-for log in "$build"/signoff/*.log; do
-    [ -f "$log" ] || { echo "MISSING signoff logs"; status=1; break; }
-    line=$(tail -n 1 "$log")
-    echo "$(basename "$log" .log): $line"
-    case "$line" in "SIGNOFF FAIL"*|"") status=1 ;; esac
-done
+signoff_logs "$build"
 
 for name in "first-$variant" "second-$variant" "first-drop2-$variant"; do
     section "judges $name"

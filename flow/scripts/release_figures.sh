@@ -6,25 +6,7 @@ set -u
 build=$1 variant=$2
 status=0
 release=$build/release
-
-section() { printf '\n== %s\n' "$1"; }
-show() {
-    # show FILE [LINES]: the file, or its last LINES lines
-    if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
-    if [ $# -gt 1 ]; then tail -n "$2" "$1"; else cat "$1"; fi
-}
-head_of() {
-    if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
-    sed -n '1,12p' "$1"
-}
-verdict() {
-    # verdict FILE PATTERN: the file's last line that matches, which must say PASS
-    local line
-    if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
-    line=$(grep -E "$2" "$1" | tail -n 1)
-    echo "${line:-NO VERDICT in $1}"
-    case "$line" in *PASS*) ;; *) status=1 ;; esac
-}
+. "$(dirname "$0")/figure_checks.sh"
 
 section "run"
 echo "commit $(cat "$release/commit" 2>/dev/null || echo MISSING)"
@@ -38,32 +20,15 @@ head_of "$build/kft/first/report.txt"
 section "plan, netlist drop"
 head_of "$build/kft/first-drop/report.txt"
 
-# A figure that a hardening's reports lack reads "not run"; signoff's own
-# skips are columns of their own and do not count.
 for run in "first/$variant" "first-drop/$variant" first/baseline-1 first/baseline-2 first/baseline-3; do
-    section "hardening $run"
-    figures=$build/flow/${run%%/*}/harden/${run#*/}/figures.txt
-    show "$figures"
-    if [ -s "$figures" ] && awk -F '\t' '
-        NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i; next }
-        $column["klayout_drc"] == "not run" || $column["signoff_router_violations"] == "not run" { found = 1 }
-        END { exit !found }' "$figures"; then
-        echo "MISSING deck or router figures in $figures"
-        status=1
-    fi
+    hardening "$build" "$run"
 done
 for run in 1 2 3; do
     section "assembly first/baseline-$run"
     show "$build/flow/first/harden/baseline-$run/assembly/figures.txt"
 done
 
-section "signoff"
-for log in "$build"/signoff/*.log; do
-    [ -f "$log" ] || { echo "MISSING signoff logs"; status=1; break; }
-    line=$(tail -n 1 "$log")
-    echo "$(basename "$log" .log): $line"
-    case "$line" in "SIGNOFF FAIL"*|"") status=1 ;; esac
-done
+signoff_logs "$build"
 
 for name in "first-$variant" "first-drop-$variant"; do
     section "judges $name"
