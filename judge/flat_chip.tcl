@@ -143,8 +143,9 @@ proc spef_node {names net token} {
             return [list node [string range $token [string length $prefix] end]]
         }
     }
-    if {[spef_port $token] in [dict get $net ports]} {
-        return [list port [spef_port $token]]
+    set port [spef_port $token]
+    if {$port in [dict get $net ports]} {
+        return [list port $port]
     }
     set name [spef_name $names $token]
     foreach pin [dict get $net pins] {
