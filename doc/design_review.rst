@@ -589,8 +589,10 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        edges. The baseline runs leave those crossings without a hold
        budget and fail hold at the chip instead.
      - serious
-     - Open. Matching the data hops' delay to the clock taps' along a
-       chain would remove most of the budget; it was not tried.
+     - Partly open. Hold repair now takes delay cells (N34). A BUFx6f at
+       every clock tap would cut a lane hop to 21.9 ps at the fast corner,
+       timed flat on kft-8 (``runs/clock_calibration.rst``), but the planner
+       still places BUFx2 there.
      - marker pairs sorted by the nets and shapes that cause them
        (``runs/second_kft3.rst``)
    * - N29
@@ -631,3 +633,17 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
      - Such a top keeps only its chip ports on their host pins.
      - case A's top (``runs/second_kft3.rst``)
 
+   * - N34
+     - Hold repair could chain only BUFx2 cells, because the platform bars
+       every ``*xp*`` cell and with them the delay cells HB1xp67 to
+       HB4xp67. Case A's ``seq`` took 815 of them after the tree, most on
+       its host inputs, whose chip SDC minimum delay counts from the die's
+       clock pin.
+     - serious
+     - Hold repair after the tree runs twice, first with the delay cells
+       freed and then with BUFx2 alone: 288 cells in ``seq``, 1,002 in
+       ``lsu`` for 3,056, 409 in the lane for 1,263. The lane's
+       ``issue_i`` endpoints are left 19 ps further from their budget,
+       since a delay cell costs more setup for the hold it gives.
+     - the tree step again on case A's placed masters
+       (``runs/hold_delay_cells.rst``); full size in ``make release2``

@@ -221,6 +221,49 @@ closed in one stage with a 117 ps transition at its end, against the
 platform's 320 ps, so ``stage_length`` now defaults to 64 um and the
 settings above are the planner's defaults.
 
+A stronger tap
+--------------
+
+A BUFx2 is weak for the two BUFx24 cells at the next partition's clock
+root. We timed the flat chips of kft-8 (first arrangement) and of case A's
+kft-3 again with every clock tap and clock stage swapped for BUFx6f
+(``replace_cell`` in the judge's own loading, the parasitics unchanged), at
+each corner in a session of its own.
+
+.. list-table:: Clock hops with BUFx6f taps, kft-8 (ps)
+   :header-rows: 1
+
+   * - tap
+     - late, slow, BUFx2
+     - late, slow, BUFx6f
+     - early, fast, BUFx2
+     - early, fast, BUFx6f
+   * - a lane tap (``u_lane2`` to ``u_lane1``)
+     - 101.9
+     - 52.3
+     - 38.0
+     - 21.9
+   * - ``u_seq`` W to ``u_lane3``
+     - 116.6
+     - 84.5
+     - 45.9
+     - 35.4
+   * - ``u_seq`` S to ``u_lsu``
+     - 106.4
+     - 83.3
+     - 44.7
+     - 37.4
+
+``u_lane0`` would get its clock 174.7 ps earlier at the slow corner
+(311.9 against 486.6 ps) and 56.7 ps earlier at the fast corner. On case A,
+where ``lsu``'s staged taps feed the lanes, the lanes' early arrivals at the
+fast corner fall by 27 to 47 ps. A data feed takes about 12 ps a hop at the
+fast corner, so the clock's lead over data down a chain of lanes would fall
+from about 26 ps to about 10 ps a hop, and with it the lanes' hold budgets.
+The planner still places BUFx2 at every tap, and its clock hop costs are
+those of BUFx2. A tap cell of its own, with costs measured for it, needs the
+masters hardened again.
+
 What was not checked
 --------------------
 
