@@ -640,10 +640,10 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        its host inputs, whose chip SDC minimum delay counts from the die's
        clock pin.
      - serious
-     - Hold repair after the tree runs twice, first with the delay cells
-       freed and then with BUFx2 alone: 288 cells in ``seq``, 1,002 in
-       ``lsu`` for 3,056, 409 in the lane for 1,263. The lane's
-       ``issue_i`` endpoints are left 19 ps further from their budget,
-       since a delay cell costs more setup for the hold it gives.
+     - In ``lsu`` and ``seq`` hold repair after the tree runs twice, first
+       with the delay cells freed and then with BUFx2 alone: 288 cells in
+       ``seq`` for 815, 1,002 in ``lsu`` for 3,056. The lane keeps BUFx2
+       alone, since delay cells left its ``issue_i`` endpoints 19 ps
+       further from their budget (409 cells for 1,263).
      - the tree step again on case A's placed masters
        (``runs/hold_delay_cells.rst``); full size in ``make release2``

@@ -52,7 +52,13 @@ Fix
 ---
 
 ``flow/scripts/post_cts.tcl`` now runs the two passes (HB cells, then BUFx2
-alone). Hold repair after global routing still uses BUFx2 only. The change
+alone) in ``lsu`` and ``seq``. The lane keeps BUFx2 alone
+(``HOLD_DELAY_CELLS`` in ``flow/orfs.mk``), because a hold repair that
+finishes further from the lane's ``issue_i`` budget eats into the 22.3 ps
+by which the flat chip meets its crossing hold. Two more tries on the lane
+did not close the gap: a setup margin of 30 or 60 ps for the delay-cell
+pass left -53.7 and -55.9 ps. Hold repair after global routing still uses
+BUFx2 only. The change
 applies to the baseline runs as well, so ``make release2`` hardens the
 first arrangement's three baselines again beside those of cases A and B.
 
