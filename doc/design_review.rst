@@ -591,8 +591,10 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
      - serious
      - Partly open. Hold repair now takes delay cells (N34). A BUFx6f at
        every clock tap would cut a lane hop to 21.9 ps at the fast corner,
-       timed flat on kft-8 (``runs/clock_calibration.rst``), but the planner
-       still places BUFx2 there.
+       timed flat on kft-8 (``runs/clock_calibration.rst``). The
+       ``clock_buffer`` setting now gives clock passes a cell of their own,
+       but the test chip keeps BUFx2 until the clock hop costs are measured
+       for another cell.
      - marker pairs sorted by the nets and shapes that cause them
        (``runs/second_kft3.rst``)
    * - N29

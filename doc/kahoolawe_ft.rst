@@ -35,9 +35,11 @@ Commands
        netlists. It lists every inter-partition net that is not joined by
        touching pins, and every place where the audited top netlist connects
        otherwise than the configuration's (a driver that misses one of its
-       sinks or reaches another, a tie on a driven input), and every stage
+       sinks or reaches another, a tie on a driven input), every stage
        buffer of a change list in DIR that its layout lacks or has
-       elsewhere. Exit status 1 when anything is listed.
+       elsewhere, and every feedthrough or tap buffer that its layout holds
+       as another cell than the change list names. Exit status 1 when
+       anything is listed.
 
 Every command checks all of its input before it writes anything. Bad or
 unsupported input stops the run with a message that names the object, exit
@@ -103,6 +105,11 @@ interpreter. Relative paths count from the configuration file's folder, and
    * - ``buffer``
      - ``BUFx2_ASAP7_75t_R``
      - feedthrough buffer cell, with input ``A`` and output ``Y``
+   * - ``clock_buffer``
+     - empty
+     - cell of every buffer on a clock net's pass (its tap or feed buffer
+       and its stage buffers), with input ``A`` and output ``Y``. Empty
+       means the ``buffer`` cell.
    * - ``tie_high``, ``tie_low``
      - ``TIEHIx1_ASAP7_75t_R H``, ``TIELOx1_ASAP7_75t_R L``
      - tie cells and their output pins
@@ -208,7 +215,8 @@ input of the planner. All lengths are integer database units (``dbu`` per um).
        Without it the writers read the chip SDC that ``config`` names.
    * - ``cells``
      - optional, cell name to ``{width W height H}`` for the ``buffer``
-       cell, from its LEF. Without it a stage buffer takes one site.
+       and ``clock_buffer`` cells, from their LEF. A stage buffer whose
+       cell is missing here takes one site.
    * - ``settings``
      - the settings table, with every default filled in
    * - ``config``
@@ -297,7 +305,8 @@ Plan file
    * - ``version``
      - 1
    * - ``settings``
-     - the settings used
+     - the settings used, without ``clock_buffer`` when it is empty or
+       names the ``buffer`` cell
    * - ``interfaces``
      - list of ``{id a b axis at lo hi}``. ``a`` and ``b`` are
        ``{inst I edge E}`` in master-frame edge names (``b`` is ``{inst die}``
@@ -320,11 +329,14 @@ Plan file
        port whose net is unplanned at every site of its master has no
        entry.
    * - ``stages``
-     - master to hop buffer name to ``{from P to Q length L cells {{name N
-       offset {DX DY} orient O}...}}`` for every pass that needs stage
-       buffers. ``length`` is the pass in um, and each cell's offset is its
-       lower-left corner less the point of pin P, in database units of the
-       master frame. Cells are listed from the hop's buffer outward.
+     - master to hop buffer name to ``{from P to Q length L buffer CELL
+       cells {{name N offset {DX DY} orient O}...}}`` for every pass that
+       needs stage buffers. ``length`` is the pass in um, and each cell's
+       offset is its lower-left corner less the point of pin P, in database
+       units of the master frame. Cells are listed from the hop's buffer
+       outward. ``buffer`` is the cell of the pass's stage buffers. It is
+       written only in a plan whose ``clock_buffer`` names another cell than
+       ``buffer``, and a pass without it has ``buffer`` cells.
    * - ``ties``
      - ``{masters {{master M port P value 0|1}...} top {{inst I port Q cell C
        x X y Y net N}...}}``
@@ -348,6 +360,10 @@ inputs give identical text. A slot's ``bits`` are the bit indices of its
 ports that some net uses, in increasing order (``""`` for a scalar port),
 and ``width`` is their number. A slot whose ``bits`` are 0, 1 and 5 has
 the ports ``P_ftK_in[0]``, ``[1]`` and ``[5]`` with their buffers and exits.
+A slot's ``buffer`` is the cell of its buffers and their stages. It is the
+``clock_buffer`` cell when a clock net uses the slot and that setting is
+given, and the ``buffer`` cell otherwise. A clock net is one driven by the
+chip port of a model clock.
 
 A hop is ``{inst I master M kind driver|tap|feed|sink slot S in PORT out
 {PORT...} to {T...} from F}``, where F is the instance the net enters from
@@ -431,13 +447,17 @@ floorplan, so it replays on a fresh database of a reshaped or moved partition.
    * - ``kft_pin PORT -edge E -class ID``
      - places a port's pin at its class's position
 
-``replay`` resolves every class from the current floorplans and top DEF,
-checks that the position is a legal track on every member's edge and outside
-every shadow, and stops naming the class where it is not. The stage lines of
-a pass follow the ``kft_buffer`` or ``kft_tap`` of its hop, in their order
-along the pass. A replay keeps each stage at its offset from the resolved
-input pin where that site is still free, and otherwise places the stages of
-that pass again (see Stages in ``planning.rst``).
+The ``-cell`` of a hop's buffer and of its stages is the cell of its slot
+(see Plan file). ``replay`` resolves every class from the current floorplans
+and top DEF, checks that the position is a legal track on every member's edge
+and outside every shadow, and stops naming the class where it is not. The
+stage lines of a pass follow the ``kft_buffer`` or ``kft_tap`` of its hop,
+in their order along the pass. A replay keeps each stage at its offset from
+the resolved input pin where that site is still free, and otherwise places
+the stages of that pass again (see Stages in ``planning.rst``). The stages
+take the cell that the settings of its configuration give their pass, so a
+replay, like ``kft::apply_changes``, stops naming the buffer when those
+settings give a hop buffer another cell than the change list does.
 
 Beside each change list, ``MASTER.dont_touch`` lists what the change list
 adds to the master, one ``inst NAME`` or ``net NAME`` a line, so the hardening
@@ -543,9 +563,11 @@ databases, ``replay`` and ``audit`` need OpenROAD.
    * - ``kft::audit CONFIG ?-masters DIR?`` (OpenROAD)
      - ``{nets N problems {{NET REASON}...} original M differences
        {{NET|PORT NAME REASON}...} stages S misplaced {{MASTER CELL
-       REASON}...}}``, with N the inter-partition nets of the audited top
-       netlist, M the nets of the configuration's top netlist and S the
-       stage buffers of the change lists in DIR
+       REASON}...} buffers B mistyped {{MASTER CELL REASON}...}}``, with N
+       the inter-partition nets of the audited top netlist, M the nets of
+       the configuration's top netlist, S the stage buffers of the change
+       lists in DIR and B their feedthrough and tap buffers that the
+       layouts hold
    * - ``kft::apply_changes CHANGES -config CONFIG -master NAME`` (OpenROAD)
      - applies a change list to the loaded database, resolved chip-wide
 

@@ -528,8 +528,8 @@ the input pin of a feed or tap buffer to one of its output pins, is split
 into ``n = max(1, ceil(L / stage_length))`` stages, with ``L`` the Manhattan
 distance between the two pins in um. The buffer of the hop is the first
 stage and is placed by the hardening flow. The plan adds ``n - 1`` stage
-buffers (the ``buffer`` setting) behind it and places each one, fixed, on a
-legal site, so the flow builds what the plan costed. ``stage_length``
+buffers of the same cell behind it and places each one, fixed, on a legal
+site, so the flow builds what the plan costed. ``stage_length``
 defaults to 64 um. At the slow corner the platform's transition limit is
 320 ps, and 64 um of clock wire (0.0514 kohm and 0.145 fF a um) adds an
 Elmore delay of 15 ps, against 118 ps at 178 um. Clock taps of 26 to 61 um
@@ -549,6 +549,13 @@ buffer of the master. A stage whose target lies in a macro's shadow thus
 moves to the nearest site beside the macro. It takes the orientation of
 its row. A pass with no free site stops the planner with ``stages``,
 naming the buffer.
+
+Every buffer of a pass is of the ``buffer`` cell, except on a clock net
+(one driven by the chip port of a model clock) when ``clock_buffer`` is
+set. Then the hop's buffer and its stages are of that cell, because the
+last of them drives the next partition's clock root. Each stage is placed
+with the width of its own cell from the model's ``cells`` (a BUFx6f stage
+of 0.54 um takes ten sites, a BUFx2 five), and no two stages overlap.
 
 Stage buffers are named after the hop's buffer with ``_sK`` before the bit
 index (``kft_clk_thru_S1_s2`` behind ``kft_clk_thru_S1``,
@@ -692,10 +699,11 @@ arrives late by the sum of the costs of the clock hops between the clock's
 host and the site. At the slow corner that sum ``a+`` counts ``c+`` for each
 clock hop, without a clock tap's ``tap_delay``, and at the fast corner the
 sum ``a-`` counts ``c-``. Clock hops have settings of their own because
-the clock tap's input also drives the master's clock tree, and because a
+the clock tap's input also drives the master's clock tree, because a
 clock hop is one path at both corners, where a data hop's ``h-`` is only a
-lower bound. These arrivals use the pins and stages of the plan, so they
-replace the estimate that chose the tree. For a path with launch site
+lower bound, and because its buffers can be of a cell of their own
+(``clock_buffer``). These arrivals use the pins and stages of the plan, so
+they replace the estimate that chose the tree. For a path with launch site
 ``L`` and capture site ``C``, period ``T`` and ``clock_margin`` ``m``, the
 data hops between them sum to ``D+`` at the slow corner and ``D-`` at the
 fast corner. Setup is budgeted at the slow corner and hold at the fast

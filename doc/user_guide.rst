@@ -179,6 +179,11 @@ test chip was planned with. The table says when to change each one, and
      - When the team uses another feedthrough buffer. It must have one signal
        input and one output, and its library must be in the hardening flow
        (the test chip's flow keeps RVT for this cell).
+   * - ``clock_buffer``
+     - empty
+     - To give the clock taps and their stages a stronger cell than
+       ``buffer`` (see A clock feedthrough cell below). Empty keeps
+       ``buffer`` for them too.
    * - ``tie_high``, ``tie_low``
      - ``TIEHIx1_ASAP7_75t_R H``, ``TIELOx1_ASAP7_75t_R L``
      - When other tie cells are used. Give the cell and its output pin.
@@ -229,6 +234,29 @@ The planner can pull the pins of a bus toward the logic behind it (the
 ``preferred`` points of a master in ``planning.rst``), but the configuration
 has no command for them yet. From the command line the pins of a bus gather
 around the middle of the stretch they may use.
+
+A clock feedthrough cell
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last buffer of a clock tap drives the next partition's clock root,
+which is two BUFx24 cells once that partition's tree is built. A BUFx2 is
+weak for that load, and every site down a chain of lanes pays for it in
+its clock arrival and in the hold minimums of its inputs. Timed flat on a
+hardened first arrangement, a lane clock hop took 21.9 ps at the fast
+corner with a BUFx6f tap against 38.0 ps with BUFx2. The section A stronger
+tap of ``runs/clock_calibration.rst`` gives the other hops at both corners.
+
+The cell of the clock nets is set on its own::
+
+    option clock_buffer BUFx6f_ASAP7_75t_R
+
+Every tap and feed buffer of a clock net then takes that cell, and so do
+the stage buffers of its long passes, while data feedthroughs keep
+``buffer``. The planner reads no cell delays, so ``clock_hop_delay`` and
+``clock_hop_wire`` must be measured again for the cell chosen, as
+``runs/clock_calibration.rst`` does for BUFx2. Until then the clock's route
+and every budget still assume BUFx2 taps. Like ``buffer``, the cell needs
+its library in the hardening flow.
 
 Planning the chip
 -----------------
@@ -397,10 +425,11 @@ them:
 The plan costed each stage at its place, so a stage buffer that the flow
 moves breaks the budgets. ``kahoolawe-ft audit CONFIG -masters DIR``, with
 the hardened ``MASTER.odb`` beside ``MASTER.changes.tcl`` in DIR, lists
-every stage buffer that is missing, moved or not fixed. Raise
-``stage_length`` if your buffer drives farther, and lower it if a long tap
-misses the transition limit after hardening. Every stage is paid in each
-copy of its master.
+every stage buffer that is missing, moved or not fixed, and every
+feedthrough, tap or stage buffer of another cell than the change list
+names. Raise ``stage_length`` if your buffer drives farther, and lower it
+if a long tap misses the transition limit after hardening. Every stage is
+paid in each copy of its master.
 
 If your master goes through another flow, it must do the same seven things:
 
@@ -915,6 +944,14 @@ port P`` or ``top cell C``.
      - The configuration's top netlist was audited against layouts with
        feedthrough ports, usually because DIR has no ``top.v``.
      - Copy the plan's ``top.v`` into DIR.
+   * - ``STAGE  M/NAME  is missing`` (or ``is at ..., planned at ...``,
+       ``is placed, not fixed``, ``is a C, not a C2``), ``CELL  M/NAME  is
+       a C, not a C2``
+     - A stage buffer of the change list is not where the plan put it, or
+       a stage, feedthrough or tap buffer is of another cell than the
+       change list names.
+     - Harden with the netlist and pins DEF of the same plan, and keep the
+       stage buffers fixed (see Taking the outputs into your flow).
 
 Exit status and messages
 ------------------------
@@ -993,7 +1030,8 @@ Command line and configuration
        ``option NAME must be a number not below zero``, ``option NAME
        must be a positive number``, ``option pin_layers must map
        edges to layers``, ``option pin_layers: bad entry EDGE``, ``option NAME
-       needs a cell and its output pin``, ``option NAME needs max and min``
+       needs a cell and its output pin``, ``option NAME needs max and min``,
+       ``option NAME must name one cell``
      - A setting's value has the wrong form.
      - Give the value in the form of the default.
    * - ``FILE:LINE: option NAME: cannot read PATH``
@@ -1042,6 +1080,11 @@ Reading the design
        supported``
      - A partition is rotated by 90 degrees. (kind ``orientation``)
      - Use N, FN, FS or S.
+   * - ``option NAME: C is no standard cell of the LEFs``, ``option NAME: C
+       must have the signal input A and the output Y alone``
+     - The ``buffer`` or ``clock_buffer`` cell is in no LEF, is a macro,
+       or has other pins.
+     - Add its LEF, or choose a plain buffer.
    * - ``top DEF FILE: instance INST is of CELL, which is not a master``
      - The top DEF places a cell that is not a configured master.
      - Remove it, or add the master to the configuration.
@@ -1203,10 +1246,12 @@ Planning
        ``tracks``)
      - Report it with the inputs.
    * - ``master NAME: cell C of INST is in no LEF``
-     - The ``buffer``, ``tie_high`` or ``tie_low`` cell is not in the LEFs.
+     - The ``tie_high`` or ``tie_low`` cell, or a cell that a change list
+       names, is not in the LEFs.
      - Add its LEF, or correct the setting.
    * - ``master NAME: cell C needs exactly one input pin`` (or ``output``)
-     - The buffer or tie cell has more than one signal input or output.
+     - The tie cell, or a buffer that a change list names, has more than
+       one signal input or output.
      - Choose a plain buffer and tie cell.
    * - ``master NAME: OpenROAD session failed, its log ends: ...``
        (exit 3)
@@ -1371,6 +1416,12 @@ These come from the test chip's flow, not from the tool.
    * - ``FLW-0923 FILE places pin NAME, which the netlist lacks``
      - The pins DEF and the netlist come from different plans.
      - Take both from the same folder.
+   * - ``FLW-0918 NAME is a C, not a C2``, ``FLW-0948 stage buffer NAME is
+       a C, not the planned C2``
+     - A stage buffer of the netlist is of another cell than the pins DEF
+       or the change list names, as with a netlist of a plan made with
+       another ``clock_buffer``.
+     - As above.
    * - ``FLW-0921 FILE has no UNITS DISTANCE MICRONS``, ``FLW-0922 FILE has
        no PINS section``, ``FLW-0924 FILE: pin NAME is not placed``,
        ``FLW-0925 FILE: pin NAME is on unknown layer L``

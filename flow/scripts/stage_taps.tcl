@@ -3,29 +3,32 @@
 source [file join [file dirname [info script]] def_pins.tcl]
 set block [ord::get_db_block]
 
-# stage buffers of the plan
-set names {}
+# stage buffers of the plan, with their cells
+set planned {}
 if {[info exists ::env(BLOCK_PINS)] && [file exists $::env(BLOCK_PINS)]} {
     foreach component [def_components $::env(BLOCK_PINS)] {
-        lappend names [lindex $component 0]
+        lappend planned [lindex $component 0] [lindex $component 1]
     }
 } elseif {[info exists ::env(BLOCK_CHANGES)] && [file exists $::env(BLOCK_CHANGES)]} {
     set file [open $::env(BLOCK_CHANGES)]
     foreach line [split [read $file] \n] {
         if {[lindex $line 0] eq "kft_stage"} {
-            lappend names [lindex $line 1]
+            lappend planned [lindex $line 1] [dict get [lrange $line 2 end] -cell]
         }
     }
     close $file
 }
 set stages {}
-foreach name $names {
+foreach {name cell} $planned {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         utl::error FLW 942 "stage buffer $name is not in the netlist"
     }
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
         utl::error FLW 943 "stage buffer $name was not placed by the footprint hook"
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+        utl::error FLW 948 "stage buffer $name is a [[$inst getMaster] getName], not the planned $cell"
     }
     $inst setPlacementStatus FIRM
     lappend stages $inst

@@ -86,11 +86,12 @@ proc kft::io::original_masters {config} {
 }
 
 # Checks an assembled chip: every inter-partition net joined by touching
-# pins, the top netlist connected as the configuration's own, and every
-# stage buffer of a change list beside a layout where it was planned.
+# pins, the top netlist connected as the configuration's own, every
+# stage buffer of a change list beside a layout where it was planned, and
+# every feedthrough and tap buffer that a layout holds of its planned cell.
 # Returns {nets N problems {{NET REASON}...} original M
 # differences {{NET|PORT NAME REASON}...} stages S
-# misplaced {{MASTER NAME REASON}...}}.
+# misplaced {{MASTER NAME REASON}...} buffers B mistyped {{MASTER NAME REASON}...}}.
 proc kft::audit {config args} {
   set config [kft::io::config_dict $config]
   set options [kft::io::options audit $args {-masters} {}]
@@ -99,10 +100,12 @@ proc kft::audit {config args} {
     kft::io::input_error config "audit: no folder $masters_dir"
   }
 
-  # hardened masters, with the stage buffers of their change lists
+  # hardened masters, with the stage, feedthrough and tap buffers of their
+  # change lists
   set lefs [dict get $config lef]
   set layouts [dict create]
   set planned_stages [dict create]
+  set planned_buffers [dict create]
   dict for {master files} [dict get $config masters] {
     set file [dict get $files def]
     set names {}
@@ -124,6 +127,9 @@ proc kft::audit {config args} {
           if {$kind eq "stage"} {
             dict set planned_stages $master $name $options
             lappend names $name
+          } elseif {$kind in {buffer tap}} {
+            dict set planned_buffers $master $name $options
+            lappend names $name
           }
         }
       }
@@ -131,6 +137,7 @@ proc kft::audit {config args} {
     dict set layouts $master [kft::io::read_layout $lefs $master $file $names]
   }
   set misplaced [kft::io::misplaced_stages $layouts $planned_stages]
+  lassign [kft::io::mistyped_buffers $layouts $planned_buffers] buffers mistyped
 
   # the configuration's netlists
   set placement [kft::io::read_top_def [dict get $config top def] $lefs $layouts]
@@ -181,7 +188,31 @@ proc kft::audit {config args} {
   dict set result differences $differences
   dict set result stages [tcl::mathop::+ 0 {*}[lmap list [dict values $planned_stages] {dict size $list}]]
   dict set result misplaced $misplaced
+  dict set result buffers $buffers
+  dict set result mistyped $mistyped
   return $result
+}
+
+# Feedthrough and tap buffers of BUFFERS (master to name to kft_buffer or
+# kft_tap options) that their layout holds as another cell. A layout
+# without them, such as a pins DEF, is not faulted. Returns the number
+# found and {{MASTER NAME REASON}...}.
+proc kft::io::mistyped_buffers {layouts buffers} {
+  set found 0
+  set result {}
+  dict for {master list} $buffers {
+    dict for {name options} $list {
+      if {![dict exists $layouts $master cells $name]} {
+        continue
+      }
+      incr found
+      set cell [dict get $layouts $master cells $name cell]
+      if {$cell ne [dict get $options -cell]} {
+        lappend result [list $master $name "is a $cell, not a [dict get $options -cell]"]
+      }
+    }
+  }
+  return [list $found $result]
 }
 
 # Stage buffers of STAGES (master to name to kft_stage options) that their

@@ -156,13 +156,13 @@ proc kft::io::connect_cell {block name cell_name input_net output_net} {
 }
 
 # A change list with its stage commands replaced by STAGES, a list of
-# {NAME AFTER TO X Y ORIENT}
-proc kft::io::with_stages {changes cell stages} {
+# {NAME AFTER TO X Y ORIENT CELL}
+proc kft::io::with_stages {changes stages} {
   set commands [lmap command [dict get $changes commands] {
     expr {[lindex $command 0] eq "stage" ? [continue] : $command}
   }]
   foreach stage $stages {
-    lassign $stage name after to x y orient
+    lassign $stage name after to x y orient cell
     lappend commands [list stage $name [dict create -cell $cell -after $after -to $to \
       -at [list $x $y] -orient $orient]]
   }

@@ -58,15 +58,23 @@ proc kft::io::audit_command {config_file arguments} {
     lassign $entry master name reason
     puts "STAGE  $master/$name  $reason"
   }
+  foreach entry [dict get $result mistyped] {
+    lassign $entry master name reason
+    puts "CELL  $master/$name  $reason"
+  }
   set count [llength [dict get $result problems]]
   set changed [llength [dict get $result differences]]
   set misplaced [llength [dict get $result misplaced]]
+  set mistyped [llength [dict get $result mistyped]]
   puts "kahoolawe-ft: $count of [dict get $result nets] inter-partition nets not joined by touching pins"
   puts "kahoolawe-ft: $changed differences from the configuration's netlist over [dict get $result original] nets"
   if {[dict get $result stages]} {
     puts "kahoolawe-ft: $misplaced of [dict get $result stages] stage buffers missing, moved or not fixed"
   }
-  return [expr {$count > 0 || $changed > 0 || $misplaced > 0}]
+  if {[dict get $result buffers]} {
+    puts "kahoolawe-ft: $mistyped of [dict get $result buffers] feedthrough and tap buffers of another cell"
+  }
+  return [expr {$count > 0 || $changed > 0 || $misplaced > 0 || $mistyped > 0}]
 }
 
 # Exit status 0 on success, 1 when audit lists a net or port, 2 on bad input and 3

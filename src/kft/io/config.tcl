@@ -176,6 +176,11 @@ proc kft::io::check_setting {name value} {
         }
       }
     }
+    buffer - clock_buffer {
+      if {[catch {llength $value} count] || $count > 1 || ($name eq "buffer" && $count == 0)} {
+        error "option $name must name one cell"
+      }
+    }
     tie_high - tie_low {
       if {[llength $value] != 2} {
         error "option $name needs a cell and its output pin"

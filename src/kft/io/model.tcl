@@ -18,12 +18,21 @@ proc kft::read_model {config} {
     dict unset masters $name dbu
   }
 
-  # size of the feedthrough buffer, for the stage sites
-  set buffer [dict get $settings buffer]
+  # feedthrough cells, with their sizes for the stage sites
   set buffer_cells [dict create]
-  if {[dict exists $cells $buffer]} {
-    dict set buffer_cells $buffer [dict create width [dict get $cells $buffer width] \
-      height [dict get $cells $buffer height]]
+  foreach name {buffer clock_buffer} {
+    set cell [dict get $settings $name]
+    if {$cell eq ""} {
+      continue
+    }
+    if {![dict exists $cells $cell] || [dict get $cells $cell block]} {
+      kft::io::input_error config "option $name: $cell is no standard cell of the LEFs"
+    }
+    if {[dict get $cells $cell inputs] ne "A" || [dict get $cells $cell outputs] ne "Y"} {
+      kft::io::input_error config "option $name: $cell must have the signal input A and the output Y alone"
+    }
+    dict set buffer_cells $cell [dict create width [dict get $cells $cell width] \
+      height [dict get $cells $cell height]]
   }
 
   set file [dict get $config top def]
@@ -104,13 +113,25 @@ proc kft::io::read_floorplan {config master file settings cells_var} {
   lassign [kft::io::open_block [dict get $config lef] $file "master $master"] db block
   set dbu [[$db getTech] getDbUnitsPerMicron]
 
-  # cell sizes for the area figure
+  # cell sizes for the area figure, and signal pins for the buffer checks
   if {[dict size $cells] == 0} {
     foreach lib [$db getLibs] {
       foreach cell [$lib getMasters] {
+        set inputs {}
+        set outputs {}
+        foreach mterm [$cell getMTerms] {
+          if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          switch -- [$mterm getIoType] {
+            INPUT { lappend inputs [$mterm getName] }
+            OUTPUT { lappend outputs [$mterm getName] }
+          }
+        }
         dict set cells [$cell getName] [dict create \
           area [expr {double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}] \
-          block [$cell isBlock] width [$cell getWidth] height [$cell getHeight]]
+          block [$cell isBlock] width [$cell getWidth] height [$cell getHeight] \
+          inputs $inputs outputs $outputs]
       }
     }
   }

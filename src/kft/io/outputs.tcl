@@ -45,7 +45,6 @@ proc kft::io::master_job {config model master changes pins verilog_out def_out {
     def_out $def_out]
   if {$stages ne "none"} {
     dict set job stages $stages
-    dict set job stage_cell [dict get $model settings buffer]
   }
   return $job
 }

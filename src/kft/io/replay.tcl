@@ -14,7 +14,7 @@ proc kft::io::read_file {file what} {
 # Everything a replay needs from a plan's output folder and the current
 # floorplans: {model M plan RESOLVED changes {MASTER CHANGES}
 # pins {MASTER {PORT {edge E layer L pos P}}} stages {MASTER {{NAME AFTER
-# TO X Y ORIENT}...}} restaged {{master M buffer B}...} top FILE}
+# TO X Y ORIENT CELL}...}} restaged {{master M buffer B}...} top FILE}
 proc kft::io::replay_setup {config dir} {
   if {![file isdirectory $dir]} {
     kft::io::input_error config "no folder $dir"
@@ -91,10 +91,25 @@ proc kft::io::replay_setup {config dir} {
   set resolved [kft::resolve $model $plan]
 
   # Stage buffers stay at their offsets from the resolved input pins where
-  # those sites are still free, or are placed again.
+  # those sites are still free, or are placed again. A configuration whose
+  # cells differ from the change list's would mix cells on one pass.
   set buffers [dict create]
   foreach master [dict keys $changes] {
-    dict set buffers $master [kft::planner::master_buffers $resolved $master]
+    set listed [dict create]
+    foreach command [dict get $changes $master commands] {
+      lassign $command kind name options
+      if {$kind in {buffer tap}} {
+        dict set listed $name [dict get $options -cell]
+      }
+    }
+    set computed [kft::planner::master_buffers $model $resolved $master]
+    foreach entry $computed {
+      lassign $entry kind name from to cell
+      if {[dict exists $listed $name] && [dict get $listed $name] ne $cell} {
+        kft::io::input_error config "$name is [dict get $listed $name] in $master.changes.tcl, but the configuration gives $cell"
+      }
+    }
+    dict set buffers $master $computed
   }
   lassign [kft::planner::place_stages $model [dict get $resolved pins] $buffers \
     [kft::planner::get $plan {} stages]] placed restaged
@@ -232,8 +247,7 @@ proc kft::apply_changes {changes args} {
     kft::io::input_error config "apply_changes: the loaded die of $master differs from its floorplan in [dict get $config file]"
   }
 
-  set changes [kft::io::with_stages [dict get $setup changes $master] \
-    [dict get $setup model settings buffer] [dict get $setup stages $master]]
+  set changes [kft::io::with_stages [dict get $setup changes $master] [dict get $setup stages $master]]
   set added [kft::io::apply_netlist $block $changes]
   kft::io::place_pins $block [dict get $setup pins $master] \
     [dict get $setup model settings pin_length]

@@ -91,8 +91,8 @@ proc kft::io::session_result {log result_file} {
 # Session side: applies a change list to a fresh database of one master.
 # The job holds lefs, verilog, module, die (DEF frame), changes, pins
 # (port to {edge E layer L pos P}), pin_length, verilog_out and def_out,
-# and optionally stages ({NAME AFTER TO X Y ORIENT}...) with their cell
-# stage_cell, which replace the change list's own.
+# and optionally stages ({NAME AFTER TO X Y ORIENT CELL}...), which replace
+# the change list's own.
 proc kft::io::session_main {job_file} {
   set handle [open $job_file]
   set job [read $handle]
@@ -126,7 +126,7 @@ proc kft::io::edit_master {job} {
     kft::io::input_error config "[dict get $job changes] is for master [dict get $changes master], not [dict get $job module]"
   }
   if {[dict exists $job stages]} {
-    set changes [kft::io::with_stages $changes [dict get $job stage_cell] [dict get $job stages]]
+    set changes [kft::io::with_stages $changes [dict get $job stages]]
   }
   set added [kft::io::apply_netlist $block $changes]
   if {[dict size [dict get $job pins]]} {

@@ -10,6 +10,7 @@ namespace eval kft::planner {
     shadow_depth 2.0
     edge_margin 1.0
     buffer BUFx2_ASAP7_75t_R
+    clock_buffer {}
     tie_high {TIEHIx1_ASAP7_75t_R H}
     tie_low {TIELOx1_ASAP7_75t_R L}
     hop_delay {max 30 min 6}
@@ -44,6 +45,29 @@ proc kft::planner::get {dictionary default args} {
 proc kft::planner::settings {model} {
   variable defaults
   return [dict merge $defaults [get $model {} settings]]
+}
+
+# Cell of the feedthrough buffers of a pass. A clock net's passes take
+# clock_buffer where it is set.
+proc kft::planner::pass_cell {settings clock} {
+  if {$clock && [get $settings {} clock_buffer] ne ""} {
+    return [dict get $settings clock_buffer]
+  }
+  return [dict get $settings buffer]
+}
+
+# Whether NET is driven by the chip port of a model clock
+proc kft::planner::clock_net {model net} {
+  lassign [dict get $net driver] inst port
+  if {$inst ne ""} {
+    return 0
+  }
+  dict for {clock info} [get $model {} clocks] {
+    if {[dict get $info port] eq $port} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Stages of a pass of LENGTH um

@@ -9,7 +9,7 @@ namespace eval kft::planner {
   variable plan_type [list obj \
     version num \
     settings {obj pin_layers {map {list str}} pin_pitch num pin_spread num pin_length num shadow_depth num
-      edge_margin num buffer str tie_high {list str} tie_low {list str} hop_delay {map num} hop_wire {map num} tap_delay {map num}
+      edge_margin num buffer str clock_buffer str tie_high {list str} tie_low {list str} hop_delay {map num} hop_wire {map num} tap_delay {map num}
       stage_length num clock_hop_delay {map num} clock_hop_wire {map num} corner_ratio num clock_margin num clock_reference str block_environment str} \
     interfaces {list {obj id str a {obj inst str edge str} b {obj inst str edge str}
       axis str at num lo num hi num}} \
@@ -22,7 +22,7 @@ namespace eval kft::planner {
     classes {map {obj layer str members {list {obj master str port str}}
       anchor {obj interface str ref str offset num} chip num}} \
     pins {map {map {obj edge str layer str class str pos num}}} \
-    stages {map {map {obj from str to str length num cells {list {obj name str offset {list num} orient str}}}}} \
+    stages {map {map {obj from str to str length num buffer str cells {list {obj name str offset {list num} orient str}}}}} \
     ties {obj masters {list {obj master str port str value num}}
       top {list {obj inst str port str cell str x num y num net str}}} \
     budgets {map budget} \

@@ -205,7 +205,7 @@ proc kft::plan {model {previous {}}} {
   # stage buffers of long passes
   set buffers [dict create]
   foreach master [dict keys [dict get $model masters]] {
-    dict set buffers $master [kft::planner::master_buffers [dict create nets $net_table] $master]
+    dict set buffers $master [kft::planner::master_buffers $model [dict create nets $net_table] $master]
   }
   lassign [kft::planner::place_stages $model $pins $buffers [kft::planner::get $previous {} stages]] \
     stages restaged
@@ -221,6 +221,13 @@ proc kft::plan {model {previous {}}} {
     }
   }
   set interface_list [lmap id [lsort [dict keys $interfaces]] {dict get $interfaces $id}]
+
+  # A clock_buffer that changes no cell stays out of the plan, so that such
+  # a plan reads as one made before the setting existed.
+  if {[dict get $settings clock_buffer] in [list "" [dict get $settings buffer]]} {
+    set settings [dict remove $settings clock_buffer]
+  }
+
   set dedicated [lmap entry [dict get $slotting dedicated] {
     lassign $entry name inst
     dict create net $name inst $inst
@@ -457,7 +464,8 @@ proc kft::planner::previous_positions {model geometry classes previous kept_port
 # Feedthrough slots of every master, from the hops that use them
 proc kft::planner::collect_slots {model nets plans pins} {
   set settings [settings $model]
-  set buffer [dict get $settings buffer]
+  set data_cell [pass_cell $settings 0]
+  set clock_cell [pass_cell $settings 1]
   set slots [dict create]
   foreach master [dict keys [dict get $model masters]] {
     dict set slots $master [dict create]
@@ -490,7 +498,7 @@ proc kft::planner::collect_slots {model nets plans pins} {
       if {![dict exists $slots $master $slot]} {
         dict set slots $master $slot [dict create kind $kind bus $bus index $index width 0 \
           entry [dict create port [lindex [split_bit $in] 0] edge [dict get $pins $master $in edge]] \
-          exits {} buffer $buffer users {} pairs {} bits {}]
+          exits {} buffer $data_cell users {} pairs {} bits {}]
       }
       dict with slots $master $slot {
         foreach out $outs {
@@ -504,6 +512,9 @@ proc kft::planner::collect_slots {model nets plans pins} {
           }
         }
         lappend users [list $name $inst]
+        if {[clock_net $model [dict get $nets $name]]} {
+          set buffer $clock_cell
+        }
         if {$bit ni $bits} {
           lappend bits $bit
         }

@@ -11,19 +11,18 @@ proc kft::planner::stage_name {cell to k} {
   return [cell_name "[string range $cell 0 end-[string length _$bit]]_s$k" $bit]
 }
 
-# Size of the stage buffer in database units. Without the cell in the
+# Size of stage cell CELL in database units. Without the cell in the
 # model a stage takes one site of the row it lands in.
-proc kft::planner::stage_size {model} {
-  set cell [dict get [settings $model] buffer]
+proc kft::planner::stage_size {model cell} {
   if {[dict exists $model cells $cell]} {
     return [list [dict get $model cells $cell width] [dict get $model cells $cell height]]
   }
   return {}
 }
 
-# Rows of a master that can hold the stage buffer, with the sites that no
-# macro, halo or placement blockage covers: {y h orient x0 step sites free}
-# with free as closed intervals of site indices.
+# Rows of a master that can hold a stage cell of SIZE, with the sites where
+# it fits clear of every macro, halo and placement blockage:
+# {y h orient x0 step w free} with free as closed intervals of site indices.
 proc kft::planner::stage_rows {model master size} {
   set info [dict get $model masters $master]
   set boxes {}
@@ -176,10 +175,11 @@ proc kft::planner::stage_site_free {rows taken x y} {
   return ""
 }
 
-proc kft::planner::take_stage {takenVar rows x y w h} {
+# Marks the box of a placed stage in every row band {y h} it covers
+proc kft::planner::take_stage {takenVar bands x y w h} {
   upvar 1 $takenVar taken
-  foreach row $rows {
-    lassign $row row_y row_h
+  foreach band $bands {
+    lassign $band row_y row_h
     if {$row_y < $y + $h && $row_y + $row_h > $y} {
       dict lappend taken $row_y [list $x $y [expr {$x + $w}] [expr {$y + $h}]]
     }
@@ -190,7 +190,7 @@ proc kft::planner::take_stage {takenVar rows x y w h} {
 # earlier stages only when it needs as many and every site is still free.
 proc kft::planner::place_stages {model pins buffers previous} {
   set settings [settings $model]
-  set size [stage_size $model]
+  set record_cell [expr {[dict get $settings clock_buffer] ni [list "" [dict get $settings buffer]]}]
   set stages [dict create]
   set restaged {}
   foreach master [lsort [dict keys $buffers]] {
@@ -199,14 +199,14 @@ proc kft::planner::place_stages {model pins buffers previous} {
     # passes that need stages
     set passes {}
     foreach entry [dict get $buffers $master] {
-      lassign $entry kind cell from to
+      lassign $entry kind cell from to buffer
       if {![dict exists $pins $master $from] || ![dict exists $pins $master $to]} {
         continue
       }
       set length [pair_length $model $pins $master $from $to]
       set count [stage_count $settings $length]
       if {$count > 1} {
-        lappend passes [list $cell $from $to $length $count]
+        lappend passes [list $cell $from $to $length $count $buffer]
       } elseif {[llength [get $previous {} $master $cell cells]]} {
         lappend restaged [dict create master $master buffer $cell]
       }
@@ -218,7 +218,7 @@ proc kft::planner::place_stages {model pins buffers previous} {
     # A master built by hand without rows takes each stage at its target.
     if {![dict exists $model masters $master rows]} {
       foreach pass $passes {
-        lassign $pass cell from to length count
+        lassign $pass cell from to length count buffer
         set a [frame_point $model $pins $master $from]
         lassign $a px py
         set cells {}
@@ -228,25 +228,33 @@ proc kft::planner::place_stages {model pins buffers previous} {
           lappend cells [dict create name [stage_name $cell $to [incr k]] \
             offset [list [expr {$x - $px}] [expr {$y - $py}]] orient N]
         }
-        dict set stages $master $cell [dict create from $from to $to \
-          length [expr {round($length * 1000) / 1000.0}] cells $cells]
+        dict set stages $master $cell [pass_record $from $to $length $buffer $record_cell $cells]
       }
       continue
     }
 
-    set rows [stage_rows $model $master $size]
-    if {[llength $rows] == 0} {
-      lassign [lindex $passes 0] cell from to length
-      input_error stages "master $master has no row that holds stage buffer [stage_name $cell $to 1]\
-        of the [format %.1f $length] um pass from $from to $to"
+    # rows for the cell of each pass
+    set rows [dict create]
+    foreach pass $passes {
+      lassign $pass cell from to length count buffer
+      if {![dict exists $rows $buffer]} {
+        dict set rows $buffer [stage_rows $model $master [stage_size $model $buffer]]
+      }
+      if {[llength [dict get $rows $buffer]] == 0} {
+        input_error stages "master $master has no row that holds stage buffer [stage_name $cell $to 1]\
+          of the [format %.1f $length] um pass from $from to $to"
+      }
     }
+    set bands [lsort -unique [lmap row [dict get $model masters $master rows] {
+      list [lindex [dict get $row origin] 1] [lindex [dict get $row site] 1]
+    }]]
     set taken [dict create]
     set placed [dict create]
 
     # earlier stages kept where every site is free
     set fresh {}
     foreach pass $passes {
-      lassign $pass cell from to length count
+      lassign $pass cell from to length count buffer
       set old [get $previous {} $master $cell cells]
       set kept {}
       if {[llength $old] == $count - 1} {
@@ -256,13 +264,13 @@ proc kft::planner::place_stages {model pins buffers previous} {
           lassign [dict get $stage offset] dx dy
           set x [expr {$px + $dx}]
           set y [expr {$py + $dy}]
-          set site [stage_site_free $rows $trial $x $y]
+          set site [stage_site_free [dict get $rows $buffer] $trial $x $y]
           if {$site eq ""} {
             set kept {}
             break
           }
           lassign $site orient w h
-          take_stage trial $rows $x $y $w $h
+          take_stage trial $bands $x $y $w $h
           lappend kept [dict create name [stage_name $cell $to [expr {[llength $kept] + 1}]] \
             offset [list $dx $dy] orient $orient]
         }
@@ -280,7 +288,7 @@ proc kft::planner::place_stages {model pins buffers previous} {
 
     # the others from their targets
     foreach pass $fresh {
-      lassign $pass cell from to length count
+      lassign $pass cell from to length count buffer
       set a [frame_point $model $pins $master $from]
       set b [frame_point $model $pins $master $to]
       lassign $a px py
@@ -289,41 +297,54 @@ proc kft::planner::place_stages {model pins buffers previous} {
       foreach target [stage_targets $a [dict get $pins $master $from edge] $b $count] {
         incr k
         set name [stage_name $cell $to $k]
-        set site [nearest_stage_site $rows $taken $target]
+        set site [nearest_stage_site [dict get $rows $buffer] $taken $target]
         if {$site eq ""} {
           input_error stages "master $master has no free site for stage buffer $name\
             of the [format %.1f $length] um pass from $from to $to"
         }
         lassign $site x y orient w h
-        take_stage taken $rows $x $y $w $h
+        take_stage taken $bands $x $y $w $h
         lappend cells [dict create name $name offset [list [expr {$x - $px}] [expr {$y - $py}]] orient $orient]
       }
       dict set placed $cell $cells
     }
 
     foreach pass $passes {
-      lassign $pass cell from to length
-      dict set stages $master $cell [dict create from $from to $to \
-        length [expr {round($length * 1000) / 1000.0}] cells [dict get $placed $cell]]
+      lassign $pass cell from to length count buffer
+      dict set stages $master $cell [pass_record $from $to $length $buffer $record_cell [dict get $placed $cell]]
     }
   }
   return [list $stages $restaged]
 }
 
+# The plan's record of a pass. Its cell is recorded only in a plan whose
+# clock_buffer names another cell than buffer, so that other plans keep
+# their earlier form.
+proc kft::planner::pass_record {from to length buffer record_cell cells} {
+  set record [dict create from $from to $to length [expr {round($length * 1000) / 1000.0}]]
+  if {$record_cell} {
+    dict set record buffer $buffer
+  }
+  dict set record cells $cells
+  return $record
+}
+
 # Stage buffers of one master in the order they are built, as
-# {NAME AFTER TO X Y ORIENT} with X Y the lower-left corner in the master
-# frame
+# {NAME AFTER TO X Y ORIENT CELL} with X Y the lower-left corner in the
+# master frame. A pass without a recorded cell has the buffer setting's.
 proc kft::planner::master_stages {model plan master} {
   set result {}
+  set default [dict get [settings $model] buffer]
   set list [get $plan {} stages $master]
   foreach cell [lsort -dictionary [dict keys $list]] {
     set pass [dict get $list $cell]
+    set buffer [get $pass $default buffer]
     lassign [frame_point $model [dict get $plan pins] $master [dict get $pass from]] px py
     set after $cell
     foreach stage [dict get $pass cells] {
       lassign [dict get $stage offset] dx dy
       lappend result [list [dict get $stage name] $after [dict get $pass to] \
-        [expr {$px + $dx}] [expr {$py + $dy}] [dict get $stage orient]]
+        [expr {$px + $dx}] [expr {$py + $dy}] [dict get $stage orient] $buffer]
       set after [dict get $stage name]
     }
   }

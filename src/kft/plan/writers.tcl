@@ -2,8 +2,22 @@
 
 namespace eval kft::planner {}
 
-# Feedthrough and tap buffers of one master: {KIND NAME FROM TO}...
-proc kft::planner::master_buffers {plan master} {
+# Feedthrough and tap buffers of one master: {KIND NAME FROM TO CELL}...
+# Every buffer of a slot that a clock net uses is of the clock cell.
+proc kft::planner::master_buffers {model plan master} {
+  set settings [settings $model]
+  set clock_slots [dict create]
+  dict for {name net} [dict get $plan nets] {
+    if {[dict get $net status] ne "planned" || ![clock_net $model $net]} {
+      continue
+    }
+    foreach hop [dict get $net hops] {
+      if {[dict get $hop master] eq $master && [dict get $hop slot] ne ""} {
+        dict set clock_slots [dict get $hop slot] 1
+      }
+    }
+  }
+
   set result {}
   set seen [dict create]
   dict for {name net} [dict get $plan nets] {
@@ -15,6 +29,7 @@ proc kft::planner::master_buffers {plan master} {
         continue
       }
       set slot [dict get $hop slot]
+      set buffer [pass_cell $settings [dict exists $clock_slots $slot]]
       if {[dict get $hop kind] eq "feed"} {
         set from [dict get $hop in]
         set count 0
@@ -24,7 +39,7 @@ proc kft::planner::master_buffers {plan master} {
           incr count
           if {![dict exists $seen $cell]} {
             dict set seen $cell 1
-            lappend result [list buffer $cell $from $out]
+            lappend result [list buffer $cell $from $out $buffer]
           }
         }
         continue
@@ -43,7 +58,7 @@ proc kft::planner::master_buffers {plan master} {
         set cell [cell_name "kft_$base" $bit]
         if {![dict exists $seen $cell]} {
           dict set seen $cell 1
-          lappend result [list tap $cell $from $out]
+          lappend result [list tap $cell $from $out $buffer]
         }
       }
     }
@@ -54,7 +69,7 @@ proc kft::planner::master_buffers {plan master} {
 # Ports the plan adds to one master: port to direction
 proc kft::planner::added_ports {model plan master} {
   set result [dict create]
-  foreach entry [master_buffers $plan $master] {
+  foreach entry [master_buffers $model $plan $master] {
     lassign $entry kind cell from to
     if {![dict exists $model masters $master ports $from]} {
       dict set result $from input
@@ -121,10 +136,9 @@ proc kft::pins_def {model plan master} {
   # stage buffers, fixed where the plan put them
   set stages [kft::planner::master_stages $model $plan $master]
   if {[llength $stages]} {
-    set cell [dict get $settings buffer]
     append text "COMPONENTS [llength $stages] ;\n"
     foreach stage [lsort -index 0 $stages] {
-      lassign $stage name after to x y orient
+      lassign $stage name after to x y orient cell
       append text "- $name $cell + FIXED ( [expr {$ox + $x}] [expr {$oy + $y}] ) $orient ;\n"
     }
     append text "END COMPONENTS\n\n"
@@ -135,7 +149,6 @@ proc kft::pins_def {model plan master} {
 
 proc kft::change_list {model plan master} {
   set settings [kft::planner::settings $model]
-  set buffer [dict get $settings buffer]
   set text "[list kft_master $master]\n"
   set added [kft::planner::added_ports $model $plan $master]
   if {[dict size $added]} {
@@ -144,11 +157,11 @@ proc kft::change_list {model plan master} {
       append text "[list kft_port $port -direction [dict get $added $port]]\n"
     }
   }
-  set buffers [kft::planner::master_buffers $plan $master]
+  set buffers [kft::planner::master_buffers $model $plan $master]
   if {[llength $buffers]} {
     append text "\n# feedthroughs\n"
     foreach entry $buffers {
-      lassign $entry kind cell from to
+      lassign $entry kind cell from to buffer
       append text "[list kft_$kind $cell -cell $buffer -from $from -to $to]\n"
     }
   }
@@ -156,7 +169,7 @@ proc kft::change_list {model plan master} {
   if {[llength $stages]} {
     append text "\n# stages\n"
     foreach stage $stages {
-      lassign $stage name after to x y orient
+      lassign $stage name after to x y orient buffer
       append text "[list kft_stage $name -cell $buffer -after $after -to $to -at [list $x $y] -orient $orient]\n"
     }
   }
@@ -603,7 +616,7 @@ proc kft::report {model plan {seconds {}}} {
   foreach master [lsort [dict keys [dict get $model masters]]] {
     set feeds 0
     set taps 0
-    foreach entry [kft::planner::master_buffers $plan $master] {
+    foreach entry [kft::planner::master_buffers $model $plan $master] {
       if {[lindex $entry 0] eq "buffer"} {
         incr feeds
       } else {
