@@ -87,8 +87,8 @@ tool's outputs (`kft` by default).
     make -C flow hold-eco VARIANT=kft MASTER=seq ARRANGEMENT=first-drop   # hold repair of a routed master (known issue 4)
 
 Release 2 has a target of its own, which rebuilds cases A, B and C with
-their baselines and the first arrangement (whose plan changed after release
-1) from committed files:
+their baselines and the first arrangement with its baselines (its plan and
+the flow's hold repair changed after release 1) from committed files:
 
     make release2
 
@@ -97,7 +97,8 @@ later sitting of the same commit resumes where the last one stopped, and a
 hardening that stopped part-way resumes a master at a time. A build folder
 of another commit is refused. `build/release2/figures.txt` holds every
 figure, and the target fails if a report is missing or a check is unmet.
-It has not been run yet (known issue 29).
+Its first sitting started at commit 7122110 from a fresh clone with an
+empty `build/` (known issue 29).
 
 A hardening of the three masters takes about 40 minutes alone and 105 to
 120 minutes three at a time. The flow's KLayout deck took 60 to 120 minutes
@@ -143,8 +144,9 @@ those commits, so the table below is the release run's.
 Release 2 is to meet the same bars on the second arrangement (two rows of
 four lanes mirrored about `lsu`, `seq` at one end; case A) and after the
 release-2 netlist drop (a 64-bit lane data bus and a neighbour path) on both
-arrangements (cases B and C). `make release2` has not run, so the figures
-below come from the separate runs named. Their hardenings ran from clean
+arrangements (cases B and C). `make release2` has not finished (known
+issue 29), so the figures below come from the separate runs named, which
+were hardened before hold repair took the kit's delay cells. Their hardenings ran from clean
 clones of the commits given, and their later top, grid and judge steps from
 the working checkout at the commits named. The first arrangement's release-1
 figures stand as in the table above; its plan has changed since (only its SDCs, `runs/first_kft8.rst`),
@@ -164,14 +166,16 @@ so `make release2` hardens and judges it again.
 | case B: the chip judged | met but IR | joined 4,998 of 4,998 nets (408 ties); 0 boundary DRC markers and none of the top's own; crossing setup 0 of 1,942 fail (+67.2 ps slow), hold 0 of 1,939 (+25.0 ps fast); equivalent; feedthrough area lane 1.71%, `seq` 0.26%; masters' IR drop under 2%; the top grid misses its 3% at `u_seq` VSS (3.23%, known issue 31). Judges that read the grid ran again at 506a033 after the grid's fix |
 | case B: masters' DRC and WNS against three baseline runs | missed for `seq`, no `lsu` band | deck markers: lane 1,213 against 2,103, 2,056, 1,940; `seq` 863 against 645, 678, 684 (known issue 18); `lsu` 1,309, whose baseline runs all stop in the clock tree step (known issue 30). Router DRC 0 on every master. Slow register-to-register slack is positive on every master (lane +0.7 ps against +7.9 to +17.1) |
 | case C: no pin of an unchanged net moves, at plan level | met | 0 of 1,154 pins moved between the plans' DEFs; audit clean; 704 pins added, no slot or stage (`make case-c` at dfa6400, `runs/case_c.rst`). Not hardened in release 2 |
-| release 2.0 from one make target | built, not run | `make release2` (known issue 29) |
+| hold repair with the kit's delay cells | built | `lsu` and `seq` repair hold after the tree with HB4xp67 first and BUFx2 after: on case A's placed masters 288 cells in `seq` for 815 and 1,002 in `lsu` for 3,056 with the same slack left; the lane keeps BUFx2 (`runs/hold_delay_cells.rst`, the tree step only). Full-size figures come from `make release2` |
+| a clock feedthrough cell of its own | built, not used | `clock_buffer` gives every buffer on a clock net's pass a cell of its own (27 unit tests). Timed flat with BUFx6f taps, a lane clock hop takes 21.9 ps (fast) and 52.3 ps (slow) against 38.0 and 101.9 with BUFx2 (`runs/clock_calibration.rst`). The test chip keeps BUFx2 until the clock hop costs are measured for another cell |
+| release 2.0 from one make target | running | `make release2` from a fresh clone of 7122110 with an empty `build/` (known issue 29) |
 
 ## Known issues
 
 Each is open, with its reason.
 
 1. The flow's KLayout deck runs its two ACTIVE.LUP.1 rules flat in a second process, because in deep mode they took an hour each and 16 GB on `lsu`. On `baseline-1`'s lane the split gave the same 607 markers item for item. A tiled run is no substitute: rule GATE.AUX.2 sizes gates by 1 mm.
-2. The tie strips' own shapes carry 1,080 deck markers, exactly the TIELO cell's own five (4 LIG.LISD.S.7, 1 V0.S.1) at each of the 216 cells; the cell alone gives 7, two of them latch-up markers that the strip's taps clear. The top DRC judge (`judge-top-drc`, in `judge-all`) runs the flow's deck on the whole top with its grid and finds no marker of the top's own on kft-8 and on case B. Signoff's routing check cannot judge a top with its grid (`make -C flow signoff-top`, run on kft-8): its rule check stops on the grid's stacked vias (DRT-0100, `stack_v6` has no M6 shape), and its short check reads the partitions from the tie-strip abstracts in the grid's database, whose one cover a layer reads as 20 shorts under the stacks; the partitions' layouts show no top M7 or V6 shape within 32 nm of a partition shape of another net. Its placement check passes. Signoff's DRC, LVS, grid and IR checks were not run on any top.
+2. The tie strips' own shapes carry 1,080 deck markers, exactly the TIELO cell's own five (4 LIG.LISD.S.7, 1 V0.S.1) at each of the 216 cells; the cell alone gives 7, two of them latch-up markers that the strip's taps clear. The top DRC judge (`judge-top-drc`, in `judge-all`) runs the flow's deck on the whole top with its grid and finds no marker of the top's own on kft-8 and on case B. Signoff's routing check cannot judge a top with its grid (`make -C flow signoff-top`, run on kft-8, and again with signoff 1.6d with the same result): its rule check stops on the grid's stacked vias (DRT-0100, `stack_v6` has no M6 shape), and its short check reads the partitions from the tie-strip abstracts in the grid's database, whose one cover a layer reads as 20 shorts under the stacks; the partitions' layouts show no top M7 or V6 shape within 32 nm of a partition shape of another net. Its placement check passes. Signoff's DRC, LVS, grid and IR checks were not run on any top.
 3. Each master alone misses signoff by a little while the assembled chips pass every crossing judge. The lane misses its clock inside the master alone: -2.3 ps on one endpoint in the release run, against -24.9 to -39.0 ps in the baseline runs, on the path from a register-file SRAM through the ALU into `alu_result`; flat, the same lanes meet it (+5.1 ps). The lane's SDC drives its clock port by a BUFx2 cell, as signoff requires of every port, and OpenSTA gives no reconvergence credit at a port, so the cell's late and early delays (51.8 and 45.1 ps) cost a path that splits there 6.7 ps. With the calibrated clock costs (kft-8, `runs/first_kft8.rst`) the lane misses setup by 3.8 ps and hold by 26.0 ps at the fast corner on 47 `issue_i` endpoints, whose budget asks 157.2 ps of hold, `lsu` setup by 14.5 ps on 8 `st_data_i` endpoints and `seq` setup by 8.7 ps on 15 internal endpoints. Case B's lane misses setup by 6.1 ps on 6 endpoints and hold by 31.8 ps on 49 `issue_i` endpoints, and its `lsu` setup by 24.3 ps on 9 `st_data_i` endpoints (`runs/case_b.rst`); the second arrangement's lane and `seq` miss in the same way (`runs/second_kft2.rst`). The flow's hold repair runs before detailed routing, with a 10 ps margin. The period was fixed before tuning and is not eased.
 4. The drop's `seq` misses hold by 1.8 ps at the fast corner on one internal path (`host_wdata_q[9]` to the instruction-buffer SRAM), which its signoff fails; the crossing judge finds no hold miss. The flow's own final report has the path at -4.5 ps. Its hold repair runs after the clock tree and after global routing with a 10 ps margin, and the detailed route took more than that. A repair after routing, `make -C flow hold-eco` (`flow/scripts/route_hold.tcl`: extraction, hold timed with the SPEF read for each corner, `repair_timing -hold` at a 10 ps margin, every signal wire removed and the master routed again from its guides), was tried on a copy of the release run's drop `seq` after that run: its hold before repair read -1.81 ps, as signoff's; it added 25 buffers, the router ended with 0 violations, and signoff's timing check then passed (hold +7.24 ps, setup +8.39 ps). But signoff's routing check failed it with 1,150 Corner_Spacing markers on M2 to M5 that the router did not report, so the repair is not in the release flow. With only the touched nets' wires removed, the router found 1,720 untouched nets outside their guides and crashed. The baseline masters were checked by signoff for routing only, not timing, because their SDCs give every port half the period and no hold budget.
 5. Clock hops are costed with their own settings, calibrated on the first arrangement with both sides of every boundary net extracted (`runs/clock_calibration.rst`), but only single-stage taps were measured. A stage buffer that drives only wire and the next buffer takes well under the 103 ps of a tap that drives a clock root, so `n·clock_hop_delay` over-states long staged passes (on the second arrangement `lsu`'s 178 um taps to the far lanes are costed 374.8 ps slow). The data hop costs of staged passes were not measured either: `lsu`'s reset taps through three stages miss their limits by 18.4 ps in the flow, and its staged `done` feeds to `seq` fail signoff's output setup by up to 37.4 ps on 5 of 366 endpoints (kft-3). Clock hops are bounded by no master's limit (design review N10). Data hops count their `h-` lower bound at the fast corner, so hold minimums are pessimistic.
@@ -187,7 +191,7 @@ Each is open, with its reason.
 15. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
 16. Unit tests cover the tap uncertainty terms only through the worked example, and not a chip exception whose one end reaches a master while the other does not (the tool drops it there).
 17. The host inputs of `seq` carry chains of hold buffers for the chip SDC's zero minimum delay; in the release run the worst crossing setup endpoint is `host_addr[7]` into `seq` at +96.1 ps.
-18. The KLayout deck counts of the masters follow the hold buffers that their boundary budgets ask for. Marker pairs sorted by the nets and shapes behind them (design review N28): on the second arrangement the lane has 1,220 hold buffers against 392 to 416 in the baseline runs, from minimum input delays of -172.1 ps on `issue_i` and -157.8 ps on `ld_data_i`, and their short M4 pads crowd into M4.S.5 pairs; with the hold nets' pads taken out, the crowding falls inside the baselines' range. `lsu`'s M4.S.5 markers on the first arrangement (542 in kft-8) crowd beside the `st_data_i` hold chains at its W and E edges (1,382 of 2,793 hold buffers within 6 um of them); its pins there already fill the free edge at four tracks. A clock tap costs about 38 ps at the fast corner against some 12 ps for a data feed, so data down a chain of lanes outruns the clock at every hop. Case B's `seq` has 863 markers against 645 to 684, 552 of them M4.S.5 against 328 to 374, with 960 hold buffers against 504 to 574 (`runs/case_b.rst`). The baseline runs leave these crossings without a hold budget and fail hold at the chip instead. Matching the data hops' delay to the clock taps' was not tried. The lane's 11 GATE.S.1 markers on the second arrangement are one spot at an SRAM halo corner, where an OA211x2 gate ends 0.5 nm below its neighbouring filler's. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083; with `pin_spread` 3 they are 757 and 850 in the release run.
+18. The KLayout deck counts of the masters follow the hold buffers that their boundary budgets ask for. Marker pairs sorted by the nets and shapes behind them (design review N28): on the second arrangement the lane has 1,220 hold buffers against 392 to 416 in the baseline runs, from minimum input delays of -172.1 ps on `issue_i` and -157.8 ps on `ld_data_i`, and their short M4 pads crowd into M4.S.5 pairs; with the hold nets' pads taken out, the crowding falls inside the baselines' range. `lsu`'s M4.S.5 markers on the first arrangement (542 in kft-8) crowd beside the `st_data_i` hold chains at its W and E edges (1,382 of 2,793 hold buffers within 6 um of them); its pins there already fill the free edge at four tracks. A clock tap costs about 38 ps at the fast corner against some 12 ps for a data feed, so data down a chain of lanes outruns the clock at every hop. Case B's `seq` has 863 markers against 645 to 684, 552 of them M4.S.5 against 328 to 374, with 960 hold buffers against 504 to 574 (`runs/case_b.rst`). The baseline runs leave these crossings without a hold budget and fail hold at the chip instead. Since 7122110 hold repair in `lsu` and `seq` takes the kit's delay cells first, a third as many cells for the same hold (`runs/hold_delay_cells.rst`); its effect on the deck counts comes from `make release2`. The lane keeps BUFx2, because its `issue_i` endpoints ended 19 ps further from their budget with delay cells. A stronger clock tap would shrink the lanes' hold budgets themselves (a lane hop 21.9 ps at the fast corner with BUFx6f against 38.0 with BUFx2); the `clock_buffer` setting allows it, but the test chip keeps BUFx2 until its clock hop costs are measured. The lane's 11 GATE.S.1 markers on the second arrangement are one spot at an SRAM halo corner, where an OA211x2 gate ends 0.5 nm below its neighbouring filler's. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083; with `pin_spread` 3 they are 757 and 850 in the release run.
 19. The flow puts a buffer of its own ahead of the other loads of a port net that feeds a kept feedthrough cell, and keeps the port net as written from global placement on (`flow/scripts/kept_loads.tcl`), because the resizer stops when it tries to buffer ahead of the kept cell (RSZ-3006). Held whole, such nets barred hold repair and cost a lane 392 crossing hold misses (design review N23). Only the lane has such nets (49). The buffer is always `BUFx2_ASAP7_75t_R`.
 20. Editing a flow script that ORFS lists as a stage prerequisite reruns that stage and every later one, and the hardening recipe copies its inputs afresh, so a rerun of one master places and routes it again.
 21. The legality checker of the unit tests trusts the spread that a plan records, so it cannot tell a placement that fell back to a smaller spread without need.
@@ -198,7 +202,7 @@ Each is open, with its reason.
 26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
 27. The release-2 drop's neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists. Case C is planned only, as release 2 specifies: its masters' deck, WNS, area and crossing timing are unknown.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
-29. `make release2` is built but has not run, so no figure of release 2 comes from one commit. Its branches were run on their own: case A at 34ee83a (plan), 0b6c4bc (lane, `seq`) and 8ece2ae (`lsu`); case B and its reference at dfa6400 with the grid and its judges again at 506a033; case C at dfa6400.
+29. `make release2` is running from a fresh clone of 7122110 with an empty build folder, so no figure of release 2 comes from one commit yet. It needs more than one sitting, since it hardens thirteen runs of three masters, at most three at a time; a later sitting resumes it from its stamps in the same clone. Its branches were run on their own before the hold-repair change: case A at 34ee83a (plan), 0b6c4bc (lane, `seq`) and 8ece2ae (`lsu`); case B and its reference at dfa6400 with the grid and its judges again at 506a033; case C at dfa6400.
 30. Case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
 31. Case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's own Verilog reader, and with it `audit`, names escaped scalar ports (`\done_i_ft0_in[0] `) like the bits of a vector, so it accepted the old `top.v` that connected such a slot as a vector of a port the master lacks. Yosys and the flow's reader refuse it (unit tests sparse-9 to sparse-12).
