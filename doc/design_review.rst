@@ -618,8 +618,10 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        The tool's own reader and the audit accepted it.
      - serious
      - ``top.v`` connects a slot with gaps bit by bit by its escaped names.
-       The tool's reader is still as lenient (README known issues).
-     - unit tests sparse-1 to sparse-12; case A's connectivity judge
+       The tool's reader refuses a connection to a port that the master
+       does not declare, so the plan and the audit stop on the old form.
+     - unit tests sparse-1 to sparse-12 and ``port_names.test``; case A's
+       connectivity judge
    * - N32
      - On the drop-sized first arrangement (die 264.384 um wide) the top
        grid's centred M9 pairs put a VDD strap over the W tie strip and a

@@ -72,8 +72,13 @@ Master netlists
 ~~~~~~~~~~~~~~~
 
 The master's module gives its ports, bit-blasted (``ld_data_i[3]``), with their
-directions. The PINS of a floorplan DEF are not read, so the netlist alone
-decides which ports a master has. Inout ports are refused. The standard-cell area is the sum of the
+directions. Each bit also keeps the port that declares it. An escaped scalar
+such as ``\done_i_ft0_in[0]`` is a port of its own and not bit 0 of a vector
+``done_i_ft0_in``, although the model names both ``done_i_ft0_in[0]``. A
+master whose ports would give one bit name twice (a vector ``v[1:0]`` beside
+an escaped ``\v[0]``) is refused. The PINS of a floorplan DEF are not read,
+so the netlist alone decides which ports a master has. Inout ports are
+refused. The standard-cell area is the sum of the
 LEF sizes of every instance in the module and its submodules, leaving out
 cells of class BLOCK. A cell that no LEF defines is an input error.
 
@@ -118,11 +123,29 @@ Nets joined this way take the name of the chip port among them, or else the
 name on the right-hand side. Each net bit is named like ``ld_data_l0[3]``, with
 ``ld_data_l0`` as the bus and 3 as the bit.
 
+A named connection ``.P(...)`` must name a port that the master declares, and
+its expression must have exactly the port's width. A vector port is
+connected by its name, and an escaped scalar by its own escaped name, as
+Yosys requires. For a master that declares ``\done_i_ft0_in[0]`` and
+``\done_i_ft0_in[3]``, the connection
+
+::
+
+    .\done_i_ft0_in[0] (done_t0), .\done_i_ft0_in[3] (done_t3)
+
+is read, while ``.done_i_ft0_in({done_t3, done_t0})`` is refused, because
+the master has no port ``done_i_ft0_in``. A connection that breaks the rule
+stops the plan and the audit with exit status 2, and the message names the
+instance, the port and the master. Positional connections follow the
+master's header, where every escaped scalar counts as one port.
+
 The driver of a net is a partition output or a chip input, and every
 partition input and chip output on it is a sink. The reader stops on a
 constant on a partition port, a port that the master lacks, a width that does
 not match the port, a master port left without a net, a net with two drivers
 or none, and an instance that the top DEF does not place (or the reverse).
+Note that the top netlist's own wires are still named by bit, so an escaped
+wire ``\w[0]`` and bit 0 of a vector wire ``w`` are read as one net.
 
 Clocks
 ~~~~~~
@@ -201,7 +224,9 @@ readers take for an undeclared vector. The session therefore rewrites each
 added group of bits as one vector port. A group with a gap in its bits stays
 escaped, and its references are escaped to match. Note that OpenROAD reads
 such a port back under a different name (``ld_data_i_ft0_in\[3\]``), so the
-planner should give every added group contiguous bits.
+planner should give every added group contiguous bits. The planned ``top.v``
+connects such a group bit by bit by its escaped names, and it does the same
+for ports that the master's own netlist declares as escaped scalars.
 
 Stage buffers in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +377,14 @@ configuration's top netlist is audited against itself.
 In the top netlist of DIR a master has the ports of its own netlist in
 CONFIG and those of its layout. A port that its layout gives no pin shape,
 such as one of a net that the plan leaves unplanned at every site, is a
-port without a pin.
+port without a pin. A DEF layout can name an escaped scalar and a vector
+bit alike, as the pins DEF of a plan does. Where DIR also holds
+``MASTER.v``, as a plan or replay folder does, its declarations therefore
+decide which of the layout's ports are escaped scalars, and the top netlist
+of DIR is held to the rule of Top netlist above. A port known only from a
+DEF layout is taken for either, so a folder with DEF layouts and ``top.v``
+but without ``MASTER.v`` can still hide a vector connected over escaped
+scalars.
 
 Stages
 ~~~~~~

@@ -247,7 +247,10 @@ input of the planner. All lengths are integer database units (``dbu`` per um).
        t}}``. A routing blockage also carries ``layer L`` and does not keep
        stage buffers out.
    * - ``ports``
-     - port bit name to ``{direction input|output}``
+     - port bit name to ``{direction input|output port P}``, where P is the
+       port that declares the bit (``ld_data_i`` for ``ld_data_i[3]``, or
+       ``done_i_ft0_in[0]`` for an escaped scalar of that name). A model
+       built by hand can leave P out, and the bit's name then decides.
    * - ``area``
      - standard-cell area in um2 (for the feedthrough area figure)
    * - ``preferred``

@@ -845,8 +845,10 @@ netlist does::
 
 With ``-masters`` each master's layout is the first of ``MASTER.odb``,
 ``MASTER.def`` and ``MASTER.pins.def`` found in DIR, and ``DIR/top.v`` is the
-netlist audited when it is there. Without ``-masters``, or without a
-``top.v`` in DIR, the configuration's top netlist is audited against itself.
+netlist audited when it is there. A ``MASTER.v`` in DIR tells the audit
+which ports of ``top.v`` are escaped scalars. Without ``-masters``, or
+without a ``top.v`` in DIR, the configuration's top netlist is audited
+against itself.
 Without ``-masters`` the layouts are the master DEFs of the configuration,
 which must then be layouts with pins, not the floorplans the plan was made
 from.
@@ -1105,6 +1107,10 @@ Reading the design
        port P is inout, only input and output are supported``
      - A master port without a declaration, or an inout port.
      - Declare every port as input or output.
+   * - ``master NAME: ports P and Q both have a bit named B in FILE``
+     - A vector port and an escaped scalar spelled like one of its bits
+       (``v[1:0]`` and ``\v[0]``).
+     - Rename one of them.
    * - ``module M: cell C of INST is in no LEF``, ``module M instantiates
        itself``
      - A cell type that no LEF defines, or a recursive module.
@@ -1139,10 +1145,16 @@ Reading the design
      - Make them name the same instances of the same masters.
    * - ``instance INST: master M has no port P``
      - A connection to a port that the master's netlist lacks. (kind
-       ``port``)
-     - Use the master netlist of the same drop as the top.
-   * - ``instance INST: port P has N bits but is connected to M``,
-       ``instance INST: N connections for M ports of TYPE``
+       ``port``) A vector over ports that the master declares as escaped
+       scalars is one (``.done_i_ft0_in({...})`` for
+       ``\done_i_ft0_in[0]`` and so on), and the message then lists them.
+       An escaped name spelled like a bit of a vector port is another
+       (``.\v[0] (...)`` for ``v[1:0]``).
+     - Use the master netlist of the same drop as the top. Connect an
+       escaped scalar by its own escaped name, and a vector port by its
+       name.
+   * - ``instance INST: port P of master TYPE has N bits but is connected
+       to M``, ``instance INST: N connections for M ports of TYPE``
      - A width mismatch, or too many positional connections.
      - Fix the connection.
    * - ``instance INST: port P is tied to a constant in the top netlist``
@@ -1388,11 +1400,12 @@ Audit
      - DIR has none of ``M.odb``, ``M.def`` and ``M.pins.def``.
      - Copy the master's layout in under one of those names.
    * - ``instance INST: master M has no port P``, ``instance INST: port P
-       has N bits but is connected to M``
+       of master M has N bits but is connected to K``
      - ``DIR/top.v`` connects a port, or a bit of one, that neither M's
        netlist in the configuration nor its layout has, for example a
-       layout of another plan or a pins DEF with pins taken out.
-     - Audit the layouts of the plan that wrote ``top.v``.
+       layout of another plan or a pins DEF with pins taken out, or a
+       vector over ports that ``DIR/M.v`` declares as escaped scalars.
+     - Audit the layouts of the plan that wrote ``top.v``, or plan again.
 
 The audit reads the configuration's netlists as the planner does, so the
 messages of Reading the design apply to it too.

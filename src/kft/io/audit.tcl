@@ -147,14 +147,24 @@ proc kft::audit {config args} {
 
   # The top netlist of the folder is audited when it has one. Its masters
   # carry the ports of their layouts as well, and a port without a pin
-  # shape, such as one of an unplanned net, has an empty shape list.
+  # shape, such as one of an unplanned net, has an empty shape list. A DEF
+  # layout can name an escaped scalar like a vector bit, so the master's
+  # netlist in the folder, where there is one, tells them apart.
   set top [dict get $config top verilog]
   set masters $originals
   if {$masters_dir ne "" && [file exists [file join $masters_dir top.v]]} {
     set top [file join $masters_dir top.v]
     dict for {master layout} $layouts {
       dict for {port info} [dict get $layout ports] {
-        dict set masters $master ports $port $info
+        dict set masters $master ports $port direction [dict get $info direction]
+      }
+      set file [file join $masters_dir $master.v]
+      if {[file exists $file]} {
+        dict for {port info} [kft::io::declared_ports [kft::io::read_netlist $file 0] $master $file 0] {
+          if {[dict exists $masters $master ports $port]} {
+            dict set masters $master ports $port port [dict get $info port]
+          }
+        }
       }
     }
   }

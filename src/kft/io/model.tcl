@@ -236,8 +236,10 @@ proc kft::io::read_master_netlist {master file cells} {
 }
 
 # Port bits of a master as its own netlist declares them: PORT to
-# {direction D}. The planner passes strict to refuse any port that is not an
-# input or an output, while the audit takes every direction as written.
+# {direction D port P}, with P the declared port that holds the bit. An
+# escaped scalar (\x[0] ) is its own port P, never bit 0 of a vector x. The
+# planner passes strict to refuse any port that is not an input or an output,
+# while the audit takes every direction as written.
 proc kft::io::declared_ports {modules master file strict} {
   if {![dict exists $modules $master]} {
     kft::io::input_error config "master $master: $file has no module $master"
@@ -254,7 +256,10 @@ proc kft::io::declared_ports {modules master file strict} {
       kft::io::input_error port "master $master: port $port is $direction, only input and output are supported"
     }
     foreach bit [kft::io::declared_bits [dict get $module decls] $port] {
-      dict set ports $bit [dict create direction $direction]
+      if {[dict exists $ports $bit]} {
+        kft::io::input_error port "master $master: ports $port and [dict get $ports $bit port] both have a bit named $bit in $file"
+      }
+      dict set ports $bit [dict create direction $direction port $port]
     }
   }
   return $ports
@@ -408,6 +413,7 @@ proc kft::io::top_connections {file name hosts masters instances top_cells} {
     dict lappend terminals $net [list [dict get $info direction] {} $port]
   }
   set seen [dict create]
+  set bits_of [dict create]
   foreach inst [dict get $module insts] {
     lassign $inst type instance connections
     if {![dict exists $masters $type]} {
@@ -434,13 +440,16 @@ proc kft::io::top_connections {file name hosts masters instances top_cells} {
     dict set seen $instance 1
 
     set master_ports [dict get $masters $type ports]
+    if {![dict exists $bits_of $type]} {
+      dict set bits_of $type [kft::io::port_index $master_ports]
+    }
     set pairs [kft::io::named_connections $modules $type $master_ports $instance $connections]
     set connected [dict create]
     foreach {port expression} $pairs {
-      set port_bits [lsearch -all -inline -regexp [dict keys $master_ports] "^[kft::io::quote $port](\\\[-?\\d+\\\])?\$"]
-      if {[llength $port_bits] == 0} {
-        kft::io::input_error port "instance $instance: master $type has no port $port"
+      if {![dict exists $bits_of $type $port]} {
+        kft::io::input_error port "instance $instance: master $type has no port $port[kft::io::port_hint $master_ports $port]"
       }
+      set port_bits [dict get $bits_of $type $port]
       if {[string trim $expression] eq ""} {
         continue
       }
@@ -449,7 +458,7 @@ proc kft::io::top_connections {file name hosts masters instances top_cells} {
       }
       set port_bits [kft::io::order_bits $port_bits]
       if {[llength $bits] != [llength $port_bits]} {
-        kft::io::input_error port "instance $instance: port $port has [llength $port_bits] bits but is connected to [llength $bits]"
+        kft::io::input_error port "instance $instance: port $port of master $type has [llength $port_bits] bits but is connected to [llength $bits]"
       }
       foreach port_bit $port_bits bit $bits {
         if {[lindex $bit 0] eq "const"} {
@@ -536,6 +545,44 @@ proc kft::io::compare_bits {a b} {
   return [expr {$j - $i}]
 }
 
+# Bits of every port that a named connection can give, port to bits. A bit
+# read from a master netlist belongs to its declared port alone. A bit known
+# only by name, from a layout or a change list, is taken both as a scalar and
+# as a bit of its vector, because nothing says which it is.
+proc kft::io::port_index {master_ports} {
+  set index [dict create]
+  dict for {bit info} $master_ports {
+    if {[dict exists $info port]} {
+      dict lappend index [dict get $info port] $bit
+      continue
+    }
+    dict lappend index $bit $bit
+    if {[regexp {^(.*)\[-?\d+\]$} $bit -> base]} {
+      dict lappend index $base $bit
+    }
+  }
+  return $index
+}
+
+# What a master declares under names like PORT, for the error on a port it
+# lacks
+proc kft::io::port_hint {master_ports port} {
+  if {[dict exists $master_ports $port port]} {
+    return ", only bit $port of its port [dict get $master_ports $port port]"
+  }
+  set scalars {}
+  dict for {bit info} $master_ports {
+    if {[dict exists $info port] && [dict get $info port] eq $bit
+        && [regexp "^[kft::io::quote $port]\\\[-?\\d+\\\]\$" $bit]} {
+      lappend scalars $bit
+    }
+  }
+  if {[llength $scalars]} {
+    return ", only the escaped scalar ports [join $scalars {, }]"
+  }
+  return ""
+}
+
 proc kft::io::named_connections {modules type master_ports instance connections} {
   lassign $connections style list
   if {$style ne "positional"} {
@@ -544,8 +591,12 @@ proc kft::io::named_connections {modules type master_ports instance connections}
 
   # positional connections follow the order of the master's header
   set names {}
-  foreach bit [dict keys $master_ports] {
-    regsub {\[-?\d+\]$} $bit "" base
+  dict for {bit info} $master_ports {
+    if {[dict exists $info port]} {
+      set base [dict get $info port]
+    } else {
+      regsub {\[-?\d+\]$} $bit "" base
+    }
     if {$base ni $names} {
       lappend names $base
     }

@@ -459,8 +459,12 @@ proc kft::top_netlist {model plan} {
         kft::planner::bit_name $wire $wire_bit
       }]
       # A slot whose bits have gaps is declared bit by bit in the master's
-      # netlist, as escaped scalars, so it is connected the same way.
-      if {[lindex $bits 0] ne "" && [lindex $bits 0] - [lindex $bits end] + 1 != [llength $bits]} {
+      # netlist, as escaped scalars, so it is connected the same way. So is
+      # a port that the input netlist declares as escaped scalars.
+      set first [kft::planner::bit_name $base [lindex $bits 0]]
+      set declared [kft::planner::get $model $base masters $master ports $first port]
+      if {[lindex $bits 0] ne "" && ([lindex $bits 0] - [lindex $bits end] + 1 != [llength $bits]
+          || $declared ne $base)} {
         foreach bit $bits part $parts {
           lappend connections ".\\[kft::planner::bit_name $base $bit] ($part)"
         }
