@@ -651,3 +651,14 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        further from their budget (409 cells for 1,263).
      - the tree step again on case A's placed masters
        (``runs/hold_delay_cells.rst``); full size in ``make release2``
+   * - N35
+     - The data hop costs were never measured. Flat on kft-8 and kft-3,
+       every data hop takes longer at the fast corner than its ``h-`` (7.7
+       to 44 ps more), three-stage feeds take up to 52 ps more than ``h+``
+       at the slow corner, and a staged clock tap costs each middle stage
+       as a tap that drives a clock root (44 ps too much to ``u_lane0`` at
+       the fast corner).
+     - serious
+     - Open. ``hop_delay min`` 13 covers every measured hop; the slow
+       costs and a stage cost for clock passes need a fit and a hardening.
+     - ``runs/hop_measurements.rst``
