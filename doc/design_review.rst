@@ -659,6 +659,9 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        as a tap that drives a clock root (44 ps too much to ``u_lane0`` at
        the fast corner).
      - serious
-     - Open. ``hop_delay min`` 13 covers every measured hop; the slow
-       costs and a stage cost for clock passes need a fit and a hardening.
+     - Open. ``hop_delay min`` 13 covers every measured hop, and the new
+       setting ``clock_stage_delay`` at ``{max 57 min 17}`` covers
+       ``lsu``'s staged taps; planned with both, case A's lane asks 9,512
+       ps of hold over its 80 inputs against 13,311. Neither is a default
+       until a hardening shows it.
      - ``runs/hop_measurements.rst``

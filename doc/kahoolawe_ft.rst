@@ -133,6 +133,11 @@ interpreter. Relative paths count from the configuration file's folder, and
    * - ``clock_hop_wire``
      - ``{max 0.37 min 0.28}``
      - delay of a clock hop per um between its pins, in ps
+   * - ``clock_stage_delay``
+     - empty
+     - delay of each stage of a clock pass other than the one that drives
+       the next partition's clock root, in ps. Empty means
+       ``clock_hop_delay``. A plan records it only when it is set.
    * - ``corner_ratio``
      - 2.0
      - slow-corner delay per ps of fast-corner delay, for the fast clock

@@ -683,10 +683,12 @@ Manhattan distance between the pin positions of the plan) with ``n`` stages
      - clock pair
    * - slow
      - ``h+ = n·hop_delay max + hop_wire max·L``
-     - ``c+ = n·clock_hop_delay max + clock_hop_wire max·L``
+     - ``c+ = n·clock_hop_delay max + clock_hop_wire max·L``, or with
+       ``clock_stage_delay`` set ``clock_hop_delay max + (n-1)·clock_stage_delay max + clock_hop_wire max·L``
    * - fast
      - ``h- = n·hop_delay min + hop_wire min·L``
-     - ``c- = n·clock_hop_delay min + clock_hop_wire min·L``
+     - ``c- = n·clock_hop_delay min + clock_hop_wire min·L``, or with
+       ``clock_stage_delay`` set ``clock_hop_delay min + (n-1)·clock_stage_delay min + clock_hop_wire min·L``
 
 Costs are rounded to 0.1 ps. A hop with several outputs is costed exit by
 exit, so a path pays the pair from the hop's input to the output it leaves
@@ -760,7 +762,13 @@ slow corner and 37.7 to 37.9 ps early at the fast corner, and ``seq``'s
 taps of 36.7 to 61.2 um 104.5 to 120.6 ps and 43.5 to 49.8 ps. Fitted to
 these nine hops and raised to cover the worst, ``clock_hop_delay`` is
 ``{max 103 min 36}`` and ``clock_hop_wire`` ``{max 0.37 min 0.28}``
-(``runs/clock_calibration.rst``). On ``kft-4``
+(``runs/clock_calibration.rst``). Only single-stage taps went into that
+fit. A middle stage of a staged clock tap drives its wire and the next
+stage, not a clock root, so ``clock_stage_delay`` can give it a cost of its
+own. On case A ``lsu``'s two- and three-stage taps took 155.7 to 278.0 ps
+late and 63.6 to 115.5 ps early, and ``{max 57 min 17}`` is the smallest
+whole-ps setting that covers each of them beside the settings above
+(``runs/hop_measurements.rst``). It is not a default yet. On ``kft-4``
 the hold buffer chains behind ``seq``'s host inputs took 381 to 524 ps slow
 and 200 to 258 ps fast, 1.9 to 2.0 times as long, which sets ``r`` = 2.
 Timed alone by signoff's extraction, the lane's data slots

@@ -204,6 +204,12 @@ test chip was planned with. The table says when to change each one, and
        sides of every boundary net extracted. They set when the clock
        reaches each site, which picks the clock's route and shifts every
        budget between sites.
+   * - ``clock_stage_delay``
+     - empty (each stage costs ``clock_hop_delay``)
+     - After staged clock taps have been measured. A middle stage drives
+       only its wire and the next stage, so it takes less than a tap that
+       drives a clock root. On case A, ``{max 57 min 17}`` covers ``lsu``'s
+       staged taps (``runs/hop_measurements.rst``).
    * - ``corner_ratio``
      - 2.0
      - When the slow and fast corners change. It is the slow-corner delay per

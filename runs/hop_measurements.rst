@@ -138,19 +138,46 @@ corner and 96.7 ps later at the slow corner. Since data from ``lsu`` reaches
 a lane by one hop, that excess goes straight into the lane's hold budget:
 ``ld_data_i`` asks 157.8 ps.
 
-What the data hop change alone would do
----------------------------------------
+What the changes would do to case A's budgets
+---------------------------------------------
 
-We planned case A again with ``hop_delay {max 30 min 13}`` (a copy of its
-configuration, the tool at 1127903). The lane's largest ``issue_i``
-minimum fell from 172.1 to 156.3 ps (its 48 bits sum 8,261 against 7,502
-ps), and ``ld_data_i`` stayed at 157.8 ps, which the staged clock taps set.
+A stage cost of its own for clock passes is now the setting
+``clock_stage_delay``: one stage of a pass costs ``clock_hop_delay`` and
+every other stage ``clock_stage_delay``. Beside the current clock settings,
+``{max 57 min 17}`` is the smallest whole-ps value that covers each of the
+taps above (``u_lane1``'s: 278.9 ps and 116.9 ps modelled against 277.5 and
+115.5 built). We planned case A again from copies of its configuration
+with the tool as it is now. The clock route stays the same.
+
+.. list-table:: The lane's hold minimums on case A (ps)
+   :header-rows: 1
+
+   * - settings
+     - largest ``issue_i``
+     - largest ``ld_data_i``
+     - sum over the 80 bits
+   * - as released
+     - 172.1
+     - 157.8
+     - 13,311
+   * - ``hop_delay {max 30 min 13}``
+     - 156.3
+     - 157.8
+     - 12,552
+   * - ``clock_stage_delay {max 57 min 17}``
+     - 134.1
+     - 119.8
+     - 10,271
+   * - both
+     - 118.3
+     - 119.8
+     - 9,512
 
 Not done
 --------
 
-The settings are unchanged. Neither the data costs nor a stage cost for
-clock passes was fitted and hardened; both change every plan's budgets,
-so they need a hardening and the judges before they become defaults. The
+Neither change is a default, and no master was hardened with them. Both
+move every budget, so they need a hardening and the judges first. The
 kft-8 lane taps are 26 um long only, and ``lsu``'s staged passes number
 eleven feeds and eight clock taps, so the fit rests on few long passes.
+The slow-corner data costs were not refitted.

@@ -192,6 +192,12 @@ proc kft::io::check_setting {name value} {
         error "option $name needs max and min"
       }
     }
+    clock_stage_delay {
+      if {$value ne "" && ([catch {dict get $value max} max] || [catch {dict get $value min} min]
+          || ![string is double -strict $max] || ![string is double -strict $min])} {
+        error "option $name needs max and min, or nothing"
+      }
+    }
     clock_reference - block_environment {
       if {$value ne "" && ![file readable $value]} {
         error "option $name: cannot read $value"

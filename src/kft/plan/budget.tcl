@@ -23,14 +23,22 @@ proc kft::planner::pair_length {model pins master from to} {
 }
 
 # Cost of a pair of length L at both corners, to 0.1 ps, one fixed delay a
-# stage. KIND clock takes the clock hop settings.
+# stage. KIND clock takes the clock hop settings. Only one stage of a clock
+# pass drives the next partition's clock root, so where clock_stage_delay
+# is set, every other stage costs that instead.
 proc kft::planner::pair_cost {settings length {kind data}} {
   set prefix [expr {$kind eq "clock" ? "clock_" : ""}]
   set stages [stage_count $settings $length]
+  set staged [expr {$kind eq "clock" && [get $settings {} clock_stage_delay] ne ""}]
   set result [dict create]
   foreach corner {max min} {
-    set value [expr {$stages * [dict get $settings ${prefix}hop_delay $corner]
-      + [dict get $settings ${prefix}hop_wire $corner] * $length}]
+    set delay [dict get $settings ${prefix}hop_delay $corner]
+    if {$staged} {
+      set delay [expr {$delay + ($stages - 1) * [dict get $settings clock_stage_delay $corner]}]
+    } else {
+      set delay [expr {$stages * $delay}]
+    }
+    set value [expr {$delay + [dict get $settings ${prefix}hop_wire $corner] * $length}]
     dict set result $corner [expr {round($value * 10) / 10.0}]
   }
   return $result

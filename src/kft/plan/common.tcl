@@ -19,6 +19,7 @@ namespace eval kft::planner {
     stage_length 64
     clock_hop_delay {max 103 min 36}
     clock_hop_wire {max 0.37 min 0.28}
+    clock_stage_delay {}
     corner_ratio 2.0
     clock_margin 0.10
     clock_reference {}

@@ -227,6 +227,9 @@ proc kft::plan {model {previous {}}} {
   if {[dict get $settings clock_buffer] in [list "" [dict get $settings buffer]]} {
     set settings [dict remove $settings clock_buffer]
   }
+  if {[dict get $settings clock_stage_delay] eq ""} {
+    set settings [dict remove $settings clock_stage_delay]
+  }
 
   set dedicated [lmap entry [dict get $slotting dedicated] {
     lassign $entry name inst
