@@ -589,7 +589,8 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        edges. The baseline runs leave those crossings without a hold
        budget and fail hold at the chip instead.
      - serious
-     - Partly open. Hold repair now takes delay cells (N34). A BUFx6f at
+     - Open. Delay cells in hold repair were tried and taken out again
+       (N34). A BUFx6f at
        every clock tap would cut a lane hop to 21.9 ps at the fast corner,
        timed flat on kft-8 (``runs/clock_calibration.rst``). The
        ``clock_buffer`` setting now gives clock passes a cell of their own,
@@ -644,13 +645,12 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        its host inputs, whose chip SDC minimum delay counts from the die's
        clock pin.
      - serious
-     - In ``lsu`` and ``seq`` hold repair after the tree runs twice, first
-       with the delay cells freed and then with BUFx2 alone: 288 cells in
-       ``seq`` for 815, 1,002 in ``lsu`` for 3,056. The lane keeps BUFx2
-       alone, since delay cells left its ``issue_i`` endpoints 19 ps
-       further from their budget (409 cells for 1,263).
-     - the tree step again on case A's placed masters
-       (``runs/hold_delay_cells.rst``); full size in ``make release2``
+     - Open. Delay cells first, then BUFx2, cut the hold cells of ``seq``
+       and ``lsu`` to a third at full size, but left transition violations
+       on the SRAM write data of ``lsu`` (6 and 22 pins) and new timing
+       misses in ``seq``, so the flow went back to BUFx2 alone.
+     - the tree step on case A's placed masters, and the first sitting of
+       ``make release2`` at 7122110 (``runs/hold_delay_cells.rst``)
    * - N35
      - The data hop costs were never measured. Flat on kft-8 and kft-3,
        every data hop takes longer at the fast corner than its ``h-`` (7.7

@@ -65,9 +65,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-# Not in the lane: its issue_i endpoints have little setup room, and with
-# delay cells first they were left 19 ps further from their hold budget.
-export HOLD_DELAY_CELLS = $(if $(filter lane,$(MASTER)),0,1)
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -48,22 +48,74 @@ BUFx2 does, so the second pass finds less room. Those endpoints already
 miss their budget in signoff (README known issue 3), while the flat chip
 of case A met every crossing hold check with 22.3 ps to spare.
 
-Fix
----
-
-``flow/scripts/post_cts.tcl`` now runs the two passes (HB cells, then BUFx2
-alone) in ``lsu`` and ``seq``. The lane keeps BUFx2 alone
-(``HOLD_DELAY_CELLS`` in ``flow/orfs.mk``), because a hold repair that
-finishes further from the lane's ``issue_i`` budget eats into the 22.3 ps
-by which the flat chip meets its crossing hold. Two more tries on the lane
-did not close the gap: a setup margin of 30 or 60 ps for the delay-cell
-pass left -53.7 and -55.9 ps. Hold repair after global routing still uses
-BUFx2 only. The change
-applies to the baseline runs as well, so ``make release2`` hardens the
-first arrangement's three baselines again beside those of cases A and B.
-
-Not yet known
+The first try
 -------------
 
-Only the clock tree step was run. The deck counts, signoff, the crossing
-judges and the baselines with the new repair come from the release-2 run.
+From 56d5c8e to 7122110 ``flow/scripts/post_cts.tcl`` ran the two passes
+(HB cells, then BUFx2 alone) in ``lsu`` and ``seq``. The lane kept BUFx2
+alone (``HOLD_DELAY_CELLS`` in ``flow/orfs.mk``), because a hold repair
+that finishes further from the lane's ``issue_i`` budget eats into the
+22.3 ps by which the flat chip meets its crossing hold. Two more tries on
+the lane did not close the gap: a setup margin of 30 or 60 ps for the
+delay-cell pass left -53.7 and -55.9 ps. Hold repair after global routing
+kept BUFx2 only.
+
+Full size, and why it was taken out again
+-----------------------------------------
+
+``make release2`` ran with this flow from a fresh clone of 7122110. Its
+first branches hardened the tool's outputs on the first arrangement, case
+A and case B (all nine masters in 53 to 69 minutes, three hardenings side
+by side) and ran signoff on each master before the run was stopped. The
+delay cells did what the tree step promised, and no master has a router
+violation (case A's ``lsu`` had one before).
+
+.. list-table:: Hold cells in the routed masters (HB4xp67 + BUFx2)
+   :header-rows: 1
+
+   * - master
+     - first arrangement
+     - case A
+     - case B
+   * - ``seq``, delay cells first
+     - 313 + 21 (kft-8: 984)
+     - 271 + 18 (kft-3: 817)
+     - 288 + 42 (before: 960)
+   * - ``lsu``, delay cells first
+     - 845 + 160 (kft-8: 2,793)
+     - 890 + 99 (kft-3: 3,056)
+     - 1,029 + 506 (before: 3,356)
+   * - lane, BUFx2 alone
+     - 1,117
+     - 1,196
+     - not counted
+
+Signoff found new faults, though::
+
+    lsu, first arrangement   slew/func/SS: 6 pins over; worst hold2257/Y 0.3502 ns (at most 0.32)
+    lsu, case B              slew/func/SS: 22 pins over; slew/func/FF: 29 pins over
+    seq, case A              hold/func/FF: -0.01511 ns, done_i[0] to done_q[0]; 4 of 1197 endpoints miss
+    seq, case B              setup/func/SS: -0.024113 ns, host_addr_i[8] to host_addr_q[8]; 4 of 1263 endpoints miss
+
+A delay cell has the output stage of an xp67 cell. On ``lsu`` it drives
+the write data of the store-buffer SRAMs, whose pins all sit on the
+SRAM's left edge, and after detailed routing six of those nets (29 at the
+fast corner on case B) are slower than the platform's 320 ps transition
+limit. The repair after global routing did not see them, since the routes
+grew afterwards. On ``seq`` a delay cell gives less hold for the setup it
+costs than BUFx2, so paths that have little of both (``done_i`` on case A,
+the host address on case B) end short of one of them, as the lane's
+``issue_i`` did in the tree step. Case A's ``lsu`` improved: two staged
+``done`` feeds miss output setup by up to 15.9 ps, where five missed by up
+to 37.4 ps.
+
+A release that trades deck markers for transition violations is no gain,
+so the flow went back to BUFx2 alone for release 2.0, and the release was
+started again. A later try needs a slew margin on the nets that delay
+cells drive, or delay cells only where setup has room.
+
+Not run
+-------
+
+The crossing judges and the baselines did not run with delay cells, so
+the chip-level hold and the deck band with them are unknown.
