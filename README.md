@@ -87,8 +87,8 @@ tool's outputs (`kft` by default).
     make -C flow hold-eco VARIANT=kft MASTER=seq ARRANGEMENT=first-drop   # hold repair of a routed master (known issue 4)
 
 Release 2 has a target of its own, which rebuilds cases A, B and C with
-their baselines and the first arrangement with its baselines (its plan and
-the flow's hold repair changed after release 1) from committed files:
+their baselines and the first arrangement (whose plan changed after release
+1, while the flow of its baselines did not) from committed files:
 
     make release2
 
@@ -97,7 +97,7 @@ later sitting of the same commit resumes where the last one stopped, and a
 hardening that stopped part-way resumes a master at a time. A build folder
 of another commit is refused. `build/release2/figures.txt` holds every
 figure, and the target fails if a report is missing or a check is unmet.
-Its first sitting started at commit 7122110 from a fresh clone with an
+Its first sitting started at commit 2942fbb from a fresh clone with an
 empty `build/` (known issue 29).
 
 A hardening of the three masters takes about 40 minutes alone and 105 to
@@ -145,8 +145,7 @@ Release 2 is to meet the same bars on the second arrangement (two rows of
 four lanes mirrored about `lsu`, `seq` at one end; case A) and after the
 release-2 netlist drop (a 64-bit lane data bus and a neighbour path) on both
 arrangements (cases B and C). `make release2` has not finished (known
-issue 29), so the figures below come from the separate runs named, which
-were hardened before hold repair took the kit's delay cells. Their hardenings ran from clean
+issue 29), so the figures below come from the separate runs named. Their hardenings ran from clean
 clones of the commits given, and their later top, grid and judge steps from
 the working checkout at the commits named. The first arrangement's release-1
 figures stand as in the table above; its plan has changed since (only its SDCs, `runs/first_kft8.rst`),
@@ -166,9 +165,9 @@ so `make release2` hardens and judges it again.
 | case B: the chip judged | met but IR | joined 4,998 of 4,998 nets (408 ties); 0 boundary DRC markers and none of the top's own; crossing setup 0 of 1,942 fail (+67.2 ps slow), hold 0 of 1,939 (+25.0 ps fast); equivalent; feedthrough area lane 1.71%, `seq` 0.26%; masters' IR drop under 2%; the top grid misses its 3% at `u_seq` VSS (3.23%, known issue 31). Judges that read the grid ran again at 506a033 after the grid's fix |
 | case B: masters' DRC and WNS against three baseline runs | missed for `seq`, no `lsu` band | deck markers: lane 1,213 against 2,103, 2,056, 1,940; `seq` 863 against 645, 678, 684 (known issue 18); `lsu` 1,309, whose baseline runs all stop in the clock tree step (known issue 30). Router DRC 0 on every master. Slow register-to-register slack is positive on every master (lane +0.7 ps against +7.9 to +17.1) |
 | case C: no pin of an unchanged net moves, at plan level | met | 0 of 1,154 pins moved between the plans' DEFs; audit clean; 704 pins added, no slot or stage (`make case-c` at dfa6400, `runs/case_c.rst`). Not hardened in release 2 |
-| hold repair with the kit's delay cells | built | `lsu` and `seq` repair hold after the tree with HB4xp67 first and BUFx2 after: on case A's placed masters 288 cells in `seq` for 815 and 1,002 in `lsu` for 3,056 with the same slack left; the lane keeps BUFx2 (`runs/hold_delay_cells.rst`, the tree step only). Full-size figures come from `make release2` |
+| hold repair with the kit's delay cells | tried, taken out | delay cells first cut the routed `seq`'s and `lsu`'s hold cells to a third (`lsu` 1,005 against 2,793 on the first arrangement), but left transition violations on `lsu`'s SRAM write data (6 and 22 pins) and new `seq` timing misses, so hold repair is BUFx2 alone again (`runs/hold_delay_cells.rst`, the first sitting of `make release2` at 7122110) |
 | a clock feedthrough cell of its own | built, not used | `clock_buffer` gives every buffer on a clock net's pass a cell of its own (27 unit tests). Timed flat with BUFx6f taps, a lane clock hop takes 21.9 ps (fast) and 52.3 ps (slow) against 38.0 and 101.9 with BUFx2 (`runs/clock_calibration.rst`). The test chip keeps BUFx2 until the clock hop costs are measured for another cell |
-| release 2.0 from one make target | running | `make release2` from a fresh clone of 7122110 with an empty `build/` (known issue 29) |
+| release 2.0 from one make target | running | `make release2` from a fresh clone of 2942fbb with an empty `build/` (known issue 29) |
 
 ## Known issues
 
@@ -191,7 +190,7 @@ Each is open, with its reason.
 15. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
 16. Unit tests cover the tap uncertainty terms only through the worked example, and not a chip exception whose one end reaches a master while the other does not (the tool drops it there).
 17. The host inputs of `seq` carry chains of hold buffers for the chip SDC's zero minimum delay; in the release run the worst crossing setup endpoint is `host_addr[7]` into `seq` at +96.1 ps.
-18. The KLayout deck counts of the masters follow the hold buffers that their boundary budgets ask for. Marker pairs sorted by the nets and shapes behind them (design review N28): on the second arrangement the lane has 1,220 hold buffers against 392 to 416 in the baseline runs, from minimum input delays of -172.1 ps on `issue_i` and -157.8 ps on `ld_data_i`, and their short M4 pads crowd into M4.S.5 pairs; with the hold nets' pads taken out, the crowding falls inside the baselines' range. `lsu`'s M4.S.5 markers on the first arrangement (542 in kft-8) crowd beside the `st_data_i` hold chains at its W and E edges (1,382 of 2,793 hold buffers within 6 um of them); its pins there already fill the free edge at four tracks. A clock tap costs about 38 ps at the fast corner against some 12 ps for a data feed, so data down a chain of lanes outruns the clock at every hop. Case B's `seq` has 863 markers against 645 to 684, 552 of them M4.S.5 against 328 to 374, with 960 hold buffers against 504 to 574 (`runs/case_b.rst`). The baseline runs leave these crossings without a hold budget and fail hold at the chip instead. Since 7122110 hold repair in `lsu` and `seq` takes the kit's delay cells first, a third as many cells for the same hold (`runs/hold_delay_cells.rst`); its effect on the deck counts comes from `make release2`. The lane keeps BUFx2, because its `issue_i` endpoints ended 19 ps further from their budget with delay cells. A stronger clock tap would shrink the lanes' hold budgets themselves (a lane hop 21.9 ps at the fast corner with BUFx6f against 38.0 with BUFx2); the `clock_buffer` setting allows it, but the test chip keeps BUFx2 until its clock hop costs are measured. The lane's 11 GATE.S.1 markers on the second arrangement are one spot at an SRAM halo corner, where an OA211x2 gate ends 0.5 nm below its neighbouring filler's. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083; with `pin_spread` 3 they are 757 and 850 in the release run.
+18. The KLayout deck counts of the masters follow the hold buffers that their boundary budgets ask for. Marker pairs sorted by the nets and shapes behind them (design review N28): on the second arrangement the lane has 1,220 hold buffers against 392 to 416 in the baseline runs, from minimum input delays of -172.1 ps on `issue_i` and -157.8 ps on `ld_data_i`, and their short M4 pads crowd into M4.S.5 pairs; with the hold nets' pads taken out, the crowding falls inside the baselines' range. `lsu`'s M4.S.5 markers on the first arrangement (542 in kft-8) crowd beside the `st_data_i` hold chains at its W and E edges (1,382 of 2,793 hold buffers within 6 um of them); its pins there already fill the free edge at four tracks. A clock tap costs about 38 ps at the fast corner against some 12 ps for a data feed, so data down a chain of lanes outruns the clock at every hop. Case B's `seq` has 863 markers against 645 to 684, 552 of them M4.S.5 against 328 to 374, with 960 hold buffers against 504 to 574 (`runs/case_b.rst`). The baseline runs leave these crossings without a hold budget and fail hold at the chip instead. Hold repair with the kit's delay cells first gave `seq` and `lsu` a third as many hold cells at full size, but transition violations on `lsu`'s SRAM write data and new `seq` timing misses, so it was taken out again (`runs/hold_delay_cells.rst`). A stronger clock tap would shrink the lanes' hold budgets themselves (a lane hop 21.9 ps at the fast corner with BUFx6f against 38.0 with BUFx2); the `clock_buffer` setting allows it, but the test chip keeps BUFx2 until its clock hop costs are measured. The lane's 11 GATE.S.1 markers on the second arrangement are one spot at an SRAM halo corner, where an OA211x2 gate ends 0.5 nm below its neighbouring filler's. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083; with `pin_spread` 3 they are 757 and 850 in the release run.
 19. The flow puts a buffer of its own ahead of the other loads of a port net that feeds a kept feedthrough cell, and keeps the port net as written from global placement on (`flow/scripts/kept_loads.tcl`), because the resizer stops when it tries to buffer ahead of the kept cell (RSZ-3006). Held whole, such nets barred hold repair and cost a lane 392 crossing hold misses (design review N23). Only the lane has such nets (49). The buffer is always `BUFx2_ASAP7_75t_R`.
 20. Editing a flow script that ORFS lists as a stage prerequisite reruns that stage and every later one, and the hardening recipe copies its inputs afresh, so a rerun of one master places and routes it again.
 21. The legality checker of the unit tests trusts the spread that a plan records, so it cannot tell a placement that fell back to a smaller spread without need.
@@ -202,7 +201,7 @@ Each is open, with its reason.
 26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
 27. The release-2 drop's neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists. Case C is planned only, as release 2 specifies: its masters' deck, WNS, area and crossing timing are unknown.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
-29. `make release2` is running from a fresh clone of 7122110 with an empty build folder, so no figure of release 2 comes from one commit yet. It needs more than one sitting, since it hardens thirteen runs of three masters, at most three at a time; a later sitting resumes it from its stamps in the same clone. Its branches were run on their own before the hold-repair change: case A at 34ee83a (plan), 0b6c4bc (lane, `seq`) and 8ece2ae (`lsu`); case B and its reference at dfa6400 with the grid and its judges again at 506a033; case C at dfa6400.
+29. `make release2` is running from a fresh clone of 2942fbb with an empty build folder, so no figure of release 2 comes from one commit yet. It needs more than one sitting, since it hardens ten runs of three masters, at most three at a time; a later sitting resumes it from its stamps in the same clone. A first sitting at 7122110, with delay cells in hold repair, was stopped after its first hardenings (`runs/hold_delay_cells.rst`). Its branches were run on their own before: case A at 34ee83a (plan), 0b6c4bc (lane, `seq`) and 8ece2ae (`lsu`); case B and its reference at dfa6400 with the grid and its judges again at 506a033; case C at dfa6400.
 30. Case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
 31. Case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A master whose own input netlist declares escaped ports cannot be replayed: OpenROAD names such a port `done_i\[0\]`, and replay stops with "has no port done_i[0] for its pin". The test chip's masters declare none.
