@@ -90,6 +90,33 @@ violation (case A's ``lsu`` had one before).
      - 1,196
      - not counted
 
+The flow's KLayout deck, which kept running after the release was stopped,
+counted far fewer markers where the delay cells went in. The lane, with
+BUFx2 alone, repeats its earlier counts on case A and case B.
+
+.. list-table:: Deck markers with delay cells in ``lsu`` and ``seq`` (before: the runs named)
+   :header-rows: 1
+
+   * - master
+     - first arrangement (release 1.0)
+     - case A (kft-3)
+     - case B
+   * - ``seq``
+     - 637 (757)
+     - 652 (780)
+     - 711 (863)
+   * - ``lsu``
+     - 632 (850)
+     - 946 (1,344)
+     - 859 (1,309)
+   * - lane
+     - 614 (531, another plan)
+     - 458 (458)
+     - 1,213 (1,213)
+
+The baseline bands were not hardened with delay cells, and their own hold
+buffers would shrink as well, so these counts cannot be set against them.
+
 Signoff found new faults, though::
 
     lsu, first arrangement   slew/func/SS: 6 pins over; worst hold2257/Y 0.3502 ns (at most 0.32)
@@ -118,4 +145,6 @@ Not run
 -------
 
 The crossing judges and the baselines did not run with delay cells, so
-the chip-level hold and the deck band with them are unknown.
+the chip-level hold and the deck band with them are unknown. The first
+arrangement's lane was planned with kft-8's budgets, so its 614 markers
+compare with no earlier count.
