@@ -74,9 +74,12 @@ Master netlists
 The master's module gives its ports, bit-blasted (``ld_data_i[3]``), with their
 directions. Each bit also keeps the port that declares it. An escaped scalar
 such as ``\done_i_ft0_in[0]`` is a port of its own and not bit 0 of a vector
-``done_i_ft0_in``, although the model names both ``done_i_ft0_in[0]``. A
-master whose ports would give one bit name twice (a vector ``v[1:0]`` beside
-an escaped ``\v[0]``) is refused. The PINS of a floorplan DEF are not read,
+``done_i_ft0_in``, although the model names both ``done_i_ft0_in[0]``. An
+escaped scalar may not share its base name with a vector port of the same
+master (``\v[2]`` beside ``v[1:0]``), because the top netlist's writer
+connects a base name either as one vector or bit by bit, and such a master
+is refused. So is a port with an ascending range (``[0:2]``), whose bits
+the reader would pair with an expression in the wrong order. The PINS of a floorplan DEF are not read,
 so the netlist alone decides which ports a master has. Inout ports are
 refused. The standard-cell area is the sum of the
 LEF sizes of every instance in the module and its submodules, leaving out

@@ -281,5 +281,120 @@ test port-names-15 {audit stops with exit 2 on a vector wider than an added feed
     refused {*}[run audit [file join $::work plain tiny.cfg] -masters $dir] u_t1 ld_i_ft0_in tile
 } -match glob -result {2 1 1 1 *}
 
+# port declarations of a master
+
+# Ports of MASTER as the planner reads them from TEXT
+proc master_ports {text master} {
+    kftcheck::need io::declared_ports
+    set file [write_text [file join $::work $master.v] $text]
+    kft::io::declared_ports [kft::io::read_netlist $file 0] $master $file 1
+}
+
+# The error of reading MASTER from TEXT, whether its message names each of
+# TOKENS, and the message
+proc master_refusal {text master tokens} {
+    lassign [kftcheck::errorcode_of {master_ports $text $master}] code message
+    list [lrange $code 0 2] {*}[naming $message $tokens] $message
+}
+
+# Whether MESSAGE names the vector BASE apart from its escaped bit ESCAPED
+proc names_both {message escaped base} {
+    list [kftcheck::names_token $message $escaped] \
+        [kftcheck::names_token [string map [list $escaped ""] $message] $base]
+}
+
+# The error line of a command's output
+proc error_line {output} {
+    set line ""
+    regexp -line {^kahoolawe-ft: error: .*$} $output line
+    return $line
+}
+
+# Copy of the tiny chip in work/NAME, with MASTER's netlist changed by MAP
+proc tiny_master_copy {name master map} {
+    set config [tiny_copy $name 0 $::done_vector]
+    set path [file join [file dirname $config] $master.v]
+    set text [read_text $path]
+    set changed [string map $map $text]
+    if {$changed eq $text} {
+        error "$master.v of $name is unchanged"
+    }
+    write_text $path $changed
+    return $config
+}
+
+set hub_ascending {{input [2:0] cmd_i,} {input [0:2] cmd_i,}}
+set tile_mixed {
+    {(clk, op_i, ld_i, st_o, done_o);} {(clk, op_i, ld_i, st_o, \st_o[2] , done_o);}
+    {  output [1:0] st_o;} "  output \[1:0\] st_o;\n  output \\st_o\[2\] ;"
+}
+
+test port-names-16 {a port with an ascending range is refused, naming the master, the port and the range} -body {
+    master_refusal {module hub (clk, cmd_i, rdy_o);
+  input clk;
+  input [0:2] cmd_i;
+  output rdy_o;
+endmodule
+} hub {hub cmd_i {[0:2]}}
+} -match glob -result {{KFT INPUT port} 1 1 1 *}
+
+test port-names-17 {an escaped port named as a bit outside a vector port of the same base is refused, naming both} -body {
+    set result [master_refusal {module tile (clk, st_o, \st_o[2] );
+  input clk;
+  output [1:0] st_o;
+  output \st_o[2] ;
+endmodule
+} tile tile]
+    lassign $result code named message
+    list $code $named {*}[names_both $message {st_o[2]} st_o] $message
+} -match glob -result {{KFT INPUT port} 1 1 1 *}
+
+test port-names-18 {an escaped port declared ahead of a vector port that holds the same bit is refused, naming both} -body {
+    set result [master_refusal {module tile (clk, \st_o[1] , st_o);
+  input clk;
+  output \st_o[1] ;
+  output [1:0] st_o;
+endmodule
+} tile tile]
+    lassign $result code named message
+    list $code $named {*}[names_both $message {st_o[1]} st_o] $message
+} -match glob -result {{KFT INPUT port} 1 1 1 *}
+
+test port-names-19 {descending and single-bit ranges and escaped slots of another base are read bit by bit} -body {
+    set ports [master_ports {module tile (clk, st_o, \st_o_ft0_in[0] , \st_o_ft0_in[3] , k_i, z_i);
+  input clk;
+  output [1:0] st_o;
+  input \st_o_ft0_in[0] ;
+  input \st_o_ft0_in[3] ;
+  input [2:2] k_i;
+  input [0:0] z_i;
+endmodule
+} tile]
+    lmap bit [lsort -dictionary [dict keys $ports]] {
+        list $bit [dict get $ports $bit direction] [dict get $ports $bit port]
+    }
+} -result {{clk input clk} {{k_i[2]} input k_i} {{st_o[0]} output st_o} {{st_o[1]} output st_o} {{st_o_ft0_in[0]} input {st_o_ft0_in[0]}} {{st_o_ft0_in[3]} input {st_o_ft0_in[3]}} {{z_i[0]} input z_i}}
+
+test port-names-20 {plan stops with exit 2 on hub's ascending cmd_i and writes nothing} -body {
+    set config [tiny_master_copy hub_ascending hub $::hub_ascending]
+    set out [file join $::work hub_ascending plan]
+    lassign [run plan $config -out $out] code output
+    list $code {*}[naming [error_line $output] {hub cmd_i {[0:2]}}] [file exists $out] $output
+} -match glob -result {2 1 1 1 0 *}
+
+test port-names-21 {audit stops with exit 2 on hub's ascending cmd_i} -body {
+    set config [tiny_master_copy hub_ascending_audit hub $::hub_ascending]
+    lassign [run audit $config] code output
+    list $code {*}[naming [error_line $output] {hub cmd_i {[0:2]}}] $output
+} -match glob -result {2 1 1 1 *}
+
+test port-names-22 {plan stops with exit 2 on tile's escaped st_o[2] beside its vector st_o and writes nothing} -body {
+    set config [tiny_master_copy tile_mixed tile $::tile_mixed]
+    set out [file join $::work tile_mixed plan]
+    lassign [run plan $config -out $out] code output
+    set line [error_line $output]
+    list $code [kftcheck::names_token $line tile] {*}[names_both $line {st_o[2]} st_o] [file exists $out] $output
+} -match glob -result {2 1 1 1 0 *}
+
 file delete -force $work
 cleanupTests

@@ -255,11 +255,24 @@ proc kft::io::declared_ports {modules master file strict} {
     if {$strict && $direction ni {input output}} {
       kft::io::input_error port "master $master: port $port is $direction, only input and output are supported"
     }
+    set range [dict get $module decls $port range]
+    if {$range ne "" && [lindex $range 0] < [lindex $range 1]} {
+      kft::io::input_error port "master $master: port $port is declared \[[join $range :]\] in $file, and only descending ranges are supported"
+    }
     foreach bit [kft::io::declared_bits [dict get $module decls] $port] {
       if {[dict exists $ports $bit]} {
         kft::io::input_error port "master $master: ports $port and [dict get $ports $bit port] both have a bit named $bit in $file"
       }
       dict set ports $bit [dict create direction $direction port $port]
+    }
+  }
+
+  # The top netlist's writer takes a base name as one vector or as escaped
+  # scalars throughout, so it cannot be both.
+  dict for {bit info} $ports {
+    if {[dict get $info port] eq $bit && [regexp {^(.*)\[-?\d+\]$} $bit -> base]
+        && [dict exists $module decls $base] && [dict get $module decls $base range] ne ""} {
+      kft::io::input_error port "master $master: escaped port $bit and vector port $base share a name in $file, which is not supported"
     }
   }
   return $ports
