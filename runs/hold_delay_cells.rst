@@ -141,6 +141,28 @@ so the flow went back to BUFx2 alone for release 2.0, and the release was
 started again. A later try needs a slew margin on the nets that delay
 cells drive, or delay cells only where setup has room.
 
+A second try on one master
+--------------------------
+
+The transition violations come from nets that grew in detailed routing
+after the repair at global routing had judged them. We routed the first
+arrangement's ``lsu`` of that sitting again from its clock tree database
+(delay cells in place), with ``SLEW_MARGIN`` 20 for the flow's repair after
+global routing, so that it works to 256 ps instead of 320 ps. It resized
+46 drivers there. Signoff on the result::
+
+    PASS  electrical   7 of 7 items passed
+    FAIL  slack        17 of 18 items passed
+          fail setup/func/SS: -0.006077 ns (at least 0), st_data_i[15] to row_write[15]$_DFF_P_/D; 2 of 3248 endpoints miss
+
+The master has no transition violation, no hold miss and no router
+violation, and 799 delay cells and 299 BUFx2 for hold. kft-8's ``lsu``, with
+BUFx2 alone, missed setup by 14.5 ps on 8 endpoints. The flow's deck counts
+612 markers on it, against 850 in release 1.0 and 789 to 845 in that
+release's baseline runs, which had no delay cells.
+This is the candidate for the next round, with the same margin in ``seq``
+and the baselines hardened with it.
+
 Not run
 -------
 
