@@ -648,7 +648,10 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
      - Open. Delay cells first, then BUFx2, cut the hold cells of ``seq``
        and ``lsu`` to a third at full size, but left transition violations
        on the SRAM write data of ``lsu`` (6 and 22 pins) and new timing
-       misses in ``seq``, so the flow went back to BUFx2 alone.
+       misses in ``seq``, so the flow went back to BUFx2 alone. Routed again
+       with ``SLEW_MARGIN`` 20 after global routing, the first
+       arrangement's ``lsu`` passes transition and hold (612 deck markers);
+       that is the next try, with the baselines hardened the same way.
      - the tree step on case A's placed masters, and the first sitting of
        ``make release2`` at 7122110 (``runs/hold_delay_cells.rst``)
    * - N35
