@@ -186,16 +186,14 @@ proc kft::io::check_setting {name value} {
         error "option $name needs a cell and its output pin"
       }
     }
-    hop_delay - hop_wire - tap_delay - clock_hop_delay - clock_hop_wire {
+    hop_delay - hop_wire - tap_delay - clock_hop_delay - clock_hop_wire - clock_stage_delay {
+      set optional [expr {$name eq "clock_stage_delay"}]
+      if {$optional && $value eq ""} {
+        return
+      }
       if {[catch {dict get $value max} max] || [catch {dict get $value min} min]
           || ![string is double -strict $max] || ![string is double -strict $min]} {
-        error "option $name needs max and min"
-      }
-    }
-    clock_stage_delay {
-      if {$value ne "" && ([catch {dict get $value max} max] || [catch {dict get $value min} min]
-          || ![string is double -strict $max] || ![string is double -strict $min])} {
-        error "option $name needs max and min, or nothing"
+        error "option $name needs max and min[expr {$optional ? ", or nothing" : ""}]"
       }
     }
     clock_reference - block_environment {

@@ -270,7 +270,8 @@ proc kft::io::declared_ports {modules master file strict} {
   # The top netlist's writer takes a base name as one vector or as escaped
   # scalars throughout, so it cannot be both.
   dict for {bit info} $ports {
-    if {[dict get $info port] eq $bit && [regexp {^(.*)\[-?\d+\]$} $bit -> base]
+    lassign [kft::planner::split_bit $bit] base index
+    if {[dict get $info port] eq $bit && $index ne ""
         && [dict exists $module decls $base] && [dict get $module decls $base range] ne ""} {
       kft::io::input_error port "master $master: escaped port $bit and vector port $base share a name in $file, which is not supported"
     }
