@@ -354,9 +354,10 @@ step = if [ -f $(STAMP)/$(1) ]; then echo "release2: $(1) finished earlier"; els
     echo "release2: $(1)"; { $(2); } > $(RELEASE2)/$(1).log 2>&1 && touch $(STAMP)/$(1) || \
     { echo "release2: $(1) failed, see $(RELEASE2)/$(1).log"; false; }; fi
 
+# The baseline branches are not listed here: make skips the pattern rules
+# of a phony target and would count them done without running them.
 .PHONY: release2 release2-start release2-plans release2-branches release2-figures \
-        r2-first r2-a r2-b r2-b-ref r2-a-baseline-1 r2-a-baseline-2 r2-a-baseline-3 \
-        r2-b-baseline-1 r2-b-baseline-2 r2-b-baseline-3
+        r2-first r2-a r2-b r2-b-ref
 
 release2:
 	$(MAKE) release2-start

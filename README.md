@@ -201,7 +201,7 @@ Each is open, with its reason.
 26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
 27. The release-2 drop's neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists. Case C is planned only, as release 2 specifies: its masters' deck, WNS, area and crossing timing are unknown.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
-29. `make release2` is running from a fresh clone of 2942fbb with an empty build folder, so no figure of release 2 comes from one commit yet. It needs more than one sitting, since it hardens ten runs of three masters, at most three at a time; a later sitting resumes it from its stamps in the same clone. A first sitting at 7122110, with delay cells in hold repair, was stopped after its first hardenings (`runs/hold_delay_cells.rst`). Under `make -k -j10 release2-branches` the baseline branches had not started after two and a half hours while two hardening turns stood idle, most likely because the recursive makes of the first branches hold the job slots; a sitting can instead run `make -k -j20 release2-branches` in the same clone and then `make release2`, which skips every stamped step (not tried). The tool at 51a93ce gives the release's plans of the first arrangement, case A, case B and case B's reference byte for byte (the report's run time aside), so the later commits change no figure of it. Its branches were run on their own before: case A at 34ee83a (plan), 0b6c4bc (lane, `seq`) and 8ece2ae (`lsu`); case B and its reference at dfa6400 with the grid and its judges again at 506a033; case C at dfa6400.
+29. `make release2` is running from a fresh clone of 2942fbb with an empty build folder, so no figure of release 2 comes from one commit yet. It needs more than one sitting, since it hardens ten runs of three masters, at most three at a time; a later sitting resumes it from its stamps in the same clone. A first sitting at 7122110, with delay cells in hold repair, was stopped after its first hardenings (`runs/hold_delay_cells.rst`). Its six baseline branches never ran: at 2942fbb they are listed in `.PHONY`, and make skips the pattern rules of a phony target and counts it done (`make -n r2-a-baseline-2` in that clone prints "Nothing to be done"). They now have rules that run, and in the release clone they were started by hand with the same commands (a rule file beside the commit's Makefile, given to make with `-f`). The tool at 51a93ce gives the release's plans of the first arrangement, case A, case B and case B's reference byte for byte (the report's run time aside), so the later commits change no figure of it. Its branches were run on their own before: case A at 34ee83a (plan), 0b6c4bc (lane, `seq`) and 8ece2ae (`lsu`); case B and its reference at dfa6400 with the grid and its judges again at 506a033; case C at dfa6400.
 30. Case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
 31. Case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A master whose own input netlist declares escaped ports cannot be replayed: OpenROAD names such a port `done_i\[0\]`, and replay stops with "has no port done_i[0] for its pin". The test chip's masters declare none. For the same reason an audit of hardened databases stops on such a master ("port done_o\[0\] of master tile has no net"), although its `MASTER.v` would tell. Master ports with ascending ranges (`[0:2]`) and an escaped port that shares its base name with a vector port are refused, since the reader and the top netlist's writer assume neither. The buffer cells' check asks only for the pins A and Y, so an inverter named in `buffer` or `clock_buffer` is taken.
