@@ -110,9 +110,10 @@ judge-first:
 # IR drop of each master and of the top grid against the specification's shares.
 # The two goals run one after the other, because both build the masters'
 # reports, and side by side under a parent's -j they removed each other's.
+# The masters' IR drop is checked even when the top grid misses its share
 power-first:
-	$(MAKE) -C flow top-grid VARIANT=$(KFT_VARIANT)
-	$(MAKE) -C flow ir-drop VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow top-grid VARIANT=$(KFT_VARIANT); grid=$$?; \
+	    $(MAKE) -C flow ir-drop VARIANT=$(KFT_VARIANT) && test $$grid -eq 0
 
 baseline:
 	$(MAKE) -C flow baseline
@@ -144,8 +145,8 @@ top-second:
 	$(MAKE) -C flow tie-strip ARRANGEMENT=second VARIANT=$(KFT_VARIANT) SOURCE=$(SECOND_PLAN)
 
 power-second:
-	$(MAKE) -C flow top-grid ARRANGEMENT=second VARIANT=$(KFT_VARIANT)
-	$(MAKE) -C flow ir-drop ARRANGEMENT=second VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow top-grid ARRANGEMENT=second VARIANT=$(KFT_VARIANT); grid=$$?; \
+	    $(MAKE) -C flow ir-drop ARRANGEMENT=second VARIANT=$(KFT_VARIANT) && test $$grid -eq 0
 
 judge-second:
 	$(MAKE) -f judge/judge.mk judge-all JUDGE_NAME=second-$(KFT_VARIANT) HARDENED=$(SECOND_HARDEN)/$(KFT_VARIANT) \
@@ -229,8 +230,8 @@ top-b:
 	$(MAKE) -C flow tie-strip ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) SOURCE=$(B_PLAN)
 
 power-b:
-	$(MAKE) -C flow top-grid ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT)
-	$(MAKE) -C flow ir-drop ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT)
+	$(MAKE) -C flow top-grid ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT); grid=$$?; \
+	    $(MAKE) -C flow ir-drop ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) && test $$grid -eq 0
 
 judge-b:
 	$(MAKE) -f judge/judge.mk judge-all JUDGE_NAME=first-drop2-$(KFT_VARIANT) HARDENED=$(B_HARDEN)/$(KFT_VARIANT) \

@@ -259,7 +259,7 @@ signoff-top:
 	@test -n "$(VARIANT)" || (echo "signoff-top needs VARIANT=NAME"; exit 1)
 	mkdir -p $(ROOT)/build/signoff
 	cd $(ROOT) && signoff run signoff/top.toml -D arrangement=$(ARRANGEMENT) -D top=$(VARIANT) -D variant=$(VARIANT) \
-	    -D database=build/power/$(ARRANGEMENT)/$(VARIANT)/top/top_grid.odb --only routing,placement \
+	    -D design=$(if $(filter chip,$(TOP)),top,top-$(TOP)) -D database=build/power/$(ARRANGEMENT)/$(VARIANT)/top/top_grid.odb --only routing,placement \
 	    --out build/signoff/top-$(SIGNOFF_NAME) -j 2 > build/signoff/top-$(SIGNOFF_NAME).log 2>&1; \
 	    status=$$?; tail -1 build/signoff/top-$(SIGNOFF_NAME).log; exit $$status
 

@@ -1,11 +1,14 @@
 # chip top: placement and routing of the tie strips and chip ports of one hardening
-# (-D top=NAME -D variant=NAME), or of the same top with its grid (-D database=ODB)
+# (-D top=NAME -D variant=NAME), or of the same top with its grid (-D database=ODB);
+# a top module other than chip names its design file (-D design=top-MODULE)
 kind = "block"
 kit = "asap7"
 name = "top-$top"
-design = "signoff/top.json"
+design = "signoff/$design.json"
 
 [vars]
+# the design file of the top module: top.json for chip, top-TOP.json for another
+design = "top"
 arrangement = "first"
 top = "kft-6-ports"
 variant = "kft-6"
