@@ -571,7 +571,8 @@ proc kft::io::port_index {master_ports} {
       continue
     }
     dict lappend index $bit $bit
-    if {[regexp {^(.*)\[-?\d+\]$} $bit -> base]} {
+    lassign [kft::planner::split_bit $bit] base index_of_bit
+    if {$index_of_bit ne ""} {
       dict lappend index $base $bit
     }
   }
