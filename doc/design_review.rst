@@ -668,3 +668,24 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        ps of hold over its 80 inputs against 13,311. Neither is a default
        until a hardening shows it.
      - ``runs/hop_measurements.rst``
+   * - N36
+     - A sink input's budget leaves no room for the hold that every input
+       needs beyond the master's mean clock arrival. The lane's
+       ``issue_i`` (maximum 547 ps, hold ask 157.2 ps) keeps 52 ps of setup
+       slack at the slow corner behind 15 hold buffers and misses hold by
+       26.0 ps; case A's ``seq`` ``done_i`` (maximum 962 ps, no ask) keeps
+       23 ps and misses hold by 15.0 ps. The plan's corner-ratio warning
+       looks only at the ask, while the capture flops' skew from the mean,
+       the hold uncertainty and the hold time ask some 30 to 40 ps more at
+       the fast corner, and signoff times the reference pin early and the
+       flop late with the 5% derate and no reconvergence credit.
+     - serious
+     - Open. The sink's half of a crossing could keep a hold reserve of
+       ``corner_ratio`` times that allowance, and the warning count it.
+       The sink's minimum is also clamped at 0 where the data arrives
+       later than its clock (``max(0, a-(C) - a-(L) - D-)``), so a sink
+       whose clock leads the driver's gets no credit for it; a credit needs
+       the masters' insertion delays in the arrivals, which the model
+       leaves out. Neither is built.
+     - signoff's reports and the flow's repair logs of the release-2.0 run
+       at 2942fbb (README known issue 3)
