@@ -1212,9 +1212,11 @@ with one shape, so these are read from abstracts that keep every shape.
        further from the lane. The lane's M8 strap of the net is carried over
        the stub.
    * - bumps
-     - 20 um square, on a grid of 53.568 um by 48.96 um (5 by 3 over the die),
-       VDD and VSS alternating. Each is a pin on the M9 straps of its net under
-       its footprint.
+     - 20 um square, 6 by 3 over the die (44.64 um by 48.96 um apart on the
+       first arrangement), VDD and VSS alternating. Each is a pin on the M9
+       straps of its net under its footprint. With 5 columns the middle one
+       put a VDD bump over ``seq`` and the VSS bumps 53 um to either side,
+       and case B's grid missed its share at ``u_seq`` VSS (3.23%).
 
 The shapes follow the flow's KLayout deck. It wants 1.0 um between M8 edges
 longer than 1 um (M8.S.8), while the M6 straps of a pair stand 0.096 um apart,

@@ -33,7 +33,7 @@ set m9_width [dbu 1.6]
 set m9_spacing [dbu 1.0]
 set m9_pitch [dbu 10.8]
 set bump_size [dbu 20.0]
-set bump_columns 5
+set bump_columns 6
 set bump_rows 3
 set stack_step [dbu 1.728]
 set stack_clearance [dbu 0.1]
