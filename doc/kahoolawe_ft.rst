@@ -141,7 +141,21 @@ interpreter. Relative paths count from the configuration file's folder, and
    * - ``corner_ratio``
      - 2.0
      - slow-corner delay per ps of fast-corner delay, for the fast clock
-       arrivals and the hold warnings of the budgets
+       arrivals, the hold warnings of the budgets and the split of a path
+       with ``hold_reserve``
+   * - ``hold_reserve``
+     - empty
+     - hold in ps at the fast corner that every sink input must repair
+       beyond its minimum (its flops' skew from the mean clock arrival, the
+       hold uncertainty and the hold time). When it is set, half of the
+       slow cost of that repair moves from the driver's half of a crossing
+       to the sink's (see the budget rules). A plan records it only when it
+       is set.
+   * - ``output_reserve``
+     - 250
+     - least share of a crossing in ps that a driver's output keeps when
+       ``hold_reserve`` moves time to the sink. A plan records it only with
+       ``hold_reserve``.
    * - ``clock_margin``
      - 0.10
      - share of the period kept out of every boundary budget

@@ -723,7 +723,14 @@ corner:
    * - minimum of the driver's output
      - 0
    * - minimum of the sink's input
-     - ``max(0, a-(C) - a-(L) - D-)``, rounded to 0.1 ps
+     - ``N = max(0, a-(C) - a-(L) - D-)``, rounded to 0.1 ps
+   * - with ``hold_reserve`` ``R``: time moved to the sink
+     - ``S = min(ceil(r·(N + R) / 2), floor(A / 2) - O)`` where ``floor(A / 2)``
+       exceeds ``output_reserve`` ``O``, otherwise 0
+   * - with ``hold_reserve``: maximum of the sink's input
+     - ``floor(A / 2) + S``
+   * - with ``hold_reserve``: maximum of the driver's output
+     - ``floor(A / 2) - S``
    * - slot pair, input to output
      - maximum ``h+ + hop_delay max``, minimum ``h- + hop_delay min``
    * - tap pair
@@ -742,8 +749,24 @@ sink's hold repair meets its minimum ``N`` at the fast corner with delay
 that takes about ``r·N`` at the slow corner, so a master port with a
 minimum ``N`` above zero whose ``r·N`` exceeds its maximum, both taken over
 all its sites, is listed under budget warnings too, with the net and site
-that set each. A port left with no minimum and a negative maximum is already
-named by its path's warning.
+that set each. With ``hold_reserve`` the warning counts ``r·(N + R)``
+against the maximum, for every input with a budget. A port left with no
+minimum and a negative maximum is already named by its path's warning.
+
+Every input needs some hold repair beyond its minimum, because its flops'
+clocks spread about the mean arrival that the budgets count from, and the
+hold uncertainty and the flop's hold time add to it. Where the minimum is
+large or the sink's half is small, the buffers that repair it can take the
+sink's whole setup room: the lane's ``issue_i`` kept 52 ps of setup slack
+slow behind 15 BUFx2 and still missed hold by 26 ps. With ``hold_reserve``
+the sink's half grows by half of that repair's slow cost, which the path's
+driver gives up, so the repair's cost is shared evenly as the rest of the
+path is. The driver keeps ``output_reserve`` (250 ps by default), because a
+registered output needs its clock-to-output delay, its output buffers and
+its flops' skew from the mean arrival: in the release-2.0 run the busiest
+took 242 ps (``lsu``'s ``ld_ctl_o``) and the lane's ``done_o`` 126 to 134 ps,
+at 4.2 ps of slack on case A. Where the driver's half is already within
+``output_reserve``, the split stays even.
 The clock used is the model clock whose net reaches both ends, and
 chip-port nets and clock nets take no budget.
 

@@ -213,8 +213,24 @@ test chip was planned with. The table says when to change each one, and
    * - ``corner_ratio``
      - 2.0
      - When the slow and fast corners change. It is the slow-corner delay per
-       ps of fast-corner delay, and only decides which hold minimums are
-       listed as budget warnings.
+       ps of fast-corner delay of a hold buffer chain. Without
+       ``hold_reserve`` it only decides which hold minimums are listed as
+       budget warnings. A BUFx2 chain behind the lane's ``issue_i`` took
+       28.3 ps a cell slow against 11.3 ps fast (2.5) in signoff's timing.
+   * - ``hold_reserve``
+     - empty
+     - When masters miss hold on inputs whose setup slack is used up by
+       their hold buffers. It is the hold in ps at the fast corner that
+       every input needs beyond its minimum. The sink's share of a crossing
+       then grows by half of ``corner_ratio`` times the minimum plus the
+       reserve, taken from the driver's share as far as the driver keeps
+       ``output_reserve``. On the first arrangement, 40 with
+       ``corner_ratio`` 2.5 moves 108 ps of the lane's ``issue_i`` path
+       from ``seq``'s output to the lane.
+   * - ``output_reserve``
+     - 250
+     - With ``hold_reserve``, when a registered output of a driver needs
+       more than 250 ps of a crossing at the slow corner.
    * - ``clock_margin``
      - 0.10
      - The share of the period kept out of every boundary budget. Raise it for
@@ -652,7 +668,8 @@ written. The tiny chip has none as it stands. With its clock cut to 120 ps
      - The minimum comes from a clock that reaches the sink's site later
        than the driver's. Leave more room in the maximum (a longer period or
        fewer hops on the path), or bring the two clock arrivals closer, for
-       example with another ``host`` for the clock.
+       example with another ``host`` for the clock. With ``hold_reserve``
+       the figures include the reserve.
    * - ``MASTER PORT: the chip SDC's KIND delay on CLOCK leaves X ps inside the master``
      - A chip port's delay, moved onto the master that holds it, exceeds the
        clock period.

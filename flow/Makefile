@@ -249,7 +249,7 @@ signoff:
 	@test -n "$(VARIANT)" || (echo "signoff needs VARIANT=NAME"; exit 1)
 	mkdir -p $(ROOT)/build/signoff
 	for master in $(MASTERS); do \
-	    (cd $(ROOT) && signoff run signoff/$$master.toml -D variant=$(VARIANT) -D arrangement=$(ARRANGEMENT) \
+	    (cd $(ROOT) && signoff run signoff/$$master.toml -D variant=$(VARIANT) -D arrangement=$(ARRANGEMENT) $(if $(SIGNOFF_PORTS),-D ports=$(SIGNOFF_PORTS)) \
 	        --only $(CHECKS) --out build/signoff/$$master-$(SIGNOFF_NAME) -j 4 > build/signoff/$$master-$(SIGNOFF_NAME).log 2>&1); \
 	    tail -1 $(ROOT)/build/signoff/$$master-$(SIGNOFF_NAME).log; done
 

@@ -5,10 +5,12 @@ name = "lane-$variant"
 design = "signoff/lane.json"
 cells = 14000
 # port windows follow the plan's budgets on each arrangement
-include = ["signoff/lane.ports-$arrangement.toml"]
+include = ["signoff/lane.ports-$ports.toml"]
 
 [vars]
 arrangement = "first"
+# the port windows of a plan made with other settings (-D ports=NAME)
+ports = "$arrangement"
 variant = "baseline-1"
 
 [files]

@@ -5,13 +5,15 @@ name = "lsu-$variant"
 design = "signoff/lsu.json"
 cells = 18000
 # port windows follow the plan's budgets on each arrangement
-include = ["signoff/lsu.ports-$arrangement.toml"]
+include = ["signoff/lsu.ports-$ports.toml"]
 
 [timing]
 max_delay_ns = 1.1
 
 [vars]
 arrangement = "first"
+# the port windows of a plan made with other settings (-D ports=NAME)
+ports = "$arrangement"
 variant = "baseline-1"
 
 [files]

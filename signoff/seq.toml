@@ -5,13 +5,15 @@ name = "seq-$variant"
 design = "signoff/seq.json"
 cells = 12000
 # port windows follow the plan's budgets on each arrangement
-include = ["signoff/seq.ports-$arrangement.toml"]
+include = ["signoff/seq.ports-$ports.toml"]
 
 [timing]
 max_delay_ns = 1.1
 
 [vars]
 arrangement = "first"
+# the port windows of a plan made with other settings (-D ports=NAME)
+ports = "$arrangement"
 variant = "baseline-1"
 
 [files]

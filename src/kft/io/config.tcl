@@ -156,7 +156,7 @@ proc kft::io::check_setting {name value} {
         error "option pin_spread must be a whole number of pitches, at least 1"
       }
     }
-    pin_length - shadow_depth - edge_margin - clock_margin {
+    pin_length - shadow_depth - edge_margin - clock_margin - output_reserve {
       if {![string is double -strict $value] || $value < 0} {
         error "option $name must be a number not below zero"
       }
@@ -194,6 +194,11 @@ proc kft::io::check_setting {name value} {
       if {[catch {dict get $value max} max] || [catch {dict get $value min} min]
           || ![string is double -strict $max] || ![string is double -strict $min]} {
         error "option $name needs max and min[expr {$optional ? ", or nothing" : ""}]"
+      }
+    }
+    hold_reserve {
+      if {$value ne "" && (![string is double -strict $value] || $value < 0)} {
+        error "option hold_reserve must be a number not below zero, or nothing"
       }
     }
     clock_reference - block_environment {

@@ -159,6 +159,14 @@ proc kft::planner::budgets {model nets routes slots plans pins} {
     }
   }
 
+  # With hold_reserve, half of the slow cost of the sink's hold repair (its
+  # ask and the reserve at the fast corner, times corner_ratio) moves from
+  # the driver's half to the sink's, as far as the driver keeps
+  # output_reserve
+  set ratio [dict get $settings corner_ratio]
+  set reserve [get $settings {} hold_reserve]
+  set output_reserve [get $settings 0 output_reserve]
+
   set result [dict create]
   set sources [dict create]
   set warnings {}
@@ -213,25 +221,36 @@ proc kft::planner::budgets {model nets routes slots plans pins} {
       if {$half < 0} {
         lappend warnings "$name: $available ps left for the ends of $driver to $inst"
       }
+      set sink_share $half
+      set driver_share $half
+      if {$reserve ne "" && $half > $output_reserve} {
+        set repair [expr {int(ceil($ratio * ($hold + $reserve) / 2.0 - 1e-9))}]
+        set moved [expr {min($repair, $half - $output_reserve)}]
+        set sink_share [expr {$half + $moved}]
+        set driver_share [expr {$half - $moved}]
+      }
       set sink_master [dict get $model instances $inst master]
       foreach out [dict get $outs $driver] {
-        tighten result sources $driver_master $out $half 0 "$name at $driver"
+        tighten result sources $driver_master $out $driver_share 0 "$name at $driver"
       }
-      tighten result sources $sink_master $sink_port $half $hold "$name at $inst"
+      tighten result sources $sink_master $sink_port $sink_share $hold "$name at $inst"
     }
   }
 
   # Hold repair at the fast corner costs about corner_ratio times as much
   # at the slow one, where the same port must still meet its maximum, which
   # may come from another site.
-  set ratio [dict get $settings corner_ratio]
   foreach master [lsort [dict keys $result]] {
     foreach port [lsort -dictionary [dict keys [dict get $result $master]]] {
       set budget [dict get $result $master $port]
-      set slow_hold [expr {[dict get $budget min] * $ratio}]
-      if {[dict get $budget min] > 0 && $slow_hold > [dict get $budget max]} {
+      set fast_hold [dict get $budget min]
+      if {$reserve ne "" && [get $model {} masters $master ports $port direction] eq "input"} {
+        set fast_hold [expr {$fast_hold + $reserve}]
+      }
+      set slow_hold [expr {$fast_hold * $ratio}]
+      if {$fast_hold > 0 && $slow_hold > [dict get $budget max]} {
         set from [dict get $sources $master $port]
-        lappend warnings "$master $port: holds [dict get $budget min] ps at the fast corner\
+        lappend warnings "$master $port: holds $fast_hold ps at the fast corner\
           ([dict get $from min]), about [format %g $slow_hold] ps slow, over its maximum of\
           [dict get $budget max] ps ([dict get $from max])"
       }

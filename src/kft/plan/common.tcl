@@ -21,6 +21,8 @@ namespace eval kft::planner {
     clock_hop_wire {max 0.37 min 0.28}
     clock_stage_delay {}
     corner_ratio 2.0
+    hold_reserve {}
+    output_reserve 250
     clock_margin 0.10
     clock_reference {}
     block_environment {}

@@ -10,7 +10,7 @@ namespace eval kft::planner {
     version num \
     settings {obj pin_layers {map {list str}} pin_pitch num pin_spread num pin_length num shadow_depth num
       edge_margin num buffer str clock_buffer str tie_high {list str} tie_low {list str} hop_delay {map num} hop_wire {map num} tap_delay {map num}
-      stage_length num clock_hop_delay {map num} clock_hop_wire {map num} clock_stage_delay {map num} corner_ratio num clock_margin num clock_reference str block_environment str} \
+      stage_length num clock_hop_delay {map num} clock_hop_wire {map num} clock_stage_delay {map num} corner_ratio num hold_reserve num output_reserve num clock_margin num clock_reference str block_environment str} \
     interfaces {list {obj id str a {obj inst str edge str} b {obj inst str edge str}
       axis str at num lo num hi num}} \
     nets [list map [list obj status str reason str bus str bit numstr path {list str} \

@@ -227,8 +227,13 @@ proc kft::plan {model {previous {}}} {
   if {[dict get $settings clock_buffer] in [list "" [dict get $settings buffer]]} {
     set settings [dict remove $settings clock_buffer]
   }
-  if {[dict get $settings clock_stage_delay] eq ""} {
-    set settings [dict remove $settings clock_stage_delay]
+  foreach name {clock_stage_delay hold_reserve} {
+    if {[dict get $settings $name] eq ""} {
+      set settings [dict remove $settings $name]
+    }
+  }
+  if {![dict exists $settings hold_reserve]} {
+    set settings [dict remove $settings output_reserve]
   }
 
   set dedicated [lmap entry [dict get $slotting dedicated] {
