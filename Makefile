@@ -67,10 +67,15 @@ KFT_VARIANT ?= kft
 
 full: plan-first harden-first power-first judge-first drop-first replay-first baseline
 
+# PLAN_OPTIONS="NAME VALUE ..." plans with settings other than the defaults,
+# from a copy of the configuration with those options added
+FIRST_CFG = $(if $(PLAN_OPTIONS),$(FIRST_FLOOR)/chip-options.cfg,$(FIRST_FLOOR)/chip.cfg)
+
 plan-first:
 	$(MAKE) -C flow synth floorplan
-	$(KFT) plan $(FIRST_FLOOR)/chip.cfg -out $(FIRST_PLAN)
-	$(KFT) audit $(FIRST_FLOOR)/chip.cfg -masters $(FIRST_PLAN)
+	$(if $(PLAN_OPTIONS),{ cat $(FIRST_FLOOR)/chip.cfg; printf 'option %s %s\n' $(PLAN_OPTIONS); } > $(FIRST_CFG))
+	$(KFT) plan $(FIRST_CFG) -out $(FIRST_PLAN)
+	$(KFT) audit $(FIRST_CFG) -masters $(FIRST_PLAN)
 
 harden-first: plan-first
 	$(MAKE) harden-kft
