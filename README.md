@@ -182,7 +182,7 @@ Each is open, with its reason.
 4. The drop's `seq` misses hold by 1.8 ps at the fast corner on one internal path (`host_wdata_q[9]` to the instruction-buffer SRAM), which its signoff fails; the crossing judge finds no hold miss. The flow's own final report has the path at -4.5 ps. Its hold repair runs after the clock tree and after global routing with a 10 ps margin, and the detailed route took more than that. A repair after routing, `make -C flow hold-eco` (`flow/scripts/route_hold.tcl`: extraction, hold timed with the SPEF read for each corner, `repair_timing -hold` at a 10 ps margin, every signal wire removed and the master routed again from its guides), was tried on a copy of the release run's drop `seq` after that run: its hold before repair read -1.81 ps, as signoff's; it added 25 buffers, the router ended with 0 violations, and signoff's timing check then passed (hold +7.24 ps, setup +8.39 ps). But signoff's routing check failed it with 1,150 Corner_Spacing markers on M2 to M5 that the router did not report, so the repair is not in the release flow. With only the touched nets' wires removed, the router found 1,720 untouched nets outside their guides and crashed. The baseline masters were checked by signoff for routing only, not timing, because their SDCs give every port half the period and no hold budget.
 5. Clock hops are costed with their own settings, calibrated on the first arrangement with both sides of every boundary net extracted (`runs/clock_calibration.rst`), but only single-stage taps were measured. A stage buffer that drives only wire and the next buffer takes well under the 103 ps of a tap that drives a clock root, so `n·clock_hop_delay` over-states long staged passes (on the second arrangement `lsu`'s 178 um taps to the far lanes are costed 374.8 ps slow). The data hop costs of staged passes were not measured either: `lsu`'s reset taps through three stages miss their limits by 18.4 ps in the flow, and its staged `done` feeds to `seq` fail signoff's output setup by up to 37.4 ps on 5 of 366 endpoints (kft-3). Clock hops are bounded by no master's limit (design review N10). Data hops count their `h-` lower bound at the fast corner, so hold minimums are pessimistic. Measured flat on kft-8 and kft-3 (`runs/hop_measurements.rst`), every data hop is slower at the fast corner than its `h-` (by 7.7 to 44 ps), so the hold budgets that count it are too large; `hop_delay min` 13 would still cover every hop. Three-stage `lsu` feeds exceed `h+` by up to 52.2 ps, which is why its staged `done` feeds fail signoff, and `lsu`'s staged clock taps take 44 ps less than `c-` to `u_lane0` at the fast corner, which sets the lane's `ld_data_i` hold budget of 157.8 ps. The setting `clock_stage_delay` now gives the stages of a clock pass that drive no clock root a cost of their own, and `{max 57 min 17}` covers `lsu`'s taps; planned with it and `hop_delay min` 13, case A's lane asks 9,512 ps of hold over its 80 inputs against 13,311. Neither is a default until a hardening shows the fit.
 6. Signoff's port windows follow the plan's budgets on each arrangement (`signoff/MASTER.ports-ARRANGEMENT.toml`): the planner moves budget time toward the later site of a crossing, so some ports keep less than half the period outside (`lsu`'s reset tap exits 0.218 ns on the second arrangement) and a lane tap exit carries a hold of up to 0.166 ns that its input passes on. The windows are the loosest values of the plans, with their reasons beside them, so a plan with other budgets needs them read again. A named entry can only tighten the `*` entry, so the loosest exit sets `*`.
-7. The IR-drop figures rest on the kit's Liberty power of the fakeram7 SRAMs (49 to 61% of each master's power), default switching activity, and a bump grid of our own (5 by 3 bumps, 20 um square), since the chip has no package. The top's drop and each master's are two analyses summed at their worst points, which is pessimistic. The router's checker and signoff's rule check have not run on the grid (known issue 2). The boundary judge's 2 um windows cut the grid's M8 straps at the holes near the `lsu` and `seq` boundary (25 M8.S.8 on kft-8, 46 on case B), which it counts as the top's own; the top DRC judge finds none on the whole top.
+7. The IR-drop figures rest on the kit's Liberty power of the fakeram7 SRAMs (49 to 61% of each master's power), default switching activity, and a bump grid of our own (6 by 3 bumps, 20 um square, since efce16c; 5 by 3 in the release runs), since the chip has no package. The top's drop and each master's are two analyses summed at their worst points, which is pessimistic. The router's checker and signoff's rule check have not run on the grid (known issue 2). The boundary judge's 2 um windows cut the grid's M8 straps at the holes near the `lsu` and `seq` boundary (25 M8.S.8 on kft-8, 46 on case B), which it counts as the top's own; the top DRC judge finds none on the whole top.
 8. Standard cells after hardening, without taps, fill and decaps, are lane 14,067, lsu 17,928 and seq 11,480 in the release run, 141,944 for the chip against about 142,000 planned; after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
 9. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) by its absolute path for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
 10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock trees are ranked by an arrival estimated from the middles of interface stretches, which made `seq`'s 61.2 um tap on the first arrangement 73.5 um long and two stages, and the reset release is still ranked by link depth; a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
@@ -206,6 +206,6 @@ Each is open, with its reason.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
 29. `make release2` is running from a fresh clone of 2942fbb with an empty build folder, so no figure of release 2 comes from one commit yet. It needs more than one sitting, since it hardens ten runs of three masters, at most three at a time; a later sitting resumes it from its stamps in the same clone. A first sitting at 7122110, with delay cells in hold repair, was stopped after its first hardenings (`runs/hold_delay_cells.rst`). Its six baseline branches never ran: at 2942fbb they are listed in `.PHONY`, and make skips the pattern rules of a phony target and counts it done (`make -n r2-a-baseline-2` in that clone prints "Nothing to be done"). They now have rules that run, and in the release clone they were started by hand with the same commands (a rule file beside the commit's Makefile, given to make with `-f`). The tool at 51a93ce gives the release's plans of the first arrangement, case A, case B and case B's reference byte for byte (the report's run time aside), so the later commits change no figure of it. Its branches were run on their own before: case A at 34ee83a (plan), 0b6c4bc (lane, `seq`) and 8ece2ae (`lsu`); case B and its reference at dfa6400 with the grid and its judges again at 506a033; case C at dfa6400.
 30. Case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
-31. Case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
+31. In the release-2.0 run at 2942fbb, case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. Its five bump columns put a VDD bump over `seq` and the VSS bumps 53 um to either side. The grid now has six columns (efce16c): run on the release's hardened masters and tops, it passes on all three cases (case B 1.75% and 2.55% summed, the first arrangement 1.77% and 2.92%, case A 2.62% and 3.39%; `runs/top_grid_bumps.rst`). Only the bump pins changed, not the grid's metal, and the judges and signoff's top checks were not run again on it. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A master whose own input netlist declares escaped ports cannot be replayed: OpenROAD names such a port `done_i\[0\]`, and replay stops with "has no port done_i[0] for its pin". The test chip's masters declare none. For the same reason an audit of hardened databases stops on such a master ("port done_o\[0\] of master tile has no net"), although its `MASTER.v` would tell. Master ports with ascending ranges (`[0:2]`) and an escaped port that shares its base name with a vector port are refused, since the reader and the top netlist's writer assume neither. The buffer cells' check asks only for the pins A and Y, so an inverter named in `buffer` or `clock_buffer` is taken.
 
