@@ -328,7 +328,9 @@ Plan file
      - 1
    * - ``settings``
      - the settings used, without ``clock_buffer`` when it is empty or
-       names the ``buffer`` cell
+       names the ``buffer`` cell, without ``clock_stage_delay`` when it is
+       empty, and without ``hold_reserve`` and ``output_reserve`` when
+       ``hold_reserve`` is empty
    * - ``interfaces``
      - list of ``{id a b axis at lo hi}``. ``a`` and ``b`` are
        ``{inst I edge E}`` in master-frame edge names (``b`` is ``{inst die}``

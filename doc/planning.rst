@@ -750,8 +750,10 @@ that takes about ``r·N`` at the slow corner, so a master port with a
 minimum ``N`` above zero whose ``r·N`` exceeds its maximum, both taken over
 all its sites, is listed under budget warnings too, with the net and site
 that set each. With ``hold_reserve`` the warning counts ``r·(N + R)``
-against the maximum, for every input with a budget. A port left with no
-minimum and a negative maximum is already named by its path's warning.
+against the maximum, for every input with a budget, so an input with a
+negative maximum is named there as well as by its path's warning. Without
+it, a port left with no minimum and a negative maximum is named only by its
+path's warning.
 
 Every input needs some hold repair beyond its minimum, because its flops'
 clocks spread about the mean arrival that the budgets count from, and the
