@@ -67,15 +67,16 @@ KFT_VARIANT ?= kft
 
 full: plan-first harden-first power-first judge-first drop-first replay-first baseline
 
-# PLAN_OPTIONS="NAME VALUE ..." plans with settings other than the defaults,
-# from a copy of the configuration with those options added
-FIRST_CFG = $(if $(PLAN_OPTIONS),$(FIRST_FLOOR)/chip-options.cfg,$(FIRST_FLOOR)/chip.cfg)
+# PLAN_OPTIONS="NAME VALUE ..." plans an arrangement with settings other
+# than the defaults, from a copy of its configuration with those options added
+plan_config = $(if $(PLAN_OPTIONS),$(1)/chip-options.cfg,$(1)/chip.cfg)
+write_config = $(if $(PLAN_OPTIONS),{ cat $(1)/chip.cfg; printf 'option %s %s\n' $(PLAN_OPTIONS); } > $(1)/chip-options.cfg)
 
 plan-first:
 	$(MAKE) -C flow synth floorplan
-	$(if $(PLAN_OPTIONS),{ cat $(FIRST_FLOOR)/chip.cfg; printf 'option %s %s\n' $(PLAN_OPTIONS); } > $(FIRST_CFG))
-	$(KFT) plan $(FIRST_CFG) -out $(FIRST_PLAN)
-	$(KFT) audit $(FIRST_CFG) -masters $(FIRST_PLAN)
+	$(call write_config,$(FIRST_FLOOR))
+	$(KFT) plan $(call plan_config,$(FIRST_FLOOR)) -out $(FIRST_PLAN)
+	$(KFT) audit $(call plan_config,$(FIRST_FLOOR)) -masters $(FIRST_PLAN)
 
 harden-first: plan-first
 	$(MAKE) harden-kft
@@ -134,8 +135,9 @@ second: plan-second route-second deck-second top-second power-second judge-secon
 
 plan-second:
 	$(MAKE) -C flow synth floorplan ARRANGEMENT=second
-	$(KFT) plan $(SECOND_FLOOR)/chip.cfg -out $(SECOND_PLAN)
-	$(KFT) audit $(SECOND_FLOOR)/chip.cfg -masters $(SECOND_PLAN)
+	$(call write_config,$(SECOND_FLOOR))
+	$(KFT) plan $(call plan_config,$(SECOND_FLOOR)) -out $(SECOND_PLAN)
+	$(KFT) audit $(call plan_config,$(SECOND_FLOOR)) -masters $(SECOND_PLAN)
 
 route-second:
 	$(HARDEN_SLOT) $(MAKE) -C flow harden ARRANGEMENT=second SOURCE=$(SECOND_PLAN) VARIANT=$(KFT_VARIANT)
