@@ -208,7 +208,7 @@ DECK_SLOT ?=
 baseline-run: baseline-source
 	@test -n "$(RUN)" || (echo "baseline-run needs RUN=N"; exit 1)
 	$(HARDEN_SLOT) $(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-$(RUN) PERTURB=$(RUN); status=$$?; \
-	    hardened="$$(for master in $(MASTERS); do test -f $(BUILD)/harden/baseline-$(RUN)/$$master.done && echo $$master; done)"; \
+	    hardened="$$(for master in $(MASTERS); do test -f $(BUILD)/harden/baseline-$(RUN)/$$master.done && printf '%s ' $$master; done)"; \
 	    test -n "$$hardened" || exit 1; \
 	    $(MAKE) signoff VARIANT=baseline-$(RUN) CHECKS=routing MASTERS="$$hardened" && \
 	    $(DECK_SLOT) $(MAKE) drc VARIANT=baseline-$(RUN) MASTERS="$$hardened" && \
