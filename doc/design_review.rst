@@ -680,12 +680,16 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        the fast corner, and signoff times the reference pin early and the
        flop late with the 5% derate and no reconvergence credit.
      - serious
-     - Open. The sink's half of a crossing could keep a hold reserve of
-       ``corner_ratio`` times that allowance, and the warning count it.
-       The sink's minimum is also clamped at 0 where the data arrives
+     - Built as the setting ``hold_reserve`` (not a default): half of the
+       slow cost of the sink's repair moves from the driver's half as far
+       as the driver keeps ``output_reserve``, and the warning counts the
+       reserve. With 40 and ``corner_ratio`` 2.5 the lane passes signoff on
+       case A and misses by 1.1 ps on one endpoint on the first
+       arrangement; ``seq``'s ``done_i`` on case A is unchanged, since its
+       driver's half is within ``output_reserve``. The sink's minimum is also clamped at 0 where the data arrives
        later than its clock (``max(0, a-(C) - a-(L) - D-)``), so a sink
        whose clock leads the driver's gets no credit for it; a credit needs
        the masters' insertion delays in the arrivals, which the model
        leaves out. Neither is built.
-     - signoff's reports and the flow's repair logs of the release-2.0 run
-       at 2942fbb (README known issue 3)
+     - ``tests/unit/hold_reserve.test``; kft-hr on both arrangements
+       (``runs/hold_reserve.rst``)

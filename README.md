@@ -84,6 +84,8 @@ tool's outputs (`kft` by default).
     make baseline-b                          # case B's three baseline hardenings
     make case-c                              # case C: the drop on the second arrangement, planned and its pins counted
     make -C flow signoff-top VARIANT=kft     # signoff's routing and placement checks of a top with its grid
+    make plan-first PLAN_OPTIONS="hold_reserve 40 corner_ratio 2.5"   # a plan with other settings (plan-second too)
+    make route-kft KFT_VARIANT=kft-hr SIGNOFF_PORTS=first-hr          # signoff with the port windows of such a plan
     make -C flow hold-eco VARIANT=kft MASTER=seq ARRANGEMENT=first-drop   # hold repair of a routed master (known issue 4)
 
 Release 2 has a target of its own, which rebuilds cases A, B and C with
