@@ -59,6 +59,11 @@ On the first arrangement the deck counts are lane 635, ``lsu`` 786 and
 ``seq`` 661, against 614, 927 and 661 in the release and 607 to 702, 789 to
 845 and 725 to 781 in the baselines, so ``lsu`` falls inside its band. The
 lane has 1,326 hold buffers against 1,126, since its repair now finishes.
+On case A the counts are lane 454, ``lsu`` 1,244 and ``seq`` 840, against
+458, 1,344 and 780 in the release and 383 to 456, 1,215 to 1,342 and 625 to
+724 in the baselines: lane and ``lsu`` fall inside their bands and ``seq``
+rises further above its own. Register-to-register slack at the slow corner
+is positive on every case A master (``seq`` +16.4 ps).
 
 ``seq``'s ``done_i`` misses are unchanged, because the lane's ``done_o``
 half is 138 ps on case A, below ``output_reserve``, so nothing moves (its
@@ -71,6 +76,5 @@ was not seen in the release's ``lsu``.
 ``hold_reserve`` is not a default yet: case B was not hardened with it,
 ``lsu``'s transition violations are not explained, and the baselines are
 those of the release. On the first arrangement the masters' IR drop and
-the top grid pass; on case A ``lsu`` misses its IR share as in the release.
-Case A's deck had not finished when this record was written. ``hold_reserve_placement.png`` is the
+the top grid pass; on case A ``lsu`` misses its IR share as in the release. ``hold_reserve_placement.png`` is the
 first arrangement's kft-hr chip as placed.
