@@ -172,8 +172,8 @@ hold cells stand behind the host inputs, which the chip SDC holds to the
 die's clock and the baselines do not), and every master's own signoff miss
 is in known issue 3. Planned with `hold_reserve 40` and hardened, the lane
 passes signoff on case A and misses by 1.1 ps on one endpoint on the first
-arrangement, and `lsu`'s deck count falls inside its band
-(`runs/hold_reserve.rst`).
+arrangement, `lsu`'s deck count falls inside its band on both, and
+`seq`'s rises to 840 on case A (`runs/hold_reserve.rst`).
 
 ## Known issues
 
