@@ -98,15 +98,15 @@ Results
      - case B (baseline-1 / 2 / 3)
    * - deck markers, lane
      - 614 (607 / 673 / 702)
-     - 458 (409 / see below / 456)
+     - 458 (409 / 383 / 456)
      - 1,213 (2,103 / 2,056 / 1,940)
    * - deck markers, ``lsu``
      - 927 (845 / 789 / 813), missed
-     - 1,344 (1,299 / see below / 1,342)
+     - 1,344 (1,299 / 1,215 / 1,342)
      - 1,309 (no baseline hardens)
    * - deck markers, ``seq``
      - 661 (726 / 781 / 725)
-     - 780 (724 / see below / 656), missed
+     - 780 (724 / 625 / 656), missed
      - 863 (645 / 678 / 684), missed
    * - router DRC
      - 0, 0, 0
@@ -114,12 +114,10 @@ Results
      - 0, 0, 0 (baseline-1's lane 2)
    * - slow register-to-register WNS (lane, lsu, seq)
      - -3.8 (1), 0, -8.7 (15)
-     - 0, 0, -12.4 (54); baselines lane -10.6 / -10.1
+     - 0, 0, -12.4 (54); baselines lane -10.6 / +0.1 / -10.1, seq +8.2 / -7.6 / +11.0
      - 0, 0, 0
 
-Case A's baseline-2 was still in its deck when this record was written; in
-its earlier run on the same flow it had 383, 1,215 and 625 markers. Its
-figures are in the run's ``figures.txt`` once it ends.
+Case A's baseline-2 gave the same figures as its earlier run on the same flow.
 
 Misses and their causes
 -----------------------

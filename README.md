@@ -160,7 +160,7 @@ no plan of the release. They add six bump columns to the top grid
 | inter-partition nets joined by abutted pins | met: 1,030 of 1,030, none misaligned or top-wired | met: 4,590 of 4,590 and 408 of 408 tie nets | met: 2,478 of 2,478, 216 tie nets |
 | zero DRC across partition boundaries | met: 0 markers, none of the top's own | met: 0 | met: 0 |
 | crossing paths: no hold miss, at most 1% setup misses | met: 0 of 1,173 setup (+157.3 ps slow), 0 of 1,170 hold (+22.3 ps fast) | met: 0 of 1,942 (+67.2 ps), 0 of 1,939 (+25.0 ps) | met: 0 of 1,173 (+171.7 ps), 0 of 1,170 (+30.4 ps) |
-| each master's DRC and WNS no worse than the baselines | missed for `seq`: deck 780 against 724 and 656 (baseline-2 was still running; 625 in its earlier run); lane 458 and `lsu` 1,344 are 2 above the highest run, inside the runs' spread of 73 and 127; `seq` WNS -12.4 ps against +8.2 and +11.0; router DRC 0 but `lsu` 1 | missed for `seq`: 863 against 645, 678, 684; lane 1,213 under 1,940 to 2,103; `lsu` has no band (known issue 30); WNS 0 on every master | missed for `lsu`: 927 against 789 to 845; lane 614 and `seq` 661 inside or under; `seq` WNS -8.7 ps on 15 internal endpoints against 0 |
+| each master's DRC and WNS no worse than the baselines | missed for `seq`: deck 780 against 724, 625 and 656; lane 458 and `lsu` 1,344 are 2 above the highest run, inside the runs' spread of 73 and 127; `seq` WNS -12.4 ps against +8.2, -7.6 and +11.0; router DRC 0 but `lsu` 1 | missed for `seq`: 863 against 645, 678, 684; lane 1,213 under 1,940 to 2,103; `lsu` has no band (known issue 30); WNS 0 on every master | missed for `lsu`: 927 against 789 to 845; lane 614 and `seq` 661 inside or under; `seq` WNS -8.7 ps on 15 internal endpoints against 0 |
 | feedthrough cells at most 3% of a master | met: 0.20, 0.19, 0.51% | met: lane 1.71%, `seq` 0.26% | met: 1.14, 0, 0.28% |
 | no pin of an unchanged net moves after the drop | | met: 0 of 1,532 on the hardened DEFs; case C 0 of 1,154 on the plans | |
 | logic equal to the RTL | met | met | met |
@@ -210,7 +210,7 @@ Each is open, with its reason.
 26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
 27. The release-2 drop's neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists. Case C is planned only, as release 2 specifies: its masters' deck, WNS, area and crossing timing are unknown.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
-29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target has not been run from start to end. Case A's baseline-2 was still in its deck when the README was written. The target needs more than one sitting on this machine and resumes from its stamps.
+29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target has not been run from start to end. The target needs more than one sitting on this machine and resumes from its stamps.
 30. Case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
 31. In the release-2.0 run at 2942fbb, case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. Its five bump columns put a VDD bump over `seq` and the VSS bumps 53 um to either side. The grid now has six columns (efce16c): run on the release's hardened masters and tops, it passes on all three cases (case B 1.75% and 2.55% summed, the first arrangement 1.77% and 2.92%, case A 2.62% and 3.39%; `runs/top_grid_bumps.rst`). Only the bump pins changed, not the grid's metal, and the judges and signoff's top checks were not run again on it. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A master whose own input netlist declares escaped ports cannot be replayed: OpenROAD names such a port `done_i\[0\]`, and replay stops with "has no port done_i[0] for its pin". The test chip's masters declare none. For the same reason an audit of hardened databases stops on such a master ("port done_o\[0\] of master tile has no net"), although its `MASTER.v` would tell. Master ports with ascending ranges (`[0:2]`) and an escaped port that shares its base name with a vector port are refused, since the reader and the top netlist's writer assume neither. The buffer cells' check asks only for the pins A and Y, so an inverter named in `buffer` or `clock_buffer` is taken.
