@@ -686,7 +686,8 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        reserve. With 40 and ``corner_ratio`` 2.5 the lane passes signoff on
        case A and misses by 1.1 ps on one endpoint on the first
        arrangement; ``seq``'s ``done_i`` on case A is unchanged, since its
-       driver's half is within ``output_reserve``. The sink's minimum is also clamped at 0 where the data arrives
+       driver's half is within ``output_reserve``. The sink's minimum is
+       also clamped at 0 where the data arrives
        later than its clock (``max(0, a-(C) - a-(L) - D-)``), so a sink
        whose clock leads the driver's gets no credit for it; a credit needs
        the masters' insertion delays in the arrivals, which the model
