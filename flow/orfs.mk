@@ -66,8 +66,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Not in the lane: its issue_i endpoints have little setup room, and with
+# delay cells first they were left 19 ps further from their hold budget.
+export HOLD_DELAY_CELLS = $(if $(filter lane,$(MASTER)),0,1)
+export HOLD_DELAY_SETUP_MARGIN = 30
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_grt.tcl
 # The keepout goes in after global routing, which would otherwise count the
 # thin band as blocking the whole edge cell row and overflow at every pin.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/keepout.tcl
