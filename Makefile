@@ -349,8 +349,8 @@ release-figures:
 	flow/scripts/release_figures.sh $(BUILD) $(KFT_VARIANT) > $(RELEASE)/figures.txt; status=$$?; cat $(RELEASE)/figures.txt; exit $$status
 
 # Release 2: cases A, B and C with their baselines, and the first arrangement
-# again, since its plan changed after release 1 (its budgets) while the flow
-# of its baseline runs did not. Every step leaves a stamp in RELEASE2/done
+# again with its baselines, since its plan changed after release 1 (its
+# budgets) and so did the flow's hold repair. Every step leaves a stamp in RELEASE2/done
 # when it succeeds, so a later sitting of the same commit resumes where the
 # last one stopped; a build folder of another commit is refused. A hardening
 # that stopped part-way also resumes, a master at a time.
@@ -370,7 +370,7 @@ step = if [ -f $(STAMP)/$(1) ]; then echo "release2: $(1) finished earlier"; els
 release2:
 	$(MAKE) release2-start
 	$(MAKE) release2-plans
-	-$(MAKE) -k -j10 release2-branches
+	-$(MAKE) -k -j13 release2-branches
 	@$(call step,pins-b,$(MAKE) pins-b)
 	$(MAKE) release2-figures
 
@@ -388,11 +388,12 @@ release2-plans:
 	@$(call step,plan-second,$(MAKE) plan-second)
 	@$(call step,plan-b,$(MAKE) plan-b)
 	@$(call step,case-c,$(MAKE) case-c)
-	@$(call step,baseline-sources,$(MAKE) -C flow baseline-source ARRANGEMENT=second && \
+	@$(call step,baseline-sources,$(MAKE) -C flow baseline-source && \
+	    $(MAKE) -C flow baseline-source ARRANGEMENT=second && \
 	    $(MAKE) -C flow synth floorplan baseline-source ARRANGEMENT=first-drop2)
 
-release2-branches: r2-first r2-a r2-b r2-b-ref r2-a-baseline-1 r2-a-baseline-2 r2-a-baseline-3 \
-    r2-b-baseline-1 r2-b-baseline-2 r2-b-baseline-3
+release2-branches: r2-first r2-a r2-b r2-b-ref r2-first-baseline-1 r2-first-baseline-2 r2-first-baseline-3 \
+    r2-a-baseline-1 r2-a-baseline-2 r2-a-baseline-3 r2-b-baseline-1 r2-b-baseline-2 r2-b-baseline-3
 
 # A branch's deck runs beside its top and judges, which do not read it
 r2-first:
@@ -415,6 +416,9 @@ r2-b:
 
 r2-b-ref:
 	@$(call step,route-b-ref,$(MAKE) route-b-ref $(RELEASE_SLOTS))
+
+r2-first-baseline-%:
+	@$(call step,first-baseline-$*,$(MAKE) -C flow baseline-run RUN=$* $(RELEASE_SLOTS))
 
 r2-a-baseline-%:
 	@$(call step,a-baseline-$*,$(MAKE) -C flow baseline-run ARRANGEMENT=second RUN=$* $(RELEASE_SLOTS))

@@ -21,7 +21,8 @@ for plan in first second first-drop2-ref first-drop2 second-drop2-ref second-dro
     head_of "$build/kft/$plan/report.txt"
 done
 
-for run in "first/$variant" "second/$variant" second/baseline-1 second/baseline-2 second/baseline-3 \
+for run in "first/$variant" first/baseline-1 first/baseline-2 first/baseline-3 \
+    "second/$variant" second/baseline-1 second/baseline-2 second/baseline-3 \
     "first-drop2/$variant" first-drop2/baseline-1 first-drop2/baseline-2 first-drop2/baseline-3; do
     hardening "$build" "$run"
 done
@@ -30,7 +31,7 @@ for master in lane lsu seq; do
     done_file=$build/flow/first-drop2-ref/harden/$variant/$master.done
     if [ -f "$done_file" ]; then echo "$master hardened"; else echo "MISSING $done_file"; status=1; fi
 done
-for run in second/baseline-1 second/baseline-2 second/baseline-3 \
+for run in first/baseline-1 first/baseline-2 first/baseline-3 second/baseline-1 second/baseline-2 second/baseline-3 \
     first-drop2/baseline-1 first-drop2/baseline-2 first-drop2/baseline-3; do
     section "assembly $run"
     show "$build/flow/${run%%/*}/harden/${run#*/}/assembly/figures.txt"
