@@ -589,8 +589,9 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        edges. The baseline runs leave those crossings without a hold
        budget and fail hold at the chip instead.
      - serious
-     - Open. Delay cells in hold repair were tried and taken out again
-       (N34). A BUFx6f at
+     - Open. Delay cells in the hold repair of ``lsu`` and ``seq`` (N34)
+       bring case A's ``seq`` and case B's ``lsu`` inside their bands, and
+       case B's ``seq`` to 27 markers above its band. A BUFx6f at
        every clock tap would cut a lane hop to 21.9 ps at the fast corner,
        timed flat on kft-8 (``runs/clock_calibration.rst``). The
        ``clock_buffer`` setting now gives clock passes a cell of their own,
@@ -645,15 +646,17 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        its host inputs, whose chip SDC minimum delay counts from the die's
        clock pin.
      - serious
-     - Open. Delay cells first, then BUFx2, cut the hold cells of ``seq``
-       and ``lsu`` to a third at full size, but left transition violations
-       on the SRAM write data of ``lsu`` (6 and 22 pins) and new timing
-       misses in ``seq``, so the flow went back to BUFx2 alone. Routed again
-       with ``SLEW_MARGIN`` 20 after global routing, the first
-       arrangement's ``lsu`` passes transition and hold (612 deck markers);
-       that is the next try, with the baselines hardened the same way.
-     - the tree step on case A's placed masters, and the first sitting of
-       ``make release2`` at 7122110 (``runs/hold_delay_cells.rst``)
+     - Delay cells first in ``lsu`` and ``seq``, stopped 30 ps short of a
+       setup miss, then BUFx2, with a 20% slew margin for the repair after
+       global routing. The first try without the margins left transition
+       violations on ``lsu``'s SRAM write data. With them no master has
+       one, case B's baseline ``lsu`` finishes its tree step, and case A's
+       ``seq`` falls inside its deck band. Open: case B's ``seq`` stays 27
+       markers above its band and misses setup by 19.0 ps on 4 host
+       inputs.
+     - case A and case B routed again with their baselines
+       (``runs/hold_delay_cells_baselines.rst``); the first try in
+       ``runs/hold_delay_cells.rst``
    * - N35
      - The data hop costs were never measured. Flat on kft-8 and kft-3,
        every data hop takes longer at the fast corner than its ``h-`` (7.7

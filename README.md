@@ -88,9 +88,10 @@ tool's outputs (`kft` by default).
     make route-kft KFT_VARIANT=kft-hr SIGNOFF_PORTS=first-hr          # signoff with the port windows of such a plan
     make -C flow hold-eco VARIANT=kft MASTER=seq ARRANGEMENT=first-drop   # hold repair of a routed master (known issue 4)
 
-Release 2 has a target of its own, which rebuilds cases A, B and C with
-their baselines and the first arrangement (whose plan changed after release
-1, while the flow of its baselines did not) from committed files:
+Release 2 has a target of its own, which rebuilds cases A, B and C and the
+first arrangement, each with its three baselines, from committed files
+(the first arrangement's plan and its masters' hold repair changed after
+release 1):
 
     make release2
 
@@ -99,8 +100,9 @@ later sitting of the same commit resumes where the last one stopped, and a
 hardening that stopped part-way resumes a master at a time. A build folder
 of another commit is refused. `build/release2/figures.txt` holds every
 figure, and the target fails if a report is missing or a check is unmet.
-Its first sitting started at commit 2942fbb from a fresh clone with an
-empty `build/` (known issue 29).
+The release 2.0 run started at commit 2942fbb from a fresh clone with an
+empty `build/` (known issue 29); a run at fdd387f, with the flow's new hold
+repair, started the same way and has not finished.
 
 A hardening of the three masters takes about 40 minutes alone and 105 to
 120 minutes three at a time. The flow's KLayout deck took 60 to 120 minutes
@@ -152,8 +154,9 @@ and its pins counted, and is not hardened. The figures come from
 `build/` (`runs/release_2_0.rst`), which needed four hand steps in the same
 clone with the commit's own commands (known issue 29). Later commits change
 no plan of the release. They add six bump columns to the top grid
-(`runs/top_grid_bumps.rst`) and the `hold_reserve` setting, not a default
-(`runs/hold_reserve.rst`).
+(`runs/top_grid_bumps.rst`), the `hold_reserve` setting, not a default
+(`runs/hold_reserve.rst`), and, at 4d2e2f9, hold repair with the kit's
+delay cells in `lsu` and `seq` (below).
 
 | bar | case A | case B | first arrangement |
 |---|---|---|---|
@@ -175,6 +178,27 @@ passes signoff on case A and misses by 1.1 ps on one endpoint on the first
 arrangement, `lsu`'s deck count falls inside its band on both, and
 `seq`'s rises to 840 on case A (`runs/hold_reserve.rst`).
 
+With the flow at 4d2e2f9 (delay cells first in the hold repair of `lsu` and
+`seq`, a slew margin after global routing), case A and case B's `seq` and
+`lsu` were routed again from the release's placed masters, the baseline
+runs too (`runs/hold_delay_cells_baselines.rst`). The deck counts, against
+the three baseline runs hardened the same way:
+
+| master | tool | baseline runs | release 2.0 |
+|---|---|---|---|
+| case A `seq` | 687 | 664, 679, 597 | 780 against 724, 625, 656 |
+| case A `lsu` | 925 | 958, 857, 875 | 1,344 against 1,299, 1,215, 1,342 |
+| case B `seq` | 657 | 609, 630, 594 | 863 against 645, 678, 684 |
+| case B `lsu` | 920 | 1,065, 953, 878 | 1,309, no band |
+
+Case A's `seq` and both `lsu` lie inside their bands, and case A's `seq`
+WNS is +1.0 ps against +3.1, -8.5 and +3.4 ps. Case B's
+`seq` is still above its band, for the host inputs' hold (known issue 18),
+and misses signoff's setup check by 19.0 ps on 4 `host_addr_i` endpoints,
+which it passed with BUFx2 alone. No master has a transition violation.
+`make release2` at fdd387f carries this flow and hardens every case with
+its baselines; these figures come from the routes alone, without judges.
+
 ## Known issues
 
 Each is open, with its reason.
@@ -185,6 +209,7 @@ Each is open, with its reason.
    - The input misses are budgets whose window between setup and hold is too narrow for hold repair. The lane's `issue_i[27]` has a maximum input delay of 547 ps and a hold ask of 157.2 ps; its 15 BUFx2 take 157 ps at the fast corner and leave 52 ps of setup slack at the slow corner, and the flow's repair after global routing stopped 16.8 ps short (its 10 ps margin included) with 4 buffers added ("Unable to repair all hold checks within margin"), since one more costs about 25 ps slow. Case A's `seq` `done_i[0]` (maximum 962 ps, no hold ask) misses hold by 15.0 ps with 23 ps of setup slack left. `lsu`'s `st_data_i[251]` (maximum 856 ps, no hold ask) is the other way round: it misses setup by 14.5 ps behind 5 hold buffers while its hold slack is +48.6 ps, so the repair after the tree, on estimated wires, put in a buffer or two more than the routed master needs, and no later step takes one out. The plan's warning of a hold ask that costs more slow time than the maximum leaves looks only at the ask, not at the hold that every input needs beyond the master's mean clock arrival (its capture flops' skew, the hold uncertainty and the flop's hold time, about 30 to 40 ps at the fast corner). Signoff adds to each: it times the reference pin of `at_mean_arrival` early and the capture flop late, each with the 5% derate, and gives a port's reference pin no reconvergence credit (31.5 ps between them on `issue_i[27]`, 35 ps on `st_data_i[251]`).
    - The internal misses of the lane and `seq` are the flow's own timing closure on those paths; the flow's final report has the lane's at -3.79 ps, and the baseline runs miss the same lane path by 24.9 to 39.0 ps. The lane's SDC drives its clock port by a BUFx2 cell, as signoff requires of every port, and OpenSTA gives no reconvergence credit at a port, so the cell's late and early delays (51.8 and 45.1 ps) cost a path that splits there 6.7 ps.
    - The flow's hold repair runs before detailed routing, with a 10 ps margin. The period was fixed before tuning and is not eased.
+   - Routed again with delay cells in hold repair (4d2e2f9, `runs/hold_delay_cells_baselines.rst`): case A's `seq` passes setup and keeps the `done_i` hold miss (-15.9 ps on 4), case A's `lsu` misses output setup by 33.6 ps on 2 staged `done` feeds and has one router violation (M2 beside an SRAM), case B's `lsu` misses setup by 22.0 ps on 19 `st_data_i` endpoints, and case B's `seq`, which passed, misses setup by 19.0 ps on 4 `host_addr_i` endpoints behind six HB4xp67 cells, since the delay-cell pass judged its 30 ps setup margin on placement parasitics.
 4. The drop's `seq` misses hold by 1.8 ps at the fast corner on one internal path (`host_wdata_q[9]` to the instruction-buffer SRAM), which its signoff fails; the crossing judge finds no hold miss. The flow's own final report has the path at -4.5 ps. Its hold repair runs after the clock tree and after global routing with a 10 ps margin, and the detailed route took more than that. A repair after routing, `make -C flow hold-eco` (`flow/scripts/route_hold.tcl`: extraction, hold timed with the SPEF read for each corner, `repair_timing -hold` at a 10 ps margin, every signal wire removed and the master routed again from its guides), was tried on a copy of the release run's drop `seq` after that run: its hold before repair read -1.81 ps, as signoff's; it added 25 buffers, the router ended with 0 violations, and signoff's timing check then passed (hold +7.24 ps, setup +8.39 ps). But signoff's routing check failed it with 1,150 Corner_Spacing markers on M2 to M5 that the router did not report, so the repair is not in the release flow. With only the touched nets' wires removed, the router found 1,720 untouched nets outside their guides and crashed. The baseline masters were checked by signoff for routing only, not timing, because their SDCs give every port half the period and no hold budget.
 5. Clock hops are costed with their own settings, calibrated on the first arrangement with both sides of every boundary net extracted (`runs/clock_calibration.rst`), but only single-stage taps were measured. A stage buffer that drives only wire and the next buffer takes well under the 103 ps of a tap that drives a clock root, so `n·clock_hop_delay` over-states long staged passes (on the second arrangement `lsu`'s 178 um taps to the far lanes are costed 374.8 ps slow). The data hop costs of staged passes were not measured either: `lsu`'s reset taps through three stages miss their limits by 18.4 ps in the flow, and its staged `done` feeds to `seq` fail signoff's output setup by up to 37.4 ps on 5 of 366 endpoints (kft-3). Clock hops are bounded by no master's limit (design review N10). Data hops count their `h-` lower bound at the fast corner, so hold minimums are pessimistic. Measured flat on kft-8 and kft-3 (`runs/hop_measurements.rst`), every data hop is slower at the fast corner than its `h-` (by 7.7 to 44 ps), so the hold budgets that count it are too large; `hop_delay min` 13 would still cover every hop. Three-stage `lsu` feeds exceed `h+` by up to 52.2 ps, which is why its staged `done` feeds fail signoff, and `lsu`'s staged clock taps take 44 ps less than `c-` to `u_lane0` at the fast corner, which sets the lane's `ld_data_i` hold budget of 157.8 ps. The setting `clock_stage_delay` now gives the stages of a clock pass that drive no clock root a cost of their own, and `{max 57 min 17}` covers `lsu`'s taps; planned with it and `hop_delay min` 13, case A's lane asks 9,512 ps of hold over its 80 inputs against 13,311. Neither is a default until a hardening shows the fit.
 6. Signoff's port windows follow the plan's budgets on each arrangement (`signoff/MASTER.ports-ARRANGEMENT.toml`): the planner moves budget time toward the later site of a crossing, so some ports keep less than half the period outside (`lsu`'s reset tap exits 0.218 ns on the second arrangement) and a lane tap exit carries a hold of up to 0.166 ns that its input passes on. The windows are the loosest values of the plans, with their reasons beside them, so a plan with other budgets needs them read again. A named entry can only tighten the `*` entry, so the loosest exit sets `*`.
@@ -199,7 +224,7 @@ Each is open, with its reason.
 15. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
 16. Unit tests cover the tap uncertainty terms only through the worked example, and not a chip exception whose one end reaches a master while the other does not (the tool drops it there).
 17. The host inputs of `seq` carry chains of hold buffers for the chip SDC's zero minimum delay; in the release run the worst crossing setup endpoint is `host_addr[7]` into `seq` at +96.1 ps.
-18. The KLayout deck counts of the masters follow the hold buffers that their boundary budgets ask for. Traced from each input in the release-2.0 netlists, `seq` has 633 of its 817 hold buffers behind its host inputs on case A (`host_wdata_i` 490, `host_addr_i` 143) against 203 to 213 in the baseline runs, and 646 of 984 on the first arrangement: the chip SDC gives those inputs a zero minimum delay at the die, so the plan keeps them on the clock itself and `seq` must hold them for its whole insertion delay, while the baseline SDCs count every input from the mean clock arrival and would miss hold at the chip. `lsu`'s extra cells on case A stand behind `mem_rdata_i` (380 against 124 to 147, the same rule) and `memop_i` (379 against 233 to 250). Marker pairs sorted by the nets and shapes behind them (design review N28): on the second arrangement the lane has 1,220 hold buffers against 392 to 416 in the baseline runs, from minimum input delays of -172.1 ps on `issue_i` and -157.8 ps on `ld_data_i`, and their short M4 pads crowd into M4.S.5 pairs; with the hold nets' pads taken out, the crowding falls inside the baselines' range. `lsu`'s M4.S.5 markers on the first arrangement (542 in kft-8) crowd beside the `st_data_i` hold chains at its W and E edges (1,382 of 2,793 hold buffers within 6 um of them); its pins there already fill the free edge at four tracks. A clock tap costs about 38 ps at the fast corner against some 12 ps for a data feed, so data down a chain of lanes outruns the clock at every hop. Case B's `seq` has 863 markers against 645 to 684, 552 of them M4.S.5 against 328 to 374, with 960 hold buffers against 504 to 574 (`runs/case_b.rst`). The baseline runs leave these crossings without a hold budget and fail hold at the chip instead. Hold repair with the kit's delay cells first gave `seq` and `lsu` a third as many hold cells at full size and cut their deck counts (`seq` 637, 652 and 711 on the first arrangement, case A and case B, against 757, 780 and 863; `lsu` 632, 946 and 859 against 850, 1,344 and 1,309), but transition violations on `lsu`'s SRAM write data and new `seq` timing misses, so it was taken out again (`runs/hold_delay_cells.rst`). The baselines were not hardened with it. Routed again with `SLEW_MARGIN` 20 for the repair after global routing, the first arrangement's `lsu` with delay cells passes signoff's transition and hold checks, misses setup by 6.1 ps on 2 endpoints and has 612 deck markers; that is the next try, with the baselines hardened the same way. A stronger clock tap would shrink the lanes' hold budgets themselves (a lane hop 21.9 ps at the fast corner with BUFx6f against 38.0 with BUFx2); the `clock_buffer` setting allows it, but the test chip keeps BUFx2 until its clock hop costs are measured. The lane's 11 GATE.S.1 markers on the second arrangement are one spot at an SRAM halo corner, where an OA211x2 gate ends 0.5 nm below its neighbouring filler's. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083; with `pin_spread` 3 they are 757 and 850 in the release run.
+18. The KLayout deck counts of the masters follow the hold buffers that their boundary budgets ask for. Traced from each input in the release-2.0 netlists, `seq` has 633 of its 817 hold buffers behind its host inputs on case A (`host_wdata_i` 490, `host_addr_i` 143) against 203 to 213 in the baseline runs, and 646 of 984 on the first arrangement: the chip SDC gives those inputs a zero minimum delay at the die, so the plan keeps them on the clock itself and `seq` must hold them for its whole insertion delay, while the baseline SDCs count every input from the mean clock arrival and would miss hold at the chip. `lsu`'s extra cells on case A stand behind `mem_rdata_i` (380 against 124 to 147, the same rule) and `memop_i` (379 against 233 to 250). Marker pairs sorted by the nets and shapes behind them (design review N28): on the second arrangement the lane has 1,220 hold buffers against 392 to 416 in the baseline runs, from minimum input delays of -172.1 ps on `issue_i` and -157.8 ps on `ld_data_i`, and their short M4 pads crowd into M4.S.5 pairs; with the hold nets' pads taken out, the crowding falls inside the baselines' range. `lsu`'s M4.S.5 markers on the first arrangement (542 in kft-8) crowd beside the `st_data_i` hold chains at its W and E edges (1,382 of 2,793 hold buffers within 6 um of them); its pins there already fill the free edge at four tracks. A clock tap costs about 38 ps at the fast corner against some 12 ps for a data feed, so data down a chain of lanes outruns the clock at every hop. Case B's `seq` has 863 markers against 645 to 684, 552 of them M4.S.5 against 328 to 374, with 960 hold buffers against 504 to 574 (`runs/case_b.rst`). The baseline runs leave these crossings without a hold budget and fail hold at the chip instead. Hold repair with the kit's delay cells first gave `seq` and `lsu` a third as many hold cells at full size and cut their deck counts, but its first try left transition violations on `lsu`'s SRAM write data (`runs/hold_delay_cells.rst`). The flow now takes delay cells first in `lsu` and `seq`, stops them 30 ps short of a setup miss and repairs to a 20% slew margin after global routing (4d2e2f9). Routed so from the release's placed masters, with the baselines routed the same way, case A's `seq` has 687 markers against 597 to 679 and case B's 657 against 594 to 630, with 330 hold cells against 168 to 203, most of the difference behind the host inputs (`runs/hold_delay_cells_baselines.rst`); that is the best figure of case B's `seq` after three tries (pin spread, `hold_reserve`, delay cells), and the chip SDC's zero minimum delay at the die is what limits it. The first arrangement was not routed with this flow. A stronger clock tap would shrink the lanes' hold budgets themselves (a lane hop 21.9 ps at the fast corner with BUFx6f against 38.0 with BUFx2); the `clock_buffer` setting allows it, but the test chip keeps BUFx2 until its clock hop costs are measured. The lane's 11 GATE.S.1 markers on the second arrangement are one spot at an SRAM halo corner, where an OA211x2 gate ends 0.5 nm below its neighbouring filler's. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083; with `pin_spread` 3 they are 757 and 850 in the release run.
 19. The flow puts a buffer of its own ahead of the other loads of a port net that feeds a kept feedthrough cell, and keeps the port net as written from global placement on (`flow/scripts/kept_loads.tcl`), because the resizer stops when it tries to buffer ahead of the kept cell (RSZ-3006). Held whole, such nets barred hold repair and cost a lane 392 crossing hold misses (design review N23). Only the lane has such nets (49). The buffer is always `BUFx2_ASAP7_75t_R`.
 20. Editing a flow script that ORFS lists as a stage prerequisite reruns that stage and every later one, and the hardening recipe copies its inputs afresh, so a rerun of one master places and routes it again.
 21. The legality checker of the unit tests trusts the spread that a plan records, so it cannot tell a placement that fell back to a smaller spread without need.
@@ -210,8 +235,8 @@ Each is open, with its reason.
 26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
 27. The release-2 drop's neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists. Case C is planned only, as release 2 specifies: its masters' deck, WNS, area and crossing timing are unknown.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
-29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target has not been run from start to end. The target needs more than one sitting on this machine and resumes from its stamps.
-30. Case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
+29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target was started at fdd387f from a fresh clone with an empty `build/` and has not finished. The target needs more than one sitting on this machine and resumes from its stamps.
+30. In the release-2.0 run case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. With delay cells in hold repair (4d2e2f9) the three runs take 1,537 to 1,661 hold cells and finish, with 878 to 1,065 deck markers, and the tool's `lsu` has 920 (`runs/hold_delay_cells_baselines.rst`). The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
 31. In the release-2.0 run at 2942fbb, case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. Its five bump columns put a VDD bump over `seq` and the VSS bumps 53 um to either side. The grid now has six columns (efce16c): run on the release's hardened masters and tops, it passes on all three cases (case B 1.75% and 2.55% summed, the first arrangement 1.77% and 2.92%, case A 2.62% and 3.39%; `runs/top_grid_bumps.rst`). Only the bump pins changed, not the grid's metal, and the judges and signoff's top checks were not run again on it. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A master whose own input netlist declares escaped ports cannot be replayed: OpenROAD names such a port `done_i\[0\]`, and replay stops with "has no port done_i[0] for its pin". The test chip's masters declare none. For the same reason an audit of hardened databases stops on such a master ("port done_o\[0\] of master tile has no net"), although its `MASTER.v` would tell. Master ports with ascending ranges (`[0:2]`) and an escaped port that shares its base name with a vector port are refused, since the reader and the top netlist's writer assume neither. The buffer cells' check asks only for the pins A and Y, so an inverter named in `buffer` or `clock_buffer` is taken.
 
