@@ -697,3 +697,11 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        leaves out. Neither is built.
      - ``tests/unit/hold_reserve.test``; kft-hr on both arrangements
        (``runs/hold_reserve.rst``)
+   * - N37
+     - The check of the ``buffer`` and ``clock_buffer`` cells asked only
+       for the pins ``A`` and ``Y``, so ``option buffer INVx1_ASAP7_75t_R``
+       was taken and every feedthrough would have inverted its net.
+     - minor
+     - The function of ``Y`` is read from the configured Liberty files and
+       must be ``A``. A configuration without Liberty is not checked.
+     - tiny check, bad inputs ``inverter_buffer`` to ``commented_buffer``

@@ -60,9 +60,15 @@ interpreter. Relative paths count from the configuration file's folder, and
    * - ``lef FILE...``
      - technology LEF first, then cell and macro LEFs
    * - ``liberty FILE...``
-     - Liberty of every corner (slow corner first). The planner only checks
-       that each file can be read: hop costs come from the ``hop_delay``,
-       ``hop_wire`` and ``tap_delay`` settings, and no cell data is read.
+     - Liberty of every corner (slow corner first). Hop costs come from
+       the ``hop_delay``, ``hop_wire`` and ``tap_delay`` settings, and no
+       timing is read. The planner reads the function of output ``Y`` of
+       the ``buffer`` and ``clock_buffer`` cells from the first file that
+       defines the cell (plain or gzip), and stops unless it is ``A``
+       (parentheses and spaces aside), so that an inverter with the same
+       pins is refused. A cell in no file, or with no ``function`` in its
+       ``pin (Y)`` group, also stops the planner. Without ``liberty`` the
+       function is not checked.
    * - ``top -verilog FILE -def FILE -module NAME``
      - the top structural netlist and the top DEF with instance origins,
        orientations and the die area

@@ -85,9 +85,9 @@ anything is written.
    * - LEF and Liberty
      - The technology LEF first, then the standard-cell and macro LEFs. They
        must define every cell of the netlists and the buffer and tie cells of
-       the settings. Liberty files are named in the configuration as well,
-       but the tool only checks that they can be read. Cell areas come from
-       the LEFs and hop delays from the settings.
+       the settings. From the Liberty files the tool reads only the function
+       of the buffer cells, to refuse an inverter with the same pins. Cell
+       areas come from the LEFs and hop delays from the settings.
 
 Some details matter more than they appear:
 
@@ -176,9 +176,9 @@ test chip was planned with. The table says when to change each one, and
        corners of a partition are crowded (um).
    * - ``buffer``
      - ``BUFx2_ASAP7_75t_R``
-     - When the team uses another feedthrough buffer. It must have one signal
-       input and one output, and its library must be in the hardening flow
-       (the test chip's flow keeps RVT for this cell).
+     - When the team uses another feedthrough buffer. It must have the signal
+       input ``A`` and the output ``Y = A``, and its library must be in the
+       hardening flow (the test chip's flow keeps RVT for this cell).
    * - ``clock_buffer``
      - empty
      - To give the clock taps and their stages a stronger cell than

@@ -31,6 +31,9 @@ proc kft::read_model {config} {
     if {[dict get $cells $cell inputs] ne "A" || [dict get $cells $cell outputs] ne "Y"} {
       kft::io::input_error config "option $name: $cell must have the signal input A and the output Y alone"
     }
+    if {[llength [dict get $config liberty]]} {
+      kft::io::check_buffer_function [dict get $config liberty] $name $cell
+    }
     dict set buffer_cells $cell [dict create width [dict get $cells $cell width] \
       height [dict get $cells $cell height]]
   }
@@ -59,6 +62,41 @@ proc kft::read_model {config} {
     cells $buffer_cells \
     settings $settings \
     config $config]
+}
+
+# Buffer function from the first Liberty file that has the cell
+#
+# An inverter has the same pins as a buffer, so only its function tells it
+# apart, and a feedthrough through one would invert the net.
+proc kft::io::check_buffer_function {files option cell} {
+  foreach file $files {
+    set handle [open $file rb]
+    set text [read $handle]
+    close $handle
+    if {[string match *.gz $file] && [catch {zlib gunzip $text} text]} {
+      kft::io::input_error config "Liberty $file cannot be unpacked"
+    }
+    if {[string first $cell $text] < 0} {
+      continue
+    }
+    regsub -all {/\*.*?\*/} $text " " text
+    set start [regexp -inline -indices -- "\\ycell\\s*\\(\\s*\"?[regsub -all {\W} $cell {\\&}]\"?\\s*\\)" $text]
+    if {$start eq ""} {
+      continue
+    }
+    set from [lindex $start 0 1]
+    set end [lindex [regexp -inline -indices -start $from -- {\ycell\s*\(} $text] 0 0]
+    set body [string range $text $from [expr {$end eq "" ? "end" : $end}]]
+    if {![regexp -- {\ypin\s*\(\s*"?Y"?\s*\)\s*\{[^\}]*?\yfunction\s*:\s*(?:"([^"]*)"|([^;\s]+))} $body -> quoted bare]} {
+      kft::io::input_error config "option $option: Liberty $file gives $cell no function for Y"
+    }
+    set function [expr {$quoted ne "" ? $quoted : $bare}]
+    if {[string map {" " "" "(" "" ")" ""} $function] ne "A"} {
+      kft::io::input_error config "option $option: $cell is no buffer, its Y is \"$function\" in Liberty $file"
+    }
+    return
+  }
+  kft::io::input_error config "option $option: $cell is in no Liberty file of the configuration"
 }
 
 # Databases

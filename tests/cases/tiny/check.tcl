@@ -392,7 +392,7 @@ proc variant {name file from to} {
   global case work
   set dir $work/bad/$name
   file mkdir $dir
-  foreach path [glob -directory $case *.v *.def *.cfg *.sdc] {
+  foreach path [glob -directory $case *.v *.def *.cfg *.sdc *.lib] {
     file copy $path $dir
   }
   set text [read_text $dir/$file]
@@ -412,12 +412,40 @@ foreach {name file from to kind object} {
   unknown_cell tile.v "AND2x2_ASAP7_75t_R" "AND2x9_NOSUCH" config AND2x9_NOSUCH
   clock_port chip.sdc "get_ports clk" "get_ports clock" config clock
   unknown_host tiny.cfg "host clk u_ctl" "host clk u_nobody" config u_nobody
+  inverter_buffer tiny.cfg "host clk u_ctl" "host clk u_ctl\noption buffer INVx1_ASAP7_75t_R" config INVx1_ASAP7_75t_R
+  inverter_clock_buffer tiny.cfg "host clk u_ctl" "host clk u_ctl\noption clock_buffer INVx2_ASAP7_75t_R" config INVx2_ASAP7_75t_R
+  no_function tiny.cfg "\nliberty " "\nliberty buffer_no_function.lib " config BUFx2_ASAP7_75t_R
+  commented_buffer tiny.cfg "\nliberty " "\nliberty buffer_commented.lib " config BUFx2_ASAP7_75t_R
 } {
   set config [variant $name $file $from $to]
   set status [catch {kft::read_model $config} message options]
   check "bad input $name stops the reader as $kind" \
     {$status == 1 && [dict get $options -errorcode] eq [list KFT INPUT $kind]} $message
-  check "bad input $name is named" {[string first $object $message] >= 0} $message
+  check "bad input $name is named" {$status == 1 && [string first $object $message] >= 0} $message
+}
+
+# Every cell of the LEF with pins A and Y alone is in the INVBUF Liberty, so a
+# buffer that no Liberty defines needs a small Liberty of our own in place of
+# the configured ones.
+set liberty ""
+regexp {\nliberty [^\n]*\\\n[^\n]*\n} [read_text $case/tiny.cfg] liberty
+set config [variant unlisted_buffer tiny.cfg $liberty \
+  "\nliberty buffer_function.lib\noption buffer BUFx4_ASAP7_75t_R\n"]
+set status [catch {kft::read_model $config} message options]
+check "bad input unlisted_buffer stops the reader as config" \
+  {$status == 1 && [dict get $options -errorcode] eq {KFT INPUT config}} $message
+check "bad input unlisted_buffer is named" \
+  {$status == 1 && [string first BUFx4_ASAP7_75t_R $message] >= 0} $message
+
+# buffers the reader accepts
+foreach {name from to} [list \
+  buffer_function "\nliberty " "\nliberty buffer_function.lib " \
+  bare_function "\nliberty " "\nliberty buffer_bare_function.lib " \
+  no_liberty $liberty "\n" \
+  no_liberty_inverter $liberty "\noption buffer INVx1_ASAP7_75t_R\n"] {
+  set config [variant $name tiny.cfg $from $to]
+  set status [catch {kft::read_model $config} message]
+  check "input $name reads" {$status == 0} $message
 }
 
 # Stage buffers. The same chip with rows of ASAP7 sites in every floorplan
