@@ -125,7 +125,35 @@ path runs through six HB4xp67 that take 117 ps each at the slow corner::
     slack (VIOLATED)                        -0.0190
 
 The 30 ps setup margin of the delay-cell pass was judged on placement
-parasitics, and the routed chain took more than that.
+parasitics, and the routed chain took more than that. Timed again at the
+slow corner on the step databases, with placement parasitics after the
+tree and global routing and with the final SPEF at the end, the host
+address paths lose 35 to 38 ps in routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - after the tree
+     - after global routing
+     - routed
+   * - ``host_addr_q[8]``
+     - +18.1 ps
+     - +18.1 ps
+     - -19.0 ps
+   * - ``host_addr_q[3]``
+     - +129.1 ps
+     - +129.1 ps
+     - +93.8 ps
+   * - ``host_addr_q[0]``
+     - +147.0 ps
+     - +147.0 ps
+     - +108.4 ps
+
+The delay cells stopped at the 30 ps margin and the BUFx2 pass, at the
+stock margin of 0, took ``host_addr_q[8]`` down to +18.1 ps. A margin for
+both passes that covers the routed growth (some 40 ps on these chains)
+is the next try.
 
 Case B's chip assembled from the new ``seq`` and ``lsu`` and the release's
 lane joins 4,590 of 4,590 inter-partition nets by abutted pins, none

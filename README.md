@@ -209,7 +209,7 @@ Each is open, with its reason.
    - The input misses are budgets whose window between setup and hold is too narrow for hold repair. The lane's `issue_i[27]` has a maximum input delay of 547 ps and a hold ask of 157.2 ps; its 15 BUFx2 take 157 ps at the fast corner and leave 52 ps of setup slack at the slow corner, and the flow's repair after global routing stopped 16.8 ps short (its 10 ps margin included) with 4 buffers added ("Unable to repair all hold checks within margin"), since one more costs about 25 ps slow. Case A's `seq` `done_i[0]` (maximum 962 ps, no hold ask) misses hold by 15.0 ps with 23 ps of setup slack left. `lsu`'s `st_data_i[251]` (maximum 856 ps, no hold ask) is the other way round: it misses setup by 14.5 ps behind 5 hold buffers while its hold slack is +48.6 ps, so the repair after the tree, on estimated wires, put in a buffer or two more than the routed master needs, and no later step takes one out. The plan's warning of a hold ask that costs more slow time than the maximum leaves looks only at the ask, not at the hold that every input needs beyond the master's mean clock arrival (its capture flops' skew, the hold uncertainty and the flop's hold time, about 30 to 40 ps at the fast corner). Signoff adds to each: it times the reference pin of `at_mean_arrival` early and the capture flop late, each with the 5% derate, and gives a port's reference pin no reconvergence credit (31.5 ps between them on `issue_i[27]`, 35 ps on `st_data_i[251]`).
    - The internal misses of the lane and `seq` are the flow's own timing closure on those paths; the flow's final report has the lane's at -3.79 ps, and the baseline runs miss the same lane path by 24.9 to 39.0 ps. The lane's SDC drives its clock port by a BUFx2 cell, as signoff requires of every port, and OpenSTA gives no reconvergence credit at a port, so the cell's late and early delays (51.8 and 45.1 ps) cost a path that splits there 6.7 ps.
    - The flow's hold repair runs before detailed routing, with a 10 ps margin. The period was fixed before tuning and is not eased.
-   - Routed again with delay cells in hold repair (4d2e2f9, `runs/hold_delay_cells_baselines.rst`): case A's `seq` passes setup and keeps the `done_i` hold miss (-15.9 ps on 4), case A's `lsu` misses output setup by 33.6 ps on 2 staged `done` feeds and has one router violation (M2 beside an SRAM), case B's `lsu` misses setup by 22.0 ps on 19 `st_data_i` endpoints, and case B's `seq`, which passed, misses setup by 19.0 ps on 4 `host_addr_i` endpoints behind six HB4xp67 cells, since the delay-cell pass judged its 30 ps setup margin on placement parasitics.
+   - Routed again with delay cells in hold repair (4d2e2f9, `runs/hold_delay_cells_baselines.rst`): case A's `seq` passes setup and keeps the `done_i` hold miss (-15.9 ps on 4), case A's `lsu` misses output setup by 33.6 ps on 2 staged `done` feeds and has one router violation (M2 beside an SRAM), case B's `lsu` misses setup by 22.0 ps on 19 `st_data_i` endpoints, and case B's `seq`, which passed, misses setup by 19.0 ps on 4 `host_addr_i` endpoints behind six HB4xp67 cells, since the delay-cell pass judged its 30 ps setup margin on placement parasitics and routing took 35 to 38 ps more on those paths (+18.1 ps after the tree, -19.0 ps routed).
 4. The drop's `seq` misses hold by 1.8 ps at the fast corner on one internal path (`host_wdata_q[9]` to the instruction-buffer SRAM), which its signoff fails; the crossing judge finds no hold miss. The flow's own final report has the path at -4.5 ps. Its hold repair runs after the clock tree and after global routing with a 10 ps margin, and the detailed route took more than that. A repair after routing, `make -C flow hold-eco` (`flow/scripts/route_hold.tcl`: extraction, hold timed with the SPEF read for each corner, `repair_timing -hold` at a 10 ps margin, every signal wire removed and the master routed again from its guides), was tried on a copy of the release run's drop `seq` after that run: its hold before repair read -1.81 ps, as signoff's; it added 25 buffers, the router ended with 0 violations, and signoff's timing check then passed (hold +7.24 ps, setup +8.39 ps). But signoff's routing check failed it with 1,150 Corner_Spacing markers on M2 to M5 that the router did not report, so the repair is not in the release flow. With only the touched nets' wires removed, the router found 1,720 untouched nets outside their guides and crashed. The baseline masters were checked by signoff for routing only, not timing, because their SDCs give every port half the period and no hold budget.
 5. Clock hops are costed with their own settings, calibrated on the first arrangement with both sides of every boundary net extracted (`runs/clock_calibration.rst`), but only single-stage taps were measured. A stage buffer that drives only wire and the next buffer takes well under the 103 ps of a tap that drives a clock root, so `n·clock_hop_delay` over-states long staged passes (on the second arrangement `lsu`'s 178 um taps to the far lanes are costed 374.8 ps slow). The data hop costs of staged passes were not measured either: `lsu`'s reset taps through three stages miss their limits by 18.4 ps in the flow, and its staged `done` feeds to `seq` fail signoff's output setup by up to 37.4 ps on 5 of 366 endpoints (kft-3). Clock hops are bounded by no master's limit (design review N10). Data hops count their `h-` lower bound at the fast corner, so hold minimums are pessimistic. Measured flat on kft-8 and kft-3 (`runs/hop_measurements.rst`), every data hop is slower at the fast corner than its `h-` (by 7.7 to 44 ps), so the hold budgets that count it are too large; `hop_delay min` 13 would still cover every hop. Three-stage `lsu` feeds exceed `h+` by up to 52.2 ps, which is why its staged `done` feeds fail signoff, and `lsu`'s staged clock taps take 44 ps less than `c-` to `u_lane0` at the fast corner, which sets the lane's `ld_data_i` hold budget of 157.8 ps. The setting `clock_stage_delay` now gives the stages of a clock pass that drive no clock root a cost of their own, and `{max 57 min 17}` covers `lsu`'s taps; planned with it and `hop_delay min` 13, case A's lane asks 9,512 ps of hold over its 80 inputs against 13,311. Neither is a default until a hardening shows the fit.
 6. Signoff's port windows follow the plan's budgets on each arrangement (`signoff/MASTER.ports-ARRANGEMENT.toml`): the planner moves budget time toward the later site of a crossing, so some ports keep less than half the period outside (`lsu`'s reset tap exits 0.218 ns on the second arrangement) and a lane tap exit carries a hold of up to 0.166 ns that its input passes on. The windows are the loosest values of the plans, with their reasons beside them, so a plan with other budgets needs them read again. A named entry can only tighten the `*` entry, so the loosest exit sets `*`.
