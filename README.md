@@ -198,6 +198,10 @@ and misses signoff's setup check by 19.0 ps on 4 `host_addr_i` endpoints,
 which it passed with BUFx2 alone. No master has a transition violation.
 `make release2` at fdd387f carries this flow and hardens every case with
 its baselines; these figures come from the routes alone, without judges.
+In that run, which has not finished, the first arrangement's masters have
+614 (lane), 653 (`lsu`) and 665 (`seq`) deck markers, and in signoff `lsu`
+misses setup by 6.1 ps on 5 `st_data_i` endpoints and `seq` passes; its
+baselines are not hardened yet.
 
 ## Known issues
 
