@@ -205,7 +205,10 @@ baselines are not hardened yet. Its assembled chip passes every judge:
 crossing setup 0 of 1,173 fail (worst +75.9 ps at the slow corner, against
 +171.7 ps with BUFx2 alone), hold 0 of 1,170 (+29.9 ps fast), boundary and
 top DRC, equivalence, feedthrough area, and the masters' and the top
-grid's IR drop.
+grid's IR drop. Case A in the same run repeats the deck counts of the
+routes above (lane 458, `lsu` 925, `seq` 687) and passes every judge
+(crossing setup +81.6 ps, hold +25.5 ps); `lsu` still misses its IR-drop
+share (known issue 13).
 
 ## Known issues
 
