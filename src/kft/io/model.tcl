@@ -20,6 +20,7 @@ proc kft::read_model {config} {
 
   # feedthrough cells, with their sizes for the stage sites
   set buffer_cells [dict create]
+  set options [dict create]
   foreach name {buffer clock_buffer} {
     set cell [dict get $settings $name]
     if {$cell eq ""} {
@@ -31,11 +32,12 @@ proc kft::read_model {config} {
     if {[dict get $cells $cell inputs] ne "A" || [dict get $cells $cell outputs] ne "Y"} {
       kft::io::input_error config "option $name: $cell must have the signal input A and the output Y alone"
     }
-    if {[llength [dict get $config liberty]]} {
-      kft::io::check_buffer_function [dict get $config liberty] $name $cell
-    }
+    dict set options $name $cell
     dict set buffer_cells $cell [dict create width [dict get $cells $cell width] \
       height [dict get $cells $cell height]]
+  }
+  if {[llength [dict get $config liberty]]} {
+    kft::io::check_buffer_functions [dict get $config liberty] $options
   }
 
   set file [dict get $config top def]
@@ -64,39 +66,51 @@ proc kft::read_model {config} {
     config $config]
 }
 
-# Buffer function from the first Liberty file that has the cell
+# Buffer functions, each from the first Liberty file that has the cell
 #
 # An inverter has the same pins as a buffer, so only its function tells it
-# apart, and a feedthrough through one would invert the net.
-proc kft::io::check_buffer_function {files option cell} {
+# apart, and a feedthrough through one would invert the net. Each file is
+# read once for all the options.
+proc kft::io::check_buffer_functions {files options} {
   foreach file $files {
+    if {![dict size $options]} {
+      return
+    }
     set handle [open $file rb]
     set text [read $handle]
     close $handle
     if {[string match *.gz $file] && [catch {zlib gunzip $text} text]} {
       kft::io::input_error config "Liberty $file cannot be unpacked"
     }
-    if {[string first $cell $text] < 0} {
-      continue
+    set stripped 0
+    dict for {option cell} $options {
+      if {[string first $cell $text] < 0} {
+        continue
+      }
+      if {!$stripped} {
+        regsub -all {/\*.*?\*/} $text " " text
+        set stripped 1
+      }
+      set start [regexp -inline -indices -- "\\ycell\\s*\\(\\s*\"?[regsub -all {\W} $cell {\\&}]\"?\\s*\\)" $text]
+      if {$start eq ""} {
+        continue
+      }
+      set from [lindex $start 0 1]
+      set end [lindex [regexp -inline -indices -start $from -- {\ycell\s*\(} $text] 0 0]
+      set body [string range $text $from [expr {$end eq "" ? "end" : $end}]]
+      if {![regexp -- {\ypin\s*\(\s*"?Y"?\s*\)\s*\{[^\}]*?\yfunction\s*:\s*(?:"([^"]*)"|([^;\s]+))} $body -> quoted bare]} {
+        kft::io::input_error config "option $option: Liberty $file gives $cell no function for Y"
+      }
+      set function [expr {$quoted ne "" ? $quoted : $bare}]
+      if {[string map {" " "" "(" "" ")" ""} $function] ne "A"} {
+        kft::io::input_error config "option $option: $cell is no buffer, its Y is \"$function\" in Liberty $file"
+      }
+      dict unset options $option
     }
-    regsub -all {/\*.*?\*/} $text " " text
-    set start [regexp -inline -indices -- "\\ycell\\s*\\(\\s*\"?[regsub -all {\W} $cell {\\&}]\"?\\s*\\)" $text]
-    if {$start eq ""} {
-      continue
-    }
-    set from [lindex $start 0 1]
-    set end [lindex [regexp -inline -indices -start $from -- {\ycell\s*\(} $text] 0 0]
-    set body [string range $text $from [expr {$end eq "" ? "end" : $end}]]
-    if {![regexp -- {\ypin\s*\(\s*"?Y"?\s*\)\s*\{[^\}]*?\yfunction\s*:\s*(?:"([^"]*)"|([^;\s]+))} $body -> quoted bare]} {
-      kft::io::input_error config "option $option: Liberty $file gives $cell no function for Y"
-    }
-    set function [expr {$quoted ne "" ? $quoted : $bare}]
-    if {[string map {" " "" "(" "" ")" ""} $function] ne "A"} {
-      kft::io::input_error config "option $option: $cell is no buffer, its Y is \"$function\" in Liberty $file"
-    }
-    return
   }
-  kft::io::input_error config "option $option: $cell is in no Liberty file of the configuration"
+  dict for {option cell} $options {
+    kft::io::input_error config "option $option: $cell is in no Liberty file of the configuration"
+  }
 }
 
 # Databases
