@@ -67,8 +67,10 @@ interpreter. Relative paths count from the configuration file's folder, and
        defines the cell (plain or gzip), and stops unless it is ``A``
        (parentheses and spaces aside), so that an inverter with the same
        pins is refused. A cell in no file, or with no ``function`` in its
-       ``pin (Y)`` group, also stops the planner. Without ``liberty`` the
-       function is not checked.
+       ``pin (Y)`` group, also stops the planner. Groups are matched brace
+       by brace, so only an attribute of the ``pin (Y)`` group itself
+       counts, before or after its timing and power groups, and not one
+       inside them. Without ``liberty`` the function is not checked.
    * - ``top -verilog FILE -def FILE -module NAME``
      - the top structural netlist and the top DEF with instance origins,
        orientations and the die area

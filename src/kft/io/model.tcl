@@ -70,15 +70,15 @@ proc kft::read_model {config} {
 #
 # An inverter has the same pins as a buffer, so only its function tells it
 # apart, and a feedthrough through one would invert the net. Each file is
-# read once for all the options.
+# read once for all the options. Groups are matched brace by brace, so the
+# function of Y counts only where it is an attribute of the pin group itself,
+# before or after its timing and power groups.
 proc kft::io::check_buffer_functions {files options} {
   foreach file $files {
     if {![dict size $options]} {
       return
     }
-    set handle [open $file rb]
-    set text [read $handle]
-    close $handle
+    set text [kft::io::read_file $file Liberty 1]
     if {[string match *.gz $file] && [catch {zlib gunzip $text} text]} {
       kft::io::input_error config "Liberty $file cannot be unpacked"
     }
@@ -91,17 +91,20 @@ proc kft::io::check_buffer_functions {files options} {
         regsub -all {/\*.*?\*/} $text " " text
         set stripped 1
       }
-      set start [regexp -inline -indices -- "\\ycell\\s*\\(\\s*\"?[regsub -all {\W} $cell {\\&}]\"?\\s*\\)" $text]
+      set start [regexp -inline -indices -- "\\ycell\\s*\\(\\s*\"?[regsub -all {\W} $cell {\\&}]\"?\\s*\\)\\s*\\\{" $text]
       if {$start eq ""} {
         continue
       }
-      set from [lindex $start 0 1]
-      set end [lindex [regexp -inline -indices -start $from -- {\ycell\s*\(} $text] 0 0]
-      set body [string range $text $from [expr {$end eq "" ? "end" : $end}]]
-      if {![regexp -- {\ypin\s*\(\s*"?Y"?\s*\)\s*\{[^\}]*?\yfunction\s*:\s*(?:"([^"]*)"|([^;\s]+))} $body -> quoted bare]} {
+      set body [kft::io::liberty_attributes [kft::io::liberty_body $text [lindex $start 0 1]] pin]
+      set function ""
+      foreach {y pin} $body {
+        if {$y eq "Y"} {
+          set function [kft::io::liberty_function $pin]
+        }
+      }
+      if {$function eq ""} {
         kft::io::input_error config "option $option: Liberty $file gives $cell no function for Y"
       }
-      set function [expr {$quoted ne "" ? $quoted : $bare}]
       if {[string map {" " "" "(" "" ")" ""} $function] ne "A"} {
         kft::io::input_error config "option $option: $cell is no buffer, its Y is \"$function\" in Liberty $file"
       }
@@ -111,6 +114,85 @@ proc kft::io::check_buffer_functions {files options} {
   dict for {option cell} $options {
     kft::io::input_error config "option $option: $cell is in no Liberty file of the configuration"
   }
+}
+
+# The text inside the Liberty group whose opening brace is at FROM, up to the
+# brace that closes it, with quoted strings passed over; "" if it never closes.
+proc kft::io::liberty_body {text from} {
+  set depth 0
+  set n [string length $text]
+  for {set i $from} {$i < $n} {incr i} {
+    switch -- [string index $text $i] {
+      "\{" {
+        incr depth
+      }
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return [string range $text [expr {$from + 1}] [expr {$i - 1}]]
+        }
+      }
+      "\"" {
+        set i [string first "\"" $text [expr {$i + 1}]]
+        if {$i < 0} {
+          return ""
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# The groups named KIND directly inside BODY, nested ones left out:
+# {NAME TEXT ...}, the name without its quotes.
+proc kft::io::liberty_attributes {body kind} {
+  set groups {}
+  set from 0
+  while {[regexp -indices -start $from -- {\{|\}|"} $body at]} {
+    set i [lindex $at 0]
+    switch -- [string index $body $i] {
+      "\"" {
+        set end [string first "\"" $body [expr {$i + 1}]]
+        set from [expr {$end < 0 ? [string length $body] : $end + 1}]
+        continue
+      }
+      "\}" {
+        set from [expr {$i + 1}]
+        continue
+      }
+    }
+    set inner [kft::io::liberty_body $body $i]
+    set head [string range $body $from [expr {$i - 1}]]
+    if {[regexp -- "\\y${kind}\\s*\\(\\s*\"?(\[^\"\\s)\]*)\"?\\s*\\)\\s*\$" $head -> name]} {
+      lappend groups $name $inner
+    }
+    set from [expr {$i + [string length $inner] + 2}]
+  }
+  return $groups
+}
+
+# The function attribute of a pin group, its own, not a nested group's
+proc kft::io::liberty_function {pin} {
+  set own ""
+  set from 0
+  while {[regexp -indices -start $from -- {\{|"} $pin at]} {
+    set i [lindex $at 0]
+    if {[string index $pin $i] eq "\""} {
+      set end [string first "\"" $pin [expr {$i + 1}]]
+      if {$end < 0} {
+        break
+      }
+      append own [string range $pin $from $end]
+      set from [expr {$end + 1}]
+      continue
+    }
+    append own [string range $pin $from [expr {$i - 1}]] " "
+    set from [expr {$i + [string length [kft::io::liberty_body $pin $i]] + 2}]
+  }
+  append own [string range $pin $from end]
+  if {[regexp -- {\yfunction\s*:\s*(?:"([^"]*)"|([^;\s]+))} $own -> quoted bare]} {
+    return [expr {$quoted ne "" ? $quoted : $bare}]
+  }
+  return ""
 }
 
 # Databases

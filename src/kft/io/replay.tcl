@@ -2,8 +2,8 @@
 
 namespace eval kft::io {}
 
-proc kft::io::read_file {file what} {
-  if {[catch {open $file} handle]} {
+proc kft::io::read_file {file what {binary 0}} {
+  if {[catch {open $file [expr {$binary ? "rb" : "r"}]} handle]} {
     kft::io::input_error config "$what $file cannot be read"
   }
   set text [read $handle]

@@ -416,6 +416,9 @@ foreach {name file from to kind object} {
   inverter_clock_buffer tiny.cfg "host clk u_ctl" "host clk u_ctl\noption clock_buffer INVx2_ASAP7_75t_R" config INVx2_ASAP7_75t_R
   no_function tiny.cfg "\nliberty " "\nliberty buffer_no_function.lib " config BUFx2_ASAP7_75t_R
   commented_buffer tiny.cfg "\nliberty " "\nliberty buffer_commented.lib " config BUFx2_ASAP7_75t_R
+  nested_function tiny.cfg "\nliberty " "\nliberty buffer_nested_function.lib " config BUFx2_ASAP7_75t_R
+  next_cell tiny.cfg "\nliberty " "\nliberty buffer_next_cell.lib " config BUFx2_ASAP7_75t_R
+  no_output tiny.cfg "\nliberty " "\nliberty buffer_no_output.lib " config BUFx2_ASAP7_75t_R
 } {
   set config [variant $name $file $from $to]
   set status [catch {kft::read_model $config} message options]
@@ -441,11 +444,34 @@ check "bad input unlisted_buffer is named" \
 foreach {name from to} [list \
   buffer_function "\nliberty " "\nliberty buffer_function.lib " \
   bare_function "\nliberty " "\nliberty buffer_bare_function.lib " \
+  late_function "\nliberty " "\nliberty buffer_late_function.lib " \
+  input_groups "\nliberty " "\nliberty buffer_input_groups.lib " \
   no_liberty $liberty "\n" \
   no_liberty_inverter $liberty "\noption buffer INVx1_ASAP7_75t_R\n"] {
   set config [variant $name tiny.cfg $from $to]
   set status [catch {kft::read_model $config} message]
   check "input $name reads" {$status == 0} $message
+}
+
+# gzip Liberty, made here from the plain files
+foreach {name source accepted} {
+  gzip_function buffer_late_function.lib 1
+  gzip_inverter buffer_next_cell.lib 0
+} {
+  set config [variant $name tiny.cfg "\nliberty " "\nliberty $source.gz "]
+  set handle [open [file dirname $config]/$source.gz wb]
+  puts -nonewline $handle [zlib gzip [read_text $case/$source]]
+  close $handle
+  file delete [file dirname $config]/$source
+  set status [catch {kft::read_model $config} message options]
+  if {$accepted} {
+    check "input $name reads" {$status == 0} $message
+  } else {
+    check "bad input $name stops the reader as config" \
+      {$status == 1 && [dict get $options -errorcode] eq {KFT INPUT config}} $message
+    check "bad input $name is named" \
+      {$status == 1 && [string first BUFx2_ASAP7_75t_R $message] >= 0} $message
+  }
 }
 
 # Stage buffers. The same chip with rows of ASAP7 sites in every floorplan

@@ -1,0 +1,26 @@
+/* BUFx2_ASAP7_75t_R with no output pin, followed by a true buffer of another name */
+library (buffer_no_output) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  capacitive_load_unit (1, ff);
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1pW";
+
+  cell (BUFx2_ASAP7_75t_R) {
+    area : 0.0729;
+    pin (A) {
+      direction : input;
+      capacitance : 0.5;
+    }
+  }
+
+  cell (BUFx2_ASAP7_75t_L) {
+    area : 0.0729;
+    pin (Y) {
+      direction : output;
+      function : "A";
+    }
+  }
+}
