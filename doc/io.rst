@@ -50,8 +50,10 @@ writers can put pins back into the DEF's own frame.
 
 For each routing layer the tracks of its preferred direction are taken, that
 is the ``TRACKS Y`` pattern of a horizontal layer and the ``TRACKS X`` pattern of
-a vertical one. Where a layer has several patterns, the first is used, which
-is enough for the pin layers M4 to M7 of ASAP7.
+a vertical one. A pin layer whose preferred direction has two patterns that
+differ in start, count or pitch stops the reader, since every pin is placed
+on one pattern, and a pattern given twice is read once. Other layers keep
+their first pattern (ASAP7's M2 has seven).
 
 The placement rows are read with their origin, orientation, site size,
 spacing and site count, and the ``buffer`` cell's size is taken from its
@@ -526,7 +528,8 @@ any failure.
 Limits
 ------
 
-- Only the first track pattern of a layer is read.
+- A pin layer with several different track patterns in its preferred
+  direction is refused, not read.
 - Routing blockages are not told apart by layer once they count, and a
   blockage shadows every pin layer of the edge it is near.
 - The SDC reader knows only ``create_clock`` and ``set_units``. Generated clocks

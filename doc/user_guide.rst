@@ -1092,6 +1092,11 @@ Reading the design
    * - ``master NAME: FILE has no die area``
      - The floorplan DEF has no ``DIEAREA``.
      - Write the floorplan with its die.
+   * - ``master NAME: layer L of FILE has N different TRACKS Y patterns,
+       and the planner places pins on one`` (``TRACKS X`` on a vertical layer)
+     - The floorplan gives a pin layer several track patterns in its
+       preferred direction that differ in start, count or pitch.
+     - Write one pattern per layer and direction, as ``make_tracks`` does.
    * - ``master NAME: macro INST is not placed in FILE``
      - A macro of the floorplan is unplaced, so its shadow is unknown.
      - Place and fix every macro before planning.

@@ -280,25 +280,39 @@ proc kft::io::read_floorplan {config master file settings cells_var} {
   }
 
   # tracks
+  # Pins are put at start + k step of one pattern per layer, so a pin layer
+  # whose preferred direction has patterns of different start or pitch is
+  # refused rather than planned on the first of them. Other layers keep their
+  # first pattern, since ASAP7's M2 alone has seven.
+  set pin_layers [concat {*}[dict values [dict get $settings pin_layers]]]
   set tracks [dict create]
   foreach grid [$block getTrackGrids] {
     set layer [$grid getTechLayer]
     if {[$layer getDirection] eq "HORIZONTAL"} {
       set direction H
-      set count [$grid getNumGridPatternsY]
-      if {$count > 0} {
-        lassign [$grid getGridPatternY 0] start lines step
-        set start [expr {$start - $y0}]
-      }
+      set axis Y
+      set offset $y0
     } else {
       set direction V
-      set count [$grid getNumGridPatternsX]
-      if {$count > 0} {
-        lassign [$grid getGridPatternX 0] start lines step
-        set start [expr {$start - $x0}]
+      set axis X
+      set offset $x0
+    }
+    set patterns {}
+    for {set k 0} {$k < [$grid getNumGridPatterns$axis]} {incr k} {
+      set pattern [$grid getGridPattern$axis $k]
+      if {$pattern ni $patterns} {
+        lappend patterns $pattern
       }
     }
+    set count [llength $patterns]
+    if {$count > 1 && [$layer getName] in $pin_layers} {
+      set name [$layer getName]
+      odb::dbDatabase_destroy $db
+      kft::io::input_error config "master $master: layer $name of $file has $count different TRACKS $axis patterns, and the planner places pins on one"
+    }
     if {$count > 0} {
+      lassign [lindex $patterns 0] start lines step
+      set start [expr {$start - $offset}]
       dict set tracks [$layer getName] [dict create direction $direction start $start step $step count $lines]
     }
   }
@@ -344,7 +358,6 @@ proc kft::io::read_floorplan {config master file settings cells_var} {
       rect [kft::io::rect [$blockage getBBox] $x0 $y0] halo {0 0 0 0}]
     incr index
   }
-  set pin_layers [concat {*}[dict values [dict get $settings pin_layers]]]
   set index 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]

@@ -409,6 +409,10 @@ foreach {name file from to kind object} {
   constant top.v ".ld_i(ld_t2)" ".ld_i(2'b01)" port ld_i
   missing_file tiny.cfg "hub.v" "hub_missing.v" config hub_missing.v
   unplaced_macro tile.def "+ FIXED ( 1728 540 ) N" "" config rf
+  track_start tile.def "TRACKS Y 12 DO 720 STEP 48 LAYER M4 ;" "TRACKS Y 12 DO 720 STEP 48 LAYER M4 ;\nTRACKS Y 36 DO 720 STEP 48 LAYER M4 ;" config "layer M4"
+  track_pitch hub.def "TRACKS Y 2012 DO 360 STEP 48 LAYER M4 ;" "TRACKS Y 2012 DO 360 STEP 48 LAYER M4 ;\nTRACKS Y 2012 DO 180 STEP 96 LAYER M4 ;" config "layer M4"
+  track_count ctl.def "TRACKS X 12 DO 288 STEP 48 LAYER M5 ;" "TRACKS X 12 DO 288 STEP 48 LAYER M5 ;\nTRACKS X 12 DO 200 STEP 48 LAYER M5 ;" config "layer M5"
+  track_pitch_vertical tile.def "TRACKS X 12 DO 216 STEP 48 LAYER M5 ;" "TRACKS X 12 DO 216 STEP 48 LAYER M5 ;\nTRACKS X 12 DO 108 STEP 96 LAYER M5 ;" config "layer M5"
   unknown_cell tile.v "AND2x2_ASAP7_75t_R" "AND2x9_NOSUCH" config AND2x9_NOSUCH
   clock_port chip.sdc "get_ports clk" "get_ports clock" config clock
   unknown_host tiny.cfg "host clk u_ctl" "host clk u_nobody" config u_nobody
@@ -425,6 +429,25 @@ foreach {name file from to kind object} {
   check "bad input $name stops the reader as $kind" \
     {$status == 1 && [dict get $options -errorcode] eq [list KFT INPUT $kind]} $message
   check "bad input $name is named" {$status == 1 && [string first $object $message] >= 0} $message
+}
+
+# track patterns the reader accepts, with the tracks of the plain floorplan
+set reference [kft::read_model $case/tiny.cfg]
+foreach {name file from to master layer} {
+  track_twice tile.def "TRACKS Y 12 DO 720 STEP 48 LAYER M4 ;" "TRACKS Y 12 DO 720 STEP 48 LAYER M4 ;\nTRACKS Y 12 DO 720 STEP 48 LAYER M4 ;" tile M4
+  track_twice_vertical hub.def "TRACKS X 1012 DO 288 STEP 48 LAYER M5 ;" "TRACKS X 1012 DO 288 STEP 48 LAYER M5 ;\nTRACKS X 1012 DO 288 STEP 48 LAYER M5 ;" hub M5
+  track_across tile.def "TRACKS X 9 DO 288 STEP 36 LAYER M4 ;" "TRACKS X 9 DO 288 STEP 36 LAYER M4 ;\nTRACKS X 30 DO 100 STEP 100 LAYER M4 ;" tile M4
+  track_across_vertical ctl.def "TRACKS Y 12 DO 360 STEP 48 LAYER M5 ;" "TRACKS Y 12 DO 360 STEP 48 LAYER M5 ;\nTRACKS Y 30 DO 100 STEP 100 LAYER M5 ;" ctl M5
+  track_interleaved tile.def "TRACKS Y 45 DO 128 STEP 270 LAYER M2 ;" "TRACKS Y 45 DO 128 STEP 270 LAYER M2 ;\nTRACKS Y 81 DO 128 STEP 270 LAYER M2 ;" tile M2
+} {
+  set config [variant $name $file $from $to]
+  set status [catch {kft::read_model $config} message]
+  check "input $name reads" {$status == 0} $message
+  if {$status == 0} {
+    set tracks [lsort -stride 2 [dict get $message masters $master tracks $layer]]
+    check "input $name keeps the $layer tracks of $master" \
+      {$tracks eq [lsort -stride 2 [dict get $reference masters $master tracks $layer]]} $tracks
+  }
 }
 
 # Every cell of the LEF with pins A and Y alone is in the INVBUF Liberty, so a
