@@ -227,11 +227,25 @@ otherwise, so a change list can be applied to a netlist that already has it.
 (``\ld_data_i_ft0_in[3]``) but names their nets as bus bits, which other
 readers take for an undeclared vector. The session therefore rewrites each
 added group of bits as one vector port. A group with a gap in its bits stays
-escaped, and its references are escaped to match. Note that OpenROAD reads
-such a port back under a different name (``ld_data_i_ft0_in\[3\]``), so the
-planner should give every added group contiguous bits. The planned ``top.v``
+escaped, and its references are escaped to match. The planned ``top.v``
 connects such a group bit by bit by its escaped names, and it does the same
 for ports that the master's own netlist declares as escaped scalars.
+
+OpenROAD escapes the brackets of an escaped name, and any slash or
+backslash in it, when it reads a netlist. A master that declares
+``\done_i[0]`` therefore has the port ``done_i\[0\]`` in its database, and
+so has a master whose added group with a gap was read back from ``MASTER.v``
+(``ld_data_i_ft0_in\[3\]``). The tool keeps calling such a port
+``done_i[0]``, as the netlist reader does. Where it looks a port up in a
+database, in the sessions of a plan or replay and in ``apply_changes``, it
+takes the port of that name or else the escaped one. Where it reads port names from a
+database, in the pins DEF that a replay writes and in the layouts of the
+audit, it turns the escaped spelling back into the tool's name. Such
+masters are planned, replayed and audited like any other. The pins DEF
+spells a declared escaped scalar as DEF does (``done_i\[0\]``), so that
+``read_def`` finds its port. An added group with a gap is still named by
+bit there (see Limits), so the planner should give every added group
+contiguous bits.
 
 Stage buffers in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,6 +546,12 @@ Limits
   direction is refused, not read.
 - Routing blockages are not told apart by layer once they count, and a
   blockage shadows every pin layer of the edge it is near.
+- A pins DEF names the ports of an added group with a gap in its bits as
+  bus bits (``ld_data_i_ft0_in[3]``). ``read_def -floorplan_initialize`` on
+  a database read from ``MASTER.v`` skips such a pin (``ODB-0247 skipping
+  undefined pin``), because the port is ``ld_data_i_ft0_in\[3\]`` there.
+  ``apply_changes`` and the test chip's pin hook find the port under either
+  name.
 - The SDC reader knows only ``create_clock`` and ``set_units``. Generated clocks
   are not read.
 - The audit compares pin shapes and the top netlist. It does not see

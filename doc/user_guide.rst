@@ -387,6 +387,15 @@ Each master's files enter ORFS as follows.
 The pin hook stops with FLW-0928 when any port is still without a pin
 afterwards, which is the case for the ports without pins of the report.
 
+A port that the master's netlist declares as an escaped scalar
+(``\done_i[0]``) is ``done_i[0]`` in the report, the plan and the change
+list, and ``done_i\[0\]`` in the pins DEF and in the database that
+OpenROAD reads from ``MASTER.v``, so ``read_def`` places its pin. The one
+exception is an added group of feedthrough ports with a gap in its bits,
+which the pins DEF names by bit. A flow of your own that reads the pins DEF
+with ``read_def -floorplan_initialize`` skips such pins with ODB-0247, so it
+must use ``kft::apply_changes``, which finds the port under either name.
+
 To harden from a change list instead of a pins DEF, give a folder with
 ``MASTER.v``, ``MASTER.sdc``, ``MASTER.dont_touch`` and
 ``MASTER.changes.tcl`` but no ``MASTER.pins.def``. The flow does not set
@@ -897,7 +906,9 @@ as well on a replay folder before hardening (with the configuration of the
 new floorplans), and on the hardened masters. For those, copy each master's
 ``6_final.odb`` (in the test chip's flow under
 ``build/flow/first/harden/VARIANT/results/asap7/MASTER/base``) as
-``MASTER.odb`` into a folder with the plan's ``top.v``.
+``MASTER.odb`` into a folder with the plan's ``top.v``. The audit reads a
+port that the database holds as ``done_o\[0\]`` under the tool's name
+``done_o[0]``.
 
 Each finding gets a line, and the exit status is then 1. Moving the tile's
 ``ld_i_ft0_in[0]`` pin in ``tile.pins.def`` up by one M4 track (48 nm) breaks
@@ -1532,6 +1543,9 @@ Reading and checking:
 
 - A routing blockage on any pin layer shadows every pin layer of the edge it
   is near.
+- A pins DEF names the ports of an added group with a gap in its bits by
+  bit, which OpenROAD's DEF reader does not match to the escaped ports of a
+  database read from ``MASTER.v`` (see Taking the outputs into your flow).
 - ``audit`` does not see routing that would join two misaligned pins, and
   it checks no pins of chip ports. It counts only nets that reach two
   partitions, so a net that joins two ports of one instance passes. Inside

@@ -31,7 +31,7 @@ proc kft::io::read_layout {lefs master file {names {}}} {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set name [$bterm getName]
+    set name [kft::io::port_name [$bterm getName]]
     set direction [string tolower [$bterm getIoType]]
     dict set ports $name [dict create direction $direction]
     set shapes {}

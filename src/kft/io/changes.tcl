@@ -103,9 +103,19 @@ proc kft::io::signal_mterm {cell io_type} {
   return [lindex $found 0]
 }
 
+# Port of a block by the reader's name, also where the database holds it
+# escaped
+proc kft::io::find_bterm {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [kft::io::database_name $port]]
+  }
+  return $bterm
+}
+
 # Net of a port, checked against DIRECTION unless that is empty
 proc kft::io::port_net {block port direction} {
-  set bterm [$block findBTerm $port]
+  set bterm [kft::io::find_bterm $block $port]
   if {$bterm eq "NULL"} {
     kft::io::input_error port "master [$block getName] has no port $port"
   }
@@ -114,7 +124,7 @@ proc kft::io::port_net {block port direction} {
   }
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $port]
+    set net [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $net
   }
   return $net
@@ -226,7 +236,7 @@ proc kft::io::apply_netlist {block changes} {
     switch -- $kind {
       port {
         set direction [dict get $options -direction]
-        set bterm [$block findBTerm $name]
+        set bterm [kft::io::find_bterm $block $name]
         if {$bterm eq "NULL"} {
           if {[$block findNet $name] ne "NULL"} {
             kft::io::input_error port "master [$block getName] already has a net $name"
@@ -286,7 +296,7 @@ proc kft::io::apply_netlist {block changes} {
   # dont_touch only once every cell is connected, since odb refuses
   # connections to a dont_touch net
   foreach name $nets {
-    [[$block findBTerm $name] getNet] setDoNotTouch 1
+    [[kft::io::find_bterm $block $name] getNet] setDoNotTouch 1
   }
   foreach name $inner {
     [$block findNet $name] setDoNotTouch 1
@@ -323,7 +333,7 @@ proc kft::io::place_pins {block pins pin_length} {
   set depth [expr {round($pin_length * $dbu)}]
 
   dict for {port pin} $pins {
-    set bterm [$block findBTerm $port]
+    set bterm [kft::io::find_bterm $block $port]
     if {$bterm eq "NULL"} {
       kft::io::input_error port "master [$block getName] has no port $port for its pin"
     }
@@ -358,8 +368,13 @@ proc kft::io::write_pins_def {block file} {
     lappend components "- [$inst getName] [[$inst getMaster] getName] + FIXED ( $x $y )\
       [dict get $orientations [$inst getOrient]] ;"
   }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    lappend ports [list [kft::io::port_name [$bterm getName]] $bterm]
+  }
   set lines {}
-  foreach bterm [lsort -command kft::io::compare_names [$block getBTerms]] {
+  foreach entry [lsort -index 0 $ports] {
+    lassign $entry name bterm
     set bpins [$bterm getBPins]
     if {[llength $bpins] == 0} {
       continue

@@ -103,6 +103,17 @@ proc kft::io::unescape {name} {
   return $name
 }
 
+# OpenROAD escapes the brackets, slashes and backslashes of an escaped
+# Verilog name (\done_i[0]  becomes done_i\[0\]), which the reader names
+# done_i[0]. A bit of a vector port keeps plain brackets in a database.
+proc kft::io::database_name {name} {
+  return [string map {\\ \\\\ [ \\[ ] \\] / \\/} $name]
+}
+
+proc kft::io::port_name {name} {
+  return [string map {\\\\ \\ \\[ [ \\] ] \\/ /} $name]
+}
+
 proc kft::io::parse_header {modules_var module text} {
   upvar 1 $modules_var modules
   set text [string trim $text]

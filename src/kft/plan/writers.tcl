@@ -124,7 +124,13 @@ proc kft::pins_def {model plan master} {
     }
     lassign $at x y
     lassign $shape x0 y0 x1 y1
-    lappend lines "- $port + NET $port + DIRECTION [string toupper $direction] + USE SIGNAL"
+    # an escaped scalar port (\x[0] ) is no bus bit in DEF
+    set name $port
+    if {[dict exists $model masters $master ports $port port]
+        && [dict get $model masters $master ports $port port] eq $port} {
+      set name [string map {\\ \\\\ [ \\[ ] \\] / \\/} $port]
+    }
+    lappend lines "- $name + NET $name + DIRECTION [string toupper $direction] + USE SIGNAL"
     lappend lines "  + PORT"
     lappend lines "    + LAYER $layer ( $x0 $y0 ) ( $x1 $y1 )"
     lappend lines "    + FIXED ( [expr {$ox + $x}] [expr {$oy + $y}] ) N ;"

@@ -636,5 +636,113 @@ foreach name {moved_stage unfixed_stage missing_stage} {
     {$cell ne "" && [regexp -line "tile.*[quoted $cell]|[quoted $cell].*tile" $output]} $output
 }
 
+# Escaped scalar ports. The tile declares its st_o bits as \st_o[0] and
+# \st_o[1], as write_verilog gives ports made through OpenDB, and the top
+# connects them by those names.
+file mkdir $work/escaped
+foreach path [glob -directory $case *.v *.def *.cfg *.sdc] {
+  file copy $path $work/escaped
+}
+set edits {
+  tile.v {module tile (clk, op_i, ld_i, st_o, done_o);} {module tile (clk, op_i, ld_i, \st_o[0] , \st_o[1] , done_o);}
+  tile.v {output [1:0] st_o;} {output \st_o[0] ;
+  output \st_o[1] ;}
+  tile.v {.QN(st_o[0])} {.QN(\st_o[0] )}
+  tile.v {.QN(st_o[1])} {.QN(\st_o[1] )}
+}
+foreach index {0 1 2 3} {
+  lappend edits top.v ".st_o(st_t$index)" [format {.\st_o[0] (st_t%1$d[0]), .\st_o[1] (st_t%1$d[1])} $index]
+}
+set applied 1
+foreach {file from to} $edits {
+  set text [read_text $work/escaped/$file]
+  set first [string first $from $text]
+  if {$first < 0 || [string first $from $text [expr {$first + 1}]] >= 0} {
+    set applied 0
+  }
+  write_text $work/escaped/$file [string map [list $from $to] $text]
+}
+check "escaped: every edit applies once" {$applied}
+
+lassign [run plan $work/escaped/tiny.cfg -out $work/escaped/plan] code output
+puts $output
+check "escaped: plan exits 0" {$code == 0} $code
+set planned [def_pins $work/escaped/plan/tile.pins.def]
+check "escaped: the pins DEF spells the ports st_o\\\[0\\\] and st_o\\\[1\\\], as DEF does" \
+  {[dict exists $planned {st_o\[0\]}] && [dict exists $planned {st_o\[1\]}]} [dict keys $planned]
+set status [catch {exec yosys -q -p "read_verilog $work/cells.v;\
+  read_verilog [lmap master $masters {file join $work escaped plan $master.v}] $work/escaped/plan/top.v;\
+  hierarchy -check -top tiny; check -assert" 2>@1} output]
+check "escaped: planned top elaborates with every wire driven" {$status == 0} $output
+
+lassign [run replay $work/escaped/tiny.cfg -changes $work/escaped/plan -out $work/escaped/replay] code output
+puts $output
+check "escaped: replay exits 0" {$code == 0} $code
+foreach master $masters {
+  check "escaped: replayed $master.pins.def equals the plan's" \
+    {[same_pins [def_pins $work/escaped/plan/$master.pins.def] [def_pins $work/escaped/replay/$master.pins.def]]}
+  check "escaped: replayed $master.v equals the plan's" \
+    {[file exists $work/escaped/replay/$master.v] && [file exists $work/escaped/plan/$master.v] &&
+     [read_text $work/escaped/plan/$master.v] eq [read_text $work/escaped/replay/$master.v]}
+}
+
+lassign [run audit $work/escaped/tiny.cfg -masters $work/escaped/plan] code output
+puts $output
+check "escaped: audit of the plan exits 0" {$code == 0} $code
+
+# Tile databases are written by a second OpenROAD, since this one holds the
+# tile of the hook check. Each folder gets the plan's other layouts and top.v.
+proc escaped_database {name netlist commands} {
+  global work root
+  set dir $work/escaped/$name
+  file mkdir $dir
+  foreach file {hub.pins.def ctl.pins.def top.v} {
+    file copy $work/escaped/plan/$file $dir
+  }
+  set script [list [list lappend auto_path [file join $root src kft]] {package require kft}]
+  foreach lef [dict get [kft::read_config $work/escaped/tiny.cfg] lef] {
+    lappend script [list read_lef $lef]
+  }
+  lappend script [list read_verilog $netlist] {link_design tile} \
+    [list read_def -floorplan_initialize $work/escaped/tile.def] {*}$commands [list write_db $dir/tile.odb]
+  write_text $work/escaped/$name.tcl "[join $script \n]\n"
+  set openroad openroad
+  if {[info exists ::env(KFT_OPENROAD)]} {
+    set openroad $::env(KFT_OPENROAD)
+  }
+  set status [catch {exec $openroad -no_init -no_splash -exit $work/escaped/$name.tcl 2>@1} output]
+  check "escaped: $name: tile.odb is written" {$status == 0 && [file exists $dir/tile.odb]} \
+    [join [lsearch -all -inline -regexp [split $output \n] {(?i)error}] "; "]
+  lassign [run audit $work/escaped/tiny.cfg -masters $dir] code output
+  puts $output
+  return [list $code $output]
+}
+
+# OpenROAD reads \st_o[0] as the port st_o\[0\], and its DEF reader skips a
+# pin that is named st_o[0], so the plan's pins DEF must go in as it is.
+set text [read_text $work/escaped/plan/tile.pins.def]
+lassign [escaped_database database $work/escaped/plan/tile.v \
+  [list [list read_def -floorplan_initialize $work/escaped/plan/tile.pins.def]]] code output
+check "escaped: audit of the planned database exits 0" \
+  {$code == 0 && [string match "*: 0 of * not joined*" $output] && [string match "*: 0 differences*" $output]} $code
+
+lassign [escaped_database hooked $work/escaped/tile.v \
+  [list [list kft::apply_changes $work/escaped/plan/tile.changes.tcl -config $work/escaped/tiny.cfg -master tile]]] code output
+check "escaped: audit of the hooked database exits 0" \
+  {$code == 0 && [string match "*: 0 of * not joined*" $output] && [string match "*: 0 differences*" $output]} $code
+
+# st_o[0] one M4 track up in the database
+set moved ""
+if {[regexp -indices {\n- st_o\\\[0\\\] [^;]*FIXED \( \d+ (\d+) \)} $text -> y]} {
+  set moved [string replace $text {*}$y [expr {[string range $text {*}$y] + 48}]]
+}
+check "escaped: a st_o\[0\] pin to move" {$moved ne ""}
+write_text $work/escaped/tile.moved.pins.def $moved
+lassign [escaped_database moved $work/escaped/plan/tile.v \
+  [list [list read_def -floorplan_initialize $work/escaped/tile.moved.pins.def]]] code output
+check "escaped: audit of the moved pin exits 1" {$code == 1} $code
+check "escaped: audit names the moved port st_o\[0\]" \
+  {[regexp -line {^NET  \S+  .*\mu_t\d/st_o\[0\] does not touch } $output]}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -249,5 +249,5 @@ Each is open, with its reason.
 29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target was started at fdd387f from a fresh clone with an empty `build/` and has not finished. The target needs more than one sitting on this machine and resumes from its stamps.
 30. In the release-2.0 run case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. With delay cells in hold repair (4d2e2f9) the three runs take 1,537 to 1,661 hold cells and finish, with 878 to 1,065 deck markers, and the tool's `lsu` has 920 (`runs/hold_delay_cells_baselines.rst`). The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
 31. In the release-2.0 run at 2942fbb, case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. Its five bump columns put a VDD bump over `seq` and the VSS bumps 53 um to either side. The grid now has six columns (efce16c): run on the release's hardened masters and tops, it passes on all three cases (case B 1.75% and 2.55% summed, the first arrangement 1.77% and 2.92%, case A 2.62% and 3.39%; `runs/top_grid_bumps.rst`). Only the bump pins changed, not the grid's metal, and the judges and signoff's top checks were not run again on it. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
-32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A master whose own input netlist declares escaped ports cannot be replayed: OpenROAD names such a port `done_i\[0\]`, and replay stops with "has no port done_i[0] for its pin". The test chip's masters declare none. For the same reason an audit of hardened databases stops on such a master ("port done_o\[0\] of master tile has no net"), although its `MASTER.v` would tell. Master ports with ascending ranges (`[0:2]`) and an escaped port that shares its base name with a vector port are refused, since the reader and the top netlist's writer assume neither. The buffer cells' function is read from the configuration's Liberty files, so a configuration without them can name an inverter in `buffer` or `clock_buffer`.
+32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A port that a netlist declares as `\done_i[0] ` is `done_i\[0\]` in an OpenROAD database. The tool looks a port up under both spellings and reads `done_i\[0\]` back as `done_i[0]`, so such a master can be planned (also with a tap on such a port), replayed, hooked with `kft::apply_changes` and audited as a hardened database. The pins DEF spells such a port `done_i\[0\]`, as DEF does, but names the ports of an added group with a gap in its bits by bit, and `read_def -floorplan_initialize` on a database read from `MASTER.v` skips those pins (ODB-0247). The test chip's pin hook and `kft::apply_changes` find them under either name, and the test chip's masters declare no escaped ports. Master ports with ascending ranges (`[0:2]`) and an escaped port that shares its base name with a vector port are refused, since the reader and the top netlist's writer assume neither. The buffer cells' function is read from the configuration's Liberty files, so a configuration without them can name an inverter in `buffer` or `clock_buffer`.
 
