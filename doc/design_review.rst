@@ -705,3 +705,34 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
      - The function of ``Y`` is read from the configured Liberty files and
        must be ``A``. A configuration without Liberty is not checked.
      - tiny check, bad inputs ``inverter_buffer`` to ``commented_buffer``
+   * - N38
+     - The Liberty scan behind N37 took the text of ``pin (Y)`` only up to its
+       first closing brace, so a ``function`` written after the pin's timing
+       and power groups read as none and a valid buffer was refused. The
+       scan also ran on to the next cell where the cell had no ``pin (Y)``.
+     - minor
+     - Groups are matched brace by brace, and only an attribute of the pin
+       group itself counts.
+     - tiny check, ``late_function`` to ``gzip_inverter``
+   * - N39
+     - A master port that its netlist declares as an escaped scalar
+       (``\done_i[0]``) is ``done_i\[0\]`` in an OpenROAD database. Replay,
+       ``kft::apply_changes`` and a plan with a tap on such a port stopped
+       with "has no port", and the audit of hardened databases stopped on
+       the port's net. The pins DEF named it as a bus bit, which
+       ``read_def`` skips.
+     - serious
+     - Ports are looked up under both spellings, names read from a database
+       are turned back into the tool's, and the pins DEF spells such a port
+       as DEF does. An added group with a gap in its bits is still named by
+       bit in the pins DEF (README known issue 32).
+     - tiny check, ``escaped:`` checks
+   * - N40
+     - The floorplan reader took the first track pattern of each layer, so
+       a pin layer with a second pattern of another pitch or start would
+       have had pins off its tracks without a word.
+     - minor
+     - A pin layer with two different patterns in its preferred direction
+       stops the reader. Other layers keep their first, since ASAP7's M2
+       has seven.
+     - tiny check, ``track_start`` to ``track_interleaved``
