@@ -426,7 +426,9 @@ it reaches two or more partition instances. It is joined when the pins on
 it connect through shapes of different partitions that are on one layer and
 touch or overlap. A net that also reaches a chip port or a top-level cell
 needs top-level wire and is listed, and so is a net with a port that has
-no pin. An unplanned net therefore stays listed until it is joined by some
+no pin. A net that joins two ports of one partition, or chip ports alone,
+crosses no abutment, so it also needs top-level wire and is counted and
+listed. An unplanned net therefore stays listed until it is joined by some
 other means.
 
 Netlist

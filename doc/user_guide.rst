@@ -602,8 +602,9 @@ For example, join each tile's new output ``stat_o`` to its own input
 
 Every other pin of the chip is the same as without ``stat_i`` and
 ``stat_o``. The pin hook then stops on the tile with ``[ERROR FLW-0928] 2
-ports have no pin, among them stat_i stat_o``. The audit passes this plan,
-although each ``back[i]`` needs a wire outside its tile (see Limits).
+ports have no pin, among them stat_i stat_o``, and the audit lists each
+wire, as in ``NET  back[0]  joins stat_i and stat_o of u_t0, which needs a
+top-level wire``.
 
 .. list-table:: Reasons
    :header-rows: 1
@@ -956,6 +957,13 @@ port P`` or ``top cell C``.
    * - ``NET  N  needs top-level wire to chip port P`` (or ``cell C``)
      - The net also reaches a chip port or a top-level cell.
      - Check the ``host`` of the chip port and that ``top.v`` is the plan's.
+   * - ``NET  N  joins P and Q of I, which needs a top-level wire``,
+       ``NET  N  joins chip port P and chip port Q alone, which needs a
+       top-level wire``
+     - The net leaves and enters one partition, or joins chip ports and no
+       partition, so no abutment can carry it.
+     - Join the two ports inside the master, or pass the net through a
+       partition in the RTL (see Unplanned nets).
    * - ``NET  N  D does not reach S``, ``NET  N  D also reaches S``
      - The audited netlist misses a sink of the net, or joins the net to a
        sink of another.
@@ -1547,10 +1555,9 @@ Reading and checking:
   bit, which OpenROAD's DEF reader does not match to the escaped ports of a
   database read from ``MASTER.v`` (see Taking the outputs into your flow).
 - ``audit`` does not see routing that would join two misaligned pins, and
-  it checks no pins of chip ports. It counts only nets that reach two
-  partitions, so a net that joins two ports of one instance passes. Inside
-  a master it trusts the names of the added ports and does not read the
-  feedthrough buffers.
+  it checks no pins of chip ports. Inside a master it trusts the names of
+  the added ports, and it checks the cells of the feedthrough buffers and
+  the places of the stage buffers, but not their connections.
 
 Replay:
 

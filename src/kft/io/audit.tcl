@@ -465,7 +465,19 @@ proc kft::io::unjoined_nets {layouts instances net_terminals} {
         lappend parts $terminal
       }
     }
-    if {[llength [lsort -unique [lsearch -all -inline -index 1 -subindices $parts *]]] < 2} {
+    # A net between two ports of one partition, or between chip ports
+    # alone, has no abutment to cross and needs a wire of the top.
+    set owners [lsort -unique [lsearch -all -inline -index 1 -subindices $parts *]]
+    if {[llength $owners] < 2} {
+      set ports [lsort -unique [lsearch -all -inline -index 2 -subindices $parts *]]
+      set chip_ports [lsearch -all -inline $others "chip port *"]
+      if {[llength $owners] == 1 && [llength $ports] > 1} {
+        incr count
+        lappend problems [list $net "joins [join $ports { and }] of [lindex $owners 0], which needs a top-level wire"]
+      } elseif {[llength $owners] == 0 && [llength $chip_ports] > 1} {
+        incr count
+        lappend problems [list $net "joins [join $chip_ports { and }] alone, which needs a top-level wire"]
+      }
       continue
     }
     incr count

@@ -140,6 +140,9 @@ check "planned top elaborates with every wire driven" {$status == 0} $output
 lassign [run audit $case/tiny.cfg -masters $work/plan] code output
 puts $output
 check "audit of the plan exits 0" {$code == 0} $code
+check "audit of the plan joins 59 nets and matches 36" \
+  {[regexp -line {^kahoolawe-ft: 0 of 59 inter-partition nets not joined by touching pins$} $output] &&
+   [regexp -line {^kahoolawe-ft: 0 differences from the configuration's netlist over 36 nets$} $output]}
 
 # replay on the unchanged floorplans gives the plan's outputs
 lassign [run replay $case/tiny.cfg -changes $work/plan -out $work/replay] code output
@@ -333,6 +336,67 @@ lassign [run audit $case/tiny.cfg -masters $work/renamed] code output
 puts $output
 check "renamed: audit of a renamed wire exits 0" \
   {[string first op__u_t3 $text] >= 0 && $code == 0 && [string match "*0 differences*" $output]} $code
+
+# Nets that cross no abutment. u_t1's st_o[0] comes back into its own
+# ld_i[0], the hub's st_i bit it fed takes a new chip input, and a chip
+# input is wired to a chip output with no partition between them.
+file mkdir $work/loops
+foreach path [glob -directory $case *.v *.def *.cfg *.sdc] {
+  file copy $path $work/loops
+}
+set text [read_text $work/loops/top.v]
+set applied 1
+foreach {from to} {
+  "mem_d, mem_q);" "mem_d, mem_q, echo_in, echo_out, st_spare);"
+  "  output [1:0] mem_q;\n" "  output [1:0] mem_q;\n  input echo_in;\n  output echo_out;\n  input st_spare;\n  wire loop_t1;\n\n  assign echo_out = echo_in;\n"
+  "st_t1[1], st_t1[0], st_t0" "st_t1[1], st_spare, st_t0"
+  ".ld_i(ld_t1), .st_o(st_t1)" ".ld_i({ld_t1[1], loop_t1}), .st_o({st_t1[1], loop_t1})"
+} {
+  set first [string first $from $text]
+  if {$first < 0 || [string first $from $text [expr {$first + 1}]] >= 0} {
+    set applied 0
+  }
+  set text [string map [list $from $to] $text]
+}
+write_text $work/loops/top.v $text
+check "loops: every edit applies once" {$applied}
+
+lassign [run plan $work/loops/tiny.cfg -out $work/loops/plan] code output
+puts $output
+check "loops: plan exits 0" {$code == 0} $code
+set report ""
+if {[file exists $work/loops/plan/report.txt]} {
+  set report [read_text $work/loops/plan/report.txt]
+}
+check "loops: the report leaves the tile loop unplanned" \
+  {[regexp -line {^loop_t1  unplanned  REASON  joins two ports of u_t1$} $report]}
+check "loops: the report leaves the chip port wire unplanned" \
+  {[regexp -line {^echo_(in|out)  unplanned  REASON  joins chip ports only$} $report]}
+
+# Neither the order of the two ports nor the chip port that names the
+# joined net is fixed, so either is accepted.
+set tile_loop {^NET  loop_t1  joins (ld_i\[0\] and st_o\[0\]|st_o\[0\] and ld_i\[0\]) of u_t1, which needs a top-level wire$}
+set port_wire {^NET  echo_(in|out)  joins chip port (echo_in and chip port echo_out|echo_out and chip port echo_in) alone, which needs a top-level wire$}
+
+lassign [run audit $work/loops/tiny.cfg -masters $work/loops/plan] code output
+puts $output
+check "loops: audit of the plan exits 1" {$code == 1} $code
+check "loops: audit of the plan lists the tile loop" {[regexp -line $tile_loop $output]}
+check "loops: audit of the plan lists the chip port wire" {[regexp -line $port_wire $output]}
+check "loops: audit of the plan counts those two nets alone as not joined" \
+  {[regexp -line {^kahoolawe-ft: 2 of \d+ inter-partition nets not joined by touching pins$} $output]}
+check "loops: audit of the plan finds the netlist unchanged" \
+  {[regexp -line {^kahoolawe-ft: 0 differences from the configuration's netlist over \d+ nets$} $output]}
+
+# The floorplans have no pins, so every net is counted there. Each of the
+# loop's ports lacks a pin as well, and either line lists it.
+lassign [run audit $work/loops/tiny.cfg] code output
+check "loops: audit of the floorplans exits 1" {$code == 1} $code
+check "loops: audit of the floorplans lists the tile loop" \
+  {[regexp -line $tile_loop $output] || [regexp -line {^NET  loop_t1  no pin on u_t1/(ld_i|st_o)\[0\]$} $output]}
+check "loops: audit of the floorplans lists the chip port wire" {[regexp -line $port_wire $output]}
+check "loops: audit of the floorplans counts every net as not joined" \
+  {[regexp -line {^kahoolawe-ft: (\d+) of (\d+) inter-partition nets not joined} $output -> missed nets] && $missed == $nets && $nets > 2}
 
 # reshaped column: the hub/ctl split rises and the pins facing it follow
 lassign [run replay $case/reshape/tiny.cfg -changes $work/plan -out $work/reshape] code output
