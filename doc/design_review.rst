@@ -736,3 +736,10 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        stops the reader. Other layers keep their first, since ASAP7's M2
        has seven.
      - tiny check, ``track_start`` to ``track_interleaved``
+   * - N41
+     - The audit counted only nets that reach two partitions, so a net
+       from an output of a partition back to its own input, or from a chip
+       input to a chip output, passed although no abutment can carry it.
+     - minor
+     - Such a net is counted and listed as needing top-level wire.
+     - tiny check, variant ``loops``
