@@ -1538,10 +1538,10 @@ Planning:
   own net is unplanned. In a chain of copies that pin often faces a
   feedthrough exit of the next copy, and the planner then stops with
   ``tracks``.
-- The depth of a clock counts hops, not their lengths, so a clock can arrive
-  late through a few long taps. In the second arrangement it reaches the
-  lanes through ``lsu``'s long taps, and the lanes' ``issue_i`` must hold
-  78 ps.
+- Clock trees are ranked by an arrival estimated from the middles of the
+  interface stretches, before pins exist, so a tap can come out longer than
+  its estimate once its pins are placed. The reset release is still ranked
+  by the depth of its deepest sink.
 - Spread pins that run out of tracks are placed again with a smaller spread,
   which costs one more placement pass each time.
 - An exception of the chip SDC moved onto a master takes each end's
