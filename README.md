@@ -227,7 +227,7 @@ Each is open, with its reason.
 7. The IR-drop figures rest on the kit's Liberty power of the fakeram7 SRAMs (49 to 61% of each master's power), default switching activity, and a bump grid of our own (6 by 3 bumps, 20 um square, since efce16c; 5 by 3 in the release runs), since the chip has no package. The top's drop and each master's are two analyses summed at their worst points, which is pessimistic. The router's checker and signoff's rule check have not run on the grid (known issue 2). The boundary judge's 2 um windows cut the grid's M8 straps at the holes near the `lsu` and `seq` boundary (25 M8.S.8 on kft-8, 46 on case B), which it counts as the top's own; the top DRC judge finds none on the whole top.
 8. Standard cells after hardening, without taps, fill and decaps, are lane 14,067, lsu 17,928 and seq 11,480 in the release run, 141,944 for the chip against about 142,000 planned; after synthesis alone lsu and seq are 15% and 10% under their estimates. The design was neither padded nor cut.
 9. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) by its absolute path for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
-10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width; all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock trees are ranked by an arrival estimated from the middles of interface stretches before pins exist, so a placed tap can be longer than its estimate, and the reset release is still ranked by link depth; a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
+10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width (in the plans of the release run at f28a775, 4 die-facing pins of `lsu` and `seq` on the first arrangement and 3 on case B reach 8 nm into the 1 um halo of an SRAM's shadow, and no pin reaches a macro's own projection); all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock trees are ranked by an arrival estimated from the middles of interface stretches before pins exist, so a placed tap can be longer than its estimate, and the reset release is still ranked by link depth; a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
 11. Unplanned nets: where a pin of an unplanned net would face a slot exit of the next copy, the plan stops with `tracks` rather than leaving the other nets unplanned too. Ports unplanned at every site get no pin, and the test chip's flow has no step that places them (its `pins.tcl` stops with FLW-0928). A net that joins two ports of one instance is left unplanned and kept in `top.v` as it was, and the audit lists it as needing top-level wire.
 12. A pin layer with two different track patterns in its preferred direction is refused rather than read; a routing blockage on any pin layer shadows every pin layer; `audit` checks pin shapes and the connectivity of the tool's `top.v` against the original netlist, by port names inside a master, but not chip-port pin geometry. An audit of a pins DEF that lacks one bit of a bus reports a bit-count mismatch instead of the missing pin.
 13. Case A (`runs/second_kft3.rst`; the release-2.0 run gave the same figures): the second arrangement's `lsu` now closes its tree and hold repair, after the tree builder's obstruction handling was turned off for it (its SRAM row had moved the west trunk 80 to 90 um east; design review N27), and the chip was assembled and judged. Open: `lsu` has one router violation (M5 spacing between the pin of `ld_data_o[54]` and the outline keepout) and its staged feeds fail signoff (known issue 5); its deck count is 2 above the highest of its three baseline runs and the lane's 2 above, both inside the runs' spread of 127 and 73, while `seq`'s 780 is 56 above its band, with 140 M4.S.5 markers within 5 um of its pins against 30 to 60 (known issue 18); `lsu` misses its IR-drop share (2.31% on VDD), as its baseline-1 does on the same floorplan (2.93%), so the flow's grid on the strip between the SRAMs is the cause. No tie strip: the plan ties no slot input at the die on this arrangement, and the top carries only its chip ports. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
