@@ -7,9 +7,16 @@ show() {
     if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
     if [ $# -gt 1 ]; then tail -n "$2" "$1"; else cat "$1"; fi
 }
-head_of() {
+plan_summary() {
+    # plan_summary REPORT: a plan's net count by status, its pins kept and moved
+    # against a previous plan, its masters and its run time
     if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
-    sed -n '1,12p' "$1"
+    awk '$2 == "planned" || $2 == "unplanned" { count[$2]++ }
+        END { printf "nets planned %d, unplanned %d\n", count["planned"], count["unplanned"] }' "$1"
+    awk '/^(PREVIOUS PLAN|MASTERS)$/ { keep = 1 } /^$/ { keep = 0 } keep || /^RUNTIME/' "$1"
+    if ! grep -q '^MASTERS$' "$1" || ! grep -q '^RUNTIME' "$1"; then
+        echo "MISSING MASTERS or RUNTIME in $1"; status=1
+    fi
 }
 verdict() {
     # verdict FILE PATTERN: the file's last line that matches, which must say PASS

@@ -18,7 +18,7 @@ fi
 
 for plan in first second first-drop2-ref first-drop2 second-drop2-ref second-drop2; do
     section "plan $plan"
-    head_of "$build/kft/$plan/report.txt"
+    plan_summary "$build/kft/$plan/report.txt"
 done
 
 for run in "first/$variant" first/baseline-1 first/baseline-2 first/baseline-3 \

@@ -16,9 +16,9 @@ if [ -s "$release/start" ] && [ -s "$release/end" ]; then
 fi
 
 section "plan, first arrangement"
-head_of "$build/kft/first/report.txt"
+plan_summary "$build/kft/first/report.txt"
 section "plan, netlist drop"
-head_of "$build/kft/first-drop/report.txt"
+plan_summary "$build/kft/first-drop/report.txt"
 
 for run in "first/$variant" "first-drop/$variant" first/baseline-1 first/baseline-2 first/baseline-3; do
     hardening "$build" "$run"
