@@ -1142,6 +1142,15 @@ period (OpenSTA's default), which the registers pass on through the logic. The
 master's VDD and VSS pins are its M6 straps, and these are the sources, so the
 drop runs from the straps to every cell.
 
+Each master has the platform's grid (M1 and M2 rails, M5 and M6 straps every
+5.4 um, the SRAMs' M4 supply pins joined to M5), except that
+``flow/scripts/pdn.tcl`` cuts the core grid at the floorplan's macro halo
+(1 um) instead of the platform's 2 um. The placer puts cells up to the halo,
+and in the rows between the two distances the rails had no via to M5 and
+were fed along M1 and M2 from beyond the SRAM's ends. On the second
+arrangement ``lsu`` has a row of four SRAMs with a strip of rows about 3 um
+tall above them, and there a clock buffer dropped 14.0 mV.
+
 The top's drop is the same analysis on the top grid, fed at the bumps. Each
 partition instance draws its master's power in equal parts at its stacks (see
 below), through a load cell at the foot of each stack's V6 cuts. For this run the

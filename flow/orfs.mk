@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_X = $(word 1,$(ROWS_HALO))
 export MACRO_ROWS_HALO_Y = $(word 2,$(ROWS_HALO))
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_touch.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/kept_supply.tcl
 ifneq ($(wildcard $(PINS) $(CHANGES)),)
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
