@@ -743,3 +743,13 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
      - minor
      - Such a net is counted and listed as needing top-level wire.
      - tiny check, variant ``loops``
+   * - N42
+     - The platform's grid cuts the core grid 2 um around each macro, but
+       the placer puts cells 1 um from it, so those rows had no via to M5.
+       Case A's ``lsu`` dropped 14.0 mV (2.22%) above its SRAMs against a
+       2% share, and its baseline-1 2.93%.
+     - serious
+     - ``flow/scripts/pdn.tcl`` cuts the core grid at the floorplan's macro
+       halo. Case A's ``lsu`` then drops 0.49%. The release run at f28a775
+       has the platform's cut.
+     - ``runs/pdn_macro_halo.rst``
