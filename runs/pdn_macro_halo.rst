@@ -87,7 +87,8 @@ Case A's ``lsu`` was hardened again with it from the release's plan
      - passes
    * - deck markers
      - 925
-     - not counted (the deck had not finished when the sitting ended)
+     - 963 (M4.S.5 400 against 386, M5.S.5 44 against 26, V1.S.4 14
+       against 9)
    * - baseline-1, worst VDD drop
      - 18.5 mV (2.93%, over) with the flow before delay cells (``runs/second_kft3.rst``)
      - 2.903 mV (0.46%)
@@ -96,7 +97,10 @@ What was not run
 ----------------
 
 Only case A's ``lsu`` and its baseline-1 were hardened with the new cut,
-and neither deck count nor baseline-1's signoff was taken. The other
+and baseline-1's deck and signoff were not run. The tool's 963 deck markers
+are 5 above the highest of case A's three baseline runs with the platform's
+cut (857 to 958, ``runs/hold_delay_cells_baselines.rst``), so the band with
+the new cut is unknown until the baselines are hardened with it. The other
 masters, baselines 2 and 3, the assembled chip's judges and the top grid
 were not run with it, so the release's figures stand for them. The
 release-2.0 run at f28a775 has the platform's cut.

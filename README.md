@@ -232,8 +232,10 @@ platform's gave 14.0 mV, while M5 straps three times as dense gave 12.5 mV.
 HEAD makes that cut in every master (`flow/scripts/pdn.tcl`). Case A's
 `lsu` hardened so drops 3.06 mV (0.49%), misses signoff's setup by 3.5 ps
 on the same two staged feeds and has no router violation; its baseline-1
-drops 0.46%. Their deck counts were not taken, and the other masters and
-baselines were not hardened with the new cut.
+drops 0.46%. The tool's `lsu` has 963 deck markers against 925 (18 more
+M5.S.5 and 14 more M4.S.5), 5 above the highest baseline run with the
+platform's cut; the baselines' decks with the new cut were not run, and
+the other masters and baselines were not hardened with it.
 
 ## Known issues
 
