@@ -206,12 +206,11 @@ run has not finished either. Its flow is fdd387f's, and every later commit
 up to HEAD plans the first arrangement and cases A, B and C byte for byte
 as it does (the plans made again at HEAD on the run's floorplans differ
 only in their run-time lines), except that HEAD cuts the masters' core grid
-at the macro halo (below). In the run at f28a775, after four and a half
-hours:
+at the macro halo (below). In the run at f28a775:
 
 | figure | case A | case B | first arrangement |
 |---|---|---|---|
-| deck markers, lane / `lsu` / `seq` | 458 / 925 / 687, as the routes above | 1,213 / 920 / 657, as above; baseline-3 1,940 / 878 / 594 | not counted yet |
+| deck markers, lane / `lsu` / `seq` | 458 / 925 / 687, as the routes above | 1,213 / 920 / 657, as above; baseline-3 1,940 / 878 / 594 | 614 / 653 / 665; baseline-1 607 / 592 / 623, baseline-2 673 / 647 / 679 |
 | joined by abutted pins, boundary and top DRC, equivalence, feedthrough area | pass | pass | pass |
 | crossing setup, slow | 0 of 1,173 fail, worst +81.6 ps | 4 of 1,942 fail (0.2%), worst -19.0 ps, the `host_addr_i` inputs of `seq` (known issue 3) | 0 of 1,173, worst +75.9 ps |
 | crossing hold, fast | 0 of 1,170, worst +25.5 ps | 0 of 1,939, worst +22.2 ps | 0 of 1,170, worst +29.9 ps |
@@ -219,8 +218,9 @@ hours:
 | top grid (3%, 5% with the master) | pass | pass | pass |
 | signoff, each master alone | lane hold -27.1 ps; `lsu` setup -33.6 ps on 2 staged `done` feeds and 1 M2 spacing violation; `seq` hold -15.9 ps on 4 `done_i` | lane setup -6.1 ps, hold -31.8 ps; `lsu` setup -22.0 ps; `seq` setup -19.0 ps | lane setup -3.8 ps, hold -26.0 ps; `lsu` setup -6.1 ps; `seq` passes |
 
-Still to run: six of the nine baseline hardenings, the first arrangement's
-deck, case B's pin count and the figures. Every hardening repeated the
+At five hours and twenty minutes every hardening but case B baseline-1's
+`lsu` had finished. Still to run were that `lsu`, the decks and figures of
+six baseline runs, case B's pin count and the release's figures. Every hardening repeated the
 figures of the same flow's earlier runs exactly, where there was one.
 
 Case A's `lsu` misses its IR-drop share because the platform's grid cuts
