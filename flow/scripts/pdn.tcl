@@ -12,7 +12,7 @@ set text [read $handle]
 close $handle
 
 set stock {-halo {2.0 2.0 2.0 2.0}}
-if {[llength [regexp -all -inline -indices -- [regsub -all {\W} $stock {\\&}] $text]] != 2} {
+if {[regexp -all -- [regsub -all {\W} $stock {\\&}] $text] != 2} {
     utl::error FLW 997 "$file does not cut its two macro grids at $stock"
 }
 eval [string map [list $stock "-halo {$halo_x $halo_y $halo_x $halo_y}"] $text]
