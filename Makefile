@@ -5,17 +5,20 @@ BUILD := $(ROOT)/build
 KFT := $(ROOT)/bin/kahoolawe-ft
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: test unit tiny lint tb tb-small tb-drop tb-drop2 small sdc freeze mutants full baseline plan-first harden-first judge-first \
+.PHONY: test unit tiny verdicts lint tb tb-small tb-drop tb-drop2 small sdc freeze mutants full baseline plan-first harden-first judge-first \
         power-first drop-first
 
 # CI
-test: unit tiny lint tb-small tb-drop tb-drop2 small sdc freeze mutants
+test: unit tiny lint tb-small tb-drop tb-drop2 small sdc freeze mutants verdicts
 
 unit:
 	tclsh tests/unit/all.tcl
 
 tiny:
 	$(OPENROAD) tests/cases/tiny/check.tcl
+
+verdicts:
+	tests/verdicts/run.sh
 
 lint:
 	tests/cases/chip/lint.sh
@@ -97,7 +100,7 @@ harden-kft:
 
 route-kft:
 	$(HARDEN_SLOT) $(MAKE) -C flow harden SOURCE=$(FIRST_PLAN) VARIANT=$(KFT_VARIANT)
-	$(MAKE) -C flow signoff VARIANT=$(KFT_VARIANT) CHECKS=routing,timing
+	$(MAKE) -C flow signoff VARIANT=$(KFT_VARIANT) CHECKS=routing,timing SIGNOFF_FAIL_OK=1
 
 deck-kft:
 	$(DECK_SLOT) $(MAKE) -C flow drc VARIANT=$(KFT_VARIANT) DRC_JOBS=$(DRC_JOBS)
@@ -141,7 +144,7 @@ plan-second:
 
 route-second:
 	$(HARDEN_SLOT) $(MAKE) -C flow harden ARRANGEMENT=second SOURCE=$(SECOND_PLAN) VARIANT=$(KFT_VARIANT)
-	$(MAKE) -C flow signoff ARRANGEMENT=second VARIANT=$(KFT_VARIANT) CHECKS=routing,timing
+	$(MAKE) -C flow signoff ARRANGEMENT=second VARIANT=$(KFT_VARIANT) CHECKS=routing,timing SIGNOFF_FAIL_OK=1
 
 deck-second:
 	$(DECK_SLOT) $(MAKE) -C flow drc ARRANGEMENT=second VARIANT=$(KFT_VARIANT) DRC_JOBS=$(DRC_JOBS)
@@ -181,7 +184,7 @@ drop-route:
 	$(KFT) plan $(DROP_FLOOR)/chip.cfg -out $(DROP_PLAN) -previous $(FIRST_PLAN)/plan.json
 	$(KFT) audit $(DROP_FLOOR)/chip.cfg -masters $(DROP_PLAN)
 	$(HARDEN_SLOT) $(MAKE) -C flow harden ARRANGEMENT=first-drop SOURCE=$(DROP_PLAN) VARIANT=$(KFT_VARIANT)
-	$(MAKE) -C flow signoff ARRANGEMENT=first-drop VARIANT=$(KFT_VARIANT) CHECKS=routing,timing
+	$(MAKE) -C flow signoff ARRANGEMENT=first-drop VARIANT=$(KFT_VARIANT) CHECKS=routing,timing SIGNOFF_FAIL_OK=1
 
 drop-deck:
 	$(DECK_SLOT) $(MAKE) -C flow drc ARRANGEMENT=first-drop VARIANT=$(KFT_VARIANT) DRC_JOBS=$(DRC_JOBS)
@@ -226,7 +229,7 @@ route-b-ref:
 
 route-b:
 	$(HARDEN_SLOT) $(MAKE) -C flow harden ARRANGEMENT=first-drop2 SOURCE=$(B_PLAN) VARIANT=$(KFT_VARIANT)
-	$(MAKE) -C flow signoff ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) CHECKS=routing,timing
+	$(MAKE) -C flow signoff ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) CHECKS=routing,timing SIGNOFF_FAIL_OK=1
 
 deck-b:
 	$(DECK_SLOT) $(MAKE) -C flow drc ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT) DRC_JOBS=$(DRC_JOBS)
@@ -327,11 +330,12 @@ release-branches: release-kft release-drop release-baseline-1 release-baseline-2
 
 # A branch's deck runs beside its top and judges, which do not read it. A
 # miss in the IR-drop check still lets the judges run, since they need only
-# the top grid, and release-figures reports the miss.
+# the top grid, and the branch then fails.
 release-kft:
 	$(MAKE) route-kft $(RELEASE_SLOTS) > $(RELEASE)/kft.log 2>&1
 	$(call beside,$(MAKE) deck-kft $(RELEASE_SLOTS) > $(RELEASE)/kft-deck.log 2>&1,\
-	    { $(MAKE) top-kft && { $(MAKE) power-first; $(MAKE) judge-first $(RELEASE_JUDGES); }; } >> $(RELEASE)/kft.log 2>&1)
+	    { $(MAKE) top-kft && { $(MAKE) power-first; power=$$?; $(MAKE) judge-first $(RELEASE_JUDGES) && test $$power -eq 0; }; } \
+	    >> $(RELEASE)/kft.log 2>&1)
 
 release-drop:
 	$(MAKE) drop-route $(RELEASE_SLOTS) > $(RELEASE)/drop.log 2>&1
@@ -395,24 +399,27 @@ release2-plans:
 release2-branches: r2-first r2-a r2-b r2-b-ref r2-first-baseline-1 r2-first-baseline-2 r2-first-baseline-3 \
     r2-a-baseline-1 r2-a-baseline-2 r2-a-baseline-3 r2-b-baseline-1 r2-b-baseline-2 r2-b-baseline-3
 
-# A branch's deck runs beside its top and judges, which do not read it
+# A branch's deck runs beside its top and judges, which do not read it. The
+# grid, signoff's top checks and the judges each run whatever the others
+# gave, and the top step is done only when all three pass.
+top_step = $(MAKE) $(1) && { $(MAKE) $(2); power=$$?; \
+    $(MAKE) -C flow signoff-top ARRANGEMENT=$(3) VARIANT=$(KFT_VARIANT) SIGNOFF_FAIL_OK=1; top=$$?; \
+    $(MAKE) $(4) $(RELEASE_JUDGES) && test $$power -eq 0 && test $$top -eq 0; }
+
 r2-first:
 	@$(call step,route-first,$(MAKE) route-kft $(RELEASE_SLOTS))
 	@$(call beside,$(call step,deck-first,$(MAKE) deck-kft $(RELEASE_SLOTS)),\
-	    $(call step,top-first,$(MAKE) top-kft && $(MAKE) power-first; \
-	    $(MAKE) -C flow signoff-top ARRANGEMENT=first VARIANT=$(KFT_VARIANT); $(MAKE) judge-first $(RELEASE_JUDGES)))
+	    $(call step,top-first,$(call top_step,top-kft,power-first,first,judge-first)))
 
 r2-a:
 	@$(call step,route-a,$(MAKE) route-second $(RELEASE_SLOTS))
 	@$(call beside,$(call step,deck-a,$(MAKE) deck-second $(RELEASE_SLOTS)),\
-	    $(call step,top-a,$(MAKE) top-second && $(MAKE) power-second; \
-	    $(MAKE) -C flow signoff-top ARRANGEMENT=second VARIANT=$(KFT_VARIANT); $(MAKE) judge-second $(RELEASE_JUDGES)))
+	    $(call step,top-a,$(call top_step,top-second,power-second,second,judge-second)))
 
 r2-b:
 	@$(call step,route-b,$(MAKE) route-b $(RELEASE_SLOTS))
 	@$(call beside,$(call step,deck-b,$(MAKE) deck-b $(RELEASE_SLOTS)),\
-	    $(call step,top-b,$(MAKE) top-b && $(MAKE) power-b; \
-	    $(MAKE) -C flow signoff-top ARRANGEMENT=first-drop2 VARIANT=$(KFT_VARIANT); $(MAKE) judge-b $(RELEASE_JUDGES)))
+	    $(call step,top-b,$(call top_step,top-b,power-b,first-drop2,judge-b)))
 
 r2-b-ref:
 	@$(call step,route-b-ref,$(MAKE) route-b-ref $(RELEASE_SLOTS))

@@ -13,7 +13,12 @@ Every judge writes a report whose last line is its verdict (``PASS`` or
 with status 2 and a line starting with ``ERROR``: a missing or unreadable file,
 a crash, or a tool output it cannot parse. A time-out or an undecided proof is
 a failure. None of these is ever read as a pass, and ``judge-summary`` counts
-a missing report or verdict line as a failure too.
+a missing report or verdict line as a failure too. Each judge removes its own
+report before it checks its inputs, and ``judge-all`` removes them all and
+touches ``judge-all.start`` before the first judge starts. The summary reads
+NOT RUN for a report that is missing or not newer than that stamp, so a judge
+that stops never leaves an earlier run's verdict behind, and ``judge-all``
+then exits non-zero.
 
 Running the judges
 ------------------

@@ -210,7 +210,7 @@ baseline-run: baseline-source
 	$(HARDEN_SLOT) $(MAKE) harden SOURCE=$(BASELINE)/source VARIANT=baseline-$(RUN) PERTURB=$(RUN); status=$$?; \
 	    hardened="$$(for master in $(MASTERS); do test -f $(BUILD)/harden/baseline-$(RUN)/$$master.done && printf '%s ' $$master; done)"; \
 	    test -n "$$hardened" || exit 1; \
-	    $(MAKE) signoff VARIANT=baseline-$(RUN) CHECKS=routing MASTERS="$$hardened" && \
+	    $(MAKE) signoff VARIANT=baseline-$(RUN) CHECKS=routing MASTERS="$$hardened" SIGNOFF_FAIL_OK=1 && \
 	    $(DECK_SLOT) $(MAKE) drc VARIANT=baseline-$(RUN) MASTERS="$$hardened" && \
 	    $(MAKE) figures VARIANT=baseline-$(RUN) MASTERS="$$hardened" || exit 1; \
 	    test $$status -eq 0 || { echo "baseline-$(RUN): hardened only $$hardened"; exit $$status; }
@@ -241,17 +241,24 @@ deck-%: FORCE
 
 # signoff's routing, DRC and timing checks of one hardening, a master at a time.
 # The KLayout deck alone takes most of an hour a master: CHECKS=routing,timing
-# leaves it out.
+# leaves it out. The target fails when any master's run does not pass.
+# SIGNOFF_FAIL_OK=1 lets a SIGNOFF FAIL verdict (exit 1) through for the
+# full-size runs, whose figure scripts report it as a miss, while an ERROR
+# (exit 2), a kill or a crash still fails.
 CHECKS ?= routing,drc,timing
 SIGNOFF_NAME = $(VARIANT)$(if $(filter-out first,$(ARRANGEMENT)),-$(ARRANGEMENT))
+SIGNOFF_FAIL_OK ?=
 
 signoff:
 	@test -n "$(VARIANT)" || (echo "signoff needs VARIANT=NAME"; exit 1)
 	mkdir -p $(ROOT)/build/signoff
-	for master in $(MASTERS); do \
+	worst=0; for master in $(MASTERS); do \
 	    (cd $(ROOT) && signoff run signoff/$$master.toml -D variant=$(VARIANT) -D arrangement=$(ARRANGEMENT) $(if $(SIGNOFF_PORTS),-D ports=$(SIGNOFF_PORTS)) \
 	        --only $(CHECKS) --out build/signoff/$$master-$(SIGNOFF_NAME) -j 4 > build/signoff/$$master-$(SIGNOFF_NAME).log 2>&1); \
-	    tail -1 $(ROOT)/build/signoff/$$master-$(SIGNOFF_NAME).log; done
+	    code=$$?; tail -1 $(ROOT)/build/signoff/$$master-$(SIGNOFF_NAME).log; \
+	    if [ $$code -eq 1 ] && [ "$(SIGNOFF_FAIL_OK)" = 1 ]; then code=0; fi; \
+	    if [ $$code -ne 0 ]; then echo "signoff of $$master exited $$code"; worst=1; fi; done; \
+	    exit $$worst
 
 # signoff's routing and placement checks on the top of one hardening with its
 # tie strips, chip ports and grid (make top-grid)
@@ -261,7 +268,8 @@ signoff-top:
 	cd $(ROOT) && signoff run signoff/top.toml -D arrangement=$(ARRANGEMENT) -D top=$(VARIANT) -D variant=$(VARIANT) \
 	    -D design=$(if $(filter chip,$(TOP)),top,top-$(TOP)) -D database=build/power/$(ARRANGEMENT)/$(VARIANT)/top/top_grid.odb --only routing,placement \
 	    --out build/signoff/top-$(SIGNOFF_NAME) -j 2 > build/signoff/top-$(SIGNOFF_NAME).log 2>&1; \
-	    status=$$?; tail -1 build/signoff/top-$(SIGNOFF_NAME).log; exit $$status
+	    status=$$?; tail -1 build/signoff/top-$(SIGNOFF_NAME).log; \
+	    if [ $$status -eq 1 ] && [ "$(SIGNOFF_FAIL_OK)" = 1 ]; then status=0; fi; exit $$status
 
 # Figures of one hardening, each from a fresh process
 figures:

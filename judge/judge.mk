@@ -17,6 +17,10 @@ REF_V ?=
 JUDGE_TIMEOUT ?= 3600
 AREA_LIMIT ?= 3.0
 
+JUDGE_REPORTS = connectivity.txt boundary_drc.txt top_drc.txt timing_slow.txt timing_fast.txt equivalence.txt area_*.txt
+JUDGE_MAKE = $(MAKE) -f $(JUDGE_DIR)/judge.mk
+forget = @mkdir -p $(JUDGE_OUT) && rm -f $(JUDGE_OUT)/$(1)
+
 PYTHON_EXE ?= python3
 JUDGE_PY = env PYTHONPATH=$(JUDGE_DIR) $(PYTHON_EXE)
 STA = timeout $(JUDGE_TIMEOUT) sta -no_splash -exit
@@ -36,22 +40,27 @@ judge-check-inputs:
 # Assembly: the merged GDS and its description
 judge-assemble: judge-check-inputs
 	mkdir -p $(JUDGE_OUT)
+	rm -rf $(JUDGE_OUT)/assembly
 	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/assemble.py --top-def $(TOP_DEF) $(MASTER_FLAGS) \
 	    --out $(JUDGE_OUT)/assembly > $(JUDGE_OUT)/assembly.log 2>&1; \
 	    status=$$?; cat $(JUDGE_OUT)/assembly.log; exit $$status
 
-judge-connect: judge-assemble
+judge-connect:
+	$(call forget,connectivity.txt)
+	$(JUDGE_MAKE) judge-assemble
 	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/connect.py --chip $(JUDGE_OUT)/assembly \
 	    --top-v $(TOP_V) --module $(TOP_MODULE) --out $(JUDGE_OUT)/connectivity.txt
 
-judge-drc: judge-assemble
+judge-drc:
+	$(call forget,boundary_drc.txt)
+	$(JUDGE_MAKE) judge-assemble
 	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/boundary_drc.py --chip $(JUDGE_OUT)/assembly \
 	    --timeout $(JUDGE_TIMEOUT) --out $(JUDGE_OUT)/boundary_drc.txt
 
 # The deck on everything the top DEF draws, over the partitions' M6 straps
 judge-top-drc:
+	$(call forget,top_drc.txt)
 	@test -n "$(TOP_DEF)" || (echo "ERROR: judge-top-drc needs TOP_DEF"; exit 2)
-	mkdir -p $(JUDGE_OUT)
 	timeout $(JUDGE_TIMEOUT) $(JUDGE_PY) $(JUDGE_DIR)/top_drc.py --top-def $(TOP_DEF) $(MASTER_FLAGS) \
 	    --timeout $(JUDGE_TIMEOUT) --out $(JUDGE_OUT)/top_drc.txt
 
@@ -63,12 +72,14 @@ timing = JUDGE_CORNER=$(1) JUDGE_MASTERS="$(MASTER_DIRS)" JUDGE_TOP_V=$(TOP_V) J
     $(STA) $(JUDGE_DIR)/crossing_timing.tcl > $(JUDGE_OUT)/timing_$(1).log 2>&1; \
     status=$$?; tail -n 5 $(JUDGE_OUT)/timing_$(1).log; exit $$status
 
-judge-timing-slow: judge-check-inputs
-	mkdir -p $(JUDGE_OUT)
+judge-timing-slow:
+	$(call forget,timing_slow.txt)
+	$(JUDGE_MAKE) judge-check-inputs
 	$(call timing,slow)
 
-judge-timing-fast: judge-check-inputs
-	mkdir -p $(JUDGE_OUT)
+judge-timing-fast:
+	$(call forget,timing_fast.txt)
+	$(JUDGE_MAKE) judge-check-inputs
 	$(call timing,fast)
 
 # Clock arrival at every partition's clock inputs on the same flat chip, both
@@ -83,32 +94,40 @@ judge-clock-arrivals:
 	$(call arrivals,slow)
 	$(call arrivals,fast)
 
-judge-equiv: judge-check-inputs
+judge-equiv:
+	$(call forget,equivalence.txt)
+	$(JUDGE_MAKE) judge-check-inputs
 	@test -n "$(REF_V)" || (echo "ERROR: equivalence needs REF_V, the RTL's chip netlist"; exit 2)
 	tclsh $(JUDGE_DIR)/equivalence.tcl -top $(TOP_MODULE) -impl "$(TOP_V) $(MASTER_NETLISTS)" \
 	    -ref "$(REF_V)" -work $(JUDGE_OUT)/equivalence -out $(JUDGE_OUT)/equivalence.txt -timeout $(JUDGE_TIMEOUT)
 
-judge-area: judge-check-inputs
-	mkdir -p $(JUDGE_OUT)
+judge-area:
+	$(call forget,area_*.txt)
+	$(JUDGE_MAKE) judge-check-inputs
 	@status=0; for entry in $(MASTER_DIRS); do master=$${entry%%=*}; dir=$${entry#*=}; \
 	    JUDGE_MASTER=$$master JUDGE_NETLIST=$$dir/6_final.v JUDGE_LIMIT=$(AREA_LIMIT) \
 	    JUDGE_OUT=$(JUDGE_OUT)/area_$$master.txt $(STA) $(JUDGE_DIR)/feedthrough_area.tcl \
 	    > $(JUDGE_OUT)/area_$$master.log 2>&1; code=$$?; tail -n 1 $(JUDGE_OUT)/area_$$master.log; \
 	    if [ $$code -gt $$status ]; then status=$$code; fi; done; exit $$status
 
-# Every judge, then one line each
+# Every judge, then one line each. Every report is removed first and the
+# summary takes only reports newer than the start stamp, so a judge that stops
+# reads NOT RUN instead of an earlier run's verdict.
 judge-all:
-	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-connect
-	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-drc
-	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-top-drc
-	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-timing-slow
-	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-timing-fast
-	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-equiv
-	-$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-area
-	$(MAKE) -f $(JUDGE_DIR)/judge.mk judge-summary
+	mkdir -p $(JUDGE_OUT)
+	rm -f $(foreach report,$(JUDGE_REPORTS),$(JUDGE_OUT)/$(report))
+	touch $(JUDGE_OUT)/judge-all.start
+	-$(JUDGE_MAKE) judge-connect
+	-$(JUDGE_MAKE) judge-drc
+	-$(JUDGE_MAKE) judge-top-drc
+	-$(JUDGE_MAKE) judge-timing-slow
+	-$(JUDGE_MAKE) judge-timing-fast
+	-$(JUDGE_MAKE) judge-equiv
+	-$(JUDGE_MAKE) judge-area
+	$(JUDGE_MAKE) judge-summary
 
 judge-summary:
-	@sh $(JUDGE_DIR)/summary.sh $(JUDGE_OUT)
+	@sh $(JUDGE_DIR)/summary.sh $(JUDGE_OUT) "$(MASTERS)"
 
 # Pins of unchanged nets that moved since an earlier hardening, after a netlist drop
 OLD_PLAN ?=
@@ -118,7 +137,7 @@ OLD_HARDENED ?=
 judge-pin-moves:
 	@test -n "$(OLD_PLAN)" -a -n "$(NEW_PLAN)" -a -n "$(OLD_HARDENED)" -a -n "$(HARDENED)" || \
 	    (echo "ERROR: judge-pin-moves needs OLD_PLAN, NEW_PLAN, OLD_HARDENED and HARDENED"; exit 2)
-	mkdir -p $(JUDGE_OUT)
+	$(call forget,pin_moves.txt)
 	tclsh $(JUDGE_DIR)/pin_moves.tcl -old-plan $(OLD_PLAN) -new-plan $(NEW_PLAN) -old $(OLD_HARDENED) \
 	    -new $(HARDENED) -masters "$(MASTERS)" -out $(JUDGE_OUT)/pin_moves.txt
 

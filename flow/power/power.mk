@@ -11,6 +11,7 @@ POWER_ODB ?=
 
 ir-drop:
 	@test -n "$(VARIANT)" || (echo "ir-drop needs VARIANT=NAME"; exit 1)
+	rm -f $(POWER_LEVEL)/masters.txt
 	$(MAKE) -j3 --no-print-directory $(foreach master,$(MASTERS),$(POWER_LEVEL)/$(master)/report.txt)
 	tclsh $(FLOW_DIR)/power/check.tcl masters $(POWER_LEVEL) $(MASTERS) > $(POWER_LEVEL)/masters.txt; \
 	    status=$$?; cat $(POWER_LEVEL)/masters.txt; exit $$status
@@ -32,6 +33,7 @@ POWER_ABSTRACTS = $(foreach master,$(MASTERS),$(POWER_LEVEL)/abstract/$(master).
 
 top-grid:
 	@test -n "$(VARIANT)" || (echo "top-grid needs VARIANT=NAME"; exit 1)
+	rm -f $(POWER_LEVEL)/top.txt
 	@test -f $(TOP_LEVEL)/top.odb || (echo "top-grid needs $(TOP_LEVEL)/top.odb from make tie-strip"; exit 1)
 	$(MAKE) -j3 --no-print-directory $(foreach master,$(MASTERS),$(POWER_LEVEL)/$(master)/report.txt) $(POWER_ABSTRACTS)
 	rm -rf $(POWER_LEVEL)/top && mkdir -p $(POWER_LEVEL)/top

@@ -1,16 +1,26 @@
 # Checks shared by the release figure scripts, sourced by them. Each sets
-# status to 1 when its report is missing or unmet.
+# status to 1 when its report is missing or unmet. When run_start names a
+# file, a report that is not newer than it was left by an earlier run and fails.
 
 section() { printf '\n== %s\n' "$1"; }
+stale() {
+    # stale FILE: true, with a line saying so, when FILE predates run_start
+    if [ -n "${run_start:-}" ] && [ ! "$1" -nt "$run_start" ]; then
+        echo "STALE $1 (not newer than $run_start)"; status=1; return 0
+    fi
+    return 1
+}
 show() {
     # show FILE [LINES]: the file, or its last LINES lines
     if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
+    stale "$1" && return
     if [ $# -gt 1 ]; then tail -n "$2" "$1"; else cat "$1"; fi
 }
 plan_summary() {
     # plan_summary REPORT: a plan's net count by status, its pins kept and moved
     # against a previous plan, its masters and its run time
     if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
+    stale "$1" && return
     awk '$2 == "planned" || $2 == "unplanned" { count[$2]++ }
         END { printf "nets planned %d, unplanned %d\n", count["planned"], count["unplanned"] }' "$1"
     awk '/^(PREVIOUS PLAN|MASTERS)$/ { keep = 1 } /^$/ { keep = 0 } keep || /^RUNTIME/' "$1"
@@ -22,6 +32,7 @@ verdict() {
     # verdict FILE PATTERN: the file's last line that matches, which must say PASS
     local line
     if [ ! -s "$1" ]; then echo "MISSING $1"; status=1; return; fi
+    stale "$1" && return
     line=$(grep -E "$2" "$1" | tail -n 1)
     echo "${line:-NO VERDICT in $1}"
     case "$line" in *PASS*) ;; *) status=1 ;; esac
@@ -43,14 +54,28 @@ hardening() {
     fi
 }
 
-# signoff_logs BUILD: the verdict of every signoff run
+# signoff_logs BUILD NAME...: the verdict of every signoff run, where each
+# NAME is a log that the run must have left (a hardened master or top). Only
+# PASS, OPEN and PARTIAL pass. FAIL, ERROR, a kill, a crash and an empty log fail.
 signoff_logs() {
-    local log line
+    local build=$1 log line name
+    shift
     section "signoff"
-    for log in "$1"/signoff/*.log; do
-        [ -f "$log" ] || { echo "MISSING signoff logs"; status=1; break; }
-        line=$(tail -n 1 "$log")
-        echo "$(basename "$log" .log): $line"
-        case "$line" in "SIGNOFF FAIL"*|"") status=1 ;; esac
+    for name in "$@"; do
+        [ -f "$build/signoff/$name.log" ] || { echo "$name: MISSING $build/signoff/$name.log"; status=1; }
     done
+    for log in "$build"/signoff/*.log; do
+        [ -f "$log" ] || continue
+        stale "$log" && continue
+        line=$(tail -n 1 "$log")
+        echo "$(basename "$log" .log): ${line:-EMPTY}"
+        case "$line" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) ;; *) status=1 ;; esac
+    done
+}
+
+# judges BUILD NAME MASTERS: the judges' summary of one judge folder
+judges() {
+    section "judges $2"
+    if [ -f "$1/judge/$2/judge-all.start" ] && stale "$1/judge/$2/judge-all.start"; then return; fi
+    sh "$(dirname "${BASH_SOURCE[0]}")/../../judge/summary.sh" "$1/judge/$2" "$3" || status=1
 }

@@ -6,7 +6,9 @@ set -u
 build=$1 variant=$2
 status=0
 release=$build/release2
+run_start=$release/start
 . "$(dirname "$0")/figure_checks.sh"
+[ -f "$run_start" ] || { echo "MISSING $run_start"; status=1; }
 
 section "run"
 echo "commit $(cat "$release/commit" 2>/dev/null || echo MISSING)"
@@ -37,11 +39,17 @@ for run in first/baseline-1 first/baseline-2 first/baseline-3 second/baseline-1 
     show "$build/flow/${run%%/*}/harden/${run#*/}/assembly/figures.txt"
 done
 
-signoff_logs "$build"
+expected=()
+for name in "$variant" "$variant-second" "$variant-first-drop2"; do
+    expected+=("top-$name")
+    for run in "$name" "${name/#$variant/baseline-1}" "${name/#$variant/baseline-2}" "${name/#$variant/baseline-3}"; do
+        for master in lane lsu seq; do expected+=("$master-$run"); done
+    done
+done
+signoff_logs "$build" "${expected[@]}"
 
 for name in "first-$variant" "second-$variant" "first-drop2-$variant"; do
-    section "judges $name"
-    sh "$(dirname "$0")/../../judge/summary.sh" "$build/judge/$name" || status=1
+    judges "$build" "$name" "lane lsu seq"
 done
 
 section "pins of unchanged nets moved by the drop"

@@ -6,7 +6,9 @@ set -u
 build=$1 variant=$2
 status=0
 release=$build/release
+run_start=$release/start
 . "$(dirname "$0")/figure_checks.sh"
+[ -f "$run_start" ] || { echo "MISSING $run_start"; status=1; }
 
 section "run"
 echo "commit $(cat "$release/commit" 2>/dev/null || echo MISSING)"
@@ -28,11 +30,14 @@ for run in 1 2 3; do
     show "$build/flow/first/harden/baseline-$run/assembly/figures.txt"
 done
 
-signoff_logs "$build"
+expected=()
+for name in "$variant" "$variant-first-drop" baseline-1 baseline-2 baseline-3; do
+    for master in lane lsu seq; do expected+=("$master-$name"); done
+done
+signoff_logs "$build" "${expected[@]}"
 
 for name in "first-$variant" "first-drop-$variant"; do
-    section "judges $name"
-    sh "$(dirname "$0")/../../judge/summary.sh" "$build/judge/$name" || status=1
+    judges "$build" "$name" "lane lsu seq"
 done
 section "pins of unchanged nets moved by the drop"
 verdict "$build/judge/first-drop-$variant/pin_moves.txt" '^PIN MOVES'
@@ -42,7 +47,7 @@ verdict "$build/power/first/$variant/masters.txt" '^IR-DROP'
 verdict "$build/power/first/$variant/top.txt" '^TOP-GRID'
 
 section "replays"
-line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$release/replay.log" 2>/dev/null | tail -n 1)
+line=$(stale "$release/replay.log" || grep -E '^[0-9]+ passed, [0-9]+ failed$' "$release/replay.log" 2>/dev/null | tail -n 1)
 echo "${line:-NO VERDICT in $release/replay.log}"
 case "$line" in *' passed, 0 failed') ;; *) status=1 ;; esac
 grep -E '^(PASS|FAIL) ' "$release/replay.log" 2>/dev/null

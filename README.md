@@ -39,8 +39,11 @@ on the reduced configuration, on the netlist drop of release 1 and on both
 arrangements of the release-2 drop, the tool end to end on
 the reduced test chip (plan, replay equal to the direct outputs, audit, and
 equivalence of the flattened netlists before and after the tool), the SDC
-check, the freeze list of the test chip, and the planted faults of
-`tests/mutants/table.tsv`.
+check, the freeze list of the test chip, the planted faults of
+`tests/mutants/table.tsv`, and `tests/verdicts/run.sh`, which feeds the
+judges' summary, the release figure checks and the flow's signoff target
+an earlier run's reports, killed and erroring signoff runs and missing logs,
+each of which must fail.
 
 ## Full-size runs
 
