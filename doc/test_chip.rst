@@ -309,8 +309,9 @@ the low ``log2(DATA_W)`` bits of the shift amount.
      - ``HALT``
      - ``SYNC``, then stop and set the halted status bit
 
-Any other ``op`` stops the program with the illegal-instruction status bit set
-and ``PC`` pointing at it. Branch targets are absolute instruction numbers. The
+Any other ``op`` stops the program at once with the illegal-instruction status
+bit set and ``PC`` pointing at it, while the vector and memory instructions
+before it still complete. Branch targets are absolute instruction numbers. The
 program counter wraps at 128.
 
 Results do not depend on timing. Vector instructions take effect in program
@@ -582,8 +583,9 @@ counting the responses waiting in the FIFO, so a response always finds room.
      - set when the memory answered a request with ``mem_rerr``, the lanes'
        store elements arrived in different cycles, a store row arrived with
        no store waiting for it, or an operation arrived at a full queue,
-       cleared by reset. Bit 2 in the release-1 drop, where ``memop_i[48]``
-       clears it too. In the release-2 drop it is also set by a store row in
+       cleared by reset. A response that a reset drops or discards sets no
+       bit. Bit 2 in the release-1 drop, where ``memop_i[48]`` clears it
+       too. In the release-2 drop it is also set by a store row in
        the cycle after a pair row.
 
 .. list-table:: lsu ports
@@ -722,8 +724,9 @@ seq
 ~~~
 
 ``seq`` fetches instructions through a two-entry prefetch queue and executes
-them one at a time. A taken branch empties the queue. Scalar instructions take
-one cycle, except ``SMUL``, which takes four. A vector instruction waits for
+them one at a time. Scalar instructions take one cycle, except ``SMUL``,
+which takes four. A branch that is not taken takes one cycle, and a taken
+branch takes three because it empties the queue. A vector instruction waits for
 the lane credits and, for a memory instruction, for ready. ``SYNC`` and
 ``HALT`` wait until every lane count is zero and ``lsu`` reports idle. Idle
 lags the operations, so ``seq`` trusts it only from the third cycle after the
@@ -832,7 +835,7 @@ The host port runs on ``clk``. A request is taken in a cycle in which
 ``host_req_i`` and ``host_ready_o`` are both high. ``host_ready_o`` is high in
 every cycle outside reset, so the host can send one request a cycle. A read
 taken in cycle ``c`` returns its data with ``host_rvalid_o`` high in cycle
-``c+3``. A write has no response.
+``c+3``. A read sees every write taken before it. A write has no response.
 
 .. list-table:: Host registers
    :header-rows: 1
@@ -851,17 +854,19 @@ taken in cycle ``c`` returns its data with ``host_rvalid_o`` high in cycle
      - ``CONTROL``
      - write
      - bit 0 starts the program at instruction ``bits[14:8]``, and bit 1
-       clears the sticky bits of ``STATUS``
+       clears the sticky bits of ``STATUS``. Reads as zero.
    * - 0x101
      - ``STATUS``
      - read
      - bit 0 running, 1 halted, 2 lane error, 3 lockstep (the lanes' ``done[0]``
        differ in some cycle, while ``done[1]`` is per lane), 4 ``lsu`` replayed, 5 ``lsu`` error, 6 ``lsu`` ready, 7
-       ``lsu`` idle, 8 illegal instruction. Bits 1, 2, 3 and 8 are sticky
-       until cleared through ``CONTROL``. Bits 4 to 7 show ``lsu_status``,
+       ``lsu`` idle, 8 illegal instruction, and bits 9 to 31 read as zero.
+       Bits 1, 2, 3 and 8 are sticky until cleared through ``CONTROL``.
+       Bits 4 to 7 show ``lsu_status``,
        whose bits 2 and 3 only a reset clears. In the release-1 drop, bit 4 reads zero,
        the clear also reaches the ``lsu`` error bit, and bits 16 to 9 hold
-       the nonzero flag of each lane's last completion (lane N at bit 9+N).
+       the nonzero flag of each lane's last completion (lane N at bit 9+N),
+       and bits 17 to 31 read as zero.
    * - 0x102
      - ``PC``
      - read
@@ -870,15 +875,16 @@ taken in cycle ``c`` returns its data with ``host_rvalid_o`` high in cycle
      - ``SLIDE0``, ``SLIDE1``
      - write
      - release-2 drop only: what a ``VSLIDE`` puts into the first lane of
-       chain 0 and chain 1, cleared by reset
+       chain 0 and chain 1, cleared by reset. Read as zero.
    * - 0x110 to 0x11F
      - ``S0`` to ``S15``
      - read, write
      - scalar registers
 
-While the program runs, host writes are ignored and reads are served (an
-instruction buffer read delays fetch by a cycle). Unmapped addresses read as
-zero. A start while running is ignored. Starting clears bits 1 and 8 of
+Host writes taken from the cycle after a start until the program stops are
+ignored. Reads are served while the program runs (an instruction buffer read
+delays fetch by a cycle). Unmapped addresses read as zero. A start while
+running is ignored. Starting clears bits 1 and 8 of
 ``STATUS``.
 
 Clocks
@@ -1034,10 +1040,12 @@ in which the port could be used again.
      - first access after
    * - ``host_*``
      - ``host_ready_o`` falls with ``reset_o`` rising, so no request is taken.
-       A read taken in the last cycles before gives no response.
+       A read taken in the last cycle before ``host_ready_o`` falls gets no
+       response. Earlier reads are answered at ``c+3``, the last two of them
+       while ``host_ready_o`` is already low.
      - ``host_ready_o`` rises in cycle ``R-1`` and a request taken then is
-       served. ``STATUS``, ``PC`` and the scalar registers read zero, and the
-       instruction buffer keeps its contents.
+       served. ``STATUS`` reads 0x80 (idle alone), and ``PC`` and the scalar
+       registers read zero. The instruction buffer keeps its contents.
    * - ``issue``
      - valid low from the first reset cycle, and the lanes drop their queues
      - a start taken in ``R-1`` puts a vector instruction on ``issue`` in
@@ -1104,8 +1112,9 @@ in which the port could be used again.
        clock after ``mrst_n`` rises. Then the incomplete operations are sent
        again from their first element
 
-When both resets are asserted together the chip behaves as after ``rst_n``
-alone, except that nothing is outstanding on the memory port.
+When both resets are asserted together (both low at the same time, in either
+order) the chip behaves as after ``rst_n`` alone, except that nothing is
+outstanding on the memory port.
 
 Power
 -----
