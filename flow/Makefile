@@ -70,7 +70,8 @@ clock:
 	$(ORFS) WORK_HOME=$(CLOCK)/synth MASTER=lane SDC=$(CLOCK)/sdc/lane.sdc VERILOG_FILES="$(RTL_lane)" \
 	    FLOORPLAN=$(CLOCK)/floorplan.tcl place
 	ODB=$(CLOCK)/synth/results/asap7/lane/base/3_place.odb SDC=$(CLOCK)/sdc/lane.sdc \
-	    $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl | tee $(CLOCK)/report.txt
+	    $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl > $(CLOCK)/report.txt; \
+	    status=$$?; cat $(CLOCK)/report.txt; exit $$status
 
 # Sizes and macro places, written into the committed parameter file
 SIZE_RULES ?= $(CASE)/floorplan/$(ARRANGEMENT).in.tcl
@@ -289,7 +290,8 @@ assembly:
 	    ODB=$$odb OUT=$(HARDEN)/assembly/$$master.cells.txt $(OPENROAD) $(FLOW_DIR)/scripts/dump_cells.tcl > /dev/null || exit 1; \
 	    cp $(HARDEN)/results/asap7/$$master/base/6_final.v $(HARDEN)/assembly/$$master.v; done
 	tclsh $(FLOW_DIR)/scripts/assembly.tcl $(TOPNET) $(TOP) $(FLOOR)/top.def $(HARDEN)/assembly "$(MASTERS)" \
-	    $(HARDEN)/assembly/report.txt | tee $(HARDEN)/assembly/figures.txt
+	    $(HARDEN)/assembly/report.txt > $(HARDEN)/assembly/figures.txt; \
+	    status=$$?; cat $(HARDEN)/assembly/figures.txt; exit $$status
 	klayout -zz -rd source_folder=$(HARDEN)/assembly -rd source_def=$(FLOOR)/top.def \
 	    -rd target_image=$(HARDEN)/assembly/placement.png -r $(FLOW_DIR)/scripts/render.py
 

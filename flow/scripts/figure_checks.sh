@@ -39,17 +39,17 @@ verdict() {
 }
 
 # hardening BUILD ARRANGEMENT/VARIANT: its figures, where a figure that the
-# reports lack reads "not run"; signoff's own skips are columns of their own
-# and do not count
+# reports lack reads "not run" and one from a report older than the layout
+# "stale"; signoff's own skips are columns of their own and do not count
 hardening() {
     local figures=$1/flow/${2%%/*}/harden/${2#*/}/figures.txt
     section "hardening $2"
     show "$figures"
     if [ -s "$figures" ] && awk -F '\t' '
         NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i; next }
-        $column["klayout_drc"] == "not run" || $column["signoff_router_violations"] == "not run" { found = 1 }
+        $column["klayout_drc"] ~ /^(not run|stale)$/ || $column["signoff_router_violations"] ~ /^(not run|stale)$/ { found = 1 }
         END { exit !found }' "$figures"; then
-        echo "MISSING deck or router figures in $figures"
+        echo "MISSING or STALE deck or router figures in $figures"
         status=1
     fi
 }

@@ -59,15 +59,30 @@ dict for {master ram} $srams {
     # The flow's KLayout deck runs in its own processes (make drc), the
     # ACTIVE.LUP.1 rules apart from the rest. Runs made before that split
     # left one report of the whole deck.
+    # A report older than the master's final layout judged an earlier
+    # hardening, and its figures read "stale".
     set reports [file join $harden reports asap7 $master base]
+    set layout [file mtime $results/6_final.odb]
     dict set figures klayout_drc "not run"
     if {[file exists $reports/6_drc.lyrdb]} {
         dict set figures klayout_drc [deck_markers $reports/6_drc.lyrdb]
     } elseif {[file exists $reports/6_drc_main.lyrdb] || [file exists $reports/6_drc_lup.lyrdb]} {
         dict set figures klayout_drc [expr {[deck_markers $reports/6_drc_main.lyrdb] + [deck_markers $reports/6_drc_lup.lyrdb]}]
+        foreach deck {6_drc_main.lyrdb 6_drc_lup.lyrdb} {
+            if {[file mtime $reports/$deck] < $layout} {
+                dict set figures klayout_drc stale
+            }
+        }
+    }
+    if {[file exists $reports/6_drc.lyrdb] && [file mtime $reports/6_drc.lyrdb] < $layout} {
+        dict set figures klayout_drc stale
     }
     set report [file normalize $here/../../build/signoff/$master-$variant/report.json]
-    if {[file exists $report]} {
+    if {[file exists $report] && [file mtime $report] < $layout} {
+        foreach column {signoff_router_violations signoff_routing signoff_drc signoff_slack} {
+            dict set figures $column stale
+        }
+    } elseif {[file exists $report]} {
         set file [open $report]
         set signoff [json::json2dict [read $file]]
         close $file

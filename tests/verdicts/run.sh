@@ -216,6 +216,20 @@ report_timed() {
     expect_status "$output" "$wanted" "$pattern"
 }
 
+# hardening_cell MASTER COLUMN VALUE WANTED PATTERN: the fixture table, fresh,
+# with one cell changed
+hardening_cell() {
+    local table
+    table=$(mktemp "$work/figures.XXXXXX")
+    awk -F '\t' -v OFS='\t' -v master="$1" -v name="$2" -v value="$3" '
+        NR == 1 { for (i = 1; i <= NF; i++) if ($i == name) column = i }
+        NR > 1 && $1 == master && column { $column = value; changed = 1 }
+        { print }
+        END { exit !changed }' "$cases/figures.txt" > "$table" ||
+        { echo "the fixture has no $1 row or no $2 column"; return 1; }
+    report_timed hardening flow/first/harden/x/figures.txt "$table" "$after" "$4" "$5"
+}
+
 printf '# pins of unchanged nets\nPIN MOVES PASS: 0 of 96 pins of unchanged nets moved\n' > "$work/pin_moves.txt"
 
 run_case signoff-pass signoff_one 0 "SIGNOFF PASS"
@@ -239,6 +253,11 @@ run_case plan-summary-stale report_timed plan_summary report.txt "$cases/plan_re
 run_case plan-summary-fresh report_timed plan_summary report.txt "$cases/plan_report.txt" "$after" 0 "^nets planned 2, unplanned 1"
 run_case hardening-stale report_timed hardening flow/first/harden/x/figures.txt "$cases/figures.txt" "$before" 1 figures.txt
 run_case hardening-fresh report_timed hardening flow/first/harden/x/figures.txt "$cases/figures.txt" "$after" 0 "^lane"
+run_case hardening-drc-stale hardening_cell lsu klayout_drc stale 1 STALE
+run_case hardening-router-stale hardening_cell seq signoff_router_violations stale 1 STALE
+run_case hardening-drc-not-run hardening_cell lane klayout_drc "not run" 1 MISSING
+run_case hardening-router-not-run hardening_cell lsu signoff_router_violations "not run" 1 MISSING
+run_case hardening-signoff-skip hardening_cell lane signoff_slack "not run" 0 "^lane"
 
 # The signoff target, on a stand-in signoff
 #
