@@ -753,3 +753,16 @@ D1 to D3 from a review of the release-2 netlist drop as specified.
        halo. Case A's ``lsu`` then drops 0.49%. The release run at f28a775
        has the platform's cut.
      - ``runs/pdn_macro_halo.rst``
+   * - N43
+     - ``judge-all`` ignored a judge that stopped and its summary read
+       whatever report was in the folder, so an earlier run's PASS stood
+       for a judge that did not run. The figure checks passed a signoff log
+       that ended in ``SIGNOFF ERROR`` or a kill, and the flow's signoff
+       loop returned the status of ``tail``.
+     - serious
+     - Every judge removes its report first, ``judge-all`` stamps its start
+       and the summary reads NOT RUN for a report that is missing or older.
+       The figure checks take only PASS, OPEN and PARTIAL, expect a log for
+       each hardened master and top, and fail any report older than the
+       run. The signoff loop keeps signoff's status.
+     - ``tests/verdicts/run.sh``, ``runs/judged_again.rst``

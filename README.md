@@ -106,7 +106,9 @@ figure, and the target fails if a report is missing or a check is unmet.
 The release 2.0 run started at commit 2942fbb from a fresh clone with an
 empty `build/` (known issue 29). A run at fdd387f, with the flow's new hold
 repair, started the same way and stopped when its machine was replaced,
-and a run at f28a775 has not finished (Release 2.0 below).
+and so was a run at f28a775. The tool's hardenings of cases A and B and
+of the first arrangement were made again and judged at b62c29c, without
+the baselines (Release 2.0 below).
 
 A hardening of the three masters takes about 40 minutes alone and 105 to
 120 minutes three at a time. The flow's KLayout deck took 60 to 120 minutes
@@ -201,52 +203,50 @@ WNS is +1.0 ps against +3.1, -8.5 and +3.4 ps. Case B's
 `seq` is still above its band, for the host inputs' hold (known issue 18),
 and misses signoff's setup check by 19.0 ps on 4 `host_addr_i` endpoints,
 which it passed with BUFx2 alone. No master has a transition violation.
-These figures come from the routes alone, without judges. The run of
-`make release2` at fdd387f, which carries this flow, stopped part-way when
-its machine was replaced and its build folder was lost. The target was
-started again at f28a775 from a fresh clone with an empty `build/`, and that
-run has not finished either. Its flow is fdd387f's, and every later commit
-up to HEAD plans the first arrangement and cases A, B and C byte for byte
-as it does (the plans made again at HEAD on the run's floorplans differ
-only in their run-time lines), except that HEAD cuts the masters' core grid
-at the macro halo (below). In the run at f28a775:
+These figures come from the routes alone, without judges.
 
-| figure | case A | case B | first arrangement |
+Before 1115dfa the judges and the release figure checks could take a check
+that did not run for a pass: a judge that stopped left an earlier run's
+report for the summary, and a signoff log ending in `SIGNOFF ERROR` or a
+kill was read as passed. The tool's plans of the first arrangement and of
+cases A and B were therefore hardened once more from a fresh clone with an
+empty `build/`, with the masters' core grid cut at the macro halo
+(`runs/pdn_macro_halo.rst`), and judged with the mended scripts from empty
+judge folders (`runs/judged_again.rst`). The plans and routes were started
+at 28aeccd and the rest ran at b62c29c; no file that plans or hardens
+differs between the two. These are the release's current figures:
+
+| bar | case A | case B | first arrangement |
 |---|---|---|---|
-| deck markers, lane / `lsu` / `seq` | 458 / 925 / 687, as the routes above | 1,213 / 920 / 657, as above; baseline-3 1,940 / 878 / 594 | 614 / 653 / 665; baseline-1 607 / 592 / 623, baseline-2 673 / 647 / 679 |
-| joined by abutted pins, boundary and top DRC, equivalence, feedthrough area | pass | pass | pass |
-| crossing setup, slow | 0 of 1,173 fail, worst +81.6 ps | 4 of 1,942 fail (0.2%), worst -19.0 ps, the `host_addr_i` inputs of `seq` (known issue 3) | 0 of 1,173, worst +75.9 ps |
-| crossing hold, fast | 0 of 1,170, worst +25.5 ps | 0 of 1,939, worst +22.2 ps | 0 of 1,170, worst +29.9 ps |
-| masters' IR drop (2%) | `lsu` 2.22% on VDD, missed; lane and `seq` pass | pass, `seq` 1.45% at most | pass |
-| top grid (3%, 5% with the master) | pass | pass | pass |
-| signoff, each master alone | lane hold -27.1 ps; `lsu` setup -33.6 ps on 2 staged `done` feeds and 1 M2 spacing violation; `seq` hold -15.9 ps on 4 `done_i` | lane setup -6.1 ps, hold -31.8 ps; `lsu` setup -22.0 ps; `seq` setup -19.0 ps | lane setup -3.8 ps, hold -26.0 ps; `lsu` setup -6.1 ps; `seq` passes |
+| inter-partition nets joined by abutted pins | met: 1,030 of 1,030 | met: 4,998 checked, 408 of them tie nets, 0 not joined, 0 shorts | met: 2,694 checked, 216 tie nets, 0 not joined |
+| zero DRC across partition boundaries, clean top | met: boundary 0, top 0 | met: 0, 0 | met: 0, 0 |
+| crossing paths: no hold miss, at most 1% setup misses | met: 0 of 1,173 setup (+81.6 ps slow), 0 of 1,170 hold (+16.3 ps fast) | met: 4 of 1,942 setup (0.2%, -23.5 ps, `seq`'s `host_addr_i`), 0 of 1,939 hold (+21.2 ps) | met: 0 of 1,173 (+76.2 ps), 0 of 1,170 (+26.4 ps) |
+| each master's DRC and WNS no worse than the baselines | `lsu` met: 963 markers inside 927 to 999 of its three baseline runs with the same grid cut, router DRC 0, WNS positive in all; lane 471 and `seq` 687 against baselines with the platform's cut (456 at most, and 597 to 679): not judged with the new grid | lane 1,145, `lsu` 890, `seq` 677; the baselines with the platform's grid cut are in the table above | lane 602, `lsu` 598, `seq` 649 against 607 / 592 / 623 and 673 / 647 / 679 in two baseline runs with the platform's grid cut at f28a775 (the third was lost); router DRC 0 on every master |
+| feedthrough cells at most 3% of a master | met: 0.20, 0.20, 0.52% | met: lane 1.71%, `lsu` 0, `seq` 0.27% | met: 1.14, 0, 0.29% |
+| no pin of an unchanged net moves after the drop | | met: 0 of 1,532 on the hardened DEFs; case C 0 of 1,154 on the plans | |
+| logic equal to the RTL | met | met | met |
+| IR drop within the shares | met: masters 0.55% at most; top grid 2.61%, 2.96% with the master (`u_seq`) | met: 0.89%; 1.79%, 2.37% | met: 0.81%; 1.78%, 2.31% |
+| a full plan in a few minutes | met: 5.7 s | met: 7.3 s with `-previous` | met: 6.9 s |
 
-At five hours and twenty minutes every hardening but case B baseline-1's
-`lsu` had finished. Still to run were that `lsu`, the decks and figures of
-six baseline runs, case B's pin count and the release's figures. Every hardening repeated the
-figures of the same flow's earlier runs exactly, where there was one.
-
-Case A's `lsu` misses its IR-drop share because the platform's grid cuts
-the core grid 2 um around each macro, while the placer puts cells 1 um
-from it, so the rows between are fed along their M1 and M2 rails alone
-(`runs/pdn_macro_halo.rst`). Built again on the release's routed `lsu` with
-the cut at the 1 um halo, the grid drops 3.05 mV (0.48%) where the
-platform's gave 14.0 mV, while M5 straps three times as dense gave 12.5 mV.
-HEAD makes that cut in every master (`flow/scripts/pdn.tcl`). Case A's
-`lsu` hardened so drops 3.06 mV (0.49%), misses signoff's setup by 3.5 ps
-on the same two staged feeds and has no router violation; its baseline-1
-drops 0.46%. The tool's `lsu` has 963 deck markers against 925 (18 more
-M5.S.5 and 14 more M4.S.5), 5 above the highest baseline run with the
-platform's cut; the baselines' decks with the new cut were not run, and
-the other masters and baselines were not hardened with it.
+Signoff's routing and timing checks of each master alone still miss by a
+little (known issue 3), and its top checks read open for routing on each
+top (known issue 2). The baselines of the first arrangement and case B were
+not hardened with the grid cut. The verdicts of the release-1.0 table and
+of the 2942fbb table above were read by the judges and figure checks
+before 1115dfa. Both runs started from an empty `build/`, so no earlier
+run's report was there to be read, but the 2942fbb run took four hand
+steps in its build folder (known issue 29), and a signoff ERROR would have
+passed either run's figure checks, as case B's top check did at first in the 2942fbb run (known issue 2). Their build folders were lost with their
+machines, so they were not judged again. The unfinished run at f28a775 was
+lost the same way and is superseded by this one.
 
 ## Known issues
 
 Each is open, with its reason.
 
 1. The flow's KLayout deck runs its two ACTIVE.LUP.1 rules flat in a second process, because in deep mode they took an hour each and 16 GB on `lsu`. On `baseline-1`'s lane the split gave the same 607 markers item for item. A tiled run is no substitute: rule GATE.AUX.2 sizes gates by 1 mm.
-2. The tie strips' own shapes carry 1,080 deck markers, exactly the TIELO cell's own five (4 LIG.LISD.S.7, 1 V0.S.1) at each of the 216 cells; the cell alone gives 7, two of them latch-up markers that the strip's taps clear. The top DRC judge (`judge-top-drc`, in `judge-all`) runs the flow's deck on the whole top with its grid and finds no marker of the top's own on kft-8 and on case B. Signoff's routing check cannot judge a top with its grid (`make -C flow signoff-top`, run on kft-8, and again with signoff 1.6d with the same result; `signoff/pending` lists it as a tool row, so the check reads open): its rule check stops on the grid's stacked vias (DRT-0100, `stack_v6` has no M6 shape), and its short check reads the partitions from the tie-strip abstracts in the grid's database, whose one cover a layer reads as 20 shorts under the stacks; the partitions' layouts show no top M7 or V6 shape within 32 nm of a partition shape of another net. In the release-2.0 run at 2942fbb both checks ran on each case's top with its grid: placement passes on the first arrangement, case A and case B (case B's at first stopped on the top module's name, `chip_drop2_first` against the design file's `chip`; it now has a design file of its own, and that check passed when run from 4ca3d08 on the release's database), and routing reads open on all three for the reasons above (on case A, whose top has no tie strip, the rule check also finds no routed net). Signoff's DRC, LVS, grid and IR checks were not run on any top.
-3. Each master alone misses signoff by a little while the assembled chips pass every crossing judge, except case B's at f28a775, where 4 of 1,942 crossing endpoints fail setup by up to 19.0 ps (0.2%, within the 1% of the bars): the `host_addr_i` inputs of `seq`, with the cause below. In the release-2.0 run at 2942fbb: on the first arrangement the lane misses setup by 3.8 ps on one internal path (`op_s1` to `alu_result`) and hold by 26.0 ps at the fast corner on 47 `issue_i` endpoints, `lsu` setup by 14.5 ps on 8 `st_data_i` endpoints and `seq` setup by 8.7 ps on 15 internal endpoints; on case A the lane misses hold by 27.1 ps on 78 endpoints, `lsu` output setup by 37.4 ps on 5 staged `done` feeds (known issue 5), `seq` setup by 12.4 ps on 54 internal endpoints and hold by 15.0 ps on 4 `done_i` endpoints; on case B the lane misses setup by 6.1 ps on 6 `ld_data_i` endpoints and hold by 31.8 ps on 49 `issue_i` endpoints, `lsu` setup by 24.3 ps on 9 `st_data_i` endpoints, and `seq` passes. Causes read from signoff's reports and the flow's logs:
+2. The tie strips' own shapes carry 1,080 deck markers, exactly the TIELO cell's own five (4 LIG.LISD.S.7, 1 V0.S.1) at each of the 216 cells; the cell alone gives 7, two of them latch-up markers that the strip's taps clear. The top DRC judge (`judge-top-drc`, in `judge-all`) runs the flow's deck on the whole top with its grid and finds no marker of the top's own on kft-8 and on case B. Signoff's routing check cannot judge a top with its grid (`make -C flow signoff-top`, run on kft-8, and again with signoff 1.6d with the same result; `signoff/pending` lists it as a tool row, so the check reads open): its rule check stops on the grid's stacked vias (DRT-0100, `stack_v6` has no M6 shape), and its short check reads the partitions from the tie-strip abstracts in the grid's database, whose one cover a layer reads as 20 shorts under the stacks; the partitions' layouts show no top M7 or V6 shape within 32 nm of a partition shape of another net. In the release-2.0 run at 2942fbb both checks ran on each case's top with its grid: placement passes on the first arrangement, case A and case B (case B's at first stopped on the top module's name, `chip_drop2_first` against the design file's `chip`; it now has a design file of its own, and that check passed when run from 4ca3d08 on the release's database), and routing reads open on all three for the reasons above (on case A, whose top has no tie strip, the rule check also finds no routed net). The same holds in the run at b62c29c. Signoff's DRC, LVS, grid and IR checks were not run on any top.
+3. Each master alone misses signoff by a little while the assembled chips pass every crossing judge. Case B's chip has 4 of 1,942 crossing endpoints failing setup by up to 23.5 ps (0.2%, within the 1% of the bars), the `host_addr_i` inputs of `seq`, with the cause below. In the run at b62c29c (`runs/judged_again.rst`): on the first arrangement the lane misses hold by 24.9 ps at the fast corner on 47 `issue_i` endpoints and `lsu` setup by 7.9 ps on 4 `st_data_i` endpoints, and `seq` passes; on case A the lane misses hold by 27.2 ps on 79 `issue_i` endpoints, `lsu` output setup by 3.5 ps on 2 staged `reset_i` feeds (known issue 5) and `seq` hold by 15.9 ps on 4 `done_i` endpoints; on case B the lane misses setup by 4.6 ps on 5 `ld_data_i` endpoints and hold by 32.4 ps on 48 `issue_i` endpoints, `lsu` setup by 19.1 ps on 22 `st_data_i` endpoints, and `seq` setup by 23.5 ps on 4 `host_addr_i` endpoints. The release-2.0 run at 2942fbb had misses of the same kinds on the same ports. Causes read from signoff's reports and the flow's logs:
    - The input misses are budgets whose window between setup and hold is too narrow for hold repair. The lane's `issue_i[27]` has a maximum input delay of 547 ps and a hold ask of 157.2 ps; its 15 BUFx2 take 157 ps at the fast corner and leave 52 ps of setup slack at the slow corner, and the flow's repair after global routing stopped 16.8 ps short (its 10 ps margin included) with 4 buffers added ("Unable to repair all hold checks within margin"), since one more costs about 25 ps slow. Case A's `seq` `done_i[0]` (maximum 962 ps, no hold ask) misses hold by 15.0 ps with 23 ps of setup slack left. `lsu`'s `st_data_i[251]` (maximum 856 ps, no hold ask) is the other way round: it misses setup by 14.5 ps behind 5 hold buffers while its hold slack is +48.6 ps, so the repair after the tree, on estimated wires, put in a buffer or two more than the routed master needs, and no later step takes one out. The plan's warning of a hold ask that costs more slow time than the maximum leaves looks only at the ask, not at the hold that every input needs beyond the master's mean clock arrival (its capture flops' skew, the hold uncertainty and the flop's hold time, about 30 to 40 ps at the fast corner). Signoff adds to each: it times the reference pin of `at_mean_arrival` early and the capture flop late, each with the 5% derate, and gives a port's reference pin no reconvergence credit (31.5 ps between them on `issue_i[27]`, 35 ps on `st_data_i[251]`).
    - The internal misses of the lane and `seq` are the flow's own timing closure on those paths; the flow's final report has the lane's at -3.79 ps, and the baseline runs miss the same lane path by 24.9 to 39.0 ps. The lane's SDC drives its clock port by a BUFx2 cell, as signoff requires of every port, and OpenSTA gives no reconvergence credit at a port, so the cell's late and early delays (51.8 and 45.1 ps) cost a path that splits there 6.7 ps.
    - The flow's hold repair runs before detailed routing, with a 10 ps margin. The period was fixed before tuning and is not eased.
@@ -260,7 +260,7 @@ Each is open, with its reason.
 10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width (in the plans of the release run at f28a775, 4 die-facing pins of `lsu` and `seq` on the first arrangement and 3 on case B reach 8 nm into the 1 um halo of an SRAM's shadow, and no pin reaches a macro's own projection); all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock trees are ranked by an arrival estimated from the middles of interface stretches before pins exist, so a placed tap can be longer than its estimate, and the reset release is still ranked by link depth; a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
 11. Unplanned nets: where a pin of an unplanned net would face a slot exit of the next copy, the plan stops with `tracks` rather than leaving the other nets unplanned too. Ports unplanned at every site get no pin, and the test chip's flow has no step that places them (its `pins.tcl` stops with FLW-0928). A net that joins two ports of one instance is left unplanned and kept in `top.v` as it was, and the audit lists it as needing top-level wire.
 12. A pin layer with two different track patterns in its preferred direction is refused rather than read; a routing blockage on any pin layer shadows every pin layer; `audit` checks pin shapes and the connectivity of the tool's `top.v` against the original netlist, by port names inside a master, but not chip-port pin geometry. An audit of a pins DEF that lacks one bit of a bus reports a bit-count mismatch instead of the missing pin.
-13. Case A (`runs/second_kft3.rst`; the release-2.0 run gave the same figures): the second arrangement's `lsu` now closes its tree and hold repair, after the tree builder's obstruction handling was turned off for it (its SRAM row had moved the west trunk 80 to 90 um east; design review N27), and the chip was assembled and judged. Open: `lsu` has one router violation (M5 spacing between the pin of `ld_data_o[54]` and the outline keepout) and its staged feeds fail signoff (known issue 5); its deck count is 2 above the highest of its three baseline runs and the lane's 2 above, both inside the runs' spread of 127 and 73, while `seq`'s 780 is 56 above its band, with 140 M4.S.5 markers within 5 um of its pins against 30 to 60 (known issue 18); `lsu` misses its IR-drop share (2.31% on VDD in the release-2.0 run, 2.22% at f28a775), as its baseline-1 does on the same floorplan (2.93%). The cause is the platform's grid, which cuts the core grid 2 um around each SRAM while cells stand 1 um from it; cut at the halo, as HEAD does, the same master drops 0.49% (`runs/pdn_macro_halo.rst`), but the release runs and the baselines were hardened with the platform's cut. No tie strip: the plan ties no slot input at the die on this arrangement, and the top carries only its chip ports. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
+13. Case A (`runs/second_kft3.rst`; the release-2.0 run gave the same figures): the second arrangement's `lsu` now closes its tree and hold repair, after the tree builder's obstruction handling was turned off for it (its SRAM row had moved the west trunk 80 to 90 um east; design review N27), and the chip was assembled and judged. In the release-2.0 run `lsu` had one router violation (M5 spacing between the pin of `ld_data_o[54]` and the outline keepout) and its staged feeds failed signoff (known issue 5); its deck count is 2 above the highest of its three baseline runs and the lane's 2 above, both inside the runs' spread of 127 and 73, while `seq`'s 780 is 56 above its band, with 140 M4.S.5 markers within 5 um of its pins against 30 to 60 (known issue 18); `lsu` missed its IR-drop share (2.31% on VDD in the release-2.0 run), as its baseline-1 did on the same floorplan (2.93%), because the platform's grid cuts the core grid 2 um around each SRAM while cells stand 1 um from it (`runs/pdn_macro_halo.rst`). With the cut at the halo, in the run at b62c29c, `lsu` drops 0.49%, has no router violation and 963 deck markers inside its baselines' 927 to 999, and misses only output setup by 3.5 ps on 2 staged feeds (`runs/judged_again.rst`). The lane and `seq` baselines were not hardened with that cut. No tie strip: the plan ties no slot input at the die on this arrangement, and the top carries only its chip ports. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
 14. Replay: a class anchored to a shadow that disappears, or whose partner is gone (the `seq`/`lsu` swap), stops the replay, and the fallback is `plan -previous` on the new floorplans, which moved 372 of 1,566 pins off their anchors on the swap. Classes between the same limits move together, so a reshape that leaves a stretch shorter than its group needs also stops; a spread group often fills its stretch. Replay keeps spread groups only at `pin_pitch` apart in its check.
 15. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
 16. Unit tests cover the tap uncertainty terms only through the worked example, and not a chip exception whose one end reaches a master while the other does not (the tool drops it there).
@@ -276,8 +276,8 @@ Each is open, with its reason.
 26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
 27. The release-2 drop's neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists. Case C is planned only, as release 2 specifies: its masters' deck, WNS, area and crossing timing are unknown.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
-29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target was started at fdd387f from a fresh clone with an empty `build/`, and that run was lost with its machine before it finished. It was started again at f28a775 the same way and has not finished. The target needs more than one sitting on this machine and resumes from its stamps, so a sitting that finds its build folder gone starts again from the beginning.
+29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target was started at fdd387f from a fresh clone with an empty `build/`, and that run was lost with its machine before it finished. It was started again at f28a775 the same way and lost again. The target needs more than one sitting on this machine and resumes from its stamps, so a sitting that finds its build folder gone starts again from the beginning. The tool's three hardenings were made again and judged in one sitting at b62c29c, without the baselines (`runs/judged_again.rst`).
 30. In the release-2.0 run case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. With delay cells in hold repair (4d2e2f9) the three runs take 1,537 to 1,661 hold cells and finish, with 878 to 1,065 deck markers, and the tool's `lsu` has 920 (`runs/hold_delay_cells_baselines.rst`). The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
-31. In the release-2.0 run at 2942fbb, case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. Its five bump columns put a VDD bump over `seq` and the VSS bumps 53 um to either side. The grid now has six columns (efce16c): run on the release's hardened masters and tops, it passes on all three cases (case B 1.75% and 2.55% summed, the first arrangement 1.77% and 2.92%, case A 2.62% and 3.39%; `runs/top_grid_bumps.rst`). Only the bump pins changed, not the grid's metal, and the judges and signoff's top checks were not run again on it. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
+31. In the release-2.0 run at 2942fbb, case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. Its five bump columns put a VDD bump over `seq` and the VSS bumps 53 um to either side. The grid now has six columns (efce16c): run on the release's hardened masters and tops, it passes on all three cases (case B 1.75% and 2.55% summed, the first arrangement 1.77% and 2.92%, case A 2.62% and 3.39%; `runs/top_grid_bumps.rst`). Only the bump pins changed, not the grid's metal. In the run at b62c29c, with six columns and the masters' grid cut at the macro halo, every top passes with its judges and signoff's top placement check: case B 1.79% and 2.37% summed, the first arrangement 1.78% and 2.31%, case A 2.61% and 2.96%. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A port that a netlist declares as `\done_i[0] ` is `done_i\[0\]` in an OpenROAD database. The tool looks a port up under both spellings and reads `done_i\[0\]` back as `done_i[0]`, so such a master can be planned (also with a tap on such a port), replayed, hooked with `kft::apply_changes` and audited as a hardened database. The pins DEF spells such a port `done_i\[0\]`, as DEF does, but names the ports of an added group with a gap in its bits by bit, and `read_def -floorplan_initialize` on a database read from `MASTER.v` skips those pins (ODB-0247). The test chip's pin hook and `kft::apply_changes` find them under either name, and the test chip's masters declare no escaped ports. Master ports with ascending ranges (`[0:2]`) and an escaped port that shares its base name with a vector port are refused, since the reader and the top netlist's writer assume neither. The buffer cells' function is read from the configuration's Liberty files, so a configuration without them can name an inverter in `buffer` or `clock_buffer`.
 
