@@ -221,7 +221,7 @@ differs between the two. These are the release's current figures:
 | inter-partition nets joined by abutted pins | met: 1,030 of 1,030 | met: 4,998 checked, 408 of them tie nets, 0 not joined, 0 shorts | met: 2,694 checked, 216 tie nets, 0 not joined |
 | zero DRC across partition boundaries, clean top | met: boundary 0, top 0 | met: 0, 0 | met: 0, 0 |
 | crossing paths: no hold miss, at most 1% setup misses | met: 0 of 1,173 setup (+81.6 ps slow), 0 of 1,170 hold (+16.3 ps fast) | met: 4 of 1,942 setup (0.2%, -23.5 ps, `seq`'s `host_addr_i`), 0 of 1,939 hold (+21.2 ps) | met: 0 of 1,173 (+76.2 ps), 0 of 1,170 (+26.4 ps) |
-| each master's DRC and WNS no worse than the baselines | `lsu` met: 963 markers inside 927 to 999 of its three baseline runs with the same grid cut, router DRC 0, WNS positive in all; lane 471 and `seq` 687 against baselines with the platform's cut (456 at most, and 597 to 679): not judged with the new grid | lane 1,145, `lsu` 890, `seq` 677; the baselines with the platform's grid cut are in the table above | lane 602, `lsu` 598, `seq` 649 against 607 / 592 / 623 and 673 / 647 / 679 in two baseline runs with the platform's grid cut at f28a775 (the third was lost); router DRC 0 on every master |
+| each master's DRC and WNS no worse than the baselines | `lsu` met: 963 markers inside 927 to 999 of its three baseline runs with the same grid cut, router DRC 0, WNS positive in all; lane 471 and `seq` 687 against baselines with the platform's cut (456 at most, and 597 to 679): not judged with the new grid | not judged with the new grid: lane 1,145, `lsu` 890, `seq` 677, against baselines with the platform's cut in the table above, where `seq` was above its band | not judged with the new grid: lane 602, `lsu` 598, `seq` 649 against 607 / 592 / 623 and 673 / 647 / 679 in two baseline runs with the platform's cut at f28a775 (the third was lost); router DRC 0 on every master |
 | feedthrough cells at most 3% of a master | met: 0.20, 0.20, 0.52% | met: lane 1.71%, `lsu` 0, `seq` 0.27% | met: 1.14, 0, 0.29% |
 | no pin of an unchanged net moves after the drop | | met: 0 of 1,532 on the hardened DEFs; case C 0 of 1,154 on the plans | |
 | logic equal to the RTL | met | met | met |
@@ -236,7 +236,8 @@ of the 2942fbb table above were read by the judges and figure checks
 before 1115dfa. Both runs started from an empty `build/`, so no earlier
 run's report was there to be read, but the 2942fbb run took four hand
 steps in its build folder (known issue 29), and a signoff ERROR would have
-passed either run's figure checks, as case B's top check did at first in the 2942fbb run (known issue 2). Their build folders were lost with their
+passed either run's figure checks, as case B's top check did at first in
+the 2942fbb run (known issue 2). Their build folders were lost with their
 machines, so they were not judged again. The unfinished run at f28a775 was
 lost the same way and is superseded by this one.
 
