@@ -63,19 +63,23 @@ dict for {master ram} $srams {
     # hardening, and its figures read "stale".
     set reports [file join $harden reports asap7 $master base]
     set layout [file mtime $results/6_final.odb]
-    dict set figures klayout_drc "not run"
+    set decks {}
     if {[file exists $reports/6_drc.lyrdb]} {
-        dict set figures klayout_drc [deck_markers $reports/6_drc.lyrdb]
+        set decks {6_drc.lyrdb}
     } elseif {[file exists $reports/6_drc_main.lyrdb] || [file exists $reports/6_drc_lup.lyrdb]} {
-        dict set figures klayout_drc [expr {[deck_markers $reports/6_drc_main.lyrdb] + [deck_markers $reports/6_drc_lup.lyrdb]}]
-        foreach deck {6_drc_main.lyrdb 6_drc_lup.lyrdb} {
+        set decks {6_drc_main.lyrdb 6_drc_lup.lyrdb}
+    }
+    dict set figures klayout_drc "not run"
+    if {[llength $decks] > 0} {
+        set markers 0
+        set stale 0
+        foreach deck $decks {
+            incr markers [deck_markers $reports/$deck]
             if {[file mtime $reports/$deck] < $layout} {
-                dict set figures klayout_drc stale
+                set stale 1
             }
         }
-    }
-    if {[file exists $reports/6_drc.lyrdb] && [file mtime $reports/6_drc.lyrdb] < $layout} {
-        dict set figures klayout_drc stale
+        dict set figures klayout_drc [expr {$stale ? "stale" : $markers}]
     }
     set report [file normalize $here/../../build/signoff/$master-$variant/report.json]
     if {[file exists $report] && [file mtime $report] < $layout} {
