@@ -835,7 +835,8 @@ The host port runs on ``clk``. A request is taken in a cycle in which
 ``host_req_i`` and ``host_ready_o`` are both high. ``host_ready_o`` is high in
 every cycle outside reset, so the host can send one request a cycle. A read
 taken in cycle ``c`` returns its data with ``host_rvalid_o`` high in cycle
-``c+3``. A read sees every write taken before it. A write has no response.
+``c+3``. A read sees every write taken before it, except the release-1 drop's
+clear of ``STATUS`` bit 5 (see `Netlist drop`_). A write has no response.
 
 .. list-table:: Host registers
    :header-rows: 1
