@@ -431,6 +431,28 @@ crosses no abutment, so it also needs top-level wire and is counted and
 listed. An unplanned net therefore stays listed until it is joined by some
 other means.
 
+A chip port is drawn at the top on its host's pin, so that pin must lie on
+a die-facing stretch of the host instance (Interfaces in ``planning.rst``).
+Every chip port whose net reaches exactly one partition instance is checked.
+The pin is taken as mapped into the chip, and it must touch its instance's
+outline on one edge. The band from that part of the edge out to the die
+boundary, as wide as the pin, must be free of every other partition
+instance. A port whose host port has no pin shape is listed as
+``CHIP  P  no pin on I/Q``, and one whose pins all fail the test as
+``CHIP  P  I/Q is not on a die-facing edge``. Here P is the chip port, I
+the host instance and Q its port bit, and C below is the number of chip
+ports checked. The line
+``kahoolawe-ft: K of C chip ports not on a die-facing pin of their host``
+follows the count of joined nets, and K above zero gives exit status 1.
+
+A master's port width comes from its netlist, which is ``MASTER.v`` in DIR
+where there is one and otherwise the master's netlist in CONFIG. A layout
+that lacks one bit of a bus therefore has a port bit without a pin, and its
+net is listed as ``NET  N  no pin on I/Q[k]`` (or with a ``CHIP`` line on a
+chip port's host) instead of stopping the audit on a width mismatch. An
+added port is known only from the layout when DIR holds no ``MASTER.v``, so
+a missing bit of it still stops the audit there.
+
 Netlist
 ~~~~~~~
 
@@ -500,6 +522,7 @@ gives
     NET  rdy  u_hub/rdy_o does not reach u_ctl/rdy_i
     NET  rdy  u_ctl/rdy_i is tied by top cell kft_tie_planted while u_hub/rdy_o drives it in the configuration's netlist
     kahoolawe-ft: 0 of 58 inter-partition nets not joined by touching pins
+    kahoolawe-ft: 0 of 8 chip ports not on a die-facing pin of their host
     kahoolawe-ft: 2 differences from the configuration's netlist over 36 nets
 
 and a pin moved by one track gives a line such as ``NET  ld_t0__u_t1[0]

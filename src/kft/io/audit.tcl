@@ -86,11 +86,12 @@ proc kft::io::original_masters {config} {
 }
 
 # Checks an assembled chip: every inter-partition net joined by touching
-# pins, the top netlist connected as the configuration's own, every
-# stage buffer of a change list beside a layout where it was planned, and
-# every feedthrough and tap buffer that a layout holds of its planned cell.
-# Returns {nets N problems {{NET REASON}...} original M
-# differences {{NET|PORT NAME REASON}...} stages S
+# pins, every chip port of one partition on a die-facing pin, the top
+# netlist connected as the configuration's own, every stage buffer of a
+# change list beside a layout where it was planned, and every feedthrough
+# and tap buffer that a layout holds of its planned cell.
+# Returns {nets N problems {{NET REASON}...} ports C hidden {{PORT REASON}...}
+# original M differences {{NET|PORT NAME REASON}...} stages S
 # misplaced {{MASTER NAME REASON}...} buffers B mistyped {{MASTER NAME REASON}...}}.
 proc kft::audit {config args} {
   set config [kft::io::config_dict $config]
@@ -146,25 +147,24 @@ proc kft::audit {config args} {
   set original [kft::io::read_top_netlist $config $originals $instances]
 
   # The top netlist of the folder is audited when it has one. Its masters
-  # carry the ports of their layouts as well, and a port without a pin
-  # shape, such as one of an unplanned net, has an empty shape list. A DEF
-  # layout can name an escaped scalar like a vector bit, so the master's
-  # netlist in the folder, where there is one, tells them apart.
+  # carry the ports of the folder's master netlist, where there is one, and
+  # of their layouts. A port without a pin shape, such as one of an
+  # unplanned net or a bus bit that the layout lacks, has an empty shape
+  # list. A DEF layout can name an escaped scalar like a vector bit, so the
+  # folder's netlist also tells them apart.
   set top [dict get $config top verilog]
   set masters $originals
   if {$masters_dir ne "" && [file exists [file join $masters_dir top.v]]} {
     set top [file join $masters_dir top.v]
     dict for {master layout} $layouts {
-      dict for {port info} [dict get $layout ports] {
-        dict set masters $master ports $port direction [dict get $info direction]
-      }
       set file [file join $masters_dir $master.v]
       if {[file exists $file]} {
         dict for {port info} [kft::io::declared_ports [kft::io::read_netlist $file 0] $master $file 0] {
-          if {[dict exists $masters $master ports $port]} {
-            dict set masters $master ports $port port [dict get $info port]
-          }
+          dict set masters $master ports $port $info
         }
+      }
+      dict for {port info} [dict get $layout ports] {
+        dict set masters $master ports $port direction [dict get $info direction]
       }
     }
   }
@@ -186,6 +186,8 @@ proc kft::audit {config args} {
   set terminals [dict get $connections terminals]
 
   set result [kft::io::unjoined_nets $layouts $instances $terminals]
+  set result [dict merge $result [kft::io::hidden_chip_ports $layouts $instances $terminals \
+    [dict get $placement die]]]
   set differences [kft::io::compare_netlists [dict get $original nets] $terminals $originals $masters $instances]
   foreach {master port} $missing {
     foreach inst [lsort [dict keys $instances]] {
@@ -547,4 +549,113 @@ proc kft::io::unjoined_nets {layouts instances net_terminals} {
     }
   }
   return [dict create nets $count problems $problems]
+}
+
+# Chip ports of NET_TERMINALS whose net reaches one partition instance,
+# their host, and whether a pin of the host on that net faces the die. DIE
+# is the die area in the chip. Returns {ports C hidden {{PORT REASON}...}},
+# with C the ports checked and those without such a pin.
+proc kft::io::hidden_chip_ports {layouts instances net_terminals die} {
+  set outlines [dict create]
+  dict for {name inst} $instances {
+    lassign [dict get $inst origin] x y
+    lassign [dict get $layouts [dict get $inst master] size] w h
+    dict set outlines $name [list $x $y [expr {$x + $w}] [expr {$y + $h}]]
+  }
+
+  set count 0
+  set hidden {}
+  dict for {net terminals} $net_terminals {
+    set chip_ports {}
+    set parts {}
+    foreach terminal $terminals {
+      lassign $terminal role instance port
+      if {$role eq "cell"} {
+        continue
+      } elseif {$instance eq ""} {
+        lappend chip_ports $port
+      } else {
+        lappend parts [list $instance $port]
+      }
+    }
+    set owners [lsort -unique [lsearch -all -inline -index 0 -subindices $parts *]]
+    if {[llength $chip_ports] == 0 || [llength $owners] != 1} {
+      continue
+    }
+
+    # host pins in chip coordinates
+    set host [lindex $owners 0]
+    set inst [dict get $instances $host]
+    set layout [dict get $layouts [dict get $inst master]]
+    set placed {}
+    set facing 0
+    foreach part $parts {
+      set shapes [dict get $layout pins [lindex $part 1]]
+      if {[llength $shapes]} {
+        lappend placed [join $part /]
+      }
+      foreach shape $shapes {
+        set rect [kft::io::chip_rect [lrange $shape 1 4] [dict get $layout size] \
+          [dict get $inst origin] [dict get $inst orient]]
+        if {[kft::io::faces_die $rect $host $outlines $die]} {
+          set facing 1
+        }
+      }
+    }
+
+    foreach port $chip_ports {
+      incr count
+      if {$facing} {
+        continue
+      }
+      if {[llength $placed] == 0} {
+        lappend hidden [list $port "no pin on [join [lmap part $parts {join $part /}] {, }]"]
+      } else {
+        lappend hidden [list $port "[join $placed {, }] is not on a die-facing edge"]
+      }
+    }
+  }
+  return [dict create ports $count hidden $hidden]
+}
+
+# Whether RECT, a pin of instance NAME in the chip, touches an edge of the
+# instance's outline from which a band as wide as the pin reaches the die
+# boundary without overlapping another instance of OUTLINES
+proc kft::io::faces_die {rect name outlines die} {
+  lassign $rect x0 y0 x1 y1
+  lassign [dict get $outlines $name] left bottom right top
+  lassign $die die_left die_bottom die_right die_top
+  set bands {}
+  if {$y0 < $top && $bottom < $y1} {
+    if {$x0 <= $left && $left <= $x1} {
+      lappend bands [list $die_left $y0 $left $y1]
+    }
+    if {$x0 <= $right && $right <= $x1} {
+      lappend bands [list $right $y0 $die_right $y1]
+    }
+  }
+  if {$x0 < $right && $left < $x1} {
+    if {$y0 <= $bottom && $bottom <= $y1} {
+      lappend bands [list $x0 $die_bottom $x1 $bottom]
+    }
+    if {$y0 <= $top && $top <= $y1} {
+      lappend bands [list $x0 $top $x1 $die_top]
+    }
+  }
+
+  foreach band $bands {
+    lassign $band bx0 by0 bx1 by1
+    set clear 1
+    dict for {other outline} $outlines {
+      lassign $outline ox0 oy0 ox1 oy1
+      if {$other ne $name && $bx0 < $ox1 && $ox0 < $bx1 && $by0 < $oy1 && $oy0 < $by1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -50,6 +50,10 @@ proc kft::io::audit_command {config_file arguments} {
     lassign $problem net reason
     puts "NET  $net  $reason"
   }
+  foreach entry [dict get $result hidden] {
+    lassign $entry port reason
+    puts "CHIP  $port  $reason"
+  }
   foreach difference [dict get $result differences] {
     lassign $difference kind name reason
     puts "$kind  $name  $reason"
@@ -63,10 +67,12 @@ proc kft::io::audit_command {config_file arguments} {
     puts "CELL  $master/$name  $reason"
   }
   set count [llength [dict get $result problems]]
+  set hidden [llength [dict get $result hidden]]
   set changed [llength [dict get $result differences]]
   set misplaced [llength [dict get $result misplaced]]
   set mistyped [llength [dict get $result mistyped]]
   puts "kahoolawe-ft: $count of [dict get $result nets] inter-partition nets not joined by touching pins"
+  puts "kahoolawe-ft: $hidden of [dict get $result ports] chip ports not on a die-facing pin of their host"
   puts "kahoolawe-ft: $changed differences from the configuration's netlist over [dict get $result original] nets"
   if {[dict get $result stages]} {
     puts "kahoolawe-ft: $misplaced of [dict get $result stages] stage buffers missing, moved or not fixed"
@@ -74,7 +80,7 @@ proc kft::io::audit_command {config_file arguments} {
   if {[dict get $result buffers]} {
     puts "kahoolawe-ft: $mistyped of [dict get $result buffers] feedthrough and tap buffers of another cell"
   }
-  return [expr {$count > 0 || $changed > 0 || $misplaced > 0 || $mistyped > 0}]
+  return [expr {$count > 0 || $hidden > 0 || $changed > 0 || $misplaced > 0 || $mistyped > 0}]
 }
 
 # Exit status 0 on success, 1 when audit lists a net or port, 2 on bad input and 3

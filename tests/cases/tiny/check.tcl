@@ -144,6 +144,101 @@ check "audit of the plan joins 59 nets and matches 36" \
   {[regexp -line {^kahoolawe-ft: 0 of 59 inter-partition nets not joined by touching pins$} $output] &&
    [regexp -line {^kahoolawe-ft: 0 differences from the configuration's netlist over 36 nets$} $output]}
 
+# Bits of an expression, most significant first
+proc expression_bits {expression widths} {
+  set bits {}
+  foreach item [split [string trim $expression " \n{}"] ,] {
+    set item [string trim $item]
+    if {[regexp {^(\S+)\[(\d+):(\d+)\]$} $item -> name msb lsb]} {
+      set step [expr {$msb >= $lsb ? -1 : 1}]
+      for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
+        lappend bits "$name\[$bit\]"
+      }
+    } elseif {[dict exists $widths $item] && [dict get $widths $item] ne {}} {
+      lassign [dict get $widths $item] msb lsb
+      lappend bits {*}[expression_bits "$item\[$msb:$lsb\]" {}]
+    } else {
+      lappend bits $item
+    }
+  }
+  return $bits
+}
+
+# Chip port bits of a flat top netlist, the partition instances each one's
+# net reaches, and the net bit on every instance port bit. An assign would
+# join two nets, which this reader does not follow, so it stops instead.
+proc top_connections {file masters} {
+  set text [regsub -all -line {//.*$} [read_text $file] ""]
+  if {[regexp {\massign\M} $text]} {
+    error "$file has an assign"
+  }
+  set widths [dict create]
+  set ports {}
+  set pins [dict create]
+  foreach statement [split $text ";"] {
+    set statement [string trim $statement]
+    if {[regexp {^(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*(.*)$} $statement -> kind range msb lsb names]} {
+      foreach name [split $names ,] {
+        set name [string trim $name]
+        dict set widths $name [expr {$range eq "" ? {} : [list $msb $lsb]}]
+        if {$kind ne "wire"} {
+          lappend ports {*}[expression_bits $name $widths]
+        }
+      }
+    } elseif {[regexp {^(\w+)\s+(\S+)\s*\((.*)\)$} $statement -> cell instance body] && $cell in $masters} {
+      foreach {whole port expression} [regexp -all -inline {\.([^\s(]+)\s*\(([^()]*)\)} $body] {
+        set bits [expression_bits $expression $widths]
+        set count [llength $bits]
+        if {$count == 1} {
+          dict set pins $instance $port [lindex $bits 0]
+          continue
+        }
+        for {set index 0} {$index < $count} {incr index} {
+          dict set pins $instance "$port\[[expr {$count - 1 - $index}]\]" [lindex $bits $index]
+        }
+      }
+    }
+  }
+  set reach [dict create]
+  foreach port $ports {
+    dict set reach $port {}
+  }
+  dict for {instance list} $pins {
+    dict for {port net} $list {
+      if {[dict exists $reach $net] && $instance ni [dict get $reach $net]} {
+        dict lappend reach $net $instance
+      }
+    }
+  }
+  return [list reach $reach pins $pins]
+}
+
+# Every chip port bit whose net reaches one partition alone is checked
+# against its host's pin. The plan's top.v takes clk through u_ctl, so clk
+# counts here, while it reaches all six partitions in the chip's own top.v.
+set joined_nets 0
+regexp -line {^kahoolawe-ft: 0 of (\d+) inter-partition nets not joined} $output -> joined_nets
+if {[catch {top_connections $work/plan/top.v $masters} connections]} {
+  check "plan's top.v reads for its chip ports" 0 $connections
+  set connections {reach {} pins {}}
+}
+set chip_ports 0
+dict for {port instances} [dict get $connections reach] {
+  if {[llength $instances] == 1} {
+    incr chip_ports
+  }
+}
+check "plan's top.v has chip ports with one host" {$chip_ports > 0} $chip_ports
+proc chip_port_count {count} {
+  return "kahoolawe-ft: $count of $::chip_ports chip ports not on a die-facing pin of their host"
+}
+set lines [split $output \n]
+set joined_line [lsearch -regexp $lines {^kahoolawe-ft: \d+ of \d+ inter-partition nets not joined}]
+check "audit of the plan finds every chip port on a die-facing pin of its host" \
+  {[lsearch -exact $lines [chip_port_count 0]] >= 0 && ![regexp -line {^CHIP } $output]} [chip_port_count 0]
+check "audit of the plan gives the chip port count after the joined nets" \
+  {$joined_line >= 0 && [lindex $lines $joined_line+1] eq [chip_port_count 0]} [lindex $lines $joined_line+1]
+
 # replay on the unchanged floorplans gives the plan's outputs
 lassign [run replay $case/tiny.cfg -changes $work/plan -out $work/replay] code output
 puts $output
@@ -242,6 +337,165 @@ lassign [run audit $case/tiny.cfg -masters $work/moved] code output
 puts $output
 check "audit of a moved pin exits 1" {$code == 1} $code
 check "audit names the moved pin" {$port ne "" && [string first $port $output] >= 0}
+
+# Chip ports on their host's pins. Each audit runs on a copy of the plan
+# whose pins DEF of MASTER is replaced by TEXT.
+proc pins_audit {name master text} {
+  global work case
+  file copy $work/plan $work/$name
+  write_text $work/$name/$master.pins.def $text
+  lassign [run audit $case/tiny.cfg -masters $work/$name] code output
+  puts $output
+  return [list $code $output]
+}
+
+# First and last character of the PINS entry of PORT
+proc pin_span {text port} {
+  set first [string first "\n- $port + " $text]
+  if {$first < 0} {
+    return {}
+  }
+  return [list [expr {$first + 1}] [string first ";" $text $first]]
+}
+
+proc drop_pin {text port} {
+  set span [pin_span $text $port]
+  if {$span eq {}} {
+    return $text
+  }
+  set text [string replace $text [lindex $span 0] [expr {[lindex $span 1] + 1}] ""]
+  regexp {PINS (\d+) ;} $text -> count
+  return [regsub {PINS \d+ ;} $text "PINS [expr {$count - 1}] ;"]
+}
+
+proc host_of {port} {
+  set reach [dict get $::connections reach]
+  expr {[dict exists $reach $port] && [llength [dict get $reach $port]] == 1 ? [dict get $reach $port] : ""}
+}
+
+# host_go's pin turned down onto the S edge of ctl, which abuts the hub
+set text [read_text $work/plan/ctl.pins.def]
+set turned $text
+set span [pin_span $text host_go]
+if {$span ne {} && [regexp {DIEAREA \( (-?\d+) (-?\d+) \)} $text -> die_x die_y]} {
+  set entry [string range $text {*}$span]
+  if {[regexp {LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ FIXED \( (-?\d+) (-?\d+) \)} $entry -> x0 y0 x1 y1 x y]} {
+    set entry [string map [list "( $x0 $y0 ) ( $x1 $y1 )" "( $x0 [expr {-$y1}] ) ( $x1 [expr {-$y0}] )" \
+      "FIXED ( $x $y )" "FIXED ( $x $die_y )"] $entry]
+    set turned [string replace $text {*}$span $entry]
+  }
+}
+check "chip_abutted: host_go's pin to move" {[host_of host_go] eq "u_ctl" && $turned ne $text}
+lassign [pins_audit chip_abutted ctl $turned] code output
+check "chip_abutted: audit exits 1" {$code == 1} $code
+check "chip_abutted: audit names host_go off the die-facing edge" \
+  {[lsearch -exact [split $output \n] "CHIP  host_go  u_ctl/host_go is not on a die-facing edge"] >= 0}
+check "chip_abutted: audit counts one chip port" {[lsearch -exact [split $output \n] [chip_port_count 1]] >= 0}
+
+# A chip port's pin left out of its host's pins DEF, a scalar of ctl and the
+# top bit of the hub's mem_q, whose width the layout then no longer shows
+foreach {name master port} {chip_unpinned ctl rst_n chip_bus_unpinned hub mem_q[1]} {
+  set text [read_text $work/plan/$master.pins.def]
+  set dropped [drop_pin $text $port]
+  set host [host_of $port]
+  check "$name: $port's pin to remove" {$host eq "u_$master" && $dropped ne $text}
+  lassign [pins_audit $name $master $dropped] code output
+  check "$name: audit exits 1" {$code == 1} $code
+  check "$name: audit names $port without a pin" \
+    {[lsearch -exact [split $output \n] "CHIP  $port  no pin on $host/$port"] >= 0}
+  check "$name: audit counts one chip port" {[lsearch -exact [split $output \n] [chip_port_count 1]] >= 0}
+}
+
+# The top bit of a feedthrough input bus of the tile left out of its pins
+# DEF. The port keeps the width that tile.v in the plan folder gives it, so
+# the audit lists the net on that bit at every tile rather than stopping on
+# a width mismatch.
+set text [read_text $work/plan/tile.pins.def]
+set bus ""
+set top_bit 0
+foreach {whole name bit} [regexp -all -inline -line {^- (\w+_ft\d+_in)\[(\d+)\] } $text] {
+  if {$bit > $top_bit} {
+    set bus $name
+    set top_bit $bit
+  }
+}
+set port "$bus\[$top_bit\]"
+set dropped [drop_pin $text $port]
+set reached [dict create]
+dict for {instance list} [dict get $connections pins] {
+  dict for {pin net} $list {
+    dict lappend reached $net $instance
+  }
+}
+set expected {}
+dict for {instance list} [dict get $connections pins] {
+  if {[dict exists $list $port] && [llength [lsort -unique [dict get $reached [dict get $list $port]]]] > 1} {
+    lappend expected "NET  [dict get $list $port]  no pin on $instance/$port"
+  }
+}
+check "bus_unpinned: the top bit of a tile feedthrough bus to remove" \
+  {$bus ne "" && $dropped ne $text && [llength $expected] > 0} $port
+lassign [pins_audit bus_unpinned tile $dropped] code output
+set listed [regexp -all -inline -line {^NET  .*$} $output]
+check "bus_unpinned: audit exits 1, not 2" {$code == 1} $code
+check "bus_unpinned: audit names every net on $port without a pin" \
+  {[llength $expected] > 0 && [lsort $listed] eq [lsort $expected]} $listed
+check "bus_unpinned: audit counts those nets alone as not joined" \
+  {[regexp -line "^kahoolawe-ft: [llength $expected] of $joined_nets inter-partition nets not joined by touching pins\$" $output]}
+check "bus_unpinned: audit finds every chip port on its host" {[lsearch -exact [split $output \n] [chip_port_count 0]] >= 0}
+
+# Every die-facing edge of the tiny chip lies on the die boundary. Here u_t3
+# is lifted clear of the die top, its east edge just past host_go's pin, so
+# ctl's N edge faces u_t3 across a gap on its west part and the die beyond
+# the gap on the rest. The nets of u_t3 lose their abutments, so the exit
+# status alone shows nothing.
+file mkdir $work/overhang
+foreach path [glob -directory $case *.v *.def *.cfg *.sdc] {
+  file copy $path $work/overhang
+}
+file copy $work/plan $work/overhang/plan
+set top [read_text $case/top.def]
+regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $top -> die_width die_height
+regexp {\n- u_ctl ctl \+ FIXED \( (\d+) \d+ \) N ;} $top -> ctl_x
+regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} [read_text $case/tile.def] -> tile_x0 tile_y0 tile_x1 tile_y1
+set ctl_pins [def_pins $work/plan/ctl.pins.def]
+set east ""
+if {[dict exists $ctl_pins host_go]} {
+  lassign [lindex [dict get $ctl_pins host_go] 0] layer x0 y0 x1 y1
+  set east [expr {$ctl_x + $x1 - [lindex [dict get $ctl_pins die] 0] + 36}]
+}
+set lifted $top
+set expected {}
+if {$east ne ""} {
+  set west [expr {$east - ($tile_x1 - $tile_x0)}]
+  set bottom [expr {$die_height + 1000}]
+  set lifted [string map [list "( 0 0 ) ( $die_width $die_height )" "( 0 0 ) ( $die_width [expr {$bottom + $tile_y1 - $tile_y0}] )" \
+    "- u_t3 tile + FIXED ( 44928 0 ) FN ;" "- u_t3 tile + FIXED ( $west $bottom ) FN ;"] $top]
+  dict for {port instances} [dict get $connections reach] {
+    if {$instances ne "u_ctl" || ![dict exists $ctl_pins $port]} {
+      continue
+    }
+    lassign [lindex [dict get $ctl_pins $port] 0] layer x0 y0 x1 y1
+    set offset [expr {$ctl_x - [lindex [dict get $ctl_pins die] 0]}]
+    if {$x1 + $offset > $west && $x0 + $offset < $east} {
+      lappend expected "CHIP  $port  u_ctl/$port is not on a die-facing edge"
+    }
+  }
+}
+write_text $work/overhang/top.def $lifted
+check "overhang: u_t3 lifted over host_go's pin" \
+  {$lifted ne $top && [string first "- u_t3 tile + FIXED ( 44928 0 )" $lifted] < 0 && [llength $expected] >= 1 &&
+   "CHIP  host_go  u_ctl/host_go is not on a die-facing edge" in $expected} $expected
+lassign [run audit $work/overhang/tiny.cfg -masters $work/overhang/plan] code output
+puts $output
+set listed [regexp -all -inline -line {^CHIP  .*$} $output]
+check "overhang: audit exits 1" {$code == 1} $code
+check "overhang: audit names host_go, whose band crosses u_t3" \
+  {[lsearch -exact $listed "CHIP  host_go  u_ctl/host_go is not on a die-facing edge"] >= 0} $listed
+check "overhang: audit lists no pin on the die-facing part of the edge" \
+  {[lsort $listed] eq [lsort $expected]} $listed
+check "overhang: audit counts those chip ports" \
+  {[lsearch -exact [split $output \n] [chip_port_count [llength $expected]]] >= 0}
 
 # A tie put in place of a driven input passes the pin check, because the
 # net it cut joins one partition only, but not the comparison with the

@@ -260,7 +260,7 @@ Each is open, with its reason.
 9. Master SDCs written with `clock_reference` source the named file (here `/opt/signoff/sdc.tcl`) by its absolute path for `at_mean_arrival`; without it, budgets count from the ideal clock port and the flow then inserts thousands of hold buffers.
 10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width (in the plans of the release run at f28a775, 4 die-facing pins of `lsu` and `seq` on the first arrangement and 3 on case B reach 8 nm into the 1 um halo of an SRAM's shadow, and no pin reaches a macro's own projection); all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock trees are ranked by an arrival estimated from the middles of interface stretches before pins exist, so a placed tap can be longer than its estimate, and the reset release is still ranked by link depth; a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
 11. Unplanned nets: where a pin of an unplanned net would face a slot exit of the next copy, the plan stops with `tracks` rather than leaving the other nets unplanned too. Ports unplanned at every site get no pin, and the test chip's flow has no step that places them (its `pins.tcl` stops with FLW-0928). A net that joins two ports of one instance is left unplanned and kept in `top.v` as it was, and the audit lists it as needing top-level wire.
-12. A pin layer with two different track patterns in its preferred direction is refused rather than read; a routing blockage on any pin layer shadows every pin layer; `audit` checks pin shapes and the connectivity of the tool's `top.v` against the original netlist, by port names inside a master, but not chip-port pin geometry. An audit of a pins DEF that lacks one bit of a bus reports a bit-count mismatch instead of the missing pin.
+12. A pin layer with two different track patterns in its preferred direction is refused rather than read; a routing blockage on any pin layer shadows every pin layer; `audit` follows the tool's `top.v` through a master by port names only, and the flattened netlists' equivalence covers the rest. It checks that each chip port's host pin lies on a die-facing stretch (all 174 chip ports of each of the five full-size plans made at b62c29c pass it) and lists a bus bit that a layout lacks as a pin-less port, but where the audited folder holds no `MASTER.v`, a missing bit of an added port still stops the audit on a width mismatch, since nothing but the layout declares that port.
 13. Case A (`runs/second_kft3.rst`; the release-2.0 run gave the same figures): the second arrangement's `lsu` now closes its tree and hold repair, after the tree builder's obstruction handling was turned off for it (its SRAM row had moved the west trunk 80 to 90 um east; design review N27), and the chip was assembled and judged. In the release-2.0 run `lsu` had one router violation (M5 spacing between the pin of `ld_data_o[54]` and the outline keepout) and its staged feeds failed signoff (known issue 5); its deck count is 2 above the highest of its three baseline runs and the lane's 2 above, both inside the runs' spread of 127 and 73, while `seq`'s 780 is 56 above its band, with 140 M4.S.5 markers within 5 um of its pins against 30 to 60 (known issue 18); `lsu` missed its IR-drop share (2.31% on VDD in the release-2.0 run), as its baseline-1 did on the same floorplan (2.93%), because the platform's grid cuts the core grid 2 um around each SRAM while cells stand 1 um from it (`runs/pdn_macro_halo.rst`). With the cut at the halo, in the run at b62c29c, `lsu` drops 0.49%, has no router violation and 963 deck markers inside its baselines' 927 to 999, and misses only output setup by 3.5 ps on 2 staged feeds (`runs/judged_again.rst`). The lane and `seq` baselines were not hardened with that cut. No tie strip: the plan ties no slot input at the die on this arrangement, and the top carries only its chip ports. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
 14. Replay: a class anchored to a shadow that disappears, or whose partner is gone (the `seq`/`lsu` swap), stops the replay, and the fallback is `plan -previous` on the new floorplans, which moved 372 of 1,566 pins off their anchors on the swap. Classes between the same limits move together, so a reshape that leaves a stretch shorter than its group needs also stops; a spread group often fills its stretch. Replay keeps spread groups only at `pin_pitch` apart in its check.
 15. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
