@@ -27,9 +27,8 @@ during case B's routes, 2.3 GB of memory was available, and the swap
 file was not used.
 
 Case B's three runs took 78 minutes to harden and the first arrangement's
-98. Case A's lane and ``seq`` came last, two runs of them in 63 minutes.
-Their third run was left out so that the sitting could end with its
-records.
+98. Case A's lane and ``seq`` came last, two runs of them in 63 minutes and
+the third alone in 22.
 
 Results
 -------
@@ -86,10 +85,10 @@ every master of every run.
      - 25 above the highest
    * - case A, lane
      - 471
-     - 423, 397
+     - 423, 397, 435
      - +6.5 ps
-     - -9.8, +3.7 ps
-     - 48 above the highest
+     - -9.8, +3.7, -10.1 ps
+     - 36 above the highest
    * - case A, ``lsu`` (``runs/judged_again.rst``)
      - 963
      - 999, 927, 985
@@ -98,9 +97,9 @@ every master of every run.
      - inside
    * - case A, ``seq``
      - 687
-     - 664, 679
+     - 664, 679, 597
      - +1.0 ps
-     - +3.1, -8.5 ps
+     - +3.1, -8.5, +3.4 ps
      - 8 above the highest
 
 No master of the tool has a negative slow slack, so none has a WNS worse
@@ -109,25 +108,25 @@ register path that every baseline run misses by 24 to 38 ps.
 
 Of the nine masters, six lie inside or under their bands. Three lie above:
 
-* Case A's lane has 471 markers against 397 and 423, 238 of them M4.S.5
-  against 154 and 202. It carries about 700 cells more than the baselines
-  (14,194 against 13,484 and 13,489), the hold buffers behind ``issue_i``
+* Case A's lane has 471 markers against 397 to 435, 238 of them M4.S.5
+  against 154 and 202 in the first two runs. It carries about 700 cells
+  more than the baselines (14,194 against 13,471 to 13,489), the hold buffers behind ``issue_i``
   and ``ld_data_i`` that the plan's hold budgets ask for, and their short
   M4 pads crowd into M4.S.5 pairs (known issue 18). Its 11 GATE.S.1
   markers are the one spot at an SRAM halo corner that known issue 18
   describes. The baselines give those inputs no hold budget and miss hold
   at the chip instead.
-* Case A's ``seq`` is 8 above the higher of its two runs. Both runs gave
+* Case A's ``seq`` is 8 above its band of 597 to 679. All three runs gave
   exactly the counts of the baselines routed at 4d2e2f9 with the
-  platform's cut (664 and 679, ``runs/hold_delay_cells_baselines.rst``),
-  and the tool's ``seq`` also kept its 687, so the cut does not change
-  ``seq`` on this floorplan. That earlier band was 597 to 679.
+  platform's cut (``runs/hold_delay_cells_baselines.rst``), and the
+  tool's ``seq`` also kept its 687, so the cut does not change ``seq`` on
+  this floorplan.
 * Case B's ``seq`` is 25 above its band of 593 to 652, for the host inputs'
   hold (below).
 
 The baselines' assembled chips join almost none of their inter-partition
 nets by abutted pins, as before: the first arrangement 0 of 1,802 in each
-run, case B 0, 2 and 0 of 3,338, case A 0 of 824 in both runs. Case B's
+run, case B 0, 2 and 0 of 3,338, case A 0 of 824 in each run. Case B's
 first run is in ``baselines_grid_cut_case_b.png``, with the lanes'
 dedicated feedthroughs in red.
 
@@ -142,8 +141,7 @@ time.
 What was not run
 ----------------
 
-Case A's third lane and ``seq`` baseline was not hardened, so those two
-bands have two runs each. The baselines' signoff ran the routing check
+The baselines' signoff ran the routing check
 alone (it passed on every master), as ``baseline-run`` does, and
 ``make release2``'s figure script was not run on this build, which lacks
 its stamps. The replays and the release-1 drop were not run.

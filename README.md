@@ -221,7 +221,7 @@ differs between the two. These are the release's current figures:
 | inter-partition nets joined by abutted pins | met: 1,030 of 1,030 | met: 4,998 checked, 408 of them tie nets, 0 not joined, 0 shorts | met: 2,694 checked, 216 tie nets, 0 not joined |
 | zero DRC across partition boundaries, clean top | met: boundary 0, top 0 | met: 0, 0 | met: 0, 0 |
 | crossing paths: no hold miss, at most 1% setup misses | met: 0 of 1,173 setup (+81.6 ps slow), 0 of 1,170 hold (+16.3 ps fast) | met: 4 of 1,942 setup (0.2%, -23.5 ps, `seq`'s `host_addr_i`), 0 of 1,939 hold (+21.2 ps) | met: 0 of 1,173 (+76.2 ps), 0 of 1,170 (+26.4 ps) |
-| each master's DRC and WNS no worse than the baselines | missed for the lane: 471 markers against 397 and 423 (known issue 18); `seq` 687 is 8 above 664 and 679; `lsu` 963 inside 927 to 999; WNS positive on every master, router DRC 0 | missed for `seq`: 677 against 593 to 652 (known issue 18); lane 1,145 under 1,989 to 2,088, `lsu` 890 inside 823 to 983; WNS positive on every master, router DRC 0 | met: lane 602 under 616 to 699, `lsu` 598 inside 593 to 664, `seq` 649 inside 601 to 707; the lane's WNS +0.1 ps against -24.2 to -38.1 ps, the rest positive; router DRC 0 |
+| each master's DRC and WNS no worse than the baselines | missed for the lane: 471 markers against 397 to 435 (known issue 18); `seq` 687 is 8 above 597 to 679; `lsu` 963 inside 927 to 999; WNS positive on every master, router DRC 0 | missed for `seq`: 677 against 593 to 652 (known issue 18); lane 1,145 under 1,989 to 2,088, `lsu` 890 inside 823 to 983; WNS positive on every master, router DRC 0 | met: lane 602 under 616 to 699, `lsu` 598 inside 593 to 664, `seq` 649 inside 601 to 707; the lane's WNS +0.1 ps against -24.2 to -38.1 ps, the rest positive; router DRC 0 |
 | feedthrough cells at most 3% of a master | met: 0.20, 0.20, 0.52% | met: lane 1.71%, `lsu` 0, `seq` 0.27% | met: 1.14, 0, 0.29% |
 | no pin of an unchanged net moves after the drop | | met: 0 of 1,532 on the hardened DEFs; case C 0 of 1,154 on the plans | |
 | logic equal to the RTL | met | met | met |
@@ -232,8 +232,7 @@ Signoff's routing and timing checks of each master alone still miss by a
 little (known issue 3), and its top checks read open for routing on each
 top (known issue 2). The baselines of the deck bar were hardened with the
 same grid cut in the same build folder at 0279104
-(`runs/baselines_grid_cut.rst`): three runs of every master, except two of
-case A's lane and `seq`. The verdicts of the release-1.0 table and
+(`runs/baselines_grid_cut.rst`), three runs of every master. The verdicts of the release-1.0 table and
 of the 2942fbb table above were read by the judges and figure checks
 before 1115dfa. Both runs started from an empty `build/`, so no earlier
 run's report was there to be read, but the 2942fbb run took four hand
@@ -263,12 +262,12 @@ Each is open, with its reason.
 10. Planner limits: a dedicated slot cannot help a hop beside a copy of the same master that uses the shared slot; a layout whose own ports face themselves through mirrored abutments stops with `tracks`; the numbering direction is chosen per net, not per hop; in a master with two clocks every boundary budget uses the clock that reaches most instances; the shadow test ignores the pin's half-width (in the plans of the release run at f28a775, 4 die-facing pins of `lsu` and `seq` on the first arrangement and 3 on case B reach 8 nm into the 1 um halo of an SRAM's shadow, and no pin reaches a macro's own projection); all ties are low; routes are lengthened by two links at most, the cost counts each feed hop though hops at different sites can share a slot, and a group search cut short at 20,000 steps keeps the best found; ties among equally cheap combinations and among anchors go by terminal and interface names, so renaming an instance can change a plan; clock trees are ranked by an arrival estimated from the middles of interface stretches before pins exist, so a placed tap can be longer than its estimate, and the reset release is still ranked by link depth; a moved chip exception takes each end's tightest site even when the two ends never meet at one site; each bit of a chip-port bus is a unit of its own.
 11. Unplanned nets: where a pin of an unplanned net would face a slot exit of the next copy, the plan stops with `tracks` rather than leaving the other nets unplanned too. Ports unplanned at every site get no pin, and the test chip's flow has no step that places them (its `pins.tcl` stops with FLW-0928). A net that joins two ports of one instance is left unplanned and kept in `top.v` as it was, and the audit lists it as needing top-level wire.
 12. A pin layer with two different track patterns in its preferred direction is refused rather than read; a routing blockage on any pin layer shadows every pin layer; `audit` follows the tool's `top.v` through a master by port names only, and the flattened netlists' equivalence covers the rest. It checks that each chip port's host pin lies on a die-facing stretch (all 174 chip ports of each of the five full-size plans made at b62c29c pass it) and lists a bus bit that a layout lacks as a pin-less port, but where the audited folder holds no `MASTER.v`, a missing bit of an added port still stops the audit on a width mismatch, since nothing but the layout declares that port.
-13. Case A (`runs/second_kft3.rst`; the release-2.0 run gave the same figures): the second arrangement's `lsu` now closes its tree and hold repair, after the tree builder's obstruction handling was turned off for it (its SRAM row had moved the west trunk 80 to 90 um east; design review N27), and the chip was assembled and judged. In the release-2.0 run `lsu` had one router violation (M5 spacing between the pin of `ld_data_o[54]` and the outline keepout) and its staged feeds failed signoff (known issue 5); its deck count is 2 above the highest of its three baseline runs and the lane's 2 above, both inside the runs' spread of 127 and 73, while `seq`'s 780 is 56 above its band, with 140 M4.S.5 markers within 5 um of its pins against 30 to 60 (known issue 18); `lsu` missed its IR-drop share (2.31% on VDD in the release-2.0 run), as its baseline-1 did on the same floorplan (2.93%), because the platform's grid cuts the core grid 2 um around each SRAM while cells stand 1 um from it (`runs/pdn_macro_halo.rst`). With the cut at the halo, in the run at b62c29c, `lsu` drops 0.49%, has no router violation and 963 deck markers inside its baselines' 927 to 999, and misses only output setup by 3.5 ps on 2 staged feeds (`runs/judged_again.rst`). Against two baselines of each hardened with that cut (`runs/baselines_grid_cut.rst`), the lane's 471 markers lie 48 above 397 and 423, from its hold buffers' M4 pads (known issue 18), and `seq`'s 687 lie 8 above 664 and 679, counts the cut left unchanged. No tie strip: the plan ties no slot input at the die on this arrangement, and the top carries only its chip ports. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
+13. Case A (`runs/second_kft3.rst`; the release-2.0 run gave the same figures): the second arrangement's `lsu` now closes its tree and hold repair, after the tree builder's obstruction handling was turned off for it (its SRAM row had moved the west trunk 80 to 90 um east; design review N27), and the chip was assembled and judged. In the release-2.0 run `lsu` had one router violation (M5 spacing between the pin of `ld_data_o[54]` and the outline keepout) and its staged feeds failed signoff (known issue 5); its deck count is 2 above the highest of its three baseline runs and the lane's 2 above, both inside the runs' spread of 127 and 73, while `seq`'s 780 is 56 above its band, with 140 M4.S.5 markers within 5 um of its pins against 30 to 60 (known issue 18); `lsu` missed its IR-drop share (2.31% on VDD in the release-2.0 run), as its baseline-1 did on the same floorplan (2.93%), because the platform's grid cuts the core grid 2 um around each SRAM while cells stand 1 um from it (`runs/pdn_macro_halo.rst`). With the cut at the halo, in the run at b62c29c, `lsu` drops 0.49%, has no router violation and 963 deck markers inside its baselines' 927 to 999, and misses only output setup by 3.5 ps on 2 staged feeds (`runs/judged_again.rst`). Against three baselines of each hardened with that cut (`runs/baselines_grid_cut.rst`), the lane's 471 markers lie 36 above 397 to 435, from its hold buffers' M4 pads (known issue 18), and `seq`'s 687 lie 8 above 597 to 679, counts the cut left unchanged. No tie strip: the plan ties no slot input at the die on this arrangement, and the top carries only its chip ports. No master height makes M6 symmetric under FS, so the lane's W and E pins use M4 only.
 14. Replay: a class anchored to a shadow that disappears, or whose partner is gone (the `seq`/`lsu` swap), stops the replay, and the fallback is `plan -previous` on the new floorplans, which moved 372 of 1,566 pins off their anchors on the swap. Classes between the same limits move together, so a reshape that leaves a stretch shorter than its group needs also stops; a spread group often fills its stretch. Replay keeps spread groups only at `pin_pitch` apart in its check.
 15. Verilator is two-state, so the chip testbench has no unknown-value check in CI. Its reset checks read each master's `reset_q` register by name.
 16. Unit tests cover the tap uncertainty terms only through the worked example, and not a chip exception whose one end reaches a master while the other does not (the tool drops it there).
 17. The host inputs of `seq` carry chains of hold buffers for the chip SDC's zero minimum delay; in the release run the worst crossing setup endpoint is `host_addr[7]` into `seq` at +96.1 ps.
-18. The KLayout deck counts of the masters follow the hold buffers that their boundary budgets ask for. Traced from each input in the release-2.0 netlists, `seq` has 633 of its 817 hold buffers behind its host inputs on case A (`host_wdata_i` 490, `host_addr_i` 143) against 203 to 213 in the baseline runs, and 646 of 984 on the first arrangement: the chip SDC gives those inputs a zero minimum delay at the die, so the plan keeps them on the clock itself and `seq` must hold them for its whole insertion delay, while the baseline SDCs count every input from the mean clock arrival and would miss hold at the chip. `lsu`'s extra cells on case A stand behind `mem_rdata_i` (380 against 124 to 147, the same rule) and `memop_i` (379 against 233 to 250). Marker pairs sorted by the nets and shapes behind them (design review N28): on the second arrangement the lane has 1,220 hold buffers against 392 to 416 in the baseline runs, from minimum input delays of -172.1 ps on `issue_i` and -157.8 ps on `ld_data_i`, and their short M4 pads crowd into M4.S.5 pairs; with the hold nets' pads taken out, the crowding falls inside the baselines' range. `lsu`'s M4.S.5 markers on the first arrangement (542 in kft-8) crowd beside the `st_data_i` hold chains at its W and E edges (1,382 of 2,793 hold buffers within 6 um of them); its pins there already fill the free edge at four tracks. A clock tap costs about 38 ps at the fast corner against some 12 ps for a data feed, so data down a chain of lanes outruns the clock at every hop. Case B's `seq` has 863 markers against 645 to 684, 552 of them M4.S.5 against 328 to 374, with 960 hold buffers against 504 to 574 (`runs/case_b.rst`). The baseline runs leave these crossings without a hold budget and fail hold at the chip instead. Hold repair with the kit's delay cells first gave `seq` and `lsu` a third as many hold cells at full size and cut their deck counts, but its first try left transition violations on `lsu`'s SRAM write data (`runs/hold_delay_cells.rst`). The flow now takes delay cells first in `lsu` and `seq`, stops them 30 ps short of a setup miss and repairs to a 20% slew margin after global routing (4d2e2f9). Routed so from the release's placed masters, with the baselines routed the same way, case A's `seq` has 687 markers against 597 to 679 and case B's 657 against 594 to 630, with 330 hold cells against 168 to 203, most of the difference behind the host inputs (`runs/hold_delay_cells_baselines.rst`); that is the best figure of case B's `seq` after three tries (pin spread, `hold_reserve`, delay cells), and the chip SDC's zero minimum delay at the die is what limits it. With the masters' grid cut at the macro halo (`runs/baselines_grid_cut.rst`), case B's `seq` has 677 against 593, 650 and 652, and case A's lane 471 against 397 and 423 (238 M4.S.5 against 154 and 202, with about 700 more cells than the baselines). The first arrangement was not routed with this flow. A stronger clock tap would shrink the lanes' hold budgets themselves (a lane hop 21.9 ps at the fast corner with BUFx6f against 38.0 with BUFx2); the `clock_buffer` setting allows it, but the test chip keeps BUFx2 until its clock hop costs are measured. The lane's 11 GATE.S.1 markers on the second arrangement are one spot at an SRAM halo corner, where an OA211x2 gate ends 0.5 nm below its neighbouring filler's. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083; with `pin_spread` 3 they are 757 and 850 in the release run.
+18. The KLayout deck counts of the masters follow the hold buffers that their boundary budgets ask for. Traced from each input in the release-2.0 netlists, `seq` has 633 of its 817 hold buffers behind its host inputs on case A (`host_wdata_i` 490, `host_addr_i` 143) against 203 to 213 in the baseline runs, and 646 of 984 on the first arrangement: the chip SDC gives those inputs a zero minimum delay at the die, so the plan keeps them on the clock itself and `seq` must hold them for its whole insertion delay, while the baseline SDCs count every input from the mean clock arrival and would miss hold at the chip. `lsu`'s extra cells on case A stand behind `mem_rdata_i` (380 against 124 to 147, the same rule) and `memop_i` (379 against 233 to 250). Marker pairs sorted by the nets and shapes behind them (design review N28): on the second arrangement the lane has 1,220 hold buffers against 392 to 416 in the baseline runs, from minimum input delays of -172.1 ps on `issue_i` and -157.8 ps on `ld_data_i`, and their short M4 pads crowd into M4.S.5 pairs; with the hold nets' pads taken out, the crowding falls inside the baselines' range. `lsu`'s M4.S.5 markers on the first arrangement (542 in kft-8) crowd beside the `st_data_i` hold chains at its W and E edges (1,382 of 2,793 hold buffers within 6 um of them); its pins there already fill the free edge at four tracks. A clock tap costs about 38 ps at the fast corner against some 12 ps for a data feed, so data down a chain of lanes outruns the clock at every hop. Case B's `seq` has 863 markers against 645 to 684, 552 of them M4.S.5 against 328 to 374, with 960 hold buffers against 504 to 574 (`runs/case_b.rst`). The baseline runs leave these crossings without a hold budget and fail hold at the chip instead. Hold repair with the kit's delay cells first gave `seq` and `lsu` a third as many hold cells at full size and cut their deck counts, but its first try left transition violations on `lsu`'s SRAM write data (`runs/hold_delay_cells.rst`). The flow now takes delay cells first in `lsu` and `seq`, stops them 30 ps short of a setup miss and repairs to a 20% slew margin after global routing (4d2e2f9). Routed so from the release's placed masters, with the baselines routed the same way, case A's `seq` has 687 markers against 597 to 679 and case B's 657 against 594 to 630, with 330 hold cells against 168 to 203, most of the difference behind the host inputs (`runs/hold_delay_cells_baselines.rst`); that is the best figure of case B's `seq` after three tries (pin spread, `hold_reserve`, delay cells), and the chip SDC's zero minimum delay at the die is what limits it. With the masters' grid cut at the macro halo (`runs/baselines_grid_cut.rst`), case B's `seq` has 677 against 593, 650 and 652, and case A's lane 471 against 397 to 435 (238 M4.S.5 against 154 and 202 in two of the runs, with about 700 more cells than the baselines). The first arrangement was not routed with this flow. A stronger clock tap would shrink the lanes' hold budgets themselves (a lane hop 21.9 ps at the fast corner with BUFx6f against 38.0 with BUFx2); the `clock_buffer` setting allows it, but the test chip keeps BUFx2 until its clock hop costs are measured. The lane's 11 GATE.S.1 markers on the second arrangement are one spot at an SRAM halo corner, where an OA211x2 gate ends 0.5 nm below its neighbouring filler's. Packed at `pin_pitch` (kft-4), `seq` had 1,001 markers and `lsu` 1,083; with `pin_spread` 3 they are 757 and 850 in the release run.
 19. The flow puts a buffer of its own ahead of the other loads of a port net that feeds a kept feedthrough cell, and keeps the port net as written from global placement on (`flow/scripts/kept_loads.tcl`), because the resizer stops when it tries to buffer ahead of the kept cell (RSZ-3006). Held whole, such nets barred hold repair and cost a lane 392 crossing hold misses (design review N23). Only the lane has such nets (49). The buffer is always `BUFx2_ASAP7_75t_R`.
 20. Editing a flow script that ORFS lists as a stage prerequisite reruns that stage and every later one, and the hardening recipe copies its inputs afresh, so a rerun of one master places and routes it again.
 21. The legality checker of the unit tests trusts the spread that a plan records, so it cannot tell a placement that fell back to a smaller spread without need.
@@ -279,7 +278,7 @@ Each is open, with its reason.
 26. The stage hook moves a tap or end cell that lands on a planned stage buffer to the nearest free site of its row, so an end cell of a row cut at a macro's halo can stand up to 1.89 um inside its row end (10 on the second arrangement's `lsu`, 12 on its `seq`). The planner does not keep stages off row ends, and no deck marker was traced to such a move.
 27. The release-2 drop's neighbour path uses the upper bits of the lane's `ld_data_i` and `st_data_o` ports, because a port of its own changed how Yosys numbered the release-1 netlists. Case C is planned only, as release 2 specifies: its masters' deck, WNS, area and crossing timing are unknown.
 28. Stage buffers in the flow: when a master is hardened from its change list alone (no pins DEF), `flow/scripts/stage_taps.tcl` fixes the stages that the change list names, but `kft::apply_changes` may have placed a different number after a reshape, so an added stage is left unfixed and a dropped one stops the hook (FLW-0942). The hook's search for a free site for a moved tap cell sees placed cells only, not placement blockages or macro halos. The test chip's runs harden from pins DEFs, where neither arises. The site-cut arithmetic is written three times (`stage_rows` and `stage_free` in `src/kft/plan/stages.tcl`, and the hook), `replay.tcl` rebuilds the stage list that `master_stages` gives, and the report costs clock exits beside `exit_costs`.
-29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target was started at fdd387f from a fresh clone with an empty `build/`, and that run was lost with its machine before it finished. It was started again at f28a775 the same way and lost again. The target needs more than one sitting on this machine and resumes from its stamps, so a sitting that finds its build folder gone starts again from the beginning. The tool's three hardenings were made again and judged in one sitting at b62c29c (`runs/judged_again.rst`), and their baselines were hardened in the same build folder at 0279104 (`runs/baselines_grid_cut.rst`, two runs of case A's lane and `seq`); `make release2`'s figure script has not read that build.
+29. `make release2` at 2942fbb needed four hand steps, each with the commit's own commands in the same clone (`runs/release_2_0.rst`): its baseline branches are listed in `.PHONY`, so make never ran them (fixed in 2d856a7); its baseline runs pass the hardened masters one per line, which stopped each after its hardening (fixed in 70790a3); `power-b` skipped the masters' IR drop after the top grid's miss (fixed in 4ca3d08); and signoff's top checks stopped on case B's module name (fixed in 4ca3d08). The fixed target was started at fdd387f from a fresh clone with an empty `build/`, and that run was lost with its machine before it finished. It was started again at f28a775 the same way and lost again. The target needs more than one sitting on this machine and resumes from its stamps, so a sitting that finds its build folder gone starts again from the beginning. The tool's three hardenings were made again and judged in one sitting at b62c29c (`runs/judged_again.rst`), and their baselines were hardened in the same build folder at 0279104 (`runs/baselines_grid_cut.rst`); `make release2`'s figure script has not read that build.
 30. In the release-2.0 run case B has no baseline band for `lsu`: in all three runs the stock flow stops in the clock tree step, where hold repair adds 3,384 to 3,471 buffers and the detailed placer cannot legalize 268 to 321 cells around the store data inputs (DPL-0036). The baseline SDCs time every input from the ideal clock, so each input needs the whole clock latency as hold delay, and the drop doubles the store data bits. `baseline-run` still checks and counts the masters that did harden, and fails. With delay cells in hold repair (4d2e2f9) the three runs take 1,537 to 1,661 hold cells and finish, with 878 to 1,065 deck markers, and the tool's `lsu` has 920 (`runs/hold_delay_cells_baselines.rst`). With the masters' grid cut at the macro halo, the three runs have 978, 983 and 823 markers and the tool's `lsu` 890 (`runs/baselines_grid_cut.rst`). The baseline's lane got 4,064 ports from its dedicated feedthroughs, more than M4 and M5 give places for (PPL-0024), so its pins may use M6 and M7 as well on this arrangement.
 31. In the release-2.0 run at 2942fbb, case B's top grid misses its share at `u_seq` VSS: 20.4 mV (3.23%) against 3%, and 26.9 mV (4.27%) with `seq`'s own drop against 5%. Its five bump columns put a VDD bump over `seq` and the VSS bumps 53 um to either side. The grid now has six columns (efce16c): run on the release's hardened masters and tops, it passes on all three cases (case B 1.75% and 2.55% summed, the first arrangement 1.77% and 2.92%, case A 2.62% and 3.39%; `runs/top_grid_bumps.rst`). Only the bump pins changed, not the grid's metal. In the run at b62c29c, with six columns and the masters' grid cut at the macro halo, every top passes with its judges and signoff's top placement check: case B 1.79% and 2.37% summed, the first arrangement 1.78% and 2.31%, case A 2.61% and 2.96%. The drop-sized die is 264.384 um wide, and the outermost M9 pair had to go so that no M9 strap covers a tie strip's landings; 1,500 stacks are left out beside the masters' M7 wires and 1,400 under M9 vias.
 32. The tool's reader now refuses a named connection to a port that the master's netlist does not declare, so a vector over escaped scalar ports (`.done_i_ft0_in({...})` where the master has `\done_i_ft0_in[0] ` and so on) stops `plan` and `audit` with exit status 2, as Yosys and the flow's reader do (unit tests sparse-9 to sparse-12 and `tests/unit/port_names.test`). The audit learns which added ports are escaped from `DIR/MASTER.v`. A port known only by its bit name is still taken both as an escaped scalar and as a vector bit. That happens in an audit of a folder with DEF layouts and `top.v` but no `MASTER.v`, and in the alignment check of `replay`, which takes the added ports from the change lists. The top netlist's own wires are also named by bit, so an escaped wire `\w[0] ` and bit 0 of a vector wire `w` are read as one net. A port that a netlist declares as `\done_i[0] ` is `done_i\[0\]` in an OpenROAD database. The tool looks a port up under both spellings and reads `done_i\[0\]` back as `done_i[0]`, so such a master can be planned (also with a tap on such a port), replayed, hooked with `kft::apply_changes` and audited as a hardened database. The pins DEF spells such a port `done_i\[0\]`, as DEF does, but names the ports of an added group with a gap in its bits by bit, and `read_def -floorplan_initialize` on a database read from `MASTER.v` skips those pins (ODB-0247). The test chip's pin hook and `kft::apply_changes` find them under either name, and the test chip's masters declare no escaped ports. Master ports with ascending ranges (`[0:2]`) and an escaped port that shares its base name with a vector port are refused, since the reader and the top netlist's writer assume neither. The buffer cells' function is read from the configuration's Liberty files, so a configuration without them can name an inverter in `buffer` or `clock_buffer`.
