@@ -110,19 +110,26 @@ Of the nine masters, six lie inside or under their bands. Three lie above:
 
 * Case A's lane has 471 markers against 397 to 435, 238 of them M4.S.5
   against 154 and 202 in the first two runs. It carries about 700 cells
-  more than the baselines (14,194 against 13,471 to 13,489), the hold buffers behind ``issue_i``
-  and ``ld_data_i`` that the plan's hold budgets ask for, and their short
-  M4 pads crowd into M4.S.5 pairs (known issue 18). Its 11 GATE.S.1
-  markers are the one spot at an SRAM halo corner that known issue 18
-  describes. The baselines give those inputs no hold budget and miss hold
-  at the chip instead.
+  more than the baselines (14,194 against 13,471 to 13,489), the hold
+  buffers behind ``issue_i`` and ``ld_data_i`` that the plan's hold budgets
+  ask for, and their short M4 pads crowd into M4.S.5 pairs (known issue
+  18). Its 11 GATE.S.1 markers are the one spot at an SRAM halo corner
+  that known issue 18 describes. The baselines give those inputs no hold
+  budget and miss hold at the chip instead.
 * Case A's ``seq`` is 8 above its band of 597 to 679. All three runs gave
   exactly the counts of the baselines routed at 4d2e2f9 with the
   platform's cut (``runs/hold_delay_cells_baselines.rst``), and the
   tool's ``seq`` also kept its 687, so the cut does not change ``seq`` on
   this floorplan.
-* Case B's ``seq`` is 25 above its band of 593 to 652, for the host inputs'
-  hold (below).
+* Case B's ``seq`` is 25 above its band of 593 to 652, as known issue 18
+  explains. Most of its hold cells stand behind the host inputs, which the
+  chip SDC times from the die's clock with a zero minimum delay, while the
+  baseline SDCs count every input from the mean clock arrival and so give
+  it no hold to repair.
+
+Case B's ``lsu`` band of 823 to 983 comes from three full hardenings. The
+earlier band of 878 to 1,065 came from routes of the release's placed
+masters (``runs/hold_delay_cells_baselines.rst``).
 
 The baselines' assembled chips join almost none of their inter-partition
 nets by abutted pins, as before: the first arrangement 0 of 1,802 in each
@@ -130,18 +137,9 @@ run, case B 0, 2 and 0 of 3,338, case A 0 of 824 in each run. Case B's
 first run is in ``baselines_grid_cut_case_b.png``, with the lanes'
 dedicated feedthroughs in red.
 
-Case B's ``seq`` lies above its band again, as known issue 18 explains:
-most of its hold cells stand behind the host inputs, which the chip SDC
-times from the die's clock with a zero minimum delay, while the baseline
-SDCs count every input from the mean clock arrival and so give it no hold
-to repair. With the grid cut, the case B baselines' ``lsu`` hardens with
-the flow's delay-cell hold repair, so ``lsu`` has a band for the first
-time.
-
 What was not run
 ----------------
 
-The baselines' signoff ran the routing check
-alone (it passed on every master), as ``baseline-run`` does, and
-``make release2``'s figure script was not run on this build, which lacks
-its stamps. The replays and the release-1 drop were not run.
+The baselines' signoff ran the routing check alone (it passed on every
+master), as ``baseline-run`` does, and ``make release2``'s figure script
+was not run on this build, which lacks its stamps. The replays and the release-1 drop were not run.

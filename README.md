@@ -232,8 +232,8 @@ Signoff's routing and timing checks of each master alone still miss by a
 little (known issue 3), and its top checks read open for routing on each
 top (known issue 2). The baselines of the deck bar were hardened with the
 same grid cut in the same build folder at 0279104
-(`runs/baselines_grid_cut.rst`), three runs of every master. The verdicts of the release-1.0 table and
-of the 2942fbb table above were read by the judges and figure checks
+(`runs/baselines_grid_cut.rst`), three runs of every master. The verdicts
+of the release-1.0 table and of the 2942fbb table above were read by the judges and figure checks
 before 1115dfa. Both runs started from an empty `build/`, so no earlier
 run's report was there to be read, but the 2942fbb run took four hand
 steps in its build folder (known issue 29), and a signoff ERROR would have
